@@ -1,0 +1,664 @@
+Anabatic-SYNC specification
+===========================
+
+Anabatic-SYNC keeps carrier frequency and sample timing locked for the four antenna branches of a
+mobile COFDM diversity receiver. Each branch takes 2 x 12-bit I/Q at 32 MS/s from its front end,
+resamples it to twice the OFDM rate (128/7 MS/s for an 8 MHz channel), derotates it by the shared
+NCO phase and hands it to the FFT. The FFT returns the continual pilots of each symbol, and the
+branch measures the phase step of every pilot against the previous symbol. The top combines the
+four branches by pilot power, runs the frequency and sampling-rate loops, and drives the NCO and the
+resampling step that all four branches share. A cyclic-prefix correlator in every branch gives the
+top the metric from which it places the common FFT window.
+
+The block is built in IHP SG13G2 and closed at 128 MHz at the slow corner (1.08 V, 125 C) and at
+the fast corner. The port and register level view is in the Anabatic-SYNC interface document; this
+document gives the structure, the clocking and the arithmetic.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - partition
+     - ``sync_branch``
+     - ``u_branch0`` to ``u_branch3``
+     - 29,000
+     - 3 x RM_IHPSG13_1P_512x64_c2_bm_bist, 1 x RM_IHPSG13_1P_512x32_c2_bm_bist
+   * - top
+     - ``anabatic_sync``
+     - 1
+     - 18,000
+     - none
+
+The partition is hardened once and placed four times in R0. Its size is set by ``FARROW_TAPS``
+(8 planned, 4 to 10 accepted), which is chosen after the first synthesis so that four partitions
+and the top come nearest 134,000 cells, counted without buffers and ties. The chosen value and the
+count per unit are recorded with the runs.
+
+Operation
+---------
+
+In normal operation the host writes the mode and pilot registers, releases the loops, and leaves
+the block alone. Every quarter slot (one ``clk_qtr`` cycle, 31.25 ns) each branch takes one
+front-end sample. The top's resampling accumulator decides whether the slot holds a resampled
+output and where it lies between input samples (``mu``). On average 4 of every 7 slots hold one.
+The Farrow resampler computes that output, the derotator removes the NCO phase, and the sample
+leaves on the FFT port.
+
+The correlator keeps every other output (the OFDM-rate samples), and sends the top its running
+correlation of each sample with the one N samples earlier, summed over the guard length. The top
+adds the magnitudes of the four branches' metrics, finds the peak once per symbol and moves the FFT
+window, common to all branches, when the peak says so.
+
+The pilot unit compares every returned pilot with the same pilot of the previous symbol and sums
+the phase step, the phase step weighted by the distance of its carrier from the pilots' mean
+index, and the pilot power. At the end of each symbol the top weights the four branches by power,
+divides by the total and updates the two loops: the frequency loop drives the NCO frequency, and
+the sampling-rate loop drives the resampling step.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional period
+     - Shift mode
+     - Carries
+   * - ``clk_core``
+     - port
+     - 7.8125 ns
+     - 50 ns
+     - Farrow, derotator, register file, combiner, loop filters, peak search
+   * - ``clk_half``
+     - divide by 2 at the top
+     - 15.625 ns
+     - ``clk_core``, divider bypassed
+     - FFT sample and pilot ports, correlator, pilot unit, all SRAMs
+   * - ``clk_qtr``
+     - divide by 4 at the top
+     - 31.25 ns
+     - ``clk_core``, divider bypassed
+     - input stage, NCO and resampling accumulators, window counter, broadcast, estimate output
+   * - ``clk_cfg``
+     - port
+     - 40 ns (25 MHz at most)
+     - 50 ns
+     - register port, asynchronous to the others
+
+Divider
+~~~~~~~
+
+The dividers are two flip-flops, ``h`` and ``q``, clocked at the root of ``clk_core`` next to the
+clock pin, and they drive ``clk_half`` and ``clk_qtr`` through a clock buffer each. Both divided
+clocks rise on the same core edge, the aligned edge. After an aligned edge the state (h, q) steps
+through (1, 1), (0, 1), (1, 0), (0, 0), so that ``h`` toggles on every edge and ``q`` toggles when
+``h`` is low. Note that a plain two-bit up counter would raise ``clk_qtr`` on a falling edge of
+``clk_half``, which the generated-clock constraints do not describe.
+
+Aligned edges come from ``div_sync``. The edge that samples ``div_sync`` high is edge E; edge E+2
+is an aligned edge, and so is every fourth edge after it until the next ``div_sync``. The
+neighbours must agree on this count, so the integration notes give it. The divider leaves (0, 0)
+only on an aligned edge. From every other state it steps on.
+
+- While ``rst_n`` is low the divider is cleared to (0, 0), and it stays there until the first
+  aligned edge after reset, so both divided clocks are stopped low. A ``div_sync`` while ``rst_n``
+  is low is ignored.
+- A ``div_sync`` that finds the divider in phase (in state (0, 0) after edge E+1) changes nothing.
+- One that finds it out of phase lets it run on to (0, 0) and wait there for the next aligned edge.
+  The low phase of both divided clocks is then stretched by one to three core periods, a divided
+  cycle is never shortened, and ``STATUS.RESYNC`` is set.
+
+``div_sync`` is first registered by a flip-flop on the ordinary ``clk_core`` tree and then by a
+second one, and the divider reads the second. In shift mode a clock mux in the divider wrapper,
+selected by ``scan_mode``, passes ``clk_core`` to both divided clocks.
+
+Slot phase
+~~~~~~~~~~
+
+The slot phase is the index of a core cycle within its quarter slot: 0 for the cycle that starts on
+an aligned edge, then 1, 2 and 3. In a stretched slot phase 3 lasts two to four cycles. The top
+computes the phase two cycles ahead, from the divider state and the sampled ``div_sync``, and sends
+it to every partition through one register, so that the partition's first register on
+``slot_phase`` holds the phase of the present cycle. Every schedule within a quarter slot inside a
+partition (the Farrow's four sub-filter cycles, the transfers on the aligned edge) is derived from
+that register and never from a local count. Work scheduled on phase 3 must give the same result
+when phase 3 repeats.
+
+Crossings
+~~~~~~~~~
+
+Paths between ``clk_core``, ``clk_half`` and ``clk_qtr`` are timed by the default synchronous
+relationship, with no false or multicycle paths. A path from a divided clock into ``clk_core``, or
+back, has one core period. Every such crossing is register to register with at most one level of
+select logic, and obeys two rules:
+
+- a ``clk_core`` register read by ``clk_half`` never changes on an edge where ``clk_half`` rises
+  (it loads only on the edges that start slot phases 1 and 3), and one read by ``clk_qtr`` never
+  changes on an aligned edge (it loads on the edges that start phases 1, 2 or 3)
+- a ``clk_core`` register that samples a divided-clock register samples it one core period after
+  that clock's rising edge (on the edges that start phases 1 and 3 for ``clk_half``, phase 1 for
+  ``clk_qtr``), so that it takes each value exactly once
+
+With these rules every crossing has a full core period at both ends, the result does not depend
+on hold margins at the crossing, and a zero-delay simulation, in which the divided clocks rise a
+moment after ``clk_core``, gives the same result as the timed netlist. The register port's crossing between ``clk_cfg`` and ``clk_core`` is a four-phase
+handshake through two-stage synchronizers, described under "Register port".
+
+Resets
+------
+
+``rst_n`` resets the core, half and quarter domains of the whole block, and ``rst_cfg_n`` resets
+the register port's ``clk_cfg`` side. Both assert asynchronously. The top has one reset
+synchronizer per domain (core, half, quarter, cfg), two flip-flops each, behind a wrapper, and every
+stage from there to the partitions' reset pins has an asynchronous clear, because the divided
+clocks are stopped while ``rst_n`` is low. The three synchronous resets reach all four partitions
+through the same number of stages, so all branches leave reset in the same cycle. In shift mode
+(``scan_mode`` high) the synchronizers are bypassed, so the resets follow ``rst_n`` and
+``rst_cfg_n`` directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Release
+   * - ``rst_n``
+     - 4 ``clk_core`` cycles
+     - ``rst_core_n`` 3 to 4 core cycles after ``rst_n`` rises. ``rst_half_n`` and ``rst_qtr_n``
+       on the fourth aligned edge after the first one, the same edge in all branches
+   * - ``rst_cfg_n``
+     - 2 ``clk_cfg`` cycles
+     - 2 to 3 ``clk_cfg`` cycles after ``rst_cfg_n`` rises
+
+Both lengths leave room for the asynchronous clear to settle at every flip-flop, and neither reset
+needs a clock to clear a pipeline or a handshake. The integration notes require a ``div_sync``
+after every ``rst_n``. No front-end sample, pilot or FFT sample is taken before its domain leaves
+reset, and none is taken before the first aligned edge, since the divided clocks do not run.
+
+A reset of one side alone:
+
+- ``rst_n`` alone clears every branch, the loops, the accumulators, the register file and the
+  core side of the register port. A register access in flight is executed again once the core
+  side leaves reset, so a write lands once the reset ends and a read returns the value after the
+  reset. ``cfg_ack`` stays high, once raised, until ``cfg_req`` falls. A request that arrives while
+  the core side is in reset waits; it is not acknowledged before the core side leaves reset.
+- ``rst_cfg_n`` alone clears the host side of the handshake (``cfg_ack`` low, no request towards
+  the core). A write in flight has landed or not; the order is free. Nothing else changes: the
+  loops, the branches and the register contents run on.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_cfg``. The host sets ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` and raises ``cfg_req``, and holds all four until it sees ``cfg_ack`` high. The block
+performs the access in ``clk_core``, then raises ``cfg_ack``, with ``cfg_rdata`` valid for a read.
+The host drops ``cfg_req`` and the block drops ``cfg_ack``. The next request may be raised once
+``cfg_ack`` is low. The request level crosses into ``clk_core`` and the done level back through
+two-stage synchronizers. The address, write data and read data cross as held data, stable while
+the request or done level that qualifies them is high. An access takes about 2 ``clk_cfg`` cycles
+and 3 ``clk_core`` cycles each way.
+
+The register file lives in ``clk_core``. A host write that meets a loop update of the same
+register in one core cycle wins, and the loop's update of that register is lost for that symbol.
+A read returns the whole 32-bit value of one core cycle, so a value that the loop changes is never
+torn. The register map is in the Anabatic-SYNC interface document.
+
+Branch partition
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - input stage
+     - ``clk_qtr``
+     - registers ``fe_*``. A slot without ``fe_valid`` enters as zero and is flagged
+   * - Farrow resampler
+     - ``clk_core``
+     - ``FARROW_TAPS``-tap window, shifted once per quarter slot. Four cubic sub-filters computed
+       one per core cycle by one multiply-add array with constant coefficients, then Horner
+       evaluation with ``mu`` when the slot holds an output
+   * - derotator
+     - ``clk_core``
+     - rotates each output by the negated NCO phase at its own instant
+   * - FFT output stage
+     - ``clk_half``
+     - ``fft_*`` port registers
+   * - CP correlator
+     - ``clk_half``
+     - keeps the OFDM-rate samples, quantizes them to 4-bit I/Q, delays them by N and by N + G in
+       three 512x64 SRAMs, and keeps the moving sum of r(n) conj(r(n - N)) over G samples
+   * - pilot unit
+     - ``clk_half``
+     - CORDIC to phase and power, previous symbol's phases in a 512x32 SRAM, the three sums, flags
+
+Each partition receives the control broadcast on ``ctl_*`` (launched by a top register on
+``clk_qtr`` and captured by a partition register at its pins, so two ``clk_qtr`` cycles after the
+accumulators, equal for every branch), the static configuration on ``conf_*`` and the slot phase.
+
+Input stage
+~~~~~~~~~~~
+
+Each ``clk_qtr`` cycle the stage registers ``fe_valid``, ``fe_i`` and ``fe_q``. A slot with
+``fe_valid`` low enters the Farrow as zero, and its flag forces to zero, at the correlator's
+input, every kept output whose Farrow window holds that slot. The Farrow takes the stage's
+register in the core cycle of slot phase 0, which is a ``clk_qtr`` to ``clk_core`` transfer on
+the aligned edge.
+
+Farrow resampler
+~~~~~~~~~~~~~~~~
+
+The window holds x[0] to x[T-1], T = ``FARROW_TAPS``, where x[0] is the newest sample. It shifts
+once per quarter slot. The resampler evaluates
+
+  y(mu) = v3 mu^3 + v2 mu^2 + v1 mu + v0,    v_m = sum over k of C[m][k] x[k]
+
+which approximates the input at D + mu input periods before x[0], with D = T/2 - 1. So mu = 0
+gives x[D], and mu close to 1 approaches x[D+1]. The four sub-filters v3, v2, v1 and v0 are
+computed in the slot's four core cycles by one array of T multiply-adds for I and T for Q, with
+the coefficient set chosen by the slot phase. Horner evaluation follows in the next slot for every
+slot with ``ctl_strobe`` high.
+
+The coefficients C[m][k] are generated for each T from 4 to 10 by the coefficient generator in the
+reference model: a windowed-sinc fractional-delay filter, fitted over mu by a cubic in least
+squares, quantized to 14-bit signed integers with scale 2^-12. The generated SystemVerilog package
+holds all seven sets.
+
+Arithmetic, bit-exact (>>> is an arithmetic shift, which floors):
+
+- v_m = sat14((sum over k of C[m][k] x[k] + 2^11) >>> 12)
+- h3 = v3, h2 = v2 + ((h3 mu) >>> 12), h1 = v1 + ((h2 mu) >>> 12), h0 = v0 + ((h1 mu) >>> 12),
+  each h kept in 16 bits
+- y = sat12(h0), for I and for Q
+
+sat_n limits a value to the signed n-bit range.
+
+The ``ctl_*`` word captured at the partition's pins in slot n applies to the window after the
+shift that takes the input stage's sample of the same slot. Every branch uses the same fixed
+latency.
+
+Derotator
+~~~~~~~~~
+
+The derotator rotates each output by the negated NCO phase at the output's instant. That phase is
+the slot's phase less ``mu`` times the frequency word:
+
+  theta = ctl_phase - ((ctl_mu * ctl_freq) >>> 16)   (16-bit, modulo a turn)
+
+and the rotation angle is a = -theta, modulo 2^16. The rotation is a CORDIC, bit-exact as follows.
+
+- Quadrant: with q = a[15:14], (x, y) is first rotated by q quarter turns: q = 0 gives (x, y),
+  1 gives (-y, x), 2 gives (-x, -y), 3 gives (y, -x). x and y enter as the Farrow output times 4,
+  in 17-bit signed registers.
+- Residual: z = a[13:0], 0 to 16383 (up to a quarter turn), in a signed 17-bit register.
+- Iterations i = 0 to 13: d = +1 if z >= 0, else -1; x' = x - d (y >>> i); y' = y + d (x >>> i);
+  z' = z - d A[i]. A[i] = round(atan(2^-i) 65536 / 2 pi): 8192, 4836, 2555, 1297, 651, 326,
+  163, 81, 41, 20, 10, 5, 3, 1.
+- Gain: out = sat12((x 2487 + 2^13) >>> 14), likewise for y. 2487/4096 corrects the CORDIC gain
+  of 1.6468 to within 0.02%.
+
+The rotated sample goes to the FFT output stage, and to the correlator when ``ctl_keep`` is high.
+
+FFT output stage
+~~~~~~~~~~~~~~~~
+
+Each derotated output leaves on ``fft_i`` and ``fft_q`` with ``fft_valid`` high for one
+``clk_half`` cycle. ``fft_start`` is high with the output that carried ``ctl_start``. Outputs are
+at least two ``clk_half`` cycles apart. The latency from the front end to the FFT port is fixed
+and equal in all branches.
+
+CP correlator
+~~~~~~~~~~~~~
+
+The correlator takes the outputs marked by ``ctl_keep`` (every other output, so the OFDM rate) and
+quantizes each component to 4 bits:
+
+  r = sat4((v + 2^(s-1)) >>> s),   s = 4 + conf_cp_shift
+
+with v the 12-bit derotated value. A sample flagged by the input stage enters as zero. The useful
+length N is 2048, 4096 or 8192 (``conf_fft_mode``) and the guard G is N/32, N/16, N/8 or N/4
+(``conf_guard``).
+
+Samples are numbered n = 0, 1, 2 and so on from reset or from a change of mode, and the fill count
+is n. With p(n) = r(n) conj(r(n - N)), computed as
+(a c + b d) + j (b c - a d) for r(n) = a + jb and r(n - N) = c + jd, the moving sum is
+
+  P(n) = P(n - 1) + [n >= N] p(n) - [n >= N + G] p(n - G)
+
+so a term is added only once N samples are stored, and subtracted only once it has been added.
+After any start point the sum therefore holds exactly the terms p(max(N, n - G + 1)) to p(n), and
+it holds G of them from n = N + G - 1 on, which is when ``rpt_cp_full`` is set. P is kept in 20
+bits for I and for Q, which cannot overflow (G x 128 < 2^19).
+
+The delay line holds the 8-bit samples (4-bit I above 4-bit Q) in three 512x64 SRAMs, eight
+samples a word, 12,288 slots as one circular buffer. Each kept sample is written once and the
+samples n - N, n - G and n - N - G are read back, so the three SRAMs see one write and three reads
+every eight kept samples, that is every 56 ``clk_half`` cycles or more.
+
+For every kept sample the correlator sends ``rpt_cp_i``, ``rpt_cp_q``, ``rpt_cp_full`` and
+``rpt_cp_mark`` (set for the sample that carried ``ctl_start``) with a one-cycle
+``rpt_cp_valid`` on ``clk_core``.
+
+Pilot unit
+~~~~~~~~~~
+
+The FFT returns the continual pilots of each window in ascending index order, at most one per
+``clk_half`` cycle, and leaves at least eight idle cycles between the last pilot of one symbol and
+the first of the next. It must return the last pilot of a window before the fourth following
+window starts (an FFT latency below three symbols).
+
+Each pilot goes through a CORDIC in vectoring mode, bit-exact as follows.
+
+- (x, y) = (pil_i, pil_q) times 4, in 17-bit signed registers. If x < 0, (x, y) becomes (-x, -y)
+  and z starts at 32768 (half a turn), else at 0.
+- Iterations i = 0 to 13: if y >= 0, x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A[i];
+  else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A[i].
+- The phase is z modulo 2^16, and the 8-bit magnitude m = min(255, x >>> 7).
+
+Within a symbol the pilots are numbered by arrival (ordinal o from 0). The unit writes each phase
+into the SRAM bank of the present symbol, and reads the same ordinal of the other bank, which
+holds the previous symbol. Bank b holds two 16-bit phases a word at word address 256 b + o/2. Reads
+take priority over writes, and a write waits in a queue of four entries until a cycle without a
+read. The eight idle cycles between symbols let the queue drain.
+
+For each pilot with phase f, previous phase f', index k and reference step ref:
+
+- step t = f - f' as a signed 16-bit value (half a turn either way)
+- unwrapped step u = t + 65536 floor((ref - t + 32768) / 65536), limited to 18 bits signed. This
+  chooses the turn of the step nearest to the reference, which the top derives from the combined
+  CP angle
+- phase sum += u, slope sum += (2k - conf_k0) u, power sum += m^2, count += 1, checksum = (checksum
+  + k) mod 2^16
+
+A symbol closes after its pilot of index ``conf_last_index``. A pilot whose index is not above the
+previous one closes the open symbol first (``rpt_flags[3]``) and then opens the next, so a missing
+last pilot costs only the partial report, which the count flag marks. The window start is never
+used to close a symbol.
+
+At each ``ctl_start`` the unit pushes {``ctl_move``, ``ctl_ref``} into a queue of four entries.
+The entry at the head of the queue gives ``ref`` for every pilot of the open symbol, and it is
+removed when that symbol closes, so every move flag meets the symbol of its own window however long
+the FFT takes. With the queue empty, ``ref`` is 0 and the report is marked as moved. A push into a
+full queue is dropped, and the next report is marked as moved.
+
+At the close the unit reports the three sums, the count and the flags (``rpt_*``, one-cycle
+``rpt_valid`` on ``clk_core``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+   * - 0
+     - the other bank holds no complete symbol (after reset or a mode change)
+   * - 1
+     - the count or the checksum differs from the previous closed symbol's
+   * - 2
+     - the queue entry says the window moved, or the queue was empty or overflowed
+   * - 3
+     - the symbol was closed by the next symbol's first pilot
+
+The bank of the closed symbol becomes valid, and the next symbol uses the other bank.
+
+Configuration shadow
+~~~~~~~~~~~~~~~~~~~~
+
+``conf_*`` are static fields from the top's register file. Each branch copies them into a shadow
+at every ``ctl_start``, so a mode written in mid-symbol takes effect at the next window start.
+When the copied value differs from the shadow, the correlator's sum and fill count and the pilot
+unit's bank valid bits are cleared. The top's own copy of the mode is loaded at the same window
+start.
+
+Top
+---
+
+The top holds the dividers and reset synchronizers, the register port and register file, the
+resampling and NCO accumulators, the window counter and the broadcast, the peak search, the
+combiner and loop filters, and the estimate output.
+
+Accumulators and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once per quarter slot, on ``clk_qtr``:
+
+- resampling: {carry, pos} = pos + R, with R = R_NOM + RATE_OFFSET, R_NOM = 2454267026
+  (round(2^32 x 4/7)). The slot holds an output when carry is 1, and then
+  mu = min(4095, (pos[31:20] x 7) >> 2), since pos/R is the distance of the output instant before
+  the slot's sample, in input periods, and 7/4 is 1/R at the nominal step.
+- NCO: phase = phase + F (32 bits, modulo a turn). ``ctl_phase`` = phase[31:16] and ``ctl_freq``
+  = sat16(F >>> 12).
+- window counter: counts the outputs modulo 2(N + G), see "FFT window".
+
+The accumulators feed the launch registers of the broadcast, whose values the partitions capture
+at their pins one ``clk_qtr`` cycle later. F and R are ``clk_core`` registers, read across on the
+aligned edge.
+
+FFT window
+~~~~~~~~~~
+
+The window counter counts resampled outputs (slots with carry) from 0 to 2(N + G) - 1. The output
+at count 0 is a window start (``ctl_start``), and outputs at even counts are OFDM-rate samples
+(``ctl_keep``). A move by d OFDM samples, requested by the peak search, makes the running window
+period 2(N + G + d) outputs once, and the next ``ctl_start`` carries ``ctl_move``.
+
+The peak search runs on ``clk_core`` on the four metric streams, which arrive in the same cycle.
+For each kept sample it forms
+
+  M = sum over branches of max(|P_i|, |P_q|) + (min(|P_i|, |P_q|) >> 1)
+
+and the complex sum S of the four P values. A frame runs from one ``rpt_cp_mark`` to the next, and
+j counts the samples in it from 0. Over the samples of a frame with ``rpt_cp_full`` set in all
+four branches, the search keeps the first largest M, its j and its S. At the frame's end:
+
+- offset d = j - (N - 1) - BACKOFF, wrapped into [-(N + G)/2, (N + G)/2). At the right timing the
+  peak falls on the last sample of the symbol, N - 1 samples after the window start, and BACKOFF
+  places the window that many samples into the guard
+- the combined CP angle c is the pilot unit's CORDIC phase of S >>> sh, as a signed 16-bit value,
+  with sh = max(0, bitlength(max(|S_i|, |S_q|)) - 11) so that both parts fit in 12 bits, since
+  the angle does not depend on the scale. The reference step is ``ctl_ref`` = c + (c >>> (5 - conf_guard)),
+  that is c (N + G)/N, since the CP angle counts one useful period N and the pilot step a whole
+  symbol
+- the first frame with a peak after reset or a mode change moves the window by d at once. Later
+  frames move it only when d is non-zero and has the same sign as the previous frame's d, and
+  never while ``CTRL.HOLD_WINDOW`` is set
+
+Combiner
+~~~~~~~~
+
+The combiner takes the reports that arrive in the cycle of the first report or the cycle after.
+A branch without a report there gets zero weight. For branch b with sums PH_b, SL_b and power E_b:
+
+- used_b: a report arrived, flags 0, 1 and 3 are clear, and E_b >= POWER_MIN
+- sh = max(0, bitlength(E_max) - 8), over used branches; w_b = E_b >> sh for used branches, else 0
+- the update is skipped when any report has flag 2 (a window move), when the sum W of w_b is 0, or
+  when the sum of E_b over used branches is below TOTAL_MIN
+- ef = (sum of w_b PH_b) / W and es = (sum of w_b SL_b) / W, signed division truncated towards zero
+
+The division takes 8 core cycles.
+
+Loop filters
+~~~~~~~~~~~~
+
+Both loops are PI filters with gains of the form M 2^-S (8-bit M, 5-bit S, from FREQ_GAIN and
+RATE_GAIN):
+
+- frequency: I_f = clamp(I_f + ((ef KI_M) >>> KI_S), 2^27); F = clamp(I_f + ((ef KP_M) >>> KP_S),
+  2^27)
+- sampling rate: I_s = clamp(I_s + ((es KI_M) >>> KI_S), STEP_RANGE); RATE_OFFSET = clamp(I_s +
+  ((es KP_M) >>> KP_S), STEP_RANGE)
+
+clamp(v, L) limits v to [-L, L]. F is in turns per input sample, scale 2^-32. A positive frequency
+error (the signal turns ahead of the NCO) gives a positive ef and raises F. An input clock that is
+fast gives a negative slope and a negative es, which lowers R, so fewer outputs are made. A loop
+whose enable bit in CTRL is low keeps its integrator and output. A host write to NCO_FREQ or
+RATE_OFFSET sets both the loop's output and its integrator.
+
+From the last pilot of a symbol at the FFT ports to the updated F, the loop delay is at most 32
+core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - pilot pipeline and sums
+     - 12
+   * - half to core
+     - 1
+   * - partition output and top capture registers
+     - 2
+   * - weighting
+     - 2
+   * - division by the total weight
+     - 8
+   * - loop filter
+     - 2
+   * - frequency register
+     - 1
+   * - margin
+     - 4
+
+Estimate output
+~~~~~~~~~~~~~~~
+
+After every update that is not skipped, the estimate output sends two words on consecutive
+``clk_qtr`` cycles with ``est_valid`` high: F, then RATE_OFFSET, both signed 32-bit. The first word
+is on the port in the ``clk_qtr`` cycle that starts on the first aligned edge at least one core
+cycle after F changed. A testbench that measures the loop delay from the last pilot to the first
+word therefore sees the loop delay plus one to four core cycles.
+
+Test mode and clock gating
+--------------------------
+
+The block has full scan. ``scan_mode`` bypasses the dividers and the reset synchronizers, and
+``scan_en`` shifts the chains. Each partition has eight chains (``scan_in[7:0]``), each within one
+clock domain and at most 800 flip-flops long, and the top has its own eight. No chain ends on a
+synchronizer's first stage. Scan flip-flops are swapped in after the floorplan and the chains are
+stitched by location after global placement, so the RTL declares the scan ports and ties
+``scan_out`` low.
+
+Registers that load only on some cycles (the Farrow's Horner stage, the derotator, the correlator
+and pilot pipelines, the combiner and loop registers) are clock gated through a wrapper around
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``. SRAMs, clock gates, synchronizers and clock
+muxes sit behind wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``sram_512x64``, ``sram_512x32``
+     - the kit SRAM, BIST pins inactive, ``A_DLY`` tied high
+   * - ``clock_gate``
+     - ``sg13g2_slgcp_1`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+   * - ``sync_2ff``
+     - two-stage synchronizer (``clk``, ``rst_n``, ``d``, ``q``)
+   * - ``reset_sync``
+     - two-stage reset synchronizer with a ``scan_mode`` bypass
+   * - ``clock_divider``
+     - the two divider flip-flops, their clock buffers and the shift-mode clock muxes
+
+Floorplan
+---------
+
+The data of each branch flow west to east, so the partitions are horizontal bands stacked north to
+south (``u_branch0`` at the north), each reaching from a 20 um column of input buffers beside the
+west edge to the top's strip on the east. The top's own logic is a strip along the east edge
+between the partitions and the FFT pins, with the register port and estimate logic at its north end
+and the clock root, dividers, combiner and loops at mid-height. A 40 um channel (60 um at most) runs
+above every partition for its clock trunks, the ``ctl_*`` and ``conf_*`` buses with their
+repeaters, and the reset and ``scan_en`` trees.
+
+Inside a partition the four SRAMs form one row along the south edge, mirrored so that their pins
+face the logic above: delay-line SRAMs 0, 1 and 2 from the west, then the pilot SRAM under the pilot
+unit. The input stage, the Farrow and the derotator take the west 2.0 to 2.2 mm above them, and
+the correlator, the FFT output stage and the pilot unit the east end. The correlator's reads from
+delay-line SRAM 0 cross about 2 mm, about 1 ns at slow, which the ``clk_half`` cycle allows.
+
+First sizes, to be set again from the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - SRAM area per partition
+     - 3 x 150,102 + 79,721 = 530,027 um2 (784.48 x 191.34 um and 416.64 x 191.34 um)
+   * - standard cells per partition, scanned, with tree and repair
+     - 29,000 x 24 um2 = 0.70 mm2
+   * - partition outline
+     - 2.90 x 0.60 mm, 1.74 mm2, 70% local
+   * - top cells
+     - 18,000 x 24 um2 = 0.43 mm2
+   * - top strip, channels, input column
+     - 0.24 mm strip, four 40 um channels, 20 um column
+   * - core
+     - 3.16 x 2.56 mm, 8.09 mm2, 66% overall
+   * - die
+     - core plus a 20 um margin, about 3.20 x 2.60 mm (1.23:1)
+
+Utilization is all standard-cell and SRAM area of every level over the top's core area. The SRAM
+row is 3 x 784.48 + 416.64 = 2,770 um long, which sets the partition's width at about 2.9 mm.
+
+Partitions route Metal1 to Metal5 with TopMetal1 for their grid, and the top adds TopMetal2.
+
+Power grid
+----------
+
+A partition has Metal1 rails, Metal5 straps over the SRAMs to meet their Metal4 supply pins, and
+vertical TopMetal1 straps that are its supply pins. The top adds horizontal TopMetal2 straps over
+the whole die, joined to the partitions' TopMetal1 pins, and its own rails and TopMetal1 straps in
+the strip and the channels. The static drop limit of 2.5% is shared as 1.5% inside a partition and
+1.0% at the top, and it is computed with source points where a chip grid would feed the block's
+TopMetal2 straps.
+
+Clock structure
+---------------
+
+The clock enters at mid-height on the east edge, and the dividers sit at the root. The top's tree
+brings the three synchronous clocks to every partition's clock pins with equal latency, with a
+delay on the ``clk_core`` branch that matches the divider's clock-to-output. Each partition
+balances its three trees to one insertion target, so that every register of the block lies within
+the skew limit of every other. Insertion is budgeted as 2.0 ns at the top, divider included, and
+2.6 ns in a partition, against the 5.1 ns limit at slow. The top's own registers hang below about
+2.4 ns of balanced delay, so that they arrive within 0.4 ns of the partitions' register target of
+4.6 ns. Hold from ``clk_core`` into the late divided clocks at the fast corner is the main hold
+risk, and it is met by balancing first and by hold repair second.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``clk_core`` register to register
+     - 7.8125 ns less 0.25 ns uncertainty and 5% OCV, about 7.1 ns of logic and setup
+   * - SRAM read at slow
+     - 6.7 ns clock-to-output plus wire and setup, within one 15.625 ns ``clk_half`` cycle
+   * - front-end input
+     - 14 ns of ``clk_qtr`` outside, 17.25 ns inside
+   * - FFT pilots input, FFT samples output
+     - 7.8 ns and 6.9 ns of ``clk_half`` outside
+   * - estimates output, register port both ways
+     - 12.5 ns of ``clk_qtr``, 20 ns of ``clk_cfg`` outside
+   * - ``div_sync`` input
+     - 3.5 ns of ``clk_core`` outside, 4.3 ns to the first register
+   * - loop delay
+     - 32 core cycles, see "Loop filters"
+   * - broadcast
+     - two ``clk_qtr`` cycles, identical for all branches
+   * - scan
+     - one chain per clock domain and partition at most 800 flip-flops long, 8 chains per partition
