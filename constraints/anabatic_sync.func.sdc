@@ -1,0 +1,52 @@
+# Top anabatic_sync, functional mode
+
+# Clocks
+create_clock -name clk_core -period 7.8125 -waveform {0 3.90625} [get_ports clk_core]
+create_clock -name clk_cfg -period 40.0 -waveform {0 20.0} [get_ports clk_cfg]
+
+# The divided clocks are defined on the divider's clock buffers; both rise with clk_core on the
+# aligned edge.
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
+    [get_pins u_divider.u_half_buf/X]
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 \
+    [get_pins u_divider.u_qtr_buf/X]
+
+# Test controls
+# Test mode is off in functional operation: the clock muxes pass the divided clocks and the reset
+# synchronizers are in the path.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low in functional operation. The layout flow sets SCAN_EN_FREE instead, so that
+# its hold repair also covers the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Register port crossing
+# clk_cfg is asynchronous to the synchronous family. The handshake crosses through two-stage
+# synchronizers and the address and data are held while the level that qualifies them is high,
+# so each crossing path gets one clk_core period as a bound, and no hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks {clk_core clk_half clk_qtr}]
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_core clk_half clk_qtr}]
+set_false_path -hold -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clocks clk_cfg]
+
+# Asynchronous resets
+# rst_n and rst_cfg_n assert asynchronously and are released through the reset synchronizers,
+# so they get a bound to those synchronizers and no hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+
+# Scan enable
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    budget_in clk_core 3.0 [get_ports scan_en]
+}
+
+# Scan ports
+# The timer still sees the chains in functional mode, where a register's output feeds the next
+# scan input directly, so the scan ports get a short budget of the functional clocks.
+set scan_budget 2.0
+
+set port_clock {clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_cfg clk_cfg}
+source [file join [file dirname [info script]] anabatic_sync.ports.sdc]

@@ -1,0 +1,11 @@
+# Scan chains of the branch partition: chain index and the clock of its flip-flops
+set scan_chains {
+    0 clk_core
+    1 clk_core
+    2 clk_core
+    3 clk_core
+    4 clk_half
+    5 clk_half
+    6 clk_half
+    7 clk_qtr
+}

@@ -1,0 +1,30 @@
+# Branch partition sync_branch, functional mode
+
+# Clocks
+# clk_half and clk_qtr come from the top's dividers and rise with clk_core on the aligned edge.
+create_clock -name clk_core -period 7.8125 -waveform {0 3.90625} [get_ports clk_core]
+create_clock -name clk_half -period 15.625 -waveform {0 7.8125} [get_ports clk_half]
+create_clock -name clk_qtr -period 31.25 -waveform {0 15.625} [get_ports clk_qtr]
+
+# Test controls
+# Test mode is off in functional operation, so the shift paths are left out of its timing.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low in functional operation. The layout flow sets SCAN_EN_FREE instead, so that
+# its hold repair also covers the shift paths.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Scan enable
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    budget_in clk_core 3.0 [get_ports scan_en]
+}
+
+# Scan ports
+# The timer still sees the chains in functional mode, where a register's output feeds the next
+# scan input directly, so the scan ports get a short budget of the functional clocks.
+set scan_budget 2.0
+
+source [file join [file dirname [info script]] sync_branch.ports.sdc]
