@@ -1,0 +1,38 @@
+# Top anabatic_sync with four placed copies of the partition
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+LEVEL_DIR := $(FLOW_DIR)/anabatic_sync
+PARTITION_ABSTRACT = $(LEVEL_BUILD)/../sync_branch/abstract
+
+export DESIGN_NAME = anabatic_sync
+export DESIGN_NICKNAME = anabatic_sync
+
+# Partition abstract
+export ADDITIONAL_LEFS = $(PARTITION_ABSTRACT)/sync_branch.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION_ABSTRACT)/sync_branch_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PARTITION_ABSTRACT)/sync_branch_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_slow.lib
+
+# Floorplan
+# The core is a 20.16 um input column, the partition's 2900.16 um and the 240 um strip across, and
+# four bands of a partition (159 rows) and its 41.58 um channel (11 rows) high: 3160.32 x 2570.40 um.
+# The margin to the die is 42 sites (20.16 um) and 5 rows (18.90 um), so that the rows keep to the
+# die's grid.
+export DIE_AREA = 0 0 3200.64 2608.20
+export CORE_AREA = 20.16 18.90 3180.48 2589.30
+export INPUT_COLUMN_UM = 20.16
+export CHANNEL_UM = 41.58
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export DONT_TOUCH_CELLS = u_divider.*
+export SCAN_SKIP = u_divider.*
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export ROW_MIN_WIDTH_UM = 10
+
+# Power grid
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PDN_STRAP_WIDTH = 4.0
+export PDN_STRAP_PITCH = 50.0
+export PDN_STRAP_OFFSET = 20.0
+
+include $(LEVEL_DIR)/place.mk

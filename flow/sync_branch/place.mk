@@ -1,0 +1,10 @@
+# Partition placement settings
+
+# Scan
+export SCAN_CHAIN_TABLE = $(CONSTRAINTS_DIR)/sync_branch.chains.sdc
+export SCAN_CHAIN_LIST = scan_chains
+export SCAN_FIRST_PORT = 0
+export SCAN_SYNC_FIRST = *.first*
+
+# Global placement
+export PLACE_DENSITY = 0.72
