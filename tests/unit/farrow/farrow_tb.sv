@@ -184,7 +184,7 @@ module farrow_tb;
     entry.keep = 1'($urandom);
     entry.start = ($urandom_range(15) == 0);
     ctl_strobe <= 1'b0;
-    if ($urandom_range(6) < 4) begin
+    if (slot < SLOTS && $urandom_range(6) < 4) begin
       ctl_strobe <= 1'b1;
       for (int taps = FIRST_TAPS; taps <= LAST_TAPS; taps++) begin
         entry.out_i = interpolate(taps, 1'b0, longint'(entry.mu));
@@ -298,14 +298,13 @@ module farrow_tb;
     rst_qtr_n = 1'b1;
     repeat (3) @(posedge clk_core);
     running = 1'b1;
-    wait (slot == SLOTS);
-    repeat (12) @(posedge clk_core);
+    wait (slot == SLOTS + 3);
     if (stretch_share < 100 && stretches < SLOTS / (2 * stretch_share)) begin
       $display("only %0d stretched slots", stretches);
       errors++;
     end
     for (int taps = FIRST_TAPS; taps <= LAST_TAPS; taps++) begin
-      if (pushed[taps] - outputs_seen[taps] > 1 || outputs_seen[taps] < SLOTS / 2) begin
+      if (pushed[taps] != outputs_seen[taps] || outputs_seen[taps] < SLOTS / 2) begin
         $display("taps %0d: %0d outputs seen, %0d still expected", taps, outputs_seen[taps], pushed[taps] - outputs_seen[taps]);
         errors++;
       end
