@@ -111,11 +111,22 @@ $(ABSTRACT_FILES) &: $(call RESULTS,$(PARTITION))/3_place.odb
 
 FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 
-# Floorplan and scan targets of a placed level
-.PHONY: check-floorplan
-check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) $(FLOW_BUILD)/$(PARTITION)/$(PARTITION).placed.def
-	$(PYTHON) scripts/check_floorplan.py --level $(TOP) $(FLOW_BUILD)/$(TOP)/$(TOP).placed.def
+# Floorplan and scan targets of the placed levels
+CHECK_LEFS = $(foreach lef,$(KIT_LEFS) $(SRAM_LEFS) $(ABSTRACT)/$(PARTITION).lef,--lef $(lef))
+PLACED_PARTITION := $(FLOW_BUILD)/$(PARTITION)/$(PARTITION).placed.def
+PLACED_TOP := $(FLOW_BUILD)/$(TOP)/$(TOP).placed.def
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: $(PLACED_PARTITION) $(PLACED_TOP)
+	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) $(CHECK_LEFS) $(PLACED_PARTITION)
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP) $(CHECK_LEFS) --partition-def $(PLACED_PARTITION) $(PLACED_TOP)
+
+# The check must fail on a partition whose front-end pin was moved to the east edge
+check-floorplan-case: $(PLACED_PARTITION)
+	mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/floorplan_pin_moved/make_case.py $< $(FLOW_BUILD)/cases/pin_moved.def
+	! $(PYTHON) scripts/check_floorplan.py --level $(PARTITION) $(CHECK_LEFS) $(FLOW_BUILD)/cases/pin_moved.def \
+	    > $(FLOW_BUILD)/cases/pin_moved.log
+	grep 'FAIL  pins on their planned edges: fe_i\[0\] on E' $(FLOW_BUILD)/cases/pin_moved.log
 
 
 # ---------------------------------------------------------------------------------------------
