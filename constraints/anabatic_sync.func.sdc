@@ -7,9 +7,9 @@ create_clock -name clk_cfg -period 40.0 -waveform {0 20.0} [get_ports clk_cfg]
 # The divided clocks are defined on the divider's clock buffers; both rise with clk_core on the
 # aligned edge.
 create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
-    [get_pins u_divider.u_half_buf/X]
+    [get_pins u_clock_divider.u_half_buf/X]
 create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 \
-    [get_pins u_divider.u_qtr_buf/X]
+    [get_pins u_clock_divider.u_qtr_buf/X]
 
 # Test controls
 # Test mode is off in functional operation: the clock muxes pass the divided clocks and the reset
