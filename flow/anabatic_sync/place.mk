@@ -4,7 +4,7 @@
 export SCAN_CHAIN_TABLE = $(CONSTRAINTS_DIR)/anabatic_sync.chains.sdc
 export SCAN_CHAIN_LIST = top_scan_chains
 export SCAN_FIRST_PORT = 32
-export SCAN_SYNC_FIRST = *.first*
+export SCAN_SYNC_FIRST = *_sync.stage1*
 
 # Global placement
 export PLACE_DENSITY = 0.65
