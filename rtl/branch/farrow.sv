@@ -4,8 +4,8 @@
 // phase 0. In the four core cycles that follow, one multiply-add array computes the cubic
 // sub-filters v3, v2, v1 and v0 in that order, the coefficient set following the slot phase, and
 // a repeated phase 3 of a stretched slot is passed over. The sub-filters stream into a Horner
-// stage with one multiplier per component, whose last step loads the output in the first phase 3
-// cycle of the next slot.
+// stage with one multiplier per component, whose last step loads the output on the edge that
+// starts phase 3 of the next slot.
 module farrow
   import farrow_coeffs_pkg::*;
 #(
