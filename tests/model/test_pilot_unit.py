@@ -1,0 +1,178 @@
+import math
+
+import pytest
+
+from model.config import Conf
+from model.cordic import vector
+from model.peak_search import cp_angle, reference_step
+from model.pilot_unit import (FLAG_CLOSED_BY_NEXT, FLAG_MISMATCH, FLAG_MOVED, FLAG_NO_PREVIOUS,
+                              PilotUnit)
+
+MODES = {45: (0, 1704), 89: (1, 3408), 177: (2, 6816)}
+
+
+def pilot_set(count):
+    mode, last = MODES[count]
+    indices = [round(j * last / (count - 1)) for j in range(count)]
+    conf = Conf(fft_mode=mode, guard=3, k0=round(2 * sum(indices) / count), last_index=last)
+    return conf, indices
+
+
+def values(indices, turns, amplitude=1000):
+    """Pilot samples with the given phase of every carrier, in turns."""
+    return [(k, round(amplitude * math.cos(2 * math.pi * turns(k))),
+             round(amplitude * math.sin(2 * math.pi * turns(k)))) for k in indices]
+
+
+def send(unit, pilots):
+    reports = []
+    for index, value_i, value_q in pilots:
+        reports += unit.pilot(index, value_i, value_q)
+    return reports
+
+
+def run_symbols(conf, indices, symbols, turns, ref=0, drop=None):
+    unit = PilotUnit(conf)
+    reports = []
+    for symbol in range(symbols):
+        unit.window_start(False, ref)
+        pilots = values(indices, lambda k: turns(k, symbol))
+        if drop and symbol in drop:
+            pilots = [p for p in pilots if p[0] not in drop[symbol]]
+        reports += send(unit, pilots)
+    return unit, reports
+
+
+def test_unwrap_uses_ref_from_the_cp_angle():
+    # 0.45 carrier spacing in 8K with G = N/4: the CP angle is 0.45 turn and the pilot step
+    # 0.5625 turn, which wraps to -0.4375 turn without the reference.
+    conf, indices = pilot_set(177)
+    offset = 0.45
+    step = offset * (conf.useful + conf.guard_length) / conf.useful
+    angle = cp_angle(round(3e5 * math.cos(2 * math.pi * offset)),
+                     round(3e5 * math.sin(2 * math.pi * offset)))
+    ref = reference_step(angle, conf.guard)
+    assert abs(ref - round(step * 65536)) <= 16
+
+    def turns(k, symbol):
+        return 0.3 * (k % 7) + step * symbol
+
+    _, reports = run_symbols(conf, indices, 3, turns, ref=ref)
+    mean_step = reports[2].phase / reports[2].count
+    assert abs(mean_step - step * 65536) <= 8
+    assert abs(reports[2].slope) <= 64 * reports[2].count * 6816
+
+    _, wrong = run_symbols(conf, indices, 3, turns, ref=0)
+    assert abs(wrong[2].phase / wrong[2].count - (step - 1) * 65536) <= 8
+
+
+@pytest.mark.parametrize("count", sorted(MODES))
+def test_sums_against_true_steps(count):
+    conf, indices = pilot_set(count)
+    drift = 0.37
+
+    def turns(k, symbol):
+        return 0.011 * k * k % 1 + 0.05 * symbol - (2 * k - conf.k0) / 2 * drift / conf.useful * symbol
+
+    _, reports = run_symbols(conf, indices, 4, turns)
+    assert [r.count for r in reports] == [count] * 4
+    assert reports[0].flags == FLAG_NO_PREVIOUS | FLAG_MISMATCH
+    assert all(r.flags == 0 for r in reports[1:])
+    steps = [round((0.05 - (2 * k - conf.k0) / 2 * drift / conf.useful) * 65536) for k in indices]
+    for report in reports[1:]:
+        assert abs(report.phase - sum(steps)) <= 6 * count
+        expected_slope = sum((2 * k - conf.k0) * s for k, s in zip(indices, steps))
+        slope_scale = sum(abs(2 * k - conf.k0) for k in indices)
+        assert abs(report.slope - expected_slope) <= 6 * slope_scale
+        assert report.checksum == sum(indices) % 65536
+    pilots = values(indices, lambda k: turns(k, 3))
+    assert reports[3].power == sum(vector(i, q)[1] ** 2 for _, i, q in pilots)
+
+
+def test_missing_last_pilot_closes_at_next_first():
+    conf, indices = pilot_set(45)
+    _, reports = run_symbols(conf, indices, 5, lambda k, s: 0.01 * s,
+                             drop={2: {indices[-1]}})
+    assert len(reports) == 5
+    assert reports[2].count == 44
+    assert reports[2].flags == FLAG_MISMATCH | FLAG_CLOSED_BY_NEXT
+    assert reports[3].flags == FLAG_MISMATCH
+    assert reports[4].flags == 0
+
+
+def test_missing_first_pilot_is_flagged():
+    conf, indices = pilot_set(89)
+    _, reports = run_symbols(conf, indices, 4, lambda k, s: 0.01 * s, drop={1: {indices[0]}})
+    assert [r.count for r in reports] == [89, 88, 89, 89]
+    assert reports[1].flags == FLAG_MISMATCH
+    assert reports[2].flags == FLAG_MISMATCH
+    assert reports[3].flags == 0
+
+
+def test_same_count_other_pilot_is_flagged_by_checksum():
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    reports = []
+    for symbol in range(3):
+        unit.window_start(False, 0)
+        chosen = list(indices)
+        if symbol == 2:
+            chosen[10] += 1
+        reports += send(unit, values(chosen, lambda k: 0.0))
+    assert reports[2].count == 45
+    assert reports[2].flags == FLAG_MISMATCH
+
+
+def test_move_flag_meets_its_own_window_after_fft_latency():
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    moves = [False, False, True, False, False, False]
+    reports = []
+    # Three windows start before the first pilots come back.
+    for window in range(3):
+        unit.window_start(moves[window], 0)
+    for window in range(3, 6):
+        reports += send(unit, values(indices, lambda k: 0.0))
+        unit.window_start(moves[window], 0)
+    reports += send(unit, values(indices, lambda k: 0.0))
+    reports += send(unit, values(indices, lambda k: 0.0))
+    reports += send(unit, values(indices, lambda k: 0.0))
+    assert [bool(r.flags & FLAG_MOVED) for r in reports] == moves
+
+
+def test_queue_overflow_and_empty_queue():
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    for _ in range(5):
+        unit.window_start(False, 0)
+    reports = send(unit, values(indices, lambda k: 0.0))
+    assert reports[0].flags & FLAG_MOVED
+    for _ in range(3):
+        reports += send(unit, values(indices, lambda k: 0.0))
+    assert [bool(r.flags & FLAG_MOVED) for r in reports] == [True, False, False, False]
+    reports += send(unit, values(indices, lambda k: 0.0))
+    assert reports[-1].flags & FLAG_MOVED
+
+
+def test_mode_change_invalidates_the_banks():
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    reports = []
+    changed = Conf(guard=1, k0=conf.k0, last_index=conf.last_index)
+    for symbol in range(4):
+        unit.window_start(False, 0, conf if symbol < 2 else changed)
+        reports += send(unit, values(indices, lambda k: 0.0))
+    assert [r.flags & FLAG_NO_PREVIOUS for r in reports] == [FLAG_NO_PREVIOUS, 0,
+                                                             FLAG_NO_PREVIOUS, 0]
+
+
+def test_index_not_above_previous_closes_the_symbol():
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    unit.window_start(False, 0)
+    unit.window_start(False, 0)
+    reports = send(unit, values(indices[:20], lambda k: 0.0))
+    reports += send(unit, values(indices[5:], lambda k: 0.0))
+    assert len(reports) == 2
+    assert reports[0].count == 20 and reports[0].flags & FLAG_CLOSED_BY_NEXT
+    assert reports[1].count == 40 and not reports[1].flags & FLAG_CLOSED_BY_NEXT
