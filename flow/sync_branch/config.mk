@@ -26,6 +26,7 @@ export CORE_AREA = 0 0 2900.16 601.02
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export SRAM_WEST_UM = 10
 export SRAM_GAP_UM = 20
 export SRAM_KEEPOUT_UM = 10
 export MACRO_PLACE_HALO = $(SRAM_KEEPOUT_UM) $(SRAM_KEEPOUT_UM)

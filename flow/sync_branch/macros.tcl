@@ -3,7 +3,8 @@
 # The SRAMs stand in one row on the core's south edge, mirrored so that their pins, which lie on
 # the bottom edge of the macro, face the logic above. From the west they are the delay-line SRAMs
 # in name order, then the pilot SRAM under the pilot unit. A keep-out covers the row, the channels
-# between the SRAMs and a margin on the pin side.
+# between the SRAMs and a margin on the pin side. The row starts a little in from the west edge, so
+# that the SRAMs' Metal5 straps end inside the outline and the supply pins stay on TopMetal1.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -22,7 +23,7 @@ if {[llength $delay_line] != 3 || [llength $pilot] != 1} {
     utl::error FLW 910 "expected three delay-line SRAMs and one pilot SRAM, found $delay_line and $pilot"
 }
 
-set x [$core xMin]
+set x [expr {[$core xMin] + [ord::microns_to_dbu $::env(SRAM_WEST_UM)]}]
 set top [$core yMin]
 foreach name [concat $delay_line $pilot] {
     set inst [$block findInst $name]
