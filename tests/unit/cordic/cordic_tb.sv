@@ -1,6 +1,11 @@
 // Unit bench for cordic_vector: pipelined result against the iteration written out plainly
 module cordic_tb;
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import cordic_reference_pkg::*;
+
     localparam int ITERATIONS_PER_STAGE = 5;
     localparam int LATENCY = (14 + ITERATIONS_PER_STAGE - 1) / ITERATIONS_PER_STAGE;
     localparam int RANDOM_VECTORS = 20000;
@@ -28,38 +33,6 @@ module cordic_tb;
     initial clk = 1'b0;
     always #5 clk = ~clk;
 
-    function automatic logic [23:0] reference(input logic signed [11:0] i_value, input logic signed [11:0] q_value);
-        int x;
-        int y;
-        int z;
-        int x_next;
-        int angle [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
-        int scaled;
-        x = int'(i_value) * 4;
-        y = int'(q_value) * 4;
-        z = 0;
-        if (x < 0) begin
-            x = -x;
-            y = -y;
-            z = 32768;
-        end
-        for (int i = 0; i < 14; i++) begin
-            if (y >= 0) begin
-                x_next = x + (y >>> i);
-                y = y - (x >>> i);
-                z = z + angle[i];
-            end else begin
-                x_next = x - (y >>> i);
-                y = y + (x >>> i);
-                z = z - angle[i];
-            end
-            x = x_next;
-        end
-        scaled = x >>> 7;
-        if (scaled > 255) scaled = 255;
-        return {z[15:0], scaled[7:0]};
-    endfunction
-
     logic [23:0] expected [$];
     int checked;
     int errors;
@@ -80,7 +53,7 @@ module cordic_tb;
         valid_in <= 1'b1;
         x_in <= i_value;
         y_in <= q_value;
-        expected.push_back(reference(i_value, q_value));
+        expected.push_back(cordic_reference(i_value, q_value));
         @(posedge clk);
         valid_in <= 1'b0;
     endtask

@@ -1,6 +1,9 @@
 // Unit bench for cp_correlator with the configuration shadow, against the moving-sum recurrence
 module correlator_tb;
 
+    timeunit 1ns;
+    timeprecision 1ps;
+
     logic        clk_half;
     logic        rst_half_n;
     logic        in_valid;
@@ -81,6 +84,12 @@ module correlator_tb;
 
     initial clk_half = 1'b0;
     always #7.8125 clk_half = ~clk_half;
+
+    // Inputs change 1 ns after an edge, clear of the clock-gate latches
+    task automatic next_cycle();
+        @(posedge clk_half);
+        #1;
+    endtask
 
     // Reference state
     int model_mode;
@@ -201,12 +210,12 @@ module correlator_tb;
         in_start <= start;
         in_flag <= flag;
         if (keep) model_sample(i_value, q_value, flag, start);
-        @(posedge clk_half);
+        next_cycle();
         in_valid <= 1'b0;
         in_start <= 1'b0;
         in_i <= 12'($urandom);
         in_q <= 12'($urandom);
-        repeat (gap - 1) @(posedge clk_half);
+        repeat (gap - 1) next_cycle();
     endtask
 
     // A window of kept samples, the first one marked, each kept sample followed by a skipped one
@@ -239,9 +248,9 @@ module correlator_tb;
         checked = 0;
         errors = 0;
         full_seen = 0;
-        repeat (4) @(posedge clk_half);
+        repeat (4) next_cycle();
         rst_half_n <= 1'b1;
-        repeat (3) @(posedge clk_half);
+        repeat (3) next_cycle();
 
         // 2K, guard N/32: the first stored sample starts a guard
         conf_cp_shift = 3'd0;
@@ -277,7 +286,7 @@ module correlator_tb;
         conf_fft_mode = 2'd3;
         window(8192 + 256, 1'b1);
 
-        repeat (20) @(posedge clk_half);
+        repeat (20) next_cycle();
 
         if (errors == 0 && expected.size() == 0 && checked > 50000 && full_seen > 10000) begin
             $display("checked %0d metrics, %0d full", checked, full_seen);

@@ -1,0 +1,510 @@
+// Unit bench for pilot_unit: symbols of 45, 89 and 177 pilots against a plain model of the rules
+module pilot_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import cordic_reference_pkg::*;
+
+    logic        clk_half;
+    logic        rst_half_n;
+    logic        pil_valid;
+    logic [12:0] pil_index;
+    logic [11:0] pil_i;
+    logic [11:0] pil_q;
+    logic        start_push;
+    logic        start_move;
+    logic [17:0] start_ref;
+    logic [13:0] shadow_k0;
+    logic [12:0] shadow_last_index;
+    logic        clear;
+    logic        rep_valid;
+    logic [25:0] rep_phase;
+    logic [40:0] rep_slope;
+    logic [23:0] rep_power;
+    logic [7:0]  rep_count;
+    logic [3:0]  rep_flags;
+
+    pilot_unit dut (
+        .clk_half          (clk_half),
+        .rst_half_n        (rst_half_n),
+        .scan_en           (1'b0),
+        .pil_valid         (pil_valid),
+        .pil_index         (pil_index),
+        .pil_i             (pil_i),
+        .pil_q             (pil_q),
+        .start_push        (start_push),
+        .start_move        (start_move),
+        .start_ref         (start_ref),
+        .shadow_k0         (shadow_k0),
+        .shadow_last_index (shadow_last_index),
+        .clear             (clear),
+        .rep_valid         (rep_valid),
+        .rep_phase         (rep_phase),
+        .rep_slope         (rep_slope),
+        .rep_power         (rep_power),
+        .rep_count         (rep_count),
+        .rep_flags         (rep_flags)
+    );
+
+    initial clk_half = 1'b0;
+    always #7.8125 clk_half = ~clk_half;
+
+    // Inputs change 1 ns after an edge, clear of the clock-gate latches
+    task automatic next_cycle();
+        @(posedge clk_half);
+        #1;
+    endtask
+
+    // Reference state
+    typedef struct {
+        longint phase;
+        longint slope;
+        longint power;
+        int     count;
+        int     flags;
+        bit     known;
+    } report_t;
+
+    int     memory [2][512];
+    bit     written [2][512];
+    bit     model_open;
+    int     model_previous;
+    int     model_ordinal;
+    int     model_bank;
+    bit     model_bank_valid [2];
+    int     model_count;
+    int     model_checksum;
+    int     closed_count;
+    int     closed_checksum;
+    longint sum_phase;
+    longint sum_slope;
+    longint sum_power;
+    bit     sum_known;
+    bit     empty_seen;
+    bit     overflow;
+    int     queue_ref [$];
+    bit     queue_move [$];
+    report_t expected [$];
+
+    int checked;
+    int errors;
+    int flag_seen [4];
+    int turns_seen [5];
+    int saturated_seen;
+    int latency_half_cycles;
+
+    function automatic longint wrap_signed(input longint value, input int bits);
+        longint span;
+        span = longint'(1) << bits;
+        value = value % span;
+        if (value < 0) value += span;
+        if (value >= span / 2) value -= span;
+        return value;
+    endfunction
+
+    task automatic model_close(input bit by_next);
+        report_t report;
+        int other;
+        other = 1 - model_bank;
+        report.phase = wrap_signed(sum_phase, 26);
+        report.slope = wrap_signed(sum_slope, 41);
+        report.power = sum_power % (longint'(1) << 24);
+        report.count = model_count % 256;
+        report.known = sum_known;
+        report.flags = 0;
+        if (!model_bank_valid[other]) report.flags |= 1;
+        if (model_count % 256 != closed_count || model_checksum != closed_checksum) report.flags |= 2;
+        if (empty_seen || queue_ref.size() == 0 || overflow) report.flags |= 4;
+        else if (queue_move[0]) report.flags |= 4;
+        if (by_next) report.flags |= 8;
+        expected.push_back(report);
+        closed_count = model_count % 256;
+        closed_checksum = model_checksum;
+        model_bank_valid[model_bank] = 1'b1;
+        if (queue_ref.size() != 0) begin
+            void'(queue_ref.pop_front());
+            void'(queue_move.pop_front());
+        end
+        overflow = 1'b0;
+        model_open = 1'b0;
+        model_bank = other;
+        sum_phase = 0;
+        sum_slope = 0;
+        sum_power = 0;
+        sum_known = 1'b1;
+        model_count = 0;
+        model_checksum = 0;
+        empty_seen = 1'b0;
+    endtask
+
+    task automatic model_pilot(input int index, input logic [11:0] i_value, input logic [11:0] q_value);
+        logic [23:0] cordic;
+        int phase;
+        int magnitude;
+        int previous_phase;
+        int step;
+        int reference;
+        int turns;
+        longint unwrapped;
+        if (model_open && index <= model_previous) model_close(1'b1);
+        if (!model_open) begin
+            model_open = 1'b1;
+            model_ordinal = 0;
+        end
+        cordic = cordic_reference(i_value, q_value);
+        phase = cordic[23:8];
+        magnitude = cordic[7:0];
+        if (queue_ref.size() == 0) begin
+            reference = 0;
+            empty_seen = 1'b1;
+        end else begin
+            reference = queue_ref[0];
+        end
+        previous_phase = memory[1 - model_bank][model_ordinal % 512];
+        if (!written[1 - model_bank][model_ordinal % 512]) sum_known = 1'b0;
+        memory[model_bank][model_ordinal % 512] = phase;
+        written[model_bank][model_ordinal % 512] = 1'b1;
+        step = int'(wrap_signed(phase - previous_phase, 16));
+        turns = (reference - step + 32768) >>> 16;
+        unwrapped = step + 65536 * turns;
+        turns_seen[turns + 2]++;
+        if (unwrapped > 131071 || unwrapped < -131072) saturated_seen++;
+        if (unwrapped > 131071) unwrapped = 131071;
+        if (unwrapped < -131072) unwrapped = -131072;
+        sum_phase += unwrapped;
+        sum_slope += unwrapped * (2 * index - int'(shadow_k0));
+        sum_power += magnitude * magnitude;
+        model_count++;
+        model_checksum = (model_checksum + index) % 65536;
+        model_previous = index;
+        model_ordinal++;
+        if (index == int'(shadow_last_index)) model_close(1'b0);
+    endtask
+
+    task automatic model_push(input bit move, input int reference);
+        if (queue_ref.size() == 4) begin
+            overflow = 1'b1;
+        end else begin
+            queue_ref.push_back(reference);
+            queue_move.push_back(move);
+        end
+    endtask
+
+    // Report check
+    always @(posedge clk_half) begin
+        if (rep_valid) begin
+            report_t want;
+            if (expected.size() == 0) begin
+                errors++;
+                $display("report without a close at %0t", $time);
+            end else begin
+                want = expected.pop_front();
+                if (rep_count != 8'(want.count) || rep_flags != 4'(want.flags)) begin
+                    errors++;
+                    $display("report at %0t: count %0d flags %b, expected %0d %b", $time, rep_count, rep_flags, want.count, 4'(want.flags));
+                end
+                if (want.known && (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power))) begin
+                    errors++;
+                    $display("report at %0t: sums %0d %0d %0d, expected %0d %0d %0d", $time,
+                             $signed(rep_phase), $signed(rep_slope), rep_power, want.phase, want.slope, want.power);
+                end
+                for (int f = 0; f < 4; f++) if (rep_flags[f]) flag_seen[f]++;
+            end
+            checked++;
+        end
+    end
+
+    // The write queue must never be full when a pair arrives
+    int double_close_seen;
+
+    always @(posedge clk_half) begin
+        if (rst_half_n && dut.second_pending) double_close_seen++;
+        if (rst_half_n && dut.write_push && !dut.write_accept) begin
+            errors++;
+            $display("write queue overflow at %0t", $time);
+        end
+    end
+
+    // Pilot sets: ascending indices with the mode's last index, fixed for all symbols of a mode
+    int pilot_set [$];
+    int symbol_number;
+    int phase_offset [$];
+    int steady_i [$];
+    int steady_q [$];
+
+    task automatic make_set(input int count, input int last_index);
+        int index;
+        pilot_set.delete();
+        phase_offset.delete();
+        steady_i.delete();
+        steady_q.delete();
+        for (int p = 0; p < count; p++) begin
+            steady_i.push_back($urandom_range(0, 3000) - 1500);
+            steady_q.push_back($urandom_range(0, 3000) - 1500);
+        end
+        index = 0;
+        for (int p = 0; p < count - 1; p++) begin
+            pilot_set.push_back(index);
+            phase_offset.push_back($urandom_range(0, 65535));
+            index += $urandom_range(1, 2 * last_index / count);
+            if (index > last_index - (count - p - 1)) index = last_index - (count - p - 1);
+        end
+        pilot_set.push_back(last_index);
+        phase_offset.push_back($urandom_range(0, 65535));
+    endtask
+
+    // One pilot: the carrier turns by a common step each symbol plus a step that grows with k
+    task automatic send_pilot(input int p, input int common_step, input int slope_step);
+        real angle;
+        real amplitude;
+        int i_value;
+        int q_value;
+        angle = 2.0 * 3.14159265358979 * (real'(phase_offset[p]) + real'(symbol_number) * (real'(common_step) + real'(slope_step) * real'(pilot_set[p]) / 1024.0)) / 65536.0;
+        amplitude = real'($urandom_range(200, 2000));
+        i_value = $rtoi(amplitude * $cos(angle)) + $urandom_range(0, 20) - 10;
+        q_value = $rtoi(amplitude * $sin(angle)) + $urandom_range(0, 20) - 10;
+        pil_valid <= 1'b1;
+        pil_index <= 13'(pilot_set[p]);
+        pil_i <= 12'(i_value);
+        pil_q <= 12'(q_value);
+        model_pilot(pilot_set[p], 12'(i_value), 12'(q_value));
+        next_cycle();
+        pil_valid <= 1'b0;
+        pil_index <= 13'($urandom);
+        pil_i <= 12'($urandom);
+        pil_q <= 12'($urandom);
+    endtask
+
+    task automatic send_stray(input int index);
+        pil_valid <= 1'b1;
+        pil_index <= 13'(index);
+        pil_i <= 12'(500);
+        pil_q <= 12'(-300);
+        model_pilot(index, 12'(500), 12'(-300));
+        next_cycle();
+        pil_valid <= 1'b0;
+    endtask
+
+    // A symbol that repeats the previous one exactly, so every step is zero
+    task automatic steady_symbol();
+        for (int p = 0; p < pilot_set.size(); p++) begin
+            pil_valid <= 1'b1;
+            pil_index <= 13'(pilot_set[p]);
+            pil_i <= 12'(steady_i[p]);
+            pil_q <= 12'(steady_q[p]);
+            model_pilot(pilot_set[p], 12'(steady_i[p]), 12'(steady_q[p]));
+            next_cycle();
+        end
+        pil_valid <= 1'b0;
+        symbol_number++;
+        idle(8);
+    endtask
+
+    task automatic idle(input int cycles);
+        repeat (cycles) next_cycle();
+    endtask
+
+    task automatic push(input bit move, input int reference);
+        start_push <= 1'b1;
+        start_move <= move;
+        start_ref <= 18'(reference);
+        model_push(move, reference);
+        next_cycle();
+        start_push <= 1'b0;
+        start_move <= 1'b0;
+        start_ref <= 18'($urandom);
+    endtask
+
+    // A symbol: pilots back to back or with random gaps, some dropped, then the idle gap
+    task automatic symbol(input int gap_max, input int drop_first, input int drop_last, input int common_step, input int slope_step);
+        for (int p = 0; p < pilot_set.size(); p++) begin
+            if ((p == 0 && drop_first != 0) || (p == pilot_set.size() - 1 && drop_last != 0)) continue;
+            send_pilot(p, common_step, slope_step);
+            if (gap_max > 0) idle($urandom_range(0, gap_max));
+        end
+        symbol_number++;
+        idle(8);
+    endtask
+
+    // The last pilot's latency to rep_valid, in clk_half cycles from its port capture edge
+    task automatic measure_latency();
+        int p;
+        p = pilot_set.size() - 1;
+        send_pilot(p, 0, 0);
+        latency_half_cycles = 0;
+        while (latency_half_cycles < 20) begin
+            @(posedge clk_half);
+            #1;
+            latency_half_cycles++;
+            if (rep_valid) break;
+        end
+    endtask
+
+    initial begin
+        int modes [3] = '{45, 89, 177};
+        int lasts [3] = '{1704, 3408, 6816};
+        int k0s [3] = '{1704, 3408, 6816};
+        int references [4] = '{70000, 131071, -131072, -50000};
+        rst_half_n = 1'b0;
+        pil_valid = 1'b0;
+        pil_index = '0;
+        pil_i = '0;
+        pil_q = '0;
+        start_push = 1'b0;
+        start_move = 1'b0;
+        start_ref = '0;
+        clear = 1'b0;
+        model_open = 1'b0;
+        model_previous = 0;
+        model_bank = 0;
+        model_bank_valid = '{1'b0, 1'b0};
+        model_count = 0;
+        model_checksum = 0;
+        closed_count = 0;
+        closed_checksum = 0;
+        sum_phase = 0;
+        sum_slope = 0;
+        sum_power = 0;
+        sum_known = 1'b1;
+        empty_seen = 1'b0;
+        overflow = 1'b0;
+        checked = 0;
+        errors = 0;
+        symbol_number = 0;
+        saturated_seen = 0;
+        double_close_seen = 0;
+        for (int b = 0; b < 2; b++) for (int w = 0; w < 512; w++) written[b][w] = 1'b0;
+        repeat (4) next_cycle();
+        rst_half_n <= 1'b1;
+        idle(3);
+
+        for (int mode = 0; mode < 3; mode++) begin
+            shadow_k0 = 14'(k0s[mode]);
+            shadow_last_index = 13'(lasts[mode]);
+            make_set(modes[mode], lasts[mode]);
+            clear <= 1'b1;
+            model_bank_valid = '{1'b0, 1'b0};
+            idle(1);
+            clear <= 1'b0;
+            idle(2);
+
+            // Back to back with the eight-cycle gap, two windows ahead in the queue
+            push(1'b0, 300);
+            idle(3);
+            push(1'b0, 300);
+            idle(3);
+            for (int n = 0; n < 5; n++) begin
+                symbol(0, 0, 0, 300, 7);
+                push(1'b0, 300);
+                idle(3);
+            end
+
+            // Random gaps, steps near half a turn and references that need two turns
+            for (int n = 0; n < 4; n++) begin
+                symbol(3, 0, 0, 32000 + 200 * n, 30);
+                push(n == 1, references[n]);
+                idle(3);
+            end
+
+            // Dropped first pilot, then dropped last pilot back to back with the next symbol
+            symbol(0, 1, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            symbol(0, 0, 1, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+
+            // Mode change in mid-symbol
+            for (int p = 0; p < 10; p++) send_pilot(p, 300, 7);
+            idle(3);
+            clear <= 1'b1;
+            model_bank_valid = '{1'b0, 1'b0};
+            idle(1);
+            clear <= 1'b0;
+            idle(3);
+            for (int p = 10; p < pilot_set.size(); p++) send_pilot(p, 300, 7);
+            symbol_number++;
+            idle(8);
+            push(1'b0, 300);
+            idle(3);
+
+            // A stray index above the last one keeps the symbol open, so the last pilot alone
+            // then closes it and itself: two reports from one pilot
+            for (int p = 0; p < pilot_set.size() - 1; p++) send_pilot(p, 300, 7);
+            send_stray(pilot_set[pilot_set.size() - 1] + 5);
+            symbol_number++;
+            idle(8);
+            push(1'b0, 300);
+            idle(3);
+            send_pilot(pilot_set.size() - 1, 300, 7);
+            idle(10);
+            push(1'b0, 300);
+            idle(3);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+
+            // Queue overflow, then drained to empty
+            push(1'b0, 300);
+            idle(3);
+            push(1'b0, 300);
+            idle(3);
+            push(1'b0, 300);
+            idle(3);
+            for (int n = 0; n < 7; n++) symbol(1, 0, 0, 300, 7);
+
+            // Latency of a one-pilot symbol's report
+            measure_latency();
+            idle(10);
+
+            // Zero steps against references at the rounding and saturation boundaries
+            push(1'b0, 300);
+            idle(3);
+            push(1'b0, -32768);
+            idle(3);
+            push(1'b0, 32768);
+            idle(3);
+            steady_symbol();
+            push(1'b0, 131071);
+            idle(3);
+            steady_symbol();
+            push(1'b0, -131072);
+            idle(3);
+            steady_symbol();
+            push(1'b0, 300);
+            idle(3);
+            steady_symbol();
+            steady_symbol();
+        end
+
+        idle(20);
+        if (latency_half_cycles != 5) begin
+            errors++;
+            $display("latency %0d clk_half cycles, expected 5", latency_half_cycles);
+        end
+        $display("reports %0d, flags seen %0d %0d %0d %0d, turns seen %0d %0d %0d %0d %0d, saturated %0d, double closes %0d, latency %0d",
+                 checked, flag_seen[0], flag_seen[1], flag_seen[2], flag_seen[3],
+                 turns_seen[0], turns_seen[1], turns_seen[2], turns_seen[3], turns_seen[4], saturated_seen, double_close_seen, latency_half_cycles);
+        if (errors == 0 && expected.size() == 0 && checked >= 90 && flag_seen[0] >= 6 && flag_seen[1] >= 9 && flag_seen[2] >= 6 && flag_seen[3] >= 6) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors, %0d reports left", errors, expected.size());
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+    initial begin
+        #100ms;
+        $display("BENCH FAIL: watchdog");
+        $finish;
+    end
+
+endmodule
