@@ -37,10 +37,11 @@ module control_crossing (
     assign quiet_edge = (phase_next != 2'd0);
     assign sample_edge = (phase_next == 2'd1);
 
-    // Loop and reference words
+    // Loop and reference words, with the gate open during reset so that the reset value also
+    // arrives on a clock edge
     clock_gate u_cross_gate (
         .clk         (clk_core),
-        .enable      (quiet_edge),
+        .enable      (quiet_edge | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (cross_clk)
     );

@@ -56,9 +56,10 @@ module estimate_output (
         end
     end
 
+    // The gates stay open during reset, so that the reset value also arrives on a clock edge
     clock_gate u_word_gate (
         .clk         (clk_qtr),
-        .enable      (word_enable),
+        .enable      (word_enable | ~rst_qtr_n),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
@@ -75,7 +76,7 @@ module estimate_output (
 
     clock_gate u_rate_gate (
         .clk         (clk_qtr),
-        .enable      (request),
+        .enable      (request | ~rst_qtr_n),
         .test_enable (scan_en),
         .gated_clk   (rate_clk)
     );

@@ -15,9 +15,10 @@ module event_counter (
     logic        low_clk;
     logic        high_clk;
 
+    // The gates stay open during reset, so that the reset value also arrives on a clock edge
     clock_gate u_low_gate (
         .clk         (clk_core),
-        .enable      (event_pulse),
+        .enable      (event_pulse | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
     );
@@ -40,7 +41,7 @@ module event_counter (
 
     clock_gate u_high_gate (
         .clk         (clk_core),
-        .enable      (carry),
+        .enable      (carry | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
     );

@@ -62,6 +62,7 @@ module register_file (
 
     localparam logic [31:0] IDENTITY = 32'h414E_5331;
 
+    logic        in_reset;
     logic        write_strobe;
     logic        write_ctrl;
     logic        write_mode;
@@ -94,6 +95,10 @@ module register_file (
     logic [31:0] skip_count;
     logic [15:0] move_count;
 
+    // Clock gates stay open during reset, so that every register also takes its reset value on a
+    // clock edge, whatever state it starts from.
+    assign in_reset = ~rst_n;
+
     // Write decode
     assign write_strobe = execute & held_write;
     assign write_ctrl = write_strobe & (held_address == ADDRESS_CTRL);
@@ -123,7 +128,7 @@ module register_file (
     // MODE
     clock_gate u_mode_gate (
         .clk         (clk_core),
-        .enable      (write_mode),
+        .enable      (write_mode | in_reset),
         .test_enable (scan_en),
         .gated_clk   (mode_clk)
     );
@@ -143,7 +148,7 @@ module register_file (
     // PILOT
     clock_gate u_pilot_gate (
         .clk         (clk_core),
-        .enable      (write_pilot),
+        .enable      (write_pilot | in_reset),
         .test_enable (scan_en),
         .gated_clk   (pilot_clk)
     );
@@ -162,7 +167,7 @@ module register_file (
     // FREQ_GAIN and RATE_GAIN, kept as KI_S, KI_M, KP_S, KP_M
     clock_gate u_freq_gain_gate (
         .clk         (clk_core),
-        .enable      (write_freq_gain),
+        .enable      (write_freq_gain | in_reset),
         .test_enable (scan_en),
         .gated_clk   (freq_gain_clk)
     );
@@ -177,7 +182,7 @@ module register_file (
 
     clock_gate u_rate_gain_gate (
         .clk         (clk_core),
-        .enable      (write_rate_gain),
+        .enable      (write_rate_gain | in_reset),
         .test_enable (scan_en),
         .gated_clk   (rate_gain_clk)
     );
@@ -196,7 +201,7 @@ module register_file (
     // Thresholds and limits
     clock_gate u_power_min_gate (
         .clk         (clk_core),
-        .enable      (write_power_min),
+        .enable      (write_power_min | in_reset),
         .test_enable (scan_en),
         .gated_clk   (power_min_clk)
     );
@@ -211,7 +216,7 @@ module register_file (
 
     clock_gate u_total_min_gate (
         .clk         (clk_core),
-        .enable      (write_total_min),
+        .enable      (write_total_min | in_reset),
         .test_enable (scan_en),
         .gated_clk   (total_min_clk)
     );
@@ -226,7 +231,7 @@ module register_file (
 
     clock_gate u_step_range_gate (
         .clk         (clk_core),
-        .enable      (write_step_range),
+        .enable      (write_step_range | in_reset),
         .test_enable (scan_en),
         .gated_clk   (step_range_clk)
     );
@@ -241,7 +246,7 @@ module register_file (
 
     clock_gate u_window_gate (
         .clk         (clk_core),
-        .enable      (write_window),
+        .enable      (write_window | in_reset),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
@@ -307,7 +312,7 @@ module register_file (
 
     clock_gate u_moves_gate (
         .clk         (clk_core),
-        .enable      (move_req),
+        .enable      (move_req | in_reset),
         .test_enable (scan_en),
         .gated_clk   (moves_clk)
     );

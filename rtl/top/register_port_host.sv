@@ -122,10 +122,10 @@ module register_port_host (
         held_data <= cfg_wdata;
     end
 
-    // Read data, taken once done is seen
+    // Read data, taken once done is seen; the gate is open during reset too
     clock_gate u_read_gate (
         .clk         (clk_cfg),
-        .enable      (capture_read),
+        .enable      (capture_read | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );

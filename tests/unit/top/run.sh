@@ -1,0 +1,41 @@
+#!/bin/sh
+# Unit tests of the top's control logic in the simulator: run.sh [seed] [bench ...]
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/unit/top}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+seed=${1:-1}
+[ $# -gt 0 ] && shift
+benches=${*:-"clock_divider_tb reset_control_tb register_port_tb accumulators_tb"}
+mkdir -p "$build"
+
+common="$root/rtl/common/clock_gate.sv $root/rtl/common/sync_2ff.sv $root/rtl/common/reset_sync.sv"
+top="$root/rtl/top"
+cell_models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
+
+for bench in $benches; do
+  case $bench in
+    clock_divider_tb)
+      files="$top/clock_divider.sv $top/slot_phase_generator.sv" ;;
+    reset_control_tb)
+      files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/reset_control.sv" ;;
+    register_port_tb)
+      files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/reset_control.sv \
+             $top/register_port_host.sv $top/register_port_core.sv $top/register_file.sv $top/event_counter.sv" ;;
+    accumulators_tb)
+      files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/control_crossing.sv \
+             $top/slot_accumulators.sv $top/window_counter.sv $top/broadcast_launch.sv $top/estimate_output.sv" ;;
+    *)
+      echo "unknown bench $bench"; exit 1 ;;
+  esac
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 3 \
+    --x-assign unique --x-initial unique \
+    --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
+    $common $cell_models $files "$root/tests/unit/top/$bench.sv" > "$build/$bench.log" 2>&1 \
+    || { cat "$build/$bench.log"; exit 1; }
+  "$build/$bench/$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/$bench.out"
+  if grep -q "%Error\|^FAIL" "$build/$bench.out" || ! grep -q "^PASS $bench" "$build/$bench.out"; then
+    echo "$bench failed"
+    exit 1
+  fi
+done
