@@ -28,6 +28,8 @@ def rotate(x, y, angle):
 
 def vector(i, q):
     """Phase (unsigned 16-bit turn) and 8-bit magnitude of a 12-bit sample."""
+    if not (-2048 <= i < 2048 and -2048 <= q < 2048):
+        raise ValueError("vectoring CORDIC input outside 12 bits")
     x, y = 4 * i, 4 * q
     z = 0
     if x < 0:
@@ -42,6 +44,8 @@ def vector(i, q):
 
 def derotate(i, q, phase, mu, freq):
     """Rotate a Farrow output by minus the NCO phase at its own instant."""
+    if not (-2048 <= i < 2048 and -2048 <= q < 2048):
+        raise ValueError("derotator input outside 12 bits")
     theta = (phase - ((mu * freq) >> 16)) & 0xFFFF
     x, y = rotate(4 * i, 4 * q, -theta)
     out_i = sat((x * GAIN_CORRECTION + (1 << 13)) >> 14, 12)

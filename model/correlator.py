@@ -5,6 +5,7 @@ from collections import deque
 from .arith import sat, wrap
 
 SUM_BITS = 20
+LINE_SLOTS = 12288
 
 
 def quantize(value, cp_shift):
@@ -20,6 +21,9 @@ def product(current, delayed):
 
 class Correlator:
     def __init__(self, conf):
+        # The delay line keeps its contents through a reset or a mode change, as the SRAMs
+        # do. None marks a slot never written since power-up.
+        self.history = deque([None] * LINE_SLOTS, maxlen=LINE_SLOTS)
         self.configure(conf)
 
     def configure(self, conf):
@@ -30,7 +34,6 @@ class Correlator:
 
     def clear(self):
         self.count = 0
-        self.history = deque(maxlen=self.useful + self.guard + 1)
         self.sum_i = 0
         self.sum_q = 0
 

@@ -50,11 +50,17 @@ def test_quantizer():
 @pytest.mark.parametrize("guard_code", [0, 3])
 @pytest.mark.parametrize("offset_fraction", [0.0, 0.01, 0.5, 0.99])
 def test_sum_holds_only_added_terms(guard_code, offset_fraction):
+    # The delay line still holds an earlier stream when the unit is cleared, so a sum that
+    # adds or subtracts a term before its time picks up that stream.
     conf = Conf(fft_mode=0, guard=guard_code)
     useful, guard = conf.useful, conf.guard_length
     offset = int(offset_fraction * (useful + guard))
-    samples = ofdm_stream(useful, guard, 3, offset, seed=guard_code * 100 + offset)
     correlator = Correlator(conf)
+    for value_i, value_q in ofdm_stream(useful, guard, 2, 77, seed=1):
+        correlator.sample(int(value_i), int(value_q))
+    correlator.clear()
+
+    samples = ofdm_stream(useful, guard, 3, offset, seed=guard_code * 100 + offset)
     expected = direct_sums(samples, conf)
     for n, (value_i, value_q) in enumerate(samples):
         sum_i, sum_q, full = correlator.sample(int(value_i), int(value_q))
