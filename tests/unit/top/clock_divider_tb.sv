@@ -272,7 +272,6 @@ module clock_divider_tb;
       if (clk_half !== 1'b0 || clk_qtr !== 1'b0)
         fail("shift mode does not pass clk_core");
     end
-    scan_mode = 1'b0;
 
     $display("checks %0d, syncs in phase %0d, out of phase from (1,1) %0d, (0,1) %0d, (1,0) %0d",
              checks, in_phase, out_of_phase[0], out_of_phase[1], out_of_phase[2]);

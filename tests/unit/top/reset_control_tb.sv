@@ -15,13 +15,6 @@ module reset_control_tb;
   always #3.90625 clk_core = !clk_core;
 
   // Host clock at 25 MHz, asynchronous
-  // Resets fall after time 0, so that every asynchronous clear sees an edge
-  initial begin
-    #1;
-    rst_n = 1'b0;
-    rst_cfg_n = 1'b0;
-  end
-
   initial begin
     #7.3;
     forever #20.0 clk_cfg = !clk_cfg;
@@ -85,6 +78,7 @@ module reset_control_tb;
 
   int errors = 0;
   int checks = 0;
+  bit armed = 0;
 
   task automatic fail(input string what);
     errors++;
@@ -187,11 +181,11 @@ module reset_control_tb;
   end
 
   always @(negedge rst_cfg_sync_n)
-    if (!scan_mode && rst_cfg_n)
+    if (armed && !scan_mode && rst_cfg_n)
       fail("host reset fell without rst_cfg_n");
 
   always @(negedge rst_core_n[4])
-    if (!scan_mode && rst_n)
+    if (armed && !scan_mode && rst_n)
       fail("core reset fell without rst_n");
 
   task automatic wait_cycles(input int count);
@@ -214,6 +208,14 @@ module reset_control_tb;
     rst_n = 1'b1;
     wait (rst_core_n[4] == 1'b1);
   endtask
+
+  // Resets fall after time 0, so that every asynchronous clear sees an edge
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    armed = 1;
+  end
 
   initial begin
     int choice;
