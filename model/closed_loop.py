@@ -122,7 +122,7 @@ def run(args, stream=sys.stdout):
         "MODE": conf.mode_register,
         "PILOT": conf.pilot_register,
     }
-    for name in ("FREQ_GAIN", "RATE_GAIN", "POWER_MIN", "TOTAL_MIN"):
+    for name in ("CTRL", "FREQ_GAIN", "RATE_GAIN", "POWER_MIN", "TOTAL_MIN"):
         value = getattr(args, name.lower())
         if value is not None:
             registers[name] = value
@@ -251,6 +251,7 @@ def parse(argv=None):
     parser.add_argument("--branch-gains", default="1,0.8j,-0.6,0.02")
     parser.add_argument("--skip-after-move", action="store_true",
                         help="ignore the frame after a move (not the specification's rule)")
+    parser.add_argument("--ctrl", type=lambda v: int(v, 0), help="CTRL, 7 holds the window")
     parser.add_argument("--freq-gain", type=lambda v: int(v, 0))
     parser.add_argument("--rate-gain", type=lambda v: int(v, 0))
     parser.add_argument("--power-min", type=lambda v: int(v, 0))
