@@ -77,7 +77,9 @@ module pilot_unit (
     logic [15:0] symbol_checksum;
     logic [7:0]  closed_count;
     logic [15:0] closed_checksum;
-    logic        symbol_empty_seen;
+    logic        symbol_has_entry;
+    logic        symbol_moved;
+    logic [17:0] symbol_ref;
 
     // Reference queue
     logic [18:0] queue_entry [QUEUE_DEPTH];
@@ -92,10 +94,12 @@ module pilot_unit (
     logic        pilot_bank;
     logic [7:0]  count_with_pilot;
     logic [15:0] checksum_with_pilot;
-    logic        entry_select;
-    logic        entry_missing;
+    logic        pop_before;
+    logic        new_has_entry;
+    logic [18:0] new_entry;
+    logic        pilot_has_entry;
+    logic        pilot_moved;
     logic [17:0] pilot_ref;
-    logic [18:0] selected_entry;
 
     assign close_before = pilot_valid && symbol_open && (pilot_index <= previous_index);
     assign close_after = pilot_valid && (pilot_index == shadow_last_index);
@@ -105,11 +109,15 @@ module pilot_unit (
     assign count_with_pilot = (start_new ? 8'd0 : symbol_count) + 8'd1;
     assign checksum_with_pilot = (start_new ? 16'd0 : symbol_checksum) + 16'(pilot_index);
 
-    // A pilot that closes the open symbol takes the entry after that symbol's own
-    assign entry_select = close_before;
-    assign selected_entry = entry_select ? queue_entry[1] : queue_entry[0];
-    assign entry_missing = queue_count <= 3'(entry_select);
-    assign pilot_ref = entry_missing ? 18'd0 : selected_entry[17:0];
+    // A symbol takes the queue's head when it opens and keeps it to its close. A pilot that
+    // closes the open symbol takes the entry after that symbol's own. A symbol that opened on
+    // an empty queue runs with ref 0 and pops nothing.
+    assign pop_before = close_before && symbol_has_entry;
+    assign new_entry = pop_before ? queue_entry[1] : queue_entry[0];
+    assign new_has_entry = queue_count > 3'(pop_before);
+    assign pilot_has_entry = start_new ? new_has_entry : symbol_has_entry;
+    assign pilot_moved = start_new ? new_entry[18] : symbol_moved;
+    assign pilot_ref = !pilot_has_entry ? 18'd0 : (start_new ? new_entry[17:0] : symbol_ref);
 
     // Flags of the symbol closed before this pilot
     logic [2:0]  flags_before;
@@ -117,21 +125,19 @@ module pilot_unit (
     logic [15:0] compare_checksum;
     logic [1:0]  bank_valid_after_before;
     logic [2:0]  flags_after;
-    logic        empty_seen_with_pilot;
 
     assign flags_before[0] = clear || !bank_valid[!bank];
     assign flags_before[1] = (symbol_count != closed_count) || (symbol_checksum != closed_checksum);
-    assign flags_before[2] = (queue_count == 3'd0) || queue_entry[0][18] || queue_overflow || symbol_empty_seen;
+    assign flags_before[2] = !symbol_has_entry || symbol_moved || queue_overflow;
 
     // Flags of the symbol this pilot closes, counting the close before it
     assign compare_count = close_before ? symbol_count : closed_count;
     assign compare_checksum = close_before ? symbol_checksum : closed_checksum;
     assign bank_valid_after_before = close_before ? (bank_valid | (2'd1 << bank)) : bank_valid;
-    assign empty_seen_with_pilot = (!start_new && symbol_empty_seen) || entry_missing;
 
     assign flags_after[0] = clear || !bank_valid_after_before[!pilot_bank];
     assign flags_after[1] = (count_with_pilot != compare_count) || (checksum_with_pilot != compare_checksum);
-    assign flags_after[2] = empty_seen_with_pilot || selected_entry[18] || (queue_overflow && !close_before);
+    assign flags_after[2] = !pilot_has_entry || pilot_moved || (queue_overflow && !close_before);
 
     always_ff @(posedge clk_half or negedge rst_half_n) begin
         if (!rst_half_n) begin
@@ -144,7 +150,9 @@ module pilot_unit (
             symbol_checksum <= 16'd0;
             closed_count <= 8'd0;
             closed_checksum <= 16'd0;
-            symbol_empty_seen <= 1'b0;
+            symbol_has_entry <= 1'b0;
+            symbol_moved <= 1'b0;
+            symbol_ref <= 18'd0;
         end else begin
             if (pilot_valid) begin
                 symbol_open <= !close_after;
@@ -153,7 +161,9 @@ module pilot_unit (
                 bank <= pilot_bank ^ close_after;
                 symbol_count <= count_with_pilot;
                 symbol_checksum <= checksum_with_pilot;
-                symbol_empty_seen <= empty_seen_with_pilot && !close_after;
+                symbol_has_entry <= pilot_has_entry;
+                symbol_moved <= pilot_moved;
+                symbol_ref <= pilot_ref;
                 if (close_after) begin
                     closed_count <= count_with_pilot;
                     closed_checksum <= checksum_with_pilot;
@@ -176,7 +186,7 @@ module pilot_unit (
     logic        queue_drop;
     logic [18:0] queue_shifted [QUEUE_DEPTH];
 
-    assign queue_pops = 2'((close_before && (queue_count != 3'd0)) + (close_after && !entry_missing));
+    assign queue_pops = 2'(pop_before) + 2'(close_after && pilot_has_entry);
     assign queue_remaining = queue_count - 3'(queue_pops);
     assign queue_drop = start_push && (queue_remaining == 3'(QUEUE_DEPTH));
 

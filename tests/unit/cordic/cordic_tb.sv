@@ -34,8 +34,9 @@ module cordic_tb;
     always #5 clk = ~clk;
 
     logic [23:0] expected [$];
-    int checked;
-    int errors;
+    int checked = 0;
+    int errors = 0;
+    int file_vectors = 0;
 
     always @(posedge clk) begin
         if (valid_out) begin
@@ -58,14 +59,41 @@ module cordic_tb;
         valid_in <= 1'b0;
     endtask
 
+    // The model's vectors: the plain reference must agree with them before the RTL is compared
+    task automatic apply_file(input string name);
+        int    file;
+        int    fields;
+        int    i_value;
+        int    q_value;
+        int    phase_value;
+        int    magnitude_value;
+        string line;
+        file = $fopen(name, "r");
+        if (file == 0) begin
+            $display("cannot open %s", name);
+            errors++;
+            return;
+        end
+        while ($fgets(line, file) != 0) begin
+            if (line.len() == 0 || line[0] == "#") continue;
+            fields = $sscanf(line, "%d %d %d %d", i_value, q_value, phase_value, magnitude_value);
+            if (fields != 4) continue;
+            if (cordic_reference(12'(i_value), 12'(q_value)) != {16'(phase_value), 8'(magnitude_value)}) begin
+                errors++;
+                $display("reference disagrees with the model at %0d %0d", i_value, q_value);
+            end
+            apply(12'(i_value), 12'(q_value));
+            file_vectors++;
+        end
+        $fclose(file);
+    endtask
+
     initial begin
         int latency_seen;
         rst_n = 1'b0;
         valid_in = 1'b0;
         x_in = '0;
         y_in = '0;
-        checked = 0;
-        errors = 0;
         repeat (3) @(posedge clk);
         rst_n <= 1'b1;
         @(posedge clk);
@@ -97,6 +125,9 @@ module cordic_tb;
         apply(-12'sd1, -12'sd1);
         apply(-12'sd1, 12'sd1);
 
+        // The model's vectors
+        apply_file("tests/cases/cordic_vector.txt");
+
         // Back to back random values, with gaps
         for (int n = 0; n < RANDOM_VECTORS; n++) begin
             apply(12'($urandom), 12'($urandom));
@@ -104,8 +135,8 @@ module cordic_tb;
         end
         repeat (LATENCY + 2) @(posedge clk);
 
-        if (errors == 0 && checked == RANDOM_VECTORS + 13 && expected.size() == 0) begin
-            $display("checked %0d vectors", checked);
+        if (errors == 0 && file_vectors == 3000 && checked == RANDOM_VECTORS + 13 + file_vectors && expected.size() == 0) begin
+            $display("checked %0d vectors, %0d of them from the model", checked, file_vectors);
             $display("BENCH PASS");
         end else begin
             $display("checked %0d vectors, %0d errors", checked, errors);

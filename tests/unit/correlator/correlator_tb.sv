@@ -109,9 +109,9 @@ module correlator_tb;
     } metric_t;
 
     metric_t expected [$];
-    int checked;
-    int errors;
-    int full_seen;
+    int checked = 0;
+    int errors = 0;
+    int full_seen = 0;
 
     function automatic int quantize(input logic [11:0] value, input int shift);
         int rounded;
@@ -245,9 +245,6 @@ module correlator_tb;
         model_n = 0;
         model_sum_i = 0;
         model_sum_q = 0;
-        checked = 0;
-        errors = 0;
-        full_seen = 0;
         repeat (4) next_cycle();
         rst_half_n <= 1'b1;
         repeat (3) next_cycle();

@@ -81,17 +81,19 @@ module pilot_tb;
     longint sum_slope;
     longint sum_power;
     bit     sum_known;
-    bit     empty_seen;
+    bit     has_entry;
+    bit     entry_move;
+    int     entry_ref;
     bit     overflow;
     int     queue_ref [$];
     bit     queue_move [$];
     report_t expected [$];
 
-    int checked;
-    int errors;
+    int checked = 0;
+    int errors = 0;
     int flag_seen [4];
     int turns_seen [5];
-    int saturated_seen;
+    int saturated_seen = 0;
     int latency_half_cycles;
 
     function automatic longint wrap_signed(input longint value, input int bits);
@@ -115,14 +117,13 @@ module pilot_tb;
         report.flags = 0;
         if (!model_bank_valid[other]) report.flags |= 1;
         if (model_count % 256 != closed_count || model_checksum != closed_checksum) report.flags |= 2;
-        if (empty_seen || queue_ref.size() == 0 || overflow) report.flags |= 4;
-        else if (queue_move[0]) report.flags |= 4;
+        if (!has_entry || entry_move || overflow) report.flags |= 4;
         if (by_next) report.flags |= 8;
         expected.push_back(report);
         closed_count = model_count % 256;
         closed_checksum = model_checksum;
         model_bank_valid[model_bank] = 1'b1;
-        if (queue_ref.size() != 0) begin
+        if (has_entry) begin
             void'(queue_ref.pop_front());
             void'(queue_move.pop_front());
         end
@@ -135,7 +136,6 @@ module pilot_tb;
         sum_known = 1'b1;
         model_count = 0;
         model_checksum = 0;
-        empty_seen = 1'b0;
     endtask
 
     task automatic model_pilot(input int index, input logic [11:0] i_value, input logic [11:0] q_value);
@@ -151,16 +151,14 @@ module pilot_tb;
         if (!model_open) begin
             model_open = 1'b1;
             model_ordinal = 0;
+            has_entry = queue_ref.size() != 0;
+            entry_move = has_entry ? queue_move[0] : 1'b0;
+            entry_ref = has_entry ? queue_ref[0] : 0;
         end
         cordic = cordic_reference(i_value, q_value);
         phase = cordic[23:8];
         magnitude = cordic[7:0];
-        if (queue_ref.size() == 0) begin
-            reference = 0;
-            empty_seen = 1'b1;
-        end else begin
-            reference = queue_ref[0];
-        end
+        reference = entry_ref;
         previous_phase = memory[1 - model_bank][model_ordinal % 512];
         if (!written[1 - model_bank][model_ordinal % 512]) sum_known = 1'b0;
         memory[model_bank][model_ordinal % 512] = phase;
@@ -216,7 +214,7 @@ module pilot_tb;
     end
 
     // The write queue must never be full when a pair arrives
-    int double_close_seen;
+    int double_close_seen = 0;
 
     always @(posedge clk_half) begin
         if (rst_half_n && dut.second_pending) double_close_seen++;
@@ -367,13 +365,11 @@ module pilot_tb;
         sum_slope = 0;
         sum_power = 0;
         sum_known = 1'b1;
-        empty_seen = 1'b0;
+        has_entry = 1'b0;
+        entry_move = 1'b0;
+        entry_ref = 0;
         overflow = 1'b0;
-        checked = 0;
-        errors = 0;
         symbol_number = 0;
-        saturated_seen = 0;
-        double_close_seen = 0;
         for (int b = 0; b < 2; b++) for (int w = 0; w < 512; w++) written[b][w] = 1'b0;
         repeat (4) next_cycle();
         rst_half_n <= 1'b1;
