@@ -23,7 +23,7 @@ for bench in $benches; do
       files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/reset_control.sv \
              $top/register_port_host.sv $top/register_port_core.sv $top/register_file.sv $top/event_counter.sv" ;;
     accumulators_tb)
-      files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/control_crossing.sv \
+      files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/reset_control.sv $top/control_crossing.sv \
              $top/slot_accumulators.sv $top/window_counter.sv $top/broadcast_launch.sv $top/estimate_output.sv" ;;
     *)
       echo "unknown bench $bench"; exit 1 ;;
