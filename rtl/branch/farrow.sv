@@ -130,7 +130,7 @@ module farrow
         window_i[k] <= '0;
         window_q[k] <= '0;
       end
-      window_flag <= '1;
+      window_flag <= '0;
       slot_strobe <= 1'b0;
       slot_mu <= '0;
       slot_phase <= '0;

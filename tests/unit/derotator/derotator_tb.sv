@@ -1,9 +1,10 @@
-// Derotator and FFT output stage unit test against the specification's arithmetic
+// Derotator and FFT output stage unit test against the specification's arithmetic, and against
+// the model's vectors with +vectors=FILE
 `timescale 1ns / 1ps
 
 module derotator_tb;
 
-  localparam int SLOTS = 6000;
+  int slots = 6000;
 
   // Clock and divider, with phase 3 stretched now and then
   logic clk_core = 1'b0;
@@ -160,10 +161,30 @@ module derotator_tb;
     endcase
   endfunction
 
+  // Model vectors: one output a line
+  int vector_file = 0;
+  int vector_lines = 0;
+
+  task automatic read_vector(output logic present, output int values [7]);
+    string line;
+    int    length;
+    present = 1'b0;
+    length = 1;
+    while (!present && length > 0) begin
+      length = $fgets(line, vector_file);
+      if (length > 0 && line[0] != "#")
+        present = $sscanf(line, "%d %d %d %d %d %d %d", values[0], values[1], values[2], values[3],
+                          values[4], values[5], values[6]) == 7;
+    end
+  endtask
+
   always @(posedge clk_core) begin
     expected_t entry;
+    logic      present;
+    int        values [7];
     in_valid <= 1'b0;
-    if (running && slot < SLOTS && phase == 2'd2 && $urandom_range(6) < 4) begin
+    if (running && slot < slots && inputs < (vector_file != 0 ? vector_lines : slots)
+        && phase == 2'd2 && $urandom_range(6) < 4) begin
       logic signed [11:0] sample_i;
       logic signed [11:0] sample_q;
       logic [11:0]        mu;
@@ -178,8 +199,27 @@ module derotator_tb;
       entry.keep = 1'($urandom);
       entry.start = $urandom_range(7) == 0;
       entry.flag = $urandom_range(7) == 0;
+      if (vector_file != 0) begin
+        read_vector(present, values);
+        if (!present)
+          $fatal(1, "DEROTATOR FAIL: the vectors end early");
+        sample_i = 12'(values[0]);
+        sample_q = 12'(values[1]);
+        nco_phase = 16'(values[2]);
+        mu = 12'(values[3]);
+        freq = 16'(values[4]);
+      end
       rotate(longint'(sample_i), longint'(sample_q), longint'(mu), longint'(nco_phase), longint'(freq),
              entry.out_i, entry.out_q);
+      if (vector_file != 0) begin
+        if (entry.out_i != values[5] || entry.out_q != values[6]) begin
+          $display("vector %0d: the vector gives %0d %0d, the arithmetic %0d %0d", inputs, values[5], values[6],
+                   entry.out_i, entry.out_q);
+          errors++;
+        end
+        entry.out_i = values[5];
+        entry.out_q = values[6];
+      end
       expected.push_back(entry);
       inputs++;
       in_valid <= 1'b1;
@@ -294,8 +334,24 @@ module derotator_tb;
 
   // Reset, run and report
   initial begin
+    string vector_name;
+    logic  present;
+    int    values [7];
     if (!$value$plusargs("stretch_share=%d", stretch_share))
       stretch_share = 8;
+    if ($value$plusargs("vectors=%s", vector_name)) begin
+      vector_file = $fopen(vector_name, "r");
+      if (vector_file == 0)
+        $fatal(1, "DEROTATOR FAIL: cannot open %s", vector_name);
+      read_vector(present, values);
+      while (present) begin
+        vector_lines++;
+        read_vector(present, values);
+      end
+      $fclose(vector_file);
+      vector_file = $fopen(vector_name, "r");
+      slots = vector_lines * 7 / 4 + 200;
+    end
     #1;
     rst_core_n = 1'b0;
     rst_half_n = 1'b0;
@@ -304,12 +360,13 @@ module derotator_tb;
     rst_half_n = 1'b1;
     repeat (3) @(posedge clk_core);
     running = 1'b1;
-    wait (slot == SLOTS + 4);
-    if (inputs != outputs || outputs < SLOTS / 2 || captures != outputs) begin
+    wait (slot == slots + 4);
+    if (inputs != outputs || outputs < slots / 2 || captures != outputs
+        || (vector_file != 0 && inputs != vector_lines)) begin
       $display("%0d samples in, %0d out, %0d taken by the FFT port", inputs, outputs, captures);
       errors++;
     end
-    if (stretch_share < 100 && stretches < SLOTS / (2 * stretch_share)) begin
+    if (stretch_share < 100 && stretches < slots / (2 * stretch_share)) begin
       $display("only %0d stretched slots", stretches);
       errors++;
     end
@@ -318,8 +375,8 @@ module derotator_tb;
       errors++;
     end
     if (errors == 0)
-      $display("DEROTATOR PASS: %0d outputs, %0d stretched slots, largest rotation value %0d",
-               outputs, stretches, largest);
+      $display("DEROTATOR PASS: %0d outputs, %0d stretched slots, largest rotation value %0d%s",
+               outputs, stretches, largest, vector_file != 0 ? ", model vectors" : "");
     else
       $fatal(1, "DEROTATOR FAIL: %0d errors", errors);
     $finish;

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Derotator and FFT output stage unit test in the simulator: run.sh [seed]
+# Derotator and FFT output stage unit test in the simulator: random stimulus, then the model's
+# vectors; run.sh [seed]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/unit/derotator}
@@ -13,3 +14,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 3
   "$root/tests/unit/derotator/derotator_tb.sv" > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 
 "$build/derotator_tb" +verilator+seed+"$seed" +stretch_share=8
+"$build/derotator_tb" +verilator+seed+"$seed" +stretch_share=6 +vectors="$root/tests/cases/derotator.txt"

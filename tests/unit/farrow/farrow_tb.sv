@@ -1,4 +1,5 @@
-// Farrow resampler unit test: every tap count against the specification's arithmetic
+// Farrow resampler unit test: every tap count against the specification's arithmetic, and
+// against the model's vectors for one tap count with +vectors=FILE +taps=N
 `timescale 1ns / 1ps
 
 module farrow_tb;
@@ -6,7 +7,7 @@ module farrow_tb;
 
   localparam int FIRST_TAPS = 4;
   localparam int LAST_TAPS = 10;
-  localparam int SLOTS = 4000;
+  int slots = 4000;
 
   // Clock and divider, with phase 3 stretched now and then
   logic clk_core = 1'b0;
@@ -144,6 +145,40 @@ module farrow_tb;
   longint    pending_i = 0;
   longint    pending_q = 0;
 
+  // Model vectors: one quarter slot a line, read one slot ahead for the front-end sample
+  int  vector_file = 0;
+  int  vector_taps = 0;
+  int  vector_strobe = 0;
+  int  vector_mu = 0;
+  int  vector_out_i = 0;
+  int  vector_out_q = 0;
+  int  vector_flag = 0;
+  int  next_valid = 1;
+  int  next_i = 0;
+  int  next_q = 0;
+  int  next_strobe = 0;
+  int  next_mu = 0;
+  int  next_out_i = 0;
+  int  next_out_q = 0;
+  int  next_flag = 0;
+  logic next_present = 1'b0;
+
+  task automatic read_vector();
+    string line;
+    int    subfilters [8];
+    int    length;
+    next_present = 1'b0;
+    length = 1;
+    while (!next_present && length > 0) begin
+      length = $fgets(line, vector_file);
+      if (length > 0 && line[0] != "#")
+        next_present = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+                               next_valid, next_i, next_q, next_strobe, next_mu, next_out_i, next_out_q,
+                               next_flag, subfilters[0], subfilters[1], subfilters[2], subfilters[3],
+                               subfilters[4], subfilters[5], subfilters[6], subfilters[7]) == 16;
+    end
+  endtask
+
   function automatic logic signed [11:0] draw_sample(input int index);
     real value;
     case (style)
@@ -179,12 +214,14 @@ module farrow_tb;
     // this slot's broadcast word
     entry.slot = slot + 1;
     entry.mu = ($urandom_range(7) == 0) ? 12'($urandom_range(1) * 4095) : 12'($urandom);
+    if (vector_file != 0)
+      entry.mu = 12'(vector_mu);
     entry.phase = 16'($urandom);
     entry.freq = 16'($urandom);
     entry.keep = 1'($urandom);
     entry.start = ($urandom_range(15) == 0);
     ctl_strobe <= 1'b0;
-    if (slot < SLOTS && $urandom_range(6) < 4) begin
+    if (slot < slots && (vector_file != 0 ? vector_strobe == 1 : $urandom_range(6) < 4)) begin
       ctl_strobe <= 1'b1;
       for (int taps = FIRST_TAPS; taps <= LAST_TAPS; taps++) begin
         entry.out_i = interpolate(taps, 1'b0, longint'(entry.mu));
@@ -192,6 +229,16 @@ module farrow_tb;
         entry.flag = 1'b0;
         for (int k = 0; k < taps; k++)
           entry.flag |= window_flag[k];
+        if (vector_file != 0 && taps == vector_taps) begin
+          if (entry.out_i != vector_out_i || entry.out_q != vector_out_q || entry.flag != 1'(vector_flag)) begin
+            $display("slot %0d: the vector gives %0d %0d flag %0d, the arithmetic %0d %0d flag %0d",
+                     entry.slot, vector_out_i, vector_out_q, vector_flag, entry.out_i, entry.out_q, entry.flag);
+            errors++;
+          end
+          entry.out_i = vector_out_i;
+          entry.out_q = vector_out_q;
+          entry.flag = 1'(vector_flag);
+        end
         expected[taps][pushed[taps] % 16] = entry;
         pushed[taps]++;
       end
@@ -211,6 +258,17 @@ module farrow_tb;
     pending_valid = $urandom_range(9) != 0;
     pending_i = longint'(draw_sample(2 * slot));
     pending_q = longint'(draw_sample(2 * slot + 1));
+    if (vector_file != 0) begin
+      vector_strobe = next_present ? next_strobe : 0;
+      vector_mu = next_mu;
+      vector_out_i = next_out_i;
+      vector_out_q = next_out_q;
+      vector_flag = next_flag;
+      pending_valid = next_valid == 1;
+      pending_i = longint'(next_i);
+      pending_q = longint'(next_q);
+      read_vector();
+    end
     fe_valid <= pending_valid;
     fe_i <= 12'(pending_i);
     fe_q <= 12'(pending_q);
@@ -283,12 +341,43 @@ module farrow_tb;
 
   // Reset, run and report
   initial begin
+    string vector_name;
+    int    lines;
     if (!$value$plusargs("stretch_share=%d", stretch_share))
       stretch_share = 8;
+    if ($value$plusargs("vectors=%s", vector_name)) begin
+      if (!$value$plusargs("taps=%d", vector_taps) || vector_taps < FIRST_TAPS || vector_taps > LAST_TAPS)
+        $fatal(1, "FARROW FAIL: +vectors needs +taps from %0d to %0d", FIRST_TAPS, LAST_TAPS);
+      vector_file = $fopen(vector_name, "r");
+      if (vector_file == 0)
+        $fatal(1, "FARROW FAIL: cannot open %s", vector_name);
+      lines = 0;
+      read_vector();
+      while (next_present) begin
+        lines++;
+        read_vector();
+      end
+      $fclose(vector_file);
+      slots = lines;
+      vector_file = $fopen(vector_name, "r");
+      read_vector();
+      vector_strobe = next_strobe;
+      vector_mu = next_mu;
+      vector_out_i = next_out_i;
+      vector_out_q = next_out_q;
+      vector_flag = next_flag;
+      pending_valid = next_valid == 1;
+      pending_i = longint'(next_i);
+      pending_q = longint'(next_q);
+      fe_valid = pending_valid;
+      fe_i = 12'(pending_i);
+      fe_q = 12'(pending_q);
+      read_vector();
+    end
     for (int k = 0; k < LAST_TAPS; k++) begin
       window_i[k] = 0;
       window_q[k] = 0;
-      window_flag[k] = 1'b1;
+      window_flag[k] = 1'b0;
     end
     #1;
     rst_core_n = 1'b0;
@@ -298,20 +387,21 @@ module farrow_tb;
     rst_qtr_n = 1'b1;
     repeat (3) @(posedge clk_core);
     running = 1'b1;
-    wait (slot == SLOTS + 3);
-    if (stretch_share < 100 && stretches < SLOTS / (2 * stretch_share)) begin
+    wait (slot == slots + 3);
+    if (stretch_share < 100 && stretches < slots / (2 * stretch_share)) begin
       $display("only %0d stretched slots", stretches);
       errors++;
     end
     for (int taps = FIRST_TAPS; taps <= LAST_TAPS; taps++) begin
-      if (pushed[taps] != outputs_seen[taps] || outputs_seen[taps] < SLOTS / 2) begin
+      if (pushed[taps] != outputs_seen[taps] || outputs_seen[taps] < slots / 2) begin
         $display("taps %0d: %0d outputs seen, %0d still expected", taps, outputs_seen[taps], pushed[taps] - outputs_seen[taps]);
         errors++;
       end
     end
     if (errors == 0)
-      $display("FARROW PASS: %0d outputs per tap count, taps %0d to %0d, %0d stretched slots",
-               outputs_seen[LAST_TAPS], FIRST_TAPS, LAST_TAPS, stretches);
+      $display("FARROW PASS: %0d outputs per tap count, taps %0d to %0d, %0d stretched slots%s",
+               outputs_seen[LAST_TAPS], FIRST_TAPS, LAST_TAPS, stretches,
+               vector_file != 0 ? $sformatf(", model vectors at %0d taps", vector_taps) : "");
     else
       $fatal(1, "FARROW FAIL: %0d errors", errors);
     $finish;
