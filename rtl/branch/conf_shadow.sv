@@ -19,7 +19,14 @@ module conf_shadow (
     logic [33:0] incoming;
     logic [33:0] held;
 
-    assign incoming = {conf_fft_mode, conf_guard, conf_cp_shift, conf_k0, conf_last_index};
+    // The fields come from clk_core registers, so they are captured as they are before any logic
+    always_ff @(posedge clk_half or negedge rst_half_n) begin
+        if (!rst_half_n) begin
+            incoming <= {2'd0, 2'd0, 3'd4, 14'd1704, 13'd1704};
+        end else begin
+            incoming <= {conf_fft_mode, conf_guard, conf_cp_shift, conf_k0, conf_last_index};
+        end
+    end
 
     // Reset values match the register file's, so the first window start after reset clears
     // nothing unless the host has written a new mode.
