@@ -192,11 +192,11 @@ module pilot_unit (
 
     always_comb begin
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            if (e + int'(queue_pops) < QUEUE_DEPTH) begin
-                queue_shifted[e] = queue_entry[e + int'(queue_pops)];
-            end else begin
-                queue_shifted[e] = queue_entry[e];
-            end
+            case (queue_pops)
+                2'd1:    queue_shifted[e] = queue_entry[(e + 1) % QUEUE_DEPTH];
+                2'd2:    queue_shifted[e] = queue_entry[(e + 2) % QUEUE_DEPTH];
+                default: queue_shifted[e] = queue_entry[e];
+            endcase
         end
         if (start_push && !queue_drop) begin
             queue_shifted[queue_remaining[1:0]] = {start_move, start_ref};
@@ -427,11 +427,7 @@ module pilot_unit (
 
     always_comb begin
         for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            if (write_issue && (e + 1 < QUEUE_DEPTH)) begin
-                write_shifted[e] = write_entry[e + 1];
-            end else begin
-                write_shifted[e] = write_entry[e];
-            end
+            write_shifted[e] = write_issue ? write_entry[(e + 1) % QUEUE_DEPTH] : write_entry[e];
         end
         if (write_accept) begin
             write_shifted[write_remaining[1:0]] = write_new;
