@@ -92,6 +92,7 @@ module anabatic_sync (
     logic        done;
     logic        execute;
     logic [31:0] read_value;
+    logic        read_wait;
     logic [31:0] read_data;
 
     // Register fields
@@ -240,6 +241,7 @@ module anabatic_sync (
         .phase_after_next (phase_after_next),
         .held_write       (held_write),
         .read_value       (read_value),
+        .read_wait        (read_wait),
         .execute          (execute),
         .done             (done),
         .read_data        (read_data)
@@ -254,6 +256,7 @@ module anabatic_sync (
         .held_address (held_address),
         .held_data    (held_data),
         .read_value   (read_value),
+        .read_wait    (read_wait),
         .resync_event (resync),
         .window_set   (window_set),
         .update       (update),

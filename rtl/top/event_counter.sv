@@ -1,12 +1,14 @@
 // Wrapping 32-bit event counter, in halves with the carry taken one cycle later.
-// A wrap of the low half sets a carry that steps the high half on the next edge, and the count adds
-// a pending carry, so a read in any cycle sees the exact count with no adder longer than 16 bits.
+// A wrap of the low half sets a carry that steps the high half on the next edge, so that no adder
+// is longer than 16 bits. The count is whole in every cycle but the one flagged by carrying, in
+// which reads wait.
 module event_counter (
     input  logic        clk_core,
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        event_pulse,
-    output logic [31:0] count
+    output logic [31:0] count,
+    output logic        carrying
 );
 
     logic [15:0] low_half;
@@ -54,6 +56,7 @@ module event_counter (
         end
     end
 
-    assign count = {high_half + {15'd0, carry}, low_half};
+    assign count = {high_half, low_half};
+    assign carrying = carry;
 
 endmodule

@@ -12,6 +12,7 @@ module register_file (
     input  logic [7:0]  held_address,
     input  logic [31:0] held_data,
     output logic [31:0] read_value,
+    output logic        read_wait,
     input  logic        resync_event,
     input  logic        window_set,
     input  logic        update,
@@ -93,6 +94,8 @@ module register_file (
     logic        last_skipped;
     logic [31:0] update_count;
     logic [31:0] skip_count;
+    logic        update_carrying;
+    logic        skip_carrying;
     logic [15:0] move_count;
 
     // Clock gates stay open during reset, so that every register also takes its reset value on a
@@ -299,7 +302,8 @@ module register_file (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .event_pulse (update),
-        .count       (update_count)
+        .count       (update_count),
+        .carrying    (update_carrying)
     );
 
     event_counter u_skip_counter (
@@ -307,8 +311,12 @@ module register_file (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .event_pulse (skip),
-        .count       (skip_count)
+        .count       (skip_count),
+        .carrying    (skip_carrying)
     );
+
+    // A counter between its two halves is not read
+    assign read_wait = update_carrying | skip_carrying;
 
     clock_gate u_moves_gate (
         .clk         (clk_core),

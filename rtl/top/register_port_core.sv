@@ -12,6 +12,7 @@ module register_port_core (
     input  logic [1:0]  phase_after_next,
     input  logic        held_write,
     input  logic [31:0] read_value,
+    input  logic        read_wait,
     output logic        execute,
     output logic        done,
     output logic [31:0] read_data
@@ -32,7 +33,7 @@ module register_port_core (
     // A write to NCO_FREQ or RATE_OFFSET reaches the loop register one cycle later, which must not
     // be an aligned edge either.
     assign access_slot = (phase_next == 2'd1) | ((phase_next == 2'd3) & (phase_after_next == 2'd3));
-    assign execute = request_synced & ~done & access_slot;
+    assign execute = request_synced & ~done & access_slot & ~read_wait;
     assign capture_read = execute & ~held_write;
 
     always_ff @(posedge clk_core or negedge rst_n) begin

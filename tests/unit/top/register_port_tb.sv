@@ -62,6 +62,7 @@ module register_port_tb;
   logic        done;
   logic        execute;
   logic [31:0] read_value;
+  logic        read_wait;
   logic [31:0] read_data;
 
   logic        freq_loop_en;
@@ -150,6 +151,7 @@ module register_port_tb;
     .phase_after_next (phase_after_next),
     .held_write       (held_write),
     .read_value       (read_value),
+    .read_wait        (read_wait),
     .execute          (execute),
     .done             (done),
     .read_data        (read_data)
@@ -164,6 +166,7 @@ module register_port_tb;
     .held_address (held_address),
     .held_data    (held_data),
     .read_value   (read_value),
+    .read_wait    (read_wait),
     .resync_event (resync),
     .window_set   (window_set),
     .update       (update),
@@ -308,8 +311,13 @@ module register_port_tb;
   always @(negedge rst_core_n[4])
     reset_model();
 
-  // Events that the register file counts
+  // Events that the register file counts, and the value that a read returns, taken from the model
+  // on the edge where the read executes
+  logic [31:0] read_at_execute;
+
   always @(posedge clk_core) begin
+    if (execute && !held_write)
+      read_at_execute = model_read(held_address);
     if (rst_core_n[4]) begin
       if (resync) begin
         resync_expected = 1;
@@ -328,6 +336,18 @@ module register_port_tb;
       if (move_req)
         move_expected++;
     end
+  end
+
+  // The count that a read of UPDATES returns, taken on the edge where it executes; and reads held
+  // back while a counter carries
+  int unsigned update_at_read = 0;
+  int          reads_held = 0;
+
+  always @(posedge clk_core) begin
+    if (execute && !held_write && held_address == 8'h0D)
+      update_at_read = update_expected;
+    if (u_port_core.request_synced && !done && u_port_core.access_slot && read_wait)
+      reads_held++;
   end
 
   // A STATUS write that meets a RESYNC event keeps RESYNC set
@@ -445,8 +465,8 @@ module register_port_tb;
     checks++;
     if (!completed)
       fail("read not completed");
-    else if (result !== model_read(address))
-      fail($sformatf("read 0x%02h gave 0x%08h, expected 0x%08h", address, result, model_read(address)));
+    else if (result !== read_at_execute)
+      fail($sformatf("read 0x%02h gave 0x%08h, expected 0x%08h", address, result, read_at_execute));
   endtask
 
   task automatic core_cycles(input int count);
@@ -638,6 +658,57 @@ module register_port_tb;
     @(negedge clk_core);
     update = 1'b1;
     core_cycles(65600);
+    fork
+      core_cycles(2 * 65536 + 30);
+      begin
+        logic [31:0] result;
+        bit completed;
+        while (update_expected < 3 * 65536 + 20) begin
+          access(1'b0, 8'h0D, 32'd0, result, completed);
+          checks++;
+          if (result !== update_at_read)
+            fail($sformatf("UPDATES read 0x%08h while counting, expected 0x%08h", result, update_at_read));
+        end
+      end
+    join
+    update = 1'b0;
+
+    // A read that would execute in the cycle after a low-half wrap waits for the carry. The read
+    // may execute before the wrap can be placed, so the wrap is tried again.
+    for (int attempt = 0; attempt < 8 && reads_held < 2; attempt++) begin
+      bit placed;
+      core_cycles(2);
+      update = 1'b1;
+      core_cycles(65535 - (update_expected % 65536));
+      update = 1'b0;
+      core_cycles(2);
+      placed = 0;
+      fork
+        check_read(8'h0D);
+        begin
+          wait (u_port_core.request_synced === 1'b1);
+          @(negedge clk_core);
+          while (!done && !(phase_next != 2'd1 && phase_after_next == 2'd1))
+            @(negedge clk_core);
+          if (!done) begin
+            placed = 1;
+            update = 1'b1;
+            @(negedge clk_core);
+            update = 1'b0;
+          end
+        end
+      join
+      checks++;
+      if (placed && update_at_read != update_expected)
+        fail("the read did not wait for the carry");
+      if (!placed) begin
+        core_cycles(2);
+        update = 1'b1;
+        @(negedge clk_core);
+        update = 1'b0;
+      end
+    end
+    @(negedge clk_core);
     skip = 1'b1;
     update = 1'b0;
     core_cycles(3);
@@ -696,7 +767,8 @@ module register_port_tb;
              resync_meets_clear);
     $display("core resets: write landed after %0d, read after %0d, write lost with a finished transfer %0d",
              reset_outcomes[0], reset_outcomes[1], reset_outcomes[2]);
-    if (resync_meets_clear == 0 || reset_outcomes[0] == 0 || reset_outcomes[1] == 0 || reset_outcomes[2] == 0)
+    $display("reads held back by a counter carry %0d", reads_held);
+    if (reads_held == 0 || resync_meets_clear == 0 || reset_outcomes[0] == 0 || reset_outcomes[1] == 0 || reset_outcomes[2] == 0)
       fail("a case was never reached");
     if (errors == 0)
       $display("PASS register_port_tb");
