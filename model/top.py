@@ -96,6 +96,27 @@ class Top:
         elif name == "WINDOW":
             self.peaks.backoff = value & 0xFFF
 
+    def read(self, name):
+        """Register read, for the fields that the model keeps."""
+        if name == "NCO_FREQ":
+            return self.frequency.output & 0xFFFFFFFF
+        if name == "RATE_OFFSET":
+            return self.rate.output & 0xFFFFFFFF
+        if name == "UPDATES":
+            return self.updates & 0xFFFFFFFF
+        if name == "SKIPS":
+            return self.skips & 0xFFFFFFFF
+        if name == "WINDOW_STAT":
+            return (self.peaks.last_offset & 0xFFFF) | ((self.peaks.moves & 0xFFFF) << 16)
+        if name == "CP_ANGLE":
+            return self.peaks.last_angle & 0xFFFF
+        if name == "STATUS":
+            last = self.last_combination
+            skipped = int(last is not None and last.skipped)
+            used = last.used if last is not None else 0
+            return (int(self.peaks.placed) << 1) | (skipped << 2) | (used << 4)
+        return self.registers.get(name, 0)
+
     def slot(self):
         """One quarter slot: the control word that the branches apply to this slot."""
         strobe, mu = self.resampler.slot(R_NOM + self.rate.output)

@@ -100,3 +100,17 @@ def test_flagged_slot_zeroes_the_kept_outputs_that_hold_it():
     hits = [n for n, f in flagged if f]
     assert hits and min(hits) >= 100 and max(hits) <= 100 + taps - 1
     assert all(f == (100 <= n < 100 + taps) for n, f in flagged)
+
+
+def test_status_and_counters():
+    top = Top()
+    from model.pilot_unit import Report
+    reports = [Report(100, 0, 5000, 45, 0, 0), None, Report(300, 0, 5000, 45, 0, 1), None]
+    top.combine(reports)
+    assert top.read("UPDATES") == 1 and top.read("SKIPS") == 0
+    assert top.read("STATUS") == 0b0001 << 4
+    top.combine([None] * 4)
+    assert top.read("SKIPS") == 1 and top.read("STATUS") == 1 << 2
+    assert [e[0] for e in top.estimates] == [top.read("NCO_FREQ")]
+    top.write("NCO_FREQ", -5)
+    assert top.read("NCO_FREQ") == 0xFFFFFFFB
