@@ -67,7 +67,7 @@ floorplan-$(1): $(call RESULTS,$(1))/2_floorplan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/$(1).placed.def $(FLOW_BUILD)/$(1)/$(1).placed.png \
             $(FLOW_BUILD)/$(1)/reports/place_timing.txt
 
-$(FLOW_BUILD)/$(1)/stamps/floorplan: FORCE
+$(FLOW_BUILD)/$(1)/stamps/floorplan: $(FLOW_BUILD)/$(1)/synth/$(1).v $(2) FORCE
 	$$(call stamp,$(call FLOORPLAN_INPUTS,$(1)) $(2))
 $(call RESULTS,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/stamps/floorplan
 	mkdir -p $(call RESULTS,$(1))

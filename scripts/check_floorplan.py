@@ -409,7 +409,8 @@ def check_top(design, masters, settings, failures, partition_area):
     failures.check(all(gap == channel for gap in gaps) and channel <= 60 * dbu,
                    f"a {settings['CHANNEL_UM']} um channel above every partition (60 um at most)")
     strip = core[2] - max(box[2] for box in boxes)
-    failures.check(abs(strip / dbu - 240) <= 10, f"top strip {strip / dbu:.1f} um wide, planned 0.24 mm")
+    planned_strip = float(settings["TOP_STRIP_UM"])
+    failures.check(abs(strip / dbu - planned_strip) < 0.01, f"top strip {strip / dbu:.2f} um wide, planned {planned_strip} um")
     inside = [name for name, entry in design["components"].items()
               if masters[entry["master"]]["class"] == "CORE" and entry["at"] is not None
               and any(overlaps(footprint(entry, masters, dbu), box) for box in boxes)]

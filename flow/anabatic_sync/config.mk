@@ -13,13 +13,15 @@ export ADDITIONAL_FAST_LIBS = $(PARTITION_ABSTRACT)/sync_branch_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_slow.lib
 
 # Floorplan
-# The core is a 20.16 um input column, the partition's 2900.16 um and the 240 um strip across, and
-# four bands of a partition (159 rows) and its 41.58 um channel (11 rows) high: 3160.32 x 2570.40 um.
-# The margin to the die is 42 sites (20.16 um) and 5 rows (18.90 um), so that the rows keep to the
-# die's grid.
-export DIE_AREA = 0 0 3200.64 2608.20
-export CORE_AREA = 20.16 18.90 3180.48 2589.30
+# The core is the 20.16 um input column, the partition's 2900.16 um and a 285.12 um strip across,
+# and four bands of a partition (125 rows) and its 41.58 um channel (11 rows) high: 3205.44 x
+# 2056.32 um. Four placed partitions (990,500 um2 each) and the top's own 410,000 um2 then fill 66%
+# of it, with the strip at 70%. The margin to the die is 42 sites (20.16 um) and 5 rows (18.90 um),
+# so that the rows keep to the die's grid.
+export DIE_AREA = 0 0 3245.76 2094.12
+export CORE_AREA = 20.16 18.90 3225.60 2075.22
 export INPUT_COLUMN_UM = 20.16
+export TOP_STRIP_UM = 285.12
 export CHANNEL_UM = 41.58
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export DONT_TOUCH_CELLS = u_clock_divider.u_*

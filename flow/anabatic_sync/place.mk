@@ -7,4 +7,5 @@ export SCAN_FIRST_PORT = 32
 export SCAN_SYNC_FIRST = *_sync.stage1*
 
 # Global placement
-export PLACE_DENSITY = 0.65
+# The top's logic fills the strip to about 70%, since the channels keep global placement out
+export PLACE_DENSITY = 0.75

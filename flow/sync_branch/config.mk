@@ -18,11 +18,13 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # Floorplan
-# The outline is 6042 sites by 159 rows (2900.16 x 601.02 um), with the core filling it, so that
-# the top's 66% overall utilization holds; the derivation is in the floorplan section of the
-# specification.
-export DIE_AREA = 0 0 2900.16 601.02
-export CORE_AREA = 0 0 2900.16 601.02
+# The outline is 6042 sites by 125 rows (2900.16 x 472.50 um), with the core filling it. The width
+# holds the SRAM row (2,770 um of SRAMs, three 20 um channels and the west margin) and a short
+# column of logic beside the pilot SRAM. The height comes from the first synthesis: 27,455 cells and
+# 3,233 flip-flops take 460,500 um2 once scanned and placed, which with the SRAMs' 530,027 um2 is
+# 72% of the outline, so that the top comes to 66% overall.
+export DIE_AREA = 0 0 2900.16 472.50
+export CORE_AREA = 0 0 2900.16 472.50
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
