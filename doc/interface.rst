@@ -353,12 +353,12 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
      - FREQ_GAIN
      - RW
      - [7:0] KP_M, [12:8] KP_S, [23:16] KI_M, [28:24] KI_S
-     - 0x0DA4_0BCD
+     - 0x0CCA_0DCA
    * - 0x05
      - RATE_GAIN
      - RW
      - as FREQ_GAIN
-     - 0x1080_0E80
+     - 0x13D1_14D1
    * - 0x06
      - POWER_MIN
      - RW

@@ -264,7 +264,7 @@ once per quarter slot. The resampler evaluates
 
   y(mu) = v3 mu^3 + v2 mu^2 + v1 mu + v0,    v_m = sum over k of C[m][k] x[k]
 
-which approximates the input at D + mu input periods before x[0], with D = T/2 - 1. So mu = 0
+which approximates the input at D + mu input periods before x[0], with D = floor(T/2) - 1. So mu = 0
 gives x[D], and mu close to 1 approaches x[D+1]. The four sub-filters v3, v2, v1 and v0 are
 computed in the slot's four core cycles by one array of T multiply-adds for I and T for Q, with
 the coefficient set chosen by the slot phase. Horner evaluation follows in the next slot for every
@@ -272,8 +272,11 @@ slot with ``ctl_strobe`` high.
 
 The coefficients C[m][k] are generated for each T from 4 to 10 by the coefficient generator in the
 reference model: a windowed-sinc fractional-delay filter, fitted over mu by a cubic in least
-squares, quantized to 14-bit signed integers with scale 2^-12. The generated SystemVerilog package
-holds all seven sets.
+squares, quantized to 14-bit signed integers with scale 2^-12. The 14-bit range (up to +/-2)
+bounds the cut-off: a full-band fit needs mu^2 coefficients near -2.35, so the generator lowers the
+cut-off of each set until every coefficient fits. This costs the 4- and 5-tap sets about 13 dB
+(a response error of -29 dB); the sets of 6 to 10 taps reach -51 to -72 dB. The generated
+SystemVerilog package holds all seven sets.
 
 Arithmetic, bit-exact (>>> is an arithmetic shift, which floors):
 
@@ -389,8 +392,9 @@ used to close a symbol.
 At each ``ctl_start`` the unit pushes {``ctl_move``, ``ctl_ref``} into a queue of four entries.
 The entry at the head of the queue gives ``ref`` for every pilot of the open symbol, and it is
 removed when that symbol closes, so every move flag meets the symbol of its own window however long
-the FFT takes. With the queue empty, ``ref`` is 0 and the report is marked as moved. A push into a
-full queue is dropped, and the next report is marked as moved.
+the FFT takes. A symbol that opens with the queue empty uses ``ref`` = 0, is marked as moved, and
+removes nothing at its close. A push into a full queue is dropped, and the next report is marked
+as moved.
 
 At the close the unit reports the three sums, the count and the flags (``rpt_*``, one-cycle
 ``rpt_valid`` on ``clk_core``):
@@ -416,8 +420,10 @@ Configuration shadow
 
 ``conf_*`` are static fields from the top's register file. Each branch copies them into a shadow
 at every ``ctl_start``, so a mode written in mid-symbol takes effect at the next window start.
-When the copied value differs from the shadow, the correlator's sum and fill count and the pilot
-unit's bank valid bits are cleared. The top's own copy of the mode is loaded at the same window
+When any copied field differs from the shadow, the correlator's sum and fill count and the pilot
+unit's bank valid bits are cleared, and the sample that carried ``ctl_start`` is the first one of
+the new mode (n = 0). The delay line's contents are kept, since the fill count keeps them out of
+the sum. The top's own copy of the mode is loaded at the same window
 start.
 
 Top
@@ -458,20 +464,27 @@ For each kept sample it forms
   M = sum over branches of max(|P_i|, |P_q|) + (min(|P_i|, |P_q|) >> 1)
 
 and the complex sum S of the four P values. A frame runs from one ``rpt_cp_mark`` to the next, and
-j counts the samples in it from 0. Over the samples of a frame with ``rpt_cp_full`` set in all
-four branches, the search keeps the first largest M, its j and its S. At the frame's end:
+j counts the samples in it from 0. A frame is complete when every sample in it has ``rpt_cp_full``
+set in all four branches, and only a complete frame is used. Over such a frame the search keeps
+the first largest M, its j and its S. At the frame's end:
 
-- offset d = j - (N - 1) - BACKOFF, wrapped into [-(N + G)/2, (N + G)/2). At the right timing the
-  peak falls on the last sample of the symbol, N - 1 samples after the window start, and BACKOFF
-  places the window that many samples into the guard
+- offset d = j - (N - 1) - BACKOFF, wrapped into [-G, N). At the right timing the peak falls on
+  the last sample of the symbol, N - 1 samples after the window start, and BACKOFF places the
+  window that many samples into the guard. The wrap range keeps a moved window at least N samples
+  long, so that the FFT never drops a window and the move queue stays in step
 - the combined CP angle c is the pilot unit's CORDIC phase of S >>> sh, as a signed 16-bit value,
   with sh = max(0, bitlength(max(|S_i|, |S_q|)) - 11) so that both parts fit in 12 bits, since
   the angle does not depend on the scale. The reference step is ``ctl_ref`` = c + (c >>> (5 - conf_guard)),
   that is c (N + G)/N, since the CP angle counts one useful period N and the pilot step a whole
   symbol
-- the first frame with a peak after reset or a mode change moves the window by d at once. Later
-  frames move it only when d is non-zero and has the same sign as the previous frame's d, and
-  never while ``CTRL.HOLD_WINDOW`` is set
+- the first complete frame after reset or a mode change moves the window by d at once, if d is
+  not 0, and sets ``STATUS.WINDOW_SET``. After that a frame moves the window only when |d| >= 2
+  and the previous deciding frame also gave |d| >= 2 with the same sign. The move is by the later
+  d. Nothing moves while ``CTRL.HOLD_WINDOW`` is set
+- the frame that follows a move decides nothing, and the next deciding frame compares only with
+  frames after it. That frame's window was placed before the move took effect, so it measures the
+  same offset again, and acting on it would move the window twice and set up a limit cycle. Its
+  angle still updates ``ctl_ref``
 
 Combiner
 ~~~~~~~~
