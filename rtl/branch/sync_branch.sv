@@ -59,7 +59,7 @@ module sync_branch #(
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            phase <= 2'd0;
+            phase <= 2'd3;
         end else begin
             phase <= slot_phase;
         end
