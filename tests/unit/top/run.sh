@@ -6,7 +6,7 @@ build=${BUILD:-$root/build/unit/top}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 seed=${1:-1}
 [ $# -gt 0 ] && shift
-benches=${*:-"clock_divider_tb reset_control_tb register_port_tb accumulators_tb"}
+benches=${*:-"clock_divider_tb reset_control_tb register_port_tb accumulators_tb slot_vectors_tb"}
 mkdir -p "$build"
 
 common="$root/rtl/common/clock_gate.sv $root/rtl/common/sync_2ff.sv $root/rtl/common/reset_sync.sv"
@@ -14,6 +14,7 @@ top="$root/rtl/top"
 cell_models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 for bench in $benches; do
+  arguments=""
   case $bench in
     clock_divider_tb)
       files="$top/clock_divider.sv $top/slot_phase_generator.sv" ;;
@@ -25,6 +26,10 @@ for bench in $benches; do
     accumulators_tb)
       files="$top/clock_divider.sv $top/slot_phase_generator.sv $top/reset_control.sv $top/control_crossing.sv \
              $top/slot_accumulators.sv $top/window_counter.sv $top/broadcast_launch.sv $top/estimate_output.sv" ;;
+    slot_vectors_tb)
+      files="$top/slot_accumulators.sv $top/window_counter.sv $top/broadcast_launch.sv"
+      python3 "$root/tests/unit/top/make_slot_vectors.py" "$build/slot_vectors.txt" --seed "$seed"
+      arguments="+vectors=$build/slot_vectors.txt" ;;
     *)
       echo "unknown bench $bench"; exit 1 ;;
   esac
@@ -33,7 +38,7 @@ for bench in $benches; do
     --top-module "$bench" --Mdir "$build/$bench" -o "$bench" \
     $common $cell_models $files "$root/tests/unit/top/$bench.sv" > "$build/$bench.log" 2>&1 \
     || { cat "$build/$bench.log"; exit 1; }
-  "$build/$bench/$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/$bench.out"
+  "$build/$bench/$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 $arguments | tee "$build/$bench.out"
   if grep -q "%Error\|^FAIL" "$build/$bench.out" || ! grep -q "^PASS $bench" "$build/$bench.out"; then
     echo "$bench failed"
     exit 1
