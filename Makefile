@@ -39,7 +39,7 @@ abstract: abstract-$(PARTITION)
 
 # Partition abstract, read by the top's synthesis and layout
 ABSTRACT := $(FLOW_BUILD)/$(PARTITION)/abstract
-ABSTRACT_FILES := $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_slow.lib $(ABSTRACT)/$(PARTITION)_fast.lib
+ABSTRACT_FILES := $(ABSTRACT)/$(PARTITION).lef $(foreach corner,slow typ fast,$(ABSTRACT)/$(PARTITION)_$(corner).lib)
 
 # Synthesis
 SYNTH_INPUTS = $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
@@ -99,16 +99,19 @@ SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach cell,$(
 $(eval $(call level_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS),$(SLOW_LIBS)))
 $(eval $(call level_rules,$(TOP),$(ABSTRACT_FILES),$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(SLOW_LIBS) $(abspath $(ABSTRACT)/$(PARTITION)_slow.lib),$(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v))
 
-# Partition abstract from the placed partition: each corner in a session of its own, from
-# constraints without the driving cells, which would be counted into every arc
+# Partition abstract from the placed partition: each corner, the typical one for sign-off too, in a
+# session of its own, from constraints without the driving cells, which would be counted into
+# every arc
 .PHONY: abstract-$(PARTITION)
 abstract-$(PARTITION): $(ABSTRACT_FILES)
 $(ABSTRACT_FILES) &: $(call RESULTS,$(PARTITION))/3_place.odb
 	mkdir -p $(ABSTRACT)
 	grep -v set_driving_cell $(call RESULTS,$(PARTITION))/3_place.sdc > $(ABSTRACT)/$(PARTITION).abstract.sdc
 	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/slow.log,ODB=$< CORNER=slow LIBS="$(SLOW_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
+	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/typ.log,ODB=$< CORNER=typ LIBS="$(TYP_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
 	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/fast.log,ODB=$< CORNER=fast LIBS="$(FAST_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)) LEF=1)
 
+TYP_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 
 # Floorplan and scan targets of the placed levels

@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = anabatic_sync
 export ADDITIONAL_LEFS = $(PARTITION_ABSTRACT)/sync_branch.lef
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_ABSTRACT)/sync_branch_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_ABSTRACT)/sync_branch_fast.lib
-export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_slow.lib
+export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_typ.lib
 
 # Floorplan
 # The core is the 20.16 um input column, the partition's 2900.16 um and a 285.12 um strip across,
