@@ -60,12 +60,13 @@ RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
-synth-$(1): $(FLOW_BUILD)/$(1)/synth/$(1).v
-	$(PYTHON) flow/count_cells.py $$^ $(5) > $(FLOW_BUILD)/$(1)/synth/cell_count.txt
-	cat $(FLOW_BUILD)/$(1)/synth/cell_count.txt
+synth-$(1): $(FLOW_BUILD)/$(1)/synth/cell_count.txt
+	cat $$<
+$(FLOW_BUILD)/$(1)/synth/cell_count.txt: $(FLOW_BUILD)/$(1)/synth/$(1).v $(5)
+	$(PYTHON) flow/count_cells.py $$^ > $$@
 floorplan-$(1): $(call RESULTS,$(1))/2_floorplan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/$(1).placed.def $(FLOW_BUILD)/$(1)/$(1).placed.png \
-            $(FLOW_BUILD)/$(1)/reports/place_timing.txt
+            $(FLOW_BUILD)/$(1)/reports/place_timing.txt $(FLOW_BUILD)/$(1)/synth/cell_count.txt
 
 $(FLOW_BUILD)/$(1)/stamps/floorplan: $(FLOW_BUILD)/$(1)/synth/$(1).v $(2) FORCE
 	$$(call stamp,$(call FLOORPLAN_INPUTS,$(1)) $(2))
