@@ -130,6 +130,7 @@ module anabatic_sync (
     logic [1:0]  search_fft_mode;
     logic [1:0]  search_guard;
     logic        mode_changed;
+    logic        window_moved;
 
     // Crossings and accumulators
     logic [31:0] freq_cross;
@@ -262,7 +263,7 @@ module anabatic_sync (
         .update       (update),
         .skip         (skip),
         .last_used    (last_used),
-        .move_req     (move_req),
+        .window_moved (window_moved),
         .frame_d      (frame_d),
         .cp_angle     (cp_angle),
         .nco_freq     (nco_freq),
@@ -352,6 +353,7 @@ module anabatic_sync (
         .shadow_fft_mode (shadow_fft_mode),
         .shadow_guard    (shadow_guard),
         .shadow_changed  (shadow_changed),
+        .moved_start     (move_flag),
         .freq_cross      (freq_cross),
         .rate_cross      (rate_cross),
         .ref_cross       (ref_cross),
@@ -359,7 +361,8 @@ module anabatic_sync (
         .move_distance   (move_distance),
         .fft_mode        (search_fft_mode),
         .guard           (search_guard),
-        .mode_changed    (mode_changed)
+        .mode_changed    (mode_changed),
+        .window_moved    (window_moved)
     );
 
     // Accumulators, window and broadcast

@@ -16,6 +16,7 @@ module control_crossing (
     input  logic [1:0]  shadow_fft_mode,
     input  logic [1:0]  shadow_guard,
     input  logic        shadow_changed,
+    input  logic        moved_start,
     output logic [31:0] freq_cross,
     output logic [31:0] rate_cross,
     output logic [17:0] ref_cross,
@@ -23,7 +24,8 @@ module control_crossing (
     output logic [13:0] move_distance,
     output logic [1:0]  fft_mode,
     output logic [1:0]  guard,
-    output logic        mode_changed
+    output logic        mode_changed,
+    output logic        window_moved
 );
 
     logic        quiet_edge;
@@ -84,18 +86,20 @@ module control_crossing (
         end
     end
 
-    // Copy of the window's mode shadow for peak search
+    // Copy of the window's mode shadow for peak search, and the moved window starts
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             fft_mode <= 2'd0;
             guard <= 2'd0;
             mode_changed <= 1'b0;
+            window_moved <= 1'b0;
         end else begin
             if (sample_edge) begin
                 fft_mode <= shadow_fft_mode;
                 guard <= shadow_guard;
             end
             mode_changed <= sample_edge & shadow_changed;
+            window_moved <= sample_edge & moved_start;
         end
     end
 

@@ -18,7 +18,7 @@ module register_file (
     input  logic        update,
     input  logic        skip,
     input  logic [3:0]  last_used,
-    input  logic        move_req,
+    input  logic        window_moved,
     input  logic [15:0] frame_d,
     input  logic [15:0] cp_angle,
     input  logic [31:0] nco_freq,
@@ -177,7 +177,7 @@ module register_file (
 
     always_ff @(posedge freq_gain_clk or negedge rst_n) begin
         if (!rst_n) begin
-            freq_gain_register <= {5'h0D, 8'hA4, 5'h0B, 8'hCD};
+            freq_gain_register <= {5'h0C, 8'hCA, 5'h0D, 8'hCA};
         end else begin
             freq_gain_register <= {held_data[28:16], held_data[12:0]};
         end
@@ -192,7 +192,7 @@ module register_file (
 
     always_ff @(posedge rate_gain_clk or negedge rst_n) begin
         if (!rst_n) begin
-            rate_gain_register <= {5'h10, 8'h80, 5'h0E, 8'h80};
+            rate_gain_register <= {5'h13, 8'hD1, 5'h14, 8'hD1};
         end else begin
             rate_gain_register <= {held_data[28:16], held_data[12:0]};
         end
@@ -320,7 +320,7 @@ module register_file (
 
     clock_gate u_moves_gate (
         .clk         (clk_core),
-        .enable      (move_req | in_reset),
+        .enable      (window_moved | in_reset),
         .test_enable (scan_en),
         .gated_clk   (moves_clk)
     );

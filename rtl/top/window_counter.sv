@@ -19,7 +19,7 @@ module window_counter (
     output logic        shadow_changed
 );
 
-    logic [14:0]        count;
+    logic [15:0]        count;
     logic               move_arrived;
     logic signed [13:0] move_length;
     logic               move_active;
@@ -45,8 +45,8 @@ module window_counter (
     assign move_span = move_active ? $signed({{2{move_length[13]}}, move_length, 1'b0}) : 17'sd0;
     assign window_last = base_last + move_span;
 
-    assign window_end = ($signed({2'b00, count}) >= window_last);
-    assign window_start = (count == 15'd0);
+    assign window_end = ($signed({1'b0, count}) >= window_last);
+    assign window_start = (count == 16'd0);
 
     // Move requests
     always_ff @(posedge clk_qtr or negedge rst_n) begin
@@ -64,7 +64,7 @@ module window_counter (
     // Count the outputs
     always_ff @(posedge clk_qtr or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 15'd0;
+            count <= 16'd0;
             move_active <= 1'b0;
             moved_window <= 1'b0;
             start_flag <= 1'b0;
@@ -75,12 +75,12 @@ module window_counter (
             keep_flag <= output_next & ~count[0];
             move_flag <= output_next & window_start & moved_window;
             if (output_next && window_end) begin
-                count <= 15'd0;
+                count <= 16'd0;
                 moved_window <= move_active;
                 move_active <= move_arrived;
             end else begin
                 if (output_next) begin
-                    count <= count + 15'd1;
+                    count <= count + 16'd1;
                 end
                 move_active <= move_active | move_arrived;
             end

@@ -88,6 +88,7 @@ module accumulators_tb;
   logic [1:0]  search_fft_mode;
   logic [1:0]  search_guard;
   logic        mode_changed;
+  logic        window_moved;
   logic        output_next;
   logic        output_here;
   logic [31:0] position;
@@ -124,6 +125,7 @@ module accumulators_tb;
     .shadow_fft_mode (shadow_fft_mode),
     .shadow_guard    (shadow_guard),
     .shadow_changed  (shadow_changed),
+    .moved_start     (move_flag),
     .freq_cross      (freq_cross),
     .rate_cross      (rate_cross),
     .ref_cross       (ref_cross),
@@ -131,7 +133,8 @@ module accumulators_tb;
     .move_distance   (move_distance),
     .fft_mode        (search_fft_mode),
     .guard           (search_guard),
-    .mode_changed    (mode_changed)
+    .mode_changed    (mode_changed),
+    .window_moved    (window_moved)
   );
 
   slot_accumulators u_accumulators (
@@ -396,8 +399,14 @@ module accumulators_tb;
         || (freq_cross ^ rate_cross ^ {14'd0, ref_cross}) !== cross_before))
       fail("a register read by clk_qtr changed on an aligned edge");
 
-  // Mode change pulse towards peak search, with its copy of the shadow
+  // Mode change pulse towards peak search, with its copy of the shadow, and the moved window starts
+  // that WINDOW_STAT counts
   int mode_pulses = 0;
+  int moved_pulses = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n[4] && window_moved)
+      moved_pulses++;
 
   always @(posedge clk_core)
     if (rst_core_n[4] && mode_changed) begin
@@ -487,14 +496,18 @@ module accumulators_tb;
     mode_guard = guard;
   endtask
 
-  // A move some outputs into the running window, as peak search asks for it
-  task automatic request_move();
-    int span;
+  // A move by d in [-G, N) some outputs into the running window, as peak search asks for it
+  task automatic request_move(input bit longest);
+    int useful;
+    int guard_length;
     int distance;
-    span = window_of(conf_fft_mode, conf_guard) / 2;
     wait (ctl_start === 1'b1);
+    useful = useful_of(conf_fft_mode);
+    guard_length = useful >> (5 - conf_guard);
     repeat ($urandom_range(300, 40)) @(posedge ctl_strobe);
-    distance = $urandom_range(span - 1) - span / 2;
+    distance = $urandom_range(1) ? $urandom_range(useful - 1) : -$urandom_range(guard_length, 1);
+    if (longest)
+      distance = useful - 1;
     @(posedge clk_core);
     #0.2;
     move_req = 1'b1;
@@ -539,22 +552,26 @@ module accumulators_tb;
 
     // 2K windows with moves, then every guard in 2K and 4K, and one 8K window
     repeat (12)
-      request_move();
+      request_move(1'b0);
     write_mode(2'd0, 2'd2);
-    request_move();
+    request_move(1'b0);
     write_mode(2'd1, 2'd1);
-    request_move();
+    request_move(1'b0);
     write_mode(2'd0, 2'd3);
-    request_move();
+    request_move(1'b0);
     write_mode(2'd1, 2'd0);
-    request_move();
+    request_move(1'b0);
     write_mode(2'd3, 2'd0);
     wait (ctl_start === 1'b1);
     wait (ctl_start === 1'b0);
+    write_mode(2'd2, 2'd3);
+    wait (ctl_start === 1'b1);
+    wait (ctl_start === 1'b0);
+    request_move(1'b1);
     wait (ctl_start === 1'b1);
     write_mode(2'd0, 2'd0);
     repeat (3)
-      request_move();
+      request_move(1'b0);
     repeat (2) begin
       wait (ctl_start === 1'b1);
       wait (ctl_start === 1'b0);
@@ -574,6 +591,8 @@ module accumulators_tb;
       fail("estimates missing");
     if (moves_flagged < moves_requested - 1)
       fail("moved windows were not flagged");
+    if (moved_pulses != moves_flagged)
+      fail($sformatf("%0d moved window pulses for %0d moved windows", moved_pulses, moves_flagged));
     if (errors == 0)
       $display("PASS accumulators_tb");
     else

@@ -32,6 +32,8 @@ def slot_vectors(slots, seed):
             rate = rng.randint(-(1 << 23), 1 << 23) >> rng.randint(0, 10)
         if rng.random() < 0.00003:
             mode = (rng.choice((0, 1, 2, 3)), rng.randint(0, 3))
+        if slot == slots * 2 // 5:
+            mode = (2, 3)
         strobe, mu = resampler.slot((R_NOM + rate) & 0xFFFFFFFF)
         phase, freq_word = nco.slot(freq)
         keep = start = move = False
@@ -42,12 +44,16 @@ def slot_vectors(slots, seed):
             elif since_start is not None:
                 since_start += 1
 
-        # A move well inside the running window, as peak search asks for one
+        # A move well inside the running window, as peak search asks for one, by d in [-G, N);
+        # the longest moves of 8K with G = N/4 take the count past 15 bits
         distance = 0
         moved = since_start is not None and since_start == 150 and rng.random() < 0.7
         if moved:
-            span = window.conf.useful + window.conf.guard_length
-            distance = rng.randint(-span // 2, span // 2 - 1)
+            useful = window.conf.useful
+            guard = window.conf.guard_length
+            distance = rng.randint(-guard, -1) if rng.random() < 0.5 else rng.randint(0, useful - 1)
+            if useful == 8192 and rng.random() < 0.5:
+                distance = useful - 1
             window.move(distance)
             since_start = None
         fields = (freq & 0xFFFFFFFF, rate & 0xFFFFFFFF, mode[0], mode[1], int(moved), distance & 0x3FFF,
@@ -60,7 +66,7 @@ def slot_vectors(slots, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", type=pathlib.Path)
-    parser.add_argument("--slots", type=int, default=200000)
+    parser.add_argument("--slots", type=int, default=300000)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     arguments.output.write_text(slot_vectors(arguments.slots, arguments.seed))

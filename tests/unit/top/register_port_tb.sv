@@ -31,7 +31,7 @@ module register_port_tb;
   logic        update = 1'b0;
   logic        skip = 1'b0;
   logic [3:0]  last_used = 4'd0;
-  logic        move_req = 1'b0;
+  logic        window_moved = 1'b0;
   logic [15:0] frame_d = 16'd0;
   logic [15:0] cp_angle = 16'd0;
   logic        window_set = 1'b0;
@@ -172,7 +172,7 @@ module register_port_tb;
     .update       (update),
     .skip         (skip),
     .last_used    (last_used),
-    .move_req     (move_req),
+    .window_moved (window_moved),
     .frame_d      (frame_d),
     .cp_angle     (cp_angle),
     .nco_freq     (nco_freq),
@@ -259,8 +259,8 @@ module register_port_tb;
       8'h01: reset_value = 32'h0000_0003;
       8'h02: reset_value = 32'h0000_0040;
       8'h03: reset_value = 32'h06A8_06A8;
-      8'h04: reset_value = 32'h0DA4_0BCD;
-      8'h05: reset_value = 32'h1080_0E80;
+      8'h04: reset_value = 32'h0CCA_0DCA;
+      8'h05: reset_value = 32'h13D1_14D1;
       8'h06: reset_value = 32'h0000_0100;
       8'h07: reset_value = 32'h0000_0400;
       8'h08: reset_value = 32'h0010_0000;
@@ -333,7 +333,7 @@ module register_port_tb;
         skipped_expected = 1;
       else if (update)
         skipped_expected = 0;
-      if (move_req)
+      if (window_moved)
         move_expected++;
     end
   end
@@ -646,11 +646,11 @@ module register_port_tb;
         @(negedge clk_core);
         update = $urandom_range(1);
         skip = !update;
-        move_req = $urandom_range(1);
+        window_moved = $urandom_range(1);
         @(negedge clk_core);
         update = 1'b0;
         skip = 1'b0;
-        move_req = 1'b0;
+        window_moved = 1'b0;
       end
     end
 
