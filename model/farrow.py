@@ -1,5 +1,7 @@
 """Farrow resampler, bit-exact."""
 
+from operator import mul
+
 from .arith import sat, wrap
 from .farrow_coefficients import integer_coefficients
 
@@ -14,11 +16,8 @@ class Farrow:
         self.window = [(i, q)] + self.window[:-1]
 
     def subfilters(self, component):
-        values = []
-        for m in range(4):
-            acc = sum(c * x[component] for c, x in zip(self.coeffs[m], self.window))
-            values.append(sat((acc + 2048) >> 12, 14))
-        return values
+        samples = [x[component] for x in self.window]
+        return [sat((sum(map(mul, row, samples)) + 2048) >> 12, 14) for row in self.coeffs]
 
     def interpolate(self, mu):
         return tuple(horner(self.subfilters(c), mu) for c in (0, 1))
