@@ -114,7 +114,6 @@ def pilot_dft(samples, pilots, useful, scale):
 
 
 def run(args, stream=sys.stdout):
-    conf = Conf()
     pilots = synthetic_pilots()
     k0 = round(2 * sum(pilots) / len(pilots))
     conf = Conf(fft_mode=0, guard=args.guard, cp_shift=4, k0=k0, last_index=pilots[-1])
@@ -126,7 +125,7 @@ def run(args, stream=sys.stdout):
         value = getattr(args, name.lower())
         if value is not None:
             registers[name] = value
-    top = Top(registers, skip_after_move=args.skip_after_move)
+    top = Top(registers)
     branches = [Branch(args.taps, conf) for _ in range(4)]
     gains = [complex(g) for g in args.branch_gains.split(",")]
     channel = Channel(conf, pilots, args.frequency_offset, args.sco * 1e-6, gains,
@@ -137,7 +136,7 @@ def run(args, stream=sys.stdout):
     slots_per_symbol = period * 3.5
     total_slots = int(args.symbols * slots_per_symbol)
     pending = []
-    windows = [[] for _ in range(4)]
+    windows = [None] * 4
     trace = []
     target_freq = args.frequency_offset * OFDM_RATE / useful / (INPUT_RATE * (1 + args.sco * 1e-6)) * 2 ** 32
     target_rate = R_NOM / (1 + args.sco * 1e-6) - R_NOM
@@ -160,17 +159,19 @@ def run(args, stream=sys.stdout):
                 if output is None:
                     continue
                 if output.start:
-                    # The ideal FFT overlaps windows, so a window shortened by a move below
-                    # N samples still returns its pilots.
-                    windows[b].append((window_number + 1, []))
+                    if windows[b] is not None:
+                        raise RuntimeError(f"window {windows[b][0]} of branch {b} ended "
+                                           f"before N samples")
+                    windows[b] = (window_number + 1, [])
                 if output.keep:
                     kept.append(output.cp)
-                    for number, samples in windows[b]:
+                    if windows[b] is not None:
+                        number, samples = windows[b]
                         samples.append(complex(output.value_i, output.value_q))
                         if len(samples) == useful:
                             heapq.heappush(pending, (slot + args.fft_latency, b,
                                                      np.array(samples), number))
-                    windows[b] = [w for w in windows[b] if len(w[1]) < useful]
+                            windows[b] = None
             if control.start:
                 start_timing = channel.timing_error(slot, control.mu, args.taps)
                 window_number += 1
@@ -249,8 +250,6 @@ def parse(argv=None):
     parser.add_argument("--fft-scale", type=float, default=1.0, help="DFT gain over 1/sqrt(N)")
     parser.add_argument("--fft-latency", type=int, default=2000, help="slots")
     parser.add_argument("--branch-gains", default="1,0.8j,-0.6,0.02")
-    parser.add_argument("--skip-after-move", action="store_true",
-                        help="ignore the frame after a move (not the specification's rule)")
     parser.add_argument("--ctrl", type=lambda v: int(v, 0), help="CTRL, 7 holds the window")
     parser.add_argument("--freq-gain", type=lambda v: int(v, 0))
     parser.add_argument("--rate-gain", type=lambda v: int(v, 0))

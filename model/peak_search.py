@@ -22,6 +22,13 @@ def reference_step(angle, guard):
     return angle + (angle >> (5 - guard))
 
 
+def window_offset(position, conf, backoff):
+    """Offset d of a peak at position j, wrapped into [-G, N)."""
+    guard = conf.guard_length
+    raw = position - (conf.useful - 1) - backoff
+    return (raw + guard) % (conf.useful + guard) - guard
+
+
 @dataclass
 class FrameResult:
     offset: int
@@ -30,68 +37,76 @@ class FrameResult:
     move: int
     peak: int
     position: int
+    deciding: bool
 
 
 class PeakSearch:
-    def __init__(self, conf, backoff=4, skip_after_move=False):
+    def __init__(self, conf, backoff=4):
         self.conf = conf
         self.backoff = backoff
-        # skip_after_move is not in the specification: it ignores the frame whose own window a
-        # move has lengthened, for comparison in the closed-loop check.
-        self.skip_after_move = skip_after_move
-        self.placed = False
-        self.previous_offset = 0
         self.in_frame = False
-        self.just_moved = False
         self.moves = 0
         self.last_offset = 0
         self.last_angle = 0
+        self.restart()
+
+    def restart(self):
+        self.placed = False
+        self.previous_offset = None
+        self.after_move = False
 
     def mode_change(self, conf):
+        # The open frame was measured in the old mode, so it is dropped with the history.
         self.conf = conf
-        self.placed = False
-        self.previous_offset = 0
+        self.in_frame = False
+        self.restart()
 
     def _start_frame(self):
         self.in_frame = True
         self.position = 0
+        self.complete = True
         self.best = None
 
+    def _decide(self, offset, hold):
+        if hold:
+            return 0
+        if not self.placed:
+            self.placed = True
+            return offset
+        previous = self.previous_offset
+        if previous is None or abs(previous) < 2 or abs(offset) < 2:
+            return 0
+        return offset if (offset > 0) == (previous > 0) else 0
+
     def _end_frame(self, hold):
-        if self.best is None:
-            self.previous_offset = 0
+        after_move = self.after_move
+        self.after_move = False
+        if not self.complete or self.best is None:
             return None
+
         peak, position, sum_i, sum_q = self.best
-        period = self.conf.useful + self.conf.guard_length
-        half = period // 2
-        offset = position - (self.conf.useful - 1) - self.backoff
-        offset = (offset + half) % period - half
+        offset = window_offset(position, self.conf, self.backoff)
         angle = cp_angle(sum_i, sum_q)
         ref = reference_step(angle, self.conf.guard)
-        move = 0
-        if self.skip_after_move and self.just_moved:
-            offset_for_decision = 0
-        else:
-            offset_for_decision = offset
-        if not hold:
-            if not self.placed:
-                move = offset_for_decision
-            elif offset_for_decision != 0 and (offset_for_decision > 0) == (self.previous_offset > 0) \
-                    and self.previous_offset != 0:
-                move = offset_for_decision
-        self.placed = True
-        self.previous_offset = offset_for_decision
-        self.just_moved = move != 0
-        if move:
-            self.moves += 1
         self.last_offset = offset
         self.last_angle = angle
-        return FrameResult(offset, angle, ref, move, peak, position)
+
+        # The frame after a move was placed before the move took effect and would see the
+        # same offset again, so it neither decides nor serves as the previous frame.
+        move = 0
+        if not after_move:
+            move = self._decide(offset, hold)
+            self.previous_offset = offset
+        if move:
+            self.moves += 1
+            self.after_move = True
+            self.previous_offset = None
+        return FrameResult(offset, angle, ref, move, peak, position, not after_move)
 
     def sample(self, branches, hold=False):
         """branches: one (P_i, P_q, full, mark) per branch for a kept sample.
 
-        Returns the FrameResult of the frame that this sample's mark ends, else None.
+        Returns the FrameResult of the complete frame that this sample's mark ends, else None.
         """
         result = None
         if branches[0][3]:
@@ -100,7 +115,10 @@ class PeakSearch:
             self._start_frame()
         if not self.in_frame:
             return result
-        if all(full for _, _, full, _ in branches):
+
+        if not all(full for _, _, full, _ in branches):
+            self.complete = False
+        if self.complete:
             m = sum(metric(sum_i, sum_q) for sum_i, sum_q, _, _ in branches)
             if self.best is None or m > self.best[0]:
                 self.best = (m, self.position,

@@ -61,14 +61,14 @@ class WindowCounter:
 
 
 class Top:
-    def __init__(self, registers=None, skip_after_move=False):
+    def __init__(self, registers=None):
         self.registers = dict(RESET)
         self.registers.update(registers or {})
         self.conf = self.register_conf()
         self.resampler = ResamplingAccumulator()
         self.nco = Nco()
         self.window = WindowCounter(self.conf)
-        self.peaks = PeakSearch(self.conf, self.registers["WINDOW"] & 0xFFF, skip_after_move)
+        self.peaks = PeakSearch(self.conf, self.registers["WINDOW"] & 0xFFF)
         self.frequency = PiLoop(Gain.from_register(self.registers["FREQ_GAIN"]), FREQ_LIMIT)
         self.rate = PiLoop(Gain.from_register(self.registers["RATE_GAIN"]),
                            self.registers["STEP_RANGE"] & 0xFFFFFF)
