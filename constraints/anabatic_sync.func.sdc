@@ -47,6 +47,10 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 # The timer still sees the chains in functional mode, where a register's output feeds the next
 # scan input directly, so the scan ports get a short budget of the functional clocks.
 set scan_budget 2.0
+# scan_in and scan_out carry data only while the chains shift, and the shift constraints time
+# them at the test clock. In functional mode their setup is not checked, and hold still is.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 set port_clock {clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_cfg clk_cfg}
 source [file join [file dirname [info script]] anabatic_sync.ports.sdc]

@@ -14,13 +14,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Register port crossing
-# clk_cfg stays asynchronous to clk_core in shift mode, and the crossing keeps its bound of one
-# functional clk_core period with no hold check.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+# Register port
+# The tester drives clk_core and clk_cfg from one test clock while shifting, so the two are timed
+# as one synchronous family in this mode and the crossing needs no bound of its own.
 
 # Resets
 # With the synchronizers bypassed the tester drives the resets on clk_core and clk_cfg.
