@@ -89,8 +89,9 @@ $(FLOW_BUILD)/$(1)/$(1).placed.png: $(FLOW_BUILD)/$(1)/$(1).placed.def
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/$(1)/picture.log,DEF=$$< PNG=$$@ LEFS="$(3)")
 $(FLOW_BUILD)/$(1)/reports/place_timing.txt: $(call RESULTS,$(1))/3_place.odb
 	mkdir -p $$(@D)
+	$(call pnr_script,flow/report_timing.tcl,$(FLOW_BUILD)/$(1)/reports/place_timing_shift.log,ODB=$$< REPORT=$(FLOW_BUILD)/$(1)/reports/place_timing_shift.txt LIBS="$(4)" SDC=$(abspath constraints/$(1).shift.sdc))
 	$(call pnr_script,flow/report_timing.tcl,$(FLOW_BUILD)/$(1)/reports/place_timing.log,ODB=$$< REPORT=$$@ LIBS="$(4)" SDC=$(abspath constraints/$(1).func.sdc))
-	cat $$@
+	head -8 $$@
 endef
 
 KIT_LEFS := $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef

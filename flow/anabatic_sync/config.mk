@@ -35,5 +35,10 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_STRAP_WIDTH = 4.0
 export PDN_STRAP_PITCH = 50.0
 export PDN_STRAP_OFFSET = 20.0
+# Ten TopMetal2 straps a band (514.08 um), one of them at the middle of each channel, so that no
+# strap ends half over a channel's edge where its vias would not fit
+export PDN_TOP_STRAP_WIDTH = 6.0
+export PDN_TOP_STRAP_PITCH = 51.41
+export PDN_TOP_STRAP_OFFSET = 27.62
 
 include $(LEVEL_DIR)/place.mk

@@ -15,7 +15,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) -pitch $::env(PDN_STRAP_PITCH) \
     -offset $::env(PDN_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 25.0
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TOP_STRAP_WIDTH) -pitch $::env(PDN_TOP_STRAP_PITCH) \
+    -offset $::env(PDN_TOP_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
