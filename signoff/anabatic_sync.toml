@@ -1,0 +1,39 @@
+# Top anabatic_sync with four placed sync_branch partitions
+include = "signoff/anabatic_sync.limits.toml"
+design = "designs/anabatic_sync.json"
+patience = 4
+
+[files]
+synth = "build/flow/anabatic_sync/synth/anabatic_sync.v"
+def = "build/flow/anabatic_sync/anabatic_sync.placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anabatic_sync.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anabatic_sync.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "sync_branch"
+lef = "build/flow/sync_branch/abstract/sync_branch.lef"
+lib = { slow = "build/flow/sync_branch/abstract/sync_branch_slow.lib", fast = "build/flow/sync_branch/abstract/sync_branch_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
