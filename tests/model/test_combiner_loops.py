@@ -1,7 +1,7 @@
 import pytest
 
 from model.combiner import combine
-from model.config import FREQ_LIMIT, Gain
+from model.config import FREQ_LIMIT, RESET, Gain
 from model.loops import PiLoop
 from model.pilot_unit import (FLAG_CLOSED_BY_NEXT, FLAG_MISMATCH, FLAG_MOVED, FLAG_NO_PREVIOUS,
                               Report)
@@ -79,7 +79,7 @@ def test_frequency_loop_and_clamp():
 
 
 def test_rate_loop_clamps_to_step_range():
-    loop = PiLoop(Gain.from_register(0x1080_0E80), 0x10_0000)
+    loop = PiLoop(Gain.from_register(RESET["RATE_GAIN"]), RESET["STEP_RANGE"])
     loop.update(-(2 ** 40))
     assert loop.integrator == -0x10_0000 and loop.output == -0x10_0000
     loop.update(2 ** 40)
@@ -100,3 +100,10 @@ def test_gain_fields():
     gain = Gain.from_register(0x0DA4_0BCD)
     assert (gain.kp_m, gain.kp_s, gain.ki_m, gain.ki_s) == (0xCD, 0x0B, 0xA4, 0x0D)
     assert gain.register == 0x0DA4_0BCD
+
+
+def test_reset_gains():
+    frequency = Gain.from_register(RESET["FREQ_GAIN"])
+    rate = Gain.from_register(RESET["RATE_GAIN"])
+    assert (frequency.kp_m, frequency.kp_s, frequency.ki_m, frequency.ki_s) == (0xCA, 13, 0xCA, 12)
+    assert (rate.kp_m, rate.kp_s, rate.ki_m, rate.ki_s) == (0xD1, 20, 0xD1, 19)

@@ -37,18 +37,20 @@ def test_tone_error(taps):
     assert rms <= TONE_LIMIT[taps] / 2
 
 
-def test_interpolation_point_follows_mu():
-    # A slow ramp makes the output read the interpolation point directly.
-    taps = 8
+@pytest.mark.parametrize("taps", generator.TAPS_RANGE)
+def test_interpolation_point_follows_mu(taps):
+    # A slow ramp makes the output read the interpolation point directly, D + mu input
+    # periods before the newest sample, with D = floor(T/2) - 1.
     farrow = Farrow(taps)
     slope = 40
     farrow.window = [(-slope * k, slope * k) for k in range(taps)]
-    delay = generator.delay(taps)
+    delay = math.floor(taps / 2) - 1
+    assert generator.delay(taps) == delay
     for mu in (0, 1024, 2048, 3072, 4095):
         value_i, value_q = farrow.interpolate(mu)
         expected = -slope * (delay + mu / 4096)
-        assert abs(value_i - expected) <= 2
-        assert abs(value_q + expected) <= 2
+        assert abs(value_i - expected) <= 4
+        assert abs(value_q + expected) <= 4
 
 
 def test_horner_arithmetic():

@@ -176,3 +176,31 @@ def test_index_not_above_previous_closes_the_symbol():
     assert len(reports) == 2
     assert reports[0].count == 20 and reports[0].flags & FLAG_CLOSED_BY_NEXT
     assert reports[1].count == 40 and not reports[1].flags & FLAG_CLOSED_BY_NEXT
+
+
+def test_symbol_opened_on_an_empty_queue_removes_nothing():
+    # The window start of the next symbol arrives while a symbol that opened with the queue
+    # empty is still open. That symbol unwraps with ref 0 and is marked as moved, and its
+    # close leaves the new entry for the next symbol.
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    step = 0.7
+    ref = round(step * 65536)
+
+    def symbol(number):
+        return values(indices, lambda k: 0.01 * (k % 5) + step * number)
+
+    reports = send(unit, symbol(0)[:20])
+    unit.window_start(False, ref)
+    reports += send(unit, symbol(0)[20:])
+    assert len(reports) == 1 and reports[0].flags & FLAG_MOVED
+    assert list(unit.queue) == [(False, ref)]
+
+    unit.window_start(False, ref)
+    reports += send(unit, symbol(1))
+    reports += send(unit, symbol(2))
+    assert [r.flags & FLAG_MOVED for r in reports] == [FLAG_MOVED, 0, 0]
+    assert reports[1].flags == 0
+    for report in reports[1:]:
+        assert abs(report.phase / report.count - step * 65536) <= 8
+    assert not unit.queue

@@ -1,8 +1,13 @@
 import cmath
+import dataclasses
 import math
+import random
 
-from model.branch import Branch
+import pytest
+
+from model.branch import Branch, Control
 from model.config import R_NOM, Conf
+from model.correlator import product, quantize
 from model.top import Nco, ResamplingAccumulator, Top, WindowCounter
 
 
@@ -114,3 +119,88 @@ def test_status_and_counters():
     assert [e[0] for e in top.estimates] == [top.read("NCO_FREQ")]
     top.write("NCO_FREQ", -5)
     assert top.read("NCO_FREQ") == 0xFFFFFFFB
+
+
+def test_top_moves_the_running_window_and_skips_the_next_frame():
+    # Correlator peaks every symbol at kept sample 700 modulo N + G. Frame 0 is not full,
+    # frame 1 places the window (d = 700 - 2051 wrapped, 761), and frame 2, measured from a
+    # start before the move took effect, sees 761 again and decides nothing.
+    top = Top()
+    period = top.conf.useful + top.conf.guard_length
+    kept = 0
+    starts = []
+    results = []
+    while len(starts) < 6:
+        control = top.slot()
+        if not control.keep:
+            continue
+        if control.start:
+            starts.append((kept, control.move, top.read("STATUS") >> 1 & 1, control.ref))
+        m = 5000 if kept % period == 700 else 20
+        turn = 0.05 * (kept // period)
+        value = m * cmath.exp(2j * math.pi * turn)
+        sample = (round(value.real), round(value.imag), kept >= period, control.start)
+        result = top.cp_sample([sample] * 4)
+        if result is not None:
+            results.append(result)
+        kept += 1
+    assert [s[0] for s in starts] == [0, period, 2 * period, 3 * period + 761,
+                                      4 * period + 761, 5 * period + 761]
+    assert [s[1] for s in starts] == [False, False, False, True, False, False]
+    assert [s[2] for s in starts] == [0, 0, 0, 1, 1, 1]
+    # A start carries the reference of the frame that ended at the start before it.
+    assert [s[3] for s in starts] == [0, 0, 0] + [r.ref for r in results[:3]]
+    assert len(set(r.ref for r in results)) == 4
+    assert [(r.offset, r.move, r.deciding) for r in results] == [(761, 761, True),
+                                                                 (761, 0, False),
+                                                                 (0, 0, True), (0, 0, True)]
+    assert top.read("WINDOW_STAT") == 1 << 16
+
+
+def test_window_counter_keeps_a_moved_window_at_least_n_long():
+    conf = Conf(fft_mode=0, guard=3)
+    for offset in (-conf.guard_length, conf.useful - 1):
+        counter = WindowCounter(conf)
+        counter.output(conf)
+        counter.move(offset)
+        flags = [counter.output(conf) for _ in range(4 * (conf.useful + conf.guard_length))]
+        starts = [n + 1 for n, (_, start, _) in enumerate(flags) if start]
+        assert starts[0] == 2 * (conf.useful + conf.guard_length + offset)
+        assert starts[0] >= 2 * conf.useful
+
+
+@pytest.mark.parametrize("field, value", [("fft_mode", 1), ("guard", 2), ("cp_shift", 3),
+                                          ("k0", 1000), ("last_index", 1700), (None, None)])
+def test_any_shadow_field_change_restarts_the_mode(field, value):
+    conf = Conf(fft_mode=0, guard=0)
+    changed = dataclasses.replace(conf, **{field: value}) if field else conf
+    branch = Branch(4, conf)
+    rng = random.Random(3)
+    kept = Control(strobe=True, keep=True)
+    for _ in range(conf.useful + conf.guard_length + 50):
+        output = branch.slot(True, rng.randint(-900, 900), rng.randint(-900, 900), kept, conf)
+    assert output.cp[2]
+    for index in (0, 852, conf.last_index):
+        branch.pilot(index, 700, 100)
+    assert branch.pilots.bank_valid == [True, False]
+
+    # The sample that carries the start is n = 0 of the new mode.
+    start = Control(strobe=True, keep=True, start=True)
+    first = branch.slot(True, 800, -600, start, changed)
+    if field is None:
+        assert first.cp[2] and branch.pilots.bank_valid == [True, False]
+        return
+    assert first.cp == (0, 0, False, True)
+    assert branch.pilots.bank_valid == [False, False]
+    assert branch.conf == changed and branch.pilots.conf == changed
+    for n in range(1, changed.useful):
+        output = branch.slot(True, rng.randint(-900, 900), rng.randint(-900, 900), kept, conf)
+        assert output.cp[:3] == (0, 0, False)
+    output = branch.slot(True, rng.randint(-900, 900), rng.randint(-900, 900), kept, conf)
+
+    def r(out):
+        return quantize(out.value_i, changed.cp_shift), quantize(out.value_q, changed.cp_shift)
+
+    expected = product(r(output), r(first))
+    assert expected != (0, 0)
+    assert output.cp[:3] == (*expected, False)
