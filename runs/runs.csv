@@ -2,3 +2,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 outline-01,2026-12-23,df4be8a,sync_branch,place,0.657,0.000,-0.630,0.099,,990545,27455,first real RTL on the planned 2900 x 601 um outline: 57% local; outline reset to 472.5 um
 place-01,2026-12-23,46e962d,sync_branch,place,0.831,0.000,-0.626,0.099,,990259,27341,2900 x 472.5 um at 73.0% local; slow corner with estimated wires and ideal clocks; hold before the tree
 place-01,2026-12-23,46e962d,anabatic_sync,place,-2.112,-6.574,0.287,0.100,,5886619,133773,top with four placed partitions (abstract); 67.1% overall; worst paths are the core reset to the partitions' rst_core_n
+place-02,2026-12-23,770c281,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,27341,scan data ports' setup checked in shift mode only; shift mode WNS 25.265
+place-02,2026-12-23,770c281,anabatic_sync,place,-0.589,-20.630,0.289,0.099,,5892048,134022,67.3% overall; worst are reports from the north partition into the peak search and combiner weighting; shift mode WNS 28.187
