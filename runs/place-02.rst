@@ -38,7 +38,7 @@ tester's ``rst_n`` into the ``clk_cfg`` synchronizers missed that bound by 4.6 n
      - 0.739
    * - sync_branch
      - shift
-     - 
+     - not run
      - 25.265
 
 The top's functional misses are now the reports of the north partition into the peak search and
