@@ -44,11 +44,9 @@ if {[info exists ::env(SCAN_EN_FREE)]} {
 }
 
 # Scan ports
-# The timer still sees the chains in functional mode, where a register's output feeds the next
-# scan input directly, so the scan ports get a short budget of the functional clocks.
-set scan_budget 2.0
 # scan_in and scan_out carry data only while the chains shift, and the shift constraints time
-# them at the test clock. In functional mode their setup is not checked, and hold still is.
+# them at the test clock, so in functional mode only their hold is checked.
+set scan_budget 2.0
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
