@@ -17,8 +17,9 @@ and the FFTs) divide the same clock. All dividers are aligned by the chip-wide `
   and on every fourth edge after it. A neighbour must raise its own divided clocks on the same
   edge, so a neighbour that samples ``div_sync`` directly into its counter must count one more
   cycle than one that registers it first.
-- A ``div_sync`` is required after every ``rst_n``. Until it arrives the divided clocks are
-  stopped low and no sample, pilot or estimate moves.
+- A ``div_sync`` is required after every ``rst_n``, no earlier than the third ``clk_core`` cycle
+  after ``rst_n`` rises. Until it arrives the divided clocks are stopped low and no sample, pilot
+  or estimate moves.
 - A later ``div_sync`` that finds the dividers in phase changes nothing. One that finds them out
   of phase stretches the low phase of both divided clocks by one to three core periods and sets
   ``STATUS.RESYNC``.

@@ -111,7 +111,8 @@ only on an aligned edge. From every other state it steps on.
 
 - While ``rst_n`` is low the divider is cleared to (0, 0), and it stays there until the first
   aligned edge after reset, so both divided clocks are stopped low. A ``div_sync`` while ``rst_n``
-  is low is ignored.
+  is low, or sampled before the third core edge after ``rst_n`` rises, is ignored, because the
+  divider and its two sampling registers leave reset through the core synchronizer.
 - A ``div_sync`` that finds the divider in phase (in state (0, 0) after edge E+1) changes nothing.
 - One that finds it out of phase lets it run on to (0, 0) and wait there for the next aligned edge.
   The low phase of both divided clocks is then stretched by one to three core periods, a divided
