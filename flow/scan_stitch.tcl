@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
 }
 set found [tcl::mathop::+ 0 {*}[lmap {clock insts} $domain { llength $insts }]]
 if {$found != $total} {
-    utl::error FLW 902 "[expr {$total - $found}] of $total scan flip-flops have no single clock domain"
+    utl::error FLW 902 "[expr {$total - $found}] of $total scan flip-flops are clocked by none of the constraints' clocks"
 }
 
 # Chains of each domain
