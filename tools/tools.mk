@@ -1,5 +1,7 @@
 # Tools of the physical flow and how each is called; included by the Makefile
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
