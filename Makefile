@@ -5,7 +5,6 @@
 .PHONY: FORCE
 
 BUILD := build
-PYTHON ?= python3
 
 include tools/tools.mk
 
