@@ -1,8 +1,9 @@
 // FFT window placement from the four correlator metrics.
 // Each kept sample gets a magnitude metric summed over the branches, and the first largest one of
-// a frame (mark to mark) is kept with its index and its complex sum. At the frame's end the index
-// becomes a wrapped offset from the expected peak, the complex sum goes through the CORDIC for
-// the combined CP angle and the reference step, and the hysteresis rule decides on a move.
+// a frame (mark to mark) is kept with its index and its complex sum. A frame in which every sample
+// is full in all branches is complete; at its end the index becomes a wrapped offset from the
+// expected peak, the sum goes through the CORDIC for the combined CP angle and the reference step,
+// and the hysteresis rule decides on a move.
 module peak_search (
     input  logic               clk_core,
     input  logic               rst_core_n,
@@ -25,7 +26,7 @@ module peak_search (
 );
 
     localparam int BRANCHES = 4;
-    localparam int INDEX_WIDTH = 14;
+    localparam int INDEX_WIDTH = 15;
 
     // Capture
     logic               sample_mark;
@@ -103,43 +104,44 @@ module peak_search (
         end
     end
 
-    // Frame: the first largest metric among samples full in all branches
+    // Frame: the first largest metric, and whether every sample is full in all branches
     logic                   in_frame;
-    logic                   found;
+    logic                   complete;
     logic                   discard;
     logic [INDEX_WIDTH-1:0] index;
     logic [21:0]            best_metric;
     logic [INDEX_WIDTH-1:0] best_index;
     logic signed [21:0]     best_i;
     logic signed [21:0]     best_q;
-    logic                   better;
+    logic                   frame_end;
     logic                   frame_closed;
     logic [INDEX_WIDTH-1:0] closed_index;
     logic signed [21:0]     closed_i;
     logic signed [21:0]     closed_q;
-
-    assign better = sample_full && (!found || total_metric > best_metric);
 
     // A mode change discards the frame that is open, since its samples and its end belong to
     // different modes; the next mark starts a clean frame.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             in_frame <= 1'b0;
-            found <= 1'b0;
+            complete <= 1'b0;
             discard <= 1'b0;
             index <= '0;
+            frame_end <= 1'b0;
             frame_closed <= 1'b0;
         end else begin
+            frame_end <= 1'b0;
             frame_closed <= 1'b0;
             if (total_valid && sample_mark) begin
-                frame_closed <= in_frame && found && !discard && !mode_changed;
+                frame_end <= in_frame && !discard && !mode_changed;
+                frame_closed <= in_frame && complete && !discard && !mode_changed;
                 in_frame <= 1'b1;
-                found <= sample_full;
+                complete <= sample_full;
                 discard <= 1'b0;
                 index <= INDEX_WIDTH'(1);
             end else begin
                 if (total_valid && in_frame) begin
-                    found <= found || sample_full;
+                    complete <= complete && sample_full;
                     if (index != {INDEX_WIDTH{1'b1}}) begin
                         index <= index + INDEX_WIDTH'(1);
                     end
@@ -160,7 +162,7 @@ module peak_search (
             best_index <= '0;
             best_i <= total_i;
             best_q <= total_q;
-        end else if (total_valid && in_frame && better) begin
+        end else if (total_valid && in_frame && total_metric > best_metric) begin
             best_metric <= total_metric;
             best_index <= index;
             best_i <= total_i;
@@ -170,6 +172,7 @@ module peak_search (
 
     // Frame end: the offset before wrapping
     logic [13:0] useful_length;
+    logic [11:0] guard_length;
     logic [13:0] symbol_length;
     logic [17:0] offset_start;
 
@@ -181,13 +184,14 @@ module peak_search (
         endcase
     end
 
-    assign symbol_length = useful_length + (useful_length >> (3'd5 - 3'(guard)));
+    assign guard_length = 12'(useful_length >> (3'd5 - 3'(guard)));
+    assign symbol_length = useful_length + 14'(guard_length);
 
-    // Offset d = j - (N - 1) - BACKOFF, wrapped into [-(N + G)/2, (N + G)/2). Adding (N + G)/2
-    // and 8 (N + G) makes the value positive, and five conditional subtractions of 16, 8, 4, 2
-    // and 1 times (N + G) reduce it below N + G.
+    // Offset d = j - (N - 1) - BACKOFF, wrapped into [-G, N). Adding G and 4 (N + G) makes the
+    // value positive, and five conditional subtractions of 16, 8, 4, 2 and 1 times (N + G)
+    // reduce it below N + G, since a frame is shorter than 2N + G samples.
     assign offset_start = 18'(closed_index) - 18'(useful_length) + 18'd1 - 18'(backoff)
-                        + 18'(symbol_length >> 1) + (18'(symbol_length) << 3);
+                        + 18'(guard_length) + (18'(symbol_length) << 2);
 
     logic        finish_active;
     logic        cordic_start;
@@ -310,16 +314,39 @@ module peak_search (
         end
     end
 
-    // Decision and outputs
-    logic signed [13:0] offset_final;
+    // Decision. The first deciding frame after reset or a mode change places the window; later
+    // ones move it when this and the previous deciding offset are both at least 2 in size and of
+    // one sign. The frame after a move measures the old placement again, so it decides nothing
+    // and a move leaves no previous offset.
+    logic               finish_deciding;
+    logic               after_move;
     logic signed [13:0] previous_d;
-    logic               same_sign;
+    logic signed [13:0] offset_final;
+    logic               offset_large;
+    logic               previous_large;
+    logic               moving;
     logic signed [15:0] angle_signed;
 
-    assign offset_final = 14'($signed(offset) - $signed(18'(symbol_length >> 1)));
-    assign previous_d = 14'($signed(frame_d));
-    assign same_sign = offset_final != 14'sd0 && previous_d != 14'sd0 && offset_final[13] == previous_d[13];
+    assign offset_final = 14'($signed(offset) - $signed(18'(guard_length)));
+    assign offset_large = offset_final > 14'sd1 || offset_final < -14'sd1;
+    assign previous_large = previous_d > 14'sd1 || previous_d < -14'sd1;
     assign angle_signed = $signed(angle);
+
+    always_comb begin
+        if (!finish_deciding || hold_window) begin
+            moving = 1'b0;
+        end else if (!window_set) begin
+            moving = offset_final != 14'sd0;
+        end else begin
+            moving = offset_large && previous_large && offset_final[13] == previous_d[13];
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (frame_closed) begin
+            finish_deciding <= !after_move;
+        end
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -329,18 +356,33 @@ module peak_search (
             cp_angle <= '0;
             frame_d <= '0;
             window_set <= 1'b0;
+            after_move <= 1'b0;
+            previous_d <= '0;
         end else begin
             move_req <= 1'b0;
             if (mode_changed) begin
                 window_set <= 1'b0;
-            end else if (decide) begin
-                ref_step <= 18'(angle_signed) + 18'(angle_signed >>> (3'd5 - 3'(guard)));
-                cp_angle <= angle;
-                frame_d <= 16'(offset_final);
-                if (!hold_window && (!window_set || same_sign)) begin
-                    move_req <= 1'b1;
-                    move_d <= offset_final;
-                    window_set <= 1'b1;
+                after_move <= 1'b0;
+                previous_d <= '0;
+            end else begin
+                if (frame_end) begin
+                    after_move <= 1'b0;
+                end
+                if (decide) begin
+                    ref_step <= 18'(angle_signed) + 18'(angle_signed >>> (3'd5 - 3'(guard)));
+                    cp_angle <= angle;
+                    frame_d <= 16'(offset_final);
+                    if (finish_deciding) begin
+                        previous_d <= moving ? 14'sd0 : offset_final;
+                    end
+                    if (finish_deciding && !hold_window) begin
+                        window_set <= 1'b1;
+                    end
+                    if (moving) begin
+                        move_req <= 1'b1;
+                        move_d <= offset_final;
+                        after_move <= 1'b1;
+                    end
                 end
             end
         end

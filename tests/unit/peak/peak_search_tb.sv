@@ -33,12 +33,17 @@ module peak_search_tb;
         int     decide_cycle;
         int     offset;
         int     angle;
+        bit     deciding;
     } frame_t;
 
     // Reference frame state
     bit       in_frame;
-    bit       found;
+    bit       complete;
     bit       discard;
+    bit       placed;
+    bit       after_move;
+    bit       closing_after_move;
+    int       previous_d;
     longint   best_metric;
     int       best_index;
     longint   best_i;
@@ -58,7 +63,7 @@ module peak_search_tb;
     int       errors;
     int       moves;
     int       frames;
-    int       decided;
+    int       decided_count;
 
     function automatic int cordic_phase(input int x_value, input int y_value);
         int angle [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
@@ -112,24 +117,31 @@ module peak_search_tb;
         return useful() + (useful() >> (5 - guard));
     endfunction
 
+    function automatic int guard_samples();
+        return useful() >> (5 - guard);
+    endfunction
+
+    // Offset d of a peak at index j in the present mode, wrapped into [-G, N)
+    function automatic int offset_of(input int j);
+        int value;
+        value = j - (useful() - 1) - int'(backoff) + guard_samples();
+        value = value % symbol();
+        if (value < 0) value += symbol();
+        return value - guard_samples();
+    endfunction
+
     // The frame's end, from the specification's rules
     function automatic frame_t close_frame(input int c);
         frame_t f;
-        int     length;
-        int     raw;
         int     shift;
         longint larger;
-        length = symbol();
-        raw = best_index - (useful() - 1) - int'(backoff);
-        f.offset = raw + length / 2;
-        f.offset = f.offset % length;
-        if (f.offset < 0) f.offset += length;
-        f.offset -= length / 2;
+        f.offset = offset_of(best_index);
         larger = magnitude(best_i) > magnitude(best_q) ? magnitude(best_i) : magnitude(best_q);
         shift = bit_length(larger) - 11;
         if (shift < 0) shift = 0;
         f.angle = cordic_phase(int'(best_i >>> shift), int'(best_q >>> shift));
         f.decide_cycle = c + DECISION - 7;
+        f.deciding = !after_move;
         return f;
     endfunction
 
@@ -181,45 +193,60 @@ module peak_search_tb;
             k = kept.pop_front();
             if (k.mark) begin
                 mark_now = 1'b1;
-                if (in_frame && found && !discard && !mode_changed) begin
-                    decisions.push_back(close_frame(c));
-                    frames++;
+                if (in_frame && !discard && !mode_changed) begin
+                    if (complete) begin
+                        decisions.push_back(close_frame(c));
+                        frames++;
+                    end
+                    after_move = 1'b0;
                 end
                 in_frame = 1'b1;
                 discard = 1'b0;
                 index = 0;
-                found = 1'b0;
+                complete = 1'b1;
             end
             if (in_frame) begin
-                if (k.full && (!found || k.metric > best_metric)) begin
-                    found = 1'b1;
+                complete &= k.full;
+                if (index == 0 || k.metric > best_metric) begin
                     best_metric = k.metric;
                     best_index = index;
                     best_i = k.sum_i;
                     best_q = k.sum_q;
                 end
-                if (index < 16383) index++;
+                if (index < 32767) index++;
             end
         end
         if (mode_changed) begin
             if (!mark_now) discard = 1'b1;
             ref_window_set = 1'b0;
+            after_move = 1'b0;
+            previous_d = 0;
         end
         if (decisions.size() != 0 && decisions[0].decide_cycle == c) begin
             frame_t f;
-            bit     same_sign;
+            bit     move;
             f = decisions.pop_front();
-            if ($test$plusargs("trace")) $display("cycle %0d: frame d %0d angle %0d, previous d %0d, set %b, hold %b", c, f.offset, f.angle, ref_frame_d, ref_window_set, hold_window);
-            decided++;
-            same_sign = f.offset != 0 && ref_frame_d != 0 && ((f.offset < 0) == (ref_frame_d < 0));
+            move = 1'b0;
+            if ($test$plusargs("trace")) $display("cycle %0d: frame d %0d angle %0d deciding %b, previous d %0d, set %b, hold %b", c, f.offset, f.angle, f.deciding, previous_d, ref_window_set, hold_window);
+            decided_count++;
             ref_step_value = f.angle + (f.angle >>> (5 - guard));
             ref_angle = f.angle;
-            if (!hold_window && (!ref_window_set || same_sign)) begin
-                ref_move = 1'b1;
-                ref_move_d = f.offset;
+            ref_frame_d = f.offset;
+            if (f.deciding && !hold_window) begin
+                if (!ref_window_set) begin
+                    move = f.offset != 0;
+                end else begin
+                    move = (f.offset > 1 || f.offset < -1) && (previous_d > 1 || previous_d < -1)
+                         && ((f.offset < 0) == (previous_d < 0));
+                end
                 ref_window_set = 1'b1;
             end
-            ref_frame_d = f.offset;
+            if (f.deciding) previous_d = move ? 0 : f.offset;
+            if (move) begin
+                ref_move = 1'b1;
+                ref_move_d = f.offset;
+                after_move = 1'b1;
+            end
         end
     endtask
 
@@ -276,9 +303,12 @@ module peak_search_tb;
         sample(values, full, mark, $urandom_range(8, 12));
     endtask
 
-    // A frame of a given length whose largest metric lies at peak, with the given sum
-    task automatic frame(input int length, input int peak, input longint peak_value, input bit all_full);
+    // A frame of a given length whose largest metric lies at peak, with the given sum; hold sets
+    // HOLD_WINDOW over the first samples, where the previous frame is decided
+    task automatic frame(input int length, input int peak, input longint peak_value, input bit all_full,
+                         input bit hold = 1'b0);
         for (int j = 0; j < length; j++) begin
+            hold_window = hold && j < 4;
             if (j == peak) begin
                 longint values [8];
                 for (int k = 0; k < 8; k++) values[k] = peak_value + noise(6) * (k + 1);
@@ -299,17 +329,6 @@ module peak_search_tb;
         endcase
     endfunction
 
-    // Expected offset of a peak at index j in the present mode
-    function automatic int offset_of(input int j);
-        int length;
-        int value;
-        length = symbol();
-        value = j - (useful() - 1) - int'(backoff) + length / 2;
-        value = value % length;
-        if (value < 0) value += length;
-        return value - length / 2;
-    endfunction
-
     task automatic expect_move(input bit moved, input int d, input string what);
         idle(DECISION + 2);
         if (moves != (moved ? 1 : 0) || (moved && move_d != 14'(d)) || $signed(frame_d) != d) begin
@@ -319,9 +338,20 @@ module peak_search_tb;
         moves = 0;
     endtask
 
-    // Closes the frame that is open by the next mark, and runs that next frame's first sample
+    // Closes the open frame by a mark that starts an incomplete frame of two samples, so that
+    // the next mark comes after the decision, as it does with frames of real length
     task automatic close();
         noise_sample(1'b1, 4'h0);
+        noise_sample(1'b0, 4'h0);
+    endtask
+
+    // Checks the decision of the frame before the one just run
+    task automatic decided(input bit moved, input int d, input string what);
+        if (moves != (moved ? 1 : 0) || (moved && move_d != 14'(d)) || $signed(frame_d) != d) begin
+            errors++;
+            $display("%s: %0d moves, d %0d, frame_d %0d, expected move %b d %0d", what, moves, move_d, $signed(frame_d), moved, d);
+        end
+        moves = 0;
     endtask
 
     initial begin
@@ -337,8 +367,10 @@ module peak_search_tb;
         hold_window = 1'b0;
         mode_changed = 1'b0;
         in_frame = 1'b0;
-        found = 1'b0;
+        complete = 1'b0;
         discard = 1'b0;
+        after_move = 1'b0;
+        previous_d = 0;
         index = 0;
         ref_move = 1'b0;
         ref_move_d = 0;
@@ -350,7 +382,7 @@ module peak_search_tb;
         errors = 0;
         moves = 0;
         frames = 0;
-        decided = 0;
+        decided_count = 0;
         repeat (3) @(posedge clk_core);
         #1;
         rst_core_n = 1'b1;
@@ -359,75 +391,61 @@ module peak_search_tb;
         // Samples before the first mark belong to no frame
         for (int n = 0; n < 20; n++) noise_sample(1'b0, 4'hF);
 
-        // First frame: its peak at N - 1 + BACKOFF gives d = 0, and the first frame moves at once
-        frame(2112, 2047 + 4, 64'sd20000, 1'b1);
-        close();
-        expect_move(1'b1, 0, "first frame, d = 0");
+        // With N = 2048, G = 64 and BACKOFF = 4 a peak at j gives d = j - 2051 within [-64, 2048).
+        // Frames run back to back, and each frame's decision is checked after the next one.
+        frame(2112, 2051, 64'sd20000, 1'b1);
+        frame(2112, 2081, 64'sd30000, 1'b1);
+        decided(1'b0, 0, "first frame at d = 0 places the window without a move");
         if (!window_set) begin
             errors++;
             $display("window not set after the first frame");
         end
-
-        // Later frames at the right place do not move
-        frame(2112, 2051, 64'sd20000, 1'b1);
-        close();
-        expect_move(1'b0, 0, "d = 0 again");
-
-        // Hysteresis: a move needs two frames of the same sign, and HOLD_WINDOW stops it. With
-        // N = 2048, G = 64 and BACKOFF = 4 a peak at j gives d = j - 2051, wrapped by 2112.
-        frame(2112, 2081, 64'sd30000, 1'b1);
-        close();
-        expect_move(1'b0, 30, "late frame after one at d = 0");
         frame(2112, 2061, -64'sd30000, 1'b1);
-        close();
-        expect_move(1'b1, 10, "second late frame");
-        frame(2112, 2031, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b0, -20, "early frame after a late one");
-        hold_window = 1'b1;
+        decided(1'b0, 30, "previous offset 0");
+        frame(2112, 2061, 64'sd30000, 1'b1);
+        decided(1'b1, 10, "two late frames");
+        frame(2112, 2071, 64'sd30000, 1'b1);
+        decided(1'b0, 10, "frame after a move");
+        frame(2112, 2052, 64'sd30000, 1'b1);
+        decided(1'b0, 20, "no previous offset after a move");
+        frame(2112, 2071, 64'sd30000, 1'b1);
+        decided(1'b0, 1, "d = 1 in the dead zone");
+        frame(2112, 2081, 64'sd5000, 1'b1);
+        decided(1'b0, 20, "previous offset 1 in the dead zone");
+        frame(2112, 2031, 64'sd5000, 1'b1, 1'b1);
+        decided(1'b0, 30, "HOLD_WINDOW");
         frame(2112, 2041, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b0, -10, "second early frame under HOLD_WINDOW");
-        hold_window = 1'b0;
-        frame(2112, 2046, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b1, -5, "third early frame");
-
-        // Wrap at both ends of [-(N + G)/2, (N + G)/2)
-        frame(3200, 3107, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b1, -1056, "lower end of the wrap, from above");
-        frame(3200, 3106, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b0, 1055, "upper end of the wrap");
-        frame(1200, 995, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b0, -1056, "lower end of the wrap, from below");
+        decided(1'b0, -20, "sign against the held frame");
+        frame(2112, 2041, 64'sd5000, 1'b0);
+        decided(1'b1, -10, "two early frames");
+        frame(2112, 2036, 64'sd5000, 1'b1);
+        decided(1'b0, -10, "incomplete frame after a move");
+        frame(3200, 1987, 64'sd5000, 1'b1);
+        decided(1'b0, -15, "no previous offset after the incomplete frame");
+        frame(3200, 1986, 64'sd5000, 1'b1);
+        decided(1'b1, -64, "lower end of the wrap");
+        frame(3200, 1986, 64'sd5000, 1'b1);
+        decided(1'b0, 2047, "upper end of the wrap, after a move");
         frame(100, 0, 64'sd5000, 1'b1);
-        close();
-        expect_move(1'b0, 61, "peak on the mark");
+        decided(1'b0, 2047, "upper end of the wrap");
 
-        // The first largest metric wins over a later equal one
+        // The first largest metric wins over a later equal one (sums of 4e5 + 4e5 j against 2e5 + 4e5 j)
         for (int j = 0; j < 50; j++) begin
             longint values [8];
             for (int k = 0; k < 8; k++) values[k] = (j == 5 || j == 30) ? 64'sd100000 : 64'sd10;
             if (j == 30) values[0] = -64'sd100000;
             sample(values, 4'hF, j == 0, 8);
         end
+        decided(1'b1, 61, "peak on the mark");
         close();
-        expect_move(1'b1, 66, "tie, first index kept");
-
-        // A frame with no sample full in all four branches gives no decision
-        frame(300, 100, 64'sd20000, 1'b0);
-        noise_sample(1'b1, 4'h0);
         idle(DECISION + 2);
+        decided(1'b0, 66, "tie, after a move");
+        if ($signed(cp_angle) != cordic_phase(400000 >>> 8, 400000 >>> 8)) begin
+            errors++;
+            $display("tie: angle %0d, expected that of the first peak", $signed(cp_angle));
+        end
 
-        // d = 0 after a positive d does not move
-        frame(2112, 2051, 64'sd20000, 1'b1);
-        close();
-        expect_move(1'b0, 0, "d = 0 after a positive d");
-
-        // A mode change discards the open frame and makes the next frame with a peak move at once
+        // A mode change discards the open frame, and the next complete frame moves at once
         frame(200, 50, 64'sd20000, 1'b1);
         fft_mode = 2'd1;
         guard = 2'd2;
@@ -470,22 +488,28 @@ module peak_search_tb;
             moves = 0;
         end
 
-        // The index stops at 16383 in a frame longer than any window
-        frame(16500, 16450, 64'sd20000, 1'b1);
+        // The longest frame of 8K with G = N/4, after a move by N - 1
+        fft_mode = 2'd2;
+        guard = 2'd3;
+        mode_changed = 1'b1;
+        step_cycle();
+        frame(18431, 18400, 64'sd20000, 1'b1);
         close();
-        expect_move(1'b1, offset_of(16383), "index held at its largest value");
+        expect_move(1'b1, offset_of(18400), "peak late in the longest frame");
 
         // Random frames: lengths, peaks, values, modes, holds and mode changes
         for (int n = 0; n < 400; n++) begin
             int length;
+            bit incomplete;
             length = $urandom_range(0, 3) == 0 ? $urandom_range(2, 60) : $urandom_range(100, 700);
             if ($urandom_range(0, 40) == 0) length = $urandom_range(2000, 11000);
             backoff = ($urandom_range(0, 3) == 0) ? 12'($urandom) : 12'($urandom_range(0, 40));
+            incomplete = $urandom_range(0, 4) == 0;
             for (int j = 0; j < length; j++) begin
                 longint values [8];
                 bit [3:0] full;
                 for (int k = 0; k < 8; k++) values[k] = ($urandom_range(0, 9) == 0) ? random_extreme() : noise(8);
-                full = ($urandom_range(0, 9) == 0) ? 4'($urandom) : 4'hF;
+                full = (incomplete && $urandom_range(0, 9) == 0) ? 4'($urandom) : 4'hF;
                 sample(values, full, j == 0, $urandom_range(8, 11));
             end
             if ($urandom_range(0, 4) == 0) hold_window = !hold_window;
@@ -501,8 +525,8 @@ module peak_search_tb;
         close();
         idle(DECISION + 4);
 
-        $display("%0d cycles, %0d frames decided", cycle, decided);
-        if (errors == 0 && decided > 300) begin
+        $display("%0d cycles, %0d frames decided", cycle, decided_count);
+        if (errors == 0 && decided_count > 250) begin
             $display("BENCH PASS");
         end else begin
             $display("%0d errors", errors);
