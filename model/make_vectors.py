@@ -7,12 +7,14 @@ import pathlib
 import random
 
 from .combiner import combine
-from .config import FREQ_LIMIT, Conf, Gain
+from .config import FREQ_LIMIT, R_NOM, RESET, Conf, Gain
 from .cordic import derotate, vector
 from .correlator import Correlator
 from .farrow import Farrow
 from .loops import PiLoop
+from .peak_search import PeakSearch, metric
 from .pilot_unit import PilotUnit, Report
+from .top import Nco, ResamplingAccumulator, WindowCounter
 
 COMMAND = "python3 -m model.make_vectors"
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -216,8 +218,8 @@ def combiner_vectors(count=600):
                     "skipped used w0 w1 w2 w3 ef es nco_freq freq_integrator rate_offset "
                     "rate_integrator; one combination a line, decimal; the loops carry their "
                     "state from line to line and start at 0")]
-    frequency = PiLoop(Gain.from_register(0x0DA4_0BCD), FREQ_LIMIT)
-    rate = PiLoop(Gain.from_register(0x1080_0E80), 0x10_0000)
+    frequency = PiLoop(Gain.from_register(RESET["FREQ_GAIN"]), FREQ_LIMIT)
+    rate = PiLoop(Gain.from_register(RESET["RATE_GAIN"]), RESET["STEP_RANGE"])
     for n in range(count):
         if n % 100 == 0:
             freq_gain = rng.choice((0x0DA4_0BCD, 0x0CCA_0DCA, rng.getrandbits(29) & 0x1FFF1FFF))
@@ -256,6 +258,262 @@ def combiner_vectors(count=600):
     return "".join(lines)
 
 
+# Peak search
+
+PEAK_COLUMNS = ("kind a b c d e f g h i j k; kind 0: settings from the next line on, a fft_mode, "
+                "b guard, c BACKOFF, d HOLD_WINDOW, e 1 when the next line is the first window "
+                "start of a new mode (the top's mode is loaded there, the open frame and the "
+                "placement are dropped); kind 1: a count, b full (branch b in bit b), c mark, d to "
+                "k P_i and P_q of branches 0 to 3, count identical kept samples (mark only with "
+                "count 1); kind 2: after every mark that ends a frame, a d, b angle c, c ctl_ref, "
+                "d move (0 for none), e WINDOW_SET, f 1 when the frame decides, g 1 when the "
+                "frame is complete (else a to d and f are 0); decimal, unused fields 0")
+
+
+class PeakVectors:
+    def __init__(self, title, conf, backoff, seed):
+        self.rng = random.Random(seed)
+        self.conf = conf
+        self.backoff = backoff
+        self.hold = False
+        self.search = PeakSearch(conf, backoff)
+        self.extra = 0
+        self.moved = 0
+        self.lines = [header(f"peak search, {title}", PEAK_COLUMNS)]
+
+    def line(self, *fields):
+        fields = list(fields) + [0] * (12 - len(fields))
+        self.lines.append(" ".join(str(v) for v in fields) + "\n")
+
+    def settings(self, conf=None, backoff=None, hold=None):
+        changed = conf is not None and conf != self.conf
+        if conf is not None:
+            self.conf = conf
+        if backoff is not None:
+            self.backoff = self.search.backoff = backoff
+        if hold is not None:
+            self.hold = hold
+        self.line(0, self.conf.fft_mode, self.conf.guard, self.backoff, int(self.hold),
+                  int(changed))
+        if changed:
+            self.search.mode_change(self.conf)
+            self.extra = 0
+
+    def samples(self, count, full, mark, sums):
+        self.line(1, count, full, int(mark), *(v for pair in sums for v in pair))
+        branches = [(i, q, bool(full >> b & 1), mark) for b, (i, q) in enumerate(sums)]
+        ends_frame = mark and self.search.in_frame
+        for _ in range(count):
+            result = self.search.sample(branches, self.hold)
+        if not ends_frame:
+            return
+        self.moved = result.move if result is not None else 0
+        if result is None:
+            self.line(2, 0, 0, 0, 0, int(self.search.placed), 0, 0)
+        else:
+            self.line(2, result.offset, result.angle, result.ref, result.move,
+                      int(self.search.placed), int(result.deciding), 1)
+            self.extra = result.move
+
+    def filler(self):
+        return [(self.rng.randint(-300, 300), self.rng.randint(-300, 300)) for _ in range(4)]
+
+    def peak(self, bits=17):
+        return [(self.rng.randint(-(1 << bits), (1 << bits) - 1),
+                 self.rng.randint(-(1 << bits), (1 << bits) - 1)) for _ in range(4)]
+
+    def frame(self, offset, missing=None, tie=False, bits=17):
+        """One frame whose first largest metric gives offset d; missing: (j, full) for a
+        sample short of full, or "fill" for a frame still filling after a mode change."""
+        useful, guard = self.conf.useful, self.conf.guard_length
+        filling = missing == "fill"
+        masks = dict([missing]) if missing is not None and not filling else {}
+        peak_at = (offset + useful - 1 + self.backoff) % (useful + guard)
+        peak = self.peak(bits)
+        while metric_sum(peak) <= 4 * 600:
+            peak = self.peak(bits)
+
+        # The mark comes first, since the move that it brings sets this frame's length.
+        self.samples(1, 0 if filling else masks.get(0, 0xF), True,
+                     peak if peak_at == 0 else self.filler())
+        length = useful + guard + self.extra
+        self.extra = 0
+        if filling:
+            self.samples(length - 2, 0, False, self.filler())
+            self.samples(1, 0xF, False, self.filler())
+            return
+
+        peak_at = min(peak_at, length - 1)
+        plan = {peak_at: (0xF, peak)} if peak_at else {}
+        if tie:
+            # Same metric later at another angle, so that the first one must be kept.
+            later = min(length - 1, peak_at + self.rng.randint(1, 40))
+            if later != peak_at:
+                plan[later] = (0xF, [(-q, i) for i, q in peak])
+        for j, full in masks.items():
+            j = min(j, length - 1)
+            if j:
+                plan[j] = (full, plan.get(j, (0, self.filler()))[1])
+        j = 1
+        for position in sorted(plan):
+            if position > j:
+                self.samples(position - j, 0xF, False, self.filler())
+            full, sums = plan[position]
+            self.samples(1, full, False, sums)
+            j = position + 1
+        if j < length:
+            self.samples(length - j, 0xF, False, self.filler())
+
+    def close(self):
+        self.samples(1, 0xF, True, self.filler())
+        return "".join(self.lines)
+
+
+def metric_sum(sums):
+    return sum(metric(i, q) for i, q in sums)
+
+
+def peak_rule_vectors():
+    conf = Conf(fft_mode=0, guard=0)
+    vectors = PeakVectors("rules in 2K, G = N/32, then 8K and 4K", conf, 4, seed=61)
+    vectors.settings()
+    # after reset: a filling frame, then placement by the first complete frame
+    vectors.frame(0, missing="fill")
+    vectors.frame(0)
+    # dead zone, sign, the later d, and the frame after a move
+    for offset in (1, 1, 2, 2, 2, 3, -3, -2, -9, -5, 7, 4, 7, 6):
+        vectors.frame(offset)
+    # an incomplete frame between two deciding frames, in one branch and at the frame ends
+    vectors.frame(-3)
+    vectors.frame(-3, missing=(900, 0x7))
+    vectors.frame(-4)
+    vectors.frame(5, missing=(0, 0xE))
+    vectors.frame(5, missing=(4000, 0xB))
+    vectors.frame(5)
+    vectors.frame(5)
+    # first largest, extremes of the sums, and the wrap ends at two BACKOFF values
+    vectors.frame(0, tie=True)
+    vectors.frame(0, tie=True, bits=19)
+    for backoff in (4, 100):
+        vectors.settings(backoff=backoff)
+        for offset in (-64, -64, 2047, 2047, -63, 2046, 2046):
+            vectors.frame(offset, bits=19)
+    vectors.settings(backoff=4)
+    # HOLD_WINDOW, and the frames decided under it
+    vectors.frame(0)
+    vectors.frame(0)
+    vectors.settings(hold=True)
+    vectors.frame(9)
+    vectors.frame(9)
+    vectors.settings(hold=False)
+    vectors.frame(9)
+    vectors.frame(3)
+    # mode changes: the open frame is dropped and the next complete frame places at once
+    vectors.frame(30)
+    vectors.settings(conf=Conf(fft_mode=2, guard=3))
+    vectors.frame(0, missing="fill")
+    vectors.frame(1)
+    vectors.frame(-2000)
+    vectors.frame(-2000)
+    vectors.settings(conf=Conf(fft_mode=1, guard=1), hold=True)
+    vectors.frame(0, missing="fill")
+    vectors.frame(-100)
+    vectors.frame(-100)
+    vectors.settings(hold=False)
+    vectors.frame(-100)
+    vectors.frame(40)
+    return vectors.close()
+
+
+def peak_random_vectors(frames=80):
+    # The window sits at a true offset that the frames measure with some jitter. A move
+    # takes it away from the frame after next on, as in closed loop.
+    conf = Conf(fft_mode=0, guard=2)
+    vectors = PeakVectors("random frames, fixed seed", conf, 4, seed=62)
+    rng = vectors.rng
+    vectors.settings()
+    vectors.frame(0, missing="fill")
+    target = rng.randint(-200, 200)
+    for _ in range(frames):
+        useful, guard = vectors.conf.useful, vectors.conf.guard_length
+        if rng.random() < 0.04:
+            vectors.settings(conf=Conf(fft_mode=rng.choice((0, 0, 1)), guard=rng.randint(0, 3)),
+                             backoff=rng.choice((0, 4, 4, 30)))
+            vectors.frame(0, missing="fill")
+            target = rng.randint(-200, 200)
+            continue
+        if rng.random() < (0.3 if vectors.hold else 0.05):
+            vectors.settings(hold=not vectors.hold)
+        if rng.random() < 0.1:
+            target = rng.choice((rng.randint(-4, 4), rng.randint(-guard, useful - 1)))
+        offset = (target + rng.choice((-1, 0, 0, 1)) + guard) % (useful + guard) - guard
+        missing = None
+        if rng.random() < 0.1:
+            missing = (rng.randint(0, useful + guard - 1), rng.randint(0, 14))
+        vectors.frame(offset, missing=missing, tie=rng.random() < 0.2,
+                      bits=rng.choice((10, 14, 17, 19)))
+        target -= vectors.moved
+    return vectors.close()
+
+
+# Accumulators and window counter
+
+def accumulator_vectors(slots=2000):
+    rng = random.Random(71)
+    resampler = ResamplingAccumulator()
+    nco = Nco()
+    lines = [header("accumulators", "nco_freq rate_offset strobe mu ctl_phase ctl_freq; one "
+                    "quarter slot a line from reset, decimal; nco_freq (F) and rate_offset are "
+                    "signed and in force for the slot, mu is 0 without strobe")]
+    frequency = rate = 0
+    for slot in range(slots):
+        if slot and rng.random() < 0.01:
+            frequency = rng.choice((rng.randint(-(1 << 27), 1 << 27), -(1 << 27), 1 << 27,
+                                    rng.randint(-5000, 5000), 0x1234_5))
+        if slot and rng.random() < 0.01:
+            rate = rng.choice((rng.randint(-(1 << 20), 1 << 20), -0xFF_FFFF, 0xFF_FFFF,
+                               rng.randint(-300, 300)))
+        strobe, mu = resampler.slot(R_NOM + rate)
+        phase, freq = nco.slot(frequency)
+        lines.append(f"{frequency} {rate} {int(strobe)} {mu if strobe else 0} {phase} {freq}\n")
+    return "".join(lines)
+
+
+def window_counter_vectors(windows=40):
+    rng = random.Random(72)
+    conf = Conf()
+    counter = WindowCounter(conf)
+    lines = [header("window counter", "kind a b c; outputs (slots with strobe) are numbered from "
+                    "0 after reset; kind 0: from output a on the mode register holds fft_mode b, "
+                    "guard c; kind 1: after output a the peak search asks for a move by b OFDM "
+                    "samples; kind 2: output a is a window start with ctl_move b, in the mode c "
+                    "(fft_mode + 4 guard, as in MODE); every output not listed as a start has "
+                    "ctl_start low, and ctl_keep is high at even counts from the last start; "
+                    "decimal")]
+    output = 0
+    started = 0
+    while started < windows:
+        if output and rng.random() < 0.0001:
+            conf = Conf(fft_mode=rng.randint(0, 3), guard=rng.randint(0, 3))
+            lines.append(f"0 {output} {conf.fft_mode} {conf.guard}\n")
+        keep, start, move = counter.output(conf)
+        if start:
+            mode = counter.conf.fft_mode | counter.conf.guard << 2
+            lines.append(f"2 {output} {int(move)} {mode}\n")
+            started += 1
+            since = 0
+            delay = rng.randint(1, 60)
+        elif since == delay and rng.random() < 0.6:
+            useful, guard = counter.conf.useful, counter.conf.guard_length
+            distance = rng.choice((-guard, useful - 1, rng.randint(-3, 3),
+                                   rng.randint(-guard, useful - 1)))
+            counter.move(distance)
+            lines.append(f"1 {output} {distance} 0\n")
+        since += 1
+        output += 1
+    return "".join(lines)
+
+
 def all_vectors():
     files = {}
     for taps in (4, 8, 10):
@@ -271,6 +529,10 @@ def all_vectors():
     for count in (45, 89, 177):
         files[f"pilot_{count}.txt"] = pilot_vectors(count, seed=50 + count)
     files["combiner_loops.txt"] = combiner_vectors()
+    files["peak_search_rules.txt"] = peak_rule_vectors()
+    files["peak_search_random.txt"] = peak_random_vectors()
+    files["accumulators.txt"] = accumulator_vectors()
+    files["window_counter.txt"] = window_counter_vectors()
     return files
 
 
