@@ -360,8 +360,82 @@ module combiner_loops_tb;
         step_cycle();
     endtask
 
-    int latency_seen;
-    int start_cycle;
+    // The reference model's unit vectors: one combination a line, the loops carried from line to
+    // line from 0. Each line is driven as one window and checked once it has reached the loops.
+    task automatic replay_vectors(input string path);
+        int      file;
+        int      lines;
+        int      count;
+        string   text;
+        longint  field [38];
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            errors++;
+            $display("no vectors at %s", path);
+            return;
+        end
+        host_set(0, 0);
+        lines = 0;
+        while ($fgets(text, file)) begin
+            bit [3:0] used_seen;
+            if (text.len() == 0 || text[0] == "#") continue;
+            count = $sscanf(text, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+                            field[0], field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8], field[9],
+                            field[10], field[11], field[12], field[13], field[14], field[15], field[16], field[17], field[18], field[19],
+                            field[20], field[21], field[22], field[23], field[24], field[25], field[26], field[27], field[28], field[29],
+                            field[30], field[31], field[32], field[33], field[34], field[35], field[36], field[37]);
+            if (count != 38) begin
+                errors++;
+                $display("vector line %0d: %0d fields", lines, count);
+                break;
+            end
+            freq_gain = 32'(field[0]);
+            rate_gain = 32'(field[1]);
+            power_min = 24'(field[2]);
+            total_min = 26'(field[3]);
+            step_range = 24'(field[4]);
+            freq_loop_en = field[5][0];
+            rate_loop_en = field[5][1];
+            for (int b = 0; b < BRANCHES; b++) begin
+                if (field[6 + 5*b] != 0) drive[b] = report(field[7 + 5*b], field[8 + 5*b], field[9 + 5*b], 4'(field[10 + 5*b]));
+            end
+            updates = 0;
+            skips = 0;
+            step_cycle();
+            for (int n = 0; n < 6; n++) step_cycle();
+            for (int b = 0; b < BRANCHES; b++) begin
+                if (longint'(dut.weight_of[b]) != field[28 + b] && field[26] == 0) begin
+                    errors++;
+                    $display("vector line %0d: weight %0d is %0d, expected %0d", lines, b, dut.weight_of[b], field[28 + b]);
+                end
+            end
+            idle(LATENCY - 5);
+            if (skips != int'(field[26]) || updates != 1 - int'(field[26]) || longint'(last_used) != field[27]
+                || longint'($signed(nco_freq)) != field[34] || longint'(dut.u_frequency_loop.integral) != field[35]
+                || longint'($signed(rate_offset)) != field[36] || longint'(dut.u_rate_loop.integral) != field[37]) begin
+                errors++;
+                if (errors <= 10) begin
+                    $display("vector line %0d: skip %0d used %b F %0d I_f %0d R %0d I_s %0d, expected %0d %0d %0d %0d %0d %0d",
+                             lines, skips, last_used, $signed(nco_freq), dut.u_frequency_loop.integral, $signed(rate_offset),
+                             dut.u_rate_loop.integral, field[26], field[27], field[34], field[35], field[36], field[37]);
+                end
+            end
+            lines++;
+        end
+        $fclose(file);
+        $display("%0d vector lines", lines);
+        if (lines == 0) errors++;
+        freq_loop_en = 1'b1;
+        rate_loop_en = 1'b1;
+        power_min = 24'h100;
+        total_min = 26'h400;
+        step_range = 24'h10_0000;
+        host_set(0, 0);
+    endtask
+
+    int    latency_seen;
+    int    start_cycle;
+    string vectors;
 
     initial begin
         rst_core_n = 1'b0;
@@ -402,6 +476,9 @@ module combiner_loops_tb;
         #1;
         rst_core_n = 1'b1;
         idle(4);
+
+        if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/combiner_loops.txt";
+        replay_vectors(vectors);
 
         // Gains of 1 for the proportional path and 0 for the integral one make F the phase error
         freq_gain = 32'h0000_0001;

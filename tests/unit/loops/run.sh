@@ -13,4 +13,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 3
   "$root/rtl/top/mean_divider.sv" "$root/rtl/top/loop_filter.sv" "$root/rtl/top/combiner_loops.sv" \
   "$root/tests/unit/loops/combiner_loops_tb.sv" > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 
-"$build/combiner_loops_tb" +verilator+seed+"$seed"
+"$build/combiner_loops_tb" +verilator+seed+"$seed" +vectors="$root/tests/cases/combiner_loops.txt"
