@@ -111,10 +111,12 @@ module reset_control (
         end
     end
 
-    // Each output is also held low by its synchronizer, so that it is asserted during reset
-    // whatever state the stages start in, since the divided clocks give them no edge then. Shift
-    // mode passes rst_n around the stages, whose flip-flops are then in the chains.
-    assign rst_core_n = scan_mode ? {5{rst_n}} : (core_last & {5{core_synced_n}});
+    // The divided outputs are also held low by their synchronizers, so that they are asserted
+    // during reset whatever state the stages start in, since the divided clocks give them no edge
+    // then. The core stages see clk_core throughout, so each core output leaves a register and
+    // crosses the die with no gate in front. Shift mode passes rst_n around the stages, whose
+    // flip-flops are then in the chains.
+    assign rst_core_n = scan_mode ? {5{rst_n}} : core_last;
     assign rst_half_n = scan_mode ? {4{rst_n}} : (half_last & {4{half_synced_n}});
     assign rst_qtr_n = scan_mode ? {5{rst_n}} : (qtr_last & {5{qtr_synced_n}});
 
