@@ -170,9 +170,12 @@ def test_hold_window():
     # Under HOLD_WINDOW nothing moves, the first frame included, and the window is placed
     # by the first complete frame after the hold ends.
     search = PeakSearch(SMALL, backoff=4)
-    results = run_frames(search, [at(9), at(9), at(9), at(4)], hold=(0, 1, 2))
-    assert moves(results) == [0, 0, 0, 4]
-    assert [r.offset for r in results] == [9, 9, 9, 4]
+    results = run_frames(search, [at(9), at(9), at(9)], hold=(0, 1, 2))
+    assert moves(results) == [0, 0, 0] and not search.placed
+    search = PeakSearch(SMALL, backoff=4)
+    results = run_frames(search, [at(9), at(9), at(9), at(-1)], hold=(0, 1, 2))
+    assert moves(results) == [0, 0, 0, -1]
+    assert [r.offset for r in results] == [9, 9, 9, -1]
 
     search = PeakSearch(SMALL, backoff=4)
     results = run_frames(search, [at(0), at(6), at(6), at(6), at(6)], hold=(2, 3))
