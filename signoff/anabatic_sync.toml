@@ -24,13 +24,62 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "sync_branch"
 lef = "build/flow/sync_branch/abstract/sync_branch.lef"
-lib = { slow = "build/flow/sync_branch/abstract/sync_branch_slow.lib", fast = "build/flow/sync_branch/abstract/sync_branch_fast.lib" }
+lib = { slow = "build/flow/sync_branch/abstract/sync_branch_slow.lib", typical = "build/flow/sync_branch/abstract/sync_branch_typ.lib", fast = "build/flow/sync_branch/abstract/sync_branch_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through the reset synchronizers"
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+input_ns = [0.0, 14.0]
+
+[[timing.port]]
+name = "pil*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+
+[[timing.port]]
+name = "div_sync"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "fft*"
+modes = ["shift"]
+output_ns = [0.0, 6.9]
+
+[[timing.port]]
+name = "est*"
+modes = ["shift"]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = "cfg*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rst*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -20,6 +20,55 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition holds no clock mux or reset synchronizer; the port keeps its test interface the same as the top's"
+
+# Port budgets of the partition, derived from the top's in the constraints
+[[timing.port]]
+name = "fe*"
+input_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "ctl*"
+input_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = "slot_phase*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "conf*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "pil*"
+input_ns = [0.0, 8.8]
+
+[[timing.port]]
+name = "fft*"
+output_ns = [0.0, 7.9]
+
+[[timing.port]]
+name = "rpt*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
