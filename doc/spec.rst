@@ -423,8 +423,8 @@ Configuration shadow
 at every ``ctl_start``, so a mode written in mid-symbol takes effect at the next window start.
 When any copied field differs from the shadow, the correlator's sum and fill count and the pilot
 unit's bank valid bits are cleared, and the sample that carried ``ctl_start`` is the first one of
-the new mode (n = 0). The delay line's contents are kept, since the fill count keeps them out of
-the sum. The top's own copy of the mode is loaded at the same window
+the new mode (n = 0). The delay line need not be cleared, since the fill count keeps its old
+contents out of the sum. The top's own copy of the mode is loaded at the same window
 start.
 
 Top
@@ -486,6 +486,13 @@ the first largest M, its j and its S. At the frame's end:
   frames after it. That frame's window was placed before the move took effect, so it measures the
   same offset again, and acting on it would move the window twice and set up a limit cycle. Its
   angle still updates ``ctl_ref``
+
+Some finer points follow the same idea. A frame that is not complete neither decides nor breaks
+the two-frame chain, and it ends the skip after a move. Frames under ``CTRL.HOLD_WINDOW`` count in
+the chain, and the first placement waits for a complete frame without the hold. The frame that
+ends at a mode-change window start was measured in the old mode and is dropped, and a change of
+any ``conf_*`` field counts as a mode change. BACKOFF is taken at the frame's end. The index j
+reaches 2N + G - 1 in the frame after a move, so it needs 15 bits.
 
 Combiner
 ~~~~~~~~
