@@ -354,6 +354,96 @@ module peak_search_tb;
         moves = 0;
     endtask
 
+    // Reset of the design and of the reference
+    task automatic restart();
+        rst_core_n = 1'b0;
+        repeat (3) @(posedge clk_core);
+        #1;
+        rst_core_n = 1'b1;
+        in_frame = 1'b0;
+        complete = 1'b0;
+        discard = 1'b0;
+        after_move = 1'b0;
+        previous_d = 0;
+        index = 0;
+        kept.delete();
+        decisions.delete();
+        ref_move = 1'b0;
+        ref_move_d = 0;
+        ref_step_value = 0;
+        ref_angle = 0;
+        ref_frame_d = 0;
+        ref_window_set = 1'b0;
+        moves = 0;
+        idle(3);
+    endtask
+
+    // The reference model's vectors: settings, runs of identical kept samples, and the result of
+    // every mark that ends a frame. Settings wait until the last decision is out, since the hold
+    // is taken at the decision here and at the closing sample in the model.
+    task automatic replay_vectors(input string path);
+        int    file;
+        int    lines;
+        int    results;
+        int    count;
+        string text;
+        int    field [12];
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            errors++;
+            $display("no vectors at %s", path);
+            return;
+        end
+        restart();
+        lines = 0;
+        results = 0;
+        while ($fgets(text, file)) begin
+            if (text.len() == 0 || text[0] == "#") continue;
+            count = $sscanf(text, "%d %d %d %d %d %d %d %d %d %d %d %d", field[0], field[1], field[2], field[3],
+                            field[4], field[5], field[6], field[7], field[8], field[9], field[10], field[11]);
+            lines++;
+            if (count != 12) begin
+                errors++;
+                $display("%s line %0d: %0d fields", path, lines, count);
+                break;
+            end
+            if (field[0] == 0) begin
+                idle(DECISION + 2);
+                fft_mode = 2'(field[1]);
+                guard = 2'(field[2]);
+                backoff = 12'(field[3]);
+                hold_window = field[4][0];
+                if (field[5] != 0) begin
+                    mode_changed = 1'b1;
+                    step_cycle();
+                end
+                moves = 0;
+            end else if (field[0] == 1) begin
+                longint values [8];
+                for (int k = 0; k < 8; k++) values[k] = longint'(field[4 + k]);
+                for (int n = 0; n < field[1]; n++) sample(values, 4'(field[2]), field[3][0], 8);
+            end else begin
+                idle(DECISION + 2);
+                results++;
+                if (moves != (field[4] != 0 ? 1 : 0) || (field[4] != 0 && move_d != 14'(field[4])) || window_set != field[5][0]
+                    || (field[7] != 0 && ($signed(frame_d) != field[1] || $signed(cp_angle) != field[2] || ref_step != 18'(field[3])))) begin
+                    errors++;
+                    if (errors <= 10) begin
+                        $display("%s line %0d: d %0d angle %0d ref %0d moves %0d (%0d) set %b, expected %0d %0d %0d %0d %0d",
+                                 path, lines, $signed(frame_d), $signed(cp_angle), ref_step, moves, move_d, window_set,
+                                 field[1], field[2], field[3], field[4], field[5]);
+                    end
+                end
+                moves = 0;
+            end
+        end
+        $fclose(file);
+        $display("%s: %0d lines, %0d frame ends", path, lines, results);
+        if (results == 0) errors++;
+    endtask
+
+    string vector_folder;
+
     initial begin
         rst_core_n = 1'b0;
         cp_valid = '0;
@@ -387,6 +477,15 @@ module peak_search_tb;
         #1;
         rst_core_n = 1'b1;
         idle(3);
+
+        if (!$value$plusargs("vectors=%s", vector_folder)) vector_folder = "tests/cases";
+        replay_vectors({vector_folder, "/peak_search_rules.txt"});
+        replay_vectors({vector_folder, "/peak_search_random.txt"});
+        restart();
+        fft_mode = 2'd0;
+        guard = 2'd0;
+        backoff = 12'd4;
+        hold_window = 1'b0;
 
         // Samples before the first mark belong to no frame
         for (int n = 0; n < 20; n++) noise_sample(1'b0, 4'hF);

@@ -11,4 +11,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 \
   "$root/rtl/common/cordic_vector.sv" "$root/rtl/top/peak_search.sv" \
   "$root/tests/unit/peak/peak_search_tb.sv" > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 
-"$build/peak_search_tb" +verilator+seed+"$seed"
+"$build/peak_search_tb" +verilator+seed+"$seed" +vectors="$root/tests/cases"
