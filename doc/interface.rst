@@ -499,5 +499,5 @@ Estimates
 
 After every loop update that is not skipped, two words follow on consecutive ``clk_qtr`` cycles
 with ``est_valid`` high: NCO_FREQ, then RATE_OFFSET. The first word is on the port in the
-``clk_qtr`` cycle that starts on the first aligned edge at least one core cycle after NCO_FREQ
+``clk_qtr`` cycle that starts on the first aligned edge at least two core cycles after NCO_FREQ
 changed. A skipped update sends no words.

@@ -498,7 +498,10 @@ Combiner
 ~~~~~~~~
 
 The combiner takes the reports that arrive in the cycle of the first report or the cycle after.
-A branch without a report there gets zero weight. For branch b with sums PH_b, SL_b and power E_b:
+A branch without a report there gets zero weight. The combiner holds its capture registers
+through the weighting, so a report that arrives 2 to 7 cycles after an accepted one is refused,
+and that combination counts as skipped with no branch used. Reports of one symbol arrive in the
+same cycle in every branch, so only a report that closed early (flag 3) can meet this. For branch b with sums PH_b, SL_b and power E_b:
 
 - used_b: a report arrived, flags 0, 1 and 3 are clear, and E_b >= POWER_MIN
 - sh = max(0, bitlength(E_max) - 8), over used branches; w_b = E_b >> sh for used branches, else 0
@@ -555,9 +558,10 @@ Estimate output
 
 After every update that is not skipped, the estimate output sends two words on consecutive
 ``clk_qtr`` cycles with ``est_valid`` high: F, then RATE_OFFSET, both signed 32-bit. The first word
-is on the port in the ``clk_qtr`` cycle that starts on the first aligned edge at least one core
-cycle after F changed. A testbench that measures the loop delay from the last pilot to the first
-word therefore sees the loop delay plus one to four core cycles.
+is on the port in the ``clk_qtr`` cycle that starts on the first aligned edge at least two core
+cycles after F changed, because the flag that the ``clk_qtr`` register reads may not load on an
+aligned edge. A testbench that measures the loop delay from the last pilot to the first word
+therefore sees the loop delay plus two to five core cycles.
 
 Test mode and clock gating
 --------------------------
