@@ -136,3 +136,24 @@ check-floorplan-case: $(PLACED_PARTITION)
 # ---------------------------------------------------------------------------------------------
 # Further stages
 # ---------------------------------------------------------------------------------------------
+
+# Layout pictures for the README, redrawn from the placed DEFs and committed with this target
+.PHONY: pictures
+pictures: $(PLACED_PARTITION) $(PLACED_TOP)
+	mkdir -p doc/images
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(PLACED_TOP) PNG=$(abspath doc/images/anabatic_sync_placed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PLACED_PARTITION) PNG=$(abspath doc/images/sync_branch_placed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
+
+# ---------------------------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------------------------
+
+.PHONY: ci test-model bench
+ci:
+	bash scripts/ci.sh
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+bench:
+	sh tb/run.sh

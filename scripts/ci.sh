@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Every check of a landing, in order; prints one line per step and the count at the end
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Reference model
+step model /usr/bin/python3 -m pytest -q tests/model
+
+# Unit benches
+for script in tests/unit/*/run.sh; do
+    unit=$(basename "$(dirname "$script")")
+    step "unit_$unit" sh "$script"
+done
+
+# Sign-off: lock, design description and bench at both levels
+for level in anabatic_sync sync_branch; do
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+        --out "build/signoff/ci_$level"
+done
+
+# Layout at full size through placement, then the floorplan check and its failing case
+step flow make place
+step floorplan make check-floorplan
+step floorplan_case make check-floorplan-case
+
+# Constraints and taps of each placed level
+step early_sync_branch signoff run signoff/sync_branch.toml \
+    --early build/flow/sync_branch/sync_branch.placed.def --out build/signoff/ci_early_sync_branch
+step early_anabatic_sync signoff run signoff/anabatic_sync.toml \
+    --early build/flow/anabatic_sync/anabatic_sync.placed.def --out build/signoff/ci_early_anabatic_sync
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
