@@ -1,0 +1,64 @@
+#!/bin/sh
+# Build the top-level testbench in Verilator and run every entry; tb/run.sh [ENTRY...]
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cd "$root"
+mkdir -p "$build"
+
+entries="+test=workload
++test=regs
++test=window
++test=traffic
++test=mode
++test=reset
++test=reset_transfer
++test=fft8k"
+if [ $# -gt 0 ]; then
+  entries=$(printf '%s\n' "$@")
+fi
+
+# packages first, then every other module of rtl/
+if [ -n "${TB_RTL:-}" ]; then
+  rtl=$TB_RTL
+else
+  rtl="$(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)"
+fi
+
+verilator --binary --timing -j 3 -O3 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  -DFUNCTIONAL -Itb --top-module anabatic_sync_tb -Mdir "$build/obj" \
+  tb/anabatic_sync_tb.sv $rtl \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+rm -f "$build/failed"
+total_start=$(date +%s.%N)
+printf '%s\n' "$entries" | while read -r entry; do
+  name=$(printf '%s' "$entry" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g')
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/Vanabatic_sync_tb" $entry +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
+  end=$(date +%s.%N)
+  last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$build/$name.log" | sed '/^[[:space:]]*$/d' | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$name.log"; then
+    verdict=pass
+  else
+    verdict=FAIL
+    echo "$name" >> "$build/failed"
+  fi
+  printf '%-24s %-5s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
+    "$(grep '^FIGURE' "$build/$name.log" | grep -v cycles | tr '\n' ' ')"
+done
+total_end=$(date +%s.%N)
+printf 'all runs %.1f s\n' "$(echo "$total_end - $total_start" | bc)"
+if [ -f "$build/failed" ]; then
+  rm -f "$build/failed"
+  exit 1
+fi

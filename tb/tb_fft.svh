@@ -1,0 +1,382 @@
+// Behavioural FFT: takes the samples from each fft_start, keeps every other one, evaluates the
+// DFT at the pilot carriers and returns them in ascending order after a chosen latency.
+
+  localparam int KEPT_BUF = 16384;
+  localparam int BURSTS = 8;
+  localparam int WIN_RING = 64;
+
+  real fft_pilot_level = 900.0;
+  int fft_latency = 64;
+  int fft_pair_extra = 0;
+  bit fft_pair_all = 1'b0;
+  int fft_pair_win [4] = '{-1, -1, -1, -1};
+  int last_move_win = 0;
+  int fft_gap = 8;
+  real fft_gap_prob = 0.0;
+  bit fft_garbage = 1'b0;
+
+  // per-window modifications: dropped first or last pilot by branch mask
+  int mod_win [16];
+  int mod_first [16];
+  int mod_last [16];
+  int mod_count = 0;
+
+  real kept_re [4][KEPT_BUF];
+  real kept_im [4][KEPT_BUF];
+  real dft_cos [8192];
+  real dft_sin [8192];
+  int dft_size = 0;
+
+  longint out_count = 0;
+  longint kept_count = 0;
+  int out_position = 0;
+  bit window_seen = 1'b0;
+  longint last_start_out = 0;
+  int period_guard = 0;
+  int win_count = 0;
+  int moves_seen = 0;
+  int last_move_d = 0;
+  longint last_valid_half = -10;
+  longint start_edge_last = 0;
+  longint start_slot_last = 0;
+  longint outputs_per_branch [4];
+
+  longint pend_start [16];
+  int pend_id [16];
+  int pend_head = 0;
+  int pend_size = 0;
+
+  int burst_i [BURSTS][4][256];
+  int burst_q [BURSTS][4][256];
+  longint burst_ready [BURSTS];
+  int burst_win [BURSTS];
+  int burst_first_mask [BURSTS];
+  int burst_last_mask [BURSTS];
+  int burst_head = 0;
+  int burst_size = 0;
+  bit burst_active = 1'b0;
+  int burst_pos = 0;
+  int pil_idle = 100;
+  longint bursts_sent = 0;
+  longint last_burst_end_edge = 0;
+
+  // what the FFT saw of each window, for the bench's own checks
+  real win_tau [WIN_RING];
+  real win_phase [WIN_RING][4];
+  real win_power [WIN_RING][4];
+  bit win_moved [WIN_RING];
+  int win_d [WIN_RING];
+  longint win_start_edge [WIN_RING];
+  longint win_start_slot [WIN_RING];
+  bit win_measured [WIN_RING];
+  int win_done = 0;
+
+  // pins as driven in the previous clk_half cycle
+  bit drv_valid [4];
+  int drv_index [4];
+  int drv_i [4];
+  int drv_q [4];
+  int drv_window = -1;
+
+  function automatic void fft_reset();
+    out_count = 0;
+    kept_count = 0;
+    out_position = 0;
+    window_seen = 1'b0;
+    win_count = 0;
+    last_move_win = 0;
+    moves_seen = 0;
+    win_done = 0;
+    pend_head = 0;
+    pend_size = 0;
+    burst_head = 0;
+    burst_size = 0;
+    burst_active = 1'b0;
+    pil_idle = 100;
+    for (int w = 0; w < WIN_RING; w++)
+      win_measured[w] = 1'b0;
+    for (int b = 0; b < 4; b++)
+      outputs_per_branch[b] = 0;
+  endfunction
+
+  function automatic void make_dft_table(int n);
+    if (dft_size != n) begin
+      for (int i = 0; i < n; i++) begin
+        dft_cos[i] = $cos(2.0 * PI * real'(i) / real'(n));
+        dft_sin[i] = -$sin(2.0 * PI * real'(i) / real'(n));
+      end
+      dft_size = n;
+    end
+  endfunction
+
+  // A paired even window waits about one symbol, so that its pilots and the next window's follow
+  // each other with the least gap
+  function automatic int window_latency(int id);
+    bit paired;
+    paired = fft_pair_all && id % 2 == 0;
+    for (int k = 0; k < 4; k++)
+      if (fft_pair_win[k] == id)
+        paired = 1'b1;
+    return fft_latency + (paired ? fft_pair_extra : 0);
+  endfunction
+
+  // DFT of one completed window at the pilot carriers, then queue its pilots
+  function automatic void fft_window_done(longint start, int id);
+    real scale;
+    real xr [4][256];
+    real xi [4][256];
+    int slot;
+    real num;
+    real den;
+    make_dft_table(ch_n);
+    scale = fft_pilot_level / (real'(ch_n) * ch_amp * 4.0 / 3.0);
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < pilot_count; p++) begin
+        int mm;
+        int idx;
+        real sr;
+        real si;
+        mm = ((pilot_index[p] - carrier_centre) % ch_n + ch_n) % ch_n;
+        idx = 0;
+        sr = 0.0;
+        si = 0.0;
+        for (int n = 0; n < ch_n; n++) begin
+          int a;
+          real vr;
+          real vi;
+          a = int'((start + n) % KEPT_BUF);
+          vr = kept_re[b][a];
+          vi = kept_im[b][a];
+          sr = sr + vr * dft_cos[idx] - vi * dft_sin[idx];
+          si = si + vr * dft_sin[idx] + vi * dft_cos[idx];
+          idx = (idx + mm) & (ch_n - 1);
+        end
+        xr[b][p] = sr * scale;
+        xi[b][p] = si * scale;
+      end
+    end
+
+    // window position from the pilot phase slope, phase and power per branch
+    num = 0.0;
+    den = 0.0;
+    for (int p = 0; p + 1 < pilot_count; p++) begin
+      real cr;
+      real ci;
+      int dm;
+      cr = 0.0;
+      ci = 0.0;
+      for (int b = 0; b < 4; b++) begin
+        real ar;
+        real ai;
+        real br;
+        real bi;
+        ar = xr[b][p + 1] * pilot_sign[p + 1];
+        ai = xi[b][p + 1] * pilot_sign[p + 1];
+        br = xr[b][p] * pilot_sign[p];
+        bi = xi[b][p] * pilot_sign[p];
+        cr = cr + ar * br + ai * bi;
+        ci = ci + ai * br - ar * bi;
+      end
+      dm = pilot_index[p + 1] - pilot_index[p];
+      num = num + $atan2(ci, cr) * dm;
+      den = den + real'(dm * dm);
+    end
+    slot = id % WIN_RING;
+    win_tau[slot] = real'(ch_n) / (2.0 * PI) * num / den;
+    for (int b = 0; b < 4; b++) begin
+      real sr;
+      real si;
+      real pw;
+      sr = 0.0;
+      si = 0.0;
+      pw = 0.0;
+      for (int p = 0; p < pilot_count; p++) begin
+        real a;
+        real zr;
+        real zi;
+        a = -2.0 * PI * real'(pilot_index[p] - carrier_centre) * win_tau[slot] / real'(ch_n);
+        zr = xr[b][p] * pilot_sign[p];
+        zi = xi[b][p] * pilot_sign[p];
+        sr = sr + zr * $cos(a) - zi * $sin(a);
+        si = si + zr * $sin(a) + zi * $cos(a);
+        pw = pw + zr * zr + zi * zi;
+      end
+      win_phase[slot][b] = $atan2(si, sr);
+      win_power[slot][b] = pw / real'(pilot_count);
+    end
+    win_measured[slot] = 1'b1;
+    win_done = id + 1;
+    if (est_trace)
+      $display("window %0d: start %0.2f samples from the useful part, phase %0.3f rad, power %0.0f", id, win_tau[slot],
+               win_phase[slot][0], win_power[slot][0]);
+
+    if (burst_size == BURSTS) begin
+      `FAIL("bench: pilot burst queue overflow")
+      return;
+    end
+    slot = (burst_head + burst_size) % BURSTS;
+    burst_size = burst_size + 1;
+    for (int b = 0; b < 4; b++)
+      for (int p = 0; p < pilot_count; p++) begin
+        burst_i[slot][b][p] = sat12(xr[b][p]);
+        burst_q[slot][b][p] = sat12(xi[b][p]);
+      end
+    burst_ready[slot] = half_edges + window_latency(id);
+    burst_win[slot] = id;
+    burst_first_mask[slot] = 0;
+    burst_last_mask[slot] = 0;
+    for (int m = 0; m < mod_count; m++)
+      if (mod_win[m] == id) begin
+        burst_first_mask[slot] |= mod_first[m];
+        burst_last_mask[slot] |= mod_last[m];
+      end
+  endfunction
+
+  // Samples from the FFT port of every branch, a moment after a clk_half edge
+  function automatic void fft_sample(longint at_edge);
+    bit valid;
+    bit start;
+    valid = fft_valid[0];
+    start = fft_start[0];
+    for (int b = 0; b < 4; b++) begin
+      if ($isunknown(fft_valid[b]) || $isunknown(fft_start[b]))
+        `FAIL($sformatf("fft%0d_valid or fft%0d_start unknown", b, b))
+      if (fft_valid[b] !== valid || fft_start[b] !== start)
+        `FAIL($sformatf("branch %0d: fft_valid/fft_start differ from branch 0 in the same clk_half cycle", b))
+    end
+    if (!valid) begin
+      if (start)
+        `FAIL("fft_start without fft_valid")
+      return;
+    end
+    if (!half_running(at_edge))
+      `FAIL("fft_valid while the half domain is in reset")
+    if (half_edges - last_valid_half < 2)
+      `FAIL("fft_valid in two consecutive clk_half cycles")
+    last_valid_half = half_edges;
+    out_count = out_count + 1;
+    for (int b = 0; b < 4; b++)
+      outputs_per_branch[b] = outputs_per_branch[b] + 1;
+    if (start) begin
+      int slot;
+      bit moved;
+      int period;
+      int nominal;
+      moved = 1'b0;
+      slot = win_count % WIN_RING;
+      win_d[slot] = 0;
+      if (window_seen) begin
+        period = int'(out_count - last_start_out);
+        nominal = 2 * (ch_n + (ch_n >> (5 - period_guard)));
+        if (period % 2 != 0)
+          `FAIL($sformatf("window period of %0d outputs is odd", period))
+        if (period != nominal) begin
+          moved = 1'b1;
+          moves_seen++;
+          last_move_d = period / 2 - nominal / 2;
+          win_d[slot] = last_move_d;
+          last_move_win = win_count;
+        end
+      end
+      win_moved[slot] = moved;
+      win_start_edge[slot] = at_edge;
+      win_start_slot[slot] = ch_slot;
+      win_measured[slot] = 1'b0;
+      period_guard = (reg_mode >> 2) & 3;
+      last_start_out = out_count;
+      start_edge_last = at_edge;
+      start_slot_last = ch_slot;
+      window_seen = 1'b1;
+      out_position = 0;
+      model_window_start(moved);
+      if (pend_size == 16)
+        `FAIL("bench: too many open FFT windows")
+      else begin
+        pend_start[(pend_head + pend_size) % 16] = kept_count;
+        pend_id[(pend_head + pend_size) % 16] = win_count;
+        pend_size = pend_size + 1;
+      end
+      win_count = win_count + 1;
+    end
+    if (window_seen) begin
+      if (out_position % 2 == 0) begin
+        for (int b = 0; b < 4; b++) begin
+          kept_re[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_i[b]));
+          kept_im[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_q[b]));
+        end
+        kept_count = kept_count + 1;
+        while (pend_size > 0 && pend_start[pend_head] + ch_n <= kept_count) begin
+          fft_window_done(pend_start[pend_head], pend_id[pend_head]);
+          pend_head = (pend_head + 1) % 16;
+          pend_size = pend_size - 1;
+        end
+      end
+      out_position = out_position + 1;
+    end
+  endfunction
+
+  // Pilot pins for the next clk_half cycle
+  function automatic void pilot_drive();
+    bit emit;
+    for (int b = 0; b < 4; b++)
+      drv_valid[b] = 1'b0;
+    if (!fft_garbage && !burst_active && burst_size > 0 && burst_ready[burst_head] <= half_edges && pil_idle >= fft_gap) begin
+      burst_active = 1'b1;
+      burst_pos = 0;
+    end
+    if (fft_garbage) begin
+      for (int b = 0; b < 4; b++) begin
+        drv_valid[b] = 1'b1;
+        drv_index[b] = pilot_last;
+        drv_i[b] = 700;
+        drv_q[b] = -300;
+      end
+    end else if (burst_active) begin
+      emit = 1'b1;
+      if (fft_gap_prob > 0.0 && burst_pos > 0 && rng_uniform(2) < fft_gap_prob)
+        emit = 1'b0;
+      if (emit) begin
+        for (int b = 0; b < 4; b++) begin
+          bit drop;
+          drop = (burst_pos == 0 && burst_first_mask[burst_head][b]) ||
+                 (burst_pos == pilot_count - 1 && burst_last_mask[burst_head][b]);
+          drv_window = burst_win[burst_head];
+          if (!drop) begin
+            drv_valid[b] = 1'b1;
+            drv_index[b] = pilot_index[burst_pos];
+            drv_i[b] = burst_i[burst_head][b][burst_pos];
+            drv_q[b] = burst_q[burst_head][b][burst_pos];
+          end
+        end
+        burst_pos = burst_pos + 1;
+        if (burst_pos == pilot_count) begin
+          burst_active = 1'b0;
+          burst_head = (burst_head + 1) % BURSTS;
+          burst_size = burst_size - 1;
+          pil_idle = 0;
+          bursts_sent = bursts_sent + 1;
+        end
+      end
+    end else begin
+      pil_idle = pil_idle + 1;
+    end
+    for (int b = 0; b < 4; b++) begin
+      pil_valid[b] = drv_valid[b];
+      pil_index[b] = 13'(drv_valid[b] ? drv_index[b] : 0);
+      pil_i[b] = 12'(drv_valid[b] ? drv_i[b] : 0);
+      pil_q[b] = 12'(drv_valid[b] ? drv_q[b] : 0);
+    end
+  endfunction
+
+  // Capture of the previous cycle's pilots at this edge, as the block sees them
+  function automatic void pilot_capture(longint at_edge);
+    bit any;
+    any = 1'b0;
+    for (int b = 0; b < 4; b++)
+      any = any | drv_valid[b];
+    if (!any || !half_running(at_edge) || fft_garbage)
+      return;
+    capture_window = drv_window;
+    model_capture(at_edge, drv_valid, drv_index, drv_i, drv_q);
+    last_burst_end_edge = at_edge;
+  endfunction

@@ -1,0 +1,601 @@
+// Expected behaviour of the pilot units, the combiner and the loops, from the arithmetic of the
+// specification. Phase steps are exact whenever every step lies within an eighth of a turn, where
+// the unwrapping against the CP reference cannot change them; otherwise the loop values are left
+// unchecked until a later exact update anchors them again.
+
+  localparam int CORDIC_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+  localparam longint FREQ_LIMIT = 64'sd1 << 27;
+
+  // register file as the core holds it
+  int reg_ctrl = 32'h3;
+  int reg_mode = 32'h40;
+  int reg_pilot = 32'h06A8_06A8;
+  int reg_freq_gain = 32'h0CCA_0DCA;
+  int reg_rate_gain = 32'h13D1_14D1;
+  int reg_power_min = 32'h100;
+  int reg_total_min = 32'h400;
+  int reg_step_range = 32'h10_0000;
+  int reg_window = 32'h4;
+
+  // shadows loaded at window starts
+  int shadow_mode = 32'h40;
+  int shadow_pilot = 32'h06A8_06A8;
+
+  // loops
+  longint loop_f = 0;
+  longint loop_fi = 0;
+  longint loop_r = 0;
+  longint loop_ri = 0;
+  bit loop_f_known = 1'b1;
+  bit loop_r_known = 1'b1;
+  longint model_updates = 0;
+  longint model_skips = 0;
+  int model_last_used = 0;
+  bit model_last_skipped = 1'b0;
+  longint model_combinations = 0;
+  longint model_checked_words = 0;
+  longint model_exact_updates = 0;
+  int unused_skips = 0;
+
+  // pilot units
+  int pu_bank [4][2][256];
+  bit pu_bank_known [4][2][256];
+  bit pu_bank_valid [4][2];
+  int pu_cur [4];
+  bit pu_open [4];
+  int pu_ord [4];
+  int pu_prev_index [4];
+  longint pu_phase_sum [4];
+  longint pu_slope_sum [4];
+  longint pu_power_sum [4];
+  int pu_count [4];
+  int pu_checksum [4];
+  bit pu_exact [4];
+  int pu_prev_count [4];
+  int pu_prev_checksum [4];
+  bit pu_queue [4][8];
+  int pu_queue_head [4];
+  int pu_queue_size [4];
+  bit pu_overflow [4];
+  bit pu_opened_empty [4];
+
+  // reports of the present capture edge
+  bit rep_valid [4];
+  longint rep_phase [4];
+  longint rep_slope [4];
+  longint rep_power [4];
+  int rep_count [4];
+  int rep_flags [4];
+  bit rep_exact [4];
+  bit rep_normal [4];
+
+  // combinations waiting for their estimate words
+  localparam int CMB_RING = 64;
+  localparam int KIND_SKIP = 0;
+  localparam int KIND_UPDATE = 1;
+  localparam int KIND_ANY = 2;
+  longint cmb_t0 [CMB_RING];
+  int cmb_kind [CMB_RING];
+  longint cmb_f [CMB_RING];
+  longint cmb_r [CMB_RING];
+  bit cmb_f_check [CMB_RING];
+  bit cmb_r_check [CMB_RING];
+  bit cmb_normal [CMB_RING];
+  bit cmb_ef_exact [CMB_RING];
+  bit cmb_es_exact [CMB_RING];
+  longint cmb_pf [CMB_RING];
+  longint cmb_pr [CMB_RING];
+  longint cmb_qf [CMB_RING];
+  longint cmb_qr [CMB_RING];
+  bit cmb_exact [CMB_RING];
+  int cmb_window [CMB_RING];
+  int last_combined_window = -1;
+  bit last_combined_skip = 1'b0;
+  int cmb_used [CMB_RING];
+  int cmb_head = 0;
+  int cmb_size = 0;
+  bit loops_any = 1'b0;
+
+  // a host write is aimed at this update: its loop values are judged by the test
+  bit trial_freq = 1'b0;
+  bit trial_rate = 1'b0;
+  int trial_slot = -1;
+  longint trial_pair_f = 0;
+  longint trial_pair_r = 0;
+  bit trial_pair_seen = 1'b0;
+
+  // edges from the last pilot to the first estimate word
+  int gap_min = 1000;
+  int gap_max = -1;
+
+  // loop latency
+  int latency_max = -1;
+  int latency_count = 0;
+
+  // values the registers took, with the core edge where the bench saw them change
+  longint nco_hist_edge [$];
+  longint nco_hist_value [$];
+  longint rate_hist_edge [$];
+  longint rate_hist_value [$];
+  longint updates_hist_edge [$];
+  longint updates_hist_value [$];
+  longint updates_seen = 0;
+
+  // estimate words seen
+  longint est_pairs = 0;
+  bit est_trace = 1'b0;
+  longint est_last_f = 0;
+  longint est_last_r = 0;
+  longint est_f_hist [$];
+  longint est_r_hist [$];
+  longint est_t_hist [$];
+
+  function automatic void cordic_vector(int in_i, int in_q, output int phase, output int magnitude);
+    longint x;
+    longint y;
+    longint z;
+    longint xn;
+    longint yn;
+    x = longint'(in_i) * 4;
+    y = longint'(in_q) * 4;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+    for (int i = 0; i < 14; i++) begin
+      if (y >= 0) begin
+        xn = x + (y >>> i);
+        yn = y - (x >>> i);
+        z = z + CORDIC_ANGLE[i];
+      end else begin
+        xn = x - (y >>> i);
+        yn = y + (x >>> i);
+        z = z - CORDIC_ANGLE[i];
+      end
+      x = xn;
+      y = yn;
+    end
+    phase = int'(z & 64'hFFFF);
+    magnitude = int'(x >>> 7);
+    if (magnitude > 255)
+      magnitude = 255;
+  endfunction
+
+  function automatic void model_reset();
+    updates_seen = 0;
+    nco_hist_edge.push_back(core_edge);
+    nco_hist_value.push_back(0);
+    rate_hist_edge.push_back(core_edge);
+    rate_hist_value.push_back(0);
+    updates_hist_edge.push_back(core_edge);
+    updates_hist_value.push_back(0);
+    loop_f = 0;
+    loop_fi = 0;
+    loop_r = 0;
+    loop_ri = 0;
+    loop_f_known = 1'b1;
+    loop_r_known = 1'b1;
+    model_updates = 0;
+    model_skips = 0;
+    model_last_used = 0;
+    model_last_skipped = 1'b0;
+    reg_ctrl = 32'h3;
+    reg_mode = 32'h40;
+    reg_pilot = 32'h06A8_06A8;
+    reg_freq_gain = 32'h0CCA_0DCA;
+    reg_rate_gain = 32'h13D1_14D1;
+    reg_power_min = 32'h100;
+    reg_total_min = 32'h400;
+    reg_step_range = 32'h10_0000;
+    reg_window = 32'h4;
+    shadow_mode = 32'h40;
+    shadow_pilot = 32'h06A8_06A8;
+    for (int b = 0; b < 4; b++) begin
+      pu_bank_valid[b][0] = 1'b0;
+      pu_bank_valid[b][1] = 1'b0;
+      for (int o = 0; o < 256; o++) begin
+        pu_bank_known[b][0][o] = 1'b0;
+        pu_bank_known[b][1][o] = 1'b0;
+        pu_bank[b][0][o] = 0;
+        pu_bank[b][1][o] = 0;
+      end
+      pu_cur[b] = 0;
+      pu_open[b] = 1'b0;
+      pu_ord[b] = 0;
+      pu_prev_index[b] = 0;
+      pu_phase_sum[b] = 0;
+      pu_slope_sum[b] = 0;
+      pu_power_sum[b] = 0;
+      pu_count[b] = 0;
+      pu_checksum[b] = 0;
+      pu_exact[b] = 1'b1;
+      pu_prev_count[b] = 0;
+      pu_prev_checksum[b] = 0;
+      pu_queue_head[b] = 0;
+      pu_queue_size[b] = 0;
+      pu_overflow[b] = 1'b0;
+      pu_opened_empty[b] = 1'b0;
+      rep_valid[b] = 1'b0;
+    end
+    cmb_head = 0;
+    cmb_size = 0;
+  endfunction
+
+  // window start as the branches see it: the shadow load and a queue entry
+  function automatic void model_window_start(bit moved);
+    bit changed;
+    changed = (reg_mode != shadow_mode) || (reg_pilot != shadow_pilot);
+    shadow_mode = reg_mode;
+    shadow_pilot = reg_pilot;
+    for (int b = 0; b < 4; b++) begin
+      if (changed) begin
+        pu_bank_valid[b][0] = 1'b0;
+        pu_bank_valid[b][1] = 1'b0;
+      end
+      if (pu_queue_size[b] == 4) begin
+        pu_overflow[b] = 1'b1;
+      end else begin
+        pu_queue[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = moved;
+        pu_queue_size[b] = pu_queue_size[b] + 1;
+      end
+    end
+  endfunction
+
+  function automatic void pilot_close(int b, bit by_next);
+    int other;
+    int flags;
+    other = pu_cur[b] ^ 1;
+    flags = 0;
+    if (!pu_bank_valid[b][other])
+      flags |= 1;
+    if (pu_count[b] != pu_prev_count[b] || pu_checksum[b] != pu_prev_checksum[b])
+      flags |= 2;
+    if (pu_opened_empty[b] || pu_overflow[b] || pu_queue[b][pu_queue_head[b]])
+      flags |= 4;
+    if (by_next)
+      flags |= 8;
+    rep_valid[b] = 1'b1;
+    rep_phase[b] = pu_phase_sum[b];
+    rep_slope[b] = pu_slope_sum[b];
+    rep_power[b] = pu_power_sum[b];
+    rep_count[b] = pu_count[b];
+    rep_flags[b] = flags;
+    rep_exact[b] = pu_exact[b];
+    rep_normal[b] = !by_next;
+    pu_overflow[b] = 1'b0;
+    if (!pu_opened_empty[b]) begin
+      pu_queue_head[b] = (pu_queue_head[b] + 1) % 8;
+      pu_queue_size[b] = pu_queue_size[b] - 1;
+    end
+    pu_bank_valid[b][pu_cur[b]] = 1'b1;
+    pu_cur[b] = other;
+    pu_prev_count[b] = pu_count[b];
+    pu_prev_checksum[b] = pu_checksum[b];
+    pu_open[b] = 1'b0;
+  endfunction
+
+  function automatic void model_pilot(int b, int index, int value_i, int value_q);
+    int phase;
+    int magnitude;
+    int other;
+    int o;
+    longint step;
+    int k0;
+    int last_index;
+    k0 = shadow_pilot & 32'h3FFF;
+    last_index = (shadow_pilot >> 16) & 32'h1FFF;
+    if (pu_open[b] && index <= pu_prev_index[b])
+      pilot_close(b, 1'b1);
+    if (!pu_open[b]) begin
+      pu_open[b] = 1'b1;
+      pu_opened_empty[b] = pu_queue_size[b] == 0;
+      pu_ord[b] = 0;
+      pu_phase_sum[b] = 0;
+      pu_slope_sum[b] = 0;
+      pu_power_sum[b] = 0;
+      pu_count[b] = 0;
+      pu_checksum[b] = 0;
+      pu_exact[b] = 1'b1;
+    end
+    cordic_vector(value_i, value_q, phase, magnitude);
+    o = pu_ord[b];
+    other = pu_cur[b] ^ 1;
+    step = sext(longint'(phase) - longint'(pu_bank[b][other][o]), 16);
+    if (!pu_bank_known[b][other][o] || step > 8192 || step < -8192)
+      pu_exact[b] = 1'b0;
+    pu_phase_sum[b] = pu_phase_sum[b] + step;
+    pu_slope_sum[b] = pu_slope_sum[b] + longint'(2 * index - k0) * step;
+    pu_power_sum[b] = pu_power_sum[b] + longint'(magnitude * magnitude);
+    pu_count[b] = pu_count[b] + 1;
+    pu_checksum[b] = (pu_checksum[b] + index) & 32'hFFFF;
+    pu_bank[b][pu_cur[b]][o] = phase;
+    pu_bank_known[b][pu_cur[b]][o] = 1'b1;
+    pu_ord[b] = o + 1;
+    pu_prev_index[b] = index;
+    if (index == last_index)
+      pilot_close(b, 1'b0);
+  endfunction
+
+  // One combination from the reports of one capture edge
+  function automatic void model_combine(longint t0);
+    bit used [4];
+    longint emax;
+    longint etotal;
+    longint weight [4];
+    longint wsum;
+    longint ph;
+    longint sl;
+    longint ef;
+    longint es;
+    int sh;
+    bit skip;
+    bit exact;
+    bit normal;
+    int mask;
+    int slot;
+    int kp_m;
+    int kp_s;
+    int ki_m;
+    int ki_s;
+    longint pf;
+    longint pr;
+    longint range;
+    emax = 0;
+    etotal = 0;
+    skip = 1'b0;
+    exact = 1'b1;
+    normal = 1'b1;
+    mask = 0;
+    for (int b = 0; b < 4; b++) begin
+      used[b] = rep_valid[b] && (rep_flags[b] & 4'b1011) == 0 && rep_power[b] >= longint'(reg_power_min & 32'hFFFFFF);
+      if (rep_valid[b] && (rep_flags[b] & 4) != 0)
+        skip = 1'b1;
+      if (rep_valid[b] && !rep_normal[b])
+        normal = 1'b0;
+      if (used[b]) begin
+        mask |= 1 << b;
+        etotal = etotal + rep_power[b];
+        if (rep_power[b] > emax)
+          emax = rep_power[b];
+        if (!rep_exact[b])
+          exact = 1'b0;
+      end
+    end
+    sh = bit_length(emax) - 8;
+    if (sh < 0)
+      sh = 0;
+    wsum = 0;
+    ph = 0;
+    sl = 0;
+    for (int b = 0; b < 4; b++) begin
+      weight[b] = used[b] ? (rep_power[b] >> sh) : 0;
+      wsum = wsum + weight[b];
+      ph = ph + weight[b] * rep_phase[b];
+      sl = sl + weight[b] * rep_slope[b];
+    end
+    if (wsum == 0 || etotal < longint'(reg_total_min & 32'h3FFFFFF))
+      skip = 1'b1;
+    model_combinations = model_combinations + 1;
+    model_last_used = mask;
+    model_last_skipped = skip;
+    if (skip && mask == 0)
+      unused_skips++;
+    slot = (cmb_head + cmb_size) % CMB_RING;
+    if (cmb_size == CMB_RING)
+      `FAIL("bench: combination ring overflow")
+    else
+      cmb_size = cmb_size + 1;
+    cmb_t0[slot] = t0;
+    cmb_exact[slot] = exact;
+    cmb_window[slot] = capture_window;
+    last_combined_window = capture_window;
+    last_combined_skip = skip;
+    cmb_normal[slot] = normal;
+    cmb_used[slot] = mask;
+    cmb_f_check[slot] = 1'b0;
+    cmb_r_check[slot] = 1'b0;
+    cmb_ef_exact[slot] = 1'b0;
+    cmb_es_exact[slot] = 1'b0;
+    if (skip) begin
+      model_skips = model_skips + 1;
+      cmb_kind[slot] = KIND_SKIP;
+      return;
+    end
+    model_updates = model_updates + 1;
+    cmb_kind[slot] = loops_any ? KIND_ANY : KIND_UPDATE;
+    ef = ph / wsum;
+    es = sl / wsum;
+    if (est_trace)
+      $display("combination of window %0d at core edge %0d: used %b, ef %0d, es %0d%s", capture_window, t0, mask[3:0], ef, es,
+               exact ? "" : " (steps not exact)");
+    kp_m = reg_freq_gain & 255;
+    kp_s = (reg_freq_gain >> 8) & 31;
+    ki_m = (reg_freq_gain >> 16) & 255;
+    ki_s = (reg_freq_gain >> 24) & 31;
+    pf = (ef * kp_m) >>> kp_s;
+    cmb_qf[slot] = (ef * ki_m) >>> ki_s;
+    if (reg_ctrl & 1) begin
+      if ((exact || (ki_m == 0 && kp_m == 0)) && loop_f_known) begin
+        loop_fi = clamp_l(loop_fi + ((ef * ki_m) >>> ki_s), FREQ_LIMIT);
+        loop_f = clamp_l(loop_fi + pf, FREQ_LIMIT);
+      end else begin
+        loop_f_known = 1'b0;
+      end
+    end
+    cmb_f_check[slot] = loop_f_known;
+    cmb_ef_exact[slot] = (exact || kp_m == 0) && (reg_ctrl & 1) != 0;
+    cmb_pf[slot] = pf;
+    cmb_f[slot] = loop_f;
+    kp_m = reg_rate_gain & 255;
+    kp_s = (reg_rate_gain >> 8) & 31;
+    ki_m = (reg_rate_gain >> 16) & 255;
+    ki_s = (reg_rate_gain >> 24) & 31;
+    range = longint'(reg_step_range & 32'hFFFFFF);
+    pr = (es * kp_m) >>> kp_s;
+    cmb_qr[slot] = (es * ki_m) >>> ki_s;
+    if (reg_ctrl & 2) begin
+      if ((exact || (ki_m == 0 && kp_m == 0)) && loop_r_known) begin
+        loop_ri = clamp_l(loop_ri + ((es * ki_m) >>> ki_s), range);
+        loop_r = clamp_l(loop_ri + pr, range);
+      end else begin
+        loop_r_known = 1'b0;
+      end
+    end
+    cmb_r_check[slot] = loop_r_known;
+    cmb_es_exact[slot] = (exact || kp_m == 0) && (reg_ctrl & 2) != 0;
+    cmb_pr[slot] = pr;
+    cmb_r[slot] = loop_r;
+    if (trial_freq || trial_rate) begin
+      trial_slot = slot;
+      trial_pair_seen = 1'b0;
+      if (trial_freq) begin
+        cmb_f_check[slot] = 1'b0;
+        cmb_ef_exact[slot] = 1'b0;
+      end
+      if (trial_rate) begin
+        cmb_r_check[slot] = 1'b0;
+        cmb_es_exact[slot] = 1'b0;
+      end
+    end
+    if (exact)
+      model_exact_updates = model_exact_updates + 1;
+  endfunction
+
+  // Pilots captured at one clk_half edge, all branches
+  int capture_window = -1;
+
+  function automatic void model_capture(longint t0, bit valid [4], int index [4], int value_i [4], int value_q [4]);
+    bit any;
+    any = 1'b0;
+    for (int b = 0; b < 4; b++)
+      rep_valid[b] = 1'b0;
+    for (int b = 0; b < 4; b++)
+      if (valid[b])
+        model_pilot(b, index[b], value_i[b], value_q[b]);
+    for (int b = 0; b < 4; b++)
+      any = any | rep_valid[b];
+    if (any)
+      model_combine(t0);
+  endfunction
+
+  // Host writes as the loops see them
+  function automatic void model_write(int address, int value);
+    case (address)
+      8'h01: reg_ctrl = value & 32'h7;
+      8'h02: reg_mode = value & 32'h7F;
+      8'h03: reg_pilot = value & 32'h1FFF_3FFF;
+      8'h04: reg_freq_gain = value & 32'h1FFF_1FFF;
+      8'h05: reg_rate_gain = value & 32'h1FFF_1FFF;
+      8'h06: reg_power_min = value & 32'hFF_FFFF;
+      8'h07: reg_total_min = value & 32'h3FF_FFFF;
+      8'h08: reg_step_range = value & 32'hFF_FFFF;
+      8'h09: reg_window = value & 32'hFFF;
+      8'h0A: begin
+        loop_f = clamp_l(longint'(value), FREQ_LIMIT);
+        loop_fi = loop_f;
+        loop_f_known = 1'b1;
+        nco_hist_edge.push_back(core_edge);
+        nco_hist_value.push_back(loop_f);
+      end
+      8'h0B: begin
+        loop_r = clamp_l(longint'(value), longint'(reg_step_range & 32'hFFFFFF));
+        loop_ri = loop_r;
+        loop_r_known = 1'b1;
+        rate_hist_edge.push_back(core_edge);
+        rate_hist_value.push_back(loop_r);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Estimate words against the oldest combination that expects them
+  function automatic void model_estimate(longint t1, longint word_f, longint word_r);
+    bit matched;
+    matched = 1'b0;
+    est_pairs = est_pairs + 1;
+    if (est_trace)
+      $display("estimate at core edge %0d: NCO_FREQ %0d RATE_OFFSET %0d", t1, word_f, word_r);
+    est_last_f = word_f;
+    est_last_r = word_r;
+    est_f_hist.push_back(word_f);
+    est_r_hist.push_back(word_r);
+    est_t_hist.push_back(t1);
+    updates_seen++;
+    nco_hist_edge.push_back(t1);
+    nco_hist_value.push_back(word_f);
+    rate_hist_edge.push_back(t1);
+    rate_hist_value.push_back(word_r);
+    updates_hist_edge.push_back(t1);
+    updates_hist_value.push_back(updates_seen);
+    while (cmb_size > 0 && cmb_t0[cmb_head] < t1) begin
+      int slot;
+      slot = cmb_head;
+      cmb_head = (cmb_head + 1) % CMB_RING;
+      cmb_size = cmb_size - 1;
+      if (cmb_kind[slot] == KIND_SKIP)
+        continue;
+      matched = 1'b1;
+      if (slot == trial_slot) begin
+        trial_pair_f = word_f;
+        trial_pair_r = word_r;
+        trial_pair_seen = 1'b1;
+      end
+      if (cmb_normal[slot]) begin
+        if (int'(t1 - cmb_t0[slot]) < gap_min)
+          gap_min = int'(t1 - cmb_t0[slot]);
+        if (int'(t1 - cmb_t0[slot]) > gap_max)
+          gap_max = int'(t1 - cmb_t0[slot]);
+      end
+      if (cmb_normal[slot] && cmb_kind[slot] == KIND_UPDATE) begin
+        int latency;
+        latency = int'(t1 - cmb_t0[slot]) - 1;
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > 32)
+          `FAIL($sformatf("loop latency %0d core cycles (last pilot at core edge %0d, first estimate word at %0d) is over 32",
+                          latency, cmb_t0[slot], t1))
+      end
+      if (cmb_f_check[slot]) begin
+        model_checked_words++;
+        if (word_f != cmb_f[slot])
+          `FAIL($sformatf("estimate word NCO_FREQ %0d, expected %0d from the reports (used branches %b)",
+                          word_f, cmb_f[slot], cmb_used[slot][3:0]))
+      end else if (cmb_ef_exact[slot] && word_f > -FREQ_LIMIT && word_f < FREQ_LIMIT) begin
+        loop_f = word_f;
+        loop_fi = word_f - cmb_pf[slot];
+        loop_f_known = 1'b1;
+      end
+      if (cmb_r_check[slot]) begin
+        if (word_r != cmb_r[slot])
+          `FAIL($sformatf("estimate word RATE_OFFSET %0d, expected %0d from the reports (used branches %b)",
+                          word_r, cmb_r[slot], cmb_used[slot][3:0]))
+      end else if (cmb_es_exact[slot]) begin
+        longint range;
+        range = longint'(reg_step_range & 32'hFFFFFF);
+        if (word_r > -range && word_r < range) begin
+          loop_r = word_r;
+          loop_ri = word_r - cmb_pr[slot];
+          loop_r_known = 1'b1;
+        end
+      end
+      break;
+    end
+    if (!matched)
+      `FAIL($sformatf("estimate words (%0d, %0d) at core edge %0d with no update expected", word_f, word_r, t1))
+  endfunction
+
+  // Expected words that never came
+  function automatic void model_deadline(longint now);
+    while (cmb_size > 0 && now > cmb_t0[cmb_head] + 200) begin
+      int slot;
+      slot = cmb_head;
+      if (cmb_kind[slot] == KIND_UPDATE)
+        `FAIL($sformatf("no estimate words for the update of the reports at core edge %0d (used branches %b)",
+                        cmb_t0[slot], cmb_used[slot][3:0]))
+      cmb_head = (cmb_head + 1) % CMB_RING;
+      cmb_size = cmb_size - 1;
+    end
+  endfunction

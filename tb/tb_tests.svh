@@ -1,0 +1,953 @@
+// The runs, one per +test= value
+
+  bit run_expects_updates = 1'b1;
+  // Write times against the loop update, in core cycles from the bench's estimate of the update
+  // cycle. The sweep steps one cycle at a time across the cycle where the outcome changes, so one
+  // trial executes in the update's own cycle; if the block's latencies change, the check that
+  // both outcomes appear fails and the range must follow.
+  int collision_first = -10;
+  int collision_last = -7;
+  int collision_rate_first = -10;
+  int collision_rate_last = -7;
+
+  task automatic setup_run(int mode, int guard, int pilots, real freq_hz, real ppm);
+    int n;
+    n = fft_size(mode);
+    run_fft_mode = mode;
+    run_guard = guard;
+    make_pilots(pilots, 1704 * n / 2048, 17);
+    channel_setup(n, guard_length(n, guard), freq_hz, ppm);
+    period_guard = guard;
+    set_branch_gain(0, 1.0, 0.3);
+    set_branch_gain(1, 0.8, 1.9);
+    set_branch_gain(2, 1.25, -2.2);
+    set_branch_gain(3, 0.9, 0.7);
+    $display("run %s: %0dK, G = N/%0d, %0d pilots, K0 %0d, last %0d, offset %0.1f Hz, sampling %0.1f ppm",
+             test_name, n / 1024, 32 >> guard, pilots, pilot_k0, pilot_last, freq_hz, ppm);
+  endtask
+
+  function automatic int symbol_half_cycles();
+    return 7 * (ch_n + ch_g);
+  endfunction
+
+  function automatic real symbol_ns();
+    return 14.0 * real'(ch_n + ch_g) * period_ns;
+  endfunction
+
+  // Sustained traffic on all branches from a cold start: pull-in, throughput and activity
+  task automatic test_workload();
+    longint q0;
+    longint q1;
+    longint outputs0 [4];
+    longint offered0 [4];
+    int pair0;
+    real rate_mean;
+    int slowest;
+    setup_run(0, 0, 45, 1000.0, 30.0);
+    run_ki_r = 0.45;
+    bring_up(4, 2);
+    wait_starts(3);
+    q0 = qtr_edges;
+    for (int b = 0; b < 4; b++) begin
+      outputs0[b] = outputs_per_branch[b];
+      offered0[b] = ch_valid_slots[b];
+    end
+    pair0 = est_r_hist.size();
+    wait_starts(7);
+    q1 = qtr_edges;
+    rate_mean = 0.0;
+    for (int k = pair0; k < est_r_hist.size(); k++)
+      rate_mean = rate_mean + real'(est_r_hist[k]) / real'(est_r_hist.size() - pair0);
+    slowest = 1 << 30;
+    for (int b = 0; b < 4; b++) begin
+      longint outputs;
+      longint offered;
+      real expected;
+      int per_kcycle;
+      outputs = outputs_per_branch[b] - outputs0[b];
+      offered = ch_valid_slots[b] - offered0[b];
+      expected = real'(offered) * (real'(R_NOM) + rate_mean) / 4294967296.0;
+      per_kcycle = int'((1000 * offered + (q1 - q0) / 2) / (q1 - q0));
+      $display("branch %0d: %0d samples offered in %0d clk_qtr cycles, %0d outputs against %0.1f expected",
+               b, offered, q1 - q0, outputs, expected);
+      if (abs_r(real'(outputs) - expected) > 3.0 + 1.0e-4 * real'(outputs))
+        `FAIL($sformatf("branch %0d: output count %0d does not confirm %0d accepted samples", b, outputs, offered))
+      if (per_kcycle < slowest)
+        slowest = per_kcycle;
+    end
+    $display("FIGURE input_samples_per_kcycle %0d", slowest);
+    wait_windows_done(7);
+    wait_quiet();
+    check_lock("workload", 2);
+    check_window_position("workload", last_move_win + 1, win_done - 1);
+    check_counters("workload");
+  endtask
+
+  // Register map, reads while the loops run and host writes that meet a loop update
+  task automatic test_regs();
+    int value;
+    int result;
+    int rw_address [9] = '{ADDR_CTRL, ADDR_MODE, ADDR_PILOT, ADDR_FREQ_GAIN, ADDR_RATE_GAIN,
+                            ADDR_POWER_MIN, ADDR_TOTAL_MIN, ADDR_STEP_RANGE, ADDR_WINDOW};
+    int rw_mask [9] = '{32'h7, 32'h7F, 32'h1FFF_3FFF, 32'h1FFF_1FFF, 32'h1FFF_1FFF,
+                        32'hFF_FFFF, 32'h3FF_FFFF, 32'hFF_FFFF, 32'hFFF};
+    int reset_value [17] = '{ID_VALUE, 32'h3, 32'h40, 32'h06A8_06A8, 32'h0CCA_0DCA, 32'h13D1_14D1,
+                             32'h100, 32'h400, 32'h10_0000, 32'h4, 0, 0, 0, 0, 0, 0, 0};
+    int unlisted [7] = '{8'h11, 8'h1F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    int outcome [16];
+    int offsets [16];
+    int trials;
+    setup_run(0, 0, 45, -1200.0, -20.0);
+    run_preset = 1'b1;
+
+    // the core side stays in reset while the first request is raised
+    rst_fall_t = 0.0;
+    rst_cfg_fall_t = 0.0;
+    model_reset();
+    fft_reset();
+    #(period_ns);
+    checks_on = 1'b1;
+    fork
+      begin
+        #(60.0 * period_ns - period_ns + DRIVE_NS);
+        rst_rise_t = $realtime;
+        rst_n = 1'b1;
+      end
+      begin
+        #(2.0 * cfg_period_ns - period_ns + DRIVE_NS);
+        rst_cfg_n = 1'b1;
+        reg_expect(ADDR_ID, ID_VALUE, "read raised in the first cycle after rst_cfg_n, core side in reset");
+      end
+    join
+
+    for (int a = 0; a <= ADDR_CP_ANGLE; a++)
+      reg_expect(a, reset_value[a], "reset value");
+    foreach (unlisted[k]) begin
+      reg_expect(unlisted[k], 0, "unlisted address");
+      reg_write(unlisted[k], -1);
+      reg_expect(unlisted[k], 0, "unlisted address after a write");
+    end
+    foreach (rw_address[k]) begin
+      reg_write(rw_address[k], -1);
+      reg_expect(rw_address[k], rw_mask[k], "all ones written");
+      reg_write(rw_address[k], 32'h5A5A_A5A5);
+      reg_expect(rw_address[k], 32'h5A5A_A5A5 & rw_mask[k], "pattern written");
+      reg_write(rw_address[k], 0);
+      reg_expect(rw_address[k], 0, "zero written");
+    end
+    reg_write(ADDR_ID, 0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    for (int a = ADDR_UPDATES; a <= ADDR_CP_ANGLE; a++) begin
+      reg_write(a, -1);
+      reg_expect(a, 0, "read-only register after a write");
+    end
+    reg_write(ADDR_STATUS, -1);
+    reg_expect(ADDR_STATUS, 0, "STATUS after writing ones");
+
+    // NCO_FREQ is limited to 2^27, RATE_OFFSET to STEP_RANGE
+    reg_write(ADDR_NCO_FREQ, 32'h1234_5678);
+    reg_expect(ADDR_NCO_FREQ, 32'h0800_0000, "NCO_FREQ above the limit");
+    reg_write(ADDR_NCO_FREQ, 32'h8765_4321);
+    reg_expect(ADDR_NCO_FREQ, 32'hF800_0000, "NCO_FREQ below the limit");
+    reg_write(ADDR_NCO_FREQ, -12345);
+    reg_expect(ADDR_NCO_FREQ, -12345, "NCO_FREQ in range");
+    reg_write(ADDR_STEP_RANGE, 32'h10_0000);
+    reg_write(ADDR_RATE_OFFSET, 32'h0020_0000);
+    reg_expect(ADDR_RATE_OFFSET, 32'h0010_0000, "RATE_OFFSET above STEP_RANGE");
+    reg_write(ADDR_RATE_OFFSET, 32'hFFC0_0000);
+    reg_expect(ADDR_RATE_OFFSET, 32'hFFF0_0000, "RATE_OFFSET below -STEP_RANGE");
+    reg_write(ADDR_STEP_RANGE, 32'h800);
+    reg_write(ADDR_RATE_OFFSET, 32'h1000);
+    reg_expect(ADDR_RATE_OFFSET, 32'h800, "RATE_OFFSET against a smaller STEP_RANGE");
+    reg_write(ADDR_RATE_OFFSET, -32'h345);
+    reg_expect(ADDR_RATE_OFFSET, -32'h345, "RATE_OFFSET in range");
+
+    // working configuration, then traffic
+    reg_write(ADDR_STEP_RANGE, 32'h10_0000);
+    reg_write(ADDR_POWER_MIN, 32'h100);
+    reg_write(ADDR_TOTAL_MIN, 32'h400);
+    write_configuration();
+    core_cycles(8);
+    start_traffic();
+
+    // reads that meet the loop update of window 1: each value must be one the register held
+    wait_windows_done(2);
+    wait (burst_active);
+    core_cycles(2 * pilot_count - 12);
+    read_in_flight(ADDR_NCO_FREQ);
+    read_in_flight(ADDR_RATE_OFFSET);
+    read_in_flight(ADDR_UPDATES);
+
+    // a loop with its enable low keeps its output
+    wait_quiet();
+    reg_write(ADDR_CTRL, 32'h2);
+    loops_any = 1'b1;
+    wait_windows_done(win_done + 1);
+    wait_quiet();
+    reg_read(ADDR_NCO_FREQ, value);
+    if (loop_f_known && longint'(value) != loop_f)
+      `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, loop_f))
+    reg_write(ADDR_CTRL, 32'h3);
+    loops_any = 1'b0;
+
+    // host writes of NCO_FREQ aimed across the loop update, one core cycle apart
+    trials = 0;
+    for (int o = collision_first; o <= collision_last; o++) begin
+      do
+        collision_trial(1'b0, o, result);
+      while (result == -2);
+      offsets[trials] = o;
+      outcome[trials] = result;
+      trials++;
+    end
+    check_collision_order("NCO_FREQ", offsets, outcome, trials);
+    trials = 0;
+    for (int o = collision_rate_first; o <= collision_rate_last; o++) begin
+      do
+        collision_trial(1'b1, o, result);
+      while (result == -2);
+      offsets[trials] = o;
+      outcome[trials] = result;
+      trials++;
+    end
+    check_collision_order("RATE_OFFSET", offsets, outcome, trials);
+
+    wait_windows_done(win_done + 1);
+    wait_quiet();
+    check_lock("regs, after the host writes", 1);
+    check_counters("regs, end");
+  endtask
+
+  // A read whose value must be one that the register held while the access was in flight
+  function automatic bit held_between(longint edges [$], longint values [$], longint from_edge, longint to_edge, longint value);
+    bit ok;
+    longint held_then;
+    bit have_before;
+    ok = 1'b0;
+    have_before = 1'b0;
+    held_then = 0;
+    foreach (edges[k]) begin
+      if (edges[k] <= from_edge) begin
+        held_then = values[k];
+        have_before = 1'b1;
+      end else if (edges[k] <= to_edge && values[k] == value) begin
+        ok = 1'b1;
+      end
+    end
+    return ok || (have_before && held_then == value);
+  endfunction
+
+  task automatic read_in_flight(int address);
+    int value;
+    longint t_req;
+    longint t_ack;
+    bit ok;
+    reg_read(address, value);
+    t_req = host_req_edge - 8;
+    t_ack = host_ack_edge + 8;
+    core_cycles(24);
+    case (address)
+      ADDR_NCO_FREQ: ok = held_between(nco_hist_edge, nco_hist_value, t_req, t_ack, longint'(value));
+      ADDR_RATE_OFFSET: ok = held_between(rate_hist_edge, rate_hist_value, t_req, t_ack, longint'(value));
+      default: ok = held_between(updates_hist_edge, updates_hist_value, t_req, t_ack, longint'(value));
+    endcase
+    $display("read of 0x%02h from core edge %0d to %0d: %0d", address, host_req_edge, host_ack_edge, value);
+    if (!ok)
+      `FAIL($sformatf("read of 0x%02h in flight from core edge %0d to %0d returned %0d, a value the register never held then",
+                      address, host_req_edge, host_ack_edge, value))
+  endtask
+
+  // One host write aimed at a loop update: outcome 0 when it came before the update, 1 when the
+  // host value stayed, -1 when the update could not be predicted
+  task automatic collision_trial(bit rate, int offset, output int result);
+    longint written;
+    longint host_value;
+    longint updated;
+    longint old_path;
+    realtime t_last;
+    realtime t_req;
+    realtime edge_t;
+    int cycles;
+    int address;
+    int value;
+    int lc;
+    longint range;
+    result = -1;
+    wait_quiet();
+    lc = (gap_max - 4 + gap_min - 1) / 2;
+    if (gap_max < 0)
+      `FAIL("bench: no update seen before the trial")
+    range = longint'(reg_step_range & 32'hFFFFFF);
+    if (rate)
+      written = longint'($rtoi(expected_rate_offset())) + ((offset % 2 == 0) ? 2500 : -2500);
+    else
+      written = longint'($rtoi(expected_freq_word())) + ((offset % 2 == 0) ? 4000 : -4000);
+    address = rate ? ADDR_RATE_OFFSET : ADDR_NCO_FREQ;
+    wait (burst_active);
+    t_last = $realtime - period_ns / 2.0 + 2.0 * real'(pilot_count) * period_ns;
+    t_req = t_last + (real'(lc + offset) + 0.3) * period_ns;
+    trial_freq = !rate;
+    trial_rate = rate;
+    trial_slot = -1;
+    @(posedge clk_cfg);
+    edge_t = cfg_rise_t;
+    cycles = $rtoi((t_req - cfg_period_ns / 2.0 - edge_t) / cfg_period_ns);
+    if (cycles < 2)
+      `FAIL("bench: no time to align the host clock for the trial")
+    cfg_extra_low_ns = (t_req - cfg_period_ns / 2.0 - edge_t) - real'(cycles) * cfg_period_ns;
+    repeat (cycles - 1)
+      @(posedge clk_cfg);
+    host_model_writes = 1'b0;
+    reg_write(address, int'(written));
+    host_model_writes = 1'b1;
+    trial_freq = 1'b0;
+    trial_rate = 1'b0;
+    wait_quiet();
+    reg_read(address, value);
+    host_value = rate ? clamp_l(written, range) : clamp_l(written, FREQ_LIMIT);
+    // a trial that met a skipped combination (the window move) is repeated
+    if (trial_slot < 0 || !trial_pair_seen) begin
+      model_write(address, value);
+      result = -2;
+      return;
+    end
+    if (rate) begin
+      updated = clamp_l(clamp_l(host_value + cmb_qr[trial_slot], range) + cmb_pr[trial_slot], range);
+      old_path = cmb_r[trial_slot];
+    end else begin
+      updated = clamp_l(clamp_l(host_value + cmb_qf[trial_slot], FREQ_LIMIT) + cmb_pf[trial_slot], FREQ_LIMIT);
+      old_path = cmb_f[trial_slot];
+    end
+    if (rate) begin
+      rate_hist_edge.push_back(host_ack_edge);
+      rate_hist_value.push_back(longint'(value));
+    end else begin
+      nco_hist_edge.push_back(host_ack_edge);
+      nco_hist_value.push_back(longint'(value));
+    end
+    if (longint'(value) == host_value) begin
+      result = 1;
+      if (rate) begin
+        loop_r = host_value;
+        loop_ri = host_value;
+        loop_r_known = 1'b1;
+      end else begin
+        loop_f = host_value;
+        loop_fi = host_value;
+        loop_f_known = 1'b1;
+      end
+    end else if (longint'(value) == updated && cmb_exact[trial_slot]) begin
+      result = 0;
+      if (rate) begin
+        loop_ri = clamp_l(host_value + cmb_qr[trial_slot], range);
+        loop_r = updated;
+        loop_r_known = 1'b1;
+      end else begin
+        loop_fi = clamp_l(host_value + cmb_qf[trial_slot], FREQ_LIMIT);
+        loop_f = updated;
+        loop_f_known = 1'b1;
+      end
+    end else begin
+      `FAIL($sformatf("%s reads %0d after a host write of %0d near the update: neither the host value nor its update %0d (loop path %0d)",
+                      rate ? "RATE_OFFSET" : "NCO_FREQ", value, host_value, updated, old_path))
+      model_write(address, value);
+    end
+    $display("%s write at offset %0d core cycles: %s", rate ? "RATE_OFFSET" : "NCO_FREQ", offset,
+             result == 1 ? "host value kept" : (result == 0 ? "written before the update" : "unpredicted"));
+  endtask
+
+  // Writes later against the update keep the host value, earlier ones are updated
+  task automatic check_collision_order(string what, int offsets [16], int outcome [16], int trials);
+    string line;
+    bit seen_kept;
+    bit seen_updated;
+    line = "";
+    for (int k = 0; k < trials; k++)
+      line = {line, $sformatf(" %0d:%s", offsets[k], outcome[k] == 1 ? "kept" : (outcome[k] == 0 ? "updated" : "?"))};
+    $display("%s writes against the update (offset in core cycles: outcome):%s", what, line);
+    seen_kept = 1'b0;
+    seen_updated = 1'b0;
+    for (int k = 0; k < trials; k++) begin
+      if (outcome[k] == 1)
+        seen_kept = 1'b1;
+      if (outcome[k] == 0) begin
+        seen_updated = 1'b1;
+        if (seen_kept)
+          `FAIL($sformatf("%s: a write at offset %0d was updated after an earlier one kept the host value", what, offsets[k]))
+      end
+    end
+    if (!seen_kept || !seen_updated)
+      `FAIL($sformatf("%s: the sweep of write times did not cross the loop update", what))
+  endtask
+
+  // A jump of the channel's delay by samples; the window must follow with one skipped update
+  task automatic window_jump(real samples, string what);
+    int moves_before;
+    int move_window;
+    int value;
+    int timeout;
+    int freq_gain;
+    int rate_gain;
+    moves_before = moves_seen;
+    freq_gain = reg_freq_gain;
+    rate_gain = reg_rate_gain;
+    wait_quiet();
+    hold_loops();
+    wait_mid_window();
+    ch_toff = ch_toff + samples;
+    timeout = win_count + 6;
+    wait (moves_seen != moves_before || win_count >= timeout);
+    if (moves_seen == moves_before) begin
+      `FAIL($sformatf("%s: the window did not move after a jump of %0.0f samples", what, samples))
+      return;
+    end
+    move_window = last_move_win;
+    $display("%s: window %0d moved by %0d samples", what, move_window, last_move_d);
+    if (last_move_d > -samples + 6.0 || last_move_d < -samples - 6.0)
+      `FAIL($sformatf("%s: the window moved by %0d samples after a jump of %0.0f", what, last_move_d, samples))
+
+    // the moved window's own report is the one whose update is skipped
+    wait (last_combined_window >= move_window);
+    wait_quiet();
+    if (last_combined_window != move_window || !last_combined_skip)
+      `FAIL($sformatf("%s: bench expected the moved window %0d to give the skipped combination", what, move_window))
+    check_counters($sformatf("%s, after the moved window", what));
+    reg_write(ADDR_FREQ_GAIN, freq_gain);
+    reg_write(ADDR_RATE_GAIN, rate_gain);
+    wait_windows_done(move_window + 2);
+    wait_quiet();
+    check_window_position(what, move_window, win_done - 1);
+    reg_read(ADDR_WINDOW_STAT, value);
+    if (value[15] ? (-value[15:0] > 16'd6) : (value[15:0] > 16'd6))
+      `FAIL($sformatf("%s: WINDOW_STAT offset %0d after the move", what, $signed(value[15:0])))
+  endtask
+
+  // A window move with the FFT latency above the guard interval: the flag has to meet its own symbol
+  task automatic test_window();
+    setup_run(0, 0, 45, -1500.0, -25.0);
+    run_preset = 1'b1;
+    run_backoff = 8;
+    run_ki_f = 0.25;
+    run_kp_f = 0.1;
+    run_ki_r = 0.25;
+    run_kp_r = 0.1;
+    fft_latency = symbol_half_cycles() * 7 / 5;
+    fft_pair_extra = symbol_half_cycles() + 64;
+    fft_pair_win = '{2, -1, -1, -1};
+    bring_up(4, 2);
+    wait_windows_done(4);
+    window_jump(-24.0, "move with an FFT latency above the guard");
+    wait_quiet();
+    check_lock("window, after the move", 1);
+    check_counters("window, end");
+  endtask
+
+  // Dropped pilots, back-to-back symbols, gaps, div_sync events, a faded branch and a stretch
+  // without valid samples, all in mid-traffic with the loops holding their lock
+  task automatic test_traffic();
+    int value;
+    int first;
+    int outcome [32];
+    int offsets [32];
+    int trials;
+    int blank_skips;
+    setup_run(0, 0, 89, -700.0, -35.0);
+    run_preset = 1'b1;
+    run_ki_f = 0.25;
+    run_kp_f = 0.1;
+    run_ki_r = 0.25;
+    run_kp_r = 0.1;
+    fft_pair_extra = symbol_half_cycles() + 64;
+    fft_pair_win = '{4, 6, -1, -1};
+    mod_win = '{1, 2, 4, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_first = '{4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_last = '{0, 4'b1000, 4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_count = 3;
+    run_power_min = 4000;
+    set_branch_gain(1, 0.35, 1.9);
+    bring_up(4, 2);
+    wait_windows_done(6);
+    wait_quiet();
+    check_counters("traffic, after the dropped pilots");
+    first = win_done;
+
+    // div_sync in phase, then one to three edges out of phase, one of them inside a pilot burst
+    fft_gap_prob = 0.2;
+    pulse_div_sync(0);
+    core_cycles(40);
+    reg_read(ADDR_STATUS, value);
+    if (value[0])
+      `FAIL("STATUS.RESYNC set by a div_sync in phase")
+    for (int o = 1; o <= 3; o++) begin
+      if (o == 2)
+        wait (burst_active);
+      pulse_div_sync(o);
+      core_cycles(40);
+      reg_read(ADDR_STATUS, value);
+      if (!value[0])
+        `FAIL($sformatf("STATUS.RESYNC not set by a div_sync %0d edges out of phase", o))
+      reg_write(ADDR_STATUS, 0);
+      reg_read(ADDR_STATUS, value);
+      if (!value[0])
+        `FAIL("STATUS.RESYNC cleared by writing 0")
+      reg_write(ADDR_STATUS, 1);
+      reg_read(ADDR_STATUS, value);
+      if (value[0])
+        `FAIL("STATUS.RESYNC not cleared by writing 1")
+    end
+
+    // the clearing write swept across a new RESYNC event, one core cycle apart
+    trials = 0;
+    for (int o = -10; o <= 12; o++) begin
+      offsets[trials] = o;
+      resync_trial(o, outcome[trials]);
+      trials++;
+    end
+    for (int k = 1; k < trials; k++)
+      if (outcome[k] == 0 && outcome[k - 1] == 1)
+        `FAIL($sformatf("RESYNC cleared by a write %0d cycles before the event although an earlier one left it set", offsets[k]))
+    if (outcome[0] != 0 || outcome[trials - 1] != 1)
+      `FAIL("the sweep of RESYNC events did not cross the clearing write")
+
+    // branch 2 fades below POWER_MIN
+    set_branch_gain(2, 0.04, -2.2);
+    wait_windows_done(win_done + 2);
+    wait_quiet();
+    fft_gap_prob = 0.0;
+    check_counters("traffic, branch 2 faded");
+    if (model_last_used != 4'b1011)
+      `FAIL($sformatf("bench: expected branch 2 without weight, model has %b", model_last_used[3:0]))
+    for (int w = first + 1; w < win_done; w++) begin
+      real dphase;
+      real dtau;
+      if (!win_measured[w % WIN_RING] || !win_measured[(w - 1) % WIN_RING] || win_moved[w % WIN_RING])
+        continue;
+      window_step(w, dphase, dtau);
+      if (abs_r(dtau) > 0.1 || abs_r(dphase) > 0.3)
+        `FAIL($sformatf("window %0d: the pilots show a jump of %0.3f samples and %0.3f rad across the div_sync events", w, dtau, dphase))
+    end
+    if (last_move_win > first)
+      `FAIL("the window moved during the div_sync events")
+
+    // every branch without valid for more than a symbol, with the window and the loops held
+    hold_loops();
+    reg_write(ADDR_CTRL, 32'h7);
+    wait_quiet();
+    for (int b = 0; b < 4; b++)
+      ch_valid[b] = 1'b0;
+    blank_skips = unused_skips;
+    #(2.3 * symbol_ns());
+    blank_skips = unused_skips - blank_skips;
+    wait_quiet();
+    check_counters("traffic, no valid samples");
+    for (int b = 0; b < 4; b++)
+      ch_valid[b] = 1'b1;
+    if (blank_skips == 0)
+      `FAIL("bench: no window lay wholly in the stretch without valid samples")
+    wait_windows_done(win_done + 2);
+    wait_quiet();
+    reg_write(ADDR_CTRL, 32'h3);
+    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
+    wait_windows_done(win_done + 1);
+    wait_quiet();
+    check_lock("traffic, end", 1);
+    check_counters("traffic, end");
+  endtask
+
+  // Mode written in mid-symbol takes effect at the next window start
+  task automatic test_mode();
+    int value;
+    int w;
+    int moves_before;
+    setup_run(0, 2, 45, 800.0, 20.0);
+    run_preset = 1'b1;
+
+    bring_up(4, 2);
+    // the same PILOT value again changes nothing
+    wait_starts(2);
+    #(0.5 * symbol_ns());
+    reg_write(ADDR_PILOT, pilot_value());
+    wait_windows_done(4);
+    wait_quiet();
+    reg_read(ADDR_STATUS, value);
+    if (!value[1])
+      `FAIL("STATUS.WINDOW_SET low with the window placed")
+    check_counters("mode, G = N/8");
+
+    wait_mid_window();
+    hold_loops();
+    w = win_count;
+    moves_before = moves_seen;
+    run_guard = 0;
+    reg_write(ADDR_MODE, mode_value());
+    reg_expect(ADDR_MODE, mode_value(), "MODE right after the write");
+    ch_next_g = guard_length(ch_n, 0);
+    wait_starts(w + 1);
+    #(0.4 * symbol_ns());
+    reg_read(ADDR_STATUS, value);
+    if (value[1])
+      `FAIL("STATUS.WINDOW_SET still high after the mode change, before the window was placed again")
+    wait_starts(w + 2);
+    if (win_moved[w % WIN_RING])
+      `FAIL("the mode written in mid-symbol changed the running window period")
+    if (win_moved[(w + 1) % WIN_RING])
+      `FAIL("the first window period after the mode write is not 2(N + G) of the new guard")
+    ch_g = guard_length(ch_n, 0);
+    wait (moves_seen != moves_before || win_count >= w + 7);
+    if (moves_seen == moves_before)
+      `FAIL("the window was not placed again after the mode change")
+    wait_windows_done(last_move_win + 1);
+    wait_quiet();
+    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
+    reg_read(ADDR_STATUS, value);
+    if (!value[1])
+      `FAIL("STATUS.WINDOW_SET low after the window was placed in the new mode")
+    check_window_position("mode, G = N/32", last_move_win, win_done - 1);
+    check_lock("mode, G = N/32", 1);
+    check_counters("mode, end");
+  endtask
+
+  // RESYNC event offset core cycles after the clearing write's request; 1 when RESYNC stays set
+  task automatic resync_trial(int offset, output int result);
+    int value;
+    realtime t_req;
+    realtime edge_t;
+    int cycles;
+    longint sync_edge;
+    wait_quiet();
+    reg_write(ADDR_STATUS, 1);
+    @(posedge clk_cfg);
+    edge_t = cfg_rise_t;
+    t_req = edge_t + 6.0 * cfg_period_ns;
+    sync_edge = core_edge + longint'((t_req - $realtime) / period_ns) + offset - 2;
+    if (cadence_valid && ((sync_edge + 2 - cadence_base) % 4) == 0) begin
+      sync_edge++;
+      t_req = t_req + period_ns;
+    end
+    cycles = $rtoi((t_req - cfg_period_ns / 2.0 - edge_t) / cfg_period_ns);
+    cfg_extra_low_ns = (t_req - cfg_period_ns / 2.0 - edge_t) - real'(cycles) * cfg_period_ns;
+    fork
+      begin
+        while (core_edge < sync_edge - 1)
+          @(posedge clk_core);
+        @(negedge clk_core);
+        div_sync = 1'b1;
+        @(posedge clk_core);
+        @(negedge clk_core);
+        div_sync = 1'b0;
+      end
+      begin
+        repeat (cycles - 1)
+          @(posedge clk_cfg);
+        reg_write(ADDR_STATUS, 1);
+      end
+    join
+    core_cycles(20);
+    reg_read(ADDR_STATUS, value);
+    result = value[0];
+  endtask
+
+  // Each reset alone and together in mid-traffic, ending at chosen places in the symbol
+  task automatic test_reset();
+    int value;
+    setup_run(0, 0, 45, 900.0, 25.0);
+    run_preset = 1'b1;
+
+    // both resets at their least length from the start state, pilots driven while the half
+    // domain is still in reset
+    rst_fall_t = 0.0;
+    rst_cfg_fall_t = 0.0;
+    model_reset();
+    fft_reset();
+    #(period_ns);
+    checks_on = 1'b1;
+    fork
+      begin
+        #(3.0 * period_ns + DRIVE_NS);
+        rst_rise_t = $realtime;
+        rst_n = 1'b1;
+      end
+      begin
+        #(2.0 * cfg_period_ns - period_ns + DRIVE_NS);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    write_configuration();
+    core_cycles(8);
+    fork
+      start_traffic();
+      begin
+        wait (first_aligned_seen);
+        fft_garbage = 1'b1;
+        while (core_edge < first_aligned_edge + 13)
+          @(posedge clk_core);
+        fft_garbage = 1'b0;
+      end
+    join
+    reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
+    reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
+    wait_windows_done(4);
+    wait_quiet();
+    calibrate_latency(win_done - 1);
+
+    // rst_cfg_n alone: the loops and the registers run on
+    begin
+      longint pairs;
+      pairs = est_pairs;
+      reset_cfg(2.0);
+      reg_expect(ADDR_CTRL, run_ctrl, "access in the first cycle after rst_cfg_n");
+      reg_expect(ADDR_WINDOW, run_backoff, "register after rst_cfg_n alone");
+      wait_windows_done(win_done + 1);
+      wait_quiet();
+      if (est_pairs - pairs < 1)
+        `FAIL("no loop update after rst_cfg_n alone")
+      check_counters("reset, after rst_cfg_n alone");
+    end
+
+    reset_trial("rst_n alone at its least length, window at a guard start", 4.0, 0.0, 1'b0, 0.0);
+    reset_trial("both resets at their least length, window in mid-symbol", 4.0, 2.0, 1'b1, real'(ch_n / 2));
+    wait_windows_done(win_done + 1);
+    wait_quiet();
+    check_lock("reset, end", 1);
+  endtask
+
+  // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and find the window
+  task automatic reset_trial(string what, real core_len, real cfg_len, bit both, real offset);
+    int value;
+    wait_mid_window();
+    core_cycles(rng_range(3, 0, 900));
+    if (both)
+      fork
+        reset_core(core_len);
+        reset_cfg(cfg_len);
+      join
+    else
+      reset_core(core_len);
+    reg_expect(ADDR_CTRL, 3, $sformatf("%s: access in the first cycle after the reset", what));
+    reg_expect(ADDR_NCO_FREQ, 0, $sformatf("%s: NCO_FREQ", what));
+    reg_expect(ADDR_UPDATES, 0, $sformatf("%s: UPDATES", what));
+    reg_expect(ADDR_WINDOW_STAT, 0, $sformatf("%s: WINDOW_STAT", what));
+    // the loops are held until the window is placed, since a window across two symbols gives
+    // the loops steps of no meaning
+    write_configuration();
+    hold_loops();
+    core_cycles(8);
+    place_first_window(offset);
+    start_traffic();
+    wait (moves_seen != 0 || win_count >= 6);
+    if (moves_seen == 0) begin
+      `FAIL($sformatf("%s: the window was not placed", what))
+      return;
+    end
+    wait_windows_done(last_move_win + 1);
+    wait_quiet();
+    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
+    $display("%s: first window %0.1f samples after a guard start, placed at window %0d", what,
+             first_window_offset(), last_move_win);
+    check_window_position(what, last_move_win, win_done - 1);
+    reg_read(ADDR_STATUS, value);
+    if (!value[1])
+      `FAIL($sformatf("%s: STATUS.WINDOW_SET low", what))
+    check_counters(what);
+  endtask
+
+  // Resets in each cycle of a register transfer between the clocks
+  task automatic test_reset_transfer();
+    int value;
+    int rdata;
+    bit acked;
+    int previous;
+    run_expects_updates = 1'b0;
+    setup_run(0, 0, 45, 0.0, 0.0);
+    bring_up(4, 2);
+    reg_write(ADDR_WINDOW, 32'h77);
+
+    // rst_n alone in each core cycle of a write and of a read
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 36; i++) begin
+        realtime t_rst;
+        realtime t_seen;
+        int written;
+        written = 32'h100 + i;
+        if (kind == 1)
+          reg_write(ADDR_WINDOW, written);
+        fork
+          reg_access(kind == 0, ADDR_WINDOW, written, rdata, acked);
+          begin
+            @(posedge cfg_req);
+            #((real'(i) + 0.4) * period_ns);
+            t_rst = $realtime;
+            reset_core(4.0);
+          end
+        join
+        t_seen = host_ack_t;
+        if (!acked)
+          `FAIL($sformatf("rst_n %0d cycles into a transfer: no cfg_ack", i))
+        if (kind == 1) begin
+          if (t_rst < host_req_t + 2.0 * period_ns && rdata != 4)
+            `FAIL($sformatf("read with rst_n %0d cycles in: returned 0x%0h, not the value after the reset", i, rdata))
+          if (t_rst > t_seen && rdata != written)
+            `FAIL($sformatf("read with rst_n after its cfg_ack: returned 0x%0h", rdata))
+          if (rdata != 4 && rdata != written)
+            `FAIL($sformatf("read with rst_n %0d cycles in: returned 0x%0h", i, rdata))
+        end
+        reg_read(ADDR_WINDOW, value);
+        if (kind == 0) begin
+          realtime t_drop;
+          t_drop = t_seen + cfg_period_ns;
+          if (t_rst + 10.0 * period_ns < t_drop && value != written)
+            `FAIL($sformatf("write with rst_n %0d cycles in did not land after the reset (reads 0x%0h)", i, value))
+          if (t_rst > t_drop + 4.0 * period_ns + 3.0 * cfg_period_ns && value != 4)
+            `FAIL($sformatf("write done before rst_n survived the reset (reads 0x%0h)", value))
+          if (value != written && value != 4)
+            `FAIL($sformatf("write with rst_n %0d cycles in: reads 0x%0h", i, value))
+        end else if (value != 4) begin
+          `FAIL($sformatf("WINDOW reads 0x%0h after rst_n, not its reset value", value))
+        end
+      end
+
+    // rst_cfg_n alone in each cfg cycle of a write and of a read, then an access in the first
+    // cycle after it
+    reg_write(ADDR_WINDOW, 32'h55);
+    previous = 32'h55;
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < 10; i++) begin
+        int written;
+        written = 32'h200 + i;
+        fork
+          reg_access(kind == 0, ADDR_WINDOW, written, rdata, acked);
+          begin
+            @(posedge cfg_req);
+            #((real'(i) + 0.37) * cfg_period_ns);
+            reset_cfg(2.0);
+          end
+        join
+        if (kind == 1 && acked && rdata != previous)
+          `FAIL($sformatf("read with rst_cfg_n %0d cycles in returned 0x%0h", i, rdata))
+        reg_read(ADDR_WINDOW, value);
+        if (kind == 0 && value != written && value != previous)
+          `FAIL($sformatf("write with rst_cfg_n %0d cycles in: reads 0x%0h", i, value))
+        if (kind == 1 && value != previous)
+          `FAIL($sformatf("read with rst_cfg_n %0d cycles in changed the register to 0x%0h", i, value))
+        previous = value;
+        reg_write(ADDR_WINDOW, previous + 1);
+        previous = previous + 1;
+        reg_expect(ADDR_WINDOW, previous, "write after rst_cfg_n");
+      end
+
+    // both together in each core cycle of a write
+    for (int i = 0; i < 30; i++) begin
+      int written;
+      written = 32'h300 + i;
+      fork
+        reg_access(1'b1, ADDR_WINDOW, written, rdata, acked);
+        begin
+          @(posedge cfg_req);
+          #((real'(i) + 0.6) * period_ns);
+          fork
+            reset_core(4.0);
+            reset_cfg(2.0);
+          join
+        end
+      join
+      reg_read(ADDR_WINDOW, value);
+      if (value != 4 && value != written)
+        `FAIL($sformatf("write with both resets %0d cycles in: reads 0x%0h", i, value))
+      reg_expect(ADDR_CTRL, 3, "CTRL after both resets");
+    end
+
+    // a request raised while the core side is in reset waits for it
+    fork
+      reset_core(40.0);
+      begin
+        core_cycles(6);
+        reg_expect(ADDR_PILOT, 32'h06A8_06A8, "read raised in reset");
+      end
+    join
+    reg_write(ADDR_WINDOW, 32'h9);
+    reg_expect(ADDR_WINDOW, 32'h9, "write after a long reset");
+    pulse_div_sync(-1);
+  endtask
+
+  // 8K, G = N/4, 0.45 carrier spacing: the CP reference must pick the right turn of the step.
+  // The window is held where it starts, so that the first update with a CP reference from a
+  // complete frame is not lost to a move, and the host releases the loops from then on.
+  task automatic test_fft8k();
+    int value;
+    real spacing_hz;
+    spacing_hz = 64.0e6 / 7.0 / 8192.0;
+    setup_run(2, 3, 177, 0.45 * spacing_hz, -20.0);
+    run_ctrl = 4;
+    run_ki_f = 0.61;
+    run_kp_f = 0.005;
+    loops_any = 1'b1;
+    bring_up(4, 2);
+    reg_write(ADDR_RATE_OFFSET, $rtoi(expected_rate_offset()));
+    wait_windows_done(3);
+    wait (!burst_active && burst_size == 0 && cmb_size == 0);
+    wait_quiet();
+    reg_read(ADDR_CP_ANGLE, value);
+    $display("CP angle before the loops run: %0d (expected about %0d)", $signed(value[15:0]), $rtoi(0.45 * 65536.0));
+    if ($signed(value[15:0]) < 0.40 * 65536.0 || $signed(value[15:0]) > 0.50 * 65536.0)
+      `FAIL($sformatf("CP_ANGLE %0d does not show the 0.45 carrier offset", $signed(value[15:0])))
+    loops_any = 1'b0;
+    reg_write(ADDR_CTRL, 32'h7);
+    wait_windows_done(win_done + 2);
+    wait_quiet();
+    check_lock("8K, 0.45 carrier spacing", 1);
+  endtask
+
+  // One process per run keeps each generated function small enough to compile quickly
+  task automatic seed_streams();
+    rng_seed(0, run_seed);
+    rng_seed(1, run_seed + 101);
+    rng_seed(2, run_seed + 202);
+    rng_seed(3, run_seed + 303);
+    est_trace = $test$plusargs("trace");
+    void'($value$plusargs("collision_first=%d", collision_first));
+    void'($value$plusargs("collision_last=%d", collision_last));
+    void'($value$plusargs("collision_rate_first=%d", collision_rate_first));
+    void'($value$plusargs("collision_rate_last=%d", collision_rate_last));
+  endtask
+
+  `define TB_RUN(name, body) initial begin #(0.1); if (test_name == name) begin seed_streams(); body; finish_run(); end end
+
+  `TB_RUN("workload", test_workload())
+  `TB_RUN("regs", test_regs())
+  `TB_RUN("window", test_window())
+  `TB_RUN("traffic", test_traffic())
+  `TB_RUN("mode", test_mode())
+  `TB_RUN("reset", test_reset())
+  `TB_RUN("reset_transfer", test_reset_transfer())
+  `TB_RUN("fft8k", test_fft8k())
+
+  initial begin
+    string known [8] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k"};
+    bit found;
+    #(0.1);
+    found = 1'b0;
+    foreach (known[k])
+      if (test_name == known[k])
+        found = 1'b1;
+    if (!found) begin
+      `FAIL($sformatf("unknown test %s", test_name))
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    $display("summary: %0d windows, %0d combinations (%0d updates, %0d skipped), %0d estimate pairs, %0d checked bit-exact, %0d edge-checked output changes",
+             win_count, model_combinations, model_updates, model_skips, est_pairs, model_checked_words, edge_checked_changes);
+    if (latency_count > 0)
+      $display("FIGURE loop_latency_core_cycles %0d", latency_max);
+    else if (run_expects_updates)
+      `FAIL("no loop update completed, so the loop latency was not measured")
+    if (run_expects_updates && model_checked_words == 0)
+      `FAIL("no estimate word could be checked against the reports")
+    $display("FIGURE cycles %0d", core_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
