@@ -74,10 +74,8 @@
    "+test=workload",
    "+test=regs",
    "+test=window",
-   "+test=branches",
-   "+test=pilots",
+   "+test=traffic",
    "+test=mode",
-   "+test=divsync",
    "+test=reset",
    "+test=reset_transfer",
    "+test=fft8k"
