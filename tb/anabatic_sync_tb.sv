@@ -80,6 +80,8 @@ module anabatic_sync_tb;
   // Clocks. All work tied to clk_core and the divided clocks runs in this one process, at the
   // edges themselves, so that the bench adds no evaluation passes of its own to the block's.
   real cfg_extra_low_ns = 0.0;
+  bit cfg_aligning = 1'b0;
+  int cfg_cycle = 0;
   realtime cfg_rise_t = -1.0;
   realtime cfg_fall_t = -1.0;
 
@@ -196,6 +198,10 @@ module anabatic_sync_tb;
       clk_cfg = 1'b0;
       cfg_fall_t = $realtime;
       cfg_fall();
+      // the host clock drifts against clk_core: now and then a low phase is a little longer
+      cfg_cycle++;
+      if (!cfg_aligning && cfg_extra_low_ns == 0.0 && cfg_cycle % 37 == 0)
+        cfg_extra_low_ns = 0.37 * real'(cfg_cycle % 13);
       #(cfg_period_ns / 2.0 + cfg_extra_low_ns);
       cfg_extra_low_ns = 0.0;
     end

@@ -54,7 +54,7 @@ printf '%s\n' "$entries" | while read -r entry; do
     echo "$name" >> "$build/failed"
   fi
   printf '%-24s %-5s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
-    "$(grep '^FIGURE' "$build/$name.log" | grep -v cycles | tr '\n' ' ')"
+    "$(grep '^FIGURE' "$build/$name.log" | grep -v '^FIGURE cycles' | tr '\n' ' ')"
 done
 total_end=$(date +%s.%N)
 printf 'all runs %.1f s\n' "$(echo "$total_end - $total_start" | bc)"

@@ -11,6 +11,8 @@
   bit fft_pair_all = 1'b0;
   int fft_pair_win [4] = '{-1, -1, -1, -1};
   int last_move_win = 0;
+  int first_move_win = 0;
+  int move_sum = 0;
   int fft_gap = 8;
   real fft_gap_prob = 0.0;
   bit fft_garbage = 1'b0;
@@ -85,6 +87,7 @@
     window_seen = 1'b0;
     win_count = 0;
     last_move_win = 0;
+    first_move_win = 0;
     moves_seen = 0;
     win_done = 0;
     pend_head = 0;
@@ -276,6 +279,9 @@
           last_move_d = period / 2 - nominal / 2;
           win_d[slot] = last_move_d;
           last_move_win = win_count;
+          if (moves_seen == 1)
+            first_move_win = win_count;
+          move_sum = move_sum + last_move_d;
         end
       end
       win_moved[slot] = moved;

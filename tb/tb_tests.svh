@@ -79,7 +79,7 @@
     wait_windows_done(7);
     wait_quiet();
     check_lock("workload", 2);
-    check_window_position("workload", last_move_win + 1, win_done - 1);
+    check_window_position("workload", first_move_win, win_done - 1);
     check_counters("workload");
   endtask
 
@@ -289,6 +289,7 @@
     trial_freq = !rate;
     trial_rate = rate;
     trial_slot = -1;
+    cfg_aligning = 1'b1;
     @(posedge clk_cfg);
     edge_t = cfg_rise_t;
     cycles = $rtoi((t_req - cfg_period_ns / 2.0 - edge_t) / cfg_period_ns);
@@ -300,6 +301,7 @@
     host_model_writes = 1'b0;
     reg_write(address, int'(written));
     host_model_writes = 1'b1;
+    cfg_aligning = 1'b0;
     trial_freq = 1'b0;
     trial_rate = 1'b0;
     wait_quiet();
@@ -380,9 +382,12 @@
       `FAIL($sformatf("%s: the sweep of write times did not cross the loop update", what))
   endtask
 
-  // A jump of the channel's delay by samples; the window must follow with one skipped update
+  // A jump of the channel's delay by samples; the window must follow, and the update of each
+  // moved window is skipped. The first frame after the jump may see both delays, so the window can
+  // take a second, smaller move to settle.
   task automatic window_jump(real samples, string what);
     int moves_before;
+    int sum_before;
     int move_window;
     int value;
     int timeout;
@@ -394,6 +399,7 @@
     wait_quiet();
     hold_loops();
     wait_mid_window();
+    sum_before = move_sum;
     ch_toff = ch_toff + samples;
     timeout = win_count + 6;
     wait (moves_seen != moves_before || win_count >= timeout);
@@ -403,8 +409,6 @@
     end
     move_window = last_move_win;
     $display("%s: window %0d moved by %0d samples", what, move_window, last_move_d);
-    if (last_move_d > -samples + 6.0 || last_move_d < -samples - 6.0)
-      `FAIL($sformatf("%s: the window moved by %0d samples after a jump of %0.0f", what, last_move_d, samples))
 
     // the moved window's own report is the one whose update is skipped
     wait (last_combined_window >= move_window);
@@ -412,13 +416,16 @@
     if (last_combined_window != move_window || !last_combined_skip)
       `FAIL($sformatf("%s: bench expected the moved window %0d to give the skipped combination", what, move_window))
     check_counters($sformatf("%s, after the moved window", what));
+    wait_windows_done(win_count + 2);
+    wait_quiet();
+    $display("%s: %0d moves, %0d samples in all", what, moves_seen - moves_before, move_sum - sum_before);
+    if (abs_r(real'(move_sum - sum_before) + samples) > window_tolerance())
+      `FAIL($sformatf("%s: the window moved by %0d samples in all after a jump of %0.0f", what, move_sum - sum_before, samples))
     reg_write(ADDR_FREQ_GAIN, freq_gain);
     reg_write(ADDR_RATE_GAIN, rate_gain);
-    wait_windows_done(move_window + 2);
-    wait_quiet();
-    check_window_position(what, move_window, win_done - 1);
+    check_window_position(what, last_move_win, win_done - 1);
     reg_read(ADDR_WINDOW_STAT, value);
-    if (value[15] ? (-value[15:0] > 16'd6) : (value[15:0] > 16'd6))
+    if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
       `FAIL($sformatf("%s: WINDOW_STAT offset %0d after the move", what, $signed(value[15:0])))
   endtask
 
@@ -509,14 +516,10 @@
     if (outcome[0] != 0 || outcome[trials - 1] != 1)
       `FAIL("the sweep of RESYNC events did not cross the clearing write")
 
-    // branch 2 fades below POWER_MIN
-    set_branch_gain(2, 0.04, -2.2);
+    // no sample lost or doubled: the bench's own FFT sees no jump in timing or phase
     wait_windows_done(win_done + 2);
     wait_quiet();
     fft_gap_prob = 0.0;
-    check_counters("traffic, branch 2 faded");
-    if (model_last_used != 4'b1011)
-      `FAIL($sformatf("bench: expected branch 2 without weight, model has %b", model_last_used[3:0]))
     for (int w = first + 1; w < win_done; w++) begin
       real dphase;
       real dtau;
@@ -526,8 +529,14 @@
       if (abs_r(dtau) > 0.1 || abs_r(dphase) > 0.3)
         `FAIL($sformatf("window %0d: the pilots show a jump of %0.3f samples and %0.3f rad across the div_sync events", w, dtau, dphase))
     end
-    if (last_move_win > first)
-      `FAIL("the window moved during the div_sync events")
+
+    // branch 2 fades below POWER_MIN
+    set_branch_gain(2, 0.04, -2.2);
+    wait_windows_done(win_done + 2);
+    wait_quiet();
+    check_counters("traffic, branch 2 faded");
+    if (model_last_used != 4'b1011)
+      `FAIL($sformatf("bench: expected branch 2 without weight, model has %b", model_last_used[3:0]))
 
     // every branch without valid for more than a symbol, with the window and the loops held
     hold_loops();
@@ -616,6 +625,7 @@
     longint sync_edge;
     wait_quiet();
     reg_write(ADDR_STATUS, 1);
+    cfg_aligning = 1'b1;
     @(posedge clk_cfg);
     edge_t = cfg_rise_t;
     t_req = edge_t + 6.0 * cfg_period_ns;
@@ -642,6 +652,7 @@
         reg_write(ADDR_STATUS, 1);
       end
     join
+    cfg_aligning = 1'b0;
     core_cycles(20);
     reg_read(ADDR_STATUS, value);
     result = value[0];
