@@ -28,79 +28,87 @@ module peak_search (
     localparam int BRANCHES = 4;
     localparam int INDEX_WIDTH = 15;
 
-    // Capture
-    logic               sample_mark;
-    logic               sample_full;
-    logic signed [19:0] sample_i [BRANCHES];
-    logic signed [19:0] sample_q [BRANCHES];
-
-    always_ff @(posedge clk_core) begin
-        if (|cp_valid) begin
-            sample_mark <= |(cp_valid & cp_mark);
-            sample_full <= &cp_full;
-            for (int b = 0; b < BRANCHES; b++) begin
-                sample_i[b] <= cp_i_all[20*b +: 20];
-                sample_q[b] <= cp_q_all[20*b +: 20];
-            end
-        end
-    end
-
-    // Kept samples are at least eight core cycles apart, so one metric unit takes the branches
-    // in turn while the capture holds, and the sums are complete five cycles after it.
-    logic [BRANCHES-1:0] turn;
-    logic [BRANCHES-1:0] added;
-    logic                total_valid;
+    // Landing registers. The metric streams cross up to 1.5 mm from the partitions, so they
+    // are registered as they arrive, without an enable, and the arithmetic starts after them.
+    logic [BRANCHES-1:0] landed_valid;
+    logic [BRANCHES-1:0] landed_full;
+    logic [BRANCHES-1:0] landed_mark;
+    logic signed [19:0]  landed_i [BRANCHES];
+    logic signed [19:0]  landed_q [BRANCHES];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            turn <= '0;
-            added <= '0;
-            total_valid <= 1'b0;
+            landed_valid <= '0;
         end else begin
-            turn <= {turn[BRANCHES-2:0], |cp_valid};
-            added <= turn;
-            total_valid <= added[BRANCHES-1];
+            landed_valid <= cp_valid;
         end
     end
 
-    // Branch metric and the complex sum
-    logic signed [19:0] turn_i;
-    logic signed [19:0] turn_q;
-    logic [19:0]        turn_metric;
+    always_ff @(posedge clk_core) begin
+        landed_full <= cp_full;
+        landed_mark <= cp_mark;
+        for (int b = 0; b < BRANCHES; b++) begin
+            landed_i[b] <= cp_i_all[20*b +: 20];
+            landed_q[b] <= cp_q_all[20*b +: 20];
+        end
+    end
 
-    always_comb begin
+    // Branch metrics and the complex sum, all four branches at once
+    function automatic logic [19:0] branch_metric(input logic signed [19:0] p_i, input logic signed [19:0] p_q);
         logic [19:0] magnitude_i;
         logic [19:0] magnitude_q;
-        turn_i = sample_i[0];
-        turn_q = sample_q[0];
-        for (int b = 1; b < BRANCHES; b++) begin
-            if (turn[b]) begin
-                turn_i = sample_i[b];
-                turn_q = sample_q[b];
-            end
-        end
-        magnitude_i = turn_i[19] ? 20'(-turn_i) : 20'(turn_i);
-        magnitude_q = turn_q[19] ? 20'(-turn_q) : 20'(turn_q);
+        magnitude_i = p_i[19] ? 20'(-p_i) : 20'(p_i);
+        magnitude_q = p_q[19] ? 20'(-p_q) : 20'(p_q);
         if (magnitude_i > magnitude_q) begin
-            turn_metric = magnitude_i + (magnitude_q >> 1);
+            return magnitude_i + (magnitude_q >> 1);
         end else begin
-            turn_metric = magnitude_q + (magnitude_i >> 1);
+            return magnitude_q + (magnitude_i >> 1);
         end
-    end
+    endfunction
 
-    logic [19:0]        branch_metric;
-    logic [21:0]        total_metric;
+    logic               metric_valid;
+    logic               sample_mark;
+    logic               sample_full;
+    logic [19:0]        metric [BRANCHES];
     logic signed [21:0] total_i;
     logic signed [21:0] total_q;
 
-    always_ff @(posedge clk_core) begin
-        if (|turn) begin
-            branch_metric <= turn_metric;
-            total_i <= (turn[0] ? 22'sd0 : total_i) + 22'(turn_i);
-            total_q <= (turn[0] ? 22'sd0 : total_q) + 22'(turn_q);
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            metric_valid <= 1'b0;
+        end else begin
+            metric_valid <= |landed_valid;
         end
-        if (|added) begin
-            total_metric <= (added[0] ? 22'd0 : total_metric) + 22'(branch_metric);
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (|landed_valid) begin
+            sample_mark <= |(landed_valid & landed_mark);
+            sample_full <= &landed_full;
+            for (int b = 0; b < BRANCHES; b++) begin
+                metric[b] <= branch_metric(landed_i[b], landed_q[b]);
+            end
+            total_i <= 22'(landed_i[0]) + 22'(landed_i[1]) + 22'(landed_i[2]) + 22'(landed_i[3]);
+            total_q <= 22'(landed_q[0]) + 22'(landed_q[1]) + 22'(landed_q[2]) + 22'(landed_q[3]);
+        end
+    end
+
+    // Metric sum. The complex sum and the flags stay in the registers above for the frame logic,
+    // since kept samples are at least eight core cycles apart.
+    logic        total_valid;
+    logic [21:0] total_metric;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            total_valid <= 1'b0;
+        end else begin
+            total_valid <= metric_valid;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (metric_valid) begin
+            total_metric <= 22'(metric[0]) + 22'(metric[1]) + 22'(metric[2]) + 22'(metric[3]);
         end
     end
 

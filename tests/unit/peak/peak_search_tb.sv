@@ -3,7 +3,8 @@
 module peak_search_tb;
 
     localparam int BRANCHES = 4;
-    localparam int DECISION = 18;
+    localparam int STAGE = 3;
+    localparam int DECISION = 15;
 
     logic               clk_core;
     logic               rst_core_n;
@@ -140,12 +141,12 @@ module peak_search_tb;
         shift = bit_length(larger) - 11;
         if (shift < 0) shift = 0;
         f.angle = cordic_phase(int'(best_i >>> shift), int'(best_q >>> shift));
-        f.decide_cycle = c + DECISION - 7;
+        f.decide_cycle = c + DECISION - STAGE - 1;
         f.deciding = !after_move;
         return f;
     endfunction
 
-    // A kept sample as the frame logic sees it, six cycles after its valid
+    // A kept sample as the frame logic sees it, STAGE cycles after its valid
     typedef struct {
         int     stage_cycle;
         longint metric;
@@ -182,7 +183,7 @@ module peak_search_tb;
             end
             k.full = &cp_full;
             k.mark = |(cp_valid & cp_mark);
-            k.stage_cycle = c + 6;
+            k.stage_cycle = c + STAGE;
             kept.push_back(k);
         end
         if (mode_changed) begin
@@ -564,7 +565,7 @@ module peak_search_tb;
 
         // A mode change from just before the closing mark reaches the frame logic up to the
         // frame's decision drops the frame
-        for (int delay = 5; delay <= 17; delay += 1) begin
+        for (int delay = 1; delay < DECISION; delay++) begin
             longint values [8];
             frame(100, 40, 64'sd20000, 1'b1);
             for (int k = 0; k < 8; k++) values[k] = noise(10);
