@@ -1,9 +1,9 @@
 // Combiner of the four branch reports and the frequency and sampling-rate loops.
-// Reports are captured in the cycle of the first one and the cycle after, and the capture holds
-// while the branches are weighted by power with a common shift, the weighted sums are formed over
-// two cycles (two branches each) and divided by the total weight. The quotients step the two PI
-// loops. A window that opens within eight cycles of the last accepted one finds the capture in
-// use, so it is refused and counted as a skip with no branch used.
+// Reports land in plain registers, and a window takes those of its first cycle and the cycle
+// after into capture registers, which hold while the branches are weighted by power with a common
+// shift and the weighted sums are formed two branches a cycle. The two pair sums are added into
+// the divider, and the quotients step the two PI loops. A window that opens within eight cycles of
+// the last accepted one would meet the divider in use, so it is refused and counted as a skip.
 module combiner_loops (
     input  logic         clk_core,
     input  logic         rst_core_n,
@@ -36,8 +36,34 @@ module combiner_loops (
     localparam int HOLD_CYCLES = 7;
     localparam int EVENT_STAGES = 9;
 
-    // Report window. An accepted window holds the capture for HOLD_CYCLES after its first cycle,
-    // until the last weighted sum has been read.
+    // Landing registers. Reports cross up to 1.5 mm from the partitions, so they are registered
+    // as they arrive, without an enable, and every decision is made on these copies.
+    logic [3:0]         landed_valid;
+    logic signed [25:0] landed_phase [BRANCHES];
+    logic signed [40:0] landed_slope [BRANCHES];
+    logic        [23:0] landed_power [BRANCHES];
+    logic        [3:0]  landed_flags [BRANCHES];
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            landed_valid <= 4'd0;
+        end else begin
+            landed_valid <= rpt_valid;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int b = 0; b < BRANCHES; b++) begin
+            landed_phase[b] <= rpt_phase_all[26*b +: 26];
+            landed_slope[b] <= rpt_slope_all[41*b +: 41];
+            landed_power[b] <= rpt_power_all[24*b +: 24];
+            landed_flags[b] <= rpt_flags_all[4*b +: 4];
+        end
+    end
+
+    // Report window. An accepted window blocks the next for HOLD_CYCLES after its first cycle,
+    // which keeps the capture until the second pair has been read and loads the divider at most
+    // once every eight cycles.
     logic       window_first;
     logic       window_accept;
     logic       window_second;
@@ -47,7 +73,7 @@ module combiner_loops (
     logic [2:0] hold;
     logic [3:0] captured;
 
-    assign window_first = (|rpt_valid) && !window_second;
+    assign window_first = (|landed_valid) && !window_second;
     assign window_accept = window_first && hold == 3'd0;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -65,52 +91,21 @@ module combiner_loops (
             done_accepted <= second_accepted;
             if (window_accept) begin
                 hold <= 3'(HOLD_CYCLES);
-                captured <= rpt_valid;
+                captured <= landed_valid;
             end else begin
                 if (hold != 3'd0) begin
                     hold <= hold - 3'd1;
                 end
                 if (second_accepted) begin
-                    captured <= captured | rpt_valid;
+                    captured <= captured | landed_valid;
                 end
             end
         end
     end
 
-    // Capture registers, one gated group per branch
-    logic signed [25:0] report_phase [BRANCHES];
-    logic signed [40:0] report_slope [BRANCHES];
-    logic        [23:0] report_power [BRANCHES];
-    logic        [3:0]  report_flags [BRANCHES];
-
-    for (genvar b = 0; b < BRANCHES; b++) begin : g_capture
-        logic               capture_clk;
-        logic signed [25:0] capture_phase;
-        logic signed [40:0] capture_slope;
-        logic        [23:0] capture_power;
-        logic        [3:0]  capture_flags;
-
-        clock_gate u_capture_gate (
-            .clk         (clk_core),
-            .enable      (rpt_valid[b] && (window_accept || second_accepted)),
-            .test_enable (scan_en),
-            .gated_clk   (capture_clk)
-        );
-
-        always_ff @(posedge capture_clk) begin
-            capture_phase <= rpt_phase_all[26*b +: 26];
-            capture_slope <= rpt_slope_all[41*b +: 41];
-            capture_power <= rpt_power_all[24*b +: 24];
-            capture_flags <= rpt_flags_all[4*b +: 4];
-        end
-
-        assign report_phase[b] = capture_phase;
-        assign report_slope[b] = capture_slope;
-        assign report_power[b] = capture_power;
-        assign report_flags[b] = capture_flags;
-    end
-
-    // Weights: used branches, the common shift and the total power
+    // Capture registers, one gated group per branch. Each branch's own tests (flags, POWER_MIN
+    // and the bit length of its power) are made on the way in, so that the weighting stage only
+    // combines the four.
     function automatic logic [4:0] bit_length(input logic [23:0] power);
         logic [4:0] length;
         length = 5'd0;
@@ -122,6 +117,48 @@ module combiner_loops (
         return length;
     endfunction
 
+    logic signed [25:0] report_phase [BRANCHES];
+    logic signed [40:0] report_slope [BRANCHES];
+    logic        [23:0] report_power [BRANCHES];
+    logic               report_moved [BRANCHES];
+    logic               report_eligible [BRANCHES];
+    logic        [4:0]  report_length [BRANCHES];
+
+    for (genvar b = 0; b < BRANCHES; b++) begin : g_capture
+        logic               capture_clk;
+        logic signed [25:0] capture_phase;
+        logic signed [40:0] capture_slope;
+        logic        [23:0] capture_power;
+        logic               capture_moved;
+        logic               capture_eligible;
+        logic        [4:0]  capture_length;
+
+        clock_gate u_capture_gate (
+            .clk         (clk_core),
+            .enable      (landed_valid[b] && (window_accept || second_accepted)),
+            .test_enable (scan_en),
+            .gated_clk   (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk) begin
+            capture_phase <= landed_phase[b];
+            capture_slope <= landed_slope[b];
+            capture_power <= landed_power[b];
+            capture_moved <= landed_flags[b][2];
+            capture_eligible <= !landed_flags[b][0] && !landed_flags[b][1] && !landed_flags[b][3]
+                              && landed_power[b] >= power_min;
+            capture_length <= bit_length(landed_power[b]);
+        end
+
+        assign report_phase[b] = capture_phase;
+        assign report_slope[b] = capture_slope;
+        assign report_power[b] = capture_power;
+        assign report_moved[b] = capture_moved;
+        assign report_eligible[b] = capture_eligible;
+        assign report_length[b] = capture_length;
+    end
+
+    // Weights: used branches, the common shift and the total power
     logic [3:0]  used;
     logic        moved;
     logic [4:0]  length [BRANCHES];
@@ -136,10 +173,9 @@ module combiner_loops (
         moved = 1'b0;
         total_power = 26'd0;
         for (int b = 0; b < BRANCHES; b++) begin
-            used[b] = captured[b] && !report_flags[b][0] && !report_flags[b][1] && !report_flags[b][3]
-                    && report_power[b] >= power_min;
-            moved = moved || (captured[b] && report_flags[b][2]);
-            length[b] = used[b] ? bit_length(report_power[b]) : 5'd0;
+            used[b] = captured[b] && report_eligible[b];
+            moved = moved || (captured[b] && report_moved[b]);
+            length[b] = used[b] ? report_length[b] : 5'd0;
             total_power = total_power + (used[b] ? 26'(report_power[b]) : 26'd0);
         end
         longest_low = (length[0] > length[1]) ? length[0] : length[1];
@@ -173,23 +209,21 @@ module combiner_loops (
         weight_total_power <= total_power;
     end
 
-    // Weighted sums on one pair of multipliers: branches 0 and 1 in the first cycle, then 2 and 3
-    // with the first pair's sum added. The second cycle is the one that loads the divider.
-    logic               pair_clk;
+    // Weighted sums on one pair of multipliers: branches 0 and 1 in the first cycle, then 2 and 3.
+    // Each pair sum has its own register, and their sum in the next cycle loads the divider, so
+    // that no cycle holds both the products and the final carry.
     logic               pair_valid;
     logic               pair_accepted;
-    logic signed [34:0] pair_phase;
-    logic signed [49:0] pair_slope;
-    logic [9:0]         pair_weight;
-    logic               pair_power_low;
+    logic               sum_valid;
+    logic               sum_accepted;
     logic [7:0]         weight_a;
     logic [7:0]         weight_b;
     logic signed [25:0] phase_a;
     logic signed [25:0] phase_b;
     logic signed [40:0] slope_a;
     logic signed [40:0] slope_b;
-    logic signed [35:0] phase_numerator;
-    logic signed [50:0] slope_numerator;
+    logic signed [34:0] phase_pair;
+    logic signed [49:0] slope_pair;
     logic [9:0]         total_weight;
 
     assign weight_a = pair_valid ? weight_of[2] : weight_of[0];
@@ -199,24 +233,43 @@ module combiner_loops (
     assign slope_a = pair_valid ? report_slope[2] : report_slope[0];
     assign slope_b = pair_valid ? report_slope[3] : report_slope[1];
 
-    assign phase_numerator = 36'($signed({1'b0, weight_a}) * phase_a) + 36'($signed({1'b0, weight_b}) * phase_b)
-                           + (pair_valid ? 36'(pair_phase) : 36'sd0);
-    assign slope_numerator = 51'($signed({1'b0, weight_a}) * slope_a) + 51'($signed({1'b0, weight_b}) * slope_b)
-                           + (pair_valid ? 51'(pair_slope) : 51'sd0);
+    assign phase_pair = 35'($signed({1'b0, weight_a}) * phase_a) + 35'($signed({1'b0, weight_b}) * phase_b);
+    assign slope_pair = 50'($signed({1'b0, weight_a}) * slope_a) + 50'($signed({1'b0, weight_b}) * slope_b);
     assign total_weight = 10'(weight_of[0]) + 10'(weight_of[1]) + 10'(weight_of[2]) + 10'(weight_of[3]);
 
-    clock_gate u_pair_gate (
+    logic               low_pair_clk;
+    logic               high_pair_clk;
+    logic signed [34:0] low_phase;
+    logic signed [49:0] low_slope;
+    logic signed [34:0] high_phase;
+    logic signed [49:0] high_slope;
+    logic [9:0]         pair_weight;
+    logic               pair_power_low;
+
+    clock_gate u_low_pair_gate (
         .clk         (clk_core),
         .enable      (weight_valid && weight_accepted),
         .test_enable (scan_en),
-        .gated_clk   (pair_clk)
+        .gated_clk   (low_pair_clk)
     );
 
-    always_ff @(posedge pair_clk) begin
-        pair_phase <= phase_numerator[34:0];
-        pair_slope <= slope_numerator[49:0];
+    clock_gate u_high_pair_gate (
+        .clk         (clk_core),
+        .enable      (pair_valid && pair_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (high_pair_clk)
+    );
+
+    always_ff @(posedge low_pair_clk) begin
+        low_phase <= phase_pair;
+        low_slope <= slope_pair;
         pair_weight <= total_weight;
         pair_power_low <= weight_total_power < total_min;
+    end
+
+    always_ff @(posedge high_pair_clk) begin
+        high_phase <= phase_pair;
+        high_slope <= slope_pair;
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -225,22 +278,30 @@ module combiner_loops (
             weight_accepted <= 1'b0;
             pair_valid <= 1'b0;
             pair_accepted <= 1'b0;
+            sum_valid <= 1'b0;
+            sum_accepted <= 1'b0;
         end else begin
             weight_valid <= window_done;
             weight_accepted <= done_accepted;
             pair_valid <= weight_valid;
             pair_accepted <= weight_valid && weight_accepted;
+            sum_valid <= pair_valid;
+            sum_accepted <= pair_accepted;
         end
     end
 
     // Skip decision and division
-    logic       skipped;
-    logic [3:0] event_mask;
-    logic       divider_load;
+    logic               skipped;
+    logic [3:0]         event_mask;
+    logic               divider_load;
+    logic signed [35:0] phase_numerator;
+    logic signed [50:0] slope_numerator;
 
-    assign skipped = !pair_accepted || weight_moved || pair_weight == 10'd0 || pair_power_low;
-    assign event_mask = pair_accepted ? weight_used : 4'd0;
-    assign divider_load = pair_valid && !skipped;
+    assign phase_numerator = 36'(low_phase) + 36'(high_phase);
+    assign slope_numerator = 51'(low_slope) + 51'(high_slope);
+    assign skipped = !sum_accepted || weight_moved || pair_weight == 10'd0 || pair_power_low;
+    assign event_mask = sum_accepted ? weight_used : 4'd0;
+    assign divider_load = sum_valid && !skipped;
 
     logic       digit_valid;
     logic       digit_first;
@@ -341,7 +402,7 @@ module combiner_loops (
             skip <= 1'b0;
             last_used <= 4'd0;
         end else begin
-            event_valid <= {event_valid[EVENT_STAGES-2:0], pair_valid};
+            event_valid <= {event_valid[EVENT_STAGES-2:0], sum_valid};
             event_skip <= {event_skip[EVENT_STAGES-2:0], skipped};
             event_used[0] <= event_mask;
             for (int s = 1; s < EVENT_STAGES; s++) begin

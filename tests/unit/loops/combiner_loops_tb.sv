@@ -3,8 +3,8 @@
 module combiner_loops_tb;
 
     localparam int BRANCHES = 4;
-    localparam int LATENCY = 14;
-    localparam int APPLY = 13;
+    localparam int LATENCY = 16;
+    localparam int APPLY = 15;
     localparam int HOLD = 8;
     localparam longint FREQ_LIMIT = 64'sd134217728;
 
@@ -484,7 +484,7 @@ module combiner_loops_tb;
         freq_gain = 32'h0000_0001;
         rate_gain = 32'h0000_0001;
 
-        // Latency: one report, update 14 cycles after it
+        // Latency: one report, update LATENCY cycles after it
         drive[0] = report(64'sd1000, 64'sd500, 64'sd5000, 4'd0);
         start_cycle = cycle;
         step_cycle();
