@@ -1,5 +1,7 @@
 #!/bin/sh
 # Build the top-level testbench in Verilator and run every entry; tb/run.sh [ENTRY...]
+# TB_START=ones or TB_START=random starts every register and memory from all ones or at random,
+# as the gate-level runs do; the default is Verilator's zeros.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -27,9 +29,18 @@ else
   rtl="$(find rtl -name '*_pkg.sv' | sort) $(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)"
 fi
 
-verilator --binary --timing -j 3 -O3 \
+obj=$build/obj
+start_args=
+xinit=
+case "${TB_START:-}" in
+  ones) obj=$build/obj-ones; xinit="--x-initial unique --x-assign unique"; start_args="+verilator+rand+reset+1" ;;
+  random) obj=$build/obj-random; xinit="--x-initial unique --x-assign unique"; start_args="+verilator+rand+reset+2 +verilator+seed+${TB_SEED:-5}" ;;
+esac
+
+# shellcheck disable=SC2086
+verilator --binary --timing -j 3 -O3 $xinit \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL -Itb --top-module anabatic_sync_tb -Mdir "$build/obj" \
+  -DFUNCTIONAL -Itb --top-module anabatic_sync_tb -Mdir "$obj" \
   tb/anabatic_sync_tb.sv $rtl \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
@@ -44,7 +55,7 @@ printf '%s\n' "$entries" | while read -r entry; do
   name=$(printf '%s' "$entry" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g')
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vanabatic_sync_tb" $entry +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
+  "$obj/Vanabatic_sync_tb" $start_args $entry +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$build/$name.log" | sed '/^[[:space:]]*$/d' | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$name.log"; then

@@ -88,6 +88,7 @@
   longint cmb_qf [CMB_RING];
   longint cmb_qr [CMB_RING];
   bit cmb_exact [CMB_RING];
+  int capture_window = -1;
   int cmb_window [CMB_RING];
   int last_combined_window = -1;
   bit last_combined_skip = 1'b0;
@@ -464,8 +465,6 @@
   endfunction
 
   // Pilots captured at one clk_half edge, all branches
-  int capture_window = -1;
-
   function automatic void model_capture(longint t0, bit valid [4], int index [4], int value_i [4], int value_q [4]);
     bit any;
     any = 1'b0;

@@ -932,13 +932,14 @@
   `TB_RUN("reset_transfer", test_reset_transfer())
   `TB_RUN("fft8k", test_fft8k())
 
+  string known_tests [8] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k"};
+
   initial begin
-    string known [8] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k"};
     bit found;
     #(0.1);
     found = 1'b0;
-    foreach (known[k])
-      if (test_name == known[k])
+    foreach (known_tests[k])
+      if (test_name == known_tests[k])
         found = 1'b1;
     if (!found) begin
       `FAIL($sformatf("unknown test %s", test_name))
