@@ -30,7 +30,10 @@ read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# Inner stages guide the equivalence checker and leave the netlist as it is
+set stages {}
+if {[setting SYNTH_STAGES] ne ""} { set stages [list -stages [setting SYNTH_STAGES]] }
+synthesize -effort [setting SYNTH_EFFORT medium] {*}$stages
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
