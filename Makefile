@@ -137,12 +137,135 @@ check-floorplan-case: $(PLACED_PARTITION)
 # Further stages
 # ---------------------------------------------------------------------------------------------
 
+# Clock tree, routing and the final views of each level. These stages read their settings from
+# the level's layout.mk, which takes in its config.mk, so that a change of them never reruns the
+# placement; the later DESIGN_CONFIG on the flow's command line wins.
+CTS_FILES := flow/cts.mk $(wildcard flow/cts/*.tcl)
+ROUTE_FILES := flow/route.mk $(wildcard flow/route/*.tcl)
+LEVEL_CONSTRAINTS = constraints/common.sdc $(wildcard constraints/$(1).*.sdc)
+LAYOUT_CONFIG = DESIGN_CONFIG=$(abspath flow/$(1)/layout.mk)
+FINAL = $(FLOW_BUILD)/$(1)/final
+
+define stage_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call RESULTS,$(1))/4_cts.odb
+grt-$(1): $(call RESULTS,$(1))/5_1_grt.odb
+route-$(1): $(call RESULTS,$(1))/5_2_route.odb
+final-$(1): $(foreach view,def gds v spef sdc,$(call FINAL,$(1))/$(1).$(view))
+
+# Clock tree and the repair behind it
+$(FLOW_BUILD)/$(1)/stamps/cts: $(FLOW_BUILD)/$(1)/stamps/place FORCE
+	$$(call stamp,$$< flow/$(1)/layout.mk $(CTS_FILES) $(call LEVEL_CONSTRAINTS,$(1)))
+$(call RESULTS,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/stamps/cts $(call RESULTS,$(1))/3_place.odb
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-cts)
+
+# Global routing with antenna repair, then detailed routing
+$(FLOW_BUILD)/$(1)/stamps/grt: $(FLOW_BUILD)/$(1)/stamps/cts FORCE
+	$$(call stamp,$$< $(ROUTE_FILES))
+$(call RESULTS,$(1))/5_1_grt.odb: $(FLOW_BUILD)/$(1)/stamps/grt $(call RESULTS,$(1))/4_cts.odb
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-5_1_grt)
+$(call RESULTS,$(1))/5_2_route.odb: $(call RESULTS,$(1))/5_1_grt.odb
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-5_2_route)
+
+# Fill, the final database with its DEF, netlist and parasitics, and the GDS
+$(call RESULTS,$(1))/5_route.odb: $(call RESULTS,$(1))/5_2_route.odb
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call RESULTS,$(1))/6_final.odb: $(call RESULTS,$(1))/5_route.odb
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-finish)
+$(call RESULTS,$(1))/6_final.gds: $(call RESULTS,$(1))/6_final.odb $(2)
+	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-gds)
+
+$(call FINAL,$(1))/$(1).def: $(call RESULTS,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(call RESULTS,$(1))/6_final.def $$@
+$(call FINAL,$(1))/$(1).v: $(call RESULTS,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(call RESULTS,$(1))/6_final.v $$@
+$(call FINAL,$(1))/$(1).spef $(call FINAL,$(1))/$(1).sdc &: $(call RESULTS,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(call RESULTS,$(1))/6_final.spef $(call FINAL,$(1))/$(1).spef
+	cp $(call RESULTS,$(1))/6_final.sdc $(call FINAL,$(1))/$(1).sdc
+$(call FINAL,$(1))/$(1).gds: $(call RESULTS,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call stage_rules,$(PARTITION)))
+$(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds))
+
+# Clock trees of the final layouts at both corners, the partition alone and the top flat with its
+# partitions: insertion of the synchronous clocks at most 5.1 ns, 2.6 ns of it inside a
+# partition, and 0.8 ns of skew within each clock and on every crossing path
+CLOCK_CLOCKS := clk_core clk_half clk_qtr
+PARTITION_INSERTION_NS := 2.6
+BLOCK_INSERTION_NS := 5.1
+CLOCK_SKEW_NS := 0.8
+PARTITION_INSTANCES := u_branch0 u_branch1 u_branch2 u_branch3
+PARTITION_FINAL = $(call FINAL,$(PARTITION))/$(PARTITION)
+TOP_FINAL = $(call FINAL,$(TOP))/$(TOP)
+PARTITION_SPEFS = . $(abspath $(1))
+TOP_SPEFS = . $(abspath $(TOP_FINAL).spef) $(foreach instance,$(PARTITION_INSTANCES),$(instance) $(abspath $(PARTITION_FINAL).spef))
+CORNER_LIBS = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+# $(call clock_check,design,corner,netlists,spefs,insertion,report)
+define clock_check
+$(call pnr_script,scripts/clock_tree.tcl,$(basename $(6)).log,DESIGN=$(1) CORNER=$(2) LIBS="$(call CORNER_LIBS,$(2))" NETLISTS="$(abspath $(3))" SDC=$(abspath constraints/$(1).func.sdc) SPEFS="$(4)" CLOCKS="$(CLOCK_CLOCKS)" MAX_INSERTION_NS=$(5) MAX_SKEW_NS=$(CLOCK_SKEW_NS) REPORT=$(6))
+endef
+
+.PHONY: check-clocks check-clocks-case check-utilization check-utilization-case
+check-clocks: $(foreach view,v spef,$(PARTITION_FINAL).$(view) $(TOP_FINAL).$(view))
+	mkdir -p $(FLOW_BUILD)/$(PARTITION)/reports $(FLOW_BUILD)/$(TOP)/reports
+	$(foreach corner,slow fast,$(call clock_check,$(PARTITION),$(corner),$(PARTITION_FINAL).v,$(call PARTITION_SPEFS,$(PARTITION_FINAL).spef),$(PARTITION_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(PARTITION)/reports/clock_tree_$(corner).txt))
+	)
+	$(foreach corner,slow fast,$(call clock_check,$(TOP),$(corner),$(TOP_FINAL).v $(PARTITION_FINAL).v,$(TOP_SPEFS),$(BLOCK_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(TOP)/reports/clock_tree_$(corner).txt))
+	)
+
+# The check must fail on a partition whose clk_half leaf net has a detour
+check-clocks-case: $(PARTITION_FINAL).v $(PARTITION_FINAL).spef
+	mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/clock_leaf_detour/make_case.py $(PARTITION_FINAL).spef $(FLOW_BUILD)/cases/leaf_detour.spef
+	! $(call clock_check,$(PARTITION),slow,$(PARTITION_FINAL).v,$(call PARTITION_SPEFS,$(FLOW_BUILD)/cases/leaf_detour.spef),$(PARTITION_INSERTION_NS),$(abspath $(FLOW_BUILD)/cases/leaf_detour.txt))
+	grep -E '^clk_half .* FAIL$$' $(FLOW_BUILD)/cases/leaf_detour.txt
+
+check-utilization: $(PARTITION_FINAL).def $(TOP_FINAL).def
+	$(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(PARTITION_FINAL).def $(TOP_FINAL).def
+
+# The check must fail on a partition with half of its cells taken out
+check-utilization-case: $(PARTITION_FINAL).def $(TOP_FINAL).def
+	mkdir -p $(FLOW_BUILD)/cases
+	$(PYTHON) tests/cases/utilization_sparse/make_case.py $(PARTITION_FINAL).def $(FLOW_BUILD)/cases/sparse.def
+	! $(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(FLOW_BUILD)/cases/sparse.def $(TOP_FINAL).def \
+	    > $(FLOW_BUILD)/cases/sparse.log
+	grep 'FAIL  overall utilization' $(FLOW_BUILD)/cases/sparse.log
+
 # Layout pictures for the README, redrawn from the placed DEFs and committed with this target
 .PHONY: pictures
 pictures: $(PLACED_PARTITION) $(PLACED_TOP)
 	mkdir -p doc/images
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(PLACED_TOP) PNG=$(abspath doc/images/anabatic_sync_placed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PLACED_PARTITION) PNG=$(abspath doc/images/sync_branch_placed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
+
+# Cells per unit, from a synthesis that keeps the hierarchy, at the chosen FARROW_TAPS and either
+# side of it; these netlists serve the counts only
+COUNT_BUILD := $(BUILD)/counts
+COUNT_TAPS := 7 8 9
+define count_rules
+$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: export SYNTH_KEEP_HIERARCHY = 1
+$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: export SYNTH_PARAMETERS = FARROW_TAPS=$(1)
+$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl
+	$$(call synthesize,$(PARTITION),$$(@D),$(RTL),constraints/$(PARTITION).func.sdc)
+endef
+$(foreach taps,$(COUNT_TAPS),$(eval $(call count_rules,$(taps))))
+
+$(COUNT_BUILD)/top/$(TOP).v: export SYNTH_KEEP_HIERARCHY = 1
+$(COUNT_BUILD)/top/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(ABSTRACT_FILES)
+	$(call synthesize,$(TOP),$(@D),$(RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION))
+
+.PHONY: count-units
+count-units: FLOW_THREADS = 4
+count-units: $(foreach taps,$(COUNT_TAPS),$(COUNT_BUILD)/taps$(taps)/$(PARTITION).v) $(COUNT_BUILD)/top/$(TOP).v
+	for taps in $(COUNT_TAPS); do echo "FARROW_TAPS = $$taps"; $(PYTHON) flow/count_cells.py $(COUNT_BUILD)/taps$$taps/$(PARTITION).v; done
+	echo "top"; $(PYTHON) flow/count_cells.py $(COUNT_BUILD)/top/$(TOP).v
 
 # ---------------------------------------------------------------------------------------------
 # Checks
@@ -157,3 +280,108 @@ test-model:
 
 bench:
 	sh tb/run.sh
+
+# ---------------------------------------------------------------------------------------------
+# Own checks: scan shift, four-state run after reset, equivalence of the layout netlists
+# ---------------------------------------------------------------------------------------------
+
+include tools/simulation.mk tools/equivalence.mk
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_THREADS := 3
+
+# Netlists of the last stage that CI builds. They are written afresh each time and never remake
+# the layout, so these checks fail where the flow has not run.
+CHECK_STAGE := 3_place
+CHECK_NETLIST = $(CHECKS_BUILD)/$(1)/$(1).$(CHECK_STAGE).v
+CHAIN_REPORT = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.txt
+
+define check_netlist_rule
+$(call CHECK_NETLIST,$(1)): FLOW_THREADS := $(CHECK_THREADS)
+$(call CHECK_NETLIST,$(1)): FORCE
+	@test -f $(call RESULTS,$(1))/$(CHECK_STAGE).odb || { echo "no $(CHECK_STAGE) database of $(1): run the flow first"; exit 1; }
+	mkdir -p $$(@D)
+	$$(call pnr_script,scripts/scan/write_netlist.tcl,$$(@D)/write_netlist.log,ODB=$(call RESULTS,$(1))/$(CHECK_STAGE).odb NETLIST=$$(abspath $$@))
+endef
+$(foreach level,$(PARTITION) $(TOP),$(eval $(call check_netlist_rule,$(level))))
+
+# Scan flush of every chain in shift mode, the top's own chains with the partition as a stub
+SRAM_MODELS := $(SRAM_KIT_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/verilog/$(cell).v)
+SCAN_FLUSH = $(PYTHON) scripts/scan/scan_flush.py --threads $(CHECK_THREADS) \
+    $(foreach lib,$(SYNTH_STD_LIB) $(SYNTH_MACRO_LIBS),--liberty $(lib)) --hold scan_en=1 --hold scan_mode=1
+PARTITION_SHIFT = $(SCAN_FLUSH) --clock clk_core --clock clk_half --clock clk_qtr \
+    --hold rst_core_n=1 --hold rst_half_n=1 --hold rst_qtr_n=1 $(foreach model,$(SRAM_MODELS),--model $(model)) \
+    --stitch-report $(call CHAIN_REPORT,$(PARTITION))
+TOP_SHIFT = $(SCAN_FLUSH) --clock clk_core --clock clk_cfg --hold rst_n=1 --hold rst_cfg_n=1 \
+    --box $(call CHECK_NETLIST,$(PARTITION)) --stitch-report $(call CHAIN_REPORT,$(TOP))
+
+.PHONY: scan-flush scan-flush-case
+scan-flush: $(call CHECK_NETLIST,$(PARTITION)) $(call CHECK_NETLIST,$(TOP))
+	$(PARTITION_SHIFT) --out $(CHECKS_BUILD)/scan/$(PARTITION) $(call CHECK_NETLIST,$(PARTITION))
+	$(TOP_SHIFT) --out $(CHECKS_BUILD)/scan/$(TOP) $(call CHECK_NETLIST,$(TOP))
+
+# The flush must fail on a partition whose chain 3 is cut in the middle, on that chain alone
+scan-flush-case: $(call CHECK_NETLIST,$(PARTITION))
+	mkdir -p $(CHECKS_BUILD)/cases
+	$(PYTHON) tests/cases/scan_chain_cut/make_case.py $< $(call CHAIN_REPORT,$(PARTITION)) 3 $(CHECKS_BUILD)/cases/chain_cut.v
+	! $(PARTITION_SHIFT) --out $(CHECKS_BUILD)/cases/chain_cut $(CHECKS_BUILD)/cases/chain_cut.v \
+	    > $(CHECKS_BUILD)/cases/chain_cut.log
+	grep '^FAIL  chain 3: after .* the chain reaches nothing' $(CHECKS_BUILD)/cases/chain_cut.log
+	grep '^FAIL chain 3: .* bits wrong after' $(CHECKS_BUILD)/cases/chain_cut.log
+	test $$(grep -c '^FAIL chain' $(CHECKS_BUILD)/cases/chain_cut.log) -eq 1
+
+# Four-state run from an unknown start through both resets and the first div_sync: on the RTL,
+# on the synthesized netlists and on the layout netlists
+FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+FOUR_STATE_BENCH := tests/four_state/four_state_tb.sv
+# $(call four_state_run,name,design files)
+define four_state_run
+printf '%s\n' $(abspath $(2) $(KIT_MODELS) $(FOUR_STATE_BENCH)) > $(FOUR_STATE_BUILD)/$(1).f
+$(FOUR_STATE_SIM) -f $(FOUR_STATE_BUILD)/$(1).f --top four_state_tb > $(FOUR_STATE_BUILD)/$(1).log 2>&1 \
+    || { tail -30 $(FOUR_STATE_BUILD)/$(1).log; exit 1; }
+grep -H 'FOUR STATE PASS' $(FOUR_STATE_BUILD)/$(1).log
+endef
+
+.PHONY: four-state four-state-case
+four-state: $(call CHECK_NETLIST,$(PARTITION)) $(call CHECK_NETLIST,$(TOP))
+	mkdir -p $(FOUR_STATE_BUILD)
+	$(call four_state_run,rtl,$(RTL))
+	$(call four_state_run,synthesized,$(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v $(FLOW_BUILD)/$(TOP)/synth/$(TOP).v)
+	$(call four_state_run,$(CHECK_STAGE),$(call CHECK_NETLIST,$(PARTITION)) $(call CHECK_NETLIST,$(TOP)))
+
+# The run must fail on RTL whose estimate request register has lost its reset
+four-state-case:
+	mkdir -p $(FOUR_STATE_BUILD)/unreset
+	$(PYTHON) tests/cases/four_state_unreset/make_case.py rtl/top/estimate_output.sv $(FOUR_STATE_BUILD)/unreset/estimate_output.sv
+	printf '%s\n' $(abspath $(filter-out rtl/top/estimate_output.sv,$(RTL)) $(FOUR_STATE_BUILD)/unreset/estimate_output.sv \
+	    $(KIT_MODELS) $(FOUR_STATE_BENCH)) > $(FOUR_STATE_BUILD)/unreset.f
+	! $(FOUR_STATE_SIM) -f $(FOUR_STATE_BUILD)/unreset.f --top four_state_tb > $(FOUR_STATE_BUILD)/unreset.log 2>&1
+	grep -m 1 'est_valid is unknown' $(FOUR_STATE_BUILD)/unreset.log
+	grep 'FOUR STATE FAIL' $(FOUR_STATE_BUILD)/unreset.log
+
+# Equivalence of each level's layout netlist with the RTL, scan held off and the scan outputs
+# taken off both. Synthesis runs again only to write its inner stages, which guide the proof, so
+# its netlist must be the one that the layout was built from.
+EQUIVALENCE_BUILD := $(CHECKS_BUILD)/equivalence
+# $(1) level, $(2) clocks, then the extra libraries, LEFs and black boxes of synthesis
+define equivalence_rules
+.PHONY: equivalence-$(1)
+equivalence-$(1): export SYNTH_STAGES = $(abspath $(EQUIVALENCE_BUILD)/$(1)/in/stages)
+equivalence-$(1): FLOW_THREADS := $(CHECK_THREADS)
+equivalence-$(1): $(call CHECK_NETLIST,$(1))
+	rm -rf $(EQUIVALENCE_BUILD)/$(1)
+	$$(call synthesize,$(1),$(EQUIVALENCE_BUILD)/$(1)/synth,$(RTL),constraints/$(1).func.sdc,$(3),$(4),$(5))
+	cmp -s $(EQUIVALENCE_BUILD)/$(1)/synth/$(1).v $(FLOW_BUILD)/$(1)/synth/$(1).v \
+	    || { echo "the layout of $(1) was not built from this RTL: run the flow first"; exit 1; }
+	$(PYTHON) scripts/scan/drop_scan_outputs.py $$< $(EQUIVALENCE_BUILD)/$(1)/in/netlist.v
+	$(EQUIVALENCE) --folder $(EQUIVALENCE_BUILD)/$(1) --top $(1) $(foreach clock,$(2),--clock $(clock)) \
+	    $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(RTL)
+endef
+$(eval $(call equivalence_rules,$(PARTITION),clk_core clk_half clk_qtr))
+$(eval $(call equivalence_rules,$(TOP),clk_core clk_cfg,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION)))
+
+.PHONY: equivalence
+equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
