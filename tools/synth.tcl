@@ -22,7 +22,11 @@ set_keep_registers
 
 set boxes {}
 foreach box [setting SYNTH_BLACKBOXES] { lappend boxes -blackbox $box }
-read_rtl -top $top {*}$boxes [setting SYNTH_SOURCES]
+# Parameter overrides and kept hierarchy serve only the counts per unit, never the flow's netlist
+set parameters {}
+foreach assignment [setting SYNTH_PARAMETERS] { lappend parameters -parameter $assignment }
+read_rtl -top $top {*}$boxes {*}$parameters [setting SYNTH_SOURCES]
+if {[setting SYNTH_KEEP_HIERARCHY] ne ""} { set_keep_hierarchy -all }
 link_design $top
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
