@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan,
+each working concrete cases through it. A second reading of the plan and the requirements added
+six more cases. Every case below held for the plan as it was read, and the specification now
+carries its fix. The last column names the testbench run (``+test=NAME``), the unit test or the
+flow check that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Each correlator drove its own ``fft_start``. A one-sample move between symbols adds
+       2 pi (k - kc)/N to every pilot step, about 98 ppm of false sampling error in 8K, and
+       branches one sample apart report 14 core cycles apart (loop delay 41 cycles)
+     - serious
+     - One window for all branches, chosen at the top from the sum of the four metrics, sent as
+       ``ctl_start``. A move flags its own symbol's reports and the update is skipped
+     - ``window``: a move in mid-traffic, all ``fft<b>_start`` in one cycle, the skipped update and the loop delay figure
+   * - 2
+     - With odd pilot counts and back-to-back pilots, the unpaired last read shifts the read and
+       write parity, and the next symbol's first read meets the previous symbol's last write
+     - serious
+     - Reads take priority, writes wait in a queue of four, and the FFT leaves eight idle cycles
+       between symbols
+     - ``traffic``: back-to-back symbols; pilot unit test at 45, 89 and 177 pilots back to back
+   * - 3
+     - Partitions counted core cycles from their own reset release, and a stretching
+       ``div_sync`` moves the divided clocks by an odd number of core cycles, so a strobe was
+       launched in the wrong phase
+     - serious
+     - ``slot_phase`` from the divider state, sent to all partitions; every schedule derives from
+       it
+     - ``traffic``: ``div_sync`` in and out of phase in mid-traffic; divider unit test at every phase
+   * - 4
+     - The slope sum with raw indices leaks the common phase step: 10 Hz of frequency lag reads
+       as 2.2 ppm of sampling error
+     - serious
+     - Weight by (2k - K0), twice the distance from the pilots' mean index
+     - model test: a pure frequency offset gives a slope sum of zero within rounding;
+       ``workload`` sampling-loop check
+   * - 5
+     - The derotator used the slot's phase, leaving 7.4 mrad of error at 50 kHz offset
+     - minor
+     - Rotate by the slot phase less ``mu`` times the frequency word
+     - derotator unit test against the reference model
+   * - 6
+     - After reset the delay line and the other pilot bank hold unknown data, which reach the
+       sums and both loops
+     - serious
+     - Fill count in the correlator, valid bit per pilot bank, flag 0 on the first report
+     - ``reset`` and the four-state simulation after reset; correlator unit test
+   * - 7
+     - Pilots are paired by arrival order, so a missing pilot shifts every later comparison, and a
+       missing last pilot gave no report
+     - serious
+     - Pilot count and index checksum per symbol flag a mismatch; the symbol closes at the last
+       index or at the next symbol's first pilot
+     - ``traffic``: a dropped first and a dropped last pilot
+   * - 8
+     - Writing G = 256 while G = 2048 runs leaves 1,791 terms in the moving sum
+     - serious
+     - ``conf_*`` shadowed in the branch and loaded at a window start; a change clears the sum, the
+       fill count and the bank valid bits
+     - ``mode``: FFT size and guard written in mid-symbol
+   * - 9
+     - With all pilot powers at zero the division is 0/0 and both integrators step by full scale
+     - serious
+     - Zero weight for flagged or weak branches, no update under the total threshold, saturating
+       integrators, a clamped resampling step
+     - ``traffic``: one branch faded, all branches without valid for a symbol
+   * - 10
+     - A reset of this block alone started the divider one cycle off the neighbours', leaving
+       0.9 ns for the FFT samples
+     - serious
+     - ``rst_n`` holds the divider until the first ``div_sync``; the divided resets release a
+       fixed number of divided cycles later; every reset stage has an asynchronous clear
+     - ``reset`` and ``traffic`` (``div_sync`` in and out of phase)
+   * - 11
+     - The first outline gave 62% utilization, not 66%
+     - serious
+     - Partitions of 2.90 x 0.60 mm at about 70% local, a 0.24 mm strip, a core of
+       3.16 x 2.56 mm
+     - floorplan check on every placed top
+   * - 12
+     - The partitions touched the west edge, leaving no room for the front-end input buffers
+     - serious
+     - A 20 um core margin and a 20 um column of input buffers
+     - floorplan check in CI
+   * - 13
+     - Top registers at 2.0 ns against partition registers at 4.6 ns give 2.6 ns of skew on every
+       report, ``conf_*``, ``ctl_*`` and reset path
+     - serious
+     - The top's leaves hang below about 2.4 ns of balanced delay and meet 4.6 ns within 0.4 ns
+     - flat timing and crossing report at both corners (after clock tree synthesis)
+   * - 14
+     - The 8-tap Farrow (over 22,000 cells) does not fit above one SRAM
+     - serious
+     - The Farrow and derotator take the west 2.0 to 2.2 mm of the partition
+     - placed partition's density map and picture
+   * - 15
+     - The loop delay left out the half to core step and the capture register (33 cycles)
+     - minor
+     - Every crossing counted, the NCO frequency register as the end point, three sums in
+       parallel
+     - loop delay figure in every run that completes a symbol
+   * - 16
+     - The correlator's sum subtracts terms that it never added when the first stored sample is a
+       guard start, and keeps an offset of -P until the next reset
+     - serious
+     - Add p(n) once N samples are stored, subtract p(n - G) only once N + G are stored
+     - model test at every start offset; correlator unit test at a guard start; ``reset`` (guard-start case)
+   * - 17
+     - In 2K with G = 64 the next window starts 448 ``clk_half`` cycles after the last sample, before
+       an FFT can return the last pilot, so closing at the window start splits normal symbols
+     - serious
+     - A symbol closes at the last index or when a pilot's index is not above the previous one,
+       never at the window start
+     - ``window``: FFT latency above the guard interval; ``traffic``: dropped last pilot
+   * - 18
+     - With an FFT latency above 28 us in 8K, a window move flags the wrong symbol's report, and
+       the moved one reads as 118 ppm of sampling error
+     - serious
+     - A queue of four {move, reference} entries, pushed at each window start and taken at each
+       symbol close; FFT latency below three symbols
+     - ``window``: a window move with an FFT latency above the guard interval
+   * - 19
+     - In 8K with G = 2048 the pilot step is unambiguous only within 446 Hz; a 500 Hz offset
+       drives the loop to 893 Hz
+     - serious
+     - The combined CP angle, scaled by (N + G)/N, chooses the turn of every pilot step before
+       the sums
+     - ``fft8k``: 0.45 carrier spacing with G = N/4; model test of the unwrap
+   * - 20
+     - The rising edges of the divided clocks relative to ``div_sync`` were not defined, and a
+       plain up counter raises ``clk_qtr`` as ``clk_half`` falls
+     - serious
+     - Both rise on edge E + 2 after the edge E that samples ``div_sync``; the divider steps
+       (1, 1), (0, 1), (1, 0), (0, 0)
+     - every run: outputs change only on the bench's own divided-clock edges; divider unit test;
+       generated clocks in the constraints
+   * - 21
+     - The top cannot form the sum of the four metrics from per-branch peaks
+     - serious
+     - Each branch sends its running complex metric at the OFDM rate; the top sums the magnitudes
+       and runs one peak search
+     - ``workload`` (window placed from the summed metric); peak search unit test
