@@ -123,9 +123,12 @@ module combiner_loops (
     logic               report_moved [BRANCHES];
     logic               report_eligible [BRANCHES];
     logic        [4:0]  report_length [BRANCHES];
+    logic               pair_shift;
 
     for (genvar b = 0; b < BRANCHES; b++) begin : g_capture
+        logic               capture_load;
         logic               capture_clk;
+        logic               sum_clk;
         logic signed [25:0] capture_phase;
         logic signed [40:0] capture_slope;
         logic        [23:0] capture_power;
@@ -133,21 +136,50 @@ module combiner_loops (
         logic               capture_eligible;
         logic        [4:0]  capture_length;
 
+        assign capture_load = landed_valid[b] && (window_accept || second_accepted);
+
         clock_gate u_capture_gate (
             .clk         (clk_core),
-            .enable      (landed_valid[b] && (window_accept || second_accepted)),
+            .enable      (capture_load),
             .test_enable (scan_en),
             .gated_clk   (capture_clk)
         );
 
         always_ff @(posedge capture_clk) begin
-            capture_phase <= landed_phase[b];
-            capture_slope <= landed_slope[b];
             capture_power <= landed_power[b];
             capture_moved <= landed_flags[b][2];
             capture_eligible <= !landed_flags[b][0] && !landed_flags[b][1] && !landed_flags[b][3]
                               && landed_power[b] >= power_min;
             capture_length <= bit_length(landed_power[b]);
+        end
+
+        // Branches 0 and 1 feed the multipliers. Once their products are formed, their sums
+        // registers take those of branches 2 and 3, so that no select sits in front of the
+        // multipliers.
+        if (b < 2) begin : g_shift
+            clock_gate u_sum_gate (
+                .clk         (clk_core),
+                .enable      (capture_load || pair_shift),
+                .test_enable (scan_en),
+                .gated_clk   (sum_clk)
+            );
+
+            always_ff @(posedge sum_clk) begin
+                if (pair_shift) begin
+                    capture_phase <= report_phase[b+2];
+                    capture_slope <= report_slope[b+2];
+                end else begin
+                    capture_phase <= landed_phase[b];
+                    capture_slope <= landed_slope[b];
+                end
+            end
+        end else begin : g_hold
+            assign sum_clk = capture_clk;
+
+            always_ff @(posedge sum_clk) begin
+                capture_phase <= landed_phase[b];
+                capture_slope <= landed_slope[b];
+            end
         end
 
         assign report_phase[b] = capture_phase;
@@ -197,44 +229,38 @@ module combiner_loops (
 
     clock_gate u_weight_gate (
         .clk         (clk_core),
-        .enable      (done_accepted),
+        .enable      (done_accepted || pair_shift),
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );
 
     always_ff @(posedge weight_clk) begin
-        weight_of <= weight;
-        weight_used <= used;
-        weight_moved <= moved;
-        weight_total_power <= total_power;
+        if (pair_shift) begin
+            weight_of[0] <= weight_of[2];
+            weight_of[1] <= weight_of[3];
+        end else begin
+            weight_of <= weight;
+            weight_used <= used;
+            weight_moved <= moved;
+            weight_total_power <= total_power;
+        end
     end
 
-    // Weighted sums on one pair of multipliers: branches 0 and 1 in the first cycle, then 2 and 3.
-    // Each pair sum has its own register, and their sum in the next cycle loads the divider, so
-    // that no cycle holds both the products and the final carry.
+    // Weighted sums on one pair of multipliers: branches 0 and 1 in the first cycle, then 2 and 3
+    // shifted into their registers. Each pair sum has its own register, and their sum loads the
+    // divider in the next cycle, so that no cycle holds both the products and the final carry.
     logic               pair_valid;
     logic               pair_accepted;
     logic               sum_valid;
     logic               sum_accepted;
-    logic [7:0]         weight_a;
-    logic [7:0]         weight_b;
-    logic signed [25:0] phase_a;
-    logic signed [25:0] phase_b;
-    logic signed [40:0] slope_a;
-    logic signed [40:0] slope_b;
     logic signed [34:0] phase_pair;
     logic signed [49:0] slope_pair;
     logic [9:0]         total_weight;
 
-    assign weight_a = pair_valid ? weight_of[2] : weight_of[0];
-    assign weight_b = pair_valid ? weight_of[3] : weight_of[1];
-    assign phase_a = pair_valid ? report_phase[2] : report_phase[0];
-    assign phase_b = pair_valid ? report_phase[3] : report_phase[1];
-    assign slope_a = pair_valid ? report_slope[2] : report_slope[0];
-    assign slope_b = pair_valid ? report_slope[3] : report_slope[1];
+    assign pair_shift = weight_valid && weight_accepted;
 
-    assign phase_pair = 35'($signed({1'b0, weight_a}) * phase_a) + 35'($signed({1'b0, weight_b}) * phase_b);
-    assign slope_pair = 50'($signed({1'b0, weight_a}) * slope_a) + 50'($signed({1'b0, weight_b}) * slope_b);
+    assign phase_pair = 35'($signed({1'b0, weight_of[0]}) * report_phase[0]) + 35'($signed({1'b0, weight_of[1]}) * report_phase[1]);
+    assign slope_pair = 50'($signed({1'b0, weight_of[0]}) * report_slope[0]) + 50'($signed({1'b0, weight_of[1]}) * report_slope[1]);
     assign total_weight = 10'(weight_of[0]) + 10'(weight_of[1]) + 10'(weight_of[2]) + 10'(weight_of[3]);
 
     logic               low_pair_clk;
@@ -248,7 +274,7 @@ module combiner_loops (
 
     clock_gate u_low_pair_gate (
         .clk         (clk_core),
-        .enable      (weight_valid && weight_accepted),
+        .enable      (pair_shift),
         .test_enable (scan_en),
         .gated_clk   (low_pair_clk)
     );
@@ -284,7 +310,7 @@ module combiner_loops (
             weight_valid <= window_done;
             weight_accepted <= done_accepted;
             pair_valid <= weight_valid;
-            pair_accepted <= weight_valid && weight_accepted;
+            pair_accepted <= pair_shift;
             sum_valid <= pair_valid;
             sum_accepted <= pair_accepted;
         end

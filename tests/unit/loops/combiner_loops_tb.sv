@@ -6,6 +6,7 @@ module combiner_loops_tb;
     localparam int LATENCY = 16;
     localparam int APPLY = 15;
     localparam int HOLD = 8;
+    localparam int WEIGHTS = 4;
     localparam longint FREQ_LIMIT = 64'sd134217728;
 
     logic         clk_core;
@@ -402,14 +403,14 @@ module combiner_loops_tb;
             updates = 0;
             skips = 0;
             step_cycle();
-            for (int n = 0; n < 6; n++) step_cycle();
+            idle(WEIGHTS - 1);
             for (int b = 0; b < BRANCHES; b++) begin
                 if (longint'(dut.weight_of[b]) != field[28 + b] && field[26] == 0) begin
                     errors++;
                     $display("vector line %0d: weight %0d is %0d, expected %0d", lines, b, dut.weight_of[b], field[28 + b]);
                 end
             end
-            idle(LATENCY - 5);
+            idle(LATENCY + 2 - WEIGHTS);
             if (skips != int'(field[26]) || updates != 1 - int'(field[26]) || longint'(last_used) != field[27]
                 || longint'($signed(nco_freq)) != field[34] || longint'(dut.u_frequency_loop.integral) != field[35]
                 || longint'($signed(rate_offset)) != field[36] || longint'(dut.u_rate_loop.integral) != field[37]) begin
