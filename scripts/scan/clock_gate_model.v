@@ -1,0 +1,19 @@
+// Kit clock gate sg13g2_slgcp_1, whose Liberty statetable gives no model
+module sg13g2_slgcp_1 (
+    input  CLK,
+    input  GATE,
+    input  SCE,
+    output GCLK
+);
+
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
