@@ -1,9 +1,10 @@
 // Combiner of the four branch reports and the frequency and sampling-rate loops.
 // Reports land in plain registers, and a window takes those of its first cycle and the cycle
 // after into capture registers, which hold while the branches are weighted by power with a common
-// shift and the weighted sums are formed two branches a cycle. The two pair sums are added into
-// the divider, and the quotients step the two PI loops. A window that opens within eight cycles of
-// the last accepted one would meet the divider in use, so it is refused and counted as a skip.
+// shift and the weighted sums are formed two branches a cycle on one pair of multipliers. The
+// sums are divided by the total weight, and the quotients step the two PI loops. A window that
+// opens within eight cycles of the last accepted one would meet the divider in use, so it is
+// refused and counted as a skip.
 module combiner_loops (
     input  logic         clk_core,
     input  logic         rst_core_n,
@@ -103,7 +104,7 @@ module combiner_loops (
         end
     end
 
-    // Capture registers, one gated group per branch. Each branch's own tests (flags, POWER_MIN
+    // Capture registers, gated per branch. Each branch's own tests (flags, POWER_MIN
     // and the bit length of its power) are made on the way in, so that the weighting stage only
     // combines the four.
     function automatic logic [4:0] bit_length(input logic [23:0] power);
@@ -153,8 +154,8 @@ module combiner_loops (
             capture_length <= bit_length(landed_power[b]);
         end
 
-        // Branches 0 and 1 feed the multipliers. Once their products are formed, their sums
-        // registers take those of branches 2 and 3, so that no select sits in front of the
+        // Branches 0 and 1 feed the multipliers. Once their products are formed, their phase and
+        // slope registers take those of branches 2 and 3, so that no select sits in front of the
         // multipliers.
         if (b < 2) begin : g_shift
             clock_gate u_sum_gate (
@@ -247,55 +248,39 @@ module combiner_loops (
     end
 
     // Weighted sums on one pair of multipliers: branches 0 and 1 in the first cycle, then 2 and 3
-    // shifted into their registers. Each pair sum has its own register, and their sum loads the
-    // divider in the next cycle, so that no cycle holds both the products and the final carry.
+    // shifted into their registers, with the first pair's sum added. The second cycle is the one
+    // that loads the divider.
+    logic               pair_clk;
     logic               pair_valid;
     logic               pair_accepted;
-    logic               sum_valid;
-    logic               sum_accepted;
-    logic signed [34:0] phase_pair;
-    logic signed [49:0] slope_pair;
+    logic signed [35:0] phase_numerator;
+    logic signed [50:0] slope_numerator;
+    logic signed [34:0] pair_phase;
+    logic signed [49:0] pair_slope;
+    logic [9:0]         pair_weight;
+    logic               pair_power_low;
     logic [9:0]         total_weight;
 
     assign pair_shift = weight_valid && weight_accepted;
 
-    assign phase_pair = 35'($signed({1'b0, weight_of[0]}) * report_phase[0]) + 35'($signed({1'b0, weight_of[1]}) * report_phase[1]);
-    assign slope_pair = 50'($signed({1'b0, weight_of[0]}) * report_slope[0]) + 50'($signed({1'b0, weight_of[1]}) * report_slope[1]);
+    assign phase_numerator = 36'($signed({1'b0, weight_of[0]}) * report_phase[0]) + 36'($signed({1'b0, weight_of[1]}) * report_phase[1])
+                           + (pair_valid ? 36'(pair_phase) : 36'sd0);
+    assign slope_numerator = 51'($signed({1'b0, weight_of[0]}) * report_slope[0]) + 51'($signed({1'b0, weight_of[1]}) * report_slope[1])
+                           + (pair_valid ? 51'(pair_slope) : 51'sd0);
     assign total_weight = 10'(weight_of[0]) + 10'(weight_of[1]) + 10'(weight_of[2]) + 10'(weight_of[3]);
 
-    logic               low_pair_clk;
-    logic               high_pair_clk;
-    logic signed [34:0] low_phase;
-    logic signed [49:0] low_slope;
-    logic signed [34:0] high_phase;
-    logic signed [49:0] high_slope;
-    logic [9:0]         pair_weight;
-    logic               pair_power_low;
-
-    clock_gate u_low_pair_gate (
+    clock_gate u_pair_gate (
         .clk         (clk_core),
         .enable      (pair_shift),
         .test_enable (scan_en),
-        .gated_clk   (low_pair_clk)
+        .gated_clk   (pair_clk)
     );
 
-    clock_gate u_high_pair_gate (
-        .clk         (clk_core),
-        .enable      (pair_valid && pair_accepted),
-        .test_enable (scan_en),
-        .gated_clk   (high_pair_clk)
-    );
-
-    always_ff @(posedge low_pair_clk) begin
-        low_phase <= phase_pair;
-        low_slope <= slope_pair;
+    always_ff @(posedge pair_clk) begin
+        pair_phase <= phase_numerator[34:0];
+        pair_slope <= slope_numerator[49:0];
         pair_weight <= total_weight;
         pair_power_low <= weight_total_power < total_min;
-    end
-
-    always_ff @(posedge high_pair_clk) begin
-        high_phase <= phase_pair;
-        high_slope <= slope_pair;
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -304,30 +289,22 @@ module combiner_loops (
             weight_accepted <= 1'b0;
             pair_valid <= 1'b0;
             pair_accepted <= 1'b0;
-            sum_valid <= 1'b0;
-            sum_accepted <= 1'b0;
         end else begin
             weight_valid <= window_done;
             weight_accepted <= done_accepted;
             pair_valid <= weight_valid;
             pair_accepted <= pair_shift;
-            sum_valid <= pair_valid;
-            sum_accepted <= pair_accepted;
         end
     end
 
     // Skip decision and division
-    logic               skipped;
-    logic [3:0]         event_mask;
-    logic               divider_load;
-    logic signed [35:0] phase_numerator;
-    logic signed [50:0] slope_numerator;
+    logic       skipped;
+    logic [3:0] event_mask;
+    logic       divider_load;
 
-    assign phase_numerator = 36'(low_phase) + 36'(high_phase);
-    assign slope_numerator = 51'(low_slope) + 51'(high_slope);
-    assign skipped = !sum_accepted || weight_moved || pair_weight == 10'd0 || pair_power_low;
-    assign event_mask = sum_accepted ? weight_used : 4'd0;
-    assign divider_load = sum_valid && !skipped;
+    assign skipped = !pair_accepted || weight_moved || pair_weight == 10'd0 || pair_power_low;
+    assign event_mask = pair_accepted ? weight_used : 4'd0;
+    assign divider_load = pair_valid && !skipped;
 
     logic       digit_valid;
     logic       digit_first;
@@ -428,7 +405,7 @@ module combiner_loops (
             skip <= 1'b0;
             last_used <= 4'd0;
         end else begin
-            event_valid <= {event_valid[EVENT_STAGES-2:0], sum_valid};
+            event_valid <= {event_valid[EVENT_STAGES-2:0], pair_valid};
             event_skip <= {event_skip[EVENT_STAGES-2:0], skipped};
             event_used[0] <= event_mask;
             for (int s = 1; s < EVENT_STAGES; s++) begin

@@ -53,31 +53,27 @@ module peak_search (
         end
     end
 
-    // Branch metrics and the complex sum, all four branches at once
-    function automatic logic [19:0] branch_metric(input logic signed [19:0] p_i, input logic signed [19:0] p_q);
-        logic [19:0] magnitude_i;
-        logic [19:0] magnitude_q;
-        magnitude_i = p_i[19] ? 20'(-p_i) : 20'(p_i);
-        magnitude_q = p_q[19] ? 20'(-p_q) : 20'(p_q);
-        if (magnitude_i > magnitude_q) begin
-            return magnitude_i + (magnitude_q >> 1);
-        end else begin
-            return magnitude_q + (magnitude_i >> 1);
-        end
-    endfunction
-
-    logic               metric_valid;
-    logic               sample_mark;
-    logic               sample_full;
-    logic [19:0]        metric [BRANCHES];
-    logic signed [21:0] total_i;
-    logic signed [21:0] total_q;
+    // The partitions hold their metric outputs from one valid to the next, and kept samples are
+    // at least eight core cycles apart, so one metric unit takes the branches in turn straight
+    // from the landing registers. A branch is first picked into a register next to the unit, so
+    // that the wire from the landing registers and the arithmetic fall in different cycles.
+    logic                sample_mark;
+    logic                sample_full;
+    logic [BRANCHES-1:0] turn;
+    logic [BRANCHES-1:0] added;
+    logic                total_valid;
+    logic signed [19:0]  picked_i;
+    logic signed [19:0]  picked_q;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            metric_valid <= 1'b0;
+            turn <= '0;
+            added <= '0;
+            total_valid <= 1'b0;
         end else begin
-            metric_valid <= |landed_valid;
+            turn <= {turn[BRANCHES-2:0], |landed_valid};
+            added <= turn;
+            total_valid <= added[BRANCHES-1];
         end
     end
 
@@ -85,30 +81,45 @@ module peak_search (
         if (|landed_valid) begin
             sample_mark <= |(landed_valid & landed_mark);
             sample_full <= &landed_full;
-            for (int b = 0; b < BRANCHES; b++) begin
-                metric[b] <= branch_metric(landed_i[b], landed_q[b]);
+            picked_i <= landed_i[0];
+            picked_q <= landed_q[0];
+        end
+        for (int b = 1; b < BRANCHES; b++) begin
+            if (turn[b-1]) begin
+                picked_i <= landed_i[b];
+                picked_q <= landed_q[b];
             end
-            total_i <= 22'(landed_i[0]) + 22'(landed_i[1]) + 22'(landed_i[2]) + 22'(landed_i[3]);
-            total_q <= 22'(landed_q[0]) + 22'(landed_q[1]) + 22'(landed_q[2]) + 22'(landed_q[3]);
         end
     end
 
-    // Metric sum. The complex sum and the flags stay in the registers above for the frame logic,
-    // since kept samples are at least eight core cycles apart.
-    logic        total_valid;
-    logic [21:0] total_metric;
+    // Branch metric and the complex sum
+    logic [19:0] turn_metric;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            total_valid <= 1'b0;
+    always_comb begin
+        logic [19:0] magnitude_i;
+        logic [19:0] magnitude_q;
+        magnitude_i = picked_i[19] ? 20'(-picked_i) : 20'(picked_i);
+        magnitude_q = picked_q[19] ? 20'(-picked_q) : 20'(picked_q);
+        if (magnitude_i > magnitude_q) begin
+            turn_metric = magnitude_i + (magnitude_q >> 1);
         end else begin
-            total_valid <= metric_valid;
+            turn_metric = magnitude_q + (magnitude_i >> 1);
         end
     end
+
+    logic [19:0]        branch_metric;
+    logic [21:0]        total_metric;
+    logic signed [21:0] total_i;
+    logic signed [21:0] total_q;
 
     always_ff @(posedge clk_core) begin
-        if (metric_valid) begin
-            total_metric <= 22'(metric[0]) + 22'(metric[1]) + 22'(metric[2]) + 22'(metric[3]);
+        if (|turn) begin
+            branch_metric <= turn_metric;
+            total_i <= (turn[0] ? 22'sd0 : total_i) + 22'(picked_i);
+            total_q <= (turn[0] ? 22'sd0 : total_q) + 22'(picked_q);
+        end
+        if (|added) begin
+            total_metric <= (added[0] ? 22'd0 : total_metric) + 22'(branch_metric);
         end
     end
 

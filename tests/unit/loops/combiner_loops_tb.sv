@@ -3,8 +3,8 @@
 module combiner_loops_tb;
 
     localparam int BRANCHES = 4;
-    localparam int LATENCY = 16;
-    localparam int APPLY = 15;
+    localparam int LATENCY = 15;
+    localparam int APPLY = 14;
     localparam int HOLD = 8;
     localparam int WEIGHTS = 4;
     localparam longint FREQ_LIMIT = 64'sd134217728;

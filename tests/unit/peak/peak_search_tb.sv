@@ -3,8 +3,8 @@
 module peak_search_tb;
 
     localparam int BRANCHES = 4;
-    localparam int STAGE = 3;
-    localparam int DECISION = 15;
+    localparam int STAGE = 7;
+    localparam int DECISION = 19;
 
     logic               clk_core;
     logic               rst_core_n;
