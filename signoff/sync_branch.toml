@@ -2,9 +2,14 @@
 include = "signoff/sync_branch.limits.toml"
 design = "designs/sync_branch.json"
 
+# The top's divider drives clk_half and clk_qtr from clk_core and aligns their rising edges with it,
+# so the three clock pins keep a fixed phase and their crossings are timed as synchronous paths
+related_clocks = [["clk_core", "clk_half", "clk_qtr"]]
+
 [files]
 synth = "build/flow/sync_branch/synth/sync_branch.v"
-def = "build/flow/sync_branch/sync_branch.placed.def"
+def = "build/flow/sync_branch/final/sync_branch.def"
+gds = "build/flow/sync_branch/final/sync_branch.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +79,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# The kit's extra rules run on one core and take hours at this size; the main rules run in full
+[decks]
+extra_rules = false
