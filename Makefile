@@ -363,8 +363,9 @@ four-state-case:
 	grep 'FOUR STATE FAIL' $(FOUR_STATE_BUILD)/unreset.log
 
 # Equivalence of each level's layout netlist with the RTL, scan held off and the scan outputs
-# taken off both. Synthesis runs again only to write its inner stages, which guide the proof, so
-# its netlist must be the one that the layout was built from.
+# taken off both. Synthesis runs again only to write its inner stages, which guide the proof. Its
+# netlist must be the one that the layout was built from: with the stages of another netlist the
+# partition's proof took 22 minutes instead of 20 seconds.
 EQUIVALENCE_BUILD := $(CHECKS_BUILD)/equivalence
 # $(1) level, $(2) clocks, then the extra libraries, LEFs and black boxes of synthesis
 define equivalence_rules
@@ -375,7 +376,7 @@ equivalence-$(1): $(call CHECK_NETLIST,$(1))
 	rm -rf $(EQUIVALENCE_BUILD)/$(1)
 	$$(call synthesize,$(1),$(EQUIVALENCE_BUILD)/$(1)/synth,$(RTL),constraints/$(1).func.sdc,$(3),$(4),$(5))
 	cmp -s $(EQUIVALENCE_BUILD)/$(1)/synth/$(1).v $(FLOW_BUILD)/$(1)/synth/$(1).v \
-	    || { echo "the layout of $(1) was not built from this RTL: run the flow first"; exit 1; }
+	    || { echo "the layout of $(1) comes from another RTL or synthesis setting: run the flow first"; exit 1; }
 	$(PYTHON) scripts/scan/drop_scan_outputs.py $$< $(EQUIVALENCE_BUILD)/$(1)/in/netlist.v
 	$(EQUIVALENCE) --folder $(EQUIVALENCE_BUILD)/$(1) --top $(1) $(foreach clock,$(2),--clock $(clock)) \
 	    $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(RTL)
