@@ -47,5 +47,13 @@ step early_sync_branch signoff run signoff/sync_branch.toml \
 step early_anabatic_sync signoff run signoff/anabatic_sync.toml \
     --early build/flow/anabatic_sync/anabatic_sync.placed.def --out build/signoff/ci_early_anabatic_sync
 
+# Own checks on the placed levels: scan flush, four-state run after reset, equivalence with the RTL,
+# and the cases that the first two must fail
+step scan_flush make scan-flush
+step scan_flush_case make scan-flush-case
+step four_state make four-state
+step four_state_case make four-state-case
+step equivalence make equivalence
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
