@@ -4,3 +4,4 @@ place-01,2026-12-23,46e962d,sync_branch,place,0.831,0.000,-0.626,0.099,,990259,2
 place-01,2026-12-23,46e962d,anabatic_sync,place,-2.112,-6.574,0.287,0.100,,5886619,133773,top with four placed partitions (abstract); 67.1% overall; worst paths are the core reset to the partitions' rst_core_n
 place-02,2026-12-23,770c281,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,27341,scan data ports' setup checked in shift mode only; shift mode WNS 25.265
 place-02,2026-12-23,770c281,anabatic_sync,place,-0.589,-20.630,0.289,0.099,,5892048,134022,67.3% overall; worst are reports from the north partition into the peak search and combiner weighting; shift mode WNS 28.187
+layout-01,2026-12-24,c798f22,sync_branch,final,0.556,0.000,0.078,4,0,1020695,27831,routed partition; trees balanced to one target (1.52/1.51/1.44 ns at slow); overflow in tracks over the adjusted capacity; sign-off passes all layout and timing checks and DRC and LVS
