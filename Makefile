@@ -43,9 +43,9 @@ ABSTRACT_FILES := $(ABSTRACT)/$(PARTITION).lef $(foreach corner,slow typ fast,$(
 # Synthesis
 SYNTH_INPUTS = $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 $(FLOW_BUILD)/$(PARTITION)/stamps/synth: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_STD_LIB) $(SYNTH_MACRO_LIBS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_STD_LIB) $(SYNTH_MACRO_LIBS) $(SYNTH_KEEP_HIERARCHY) $(SYNTH_PARAMETERS))
 $(FLOW_BUILD)/$(TOP)/stamps/synth: $(ABSTRACT_FILES) FORCE
-	$(call stamp,$(SYNTH_INPUTS) $(ABSTRACT_FILES),$(SYNTH_DONT_USE) $(SYNTH_STD_LIB) $(SYNTH_MACRO_LIBS))
+	$(call stamp,$(SYNTH_INPUTS) $(ABSTRACT_FILES),$(SYNTH_DONT_USE) $(SYNTH_STD_LIB) $(SYNTH_MACRO_LIBS) $(SYNTH_KEEP_HIERARCHY) $(SYNTH_PARAMETERS))
 
 $(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v: $(FLOW_BUILD)/$(PARTITION)/stamps/synth
 	$(call synthesize,$(PARTITION),$(@D),$(RTL),constraints/$(PARTITION).func.sdc)
@@ -246,23 +246,24 @@ pictures: $(PLACED_PARTITION) $(PLACED_TOP)
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PLACED_PARTITION) PNG=$(abspath doc/images/sync_branch_placed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
 
 # Cells per unit, from a synthesis that keeps the hierarchy, at the chosen FARROW_TAPS and either
-# side of it; these netlists serve the counts only
+# side of it; these netlists serve the counts only. The settings are private, so that a stage of
+# the flow that these targets wait for never inherits them.
 COUNT_BUILD := $(BUILD)/counts
 COUNT_TAPS := 7 8 9
 define count_rules
-$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: export SYNTH_KEEP_HIERARCHY = 1
-$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: export SYNTH_PARAMETERS = FARROW_TAPS=$(1)
+$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: private export SYNTH_KEEP_HIERARCHY = 1
+$(COUNT_BUILD)/taps$(1)/$(PARTITION).v: private export SYNTH_PARAMETERS = FARROW_TAPS=$(1)
 $(COUNT_BUILD)/taps$(1)/$(PARTITION).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl
 	$$(call synthesize,$(PARTITION),$$(@D),$(RTL),constraints/$(PARTITION).func.sdc)
 endef
 $(foreach taps,$(COUNT_TAPS),$(eval $(call count_rules,$(taps))))
 
-$(COUNT_BUILD)/top/$(TOP).v: export SYNTH_KEEP_HIERARCHY = 1
+$(COUNT_BUILD)/top/$(TOP).v: private export SYNTH_KEEP_HIERARCHY = 1
 $(COUNT_BUILD)/top/$(TOP).v: $(RTL) $(CONSTRAINTS) tools/synth.tcl $(ABSTRACT_FILES)
 	$(call synthesize,$(TOP),$(@D),$(RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION))
 
 .PHONY: count-units
-count-units: FLOW_THREADS = 4
+count-units: private FLOW_THREADS = 4
 count-units: $(foreach taps,$(COUNT_TAPS),$(COUNT_BUILD)/taps$(taps)/$(PARTITION).v) $(COUNT_BUILD)/top/$(TOP).v
 	for taps in $(COUNT_TAPS); do echo "FARROW_TAPS = $$taps"; $(PYTHON) flow/count_cells.py $(COUNT_BUILD)/taps$$taps/$(PARTITION).v; done
 	echo "top"; $(PYTHON) flow/count_cells.py $(COUNT_BUILD)/top/$(TOP).v
