@@ -5,3 +5,6 @@ place-01,2026-12-23,46e962d,anabatic_sync,place,-2.112,-6.574,0.287,0.100,,58866
 place-02,2026-12-23,770c281,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,27341,scan data ports' setup checked in shift mode only; shift mode WNS 25.265
 place-02,2026-12-23,770c281,anabatic_sync,place,-0.589,-20.630,0.289,0.099,,5892048,134022,67.3% overall; worst are reports from the north partition into the peak search and combiner weighting; shift mode WNS 28.187
 layout-01,2026-12-24,c798f22,sync_branch,final,0.556,0.000,0.078,4,0,1020695,27831,routed partition; trees balanced to one target (1.52/1.51/1.44 ns at slow); overflow in tracks over the adjusted capacity; sign-off passes all layout and timing checks and DRC and LVS
+place-03,2026-12-24,1a8f187,anabatic_sync,place,-0.489,-12.611,0.288,0.099,,5892226,134058,before: same flow on a clean build; worst are rpt_cp_valid into the peak search's sample enable and the combiner's weighting and second pair into the divider; 67.3% overall
+place-03,2026-12-24,2f9ae94,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,27341,partition RTL unchanged; shift mode WNS 25.265
+place-03,2026-12-24,2f9ae94,anabatic_sync,place,0.386,0.000,0.288,0.100,,5919874,134177,every report lands in a plain register; weighting split at the capture; loop delay 26 core cycles; 67.7% overall with 252 top cells in the west input column; shift mode WNS 28.309
