@@ -123,8 +123,8 @@ with small RTL changes for this reason, and the reset from ``u_reset_control.cor
 weighted sums (6.7 ns) and the loop filter's term and state stages (6.6 to 6.8 ns) are now the
 longest, at about 0.4 to 0.6 ns of slack.
 
-The peak search relies on the partitions holding ``rpt_cp_i``, ``rpt_cp_q`` and ``rpt_cp_full``
-from one ``rpt_cp_valid`` to the next, which their output registers do, and which the unit bench
-drives the same way.
+The peak search relies on the partitions holding ``rpt_cp_i`` and ``rpt_cp_q`` from one
+``rpt_cp_valid`` to the next, which their output registers do. The unit bench drives them the same
+way, so it cannot catch a partition that does not.
 
 Not run: clock tree, timing repair, routing, the fast corner and sign-off.
