@@ -288,7 +288,9 @@ its own RTL and never overridden by the top.
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse per OFDM-rate sample: the correlator metric on ``rpt_cp_*`` is new
+     - one-cycle pulse per OFDM-rate sample: the correlator metric on ``rpt_cp_*`` is new. The
+       metric fields hold their values until the next pulse, and so do the ``rpt_*`` report
+       fields, since the top takes the four branches in turn
    * - ``rpt_cp_i``, ``rpt_cp_q``
      - out
      - 20 each

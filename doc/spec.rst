@@ -540,8 +540,8 @@ core cycles:
      - 12
    * - half to core
      - 1
-   * - partition output and top capture registers
-     - 2
+   * - partition output, top landing and capture registers
+     - 3
    * - weighting
      - 2
    * - division by the total weight
@@ -551,7 +551,7 @@ core cycles:
    * - frequency register
      - 1
    * - margin
-     - 4
+     - 3
 
 Estimate output
 ~~~~~~~~~~~~~~~
