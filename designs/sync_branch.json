@@ -89,7 +89,8 @@
    "+test=mode",
    "+test=reset",
    "+test=reset_transfer",
-   "+test=fft8k"
+   "+test=fft8k",
+   "+test=alias"
   ]
  },
  "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${TB_BUILD:-$root/build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cd "$root"
 mkdir -p "$build"
@@ -17,7 +17,8 @@ entries="+test=workload
 +test=mode
 +test=reset
 +test=reset_transfer
-+test=fft8k"
++test=fft8k
++test=alias"
 if [ $# -gt 0 ]; then
   entries=$(printf '%s\n' "$@")
 fi

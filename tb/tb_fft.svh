@@ -131,6 +131,7 @@
     int slot;
     real num;
     real den;
+    int tau_coarse;
     make_dft_table(ch_n);
     scale = fft_pilot_level / (real'(ch_n) * ch_amp * 4.0 / 3.0);
     for (int b = 0; b < 4; b++) begin
@@ -159,24 +160,78 @@
       end
     end
 
-    // window position from the pilot phase slope, phase and power per branch
+    // Window position: a coarse search over whole samples, since the phase step between pilots
+    // wraps once the window is more than N / (2 x the pilot spacing) away, then the pilot phase
+    // slope after taking the coarse delay out.
+    begin
+      real best;
+      real wr [256];
+      real wi [256];
+      real sr_step [256];
+      real si_step [256];
+      best = -1.0;
+      tau_coarse = 0;
+      for (int p = 0; p < pilot_count; p++) begin
+        real a;
+        a = -2.0 * PI * real'(pilot_index[p] - carrier_centre) / real'(ch_n);
+        sr_step[p] = $cos(a);
+        si_step[p] = $sin(a);
+      end
+      for (int t = -ch_n / 2; t < ch_n / 2; t++) begin
+        real score;
+        real ar [4];
+        real ai [4];
+        if ((t + ch_n / 2) % 256 == 0)
+          for (int p = 0; p < pilot_count; p++) begin
+            real a;
+            a = -2.0 * PI * real'(pilot_index[p] - carrier_centre) * real'(t) / real'(ch_n);
+            wr[p] = $cos(a) * pilot_sign[p];
+            wi[p] = $sin(a) * pilot_sign[p];
+          end
+        for (int b = 0; b < 4; b++) begin
+          ar[b] = 0.0;
+          ai[b] = 0.0;
+        end
+        for (int p = 0; p < pilot_count; p++) begin
+          real nr;
+          for (int b = 0; b < 4; b++) begin
+            ar[b] = ar[b] + xr[b][p] * wr[p] - xi[b][p] * wi[p];
+            ai[b] = ai[b] + xr[b][p] * wi[p] + xi[b][p] * wr[p];
+          end
+          nr = wr[p] * sr_step[p] - wi[p] * si_step[p];
+          wi[p] = wr[p] * si_step[p] + wi[p] * sr_step[p];
+          wr[p] = nr;
+        end
+        score = 0.0;
+        for (int b = 0; b < 4; b++)
+          score = score + ar[b] * ar[b] + ai[b] * ai[b];
+        if (score > best) begin
+          best = score;
+          tau_coarse = t;
+        end
+      end
+    end
     num = 0.0;
     den = 0.0;
     for (int p = 0; p + 1 < pilot_count; p++) begin
       real cr;
       real ci;
       int dm;
+      real a0;
+      real a1;
       cr = 0.0;
       ci = 0.0;
+      a0 = -2.0 * PI * real'(pilot_index[p] - carrier_centre) * real'(tau_coarse) / real'(ch_n);
+      a1 = -2.0 * PI * real'(pilot_index[p + 1] - carrier_centre) * real'(tau_coarse) / real'(ch_n);
       for (int b = 0; b < 4; b++) begin
         real ar;
         real ai;
         real br;
         real bi;
-        ar = xr[b][p + 1] * pilot_sign[p + 1];
-        ai = xi[b][p + 1] * pilot_sign[p + 1];
-        br = xr[b][p] * pilot_sign[p];
-        bi = xi[b][p] * pilot_sign[p];
+        ar = (xr[b][p + 1] * $cos(a1) - xi[b][p + 1] * $sin(a1)) * pilot_sign[p + 1];
+        ai = (xr[b][p + 1] * $sin(a1) + xi[b][p + 1] * $cos(a1)) * pilot_sign[p + 1];
+        br = (xr[b][p] * $cos(a0) - xi[b][p] * $sin(a0)) * pilot_sign[p];
+        bi = (xr[b][p] * $sin(a0) + xi[b][p] * $cos(a0)) * pilot_sign[p];
         cr = cr + ar * br + ai * bi;
         ci = ci + ai * br - ar * bi;
       end
@@ -185,7 +240,7 @@
       den = den + real'(dm * dm);
     end
     slot = id % WIN_RING;
-    win_tau[slot] = real'(ch_n) / (2.0 * PI) * num / den;
+    win_tau[slot] = real'(tau_coarse) + real'(ch_n) / (2.0 * PI) * num / den;
     for (int b = 0; b < 4; b++) begin
       real sr;
       real si;

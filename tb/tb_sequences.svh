@@ -11,6 +11,7 @@
   real run_kp_r = 0.02;
   int run_ctrl = 3;
   bit run_preset = 1'b0;
+  real run_freq_error = 300.0;
   int run_power_min = 32'h100;
   longint slot_at_sync = 0;
   longint release_after_sync = 5;
@@ -100,7 +101,7 @@
       reg_write(ADDR_POWER_MIN, run_power_min);
     // runs about something else than the pull-in start from estimates the host already holds
     if (run_preset) begin
-      reg_write(ADDR_NCO_FREQ, $rtoi(expected_freq_word()) + 300);
+      reg_write(ADDR_NCO_FREQ, $rtoi(expected_freq_word() + run_freq_error));
       reg_write(ADDR_RATE_OFFSET, $rtoi(expected_rate_offset()) - 400);
     end
   endtask
@@ -249,6 +250,15 @@
     real tol;
     tol = 1.25 * $sqrt(real'(ch_g));
     return tol < 4.0 ? 4.0 : tol;
+  endfunction
+
+  // A window offset as the peak search reports it, wrapped into [-G, N)
+  function automatic real wrap_offset(real d);
+    while (d >= real'(ch_n))
+      d = d - real'(ch_n + ch_g);
+    while (d < -real'(ch_g))
+      d = d + real'(ch_n + ch_g);
+    return d;
   endfunction
 
   task automatic check_window_position(string what, int first, int last);

@@ -2,13 +2,10 @@
 
   bit run_expects_updates = 1'b1;
   // Write times against the loop update, in core cycles from the bench's estimate of the update
-  // cycle. The sweep steps one cycle at a time across the cycle where the outcome changes, so one
-  // trial executes in the update's own cycle; if the block's latencies change, the check that
-  // both outcomes appear fails and the range must follow.
-  int collision_first = -10;
-  int collision_last = -7;
-  int collision_rate_first = -10;
-  int collision_rate_last = -7;
+  // cycle. A sweep starts here and steps one cycle at a time towards the other outcome until it
+  // appears, so that one trial executes in the update's own cycle and the one next to it shows
+  // the other outcome, wherever the block's latencies put the update.
+  int collision_start = -9;
 
   task automatic setup_run(int mode, int guard, int pilots, real freq_hz, real ppm);
     int n;
@@ -45,15 +42,18 @@
     int slowest;
     setup_run(0, 0, 45, 1000.0, 30.0);
     run_ki_r = 0.45;
+    // window 0 returns its pilots back to back with window 1's
+    fft_pair_extra = symbol_half_cycles() + 64;
+    fft_pair_win = '{0, -1, -1, -1};
     bring_up(4, 2);
-    wait_starts(3);
+    wait_starts(2);
     q0 = qtr_edges;
     for (int b = 0; b < 4; b++) begin
       outputs0[b] = outputs_per_branch[b];
       offered0[b] = ch_valid_slots[b];
     end
     pair0 = est_r_hist.size();
-    wait_starts(7);
+    wait_starts(5);
     q1 = qtr_edges;
     rate_mean = 0.0;
     for (int k = pair0; k < est_r_hist.size(); k++)
@@ -76,7 +76,7 @@
         slowest = per_kcycle;
     end
     $display("FIGURE input_samples_per_kcycle %0d", slowest);
-    wait_windows_done(7);
+    wait_windows_done(6);
     wait_quiet();
     check_lock("workload", 2);
     check_window_position("workload", first_move_win, win_done - 1);
@@ -86,6 +86,7 @@
   // Register map, reads while the loops run and host writes that meet a loop update
   task automatic test_regs();
     int value;
+    int held;
     int result;
     int rw_address [9] = '{ADDR_CTRL, ADDR_MODE, ADDR_PILOT, ADDR_FREQ_GAIN, ADDR_RATE_GAIN,
                             ADDR_POWER_MIN, ADDR_TOTAL_MIN, ADDR_STEP_RANGE, ADDR_WINDOW};
@@ -94,11 +95,10 @@
     int reset_value [17] = '{ID_VALUE, 32'h3, 32'h40, 32'h06A8_06A8, 32'h0CCA_0DCA, 32'h13D1_14D1,
                              32'h100, 32'h400, 32'h10_0000, 32'h4, 0, 0, 0, 0, 0, 0, 0};
     int unlisted [7] = '{8'h11, 8'h1F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
-    int outcome [16];
-    int offsets [16];
-    int trials;
     setup_run(0, 0, 45, -1200.0, -20.0);
     run_preset = 1'b1;
+    // the window stays where it starts, so that no update is lost to a move
+    run_ctrl = 7;
 
     // the core side stays in reset while the first request is raised
     rst_fall_t = 0.0;
@@ -178,42 +178,23 @@
     read_in_flight(ADDR_RATE_OFFSET);
     read_in_flight(ADDR_UPDATES);
 
-    // a loop with its enable low keeps its output
+    // host writes of NCO_FREQ aimed across the loop update, one core cycle apart, with the
+    // sampling loop's enable low: RATE_OFFSET must keep its value
     wait_quiet();
-    reg_write(ADDR_CTRL, 32'h2);
-    loops_any = 1'b1;
-    wait_windows_done(win_done + 1);
-    wait_quiet();
+    reg_write(ADDR_CTRL, 32'h5);
+    reg_read(ADDR_RATE_OFFSET, held);
+    collision_sweep(1'b0);
+    reg_read(ADDR_RATE_OFFSET, value);
+    if (value != held)
+      `FAIL($sformatf("RATE_OFFSET %0d changed with RATE_LOOP_EN low, held value %0d", value, held))
+
+    // the same for RATE_OFFSET, with the frequency loop's enable low
+    reg_write(ADDR_CTRL, 32'h6);
+    reg_read(ADDR_NCO_FREQ, held);
+    collision_sweep(1'b1);
     reg_read(ADDR_NCO_FREQ, value);
-    if (loop_f_known && longint'(value) != loop_f)
-      `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, loop_f))
-    reg_write(ADDR_CTRL, 32'h3);
-    loops_any = 1'b0;
-
-    // host writes of NCO_FREQ aimed across the loop update, one core cycle apart
-    trials = 0;
-    for (int o = collision_first; o <= collision_last; o++) begin
-      do
-        collision_trial(1'b0, o, result);
-      while (result == -2);
-      offsets[trials] = o;
-      outcome[trials] = result;
-      trials++;
-    end
-    check_collision_order("NCO_FREQ", offsets, outcome, trials);
-    trials = 0;
-    for (int o = collision_rate_first; o <= collision_rate_last; o++) begin
-      do
-        collision_trial(1'b1, o, result);
-      while (result == -2);
-      offsets[trials] = o;
-      outcome[trials] = result;
-      trials++;
-    end
-    check_collision_order("RATE_OFFSET", offsets, outcome, trials);
-
-    wait_windows_done(win_done + 1);
-    wait_quiet();
+    if (value != held)
+      `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, held))
     check_lock("regs, after the host writes", 1);
     check_counters("regs, end");
   endtask
@@ -358,99 +339,96 @@
              result == 1 ? "host value kept" : (result == 0 ? "written before the update" : "unpredicted"));
   endtask
 
-  // Writes later against the update keep the host value, earlier ones are updated
-  task automatic check_collision_order(string what, int offsets [16], int outcome [16], int trials);
+  // Writes later against the update keep the host value, earlier ones are updated. The sweep
+  // steps from the first trial's outcome towards the other one.
+  task automatic collision_sweep(bit rate);
+    string what;
     string line;
-    bit seen_kept;
-    bit seen_updated;
-    line = "";
-    for (int k = 0; k < trials; k++)
-      line = {line, $sformatf(" %0d:%s", offsets[k], outcome[k] == 1 ? "kept" : (outcome[k] == 0 ? "updated" : "?"))};
-    $display("%s writes against the update (offset in core cycles: outcome):%s", what, line);
-    seen_kept = 1'b0;
-    seen_updated = 1'b0;
-    for (int k = 0; k < trials; k++) begin
-      if (outcome[k] == 1)
-        seen_kept = 1'b1;
-      if (outcome[k] == 0) begin
-        seen_updated = 1'b1;
-        if (seen_kept)
-          `FAIL($sformatf("%s: a write at offset %0d was updated after an earlier one kept the host value", what, offsets[k]))
+    int offset;
+    int first;
+    int result;
+    int step;
+    bit crossed;
+    what = rate ? "RATE_OFFSET" : "NCO_FREQ";
+    offset = collision_start;
+    do
+      collision_trial(rate, offset, first);
+    while (first == -2);
+    line = $sformatf(" %0d:%s", offset, first == 1 ? "kept" : (first == 0 ? "updated" : "?"));
+    step = first == 1 ? -1 : 1;
+    crossed = 1'b0;
+    if (first >= 0)
+      for (int k = 0; k < 6 && !crossed; k++) begin
+        offset = offset + step;
+        do
+          collision_trial(rate, offset, result);
+        while (result == -2);
+        line = {line, $sformatf(" %0d:%s", offset, result == 1 ? "kept" : (result == 0 ? "updated" : "?"))};
+        if (result < 0)
+          break;
+        crossed = result != first;
       end
-    end
-    if (!seen_kept || !seen_updated)
-      `FAIL($sformatf("%s: the sweep of write times did not cross the loop update", what))
+    $display("%s writes against the update (offset in core cycles: outcome):%s", what, line);
+    if (!crossed)
+      `FAIL($sformatf("%s: the sweep of write times did not find a later write that kept the host value next to an earlier one that was updated", what))
   endtask
 
-  // A jump of the channel's delay by samples; the window must follow, and the update of each
-  // moved window is skipped. The first frame after the jump may see both delays, so the window can
-  // take a second, smaller move to settle.
-  task automatic window_jump(real samples, string what);
-    int moves_before;
-    int sum_before;
-    int move_window;
-    int value;
-    int timeout;
-    int freq_gain;
-    int rate_gain;
-    moves_before = moves_seen;
-    freq_gain = reg_freq_gain;
-    rate_gain = reg_rate_gain;
-    wait_quiet();
-    hold_loops();
-    wait_mid_window();
-    sum_before = move_sum;
-    ch_toff = ch_toff + samples;
-    timeout = win_count + 6;
-    wait (moves_seen != moves_before || win_count >= timeout);
-    if (moves_seen == moves_before) begin
-      `FAIL($sformatf("%s: the window did not move after a jump of %0.0f samples", what, samples))
-      return;
-    end
-    move_window = last_move_win;
-    $display("%s: window %0d moved by %0d samples", what, move_window, last_move_d);
-
-    // the moved window's own report is the one whose update is skipped
-    wait (last_combined_window >= move_window);
-    wait_quiet();
-    if (last_combined_window != move_window || !last_combined_skip)
-      `FAIL($sformatf("%s: bench expected the moved window %0d to give the skipped combination", what, move_window))
-    check_counters($sformatf("%s, after the moved window", what));
-    wait_windows_done(win_count + 2);
-    wait_quiet();
-    $display("%s: %0d moves, %0d samples in all", what, moves_seen - moves_before, move_sum - sum_before);
-    if (abs_r(real'(move_sum - sum_before) + samples) > window_tolerance())
-      `FAIL($sformatf("%s: the window moved by %0d samples in all after a jump of %0.0f", what, move_sum - sum_before, samples))
-    reg_write(ADDR_FREQ_GAIN, freq_gain);
-    reg_write(ADDR_RATE_GAIN, rate_gain);
-    check_window_position(what, last_move_win, win_done - 1);
-    reg_read(ADDR_WINDOW_STAT, value);
-    if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
-      `FAIL($sformatf("%s: WINDOW_STAT offset %0d after the move", what, $signed(value[15:0])))
-  endtask
-
-  // A window move with the FFT latency above the guard interval: the flag has to meet its own symbol
+  // A window move with the FFT latency above the guard interval: the flag has to meet its own
+  // symbol. The channel's delay jumps in window 2, whose frame follows the first placement and
+  // decides nothing, so frames 3 and 4 both see the jump and the window moves once, at window 6.
+  // Its own report, which the FFT returns 1.1 symbols later, is the one whose update is skipped.
   task automatic test_window();
+    real samples;
+    int move_window;
+    int jump_d;
+    int value;
+    samples = -24.0;
     setup_run(0, 0, 45, -1500.0, -25.0);
     run_preset = 1'b1;
     run_backoff = 8;
-    run_ki_f = 0.25;
-    run_kp_f = 0.1;
-    run_ki_r = 0.25;
-    run_kp_r = 0.1;
-    fft_latency = symbol_half_cycles() * 7 / 5;
+    fft_latency = symbol_half_cycles() * 11 / 10;
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{2, -1, -1, -1};
     bring_up(4, 2);
-    wait_windows_done(4);
-    window_jump(-24.0, "move with an FFT latency above the guard");
+
+    // the loops are held, since the pilots of the window with the jump give steps of no meaning
+    wait_starts(3);
+    hold_loops();
+    #(0.5 * symbol_ns());
+    ch_toff = ch_toff + samples;
+    wait ((moves_seen != 0 && last_move_win >= 5) || win_count >= 9);
+    if (moves_seen == 0 || last_move_win < 5) begin
+      `FAIL($sformatf("the window did not move after a jump of %0.0f samples", samples))
+      return;
+    end
+    move_window = last_move_win;
+    jump_d = last_move_d;
+    $display("window %0d moved by %0d samples after a jump of %0.0f", move_window, jump_d, samples);
+    if (abs_r(real'(jump_d) + samples) > window_tolerance())
+      `FAIL($sformatf("the window moved by %0d samples after a jump of %0.0f", jump_d, samples))
+    if (moves_seen > 2)
+      `FAIL($sformatf("%0d window moves, expected the first placement and one move after the jump", moves_seen))
+
+    wait (last_combined_window >= move_window);
     wait_quiet();
+    if (last_combined_window != move_window || !last_combined_skip)
+      `FAIL($sformatf("bench expected the moved window %0d to give the skipped combination", move_window))
+    check_window_position("window, after the move", move_window, win_done - 1);
+    reg_read(ADDR_WINDOW_STAT, value);
+    if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
+      `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
     check_lock("window, after the move", 1);
     check_counters("window, end");
   endtask
 
   // Dropped pilots, back-to-back symbols, gaps, div_sync events, a faded branch and a stretch
-  // without valid samples, all in mid-traffic with the loops holding their lock
+  // without valid samples, all in mid-traffic with the loops holding their lock. Window by window:
+  //   1  first pilot dropped in branch 0, and the div_sync events
+  //   2  last pilot dropped in branch 3, pilots back to back with window 3's
+  //   3  the first placement, and the last pilot dropped in every branch
+  //   4  pilots back to back with window 5's
+  //   5  branch 2 faded below POWER_MIN, with the window and the loops held from here on
+  //   6  no valid sample in any branch
   task automatic test_traffic();
     int value;
     int first;
@@ -465,18 +443,16 @@
     run_ki_r = 0.25;
     run_kp_r = 0.1;
     fft_pair_extra = symbol_half_cycles() + 64;
-    fft_pair_win = '{4, 6, -1, -1};
-    mod_win = '{1, 2, 4, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    fft_pair_win = '{2, 4, -1, -1};
+    mod_win = '{1, 2, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_first = '{4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_last = '{0, 4'b1000, 4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_count = 3;
     run_power_min = 4000;
     set_branch_gain(1, 0.35, 1.9);
     bring_up(4, 2);
-    wait_windows_done(6);
-    wait_quiet();
-    check_counters("traffic, after the dropped pilots");
-    first = win_done;
+    wait_starts(2);
+    first = 0;
 
     // div_sync in phase, then one to three edges out of phase, one of them inside a pilot burst
     fft_gap_prob = 0.2;
@@ -515,11 +491,26 @@
         `FAIL($sformatf("RESYNC cleared by a write %0d cycles before the event although an earlier one left it set", offsets[k]))
     if (outcome[0] != 0 || outcome[trials - 1] != 1)
       `FAIL("the sweep of RESYNC events did not cross the clearing write")
-
-    // no sample lost or doubled: the bench's own FFT sees no jump in timing or phase
-    wait_windows_done(win_done + 2);
-    wait_quiet();
     fft_gap_prob = 0.0;
+
+    // branch 2 fades before window 5 starts; the window and the loops are held from here on
+    wait_windows_done(5);
+    set_branch_gain(2, 0.04, -2.2);
+    wait_quiet();
+    check_counters("traffic, after the dropped pilots");
+    hold_loops();
+    reg_write(ADDR_CTRL, 32'h7);
+
+    // every branch without valid for window 6
+    wait_windows_done(6);
+    for (int b = 0; b < 4; b++)
+      ch_valid[b] = 1'b0;
+    blank_skips = unused_skips;
+    wait (last_combined_window >= 5);
+    wait_quiet();
+    check_counters("traffic, branch 2 faded");
+    if (model_last_used != 4'b1011)
+      `FAIL($sformatf("bench: expected branch 2 without weight, model has %b", model_last_used[3:0]))
     for (int w = first + 1; w < win_done; w++) begin
       real dphase;
       real dtau;
@@ -529,61 +520,43 @@
       if (abs_r(dtau) > 0.1 || abs_r(dphase) > 0.3)
         `FAIL($sformatf("window %0d: the pilots show a jump of %0.3f samples and %0.3f rad across the div_sync events", w, dtau, dphase))
     end
-
-    // branch 2 fades below POWER_MIN
-    set_branch_gain(2, 0.04, -2.2);
-    wait_windows_done(win_done + 2);
-    wait_quiet();
-    check_counters("traffic, branch 2 faded");
-    if (model_last_used != 4'b1011)
-      `FAIL($sformatf("bench: expected branch 2 without weight, model has %b", model_last_used[3:0]))
-
-    // every branch without valid for more than a symbol, with the window and the loops held
-    hold_loops();
-    reg_write(ADDR_CTRL, 32'h7);
-    wait_quiet();
-    for (int b = 0; b < 4; b++)
-      ch_valid[b] = 1'b0;
-    blank_skips = unused_skips;
-    #(2.3 * symbol_ns());
-    blank_skips = unused_skips - blank_skips;
-    wait_quiet();
-    check_counters("traffic, no valid samples");
+    wait_starts(7);
     for (int b = 0; b < 4; b++)
       ch_valid[b] = 1'b1;
+    wait (last_combined_window >= 6);
+    wait_quiet();
+    blank_skips = unused_skips - blank_skips;
+    check_counters("traffic, no valid samples");
     if (blank_skips == 0)
-      `FAIL("bench: no window lay wholly in the stretch without valid samples")
-    wait_windows_done(win_done + 2);
-    wait_quiet();
-    reg_write(ADDR_CTRL, 32'h3);
-    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
-    wait_windows_done(win_done + 1);
-    wait_quiet();
+      `FAIL("bench: window 6 did not lie wholly in the stretch without valid samples")
     check_lock("traffic, end", 1);
-    check_counters("traffic, end");
   endtask
 
-  // Mode written in mid-symbol takes effect at the next window start
+  // Mode written in mid-symbol takes effect at the next window start. The same PILOT value written
+  // again in window 1 must change nothing, so the first complete frame still places the window.
   task automatic test_mode();
     int value;
     int w;
     int moves_before;
+    real expected_d;
     setup_run(0, 2, 45, 800.0, 20.0);
     run_preset = 1'b1;
-
     bring_up(4, 2);
-    // the same PILOT value again changes nothing
     wait_starts(2);
     #(0.5 * symbol_ns());
     reg_write(ADDR_PILOT, pilot_value());
-    wait_windows_done(4);
-    wait_quiet();
+    wait_starts(3);
+    #(0.5 * symbol_ns());
     reg_read(ADDR_STATUS, value);
     if (!value[1])
-      `FAIL("STATUS.WINDOW_SET low with the window placed")
+      `FAIL("STATUS.WINDOW_SET low after the first complete frame")
+    wait_quiet();
     check_counters("mode, G = N/8");
 
-    wait_mid_window();
+    // the guard written in mid-symbol, window 3
+    wait_starts(4);
+    #(0.5 * symbol_ns());
+    wait_quiet();
     hold_loops();
     w = win_count;
     moves_before = moves_seen;
@@ -602,16 +575,23 @@
     if (win_moved[(w + 1) % WIN_RING])
       `FAIL("the first window period after the mode write is not 2(N + G) of the new guard")
     ch_g = guard_length(ch_n, 0);
-    wait (moves_seen != moves_before || win_count >= w + 7);
-    if (moves_seen == moves_before)
-      `FAIL("the window was not placed again after the mode change")
-    wait_windows_done(last_move_win + 1);
-    wait_quiet();
-    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
+
+    // window w fills the delay line, and frame w + 1 is the first complete one, decided just
+    // after window w + 2 starts
+    wait_starts(w + 3);
+    core_cycles(400);
+    expected_d = wrap_offset(-(win_tau[(w + 1) % WIN_RING] + real'(run_backoff)));
+    reg_read(ADDR_WINDOW_STAT, value);
+    $display("mode, G = N/32: first frame offset %0d, expected %0.1f from window %0d at %0.2f samples",
+             $signed(value[15:0]), expected_d, w + 1, win_tau[(w + 1) % WIN_RING]);
+    if (!win_measured[(w + 1) % WIN_RING] || abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
+      `FAIL($sformatf("mode, G = N/32: WINDOW_STAT offset %0d, expected %0.1f", $signed(value[15:0]), expected_d))
+    if (moves_seen != moves_before)
+      `FAIL("the window moved after the mode change before a complete frame of the new mode")
     reg_read(ADDR_STATUS, value);
     if (!value[1])
-      `FAIL("STATUS.WINDOW_SET low after the window was placed in the new mode")
-    check_window_position("mode, G = N/32", last_move_win, win_done - 1);
+      `FAIL("STATUS.WINDOW_SET low after the first complete frame of the new mode")
+    wait_quiet();
     check_lock("mode, G = N/32", 1);
     check_counters("mode, end");
   endtask
@@ -661,6 +641,7 @@
   // Each reset alone and together in mid-traffic, ending at chosen places in the symbol
   task automatic test_reset();
     int value;
+    longint pairs;
     setup_run(0, 0, 45, 900.0, 25.0);
     run_preset = 1'b1;
 
@@ -697,35 +678,30 @@
     join
     reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
     reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
-    wait_windows_done(4);
-    wait_quiet();
-    calibrate_latency(win_done - 1);
 
-    // rst_cfg_n alone: the loops and the registers run on
-    begin
-      longint pairs;
-      pairs = est_pairs;
-      reset_cfg(2.0);
-      reg_expect(ADDR_CTRL, run_ctrl, "access in the first cycle after rst_cfg_n");
-      reg_expect(ADDR_WINDOW, run_backoff, "register after rst_cfg_n alone");
-      wait_windows_done(win_done + 1);
-      wait_quiet();
-      if (est_pairs - pairs < 1)
-        `FAIL("no loop update after rst_cfg_n alone")
-      check_counters("reset, after rst_cfg_n alone");
-    end
+    // rst_cfg_n alone in window 1: the loops and the registers run on
+    wait_starts(2);
+    pairs = est_pairs;
+    reset_cfg(2.0);
+    reg_expect(ADDR_CTRL, run_ctrl, "access in the first cycle after rst_cfg_n");
+    reg_expect(ADDR_WINDOW, run_backoff, "register after rst_cfg_n alone");
+    wait_windows_done(2);
+    wait_quiet();
+    if (est_pairs - pairs < 1)
+      `FAIL("no loop update after rst_cfg_n alone")
+    check_counters("reset, after rst_cfg_n alone");
+    calibrate_latency(1);
 
     reset_trial("rst_n alone at its least length, window at a guard start", 4.0, 0.0, 1'b0, 0.0);
     reset_trial("both resets at their least length, window in mid-symbol", 4.0, 2.0, 1'b1, real'(ch_n / 2));
-    wait_windows_done(win_done + 1);
-    wait_quiet();
     check_lock("reset, end", 1);
   endtask
 
-  // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and find the window
+  // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and place the window.
+  // The first complete frame is window 1's, decided just after window 2 starts.
   task automatic reset_trial(string what, real core_len, real cfg_len, bit both, real offset);
     int value;
-    wait_mid_window();
+    real expected_d;
     core_cycles(rng_range(3, 0, 900));
     if (both)
       fork
@@ -738,24 +714,21 @@
     reg_expect(ADDR_NCO_FREQ, 0, $sformatf("%s: NCO_FREQ", what));
     reg_expect(ADDR_UPDATES, 0, $sformatf("%s: UPDATES", what));
     reg_expect(ADDR_WINDOW_STAT, 0, $sformatf("%s: WINDOW_STAT", what));
-    // the loops are held until the window is placed, since a window across two symbols gives
-    // the loops steps of no meaning
+    // the loops are held, since a window across two symbols gives the loops steps of no meaning
     write_configuration();
     hold_loops();
     core_cycles(8);
     place_first_window(offset);
     start_traffic();
-    wait (moves_seen != 0 || win_count >= 6);
-    if (moves_seen == 0) begin
-      `FAIL($sformatf("%s: the window was not placed", what))
-      return;
-    end
-    wait_windows_done(last_move_win + 1);
+    wait_starts(3);
+    core_cycles(400);
+    expected_d = wrap_offset(real'(ch_g - run_backoff) - first_window_offset());
+    reg_read(ADDR_WINDOW_STAT, value);
+    $display("%s: first window %0.1f samples after a guard start, first frame offset %0d, expected %0.1f", what,
+             first_window_offset(), $signed(value[15:0]), expected_d);
+    if (abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
+      `FAIL($sformatf("%s: WINDOW_STAT offset %0d, expected %0.1f", what, $signed(value[15:0]), expected_d))
     wait_quiet();
-    set_loop_gains(run_ki_f, run_kp_f, run_ki_r, run_kp_r);
-    $display("%s: first window %0.1f samples after a guard start, placed at window %0d", what,
-             first_window_offset(), last_move_win);
-    check_window_position(what, last_move_win, win_done - 1);
     reg_read(ADDR_STATUS, value);
     if (!value[1])
       `FAIL($sformatf("%s: STATUS.WINDOW_SET low", what))
@@ -880,32 +853,75 @@
     pulse_div_sync(-1);
   endtask
 
-  // 8K, G = N/4, 0.45 carrier spacing: the CP reference must pick the right turn of the step.
-  // The window is held where it starts, so that the first update with a CP reference from a
-  // complete frame is not lost to a move, and the host releases the loops from then on.
+  // 8K with G = N/4: the longest delay line and 177-pilot symbols. The first window falls near the
+  // start of a guard, about 2040 samples early, and the NCO lags by 0.05 carrier spacing, so the
+  // first complete frame must give both. Window 0 returns its pilots back to back with window 1's,
+  // whose update is checked bit-exact.
   task automatic test_fft8k();
     int value;
-    real spacing_hz;
-    spacing_hz = 64.0e6 / 7.0 / 8192.0;
-    setup_run(2, 3, 177, 0.45 * spacing_hz, -20.0);
+    real expected_d;
+    real angle;
+    setup_run(2, 3, 177, 0.3 * 64.0e6 / 7.0 / 8192.0, -20.0);
+    run_preset = 1'b1;
+    run_freq_error = -0.05 * spacing_word();
+    fft_pair_extra = symbol_half_cycles() + 64;
+    fft_pair_win = '{0, -1, -1, -1};
+    bring_up(4, 2);
+
+    // the first complete frame is window 1; its decision lands shortly after window 2 starts
+    wait_starts(3);
+    core_cycles(400);
+    expected_d = wrap_offset(-(win_tau[1] + real'(run_backoff)));
+    reg_read(ADDR_WINDOW_STAT, value);
+    $display("8K first frame: offset %0d, expected %0.1f from window 1 at %0.2f samples", $signed(value[15:0]),
+             expected_d, win_tau[1]);
+    if (!win_measured[1] || abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
+      `FAIL($sformatf("8K: WINDOW_STAT offset %0d, expected %0.1f", $signed(value[15:0]), expected_d))
+    reg_read(ADDR_CP_ANGLE, value);
+    angle = real'($signed(value[15:0])) / 65536.0;
+    $display("8K first frame: CP angle %0.4f turn, expected 0.05", angle);
+    if (abs_r(angle - 0.05) > 0.01)
+      `FAIL($sformatf("8K: CP_ANGLE %0d does not show the 0.05 carrier spacing left to the NCO", $signed(value[15:0])))
+    reg_read(ADDR_STATUS, value);
+    if (!value[1])
+      `FAIL("8K: STATUS.WINDOW_SET low after the first complete frame")
+    wait_quiet();
+    check_counters("8K");
+  endtask
+
+  // 0.45 carrier spacing with G = N/4: the pilot step is 0.5625 turn, so the CP reference must pick
+  // its turn. The mechanism is the same for every N, so 2K shows it in a quarter of the time. The
+  // window is held where it starts, so that the first update with a CP reference from a complete
+  // frame is not lost to a move, and the frequency loop runs from then on.
+  task automatic test_alias();
+    int value;
+    setup_run(0, 3, 45, 0.45 * 64.0e6 / 7.0 / 2048.0, -20.0);
     run_ctrl = 4;
     run_ki_f = 0.61;
     run_kp_f = 0.005;
     loops_any = 1'b1;
+    fft_pair_extra = symbol_half_cycles() + 64;
+    fft_pair_win = '{0, -1, -1, -1};
     bring_up(4, 2);
     reg_write(ADDR_RATE_OFFSET, $rtoi(expected_rate_offset()));
-    wait_windows_done(3);
-    wait (!burst_active && burst_size == 0 && cmb_size == 0);
-    wait_quiet();
+    wait_starts(3);
+    core_cycles(400);
     reg_read(ADDR_CP_ANGLE, value);
     $display("CP angle before the loops run: %0d (expected about %0d)", $signed(value[15:0]), $rtoi(0.45 * 65536.0));
     if ($signed(value[15:0]) < 0.40 * 65536.0 || $signed(value[15:0]) > 0.50 * 65536.0)
       `FAIL($sformatf("CP_ANGLE %0d does not show the 0.45 carrier offset", $signed(value[15:0])))
+
+    // window 2 still took the reference of the incomplete frame 0; window 3 is the first with frame 1's
+    wait_windows_done(3);
+    wait (!burst_active && burst_size == 0 && cmb_size == 0);
+    wait_quiet();
+    // the sampling loop stays at its preset value, since the inter-carrier interference of the
+    // 0.45 spacing would kick it until the frequency loop has caught up
     loops_any = 1'b0;
-    reg_write(ADDR_CTRL, 32'h7);
+    reg_write(ADDR_CTRL, 32'h5);
     wait_windows_done(win_done + 2);
     wait_quiet();
-    check_lock("8K, 0.45 carrier spacing", 1);
+    check_lock("0.45 carrier spacing", 1);
   endtask
 
   // One process per run keeps each generated function small enough to compile quickly
@@ -915,10 +931,7 @@
     rng_seed(2, run_seed + 202);
     rng_seed(3, run_seed + 303);
     est_trace = $test$plusargs("trace");
-    void'($value$plusargs("collision_first=%d", collision_first));
-    void'($value$plusargs("collision_last=%d", collision_last));
-    void'($value$plusargs("collision_rate_first=%d", collision_rate_first));
-    void'($value$plusargs("collision_rate_last=%d", collision_rate_last));
+    void'($value$plusargs("collision_start=%d", collision_start));
   endtask
 
   `define TB_RUN(name, body) initial begin #(0.1); if (test_name == name) begin seed_streams(); body; finish_run(); end end
@@ -931,8 +944,9 @@
   `TB_RUN("reset", test_reset())
   `TB_RUN("reset_transfer", test_reset_transfer())
   `TB_RUN("fft8k", test_fft8k())
+  `TB_RUN("alias", test_alias())
 
-  string known_tests [8] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k"};
+  string known_tests [9] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias"};
 
   initial begin
     bit found;
