@@ -37,16 +37,22 @@ module reset_control (
         .rst_sync_n (core_synced_n)
     );
 
+    // The divided synchronizers are cleared from the core synchronizer rather than from rst_n.
+    // Both fall together in silicon. A simulation that starts with rst_n already low sees no edge
+    // on it, but the core synchronizer runs on clk_core during reset and falls on the first core
+    // edge, so the divided domains are cleared although their clocks are stopped. The release is
+    // unchanged, because the divided clocks start only after the core synchronizer has let the
+    // divider go.
     reset_sync u_half_sync (
         .clk        (clk_half),
-        .rst_n      (rst_n),
+        .rst_n      (core_synced_n),
         .scan_mode  (scan_mode),
         .rst_sync_n (half_synced_n)
     );
 
     reset_sync u_qtr_sync (
         .clk        (clk_qtr),
-        .rst_n      (rst_n),
+        .rst_n      (core_synced_n),
         .scan_mode  (scan_mode),
         .rst_sync_n (qtr_synced_n)
     );
@@ -111,13 +117,10 @@ module reset_control (
         end
     end
 
-    // The divided outputs are also held low by their synchronizers, so that they are asserted
-    // during reset whatever state the stages start in, since the divided clocks give them no edge
-    // then. The core stages see clk_core throughout, so each core output leaves a register and
-    // crosses the die with no gate in front. Shift mode passes rst_n around the stages, whose
-    // flip-flops are then in the chains.
+    // Each output leaves a register and crosses the die with no gate in front. Shift mode passes
+    // rst_n around the stages, whose flip-flops are then in the chains.
     assign rst_core_n = scan_mode ? {5{rst_n}} : core_last;
-    assign rst_half_n = scan_mode ? {4{rst_n}} : (half_last & {4{half_synced_n}});
-    assign rst_qtr_n = scan_mode ? {5{rst_n}} : (qtr_last & {5{qtr_synced_n}});
+    assign rst_half_n = scan_mode ? {4{rst_n}} : half_last;
+    assign rst_qtr_n = scan_mode ? {5{rst_n}} : qtr_last;
 
 endmodule
