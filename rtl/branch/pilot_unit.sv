@@ -80,6 +80,7 @@ module pilot_unit (
     logic        symbol_has_entry;
     logic        symbol_moved;
     logic [17:0] symbol_ref;
+    logic [9:0]  written_count [2];
 
     // Reference queue
     logic [18:0] queue_entry [QUEUE_DEPTH];
@@ -108,6 +109,15 @@ module pilot_unit (
     assign pilot_bank = bank ^ close_before;
     assign count_with_pilot = (start_new ? 8'd0 : symbol_count) + 8'd1;
     assign checksum_with_pilot = (start_new ? 16'd0 : symbol_checksum) + 16'(pilot_index);
+
+    // A phase that no symbol has written since reset is read as zero. After power-on the other
+    // bank holds arbitrary contents, which would otherwise reach the sums of a flagged report.
+    // That report gets no weight, but in simulation an unknown times a zero weight is unknown,
+    // and it spreads through the loops to the broadcast. Ordinals are written from 0 upwards, so
+    // a count per bank tells which have been written.
+    logic previous_written;
+
+    assign previous_written = {1'b0, ordinal} < written_count[!pilot_bank];
 
     // A symbol takes the queue's head when it opens and keeps it to its close. A pilot that
     // closes the open symbol takes the entry after that symbol's own. A symbol that opened on
@@ -153,7 +163,12 @@ module pilot_unit (
             symbol_has_entry <= 1'b0;
             symbol_moved <= 1'b0;
             symbol_ref <= 18'd0;
+            written_count[0] <= 10'd0;
+            written_count[1] <= 10'd0;
         end else begin
+            if (pilot_valid && {1'b0, ordinal} == written_count[pilot_bank]) begin
+                written_count[pilot_bank] <= written_count[pilot_bank] + 10'd1;
+            end
             if (pilot_valid) begin
                 symbol_open <= !close_after;
                 previous_index <= pilot_index;
@@ -239,6 +254,7 @@ module pilot_unit (
         logic [2:0]         flags_after;
         logic [8:0]         ordinal;
         logic               bank;
+        logic               previous_written;
         logic signed [14:0] weight;
         logic signed [17:0] ref_step;
     } side_t;
@@ -251,6 +267,7 @@ module pilot_unit (
     assign side_next.flags_after = flags_after;
     assign side_next.ordinal = ordinal;
     assign side_next.bank = pilot_bank;
+    assign side_next.previous_written = previous_written;
     assign side_next.weight = signed'({1'b0, pilot_index, 1'b0}) - signed'({1'b0, shadow_k0});
     assign side_next.ref_step = signed'(pilot_ref);
 
@@ -468,7 +485,16 @@ module pilot_unit (
     logic signed [19:0] unwrapped_wide;
     logic signed [17:0] unwrapped;
 
-    assign previous_phase = last.ordinal[0] ? read_word[31:16] : read_word[15:0];
+    always_comb begin
+        if (!last.previous_written) begin
+            previous_phase = 16'd0;
+        end else if (last.ordinal[0]) begin
+            previous_phase = read_word[31:16];
+        end else begin
+            previous_phase = read_word[15:0];
+        end
+    end
+
     assign step = signed'(cordic_phase - previous_phase);
     assign turn_distance = 20'(last.ref_step) - 20'(step) + 20'sd32768;
     assign turns = 4'(turn_distance >>> 16);
