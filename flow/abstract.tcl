@@ -1,9 +1,9 @@
-# Abstract of the placed partition for one corner: timing model, and the LEF once
+# Abstract of the routed partition for one corner: timing model from the extracted wires, and the LEF once
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # The model's arcs start at the partition's clock pins, so no source latency goes into them
 set_clock_latency -source 0 [all_clocks]

@@ -214,6 +214,8 @@ module anabatic_sync_tb;
   `include "tb_util.svh"
   `include "tb_channel.svh"
   `include "tb_model.svh"
+  `include "tb_coefficients.svh"
+  `include "tb_datapath.svh"
   `include "tb_fft.svh"
   `include "tb_host.svh"
   `include "tb_monitor.svh"

@@ -314,5 +314,6 @@
       fe_q[b] = 12'(ch_out_q[b]);
       if (fe_valid[b])
         ch_valid_slots[b] = ch_valid_slots[b] + 1;
+      dp_input(b, fe_valid[b], ch_out_i[b], ch_out_q[b]);
     end
   endfunction

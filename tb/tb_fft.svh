@@ -312,6 +312,7 @@
     if (half_edges - last_valid_half < 2)
       `FAIL("fft_valid in two consecutive clk_half cycles")
     last_valid_half = half_edges;
+    dp_output(at_edge);
     out_count = out_count + 1;
     for (int b = 0; b < 4; b++)
       outputs_per_branch[b] = outputs_per_branch[b] + 1;

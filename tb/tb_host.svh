@@ -52,6 +52,9 @@
       host_abort = 1'b0;
       if (!rst_n)
         req_in_core_reset = 1'b1;
+      // the loop words may change from here on
+      if (serve_we && dp_armed && (serve_address == 8'h08 || serve_address == 8'h0A || serve_address == 8'h0B))
+        dp_invalidate();
       cfg_we = serve_we;
       cfg_addr = 8'(serve_address);
       cfg_wdata = serve_wdata;

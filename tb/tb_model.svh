@@ -445,6 +445,8 @@
       end
     end
     cmb_r_check[slot] = loop_r_known;
+    if (!loop_f_known || !loop_r_known || loop_f != dp_f || loop_r != dp_r)
+      dp_invalidate();
     cmb_es_exact[slot] = (exact || kp_m == 0) && (reg_ctrl & 2) != 0;
     cmb_pr[slot] = pr;
     cmb_r[slot] = loop_r;
@@ -489,9 +491,15 @@
       8'h05: reg_rate_gain = value & 32'h1FFF_1FFF;
       8'h06: reg_power_min = value & 32'hFF_FFFF;
       8'h07: reg_total_min = value & 32'h3FF_FFFF;
-      8'h08: reg_step_range = value & 32'hFF_FFFF;
       8'h09: reg_window = value & 32'hFFF;
+      8'h08: begin
+        reg_step_range = value & 32'hFF_FFFF;
+        if (dp_armed)
+          dp_invalidate();
+      end
       8'h0A: begin
+        if (dp_armed)
+          dp_invalidate();
         loop_f = clamp_l(longint'(value), FREQ_LIMIT);
         loop_fi = loop_f;
         loop_f_known = 1'b1;
@@ -499,6 +507,8 @@
         nco_hist_value.push_back(loop_f);
       end
       8'h0B: begin
+        if (dp_armed)
+          dp_invalidate();
         loop_r = clamp_l(longint'(value), longint'(reg_step_range & 32'hFFFFFF));
         loop_ri = loop_r;
         loop_r_known = 1'b1;

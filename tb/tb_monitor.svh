@@ -88,6 +88,7 @@
       pilot_drive();
     end
     if (qtr_rose) begin
+      dp_step();
       est_sample(qtr_rise_edge);
       channel_drive();
     end

@@ -61,6 +61,7 @@
     rdata_hold_on = 1'b0;
     model_reset();
     fft_reset();
+    dp_reset();
     est_run = 0;
     #(cycles * period_ns);
     rst_rise_t = $realtime;

@@ -902,8 +902,9 @@
     loops_any = 1'b1;
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{0, -1, -1, -1};
+    run_preset = 1'b1;
+    run_freq_error = -expected_freq_word();
     bring_up(4, 2);
-    reg_write(ADDR_RATE_OFFSET, $rtoi(expected_rate_offset()));
     wait_starts(3);
     core_cycles(400);
     reg_read(ADDR_CP_ANGLE, value);
@@ -962,6 +963,8 @@
   end
 
   task automatic finish_run();
+    $display("datapath: %0d FFT samples of each branch checked bit-exact, %0d clk_half cycles from the slot to the FFT port",
+             dp_checked, dp_latency);
     $display("summary: %0d windows, %0d combinations (%0d updates, %0d skipped), %0d estimate pairs, %0d checked bit-exact, %0d edge-checked output changes",
              win_count, model_combinations, model_updates, model_skips, est_pairs, model_checked_words, edge_checked_changes);
     if (latency_count > 0)
@@ -970,6 +973,8 @@
       `FAIL("no loop update completed, so the loop latency was not measured")
     if (run_expects_updates && model_checked_words == 0)
       `FAIL("no estimate word could be checked against the reports")
+    if (dp_checked == 0)
+      `FAIL("no FFT sample could be checked against the resampler and derotator model")
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0)
       $display("BENCH PASS");

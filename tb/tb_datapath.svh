@@ -1,0 +1,229 @@
+// Bit-exact model of the resampler and derotator: every FFT sample while NCO_FREQ and RATE_OFFSET
+// are known in every slot, that is from the first aligned edge until a host write or a loop update
+// changes either of them.
+
+  localparam int FARROW_TAPS = 8;
+  localparam int DP_SLOTS = 64;
+  localparam int DP_QUEUE = 64;
+  localparam int DEROTATE_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+
+  // Slots are counted from the first aligned edge A0. The quarter resets leave on A4, so the
+  // accumulators take their first step on A5 with the reset value of the words captured from
+  // clk_core, and the launch and capture registers bring that step to the partitions on A7,
+  // with the input stage's sample of the same slot.
+  localparam int DP_FIRST_STEP = 5;
+  localparam int DP_CAPTURE = 2;
+
+  bit dp_armed = 1'b0;
+  bit dp_valid = 1'b0;
+  longint dp_q0 = 0;
+  longint dp_f = 0;
+  longint dp_r = 0;
+  longint dp_cap_f = 0;
+  longint dp_cap_r = 0;
+  longint unsigned dp_pos = 0;
+  longint unsigned dp_phase = 0;
+  int dp_x_i [4][DP_SLOTS];
+  int dp_x_q [4][DP_SLOTS];
+  longint dp_slot_half [DP_SLOTS];
+
+  // slots strobed while the model is exact, on their way to the FFT port
+  longint dp_slot [DP_QUEUE];
+  int dp_mu [DP_QUEUE];
+  int dp_theta [DP_QUEUE];
+  int dp_head = 0;
+  int dp_size = 0;
+  longint dp_checked = 0;
+  int dp_errors = 0;
+  longint dp_latency = -1;
+
+  function automatic void dp_reset();
+    dp_armed = 1'b0;
+    dp_valid = 1'b0;
+    dp_head = 0;
+    dp_size = 0;
+  endfunction
+
+  // A write of NCO_FREQ, RATE_OFFSET or STEP_RANGE, or an update that moves a loop, ends the check
+  function automatic void dp_invalidate();
+    dp_valid = 1'b0;
+  endfunction
+
+  function automatic int sat_bits(longint value, int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    if (value > high)
+      return int'(high);
+    if (value < -high - 1)
+      return int'(-high - 1);
+    return int'(value);
+  endfunction
+
+  // One clk_qtr edge: the accumulators' step on the way to the partitions
+  function automatic void dp_step();
+    longint m;
+    longint unsigned sum;
+    int mu;
+    int phase16;
+    int freq16;
+    int theta;
+    if (!rst_n) begin
+      dp_reset();
+      return;
+    end
+    if (!dp_armed) begin
+      if (!first_aligned_seen || qtr_rise_edge != first_aligned_edge)
+        return;
+      dp_armed = 1'b1;
+      dp_valid = loop_f_known && loop_r_known;
+      dp_q0 = qtr_edges;
+      dp_f = loop_f;
+      dp_r = loop_r;
+      dp_cap_f = 0;
+      dp_cap_r = 0;
+      dp_pos = 0;
+      dp_phase = 0;
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < DP_SLOTS; s++) begin
+          dp_x_i[b][s] = 0;
+          dp_x_q[b][s] = 0;
+        end
+    end
+    m = qtr_edges - dp_q0;
+    dp_slot_half[int'(m % DP_SLOTS)] = half_edges;
+    if (m < DP_FIRST_STEP)
+      return;
+
+    // {carry, pos} = pos + R, phase = phase + F, with the words captured in the slot before
+    sum = dp_pos + longint'(R_NOM) + longint'(dp_cap_r);
+    sum = sum & 64'h1_FFFF_FFFF;
+    dp_pos = sum & 64'hFFFF_FFFF;
+    dp_phase = (dp_phase + longint'(dp_cap_f)) & 64'hFFFF_FFFF;
+    freq16 = sat_bits(dp_cap_f >>> 12, 16);
+    dp_cap_f = dp_f;
+    dp_cap_r = dp_r;
+    if (sum[32] && dp_valid) begin
+      mu = int'((dp_pos >> 20) * 7) >> 2;
+      if (mu > 4095)
+        mu = 4095;
+      phase16 = int'(dp_phase >> 16);
+      // theta = ctl_phase - ((ctl_mu x ctl_freq) >>> 16), modulo a turn
+      theta = (phase16 - int'((longint'(mu) * longint'(freq16)) >>> 16)) & 16'hFFFF;
+      if (dp_size == DP_QUEUE) begin
+        `FAIL("bench: datapath queue overflow")
+        return;
+      end
+      dp_slot[(dp_head + dp_size) % DP_QUEUE] = m + DP_CAPTURE;
+      dp_mu[(dp_head + dp_size) % DP_QUEUE] = mu;
+      dp_theta[(dp_head + dp_size) % DP_QUEUE] = theta;
+      dp_size++;
+    end
+  endfunction
+
+  // The front-end sample that the input stage takes on the next clk_qtr edge
+  function automatic void dp_input(int b, bit valid, int value_i, int value_q);
+    longint s;
+    if (!dp_armed)
+      return;
+    s = qtr_edges - dp_q0 + 1;
+    dp_x_i[b][int'(s % DP_SLOTS)] = valid ? value_i : 0;
+    dp_x_q[b][int'(s % DP_SLOTS)] = valid ? value_q : 0;
+  endfunction
+
+  function automatic int farrow_output(int b, longint slot, int mu, bit quadrature);
+    longint v [4];
+    longint h;
+    for (int order = 0; order < 4; order++) begin
+      longint acc;
+      acc = 0;
+      for (int k = 0; k < FARROW_TAPS; k++) begin
+        longint s;
+        int x;
+        s = slot - k;
+        x = 0;
+        if (s >= DP_FIRST_STEP)
+          x = quadrature ? dp_x_q[b][int'(s % DP_SLOTS)] : dp_x_i[b][int'(s % DP_SLOTS)];
+        acc = acc + longint'(farrow_c(FARROW_TAPS, order, k)) * longint'(x);
+      end
+      v[order] = sat_bits((acc + 2048) >>> 12, 14);
+    end
+    h = v[3];
+    h = sext(v[2] + ((h * mu) >>> 12), 16);
+    h = sext(v[1] + ((h * mu) >>> 12), 16);
+    h = sext(v[0] + ((h * mu) >>> 12), 16);
+    return sat_bits(h, 12);
+  endfunction
+
+  // Rotation by a = -theta: quarter turns, then 14 CORDIC iterations and the gain 2487 / 4096
+  function automatic void derotate(int in_i, int in_q, int theta, output int out_i, output int out_q);
+    int a;
+    longint x;
+    longint y;
+    longint z;
+    a = (-theta) & 16'hFFFF;
+    case (a >> 14)
+      0: begin x = 4 * in_i; y = 4 * in_q; end
+      1: begin x = -4 * in_q; y = 4 * in_i; end
+      2: begin x = -4 * in_i; y = -4 * in_q; end
+      default: begin x = 4 * in_q; y = -4 * in_i; end
+    endcase
+    z = a & 16'h3FFF;
+    for (int i = 0; i < 14; i++) begin
+      longint xn;
+      if (z >= 0) begin
+        xn = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - DEROTATE_ANGLE[i];
+      end else begin
+        xn = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + DEROTATE_ANGLE[i];
+      end
+      x = xn;
+    end
+    out_i = sat_bits((x * 2487 + 8192) >>> 14, 12);
+    out_q = sat_bits((y * 2487 + 8192) >>> 14, 12);
+  endfunction
+
+  // One FFT sample of every branch against the model, while slots strobed in the known state are
+  // on their way. Each of them also shows the fixed latency from its slot to the FFT port.
+  function automatic void dp_output(longint at_edge);
+    longint slot;
+    int mu;
+    int theta;
+    longint latency;
+    if (!dp_armed)
+      return;
+    if (dp_size == 0) begin
+      if (dp_valid)
+        `FAIL("an FFT sample without a strobed slot before it")
+      return;
+    end
+    slot = dp_slot[dp_head];
+    mu = dp_mu[dp_head];
+    theta = dp_theta[dp_head];
+    dp_head = (dp_head + 1) % DP_QUEUE;
+    dp_size--;
+    latency = half_edges - dp_slot_half[int'(slot % DP_SLOTS)];
+    if (dp_latency < 0)
+      dp_latency = latency;
+    else if (latency != dp_latency)
+      `FAIL($sformatf("FFT sample of slot %0d left %0d clk_half cycles after its slot, the first one after %0d", slot, latency,
+                      dp_latency))
+    for (int b = 0; b < 4; b++) begin
+      int y_i;
+      int y_q;
+      int out_i;
+      int out_q;
+      y_i = farrow_output(b, slot, mu, 1'b0);
+      y_q = farrow_output(b, slot, mu, 1'b1);
+      derotate(y_i, y_q, theta, out_i, out_q);
+      if (out_i != int'(signed'(fft_i[b])) || out_q != int'(signed'(fft_q[b]))) begin
+        dp_errors++;
+        if (dp_errors <= 5)
+          `FAIL($sformatf("branch %0d, slot %0d (mu %0d, theta %0d): FFT sample (%0d, %0d), expected (%0d, %0d)", b, slot, mu,
+                          theta, signed'(fft_i[b]), signed'(fft_q[b]), out_i, out_q))
+      end
+    end
+    dp_checked++;
+  endfunction
