@@ -216,6 +216,7 @@ module anabatic_sync_tb;
   `include "tb_model.svh"
   `include "tb_coefficients.svh"
   `include "tb_datapath.svh"
+  `include "tb_peak.svh"
   `include "tb_fft.svh"
   `include "tb_host.svh"
   `include "tb_monitor.svh"

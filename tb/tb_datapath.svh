@@ -25,6 +25,7 @@
   longint unsigned dp_phase = 0;
   int dp_x_i [4][DP_SLOTS];
   int dp_x_q [4][DP_SLOTS];
+  bit dp_x_flag [4][DP_SLOTS];
   longint dp_slot_half [DP_SLOTS];
 
   // slots strobed while the model is exact, on their way to the FFT port
@@ -87,6 +88,7 @@
         for (int s = 0; s < DP_SLOTS; s++) begin
           dp_x_i[b][s] = 0;
           dp_x_q[b][s] = 0;
+          dp_x_flag[b][s] = 1'b1;
         end
     end
     m = qtr_edges - dp_q0;
@@ -128,6 +130,28 @@
     s = qtr_edges - dp_q0 + 1;
     dp_x_i[b][int'(s % DP_SLOTS)] = valid ? value_i : 0;
     dp_x_q[b][int'(s % DP_SLOTS)] = valid ? value_q : 0;
+    dp_x_flag[b][int'(s % DP_SLOTS)] = !valid;
+  endfunction
+
+  // Whether the FFT sample leaving now had a slot without valid in its Farrow window, which
+  // the correlator takes as zero. The slot is the one that started the fixed latency before.
+  function automatic void dp_flags(output bit flagged [4], output bit known);
+    longint m;
+    known = 1'b0;
+    for (int b = 0; b < 4; b++)
+      flagged[b] = 1'b0;
+    if (!dp_armed || dp_latency < 0)
+      return;
+    m = qtr_edges - dp_q0;
+    for (int back = 0; back < 16 && m - back >= 0; back++)
+      if (dp_slot_half[int'((m - back) % DP_SLOTS)] == half_edges - dp_latency) begin
+        known = 1'b1;
+        for (int b = 0; b < 4; b++)
+          for (int k = 0; k < FARROW_TAPS; k++)
+            if (m - back - k < DP_FIRST_STEP || dp_x_flag[b][int'((m - back - k) % DP_SLOTS)])
+              flagged[b] = 1'b1;
+        break;
+      end
   endfunction
 
   function automatic int farrow_output(int b, longint slot, int mu, bit quadrature);

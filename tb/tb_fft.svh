@@ -81,6 +81,7 @@
   int drv_window = -1;
 
   function automatic void fft_reset();
+    pk_reset();
     out_count = 0;
     kept_count = 0;
     out_position = 0;
@@ -341,6 +342,7 @@
         end
       end
       win_moved[slot] = moved;
+      pk_check_start(win_count, moved, win_d[slot]);
       win_start_edge[slot] = at_edge;
       win_start_slot[slot] = ch_slot;
       win_measured[slot] = 1'b0;
@@ -362,6 +364,16 @@
     end
     if (window_seen) begin
       if (out_position % 2 == 0) begin
+        bit flagged [4];
+        bit flags_known;
+        int value_i [4];
+        int value_q [4];
+        dp_flags(flagged, flags_known);
+        for (int b = 0; b < 4; b++) begin
+          value_i[b] = int'(signed'(fft_i[b]));
+          value_q[b] = int'(signed'(fft_q[b]));
+        end
+        pk_sample(out_position == 0, win_count - 1, value_i, value_q, flagged, flags_known);
         for (int b = 0; b < 4; b++) begin
           kept_re[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_i[b]));
           kept_im[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_q[b]));

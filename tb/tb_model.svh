@@ -1,7 +1,7 @@
 // Expected behaviour of the pilot units, the combiner and the loops, from the arithmetic of the
-// specification. Phase steps are exact whenever every step lies within an eighth of a turn, where
-// the unwrapping against the CP reference cannot change them; otherwise the loop values are left
-// unchecked until a later exact update anchors them again.
+// specification. Each symbol unwraps its phase steps against the reference step that the peak
+// search model gave its window start; where a reference or a previous phase is unknown, the loop
+// values are left unchecked until a later exact update anchors them again.
 
   localparam int CORDIC_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
   localparam longint FREQ_LIMIT = 64'sd1 << 27;
@@ -54,6 +54,10 @@
   int pu_prev_count [4];
   int pu_prev_checksum [4];
   bit pu_queue [4][8];
+  longint pu_queue_ref [4][8];
+  bit pu_queue_ref_known [4][8];
+  longint pu_ref [4];
+  bit pu_ref_known [4];
   int pu_queue_head [4];
   int pu_queue_size [4];
   bit pu_overflow [4];
@@ -218,6 +222,8 @@
       pu_queue_size[b] = 0;
       pu_overflow[b] = 1'b0;
       pu_opened_empty[b] = 1'b0;
+      pu_ref[b] = 0;
+      pu_ref_known[b] = 1'b1;
       rep_valid[b] = 1'b0;
     end
     cmb_head = 0;
@@ -230,6 +236,8 @@
     changed = (reg_mode != shadow_mode) || (reg_pilot != shadow_pilot);
     shadow_mode = reg_mode;
     shadow_pilot = reg_pilot;
+    if (changed)
+      pk_mode_change();
     for (int b = 0; b < 4; b++) begin
       if (changed) begin
         pu_bank_valid[b][0] = 1'b0;
@@ -239,6 +247,8 @@
         pu_overflow[b] = 1'b1;
       end else begin
         pu_queue[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = moved;
+        pu_queue_ref[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref;
+        pu_queue_ref_known[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref_known;
         pu_queue_size[b] = pu_queue_size[b] + 1;
       end
     end
@@ -292,6 +302,8 @@
     if (!pu_open[b]) begin
       pu_open[b] = 1'b1;
       pu_opened_empty[b] = pu_queue_size[b] == 0;
+      pu_ref[b] = pu_opened_empty[b] ? 0 : pu_queue_ref[b][pu_queue_head[b]];
+      pu_ref_known[b] = pu_opened_empty[b] || pu_queue_ref_known[b][pu_queue_head[b]];
       pu_ord[b] = 0;
       pu_phase_sum[b] = 0;
       pu_slope_sum[b] = 0;
@@ -303,8 +315,19 @@
     cordic_vector(value_i, value_q, phase, magnitude);
     o = pu_ord[b];
     other = pu_cur[b] ^ 1;
+    // the turn of the step nearest to the reference: u = t + 65536 floor((ref - t + 32768) / 65536)
     step = sext(longint'(phase) - longint'(pu_bank[b][other][o]), 16);
-    if (!pu_bank_known[b][other][o] || step > 8192 || step < -8192)
+    begin
+      longint turns;
+      turns = pu_ref[b] - step + 32768;
+      turns = turns >= 0 ? turns / 65536 : -((-turns + 65535) / 65536);
+      step = step + 65536 * turns;
+      if (step > 131071)
+        step = 131071;
+      if (step < -131072)
+        step = -131072;
+    end
+    if (!pu_bank_known[b][other][o] || !pu_ref_known[b])
       pu_exact[b] = 1'b0;
     pu_phase_sum[b] = pu_phase_sum[b] + step;
     pu_slope_sum[b] = pu_slope_sum[b] + longint'(2 * index - k0) * step;

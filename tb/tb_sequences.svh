@@ -313,6 +313,7 @@
     if (((value >> 4) & 15) != model_last_used || ((value >> 2) & 1) != model_last_skipped)
       `FAIL($sformatf("%s: STATUS reads 0x%02h, expected LAST_USED %b and LAST_SKIPPED %0d", what, value & 255,
                       model_last_used[3:0], model_last_skipped))
+    check_peak(what);
     reg_read(ADDR_WINDOW_STAT, value);
     if (((value >> 16) & 16'hFFFF) != moves_seen)
       `FAIL($sformatf("%s: WINDOW_STAT counts %0d moves, the FFT port showed %0d", what, (value >> 16) & 16'hFFFF, moves_seen))

@@ -965,6 +965,7 @@
   task automatic finish_run();
     $display("datapath: %0d FFT samples of each branch checked bit-exact, %0d clk_half cycles from the slot to the FFT port",
              dp_checked, dp_latency);
+    $display("peak search: %0d frames and %0d window starts checked against the model", pk_frames_known, pk_moves_checked);
     $display("summary: %0d windows, %0d combinations (%0d updates, %0d skipped), %0d estimate pairs, %0d checked bit-exact, %0d edge-checked output changes",
              win_count, model_combinations, model_updates, model_skips, est_pairs, model_checked_words, edge_checked_changes);
     if (latency_count > 0)
