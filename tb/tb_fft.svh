@@ -389,6 +389,36 @@
     end
   endfunction
 
+  // Two pilots of a chosen window whose steps lie just inside half a turn from the reference step,
+  // one on either side, so that an error of 64 or more in the reference moves one of them by a
+  // whole turn. The pilot unit's model gives the previous phase of the same ordinal and the
+  // symbol's reference step.
+  int craft_win [2] = '{-1, -1};
+  int craft_pilots [2] = '{-1, -1};
+
+  function automatic void craft_pilot(int b, int w, int o);
+    int side;
+    longint target;
+    real angle;
+    side = -1;
+    if (w != craft_win[0] && w != craft_win[1])
+      return;
+    for (int k = 0; k < 2; k++)
+      if (o == craft_pilots[k])
+        side = k;
+    if (side < 0 || !pu_open[b] || !pu_ref_known[b] || !pu_bank_known[b][pu_cur[b] ^ 1][o])
+      return;
+    target = longint'(pu_bank[b][pu_cur[b] ^ 1][o]) + pu_ref[b] + (side == 0 ? 32768 - 40 : -32768 + 40);
+    angle = 2.0 * PI * real'(target & 16'hFFFF) / 65536.0;
+    drv_i[b] = $rtoi(900.0 * $cos(angle) + (900.0 * $cos(angle) >= 0.0 ? 0.5 : -0.5));
+    drv_q[b] = $rtoi(900.0 * $sin(angle) + (900.0 * $sin(angle) >= 0.0 ? 0.5 : -0.5));
+    crafted_pilots++;
+    if (b == 0 && side == 0)
+      $display("window %0d: pilots %0d and %0d placed near half a turn from the reference step %0d", w, craft_pilots[0],
+               craft_pilots[1], pu_ref[b]);
+  endfunction
+  longint crafted_pilots = 0;
+
   // Pilot pins for the next clk_half cycle
   function automatic void pilot_drive();
     bit emit;
@@ -420,6 +450,7 @@
             drv_index[b] = pilot_index[burst_pos];
             drv_i[b] = burst_i[burst_head][b][burst_pos];
             drv_q[b] = burst_q[burst_head][b][burst_pos];
+            craft_pilot(b, burst_win[burst_head], burst_pos);
           end
         end
         burst_pos = burst_pos + 1;

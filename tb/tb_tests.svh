@@ -99,6 +99,11 @@
     run_preset = 1'b1;
     // the window stays where it starts, so that no update is lost to a move
     run_ctrl = 7;
+    // The NCO starts 0.0027 carrier spacing low, so that window 3's reference step, from frame 1,
+    // is about 190, and window 3 carries two pilots whose steps lie just inside half a turn from it.
+    run_freq_error = -0.0027 * spacing_word();
+    craft_win = '{3, -1};
+    craft_pilots = '{21, 23};
 
     // the core side stays in reset while the first request is raised
     rst_fall_t = 0.0;
@@ -197,6 +202,8 @@
       `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, held))
     check_lock("regs, after the host writes", 1);
     check_counters("regs, end");
+    if (crafted_pilots != 8)
+      `FAIL($sformatf("bench: %0d pilots placed near half a turn from the reference step, 8 expected", crafted_pilots))
   endtask
 
   // A read whose value must be one that the register held while the access was in flight
@@ -917,7 +924,7 @@
     wait (!burst_active && burst_size == 0 && cmb_size == 0);
     wait_quiet();
     // the sampling loop stays at its preset value, since the inter-carrier interference of the
-    // 0.45 spacing would kick it until the frequency loop has caught up
+    // 0.45 spacing would kick it until the frequency loop has caught up.
     loops_any = 1'b0;
     reg_write(ADDR_CTRL, 32'h5);
     wait_windows_done(win_done + 2);
