@@ -49,6 +49,8 @@
   int pend_size = 0;
 
   int burst_i [BURSTS][4][256];
+  int burst_k [BURSTS][256];
+  int burst_n [BURSTS];
   int burst_q [BURSTS][4][256];
   longint burst_ready [BURSTS];
   int burst_win [BURSTS];
@@ -280,6 +282,11 @@
         burst_i[slot][b][p] = sat12(xr[b][p]);
         burst_q[slot][b][p] = sat12(xi[b][p]);
       end
+    for (int p = 0; p < pilot_count; p++)
+      burst_k[slot][p] = pilot_index[p];
+    burst_n[slot] = pilot_count;
+    if (id == count_win)
+      add_count_pilots(slot);
     burst_ready[slot] = half_edges + window_latency(id);
     burst_win[slot] = id;
     burst_first_mask[slot] = 0;
@@ -289,6 +296,72 @@
         burst_first_mask[slot] |= mod_first[m];
         burst_last_mask[slot] |= mod_last[m];
       end
+  endfunction
+
+  // 128 more pilots in one window, on carriers outside the pilot set whose indices add up to a
+  // multiple of 2^16, so that the symbol's count differs from the one before by 128 while its
+  // checksum does not
+  int count_win = -1;
+
+  function automatic void add_count_pilots(int slot);
+    int free_k [2048];
+    int pick [128];
+    int free_n;
+    longint need;
+    int merged_k [256];
+    int merged_i [4][256];
+    int merged_q [4][256];
+    int n;
+    int e;
+    free_n = 0;
+    for (int k = 1; k < pilot_last && free_n < 2048; k++)
+      if (!is_pilot[k]) begin
+        free_k[free_n] = k;
+        free_n++;
+      end
+    need = 65536;
+    for (int j = 0; j < 128; j++) begin
+      pick[j] = j;
+      need = need - free_k[j];
+    end
+    // move the picks up, the last one first, until the sum is exactly 2^16
+    for (int j = 127; j >= 0 && need > 0; j--) begin
+      int top;
+      top = j == 127 ? free_n - 1 : pick[j + 1] - 1;
+      while (pick[j] < top && free_k[pick[j] + 1] - free_k[pick[j]] <= need) begin
+        need = need - (free_k[pick[j] + 1] - free_k[pick[j]]);
+        pick[j]++;
+      end
+    end
+    if (need != 0)
+      `FAIL("bench: no 128 free carriers add up to 2^16")
+    n = 0;
+    e = 0;
+    for (int p = 0; p < burst_n[slot]; p++) begin
+      while (e < 128 && free_k[pick[e]] < burst_k[slot][p]) begin
+        merged_k[n] = free_k[pick[e]];
+        for (int b = 0; b < 4; b++) begin
+          merged_i[b][n] = 300;
+          merged_q[b][n] = -200;
+        end
+        n++;
+        e++;
+      end
+      merged_k[n] = burst_k[slot][p];
+      for (int b = 0; b < 4; b++) begin
+        merged_i[b][n] = burst_i[slot][b][p];
+        merged_q[b][n] = burst_q[slot][b][p];
+      end
+      n++;
+    end
+    for (int p = 0; p < n; p++) begin
+      burst_k[slot][p] = merged_k[p];
+      for (int b = 0; b < 4; b++) begin
+        burst_i[slot][b][p] = merged_i[b][p];
+        burst_q[slot][b][p] = merged_q[b][p];
+      end
+    end
+    burst_n[slot] = n;
   endfunction
 
   // Samples from the FFT port of every branch, a moment after a clk_half edge
@@ -443,18 +516,18 @@
         for (int b = 0; b < 4; b++) begin
           bit drop;
           drop = (burst_pos == 0 && burst_first_mask[burst_head][b]) ||
-                 (burst_pos == pilot_count - 1 && burst_last_mask[burst_head][b]);
+                 (burst_pos == burst_n[burst_head] - 1 && burst_last_mask[burst_head][b]);
           drv_window = burst_win[burst_head];
           if (!drop) begin
             drv_valid[b] = 1'b1;
-            drv_index[b] = pilot_index[burst_pos];
+            drv_index[b] = burst_k[burst_head][burst_pos];
             drv_i[b] = burst_i[burst_head][b][burst_pos];
             drv_q[b] = burst_q[burst_head][b][burst_pos];
             craft_pilot(b, burst_win[burst_head], burst_pos);
           end
         end
         burst_pos = burst_pos + 1;
-        if (burst_pos == pilot_count) begin
+        if (burst_pos == burst_n[burst_head]) begin
           burst_active = 1'b0;
           burst_head = (burst_head + 1) % BURSTS;
           burst_size = burst_size - 1;

@@ -107,11 +107,6 @@
     end
   endtask
 
-  task automatic set_loop_gains(real ki_f, real kp_f, real ki_r, real kp_r);
-    reg_write(ADDR_FREQ_GAIN, freq_gain_value(ki_f, kp_f));
-    reg_write(ADDR_RATE_GAIN, rate_gain_value(ki_r, kp_r));
-  endtask
-
   task automatic hold_loops();
     reg_write(ADDR_FREQ_GAIN, 0);
     reg_write(ADDR_RATE_GAIN, 0);
@@ -185,14 +180,6 @@
       if (!busy && next_ready - half_edges > 600 && core_edge - last_burst_end_edge > 200)
         break;
     end
-  endtask
-
-  task automatic wait_mid_window();
-    int start;
-    start = win_count;
-    wait_starts(start + 1);
-    #(7.0 * real'(ch_n) * period_ns);
-    wait_quiet();
   endtask
 
   // Carrier spacing in units of the frequency word

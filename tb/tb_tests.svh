@@ -5,7 +5,8 @@
   // cycle. A sweep starts here and steps one cycle at a time towards the other outcome until it
   // appears, so that one trial executes in the update's own cycle and the one next to it shows
   // the other outcome, wherever the block's latencies put the update.
-  int collision_start = -9;
+  int collision_start = -8;
+  bit craft_overwritten = 1'b0;
 
   task automatic setup_run(int mode, int guard, int pilots, real freq_hz, real ppm);
     int n;
@@ -204,6 +205,8 @@
     check_counters("regs, end");
     if (crafted_pilots != 8)
       `FAIL($sformatf("bench: %0d pilots placed near half a turn from the reference step, 8 expected", crafted_pilots))
+    if (craft_overwritten)
+      `FAIL("bench: a host write kept its value over the update of window 3, so its placed pilots went unseen")
   endtask
 
   // A read whose value must be one that the register held while the access was in flight
@@ -317,6 +320,8 @@
     end
     if (longint'(value) == host_value) begin
       result = 1;
+      if (cmb_window[trial_slot] == craft_win[0])
+        craft_overwritten = 1'b1;
       if (rate) begin
         loop_r = host_value;
         loop_ri = host_value;
@@ -384,12 +389,16 @@
   // symbol. The channel's delay jumps in window 2, whose frame follows the first placement and
   // decides nothing, so frames 3 and 4 both see the jump and the window moves once, at window 6.
   // Its own report, which the FFT returns 1.1 symbols later, is the one whose update is skipped.
+  // Window 4 carries 128 pilots more than the others with the same checksum, so that only the
+  // count flags its report and the next one.
   task automatic test_window();
     real samples;
     int move_window;
     int jump_d;
     int value;
+    int skips_before;
     samples = -24.0;
+    count_win = 4;
     setup_run(0, 0, 45, -1500.0, -25.0);
     run_preset = 1'b1;
     run_backoff = 8;
@@ -401,6 +410,7 @@
     // the loops are held, since the pilots of the window with the jump give steps of no meaning
     wait_starts(3);
     hold_loops();
+    skips_before = unused_skips;
     #(0.5 * symbol_ns());
     ch_toff = ch_toff + samples;
     wait ((moves_seen != 0 && last_move_win >= 5) || win_count >= 9);
@@ -421,6 +431,8 @@
     if (last_combined_window != move_window || !last_combined_skip)
       `FAIL($sformatf("bench expected the moved window %0d to give the skipped combination", move_window))
     check_window_position("window, after the move", move_window, win_done - 1);
+    if (unused_skips - skips_before < 2)
+      `FAIL("bench: the reports of windows 4 and 5 were not both flagged for their pilot counts")
     reg_read(ADDR_WINDOW_STAT, value);
     if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
       `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
