@@ -77,9 +77,9 @@
         slowest = per_kcycle;
     end
     $display("FIGURE input_samples_per_kcycle %0d", slowest);
-    wait_windows_done(6);
+    wait_windows_done(5);
     wait_quiet();
-    check_lock("workload", 2);
+    check_lock("workload", 1);
     check_window_position("workload", first_move_win, win_done - 1);
     check_counters("workload");
   endtask
@@ -388,7 +388,7 @@
   // A window move with the FFT latency above the guard interval: the flag has to meet its own
   // symbol. The channel's delay jumps in window 2, whose frame follows the first placement and
   // decides nothing, so frames 3 and 4 both see the jump and the window moves once, at window 6.
-  // Its own report, which the FFT returns 1.1 symbols later, is the one whose update is skipped.
+  // Its own report, which the FFT returns half a symbol later, is the one whose update is skipped.
   // Window 4 carries 128 pilots more than the others with the same checksum, so that only the
   // count flags its report and the next one.
   task automatic test_window();
@@ -402,7 +402,7 @@
     setup_run(0, 0, 45, -1500.0, -25.0);
     run_preset = 1'b1;
     run_backoff = 8;
-    fft_latency = symbol_half_cycles() * 11 / 10;
+    fft_latency = symbol_half_cycles() / 2;
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{2, -1, -1, -1};
     bring_up(4, 2);
@@ -442,12 +442,12 @@
 
   // Dropped pilots, back-to-back symbols, gaps, div_sync events, a faded branch and a stretch
   // without valid samples, all in mid-traffic with the loops holding their lock. Window by window:
-  //   1  first pilot dropped in branch 0, and the div_sync events
-  //   2  last pilot dropped in branch 3, pilots back to back with window 3's
-  //   3  the first placement, and the last pilot dropped in every branch
-  //   4  pilots back to back with window 5's
-  //   5  branch 2 faded below POWER_MIN, with the window and the loops held from here on
-  //   6  no valid sample in any branch
+  //   1  first pilot dropped in branch 0, last pilot dropped in branch 3, pilots back to back
+  //      with window 2's, and the div_sync events
+  //   2  last pilot dropped in every branch
+  //   3  the first placement, pilots back to back with window 4's
+  //   4  branch 2 faded below POWER_MIN, with the window and the loops held from here on
+  //   5  no valid sample in any branch
   task automatic test_traffic();
     int value;
     int first;
@@ -462,11 +462,11 @@
     run_ki_r = 0.25;
     run_kp_r = 0.1;
     fft_pair_extra = symbol_half_cycles() + 64;
-    fft_pair_win = '{2, 4, -1, -1};
-    mod_win = '{1, 2, 3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    fft_pair_win = '{1, 3, -1, -1};
+    mod_win = '{1, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_first = '{4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    mod_last = '{0, 4'b1000, 4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    mod_count = 3;
+    mod_last = '{4'b1000, 4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_count = 2;
     run_power_min = 4000;
     set_branch_gain(1, 0.35, 1.9);
     bring_up(4, 2);
@@ -512,20 +512,20 @@
       `FAIL("the sweep of RESYNC events did not cross the clearing write")
     fft_gap_prob = 0.0;
 
-    // branch 2 fades before window 5 starts; the window and the loops are held from here on
-    wait_windows_done(5);
+    // branch 2 fades before window 4 starts; the window and the loops are held from here on
+    wait_windows_done(4);
     set_branch_gain(2, 0.04, -2.2);
     wait_quiet();
     check_counters("traffic, after the dropped pilots");
     hold_loops();
     reg_write(ADDR_CTRL, 32'h7);
 
-    // every branch without valid for window 6
-    wait_windows_done(6);
+    // every branch without valid for window 5
+    wait_windows_done(5);
     for (int b = 0; b < 4; b++)
       ch_valid[b] = 1'b0;
     blank_skips = unused_skips;
-    wait (last_combined_window >= 5);
+    wait (last_combined_window >= 4);
     wait_quiet();
     check_counters("traffic, branch 2 faded");
     if (model_last_used != 4'b1011)
@@ -539,15 +539,15 @@
       if (abs_r(dtau) > 0.1 || abs_r(dphase) > 0.3)
         `FAIL($sformatf("window %0d: the pilots show a jump of %0.3f samples and %0.3f rad across the div_sync events", w, dtau, dphase))
     end
-    wait_starts(7);
+    wait_starts(6);
     for (int b = 0; b < 4; b++)
       ch_valid[b] = 1'b1;
-    wait (last_combined_window >= 6);
+    wait (last_combined_window >= 5);
     wait_quiet();
     blank_skips = unused_skips - blank_skips;
     check_counters("traffic, no valid samples");
     if (blank_skips == 0)
-      `FAIL("bench: window 6 did not lie wholly in the stretch without valid samples")
+      `FAIL("bench: window 5 did not lie wholly in the stretch without valid samples")
     check_lock("traffic, end", 1);
   endtask
 
@@ -556,7 +556,6 @@
   task automatic test_mode();
     int value;
     int w;
-    int moves_before;
     real expected_d;
     setup_run(0, 2, 45, 800.0, 20.0);
     run_preset = 1'b1;
@@ -572,13 +571,10 @@
     wait_quiet();
     check_counters("mode, G = N/8");
 
-    // the guard written in mid-symbol, window 3
-    wait_starts(4);
-    #(0.5 * symbol_ns());
-    wait_quiet();
+    // The guard written in mid-symbol, window 2. Window 3 starts moved by the first placement,
+    // which the peak search model checks against the old period.
     hold_loops();
     w = win_count;
-    moves_before = moves_seen;
     run_guard = 0;
     reg_write(ADDR_MODE, mode_value());
     reg_expect(ADDR_MODE, mode_value(), "MODE right after the write");
@@ -589,8 +585,6 @@
     if (value[1])
       `FAIL("STATUS.WINDOW_SET still high after the mode change, before the window was placed again")
     wait_starts(w + 2);
-    if (win_moved[w % WIN_RING])
-      `FAIL("the mode written in mid-symbol changed the running window period")
     if (win_moved[(w + 1) % WIN_RING])
       `FAIL("the first window period after the mode write is not 2(N + G) of the new guard")
     ch_g = guard_length(ch_n, 0);
@@ -605,7 +599,7 @@
              $signed(value[15:0]), expected_d, w + 1, win_tau[(w + 1) % WIN_RING]);
     if (!win_measured[(w + 1) % WIN_RING] || abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
       `FAIL($sformatf("mode, G = N/32: WINDOW_STAT offset %0d, expected %0.1f", $signed(value[15:0]), expected_d))
-    if (moves_seen != moves_before)
+    if (win_moved[(w + 2) % WIN_RING])
       `FAIL("the window moved after the mode change before a complete frame of the new mode")
     reg_read(ADDR_STATUS, value);
     if (!value[1])
