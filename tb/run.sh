@@ -39,7 +39,7 @@ case "${TB_START:-}" in
 esac
 
 # shellcheck disable=SC2086
-verilator --binary --timing -j 3 -O3 $xinit \
+verilator --binary --timing -j 3 $xinit --output-split-cfuncs 1000 --output-groups 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -Itb --top-module anabatic_sync_tb -Mdir "$obj" \
   tb/anabatic_sync_tb.sv $rtl \

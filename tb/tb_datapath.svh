@@ -35,6 +35,12 @@
   int dp_head = 0;
   int dp_size = 0;
   longint dp_checked = 0;
+  int dp_coeff [4][FARROW_TAPS];
+
+  initial
+    for (int order = 0; order < 4; order++)
+      for (int k = 0; k < FARROW_TAPS; k++)
+        dp_coeff[order][k] = farrow_c(FARROW_TAPS, order, k);
   int dp_errors = 0;
   longint dp_latency = -1;
 
@@ -167,7 +173,7 @@
         x = 0;
         if (s >= DP_FIRST_STEP)
           x = quadrature ? dp_x_q[b][int'(s % DP_SLOTS)] : dp_x_i[b][int'(s % DP_SLOTS)];
-        acc = acc + longint'(farrow_c(FARROW_TAPS, order, k)) * longint'(x);
+        acc = acc + longint'(dp_coeff[order][k]) * longint'(x);
       end
       v[order] = sat_bits((acc + 2048) >>> 12, 14);
     end
