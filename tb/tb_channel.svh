@@ -30,6 +30,7 @@
   real ch_gain_re [4];
   real ch_gain_im [4];
   bit ch_valid [4];
+  bit ch_square = 1'b0;
   real ch_amp = 1.0;
 
   // generated signal
@@ -309,6 +310,10 @@
     channel_next();
     // the front ends start six quarter cycles after the first aligned edge
     for (int b = 0; b < 4; b++) begin
+      if (ch_square) begin
+        ch_out_i[b] = ch_slot[0] ? 2047 : -2048;
+        ch_out_q[b] = ch_slot[0] ? -2048 : 2047;
+      end
       fe_valid[b] = ch_valid[b] && first_aligned_seen && core_edge >= first_aligned_edge + 24;
       fe_i[b] = 12'(ch_out_i[b]);
       fe_q[b] = 12'(ch_out_q[b]);

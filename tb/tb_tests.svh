@@ -757,6 +757,14 @@
     run_expects_updates = 1'b0;
     setup_run(0, 0, 45, 0.0, 0.0);
     bring_up(4, 2);
+
+    // a full-scale square wave at the front ends, which the mu^2 sub-filter saturates, under the
+    // resampler model; then NCO_FREQ at its limit, whose ctl_freq saturates
+    ch_square = 1'b1;
+    core_cycles(800);
+    ch_square = 1'b0;
+    reg_write(ADDR_NCO_FREQ, 32'h7FFF_FFFF);
+    reg_expect(ADDR_NCO_FREQ, 32'h0800_0000, "NCO_FREQ at its limit");
     reg_write(ADDR_WINDOW, 32'h77);
 
     // rst_n alone in each core cycle of a write and of a read
@@ -875,6 +883,8 @@
     real expected_d;
     real angle;
     setup_run(2, 3, 177, 0.3 * 64.0e6 / 7.0 / 8192.0, -20.0);
+    // FFT_MODE 3 is taken as 8K
+    run_fft_mode = 3;
     run_preset = 1'b1;
     run_freq_error = -0.05 * spacing_word();
     fft_pair_extra = symbol_half_cycles() + 64;
