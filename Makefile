@@ -100,17 +100,20 @@ SLOW_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach cell,$(
 $(eval $(call level_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS),$(SLOW_LIBS)))
 $(eval $(call level_rules,$(TOP),$(ABSTRACT_FILES),$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(SLOW_LIBS) $(abspath $(ABSTRACT)/$(PARTITION)_slow.lib),$(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v))
 
-# Partition abstract from the placed partition: each corner, the typical one for sign-off too, in a
-# session of its own, from constraints without the driving cells, which would be counted into
-# every arc
+# Partition abstract from the routed partition, with its extracted wires: each corner, the typical
+# one for sign-off too, in a session of its own, from constraints without the driving cells, which
+# would be counted into every arc. The top's GDS takes in the partition's.
 .PHONY: abstract-$(PARTITION)
-abstract-$(PARTITION): $(ABSTRACT_FILES)
-$(ABSTRACT_FILES) &: $(call RESULTS,$(PARTITION))/3_place.odb
+abstract-$(PARTITION): $(ABSTRACT_FILES) $(ABSTRACT)/$(PARTITION).gds
+$(ABSTRACT_FILES) &: $(call RESULTS,$(PARTITION))/6_final.odb
 	mkdir -p $(ABSTRACT)
-	grep -v set_driving_cell $(call RESULTS,$(PARTITION))/3_place.sdc > $(ABSTRACT)/$(PARTITION).abstract.sdc
-	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/slow.log,ODB=$< CORNER=slow LIBS="$(SLOW_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
-	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/typ.log,ODB=$< CORNER=typ LIBS="$(TYP_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
-	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/fast.log,ODB=$< CORNER=fast LIBS="$(FAST_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)) LEF=1)
+	grep -v set_driving_cell $(call RESULTS,$(PARTITION))/6_final.sdc > $(ABSTRACT)/$(PARTITION).abstract.sdc
+	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/slow.log,ODB=$< SPEF=$(abspath $(call RESULTS,$(PARTITION))/6_final.spef) CORNER=slow LIBS="$(SLOW_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
+	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/typ.log,ODB=$< SPEF=$(abspath $(call RESULTS,$(PARTITION))/6_final.spef) CORNER=typ LIBS="$(TYP_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)))
+	$(call pnr_script,flow/abstract.tcl,$(ABSTRACT)/fast.log,ODB=$< SPEF=$(abspath $(call RESULTS,$(PARTITION))/6_final.spef) CORNER=fast LIBS="$(FAST_LIBS)" SDC=$(abspath $(ABSTRACT)/$(PARTITION).abstract.sdc) OUT=$(abspath $(ABSTRACT)) LEF=1)
+$(ABSTRACT)/$(PARTITION).gds: $(call RESULTS,$(PARTITION))/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 TYP_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
 FAST_LIBS := $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_KIT_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
@@ -151,7 +154,7 @@ define stage_rules
 cts-$(1): $(call RESULTS,$(1))/4_cts.odb
 grt-$(1): $(call RESULTS,$(1))/5_1_grt.odb
 route-$(1): $(call RESULTS,$(1))/5_2_route.odb
-final-$(1): $(foreach view,def gds v spef sdc,$(call FINAL,$(1))/$(1).$(view))
+final-$(1): $(foreach view,def gds v spef sdc png,$(call FINAL,$(1))/$(1).$(view))
 
 # Clock tree and the repair behind it
 $(FLOW_BUILD)/$(1)/stamps/cts: $(FLOW_BUILD)/$(1)/stamps/place FORCE
@@ -188,10 +191,12 @@ $(call FINAL,$(1))/$(1).spef $(call FINAL,$(1))/$(1).sdc &: $(call RESULTS,$(1))
 $(call FINAL,$(1))/$(1).gds: $(call RESULTS,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
+$(call FINAL,$(1))/$(1).png: $(call FINAL,$(1))/$(1).def
+	$(call picture,flow/picture.tcl,$(call FINAL,$(1))/picture.log,DEF=$$< PNG=$$@ LEFS="$(3)")
 endef
 
-$(eval $(call stage_rules,$(PARTITION)))
-$(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds))
+$(eval $(call stage_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS)))
+$(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)))
 
 # Clock trees of the final layouts at both corners, the partition alone and the top flat with its
 # partitions: insertion of the synchronous clocks at most 5.1 ns, 2.6 ns of it inside a
@@ -209,16 +214,16 @@ CORNER_LIBS = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
 # $(call clock_check,design,corner,netlists,spefs,insertion,report)
 define clock_check
-$(call pnr_script,scripts/clock_tree.tcl,$(basename $(6)).log,DESIGN=$(1) CORNER=$(2) LIBS="$(call CORNER_LIBS,$(2))" NETLISTS="$(abspath $(3))" SDC=$(abspath constraints/$(1).func.sdc) SPEFS="$(4)" CLOCKS="$(CLOCK_CLOCKS)" MAX_INSERTION_NS=$(5) MAX_SKEW_NS=$(CLOCK_SKEW_NS) REPORT=$(6))
+$(call pnr_script,scripts/clock_tree.tcl,$(basename $(6)).log,DESIGN=$(1) CORNER=$(2) LIBS="$(call CORNER_LIBS,$(2))" NETLISTS="$(abspath $(3))" SDC=$(abspath constraints/$(1).func.sdc) SPEFS="$(4)" CLOCKS="$(CLOCK_CLOCKS)" ROOT_REGISTERS="u_clock_divider.*" MAX_INSERTION_NS=$(5) MAX_SKEW_NS=$(CLOCK_SKEW_NS) REPORT=$(6))
 endef
 
 .PHONY: check-clocks check-clocks-case check-utilization check-utilization-case
 check-clocks: $(foreach view,v spef,$(PARTITION_FINAL).$(view) $(TOP_FINAL).$(view))
 	mkdir -p $(FLOW_BUILD)/$(PARTITION)/reports $(FLOW_BUILD)/$(TOP)/reports
-	$(foreach corner,slow fast,$(call clock_check,$(PARTITION),$(corner),$(PARTITION_FINAL).v,$(call PARTITION_SPEFS,$(PARTITION_FINAL).spef),$(PARTITION_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(PARTITION)/reports/clock_tree_$(corner).txt))
-	)
-	$(foreach corner,slow fast,$(call clock_check,$(TOP),$(corner),$(TOP_FINAL).v $(PARTITION_FINAL).v,$(TOP_SPEFS),$(BLOCK_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(TOP)/reports/clock_tree_$(corner).txt))
-	)
+	$(call clock_check,$(PARTITION),slow,$(PARTITION_FINAL).v,$(call PARTITION_SPEFS,$(PARTITION_FINAL).spef),$(PARTITION_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(PARTITION)/reports/clock_tree_slow.txt))
+	$(call clock_check,$(PARTITION),fast,$(PARTITION_FINAL).v,$(call PARTITION_SPEFS,$(PARTITION_FINAL).spef),$(PARTITION_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(PARTITION)/reports/clock_tree_fast.txt))
+	$(call clock_check,$(TOP),slow,$(TOP_FINAL).v $(PARTITION_FINAL).v,$(TOP_SPEFS),$(BLOCK_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(TOP)/reports/clock_tree_slow.txt))
+	$(call clock_check,$(TOP),fast,$(TOP_FINAL).v $(PARTITION_FINAL).v,$(TOP_SPEFS),$(BLOCK_INSERTION_NS),$(abspath $(FLOW_BUILD)/$(TOP)/reports/clock_tree_fast.txt))
 
 # The check must fail on a partition whose clk_half leaf net has a detour
 check-clocks-case: $(PARTITION_FINAL).v $(PARTITION_FINAL).spef

@@ -18,13 +18,16 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # Floorplan
-# The outline is 6042 sites by 125 rows (2900.16 x 472.50 um), with the core filling it. The width
+# The outline is 6042 sites by 125 rows (2900.16 x 472.50 um). The width
 # holds the SRAM row (2,770 um of SRAMs, three 20 um channels and the west margin) and a short
 # column of logic beside the pilot SRAM. The height comes from the first synthesis: 27,455 cells and
 # 3,233 flip-flops take 460,500 um2 once scanned and placed, which with the SRAMs' 530,027 um2 is
 # 72% of the outline, so that the top comes to 66% overall.
+# The core stops a row short of the north and south edges (123 rows): the rails on the core's
+# edges and the straps' vias on them would otherwise stand out of the outline, and the abstract's
+# blockage with them, over the pins on those edges, which the top could then not reach.
 export DIE_AREA = 0 0 2900.16 472.50
-export CORE_AREA = 0 0 2900.16 472.50
+export CORE_AREA = 0 3.78 2900.16 468.72
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
