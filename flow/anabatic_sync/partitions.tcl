@@ -33,3 +33,8 @@ foreach entry [lsort -integer -index 0 $partitions] {
     $blockage setSoft
     set top $y
 }
+
+# The input column is kept for the front-end input buffers, which legalization puts beside their
+# pins, and global placement stays out of it too
+set column_box [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {[$core xMin] + $column}] [$core yMax]]
+$column_box setSoft

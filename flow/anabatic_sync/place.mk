@@ -7,5 +7,6 @@ export SCAN_FIRST_PORT = 32
 export SCAN_SYNC_FIRST = *_sync.stage1*
 
 # Global placement
-# The top's logic fills the strip to about 70%, since the channels keep global placement out
-export PLACE_DENSITY = 0.75
+# The channels and the input column keep global placement out, so the top's logic has the strip
+# alone. At a density of 0.75 it overflowed into the input column, up to 3 mm from its loads.
+export PLACE_DENSITY = 0.85
