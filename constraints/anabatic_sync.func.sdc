@@ -34,13 +34,28 @@ set_false_path -hold -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clo
 
 # Asynchronous resets
 # rst_n and rst_cfg_n assert asynchronously and are released through the reset synchronizers,
-# so they get a bound to those synchronizers and no hold check.
+# so they get a bound to those synchronizers and no hold check. The layout flow times their
+# release instead (below).
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+}
 
 # Scan enable
+# The layout flow leaves scan_en free only so that hold repair covers the shift paths. Its setup
+# means nothing there: it reaches the divider at the clock root and the clk_cfg registers, whose
+# clocks the budget on clk_core does not describe.
 if {[info exists ::env(SCAN_EN_FREE)]} {
     budget_in clk_core 3.0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Reset release in shift mode
+# The tester releases the resets on its clock, at the registers' mean arrival. The layout flow
+# times their removal at the synchronizers so, and repairs it with the shift paths.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports rst_n]
+    set_input_delay {*}[at_mean_arrival clk_cfg] -min 0.0 [get_ports rst_cfg_n]
 }
 
 # Scan ports

@@ -17,6 +17,18 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 
 source [file join [file dirname [info script]] common.sdc]
 
+# Crossings
+# The three clocks come from the top's root through trunks of their own, about 2.4 ns at slow, so
+# the 5% derates there part a crossing's launch and capture by up to 0.25 ns more than these clock
+# pins show, and the trunks arrive up to 0.1 ns apart. Hold between the clocks keeps that in hand.
+foreach launch {clk_core clk_half clk_qtr} {
+    foreach capture {clk_core clk_half clk_qtr} {
+        if {$launch ne $capture} {
+            set_clock_uncertainty -hold 0.45 -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}
+
 # Scan enable
 if {[info exists ::env(SCAN_EN_FREE)]} {
     budget_in clk_core 3.0 [get_ports scan_en]
