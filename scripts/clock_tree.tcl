@@ -36,19 +36,19 @@ proc verdict {ok} {
     expr {$ok ? "pass" : "FAIL"}
 }
 
-# Arrival of every register and macro clock pin, by clock
+# Arrival of every register and macro clock pin, by clock. The divider's flip-flops, which make
+# the divided clocks, stand at the root by design and are no sinks of the tree (ROOT_REGISTERS).
 set arrival {}
-set clock_of {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
     foreach {edge offset} [list rise 0.0 fall [expr {$period / 2}]] {
         foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+            set cell [get_property $pin instance]
+            if {[string match $::env(ROOT_REGISTERS) [get_full_name $cell]]} continue
             set early [get_property $pin arrival_min_$edge]
             set late [get_property $pin arrival_max_$edge]
-            set instance [get_full_name [get_property $pin instance]]
-            dict set arrival $name $instance [expr {($early + $late) / 2 - $offset}]
-            dict set clock_of $instance $name
+            dict set arrival $name [get_full_name $cell] [expr {($early + $late) / 2 - $offset}]
         }
     }
 }
@@ -65,6 +65,22 @@ foreach name [lsort [dict keys $arrival]] {
     note $report [format "%-10s %8d %8.3f %8.3f %8.3f %8.3f  %s" $name [llength $values] $low $mean $high $skew [verdict $ok]]
 }
 note $report "limits: insertion $max_insertion ns on $synchronous, skew $max_skew ns in each clock"
+
+# Mean arrival by level: the top's own registers and each partition's
+set groups {}
+dict for {name registers} $arrival {
+    dict for {instance time} $registers {
+        set group [expr {[string first / $instance] > 0 ? [lindex [split $instance /] 0] : "top"}]
+        dict lappend groups $name,$group $time
+    }
+}
+note $report ""
+note $report [format "%-10s %-12s %8s %8s" clock level registers mean_ns]
+foreach key [lsort [dict keys $groups]] {
+    lassign [split $key ,] name group
+    set times [dict get $groups $key]
+    note $report [format "%-10s %-12s %8d %8.3f" $name $group [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
 
 # Crossing groups: worst setup and hold, and the largest arrival gap between launch and capture
 # register over every start point that reaches a capturing register

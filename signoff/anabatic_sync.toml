@@ -5,7 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/anabatic_sync/synth/anabatic_sync.v"
-def = "build/flow/anabatic_sync/anabatic_sync.placed.def"
+def = "build/flow/anabatic_sync/final/anabatic_sync.def"
+gds = "build/flow/anabatic_sync/final/anabatic_sync.gds"
 
 [[mode]]
 name = "func"
@@ -24,6 +25,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "sync_branch"
 lef = "build/flow/sync_branch/abstract/sync_branch.lef"
+gds = "build/flow/sync_branch/abstract/sync_branch.gds"
 lib = { slow = "build/flow/sync_branch/abstract/sync_branch_slow.lib", typical = "build/flow/sync_branch/abstract/sync_branch_typ.lib", fast = "build/flow/sync_branch/abstract/sync_branch_fast.lib" }
 
 [[crossing]]
