@@ -2,6 +2,7 @@
 # Build the top-level testbench in Verilator and run every entry; tb/run.sh [ENTRY...]
 # TB_START=ones or TB_START=random starts every register and memory from all ones or at random,
 # as the gate-level runs do; the default is Verilator's zeros.
+# TB_BUILD sets the build folder, build/tb by default.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
