@@ -1,0 +1,16 @@
+name,figure,value
+sync_branch,bench_cycles,148721
+sync_branch,bench_input_samples_per_kcycle,1000
+sync_branch,bench_loop_latency_core_cycles,29
+sync_branch,cell_area_um2,501872
+sync_branch,core_area_um2,1.3484e+06
+sync_branch,die_area_um2,1.37033e+06
+sync_branch,excepted_endpoints,16
+sync_branch,exceptions,6
+sync_branch,hold_slack_ns,0.065196
+sync_branch,period_ns,7.8125
+sync_branch,power_mw,14.2531
+sync_branch,setup_slack_ns,0.656526
+sync_branch,synth_cells,28255
+sync_branch,timed_endpoints,17762
+sync_branch,wire_length_um,1.37045e+06
