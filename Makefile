@@ -298,7 +298,7 @@ CHECK_THREADS := 3
 
 # Netlists of the last stage that CI builds. They are written afresh each time and never remake
 # the layout, so these checks fail where the flow has not run.
-CHECK_STAGE := 3_place
+CHECK_STAGE := 6_final
 CHECK_NETLIST = $(CHECKS_BUILD)/$(1)/$(1).$(CHECK_STAGE).v
 CHAIN_REPORT = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.txt
 

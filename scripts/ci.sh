@@ -30,9 +30,9 @@ for script in tests/unit/*/run.sh; do
     step "unit_$unit" sh "$script"
 done
 
-# Sign-off: lock, design description and bench at both levels
+# Sign-off: lock, design description, bench and mutants at both levels
 for level in anabatic_sync sync_branch; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
         --out "build/signoff/ci_$level"
 done
 
@@ -40,6 +40,17 @@ done
 step flow make place
 step floorplan make check-floorplan
 step floorplan_case make check-floorplan-case
+
+# Clock trees, routing and final views of both levels, then the layout's own sign-off checks:
+# an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected
+# supply, an unrouted net, a router violation or a negative slack fails unless signoff/pending
+# lists it
+step route make final-sync_branch final-anabatic_sync
+for level in sync_branch anabatic_sync; do
+    step "layout_$level" signoff run "signoff/$level.toml" \
+        --only macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
+        --out "build/signoff/ci_layout_$level"
+done
 
 # Constraints and taps of each placed level
 step early_sync_branch signoff run signoff/sync_branch.toml \
