@@ -462,10 +462,11 @@
     end
   endfunction
 
-  // Two pilots of a chosen window whose steps lie just inside half a turn from the reference step,
-  // one on either side, so that an error of 64 or more in the reference moves one of them by a
-  // whole turn. The pilot unit's model gives the previous phase of the same ordinal and the
-  // symbol's reference step.
+  // Two pilots of a chosen window whose steps lie 2 to 4 inside half a turn from the reference
+  // step, one on either side, so that an error of 4 or more in the reference moves one of them by
+  // a whole turn. The pilot unit's model gives the previous phase of the same ordinal and the
+  // symbol's reference step, and the CORDIC model picks the value among the neighbours of the
+  // target point.
   int craft_win [2] = '{-1, -1};
   int craft_pilots [2] = '{-1, -1};
 
@@ -481,10 +482,31 @@
         side = k;
     if (side < 0 || !pu_open[b] || !pu_ref_known[b] || !pu_bank_known[b][pu_cur[b] ^ 1][o])
       return;
-    target = longint'(pu_bank[b][pu_cur[b] ^ 1][o]) + pu_ref[b] + (side == 0 ? 32768 - 40 : -32768 + 40);
+    target = longint'(pu_bank[b][pu_cur[b] ^ 1][o]) + pu_ref[b] + (side == 0 ? 32768 - 3 : -32768 + 3);
     angle = 2.0 * PI * real'(target & 16'hFFFF) / 65536.0;
-    drv_i[b] = $rtoi(900.0 * $cos(angle) + (900.0 * $cos(angle) >= 0.0 ? 0.5 : -0.5));
-    drv_q[b] = $rtoi(900.0 * $sin(angle) + (900.0 * $sin(angle) >= 0.0 ? 0.5 : -0.5));
+    begin
+      int base_i;
+      int base_q;
+      bit found;
+      base_i = $rtoi(900.0 * $cos(angle) + (900.0 * $cos(angle) >= 0.0 ? 0.5 : -0.5));
+      base_q = $rtoi(900.0 * $sin(angle) + (900.0 * $sin(angle) >= 0.0 ? 0.5 : -0.5));
+      found = 1'b0;
+      for (int di = -6; di <= 6 && !found; di++)
+        for (int dq = -6; dq <= 6 && !found; dq++) begin
+          int phase;
+          int magnitude;
+          longint miss;
+          cordic_vector(base_i + di, base_q + dq, phase, magnitude);
+          miss = sext(longint'(phase) - target, 16);
+          if (miss >= -1 && miss <= 1) begin
+            drv_i[b] = base_i + di;
+            drv_q[b] = base_q + dq;
+            found = 1'b1;
+          end
+        end
+      if (!found)
+        `FAIL("bench: no pilot value within 1 of the target phase")
+    end
     crafted_pilots++;
     if (b == 0 && side == 0)
       $display("window %0d: pilots %0d and %0d placed near half a turn from the reference step %0d", w, craft_pilots[0],

@@ -289,6 +289,9 @@
     reg_read(ADDR_CP_ANGLE, angle);
     reg_read(ADDR_STATUS, status);
     recent = recent || core_edge - pk_frame_end_edge < 300;
+    if (est_trace)
+      $display("%s: WINDOW_STAT offset %0d, CP_ANGLE %0d, WINDOW_SET %0d; model %0d, %0d, %0d", what, $signed(stat[15:0]),
+               $signed(angle[15:0]), status[1], pk_offset, pk_angle, pk_placed);
     if (!(stat[15:0] == 16'(pk_offset) && angle == (pk_angle & 16'hFFFF) && status[1] == pk_placed) &&
         !(recent && stat[15:0] == 16'(pk_offset_before) && angle == (pk_angle_before & 16'hFFFF) &&
           status[1] == pk_placed_before))

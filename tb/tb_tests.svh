@@ -457,6 +457,8 @@
     int blank_skips;
     setup_run(0, 0, 89, -700.0, -35.0);
     run_preset = 1'b1;
+    // the correlator quantizes from bit 5 on, two bits lower than the reset value
+    run_cp_shift = 2;
     run_ki_f = 0.25;
     run_kp_f = 0.1;
     run_ki_r = 0.25;
