@@ -20,8 +20,10 @@ module anabatic_sync_tb;
   // DUT ports
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_n = 1'b0;
-  logic rst_cfg_n = 1'b0;
+  // Both resets start high and fall before the first clock edge, so that every asynchronous
+  // clear sees an edge whatever state the simulator starts the registers in
+  logic rst_n = 1'b1;
+  logic rst_cfg_n = 1'b1;
   logic div_sync = 1'b0;
   logic fe_valid [4];
   logic [11:0] fe_i [4];

@@ -115,8 +115,10 @@
   // Power-up: both resets at their minimum length from the simulator's start state, then the
   // configuration while the divided clocks are stopped, then div_sync.
   task automatic bring_up(real core_len, real cfg_len);
-    rst_fall_t = 0.0;
-    rst_cfg_fall_t = 0.0;
+    rst_fall_t = $realtime;
+    rst_cfg_fall_t = $realtime;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
     model_reset();
     fft_reset();
     #(period_ns);

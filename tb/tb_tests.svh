@@ -107,8 +107,10 @@
     craft_pilots = '{21, 23};
 
     // the core side stays in reset while the first request is raised
-    rst_fall_t = 0.0;
-    rst_cfg_fall_t = 0.0;
+    rst_fall_t = $realtime;
+    rst_cfg_fall_t = $realtime;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
     model_reset();
     fft_reset();
     #(period_ns);
@@ -662,8 +664,10 @@
 
     // both resets at their least length from the start state, pilots driven while the half
     // domain is still in reset
-    rst_fall_t = 0.0;
-    rst_cfg_fall_t = 0.0;
+    rst_fall_t = $realtime;
+    rst_cfg_fall_t = $realtime;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
     model_reset();
     fft_reset();
     #(period_ns);
