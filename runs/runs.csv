@@ -8,3 +8,5 @@ layout-01,2026-12-24,c798f22,sync_branch,final,0.556,0.000,0.078,4,0,1020695,278
 place-03,2026-12-24,1a8f187,anabatic_sync,place,-0.489,-12.611,0.288,0.099,,5892226,134058,before: same flow on a clean build; worst are rpt_cp_valid into the peak search's sample enable and the combiner's weighting and second pair into the divider; 67.3% overall
 place-03,2026-12-24,2f9ae94,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,27341,partition RTL unchanged; shift mode WNS 25.265
 place-03,2026-12-24,2f9ae94,anabatic_sync,place,0.386,0.000,0.288,0.100,,5919874,134177,every report lands in a plain register; weighting split at the capture; loop delay 26 core cycles; 67.7% overall with 252 top cells in the west input column; shift mode WNS 28.309
+ci-01,2026-12-24,9cbee75,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run: placed clk_core 0.777; routed sign-off slack at all corners and modes; mutants 23 of 30
+ci-01,2026-12-24,9cbee75,anabatic_sync,final,0.281,0.000,-0.084,,0,,134058,clean-checkout CI run: placed clk_core 0.427; 9 antenna nets at the partitions' scan_in; shift-mode hold misses on cfg read data; mutants pass
