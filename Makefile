@@ -143,8 +143,11 @@ check-floorplan-case: $(PLACED_PARTITION)
 # Clock tree, routing and the final views of each level. These stages read their settings from
 # the level's layout.mk, which takes in its config.mk, so that a change of them never reruns the
 # placement; the later DESIGN_CONFIG on the flow's command line wins.
-CTS_FILES := flow/cts.mk $(wildcard flow/cts/*.tcl)
-ROUTE_FILES := flow/route.mk $(wildcard flow/route/*.tcl)
+# The partition's stages use the shared scripts alone; the top's also its trunks and routing hooks
+CTS_FILES := flow/cts.mk flow/cts/post_cts.tcl flow/cts/balance.tcl
+ROUTE_FILES := flow/route.mk
+TOP_CTS_FILES := $(wildcard flow/cts/*.tcl)
+TOP_ROUTE_FILES := $(wildcard flow/route/*.tcl) tools/post_route.tcl
 LEVEL_CONSTRAINTS = constraints/common.sdc $(wildcard constraints/$(1).*.sdc)
 LAYOUT_CONFIG = DESIGN_CONFIG=$(abspath flow/$(1)/layout.mk)
 FINAL = $(FLOW_BUILD)/$(1)/final
@@ -158,13 +161,13 @@ final-$(1): $(foreach view,def gds v spef sdc png,$(call FINAL,$(1))/$(1).$(view
 
 # Clock tree and the repair behind it
 $(FLOW_BUILD)/$(1)/stamps/cts: $(FLOW_BUILD)/$(1)/stamps/place FORCE
-	$$(call stamp,$$< flow/$(1)/layout.mk $(CTS_FILES) $(call LEVEL_CONSTRAINTS,$(1)))
+	$$(call stamp,$$< flow/$(1)/layout.mk $(CTS_FILES) $(4) $(call LEVEL_CONSTRAINTS,$(1)))
 $(call RESULTS,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/stamps/cts $(call RESULTS,$(1))/3_place.odb
 	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-cts)
 
 # Global routing with antenna repair, then detailed routing
 $(FLOW_BUILD)/$(1)/stamps/grt: $(FLOW_BUILD)/$(1)/stamps/cts FORCE
-	$$(call stamp,$$< $(ROUTE_FILES))
+	$$(call stamp,$$< $(ROUTE_FILES) $(5))
 $(call RESULTS,$(1))/5_1_grt.odb: $(FLOW_BUILD)/$(1)/stamps/grt $(call RESULTS,$(1))/4_cts.odb
 	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-5_1_grt)
 $(call RESULTS,$(1))/5_2_route.odb: $(call RESULTS,$(1))/5_1_grt.odb
@@ -196,7 +199,7 @@ $(call FINAL,$(1))/$(1).png: $(call FINAL,$(1))/$(1).def
 endef
 
 $(eval $(call stage_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS)))
-$(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)))
+$(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(TOP_CTS_FILES),$(TOP_ROUTE_FILES)))
 
 # Clock trees of the final layouts at both corners, the partition alone and the top flat with its
 # partitions: insertion of the synchronous clocks at most 5.1 ns, 2.6 ns of it inside a
@@ -243,12 +246,12 @@ check-utilization-case: $(PARTITION_FINAL).def $(TOP_FINAL).def
 	    > $(FLOW_BUILD)/cases/sparse.log
 	grep 'FAIL  overall utilization' $(FLOW_BUILD)/cases/sparse.log
 
-# Layout pictures for the README, redrawn from the placed DEFs and committed with this target
+# Layout pictures for the README, redrawn from the routed DEFs and committed with this target
 .PHONY: pictures
-pictures: $(PLACED_PARTITION) $(PLACED_TOP)
+pictures: $(PARTITION_FINAL).def $(TOP_FINAL).def
 	mkdir -p doc/images
-	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(PLACED_TOP) PNG=$(abspath doc/images/anabatic_sync_placed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
-	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PLACED_PARTITION) PNG=$(abspath doc/images/sync_branch_placed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(TOP_FINAL).def PNG=$(abspath doc/images/anabatic_sync_routed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PARTITION_FINAL).def PNG=$(abspath doc/images/sync_branch_routed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
 
 # Cells per unit, from a synthesis that keeps the hierarchy, at the chosen FARROW_TAPS and either
 # side of it; these netlists serve the counts only. The settings are private, so that a stage of
