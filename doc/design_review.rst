@@ -137,7 +137,7 @@ flow check that shows the case.
      - serious
      - The combined CP angle, scaled by (N + G)/N, chooses the turn of every pilot step before
        the sums
-     - ``fft8k``: 0.45 carrier spacing with G = N/4; model test of the unwrap
+     - ``alias``: 0.45 carrier spacing in 2K with G = N/4, where the pilot step is ambiguous as in 8K; ``fft8k``: 8K with G = N/4; model test of the unwrap
    * - 20
      - The rising edges of the divided clocks relative to ``div_sync`` were not defined, and a
        plain up counter raises ``clk_qtr`` as ``clk_half`` falls
