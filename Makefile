@@ -146,7 +146,7 @@ check-floorplan-case: $(PLACED_PARTITION)
 # The partition's stages use the shared scripts alone; the top's also its trunks and routing hooks
 CTS_FILES := flow/cts.mk flow/cts/post_cts.tcl flow/cts/balance.tcl
 ROUTE_FILES := flow/route.mk
-TOP_CTS_FILES := $(wildcard flow/cts/*.tcl)
+TOP_CTS_FILES := $(wildcard flow/cts/*.tcl) flow/route/layer_rc.tcl
 TOP_ROUTE_FILES := $(wildcard flow/route/*.tcl) tools/post_route.tcl
 LEVEL_CONSTRAINTS = constraints/common.sdc $(wildcard constraints/$(1).*.sdc)
 LAYOUT_CONFIG = DESIGN_CONFIG=$(abspath flow/$(1)/layout.mk)

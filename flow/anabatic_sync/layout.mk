@@ -6,8 +6,21 @@ include $(FLOW_DIR)/route.mk
 # The partition's layout goes into the top's GDS with the cells'
 export ADDITIONAL_GDS = $(PARTITION_ABSTRACT)/sync_branch.gds
 
+# Wire values of the stages after placement
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/route/layer_rc.tcl
+
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/top_fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/top_global_route.tcl
+export BLOCK_INPUT_DIODE = sg13g2_antennanp
+export TOP_MAX_TRANSITION_NS = 2.0
+export TOP_MAX_WIRE_UM = 700
+
+# Detailed routing
+# Long reset and broadcast wires into the partitions came out up to 0.7 ns later once routed and
+# extracted than on the global routes, so the routed layout is repaired once more
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
+export ROUTED_SETUP_MARGIN_NS = 0.5
+export ROUTED_HOLD_MARGIN_NS = 0.05
 
 # Clock tree
 # The trees are built without the divider and without the partitions' clock pins. The divider then
