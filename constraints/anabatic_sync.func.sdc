@@ -26,11 +26,15 @@ source [file join [file dirname [info script]] common.sdc]
 # Register port crossing
 # clk_cfg is asynchronous to the synchronous family. The handshake crosses through two-stage
 # synchronizers and the address and data are held while the level that qualifies them is high,
-# so each crossing path gets one clk_core period as a bound, and no hold check.
+# so each crossing path gets one clk_core period as a bound, and no hold check. In shift mode the
+# tester runs both sides on one clock, and these are ordinary hold paths: the layout flow keeps
+# their hold check so that its repair covers them.
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks {clk_core clk_half clk_qtr}]
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_core clk_half clk_qtr}]
-set_false_path -hold -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clocks clk_cfg]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks {clk_core clk_half clk_qtr}]
+    set_false_path -hold -from [get_clocks {clk_core clk_half clk_qtr}] -to [get_clocks clk_cfg]
+}
 
 # Asynchronous resets
 # rst_n and rst_cfg_n assert asynchronously and are released through the reset synchronizers,

@@ -28,6 +28,30 @@ lef = "build/flow/sync_branch/abstract/sync_branch.lef"
 gds = "build/flow/sync_branch/abstract/sync_branch.gds"
 lib = { slow = "build/flow/sync_branch/abstract/sync_branch_slow.lib", typical = "build/flow/sync_branch/abstract/sync_branch_typ.lib", fast = "build/flow/sync_branch/abstract/sync_branch_fast.lib" }
 
+# Register port: a four-phase handshake ("Register port" in the specification)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_host.request", "u_port_core.done"]
+reason = "the request and done levels of the register port's handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_host.held_address", "u_port_host.held_data", "u_port_host.held_write"]
+reason = "address, write data and direction are held while the request level that qualifies them is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_core.read_data"]
+to = ["u_port_host.cfg_rdata"]
+reason = "read data is held while the done level that qualifies it is high"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_branch*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only while the chains shift, in shift mode, where it is timed on the test clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
@@ -88,3 +112,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# The kit's extra rules run on one core and take hours at this size; the main rules run in full
+[decks]
+extra_rules = false
