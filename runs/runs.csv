@@ -10,3 +10,5 @@ place-03,2026-12-24,2f9ae94,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,2
 place-03,2026-12-24,2f9ae94,anabatic_sync,place,0.386,0.000,0.288,0.100,,5919874,134177,every report lands in a plain register; weighting split at the capture; loop delay 26 core cycles; 67.7% overall with 252 top cells in the west input column; shift mode WNS 28.309
 ci-01,2026-12-24,9cbee75,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run: placed clk_core 0.777; routed sign-off slack at all corners and modes; mutants 23 of 30
 ci-01,2026-12-24,9cbee75,anabatic_sync,final,0.281,0.000,-0.084,,0,,134058,clean-checkout CI run: placed clk_core 0.427; 9 antenna nets at the partitions' scan_in; shift-mode hold misses on cfg read data; mutants pass
+ci-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run, 24 of 24 steps pass in 37 min; mutants 25 of 30
+ci-02,2026-12-24,edda4c8,anabatic_sync,final,0.295,0.000,0.115,,0,,134058,clean-checkout CI run; antenna and shift-mode hold closed by the top's routing repairs; mutants pass
