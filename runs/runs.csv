@@ -12,3 +12,5 @@ ci-01,2026-12-24,9cbee75,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-che
 ci-01,2026-12-24,9cbee75,anabatic_sync,final,0.281,0.000,-0.084,,0,,134058,clean-checkout CI run: placed clk_core 0.427; 9 antenna nets at the partitions' scan_in; shift-mode hold misses on cfg read data; mutants pass
 ci-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run, 24 of 24 steps pass in 37 min; mutants 25 of 30
 ci-02,2026-12-24,edda4c8,anabatic_sync,final,0.295,0.000,0.115,,0,,134058,clean-checkout CI run; antenna and shift-mode hold closed by the top's routing repairs; mutants pass
+layout-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,3,0,1031899,27831,crossings keep 0.45 ns of hold for the top's separate trunks; core a row in from the north and south edges; sign-off OPEN (gate-level random starts and mutants only)
+layout-02,2026-12-24,edda4c8,anabatic_sync,final,0.295,0.000,0.117,383,0,4638556,137713,trunks to the partition pins and trees to one target (flat insertion 4.50 ns and skew 0.69 ns at slow); 345.6 um strip and 56.7 um channels; sign-off OPEN (gate-level random starts; shift-mode port skew at the divider)
