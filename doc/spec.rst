@@ -668,6 +668,13 @@ channels) give S = 306.24 um and a die of 2929.92 x 2426.76 um, 1.21:1. The TopM
 with the band of h + 56.70 = 597.24 um, twelve to a band, so that one of them runs along the middle
 of every channel.
 
+The outline has an area goal of at most 7,230,000 um2 for the die. It is the die that the 66%
+utilization gives for the routed cell and SRAM area of all levels, 4,631,944 um2 in the sign-off
+run signoff-02. That area fills a core of 4,631,944 / 0.66 = 7,018,097 um2, and the die keeps the
+present 3.0% between core and die (7,110,210 um2 over 6,903,139 um2), so it may come to
+7,018,097 x 1.030 = 7.23 mm2. The die of 2929.92 x 2426.76 um (7,110,210 um2) meets it, and at the
+present height it leaves at most 49 um of width for a wider strip.
+
 Partitions route Metal1 to Metal5 with TopMetal1 for their grid, and the top adds TopMetal2.
 
 Power grid
