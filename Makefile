@@ -202,41 +202,84 @@ endef
 $(eval $(call stage_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS)))
 $(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(TOP_CTS_FILES),$(TOP_ROUTE_FILES)))
 
-# Hand-off views of both levels: database, GDS, DEF, netlist, parasitics, the constraints of both
-# modes, the abstract (LEF and a timing view a corner, each corner in a session of its own) and
-# the crossing report. The top's timing views take the partition's.
+# Hand-off views of both levels. They are collected from the build and never remake the layout:
+# the flow's database, GDS and DEF, and the netlist and the parasitics of the slow, typical and fast
+# corners that the whole sign-off run exported from that DEF and extracted and timed, so make
+# signoff must have run on this layout first, as for the crossing and clock tree reports. Each
+# mode's constraints are written afresh from a timing session of that netlist with both corners'
+# parasitics, with the budgets as numbers and the exceptions with their written reasons. The
+# partition's abstract is the one the top was built with; the top's is written here from its final
+# database, each corner in a session of its own.
 HANDOFF := $(BUILD)/handoff
-TOP_ABSTRACT := $(FLOW_BUILD)/$(TOP)/abstract
-TOP_ABSTRACT_FILES := $(TOP_ABSTRACT)/$(TOP).lef $(foreach corner,slow typ fast,$(TOP_ABSTRACT)/$(TOP)_$(corner).lib)
-# $(call top_abstract,corner,libraries,extra variables)
-define top_abstract
-$(call pnr_script,flow/abstract.tcl,$(TOP_ABSTRACT)/$(1).log,DESIGN=$(TOP) ODB=$(call RESULTS,$(TOP))/6_final.odb SPEF=$(abspath $(call RESULTS,$(TOP))/6_final.spef) CORNER=$(1) LIBS="$(2)" SDC=$(abspath $(TOP_ABSTRACT)/$(TOP).abstract.sdc) OUT=$(abspath $(TOP_ABSTRACT)) $(3))
-endef
-$(TOP_ABSTRACT_FILES) &: $(call RESULTS,$(TOP))/6_final.odb $(ABSTRACT_FILES)
-	mkdir -p $(TOP_ABSTRACT)
-	grep -v set_driving_cell $(call RESULTS,$(TOP))/6_final.sdc > $(TOP_ABSTRACT)/$(TOP).abstract.sdc
-	$(call top_abstract,slow,$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ABSTRACT)/$(PARTITION)_slow.lib)
-	$(call top_abstract,typ,$(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ABSTRACT)/$(PARTITION)_typ.lib)
-	$(call top_abstract,fast,$(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ABSTRACT)/$(PARTITION)_fast.lib,LEF=1)
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# $(call handoff_level,level,abstract folder)
+# $(call require_newer,file,reference,what to run), a line of its own
+define require_newer
+test -f $(1) && ! test $(1) -ot $(2) || { echo "$(1) is missing or older than $(2): $(3)"; exit 1; }
+
+endef
+
+# Views that must be at least as new as the layout they come from
+define handoff_inputs
+$(foreach level,$(PARTITION) $(TOP),\
+    $(foreach view,def gds,$(call require_newer,$(call FINAL,$(level))/$(level).$(view),$(call RESULTS,$(level))/6_final.odb,run the flow first))\
+    $(foreach view,layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef),\
+        $(call require_newer,$(SIGNOFF_BUILD)/$(level)/$(view),$(call FINAL,$(level))/$(level).def,run make signoff first)))
+$(foreach view,$(ABSTRACT_FILES),$(call require_newer,$(view),$(call RESULTS,$(PARTITION))/6_final.odb,run the flow first))
+$(foreach report,$(CROSSING_REPORT) $(TIMING_BUILD)/clock_tree_$(TOP)_slow.txt $(TIMING_BUILD)/clock_tree_$(TOP)_fast.txt,\
+    $(call require_newer,$(report),$(call FINAL,$(TOP))/$(TOP).def,run make signoff first))
+endef
+
+# $(call handoff_level,level)
 define handoff_level
 mkdir -p $(HANDOFF)/$(1)
 cp $(call RESULTS,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
-cp $(foreach view,gds def v spef,$(call FINAL,$(1))/$(1).$(view)) $(HANDOFF)/$(1)/
-cp $(2)/$(1).lef $(foreach corner,slow typ fast,$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-cp constraints/common.sdc $(wildcard constraints/$(1).*.sdc) $(HANDOFF)/$(1)/
+cp $(foreach view,gds def,$(call FINAL,$(1))/$(1).$(view)) $(HANDOFF)/$(1)/
+cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 endef
 
+# $(call handoff_spef,level,corner), a line of its own
+define handoff_spef
+cp $(SIGNOFF_BUILD)/$(1)/parasitics/$(2).spef $(HANDOFF)/$(1)/$(1).$(2).spef
+
+endef
+
+# $(call top_abstract,corner,libraries,extra variables)
+define top_abstract
+$(call pnr_script,flow/abstract.tcl,$(HANDOFF_LOGS)/abstract_$(1).log,DESIGN=$(TOP) ODB=$(call RESULTS,$(TOP))/6_final.odb SPEF=$(abspath $(call RESULTS,$(TOP))/6_final.spef) CORNER=$(1) LIBS="$(2)" SDC=$(abspath $(HANDOFF_LOGS)/$(TOP).abstract.sdc) OUT=$(abspath $(HANDOFF)/$(TOP)) $(3))
+endef
+
+# $(call handoff_sdc,level,mode,LEFs,slow libraries,fast libraries), a line of its own
+define handoff_sdc
+$(call pnr_script,scripts/write_handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1)_$(2).log,DESIGN=$(1) MODE=$(2) LEFS="$(3)" LIBS_SLOW="$(4)" LIBS_FAST="$(5)" NETLIST=$(abspath $(HANDOFF)/$(1)/$(1).v) SPEF_SLOW=$(abspath $(HANDOFF)/$(1)/$(1).slow_1p08V_125C.spef) SPEF_FAST=$(abspath $(HANDOFF)/$(1)/$(1).fast_1p32V_m40C.spef) SDC=$(abspath constraints/$(1).$(2).sdc) OUT=$(abspath $(HANDOFF)/$(1)/$(1).$(2).sdc))
+
+endef
+
+HANDOFF_PARTITION_VIEWS = $(HANDOFF)/$(PARTITION)/$(PARTITION).lef
+HANDOFF_PARTITION_LIB = $(HANDOFF)/$(PARTITION)/$(PARTITION)_$(1).lib
+
 .PHONY: handoff
-handoff: $(foreach level,$(PARTITION) $(TOP),$(foreach view,def gds v spef,$(call FINAL,$(level))/$(level).$(view))) \
-         $(ABSTRACT_FILES) $(TOP_ABSTRACT_FILES)
+handoff: private FLOW_THREADS := 4
+handoff:
+	$(handoff_inputs)
 	rm -rf $(HANDOFF)
-	$(call handoff_level,$(PARTITION),$(ABSTRACT))
-	$(call handoff_level,$(TOP),$(TOP_ABSTRACT))
-	test $(CROSSING_REPORT) -nt $(call FINAL,$(TOP))/$(TOP).def || { echo "no crossing report of this layout: run make signoff first"; exit 1; }
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_level,$(PARTITION))
+	$(call handoff_level,$(TOP))
+	cp $(ABSTRACT_FILES) $(HANDOFF)/$(PARTITION)/
+	grep -v set_driving_cell $(call RESULTS,$(TOP))/6_final.sdc > $(HANDOFF_LOGS)/$(TOP).abstract.sdc
+	$(call top_abstract,slow,$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call HANDOFF_PARTITION_LIB,slow))
+	$(call top_abstract,typ,$(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call HANDOFF_PARTITION_LIB,typ))
+	$(call top_abstract,fast,$(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call HANDOFF_PARTITION_LIB,fast),LEF=1)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(PARTITION),$(mode),$(KIT_LEFS) $(SRAM_LEFS),$(SLOW_LIBS),$(FAST_LIBS)))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(TOP),$(mode),$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(HANDOFF_PARTITION_VIEWS)),\
+	    $(SLOW_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,slow)),$(FAST_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,fast))))
 	cp $(CROSSING_REPORT) $(HANDOFF)/
-	ls -l $(HANDOFF) $(HANDOFF)/*
+	cp $(TIMING_BUILD)/clock_tree_$(TOP)_slow.txt $(TIMING_BUILD)/clock_tree_$(TOP)_fast.txt $(HANDOFF)/
+	ls -l $(HANDOFF) $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 
 # Own timing checks of the final layouts. They read the netlists and the corner's parasitics that
 # the whole sign-off runs exported and extracted, the top flat with its partitions under their
