@@ -281,6 +281,55 @@ handoff:
 	cp $(TIMING_BUILD)/clock_tree_$(TOP)_slow.txt $(TIMING_BUILD)/clock_tree_$(TOP)_fast.txt $(HANDOFF)/
 	ls -l $(HANDOFF) $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 
+# Read-back of the hand-off views, each level, mode and corner in a fresh session: the partition
+# alone, and the top's netlist on the partition's LEF and timing view. It runs in the timer that
+# sign-off runs, since the place and route tool warns on every read of the partition's timing
+# model into the top, which a check for silent reads cannot tell from a real fault. A session
+# fails on any warning while the views are read, a link error, an unconstrained endpoint, a port
+# that no constraint times, or a negative slack. The sessions are targets of their own, so make -j4
+# runs them together.
+HANDOFF_CHECK := $(HANDOFF)/readback
+HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_CHECK_LEFS = $(KIT_LEFS) $(SRAM_LEFS) $(if $(filter $(TOP),$(1)),$(HANDOFF_PARTITION_VIEWS))
+HANDOFF_CHECK_LIBS = $(call CORNER_LIBS,$(2)) $(if $(filter $(TOP),$(1)),$(call HANDOFF_PARTITION_LIB,$(2)))
+
+# $(call handoff_read,level,mode,corner,sdc,log)
+define handoff_read
+DESIGN=$(1) MODE=$(2) CORNER=$(call CORNER_NAME,$(3)) LEFS="$(call HANDOFF_CHECK_LEFS,$(1))" \
+LIBS="$(call HANDOFF_CHECK_LIBS,$(1),$(3))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
+SPEF=$(HANDOFF)/$(1)/$(1).$(call CORNER_NAME,$(3)).spef SDC=$(4) \
+$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_check.tcl > $(5) 2>&1
+endef
+
+define handoff_check_rule
+.PHONY: handoff-check-$(1)-$(2)-$(3)
+handoff-check-$(1)-$(2)-$(3):
+	mkdir -p $(HANDOFF_CHECK)
+	$$(call handoff_read,$(1),$(2),$(3),$(HANDOFF)/$(1)/$(1).$(2).sdc,$(HANDOFF_CHECK)/$(1)_$(2)_$(3).log) \
+	    || { grep -m 40 -E '^(FAIL|READBACK)' $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log || tail -20 $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log; exit 1; }
+	grep '^READBACK' $(HANDOFF_CHECK)/$(1)_$(2)_$(3).log
+endef
+$(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+    $(eval $(call handoff_check_rule,$(level),$(mode),$(corner))))))
+
+HANDOFF_CHECK_SESSIONS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(level)_$(mode)_$(corner))))
+.PHONY: handoff-check handoff-check-case
+handoff-check: $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CHECK_CORNERS),handoff-check-$(level)-$(mode)-$(corner))))
+	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep '^READBACK' > $(HANDOFF_CHECK)/readback.txt
+	cat $(HANDOFF_CHECK)/readback.txt
+
+# The read-back must fail on a partition constraint file whose fe_i[3] budget names a port that
+# does not exist (fe_i[13]), on both the unmatched port and the untimed one
+handoff-check-case:
+	mkdir -p $(HANDOFF_CHECK)/case
+	sed 's/fe_i\[3\]/fe_i[13]/g' $(HANDOFF)/$(PARTITION)/$(PARTITION).func.sdc > $(HANDOFF_CHECK)/case/port_renamed.sdc
+	! $(call handoff_read,$(PARTITION),func,slow,$(HANDOFF_CHECK)/case/port_renamed.sdc,$(HANDOFF_CHECK)/case/port_renamed.log)
+	grep -m 1 '^FAIL .*read_sdc: .*fe_i\[13\]' $(HANDOFF_CHECK)/case/port_renamed.log
+	grep '^FAIL .*check_setup -no_input_delay: fe_i\[3\] reaches no timed path' $(HANDOFF_CHECK)/case/port_renamed.log
+	grep '^READBACK .* FAIL$$' $(HANDOFF_CHECK)/case/port_renamed.log
+
 # Own timing checks of the final layouts. They read the netlists and the corner's parasitics that
 # the whole sign-off runs exported and extracted, the top flat with its partitions under their
 # instances, one corner a session. They fail where those runs have not been made.
