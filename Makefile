@@ -209,7 +209,8 @@ $(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM
 # mode's constraints are written afresh from a timing session of that netlist with both corners'
 # parasitics, with the budgets as numbers and the exceptions with their written reasons. The
 # partition's abstract is the one the top was built with; the top's is written here from its final
-# database, each corner in a session of its own.
+# database, each corner in a session of its own. The scan chain list gives each chain's scan_in bit,
+# clock and length, from the stitch report.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func shift
@@ -239,6 +240,7 @@ cp $(call RESULTS,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
 cp $(foreach view,gds def,$(call FINAL,$(1))/$(1).$(view)) $(HANDOFF)/$(1)/
 cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
+awk '{ print $$2, $$3, $$4 }' $(call CHAIN_REPORT,$(1)) > $(HANDOFF)/$(1)/$(1).scan_chains.txt
 endef
 
 # $(call handoff_spef,level,corner), a line of its own
@@ -318,6 +320,7 @@ HANDOFF_CHECK_SESSIONS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(H
 handoff-check: $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_CHECK_CORNERS),handoff-check-$(level)-$(mode)-$(corner))))
 	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep '^READBACK' > $(HANDOFF_CHECK)/readback.txt
+	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep '^REFERENCE' > $(HANDOFF_CHECK)/references.txt
 	cat $(HANDOFF_CHECK)/readback.txt
 
 # The read-back must fail on a partition constraint file whose fe_i[3] budget names a port that

@@ -98,7 +98,33 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# Clock arrival at the register pins that the port budgets count from, midway between the early
+# and late arrival as in the budgets
+set channel [open $::env(SDC)]
+set references {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set references $clock $pin 1
+    }
+}
+close $channel
+set arrivals {}
+dict for {clock pins} $references {
+    foreach name [dict keys $pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend problems "reference pin $name is not in the netlist"
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        lappend arrivals [format "REFERENCE %-14s %-6s %-16s %-9s early %6.3f late %6.3f mean %6.3f ns  %s" \
+            $::env(DESIGN) $::env(MODE) $::env(CORNER) $clock $early $late [expr {($early + $late) / 2}] $name]
+    }
+}
+
 set failed [finish]
+puts [join $arrivals "\n"]
 puts [format "READBACK %-14s %-6s %-16s setup %8s ns  hold %8s ns  %s" $::env(DESIGN) $::env(MODE) \
     $::env(CORNER) [dict get $worst setup] [dict get $worst hold] [expr {$failed ? "FAIL" : "PASS"}]]
 if {$failed} { exit 1 }
