@@ -299,7 +299,7 @@ HANDOFF_CHECK_LIBS = $(call CORNER_LIBS,$(2)) $(if $(filter $(TOP),$(1)),$(call 
 define handoff_read
 DESIGN=$(1) MODE=$(2) CORNER=$(call CORNER_NAME,$(3)) LEFS="$(call HANDOFF_CHECK_LEFS,$(1))" \
 LIBS="$(call HANDOFF_CHECK_LIBS,$(1),$(3))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
-SPEF=$(HANDOFF)/$(1)/$(1).$(call CORNER_NAME,$(3)).spef SDC=$(4) \
+SPEF=$(HANDOFF)/$(1)/$(1).$(call CORNER_NAME,$(3)).spef SDC=$(4) $(if $(filter $(TOP),$(1)),SLACK_PORTS=div_sync) \
 $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_check.tcl > $(5) 2>&1
 endef
 
@@ -320,7 +320,7 @@ HANDOFF_CHECK_SESSIONS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(H
 handoff-check: $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_CHECK_CORNERS),handoff-check-$(level)-$(mode)-$(corner))))
 	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep '^READBACK' > $(HANDOFF_CHECK)/readback.txt
-	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep '^REFERENCE' > $(HANDOFF_CHECK)/references.txt
+	cat $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(HANDOFF_CHECK)/$(session).log) | grep -E '^(REFERENCE|PORT)' > $(HANDOFF_CHECK)/references.txt
 	cat $(HANDOFF_CHECK)/readback.txt
 
 # The read-back must fail on a partition constraint file whose fe_i[3] budget names a port that

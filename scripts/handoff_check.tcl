@@ -123,6 +123,24 @@ dict for {clock pins} $references {
     }
 }
 
+# Worst slack from each port named in SLACK_PORTS
+if {[info exists ::env(SLACK_PORTS)]} {
+    foreach name $::env(SLACK_PORTS) {
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -from [get_ports $name] -path_delay $delay -sort_by_slack]
+            if {![llength $paths]} {
+                lappend problems "no timed path from $name"
+                lappend slacks -
+                continue
+            }
+            lappend slacks [format %+.3f [get_property [lindex $paths 0] slack]]
+        }
+        lappend arrivals [format "PORT      %-14s %-6s %-16s %-9s setup %s hold %s ns" $::env(DESIGN) $::env(MODE) \
+            $::env(CORNER) $name {*}$slacks]
+    }
+}
+
 set failed [finish]
 puts [join $arrivals "\n"]
 puts [format "READBACK %-14s %-6s %-16s setup %8s ns  hold %8s ns  %s" $::env(DESIGN) $::env(MODE) \
