@@ -5,8 +5,105 @@ These notes are for the chip team that places Anabatic-SYNC beside the front end
 and the host. The block is one hard macro with its own grid, trees and scan chains. Port timing
 and register behaviour are in the Anabatic-SYNC interface document.
 
-Clock and divider alignment
----------------------------
+The figures below come from the working build of the layout that was signed off in the run
+record ``runs/signoff-02`` (SIGNOFF PASS at both levels), whose clean-clone run gave the same
+figures. Where a figure is written to ``build/handoff/`` by ``make handoff`` or
+``make handoff-check``, that file is named.
+
+Hand-off views
+--------------
+
+``make handoff`` collects both levels into ``build/handoff/<level>/`` after ``make signoff`` has
+run on the layout, and ``make handoff-check`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.odb``, ``.def``, ``.gds``
+     - final database, DEF and GDS of the flow
+   * - ``<level>.v``
+     - netlist that sign-off exported from that DEF and timed, antenna diodes included
+   * - ``<level>.<corner>.spef``
+     - parasitics that sign-off extracted and timed, one file a corner
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of each mode, self-contained (see below)
+   * - ``<level>.lef``, ``<level>_<slow|typ|fast>.lib``
+     - abstract and timing model of the functional mode
+   * - ``<level>.scan_chains.txt``
+     - ``scan_in`` bit, clock and length of each chain
+   * - ``crossing_report.txt``, ``clock_tree_anabatic_sync_<corner>.txt``
+     - crossing groups and clock trees of the block, timed flat with the partitions' netlists
+   * - ``readback/readback.txt``, ``readback/references.txt``
+     - worst slacks read back from these views, the clock arrival at each budget reference and
+       the slacks from ``div_sync``
+
+The constraints were written by a timing session of the handed-over netlist with the slow and fast
+parasitics. They need no script or environment of ours: clocks, generated clocks, case analysis,
+derates and uncertainties are plain commands, every port budget is a number against the clock
+arrival at a named register clock pin (``-reference_pin``), and each exception, case analysis and
+clock-to-clock uncertainty carries its written reason as a comment. They are loaded in a fresh
+session of the sign-off timer for each level, mode and corner, with the top's netlist on the
+partition's LEF and timing model. Every read is silent, no endpoint is unconstrained, and the slacks
+agree with sign-off's to 2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow / fast (ns)
+     - Hold slow / fast (ns)
+   * - ``anabatic_sync`` functional
+     - +0.236 / +3.434
+     - +0.357 / +0.113
+   * - ``anabatic_sync`` shift
+     - +27.502 / +28.858
+     - +0.286 / +0.062
+   * - ``sync_branch`` functional
+     - +0.783 / +2.697
+     - +0.196 / +0.061
+   * - ``sync_branch`` shift
+     - +24.760 / +25.348
+     - +0.196 / +0.061
+
+Timing views
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+     - Signed off for
+   * - ``slow_1p08V_125C``
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - extraction with capacitance x 1.12
+     - setup and hold
+   * - ``typ_1p20V_25C``
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - extraction
+     - power and IR drop
+   * - ``fast_1p32V_m40C``
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - extraction with capacitance x 0.88
+     - hold
+
+The kit has no SRAM view at -40 C, so the fast corner uses the -55 C one. Both modes carry 5%
+early and late derates on cells and nets, 0.25 ns of setup and 0.05 ns of hold uncertainty, and
+the partition's constraints add 0.45 ns of hold uncertainty between its clocks for the trunks
+above it. The
+timing models were written from the functional constraints, and the model writer leaves out
+exceptions with ``-through`` or ``-to`` points, so a model can be tighter than the constraints on
+those paths. Flat timing with the partitions' netlists (``make flat-timing``) is the reference.
+
+Clocks and divider alignment
+----------------------------
 
 ``clk_core`` comes from the chip clock generator and is the only synchronous clock that the block
 receives. The block makes ``clk_half`` and ``clk_qtr`` itself, and its neighbours (the front ends
@@ -23,6 +120,113 @@ and the FFTs) divide the same clock. All dividers are aligned by the chip-wide `
 - A later ``div_sync`` that finds the dividers in phase changes nothing. One that finds them out
   of phase stretches the low phase of both divided clocks by one to three core periods and sets
   ``STATUS.RESYNC``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's tree must deliver ``clk_core`` to the block early by the block's insertion delay, so
+that the block's registers clock with the neighbours' registers. The table gives each clock's
+arrival at the block's registers, partitions included, from its clock pin (``clk_core`` for the
+divided clocks, through the divider). Each register counts at the middle of its early and late
+arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` and
+``clock_tree_anabatic_sync_fast.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow: earliest / mean / latest (ns)
+     - Fast: earliest / mean / latest (ns)
+   * - ``clk_core``
+     - 7,699
+     - 4.092 / 4.227 / 4.398
+     - 1.732 / 1.801 / 1.843
+   * - ``clk_half``
+     - 7,836
+     - 3.772 / 4.016 / 4.209
+     - 1.589 / 1.689 / 1.768
+   * - ``clk_qtr``
+     - 771
+     - 3.998 / 4.159 / 4.346
+     - 1.720 / 1.765 / 1.813
+   * - ``clk_cfg``
+     - 84
+     - 4.281 / 4.288 / 4.293
+     - 1.801 / 1.805 / 1.808
+
+The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included, and the
+launch-capture spread on every crossing is at most 0.380 ns against 0.8 ns
+(``build/handoff/crossing_report.txt``).
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the clock's arrival at the reference
+register that the constraints name, and each port's minimum delay is 0 ns. A port on a divided
+clock is timed against the block's own ``clk_half`` or ``clk_qtr``, so the neighbour's data must
+be launched by its divided clock on the aligned edge. In shift mode the divided clocks are
+``clk_core`` and the tester drives ``clk_core`` and ``clk_cfg`` from one 50 ns test clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode
+     - Shift mode
+   * - ``fe<b>_valid``, ``fe<b>_i``, ``fe<b>_q`` in
+     - 14.0 ns of ``clk_qtr``
+     - 14.0 ns of ``clk_core``
+   * - ``pil<b>_*`` in
+     - 7.8 ns of ``clk_half``
+     - 7.8 ns of ``clk_core``
+   * - ``fft<b>_*`` out
+     - 6.9 ns of ``clk_half``
+     - 6.9 ns of ``clk_core``
+   * - ``est_valid``, ``est_data`` out
+     - 12.5 ns of ``clk_qtr``
+     - 12.5 ns of ``clk_core``
+   * - ``div_sync`` in
+     - 3.5 ns of ``clk_core``
+     - 3.5 ns of ``clk_core``
+   * - ``cfg_*`` in and out
+     - 20.0 ns of ``clk_cfg``
+     - 20.0 ns of ``clk_cfg``
+   * - ``rst_n``, ``rst_cfg_n`` in
+     - at most 7.8125 ns to the reset synchronizers, no hold check
+     - 10.0 ns of ``clk_core`` and ``clk_cfg``
+   * - ``scan_in``, ``scan_out``
+     - hold only
+     - 10.0 ns of the chain's clock
+   * - ``scan_mode``, ``scan_en``
+     - held at 0
+     - held at 1
+
+The reference registers' arrivals (``build/handoff/readback/references.txt``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 4.310 (4.317 in shift mode)
+     - 1.812 (1.814 in shift mode)
+   * - ``clk_half``
+     - 4.202
+     - 1.767
+   * - ``clk_qtr``
+     - 4.311
+     - 1.805
+   * - ``clk_cfg``
+     - 4.289
+     - 1.804
+
+For example, ``div_sync`` must reach its pin no later than 3.5 ns after the ``clk_core`` edge
+arrives at the block's reference register, which is 4.310 ns after the clock pin at slow, and no
+earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.549 ns of
+setup and +0.414 ns of hold slack at slow and +3.434 ns and +0.150 ns at fast.
 
 Resets
 ------
@@ -44,16 +248,133 @@ FFT requirements
 - The host writes twice the mean index of the mode's continual pilots (``PILOT.K0``) and the index
   of its last continual pilot (``PILOT.LAST_INDEX``) with the mode.
 
-Physical
+Scan and test
+-------------
+
+The block has 40 chains. Each lies within one clock domain and is at most 800 flip-flops long.
+``build/handoff/<level>/<level>.scan_chains.txt`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Clock in functional mode
+     - Flip-flops
+   * - 8b, 8b + 1, 8b + 2
+     - branch b
+     - ``clk_core``
+     - 398, 398, 397
+   * - 8b + 3 to 8b + 6
+     - branch b
+     - ``clk_half``
+     - 488 each
+   * - 8b + 7
+     - branch b
+     - ``clk_qtr``
+     - 110
+   * - 32 to 36
+     - top
+     - ``clk_core``
+     - 587, 587, 587, 587, 584
+   * - 37
+     - top
+     - ``clk_half``
+     - 12
+   * - 38
+     - top
+     - ``clk_qtr``
+     - 331
+   * - 39
+     - top
+     - ``clk_cfg``
+     - 84
+
+The test protocol is as follows. ``scan_mode`` is held high for the whole test. It bypasses the
+dividers, so every register of the synchronous domains runs on ``clk_core``, and it bypasses the
+reset synchronizers, so the registers follow ``rst_n`` and ``rst_cfg_n`` directly. The divider's
+and slot phase generator's flip-flops keep no clear in test mode and are set through the chains.
+Hold ``rst_n`` and ``rst_cfg_n`` high while shifting. With ``scan_en`` high the chains shift on
+the test clock, 50 ns (20 MHz) on ``clk_core`` and ``clk_cfg`` together, and ``scan_en`` also
+opens every clock gate. The longest chain takes 587 shift cycles, 29.35 us. A flush
+of every chain in this mode passes on the layout netlists (``make scan-flush``). Only the
+functional and shift modes are timed, so capture cycles (``scan_en`` low, ``scan_mode`` high) are
+not covered by the handed-over constraints.
+
+Power
+-----
+
+The chip grid feeds the block on its TopMetal2 straps, which are its VDD and VSS pins (48 of each,
+6 um wide, east to west at a pitch of 49.77 um, twelve to each partition's band). The top's
+straps join each partition's vertical TopMetal1 straps, its 51 VDD and 51 VSS pins. The static drop
+was computed at 1.20 V with the workload's power and an ideal supply on every pin shape, the
+TopMetal2 straps at the top and the TopMetal1 straps for a partition alone. A chip grid that feeds
+the straps only at their ends was not analysed. The two drops add, and the 2.5% limit is shared as
+1.5% inside a partition and 1.0% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - ``sync_branch``
+     - 0.352 mV (0.029%)
+     - 0.343 mV (0.029%)
+     - 1.5%
+   * - ``anabatic_sync``
+     - 0.897 mV (0.075%)
+     - 0.765 mV (0.064%)
+     - 1.0%
+   * - sum
+     - 0.104%
+     - 0.092%
+     - 2.5%
+
+Power is 73.57 mW at ``typ_1p20V_25C`` on the testbench's workload run (1.162 ms), with the
+activity of a zero-delay simulation, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Of which
+   * - each ``sync_branch``
+     - 14.67 mW
+     - clock tree 2.90 mW, SRAMs 0.15 mW, leakage 0.008 mW
+   * - top logic
+     - 14.90 mW
+     - clock tree 5.97 mW, leakage 0.006 mW
+   * - block
+     - 73.57 mW
+     - four partitions 58.68 mW
+
+Abstract
 --------
 
-- The block is 2929.92 x 2426.76 um. Its TopMetal2 straps run east to west at a pitch of
-  49.77 um, 6 um wide, twelve to each partition's band.
-- Front-end inputs are on the west edge, the FFT sample and pilot ports on the east, the register
-  port and estimates on the north, ``clk_core``, ``div_sync`` and ``rst_n`` at mid-height on the
-  east edge, and the scan ports on the south edge.
-- Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2, and the chip grid feeds the
-  block on its TopMetal2 straps.
-- Scan: 40 chains (``scan_in``/``scan_out``), eight per branch and eight of the top, each within one
-  clock domain and at most 800 flip-flops long. In shift mode ``scan_mode`` is high and every clock
-  runs at 50 ns from ``clk_core`` and ``clk_cfg``.
+The block is 2929.92 x 2426.76 um. Its LEF blocks the whole die on Metal1 to TopMetal2, so no chip
+wire crosses it. The signal pins sit on the edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - Metal3
+     - 100, the front-end inputs
+   * - east
+     - Metal3
+     - 259, the FFT sample and pilot ports, and ``clk_core``, ``div_sync`` and ``rst_n`` at
+       mid-height
+   * - north
+     - Metal2
+     - 110, the register port with ``clk_cfg`` and ``rst_cfg_n``, and the estimates
+   * - south
+     - Metal2
+     - 82, the scan ports, ``scan_en`` and ``scan_mode``
+
+Signals use Metal1 to Metal5 inside the block, and the grid uses TopMetal1 and TopMetal2.
