@@ -17,7 +17,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) -pitch
     -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TOP_STRAP_WIDTH) -pitch $::env(PDN_TOP_STRAP_PITCH) \
     -offset $::env(PDN_TOP_STRAP_OFFSET)
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail reaches its strap through a via stack two cuts wide. A stack as wide as the 4 um strap
+# took about nine Metal2 and Metal4 tracks under every strap, a sixth of the strip's vertical
+# tracks, and the strip's global routing overflowed along those columns.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partitions

@@ -18,7 +18,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_STRAP_WIDTH) -pitch $::env(PDN_STRAP_PITCH) \
     -offset $::env(PDN_STRAP_OFFSET)
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail reaches its strap through a via stack two cuts wide. A stack as wide as the 4 um strap
+# takes about nine Metal2 and Metal4 tracks under every strap, and its Metal3 and Metal5 pads
+# crowd the rails' tracks beside it, where global routing overflowed.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAMs
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} \
