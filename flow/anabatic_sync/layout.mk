@@ -14,6 +14,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/top_global_route.tcl
 export BLOCK_INPUT_DIODE = sg13g2_antennanp
 export TOP_MAX_TRANSITION_NS = 2.0
 export TOP_MAX_WIRE_UM = 700
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/reroute.tcl
 
 # Detailed routing
 # Long reset and broadcast wires into the partitions came out up to 0.7 ns later once routed and
