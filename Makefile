@@ -434,12 +434,26 @@ check-utilization-case: $(PARTITION_FINAL).def $(TOP_FINAL).def
 	    > $(FLOW_BUILD)/cases/sparse.log
 	grep 'FAIL  overall utilization' $(FLOW_BUILD)/cases/sparse.log
 
-# Layout pictures for the README, redrawn from the routed DEFs and committed with this target
+# Congestion maps: the global routes' use of each gcell against the capacity that the router was
+# given (flow/fastroute.tcl, flow/route/top_global_route.tcl), with the partitions or SRAMs in grey
+# and the edges of the last congestion report in white
+REPORTS = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+TOP_ROUTE_ADJUST := Metal2=0.4,Metal3=0.25,Metal4=0.1,Metal5=0.1
+PARTITION_ROUTE_ADJUST := Metal2=0.65,Metal3=0.5,Metal4=0.15,Metal5=0.15
+
+# Layout pictures and congestion maps for the README, redrawn from the routed layouts and committed
+# with this target
 .PHONY: pictures
 pictures: $(PARTITION_FINAL).def $(TOP_FINAL).def
 	mkdir -p doc/images
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(TOP_FINAL).def PNG=$(abspath doc/images/anabatic_sync_routed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
 	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PARTITION_FINAL).def PNG=$(abspath doc/images/sync_branch_routed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
+	$(PYTHON) scripts/congestion_map.py --def $(TOP_FINAL).def --guide $(call RESULTS,$(TOP))/route.guide \
+	    --report $(call REPORTS,$(TOP))/congestion_rerouted.rpt --lef $(ABSTRACT)/$(PARTITION).lef \
+	    --adjust $(TOP_ROUTE_ADJUST) --png doc/images/anabatic_sync_congestion.png
+	$(PYTHON) scripts/congestion_map.py --def $(PARTITION_FINAL).def --guide $(call RESULTS,$(PARTITION))/route.guide \
+	    --report $(call REPORTS,$(PARTITION))/congestion_post_recover_power.rpt $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	    --adjust $(PARTITION_ROUTE_ADJUST) --pixels 3 --png doc/images/sync_branch_congestion.png
 
 # Cells per unit, from a synthesis that keeps the hierarchy, at the chosen FARROW_TAPS and either
 # side of it; these netlists serve the counts only. The settings are private, so that a stage of
