@@ -546,6 +546,26 @@ scan-flush-case: $(call CHECK_NETLIST,$(PARTITION))
 	grep '^FAIL chain 3: .* bits wrong after' $(CHECKS_BUILD)/cases/chain_cut.log
 	test $$(grep -c '^FAIL chain' $(CHECKS_BUILD)/cases/chain_cut.log) -eq 1
 
+# The kit's extra DRC rules on both levels' final GDS. They take hours at this size, so they stay
+# out of make signoff and run by hand, in the background.
+EXTRA_DRC_BUILD := $(CHECKS_BUILD)/drc_extra
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+EXTRA_DRC_THREADS ?= 2
+
+.PHONY: drc-extra drc-extra-case
+drc-extra: $(PARTITION_FINAL).gds $(TOP_FINAL).gds
+	scripts/drc_extra.sh $(PARTITION_FINAL).gds $(PARTITION) $(EXTRA_DRC_BUILD)/$(PARTITION) $(EXTRA_DRC_THREADS)
+	scripts/drc_extra.sh $(TOP_FINAL).gds $(TOP) $(EXTRA_DRC_BUILD)/$(TOP) $(EXTRA_DRC_THREADS)
+
+# The run must fail on an NWell strip narrower than the kit allows, with that one marker
+drc-extra-case:
+	mkdir -p $(EXTRA_DRC_BUILD)/cases
+	$(KLAYOUT_PYTHON) tests/cases/drc_extra_nwell/make_case.py $(EXTRA_DRC_BUILD)/cases/nwell_narrow.gds
+	! scripts/drc_extra.sh $(EXTRA_DRC_BUILD)/cases/nwell_narrow.gds nwell_narrow $(EXTRA_DRC_BUILD)/cases/nwell_narrow \
+	    > $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
+	grep '^FAIL  NW.a: 1 markers' $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
+	grep ' 1 markers$$' $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
+
 # Four-state run from an unknown start through both resets and the first div_sync: on the RTL,
 # on the synthesized netlists and on the layout netlists
 FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
