@@ -482,13 +482,17 @@ count-units: $(foreach taps,$(COUNT_TAPS),$(COUNT_BUILD)/taps$(taps)/$(PARTITION
 # Checks
 # ---------------------------------------------------------------------------------------------
 
-.PHONY: ci test-model bench signoff
+.PHONY: ci test-model bench signoff release
 ci:
 	bash scripts/ci.sh
 
 # Both levels to GDS, signoff run whole at each, and the own checks; outside CI
 signoff:
 	bash scripts/signoff.sh
+
+# The full sign-off, sign-off's release bars at both levels, the hand-off views and their read-back
+release:
+	bash scripts/release.sh
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
