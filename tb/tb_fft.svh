@@ -17,10 +17,13 @@
   real fft_gap_prob = 0.0;
   bit fft_garbage = 1'b0;
 
-  // per-window modifications: dropped first or last pilot by branch mask
+  // per-window modifications by branch mask: dropped first or last pilot, the last pilot moved
+  // to the carrier above LAST_INDEX, or the last pilot alone, three cycles after the burst
   int mod_win [16];
   int mod_first [16];
   int mod_last [16];
+  int mod_raise [16];
+  int mod_lone [16];
   int mod_count = 0;
 
   real kept_re [4][KEPT_BUF];
@@ -56,6 +59,8 @@
   int burst_win [BURSTS];
   int burst_first_mask [BURSTS];
   int burst_last_mask [BURSTS];
+  int burst_raise_mask [BURSTS];
+  int burst_lone_mask [BURSTS];
   int burst_head = 0;
   int burst_size = 0;
   bit burst_active = 1'b0;
@@ -63,6 +68,10 @@
   int pil_idle = 100;
   longint bursts_sent = 0;
   longint last_burst_end_edge = 0;
+  int lone_mask = 0;
+  int lone_index = 0;
+  int lone_window = -1;
+  int lone_sent = 0;
 
   // what the FFT saw of each window, for the bench's own checks
   real win_tau [WIN_RING];
@@ -99,6 +108,7 @@
     burst_size = 0;
     burst_active = 1'b0;
     pil_idle = 100;
+    lone_mask = 0;
     for (int w = 0; w < WIN_RING; w++)
       win_measured[w] = 1'b0;
     for (int b = 0; b < 4; b++)
@@ -291,10 +301,14 @@
     burst_win[slot] = id;
     burst_first_mask[slot] = 0;
     burst_last_mask[slot] = 0;
+    burst_raise_mask[slot] = 0;
+    burst_lone_mask[slot] = 0;
     for (int m = 0; m < mod_count; m++)
       if (mod_win[m] == id) begin
         burst_first_mask[slot] |= mod_first[m];
         burst_last_mask[slot] |= mod_last[m];
+        burst_raise_mask[slot] |= mod_raise[m];
+        burst_lone_mask[slot] |= mod_lone[m];
       end
   endfunction
 
@@ -535,18 +549,27 @@
       if (fft_gap_prob > 0.0 && burst_pos > 0 && rng_uniform(2) < fft_gap_prob)
         emit = 1'b0;
       if (emit) begin
+        bit last_pos;
+        last_pos = burst_pos == burst_n[burst_head] - 1;
         for (int b = 0; b < 4; b++) begin
           bit drop;
           drop = (burst_pos == 0 && burst_first_mask[burst_head][b]) ||
-                 (burst_pos == burst_n[burst_head] - 1 && burst_last_mask[burst_head][b]);
+                 (last_pos && burst_last_mask[burst_head][b]) || burst_lone_mask[burst_head][b];
           drv_window = burst_win[burst_head];
           if (!drop) begin
             drv_valid[b] = 1'b1;
             drv_index[b] = burst_k[burst_head][burst_pos];
             drv_i[b] = burst_i[burst_head][b][burst_pos];
             drv_q[b] = burst_q[burst_head][b][burst_pos];
+            if (last_pos && burst_raise_mask[burst_head][b])
+              drv_index[b] = pilot_last + 1;
             craft_pilot(b, burst_win[burst_head], burst_pos);
           end
+        end
+        if (last_pos) begin
+          lone_mask = burst_lone_mask[burst_head];
+          lone_index = burst_k[burst_head][burst_pos];
+          lone_window = burst_win[burst_head];
         end
         burst_pos = burst_pos + 1;
         if (burst_pos == burst_n[burst_head]) begin
@@ -559,6 +582,20 @@
       end
     end else begin
       pil_idle = pil_idle + 1;
+      // a strong value, so that the lone pilot's power alone passes POWER_MIN
+      if (lone_mask != 0 && pil_idle == 3) begin
+        for (int b = 0; b < 4; b++)
+          if (lone_mask[b]) begin
+            drv_valid[b] = 1'b1;
+            drv_index[b] = lone_index;
+            drv_i[b] = 1900;
+            drv_q[b] = -600;
+          end
+        drv_window = lone_window;
+        lone_mask = 0;
+        lone_sent++;
+        pil_idle = 0;
+      end
     end
     for (int b = 0; b < 4; b++) begin
       pil_valid[b] = drv_valid[b];

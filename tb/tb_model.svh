@@ -73,6 +73,21 @@
   bit rep_exact [4];
   bit rep_normal [4];
 
+  // a second report of one branch in the cycle after, from a pilot that closed the open symbol
+  // and was itself the last
+  bit second_valid [4];
+  longint second_phase [4];
+  longint second_slope [4];
+  longint second_power [4];
+  int second_count [4];
+  int second_flags [4];
+  bit second_exact [4];
+  int second_reports = 0;
+
+  // the combiner refuses a report 2 to 7 cycles after the last accepted one
+  longint accept_t0 = -100;
+  int refused_reports = 0;
+
   // combinations waiting for their estimate words
   localparam int CMB_RING = 64;
   localparam int KIND_SKIP = 0;
@@ -228,6 +243,7 @@
     end
     cmb_head = 0;
     cmb_size = 0;
+    accept_t0 = -100;
   endfunction
 
   // window start as the branches see it: the shadow load and a queue entry
@@ -267,14 +283,25 @@
       flags |= 4;
     if (by_next)
       flags |= 8;
-    rep_valid[b] = 1'b1;
-    rep_phase[b] = pu_phase_sum[b];
-    rep_slope[b] = pu_slope_sum[b];
-    rep_power[b] = pu_power_sum[b];
-    rep_count[b] = pu_count[b];
-    rep_flags[b] = flags;
-    rep_exact[b] = pu_exact[b];
-    rep_normal[b] = !by_next;
+    if (rep_valid[b]) begin
+      second_valid[b] = 1'b1;
+      second_phase[b] = pu_phase_sum[b];
+      second_slope[b] = pu_slope_sum[b];
+      second_power[b] = pu_power_sum[b];
+      second_count[b] = pu_count[b];
+      second_flags[b] = flags;
+      second_exact[b] = pu_exact[b];
+      second_reports++;
+    end else begin
+      rep_valid[b] = 1'b1;
+      rep_phase[b] = pu_phase_sum[b];
+      rep_slope[b] = pu_slope_sum[b];
+      rep_power[b] = pu_power_sum[b];
+      rep_count[b] = pu_count[b];
+      rep_flags[b] = flags;
+      rep_exact[b] = pu_exact[b];
+      rep_normal[b] = !by_next;
+    end
     pu_overflow[b] = 1'b0;
     if (!pu_opened_empty[b]) begin
       pu_queue_head[b] = (pu_queue_head[b] + 1) % 8;
@@ -372,6 +399,13 @@
     exact = 1'b1;
     normal = 1'b1;
     mask = 0;
+    if (t0 - accept_t0 >= 2 && t0 - accept_t0 <= 7) begin
+      refused_reports++;
+      for (int b = 0; b < 4; b++)
+        rep_valid[b] = 1'b0;
+    end else begin
+      accept_t0 = t0;
+    end
     for (int b = 0; b < 4; b++) begin
       used[b] = rep_valid[b] && (rep_flags[b] & 4'b1011) == 0 && rep_power[b] >= longint'(reg_power_min & 32'hFFFFFF);
       if (rep_valid[b] && (rep_flags[b] & 4) != 0)
@@ -489,19 +523,39 @@
       model_exact_updates = model_exact_updates + 1;
   endfunction
 
-  // Pilots captured at one clk_half edge, all branches
+  // Pilots captured at one clk_half edge, all branches. A second report lands one clk_half cycle
+  // after the first, two core cycles later.
   function automatic void model_capture(longint t0, bit valid [4], int index [4], int value_i [4], int value_q [4]);
     bit any;
+    bit any_second;
     any = 1'b0;
-    for (int b = 0; b < 4; b++)
+    any_second = 1'b0;
+    for (int b = 0; b < 4; b++) begin
       rep_valid[b] = 1'b0;
+      second_valid[b] = 1'b0;
+    end
     for (int b = 0; b < 4; b++)
       if (valid[b])
         model_pilot(b, index[b], value_i[b], value_q[b]);
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
       any = any | rep_valid[b];
+      any_second = any_second | second_valid[b];
+    end
     if (any)
       model_combine(t0);
+    if (any_second) begin
+      for (int b = 0; b < 4; b++) begin
+        rep_valid[b] = second_valid[b];
+        rep_phase[b] = second_phase[b];
+        rep_slope[b] = second_slope[b];
+        rep_power[b] = second_power[b];
+        rep_count[b] = second_count[b];
+        rep_flags[b] = second_flags[b];
+        rep_exact[b] = second_exact[b];
+        rep_normal[b] = 1'b0;
+      end
+      model_combine(t0 + 2);
+    end
   endfunction
 
   // Host writes as the loops see them

@@ -192,7 +192,7 @@
       longint next_ready;
       bit busy;
       #(20.0 * period_ns);
-      busy = burst_active || cmb_size > 0 || est_run != 0;
+      busy = burst_active || lone_mask != 0 || cmb_size > 0 || est_run != 0;
       next_ready = burst_size > 0 ? burst_ready[burst_head] : 64'h7fffffffffffffff;
       if (pend_size > 0) begin
         longint done_half;

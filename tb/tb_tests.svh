@@ -450,7 +450,11 @@
   //   2  last pilot dropped in every branch
   //   3  the first placement, pilots back to back with window 4's
   //   4  branch 2 faded below POWER_MIN, with the window and the loops held from here on
-  //   5  no valid sample in any branch
+  //   5  no valid sample in any branch, and branch 0's last pilot on the carrier above LAST_INDEX,
+  //      which leaves its symbol open
+  //   6  branch 0's last pilot alone, three clk_half cycles after the other branches' last. It
+  //      closes the open symbol, whose report is refused six cycles after the accepted ones, and
+  //      then its own one-pilot symbol, whose report follows alone and is flagged for its count
   task automatic test_traffic();
     int value;
     int first;
@@ -468,10 +472,12 @@
     run_kp_r = 0.1;
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{1, 3, -1, -1};
-    mod_win = '{1, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_win = '{1, 2, 5, 6, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_first = '{4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     mod_last = '{4'b1000, 4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    mod_count = 2;
+    mod_raise = '{0, 0, 4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_lone = '{0, 0, 0, 4'b0001, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_count = 4;
     run_power_min = 4000;
     set_branch_gain(1, 0.35, 1.9);
     bring_up(4, 2);
@@ -553,6 +559,13 @@
     check_counters("traffic, no valid samples");
     if (blank_skips == 0)
       `FAIL("bench: window 5 did not lie wholly in the stretch without valid samples")
+
+    // branch 0's lone pilot of window 6
+    wait (lone_sent != 0);
+    wait_quiet();
+    check_counters("traffic, a lone last pilot after an open symbol");
+    if (refused_reports == 0 || second_reports == 0)
+      `FAIL("bench: the lone pilot of window 6 gave no refused report and no second report")
     check_lock("traffic, end", 1);
   endtask
 
