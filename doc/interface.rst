@@ -467,6 +467,9 @@ When requests meet:
    * - ``rst_cfg_n`` during an access
      - ``cfg_ack`` goes low at once. A write has landed or not; the order is free. The next
        request after the reset is served normally
+   * - request while the host side is in reset
+     - not passed to the core side. A request withdrawn before the host side leaves reset leaves
+       no trace, and one still raised then is served normally
    * - access in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises
      - served normally (the host side is out of reset once ``rst_cfg_n`` is high for 3 cycles; a
        request raised earlier waits)
@@ -503,3 +506,55 @@ After every loop update that is not skipped, two words follow on consecutive ``c
 with ``est_valid`` high: NCO_FREQ, then RATE_OFFSET. The first word is on the port in the
 ``clk_qtr`` cycle that starts on the first aligned edge at least two core cycles after NCO_FREQ
 changed. A skipped update sends no words.
+
+Resets
+------
+
+``rst_n`` and ``rst_cfg_n`` are asserted asynchronously and released through the block's reset
+synchronizers, so each domain stays in reset for a few cycles after its pin rises. Counting the
+aligned edges from the first one after ``rst_n`` rises as A0, A1 and so on, the domains leave
+reset as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - In reset
+     - First transfer taken
+   * - core: register file, core side of the register port
+     - from ``rst_n`` falling until 3 to 4 ``clk_core`` cycles after it rises
+     - a register access on the next core edge
+   * - half: FFT sample and pilot ports
+     - from ``rst_n`` falling until A4
+     - a pilot on the first ``clk_half`` edge after A4
+   * - quarter: front end and estimates
+     - from ``rst_n`` falling until A4
+     - a front-end sample on A5
+   * - host side of the register port
+     - from ``rst_cfg_n`` falling until 2 to 3 ``clk_cfg`` cycles after it rises
+     - a request on the next ``clk_cfg`` edge
+
+No port takes a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While its domain is in reset
+   * - ``fe<b>_valid``, ``fe<b>_i``, ``fe<b>_q``
+     - the sample is dropped and leaves no trace. Every slot up to and including A4 enters the
+       resampler as a zero sample with the valid low, whatever the front end drives
+   * - ``pil<b>_valid``, ``pil<b>_index``, ``pil<b>_i``, ``pil<b>_q``
+     - the pilot is dropped and leaves no trace. It neither opens nor closes a symbol, so it makes
+       no report and counts in neither SKIPS nor UPDATES
+   * - ``cfg_req`` and its fields
+     - see "Register accesses" for a request during either reset
+   * - ``fft<b>_valid``, ``fft<b>_start``
+     - low from the moment ``rst_n`` falls
+   * - ``est_valid``
+     - low from the moment ``rst_n`` falls
+   * - ``cfg_ack``
+     - low from the moment ``rst_cfg_n`` falls
+
+The front ends and the FFTs need not stop during a reset. They may go on driving samples and
+pilots, and the first ones that the block takes are those in the table above.

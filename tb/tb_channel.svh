@@ -305,16 +305,35 @@
     ch_slot = ch_slot + 1;
   endfunction
 
-  // Front-end port: one sample per clk_qtr cycle, driven a moment after the edge
+  // Front-end port: one sample per clk_qtr cycle, driven a moment after the edge. With
+  // offer_in_reset the front ends run on through a reset of the quarter domain and offer
+  // full-scale samples until it ends, which the input stage must drop.
+  bit offer_in_reset = 1'b0;
+
+  function automatic bit fe_dropped();
+    return !rst_n || !first_aligned_seen || core_edge < first_aligned_edge + 16;
+  endfunction
+
+  function automatic void fe_reset_drive();
+    for (int b = 0; b < 4; b++) begin
+      fe_valid[b] = 1'b1;
+      fe_i[b] = 12'sd2047;
+      fe_q[b] = -12'sd2048;
+    end
+  endfunction
+
   function automatic void channel_drive();
     channel_next();
-    // the front ends start six quarter cycles after the first aligned edge
+    // the front ends start six quarter cycles after the first aligned edge, unless they run on
+    // through the reset
     for (int b = 0; b < 4; b++) begin
-      if (ch_square) begin
+      if (ch_square || (offer_in_reset && fe_dropped())) begin
         ch_out_i[b] = ch_slot[0] ? 2047 : -2048;
         ch_out_q[b] = ch_slot[0] ? -2048 : 2047;
       end
       fe_valid[b] = ch_valid[b] && first_aligned_seen && core_edge >= first_aligned_edge + 24;
+      if (offer_in_reset)
+        fe_valid[b] = ch_valid[b];
       fe_i[b] = 12'(ch_out_i[b]);
       fe_q[b] = 12'(ch_out_q[b]);
       if (fe_valid[b])

@@ -23,6 +23,7 @@
   int rdata_held = 0;
   bit rdata_hold_on = 1'b0;
   bit req_in_core_reset = 1'b0;
+  bit req_in_core_reset_seen = 1'b0;
   logic req_before = 1'b0;
   bit host_busy = 1'b0;
   bit host_abort = 1'b0;
@@ -50,6 +51,7 @@
       @(posedge clk_cfg);
       @(negedge clk_cfg);
       host_abort = 1'b0;
+      req_in_core_reset_seen = !rst_n;
       if (!rst_n)
         req_in_core_reset = 1'b1;
       // the loop words may change from here on

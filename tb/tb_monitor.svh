@@ -71,8 +71,8 @@
   function automatic void reset_checks();
     if (checks_on && rst_n === 1'b0 && $realtime - rst_fall_t >= 1.0) begin
       for (int b = 0; b < 4; b++)
-        if (fft_valid[b] !== 1'b0)
-          `FAIL($sformatf("fft%0d_valid not low in reset", b))
+        if (fft_valid[b] !== 1'b0 || fft_start[b] !== 1'b0)
+          `FAIL($sformatf("fft%0d_valid or fft%0d_start not low in reset", b, b))
       if (est_valid !== 1'b0)
         `FAIL("est_valid not low in reset")
     end

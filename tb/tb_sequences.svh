@@ -63,9 +63,33 @@
     fft_reset();
     dp_reset();
     est_run = 0;
+    if (offer_in_reset) begin
+      fe_reset_drive();
+      fork
+        pilots_in_reset();
+      join_none
+    end
     #(cycles * period_ns);
     rst_rise_t = $realtime;
     rst_n = 1'b1;
+  endtask
+
+  // Pilots at every clk_half edge from a reset until the half domain leaves it, on the fourth
+  // aligned edge after the first, all of which the pilot units must drop. Each would close a
+  // one-pilot symbol and make a report.
+  task automatic pilots_in_reset();
+    fft_garbage = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      pil_valid[b] = 1'b1;
+      pil_index[b] = 13'(pilot_last);
+      pil_i[b] = 12'sd700;
+      pil_q[b] = -12'sd300;
+    end
+    wait (rst_n && !first_aligned_seen);
+    wait (first_aligned_seen);
+    while (core_edge < first_aligned_edge + 15)
+      @(posedge clk_core);
+    fft_garbage = 1'b0;
   endtask
 
   task automatic reset_cfg(real cycles);
@@ -75,6 +99,34 @@
     cfg_req = 1'b0;
     #(cycles * cfg_period_ns);
     rst_cfg_n = 1'b1;
+  endtask
+
+  // rst_cfg_n at its least length from just after a falling clk_cfg edge, with a write offered
+  // for one clk_cfg cycle while it is low and withdrawn before it rises. The host side is in
+  // reset, so the write must leave no trace.
+  task automatic reset_cfg_offer(int address, int value, bit with_core);
+    while (host_busy)
+      @(posedge clk_cfg);
+    host_busy = 1'b1;
+    cfg_aligning = 1'b1;
+    @(negedge clk_cfg);
+    #(DRIVE_NS);
+    fork
+      reset_cfg(2.0);
+      if (with_core)
+        reset_core(4.0);
+      begin
+        @(negedge clk_cfg);
+        cfg_we = 1'b1;
+        cfg_addr = 8'(address);
+        cfg_wdata = value;
+        cfg_req = 1'b1;
+        @(negedge clk_cfg);
+        cfg_req = 1'b0;
+      end
+    join
+    cfg_aligning = 1'b0;
+    host_busy = 1'b0;
   endtask
 
   // One-cycle div_sync. phase_offset picks where E + 2 falls against the present cadence

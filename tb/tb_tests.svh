@@ -672,15 +672,16 @@
     result = value[0];
   endtask
 
-  // Each reset alone and together in mid-traffic, ending at chosen places in the symbol
+  // Each reset alone and together in mid-traffic, ending at chosen places in the symbol. The front
+  // ends and the FFT offer samples and pilots through every reset of their domains.
+  longint cfg_reset_edge = 0;
+
   task automatic test_reset();
-    int value;
-    longint pairs;
     setup_run(0, 0, 45, 900.0, 25.0);
     run_preset = 1'b1;
+    offer_in_reset = 1'b1;
 
-    // both resets at their least length from the state that the unreset run left, pilots driven
-    // while the half domain is still in reset
+    // both resets at their least length from the state that the unreset run left
     power_up_run();
     rst_fall_t = $realtime;
     rst_cfg_fall_t = $realtime;
@@ -688,6 +689,10 @@
     rst_cfg_n = 1'b0;
     model_reset();
     fft_reset();
+    fe_reset_drive();
+    fork
+      pilots_in_reset();
+    join_none
     #(period_ns);
     checks_on = 1'b1;
     fork
@@ -703,54 +708,52 @@
     join
     write_configuration();
     core_cycles(8);
-    fork
-      start_traffic();
-      begin
-        wait (first_aligned_seen);
-        fft_garbage = 1'b1;
-        while (core_edge < first_aligned_edge + 13)
-          @(posedge clk_core);
-        fft_garbage = 1'b0;
-      end
-    join
+    start_traffic();
+    wait (!fft_garbage);
+    core_cycles(40);
     reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
     reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
 
-    // rst_cfg_n alone in window 1: the loops and the registers run on
-    wait_starts(2);
-    pairs = est_pairs;
-    reset_cfg(2.0);
-    reg_expect(ADDR_CTRL, run_ctrl, "access in the first cycle after rst_cfg_n");
-    reg_expect(ADDR_WINDOW, run_backoff, "register after rst_cfg_n alone");
+    // rst_cfg_n alone as window 1's pilots start, with a write offered while it is low: the pilots
+    // and the loop update go on, the registers keep their values and the write leaves no trace.
+    // rst_n alone then falls on the update's first estimate word.
     wait_windows_done(2);
-    wait_quiet();
-    if (est_pairs - pairs < 1)
-      `FAIL("no loop update after rst_cfg_n alone")
-    check_counters("reset, after rst_cfg_n alone");
     calibrate_latency(1);
-
-    reset_trial("rst_n alone at its least length, window at a guard start", 4.0, 0.0, 1'b0, 0.0);
-    reset_trial("both resets at their least length, window in mid-symbol", 4.0, 2.0, 1'b1, real'(ch_n / 2));
+    wait (burst_size > 0 && burst_win[burst_head] == 1);
+    while (half_edges < burst_ready[burst_head] - 4)
+      @(posedge clk_core);
+    cfg_reset_edge = core_edge;
+    reset_cfg_offer(ADDR_WINDOW, 32'h321, 1'b0);
+    reg_expect(ADDR_WINDOW, run_backoff, "write offered while rst_cfg_n was low");
+    reg_expect(ADDR_SKIPS, int'(model_skips), "SKIPS after rst_cfg_n alone");
+    reset_trial("rst_n alone at its least length on an estimate word, window at a guard start", 1'b0, 1'b1, 0.0);
+    reset_trial("both resets at their least length, window in mid-symbol", 1'b1, 1'b0, real'(ch_n / 2));
     check_lock("reset, end", 1);
   endtask
 
   // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and place the window.
   // The first complete frame is window 1's, decided just after window 2 starts.
-  task automatic reset_trial(string what, real core_len, real cfg_len, bit both, real offset);
+  task automatic reset_trial(string what, bit both, bit on_estimate, real offset);
     int value;
     real expected_d;
-    core_cycles(rng_range(3, 0, 900));
+    if (on_estimate) begin
+      wait (est_run == 1);
+      $display("%s: rst_n falls with the first estimate word on the port, core edge %0d", what, core_edge);
+      if (est_t1 < cfg_reset_edge || est_t1 > cfg_reset_edge + 1000)
+        `FAIL("bench: the estimate word was not the one of the update after rst_cfg_n alone")
+    end else begin
+      core_cycles(rng_range(3, 0, 900));
+    end
     if (both)
-      fork
-        reset_core(core_len);
-        reset_cfg(cfg_len);
-      join
+      reset_cfg_offer(ADDR_WINDOW, 32'h321, 1'b1);
     else
-      reset_core(core_len);
+      reset_core(4.0);
     reg_expect(ADDR_CTRL, 3, $sformatf("%s: access in the first cycle after the reset", what));
     reg_expect(ADDR_NCO_FREQ, 0, $sformatf("%s: NCO_FREQ", what));
     reg_expect(ADDR_UPDATES, 0, $sformatf("%s: UPDATES", what));
     reg_expect(ADDR_WINDOW_STAT, 0, $sformatf("%s: WINDOW_STAT", what));
+    if (both)
+      reg_expect(ADDR_WINDOW, 4, $sformatf("%s: write offered while rst_cfg_n was low", what));
     // the loops are held, since a window across two symbols gives the loops steps of no meaning
     write_configuration();
     hold_loops();
@@ -834,6 +837,26 @@
           `FAIL($sformatf("WINDOW reads 0x%0h after rst_n, not its reset value", value))
         end
       end
+
+    // rst_n at its least length from one to three core cycles before a write is raised: the
+    // request waits for the core side, and the write lands against the reset values
+    cfg_aligning = 1'b1;
+    for (int i = 1; i <= 3; i++) begin
+      int written;
+      written = 32'h180 + i;
+      @(negedge clk_cfg);
+      fork
+        reg_access(1'b1, ADDR_WINDOW, written, rdata, acked);
+        begin
+          #(cfg_period_ns - (real'(i) + 0.5) * period_ns);
+          reset_core(4.0);
+        end
+      join
+      if (!req_in_core_reset_seen)
+        `FAIL($sformatf("bench: the write was not raised in rst_n %0d cycles after it fell", i))
+      reg_expect(ADDR_WINDOW, written, "write raised while rst_n was low");
+    end
+    cfg_aligning = 1'b0;
 
     // rst_cfg_n alone in each cfg cycle of a write and of a read, then an access in the first
     // cycle after it
