@@ -558,3 +558,22 @@ No port takes a transfer while the logic behind it is in reset:
 
 The front ends and the FFTs need not stop during a reset. They may go on driving samples and
 pilots, and the first ones that the block takes are those in the table above.
+
+Test mode
+---------
+
+``scan_mode`` high selects test mode. The clock muxes pass ``clk_core`` to ``clk_half`` and
+``clk_qtr``, and the reset synchronizers are bypassed, so the core, half and quarter domains are in
+reset exactly while ``rst_n`` is low and the host side exactly while ``rst_cfg_n`` is low. The
+tester runs ``clk_core`` and ``clk_cfg`` from one test clock of 50 ns. In test mode:
+
+- ``fft<b>_valid``, ``fft<b>_start`` and ``est_valid`` are low while ``rst_n`` is low, and
+  ``cfg_ack`` while ``rst_cfg_n`` is low.
+- A domain leaves reset on the first edge of its clock after its pin rises. A register request
+  raised during either reset is therefore acknowledged within the port's normal latency counted
+  from the release, where in functional mode it first waits for the synchronizer.
+- The registers take their reset values, and the register port works as in functional mode.
+
+The divider and the slot phase generator are not cleared in test mode and take their state from
+the chains, so the samples, pilots and estimates that the datapath moves there have no defined
+values.

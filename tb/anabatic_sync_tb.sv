@@ -44,6 +44,7 @@ module anabatic_sync_tb;
   logic [31:0] cfg_wdata = 32'd0;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
+  logic scan_mode = 1'b0;
   logic [39:0] scan_out;
 
   initial begin
@@ -76,7 +77,7 @@ module anabatic_sync_tb;
     .est_valid(est_valid), .est_data(est_data),
     .cfg_req(cfg_req), .cfg_we(cfg_we), .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata),
-    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(40'd0), .scan_out(scan_out)
+    .scan_en(1'b0), .scan_mode(scan_mode), .scan_in(40'd0), .scan_out(scan_out)
   );
 
   // Clocks. All work tied to clk_core and the divided clocks runs in this one process, at the

@@ -19,7 +19,8 @@ entries="+test=workload
 +test=reset
 +test=reset_transfer
 +test=fft8k
-+test=alias"
++test=alias
++test=testmode"
 if [ $# -gt 0 ]; then
   entries=$(printf '%s\n' "$@")
 fi

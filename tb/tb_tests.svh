@@ -1,6 +1,7 @@
 // The runs, one per +test= value
 
   bit run_expects_updates = 1'b1;
+  bit run_checks_datapath = 1'b1;
   // Write times against the loop update, in core cycles from the bench's estimate of the update
   // cycle. A sweep starts here and steps one cycle at a time towards the other outcome until it
   // appears, so that one trial executes in the update's own cycle and the one next to it shows
@@ -995,6 +996,126 @@
     check_lock("0.45 carrier spacing", 1);
   endtask
 
+  // Test mode: scan_mode bypasses the dividers and the reset synchronizers, so clk_half and clk_qtr
+  // are clk_core and every reset follows its pin. The tester runs clk_core and clk_cfg at 50 ns.
+  // The divider and the slot phase are set through the chains in test mode, so the values that
+  // the datapath produces there are not defined, and the run checks the resets and the register
+  // port.
+  int testmode_fft_outputs = 0;
+
+  task automatic testmode_monitor();
+    forever begin
+      @(negedge clk_core);
+      if (rst_n === 1'b0 && $realtime - rst_fall_t >= 1.0)
+        for (int b = 0; b < 4; b++)
+          if (fft_valid[b] !== 1'b0 || fft_start[b] !== 1'b0 || est_valid !== 1'b0)
+            `FAIL($sformatf("test mode: fft%0d_valid, fft%0d_start or est_valid not low while rst_n is low", b, b))
+      if (rst_cfg_n === 1'b0 && $realtime - rst_cfg_fall_t >= 1.0 && cfg_ack !== 1'b0)
+        `FAIL("test mode: cfg_ack not low while rst_cfg_n is low")
+      if (rst_n === 1'b1 && fft_valid[0] === 1'b1)
+        testmode_fft_outputs++;
+    end
+  endtask
+
+  // Cycles of clk_cfg from the request, or from a given time, to cfg_ack
+  function automatic real cfg_cycles_since(realtime t);
+    return (host_ack_t - t) / cfg_period_ns;
+  endfunction
+
+  task automatic test_testmode();
+    int value;
+    real steady;
+    real latency;
+    realtime t_release;
+    run_expects_updates = 1'b0;
+    run_checks_datapath = 1'b0;
+    scan_mode = 1'b1;
+    period_ns = 50.0;
+    cfg_period_ns = 50.0;
+    cfg_aligning = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      fe_valid[b] = 1'b1;
+      fe_i[b] = 12'sd700;
+      fe_q[b] = -12'sd300;
+    end
+    fork
+      testmode_monitor();
+    join_none
+
+    // both resets at their least length
+    core_cycles(8);
+    rst_fall_t = $realtime;
+    rst_cfg_fall_t = $realtime;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    fork
+      #(4.0 * period_ns) rst_n = 1'b1;
+      #(2.0 * cfg_period_ns) rst_cfg_n = 1'b1;
+    join
+    reg_expect(ADDR_ID, ID_VALUE, "test mode: read in the first cycle after both resets");
+    reg_expect(ADDR_CTRL, 3, "test mode: CTRL after both resets");
+    reg_write(ADDR_WINDOW, 32'h5A);
+    reg_expect(ADDR_WINDOW, 32'h5A, "test mode: write on the test clock");
+
+    // A read long after any reset gives the handshake's own latency
+    cfg_cycles(6);
+    reg_read(ADDR_ID, value);
+    steady = cfg_cycles_since(host_req_t);
+    $display("test mode: read acknowledged %0.1f clk_cfg cycles after its request", steady);
+
+    // rst_cfg_n alone with a read raised while it is low: the host side leaves reset with the pin,
+    // so the read is served in the handshake's own latency counted from the release. Through the
+    // synchronizer it would wait two cycles more.
+    cfg_cycles(6);
+    fork
+      begin
+        reset_cfg(2.0);
+        t_release = $realtime;
+      end
+      begin
+        #(DRIVE_NS);
+        reg_read(ADDR_ID, value);
+      end
+    join
+    latency = cfg_cycles_since(t_release);
+    $display("test mode: read raised in rst_cfg_n, acknowledged %0.1f clk_cfg cycles after rst_cfg_n rose", latency);
+    if (host_req_t > t_release)
+      `FAIL("bench: the read was not raised while rst_cfg_n was low")
+    if (value != ID_VALUE || latency > steady + 0.5)
+      `FAIL($sformatf("test mode: a read raised in rst_cfg_n returned 0x%0h %0.1f cycles after the release, against %0.1f",
+                      value, latency, steady))
+
+    // rst_n alone with a read raised while it is low: the core side leaves reset with the pin,
+    // so the read is served in the handshake's own latency counted from the release
+    cfg_cycles(6);
+    fork
+      reset_core(4.0);
+      reg_read(ADDR_WINDOW, value);
+    join
+    latency = cfg_cycles_since(rst_rise_t);
+    $display("test mode: read raised in rst_n, acknowledged %0.1f clk_cfg cycles after rst_n rose", latency);
+    if (host_req_t > rst_rise_t)
+      `FAIL("bench: the read was not raised while rst_n was low")
+    if (value != 4 || latency > steady + 0.5)
+      `FAIL($sformatf("test mode: a read raised in rst_n returned 0x%0h %0.1f cycles after the release, against %0.1f", value,
+                      latency, steady))
+
+    // samples on the FFT port, then both resets while one leaves: every valid falls at once
+    pulse_div_sync(-1);
+    wait (testmode_fft_outputs > 8);
+    do begin
+      @(posedge clk_core);
+      #(DRIVE_NS);
+    end while (fft_valid[0] !== 1'b1);
+    fork
+      reset_core(4.0);
+      reset_cfg(2.0);
+    join
+    reg_expect(ADDR_WINDOW, 4, "test mode: WINDOW after both resets");
+    core_cycles(20);
+    $display("test mode: %0d core cycles with an FFT sample valid", testmode_fft_outputs);
+  endtask
+
   // One process per run keeps each generated function small enough to compile quickly
   task automatic seed_streams();
     rng_seed(0, run_seed);
@@ -1016,8 +1137,10 @@
   `TB_RUN("reset_transfer", test_reset_transfer())
   `TB_RUN("fft8k", test_fft8k())
   `TB_RUN("alias", test_alias())
+  `TB_RUN("testmode", test_testmode())
 
-  string known_tests [9] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias"};
+  string known_tests [10] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias",
+                              "testmode"};
 
   initial begin
     bit found;
@@ -1044,7 +1167,7 @@
       `FAIL("no loop update completed, so the loop latency was not measured")
     if (run_expects_updates && model_checked_words == 0)
       `FAIL("no estimate word could be checked against the reports")
-    if (dp_checked == 0)
+    if (run_checks_datapath && dp_checked == 0)
       `FAIL("no FFT sample could be checked against the resampler and derotator model")
     $display("FIGURE cycles %0d", core_edge);
     if (errors == 0)
