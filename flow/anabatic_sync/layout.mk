@@ -20,7 +20,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route/reroute.tcl
 # Long reset and broadcast wires into the partitions came out up to 0.7 ns later once routed and
 # extracted than on the global routes, so the routed layout is repaired once more
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
-export ROUTED_SETUP_MARGIN_NS = 0.5
+# The margin covers what sign-off's slow extraction adds on the chains of small buffers that carry
+# the configuration registers along a channel: 0.40 ns on one that the flow timed at +0.51 ns
+export ROUTED_SETUP_MARGIN_NS = 0.8
 export ROUTED_HOLD_MARGIN_NS = 0.05
 
 # Clock tree
