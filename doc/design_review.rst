@@ -174,7 +174,8 @@ flow check that shows the case.
      - minor
      - The specification gives the channel as the tallest whole-row height under the 60 um
        limit, 182 tracks for the 126 nets, about 70% as in the strip
-     - global routing of the top (runs/floorplan-01)
+     - global routing of the top (runs/floorplan-01, and runs/congestion-01 since the via stacks
+       under the straps were narrowed)
    * - 24
      - The correlator's reads from delay-line SRAM 0 were said to cross less than 2 mm, but the
        correlator takes the east end, up to 2.55 mm from SRAM 0's data pins

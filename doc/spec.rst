@@ -684,7 +684,9 @@ A partition has Metal1 rails, Metal5 straps over the SRAMs to meet their Metal4 
 vertical TopMetal1 straps that are its supply pins. The top adds horizontal TopMetal2 straps over
 the whole die, joined to the partitions' TopMetal1 pins, and its own rails and TopMetal1 straps in
 the strip, the channels and the input column, where the grid generator places a pair of straps
-within the column's 20 um. The static drop limit of 2.5% is shared as 1.5% inside a partition and
+within the column's 20 um. Each rail meets a TopMetal1 strap through a via stack two cuts wide,
+not one as wide as the strap, so that the Metal2 and Metal4 tracks under the straps stay free for
+signal routing. The static drop limit of 2.5% is shared as 1.5% inside a partition and
 1.0% at the top, and it is computed with source points where a chip grid would feed the block's
 TopMetal2 straps.
 
