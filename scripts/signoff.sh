@@ -71,18 +71,21 @@ verdict_of() {
     grep -o 'SIGNOFF [A-Z]*' "$logs/signoff_$1.log" | tail -1
 }
 
+# SIGNOFF_RECORD=1 has both runs write their figures to runs/signoff.csv
+record_flag=${SIGNOFF_RECORD:+--record}
+
 # Layout of both levels to GDS, with the partition's abstract for the top
 step layout "" make final-sync_branch abstract final-anabatic_sync
 
 # The partition's sign-off beside the own checks that need only the layout databases
-start_step signoff_sync_branch verdict signoff run signoff/sync_branch.toml --out build/signoff/sync_branch
+start_step signoff_sync_branch verdict signoff run signoff/sync_branch.toml $record_flag --out build/signoff/sync_branch
 step scan_flush scan_flush make scan-flush
 step four_state four_state make four-state
 step utilization utilization make check-utilization
 wait_step signoff_sync_branch verdict
 
 # The top reads the partition's run for its check of levels
-step signoff_anabatic_sync verdict signoff run signoff/anabatic_sync.toml --out build/signoff/anabatic_sync
+step signoff_anabatic_sync verdict signoff run signoff/anabatic_sync.toml $record_flag --out build/signoff/anabatic_sync
 
 # Own timing checks on the sign-off runs' netlists and parasitics
 start_step clock_tree "" make check-clocks
