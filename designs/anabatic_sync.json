@@ -79,8 +79,7 @@
    "+test=reset",
    "+test=reset_transfer",
    "+test=fft8k",
-   "+test=alias",
-   "+test=testmode"
+   "+test=alias"
   ]
  },
  "spec": "doc/spec.rst",

@@ -128,3 +128,11 @@ reason = "x_in and y_in are 12-bit, so the folded vector is at most 8192 x sqrt(
 module = "pilot_unit"
 text = ["unwrapped_wide > 20'sd131071", "unwrapped_wide < -20'sd131072"]
 reason = "the peak search sends ctl_ref = c + (c >>> (5 - guard)) for a 16-bit CP angle c, so abs(ref) is at most 40,960; with a 16-bit step t the turn count is then -1, 0 or 1 and the unwrapped step stays within -73,727 to 73,726. The partition bench drives ctl_ref over its whole range and reaches both limits"
+
+# The test-mode run, from the top bench built with scan_mode driven; the functional runs tie it low
+[[extra_bench]]
+top = "anabatic_sync_tb"
+files = ["tb/anabatic_sync_tb.sv"]
+inc = ["tb"]
+defines = ["TB_SCAN_MODE"]
+plusargs = ["+test=testmode"]

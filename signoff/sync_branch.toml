@@ -97,6 +97,33 @@ plusargs = [
     "+vectors=tests/cases/pilot_short.txt",
 ]
 
+# The top bench's test-mode run, built with scan_mode driven; the functional runs tie it low
+[[extra_bench]]
+top = "anabatic_sync_tb"
+files = [
+    "rtl/top/anabatic_sync.sv",
+    "rtl/top/broadcast_launch.sv",
+    "rtl/top/clock_divider.sv",
+    "rtl/top/combiner_loops.sv",
+    "rtl/top/control_crossing.sv",
+    "rtl/top/estimate_output.sv",
+    "rtl/top/event_counter.sv",
+    "rtl/top/loop_filter.sv",
+    "rtl/top/mean_divider.sv",
+    "rtl/top/peak_search.sv",
+    "rtl/top/register_file.sv",
+    "rtl/top/register_port_core.sv",
+    "rtl/top/register_port_host.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/slot_accumulators.sv",
+    "rtl/top/slot_phase_generator.sv",
+    "rtl/top/window_counter.sv",
+    "tb/anabatic_sync_tb.sv",
+]
+inc = ["tb"]
+defines = ["TB_SCAN_MODE"]
+plusargs = ["+test=testmode"]
+
 # The magnitude clamp guards a value that 12-bit inputs cannot reach
 [[coverage.exclude]]
 module = "cordic_vector"

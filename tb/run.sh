@@ -40,25 +40,40 @@ case "${TB_START:-}" in
   random) obj=$build/obj-random; xinit="--x-initial unique --x-assign unique"; start_args="+verilator+rand+reset+2 +verilator+seed+${TB_SEED:-5}" ;;
 esac
 
-# shellcheck disable=SC2086
-verilator --binary --timing -j 3 $xinit --output-split-cfuncs 1000 --output-groups 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL -Itb --top-module anabatic_sync_tb -Mdir "$obj" \
-  tb/anabatic_sync_tb.sv $rtl \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-  > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+# The test-mode run has a build of its own, in which scan_mode is driven (TB_SCAN_MODE); the other
+# runs tie it low, which keeps the clock muxes out of their evaluation.
+build_bench() {
+  # shellcheck disable=SC2086
+  verilator --binary --timing -j 3 $xinit --output-split-cfuncs 1000 --output-groups 3 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+    -DFUNCTIONAL $2 -Itb --top-module anabatic_sync_tb -Mdir "$1" \
+    tb/anabatic_sync_tb.sv $rtl \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+    > "$1.log" 2>&1 || { tail -40 "$1.log"; exit 1; }
+}
+
+if printf '%s\n' "$entries" | grep -q -v 'test=testmode'; then
+  build_bench "$obj" ""
+fi
+if printf '%s\n' "$entries" | grep -q 'test=testmode'; then
+  build_bench "$obj-scan" "-DTB_SCAN_MODE"
+fi
 
 rm -f "$build/failed"
 total_start=$(date +%s.%N)
 printf '%s\n' "$entries" | while read -r entry; do
   name=$(printf '%s' "$entry" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g')
   start=$(date +%s.%N)
+  binary=$obj/Vanabatic_sync_tb
+  case "$entry" in
+    *test=testmode*) binary=$obj-scan/Vanabatic_sync_tb ;;
+  esac
   # shellcheck disable=SC2086
-  "$obj/Vanabatic_sync_tb" $start_args $entry +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
+  "$binary" $start_args $entry +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v -E '^(FIGURE |- (Verilator|S i m|.*: Verilog ))' "$build/$name.log" | sed '/^[[:space:]]*$/d' | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$name.log"; then

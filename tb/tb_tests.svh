@@ -55,7 +55,7 @@
       offered0[b] = ch_valid_slots[b];
     end
     pair0 = est_r_hist.size();
-    wait_starts(5);
+    wait_starts(4);
     q1 = qtr_edges;
     rate_mean = 0.0;
     for (int k = pair0; k < est_r_hist.size(); k++)
@@ -78,7 +78,9 @@
         slowest = per_kcycle;
     end
     $display("FIGURE input_samples_per_kcycle %0d", slowest);
-    wait_windows_done(5);
+    // the loops have pulled in by window 2's update, and window 3, the first placed one, gives
+    // the window position
+    wait_windows_done(4);
     wait_quiet();
     check_lock("workload", 1);
     check_window_position("workload", first_move_win, win_done - 1);
@@ -1029,6 +1031,10 @@
     realtime t_release;
     run_expects_updates = 1'b0;
     run_checks_datapath = 1'b0;
+`ifndef TB_SCAN_MODE
+    `FAIL("the test-mode run needs the bench built with TB_SCAN_MODE, which drives scan_mode")
+    return;
+`endif
     scan_mode = 1'b1;
     period_ns = 50.0;
     cfg_period_ns = 50.0;
