@@ -24,3 +24,7 @@ ci-03,2026-12-24,063d9a4,anabatic_sync,final,0.236,0.000,0.063,476,0,4631944,137
 signoff-02,2026-12-24,ba941e5,sync_branch,final,0.783,0.000,0.061,4,0,1033612,28052,make signoff on a clean clone: SIGNOFF PASS; coverage 100%/99.6%; mutants 28 of 30
 signoff-02,2026-12-24,ba941e5,anabatic_sync,final,0.236,0.000,0.063,476,0,4631944,137642,make signoff on a clean clone: SIGNOFF PASS; every own check passes; flat +0.301 / +0.028 ns; crossings spread 0.380 ns
 ci-04,2026-12-24,a36e3d0,anabatic_sync,final,0.236,0.000,0.063,476,0,4631944,137642,clean-checkout CI run of the final benches: 24 of 24 steps pass in 24 min
+congestion-01,2026-12-24,1d90efe,sync_branch,grt,,,,2,0,1033118,28052,via stacks two cuts wide under the TopMetal1 straps: Metal2 and Metal4 resources 196896 -> 227516 tracks; first route 8 and final 2 tracks over (6 and 4 before)
+congestion-01,2026-12-24,00b4808,anabatic_sync,final,0.537,0.000,0.114,4,0,4638770,137624,flow's routed repair figures; via stacks two cuts wide (first route 4 tracks over against 160) and a full reroute after the repairs (4 against 68 incremental; 476 before); density 0.75 tried and left out (3)
+signoff-03,2026-12-24,b137f1c,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,SIGNOFF_RECORD=1 make signoff on a clean clone: SIGNOFF PASS; coverage 100%/100%; mutants 28 of 30 (26 by the own bench); IR 0.093%
+signoff-03,2026-12-24,b137f1c,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,SIGNOFF_RECORD=1 make signoff on a clean clone: SIGNOFF PASS; every own check passes; flat +0.361 / +0.025 ns; crossings spread 0.196 ns; IR 0.168%

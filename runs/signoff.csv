@@ -1,32 +1,32 @@
 name,figure,value
-anabatic_sync,bench_cycles,148787
+anabatic_sync,bench_cycles,119219
 anabatic_sync,bench_input_samples_per_kcycle,1000
 anabatic_sync,bench_loop_latency_core_cycles,29
-anabatic_sync,cell_area_um2,497496
+anabatic_sync,cell_area_um2,506296
 anabatic_sync,core_area_um2,6.90314e+06
 anabatic_sync,die_area_um2,7.11021e+06
 anabatic_sync,excepted_endpoints,852
 anabatic_sync,exceptions,13
-anabatic_sync,hold_slack_ns,0.0631
+anabatic_sync,hold_slack_ns,0.090381
 anabatic_sync,max_delays_ns,7.8125
 anabatic_sync,period_ns,7.8125
-anabatic_sync,power_mw,73.572
-anabatic_sync,setup_slack_ns,0.235591
-anabatic_sync,synth_cells,25434
+anabatic_sync,power_mw,72.7747
+anabatic_sync,setup_slack_ns,0.298203
+anabatic_sync,synth_cells,25416
 anabatic_sync,timed_endpoints,17429
-anabatic_sync,wire_length_um,3.05461e+06
-sync_branch,bench_cycles,148787
+anabatic_sync,wire_length_um,2.95556e+06
+sync_branch,bench_cycles,119219
 sync_branch,bench_input_samples_per_kcycle,1000
 sync_branch,bench_loop_latency_core_cycles,29
-sync_branch,cell_area_um2,503585
+sync_branch,cell_area_um2,503091
 sync_branch,core_area_um2,1.36613e+06
 sync_branch,die_area_um2,1.38551e+06
 sync_branch,excepted_endpoints,16
 sync_branch,exceptions,6
-sync_branch,hold_slack_ns,0.061309
+sync_branch,hold_slack_ns,0.046109
 sync_branch,period_ns,7.8125
-sync_branch,power_mw,14.6689
-sync_branch,setup_slack_ns,0.783039
+sync_branch,power_mw,14.4445
+sync_branch,setup_slack_ns,0.802798
 sync_branch,synth_cells,28052
 sync_branch,timed_endpoints,17756
-sync_branch,wire_length_um,1.38329e+06
+sync_branch,wire_length_um,1.38261e+06
