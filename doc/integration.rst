@@ -5,10 +5,10 @@ These notes are for the chip team that places Anabatic-SYNC beside the front end
 and the host. The block is one hard macro with its own grid, trees and scan chains. Port timing
 and register behaviour are in the Anabatic-SYNC interface document.
 
-The figures below come from the working build of the layout that was signed off in the run
-record ``runs/signoff-02`` (SIGNOFF PASS at both levels), whose clean-clone run gave the same
-figures. Where a figure is written to ``build/handoff/`` by ``make handoff`` or
-``make handoff-check``, that file is named.
+The figures below come from the sign-off of a clean clone of commit b137f1c, recorded as
+``runs/signoff-03`` (SIGNOFF PASS at both levels), and from ``make handoff`` and
+``make handoff-check`` in the same build. Where a figure is written to ``build/handoff/`` by
+``make handoff`` or ``make handoff-check``, that file is named.
 
 Hand-off views
 --------------
@@ -45,8 +45,9 @@ derates and uncertainties are plain commands, every port budget is a number agai
 arrival at a named register clock pin (``-reference_pin``), and each exception, case analysis and
 clock-to-clock uncertainty carries its written reason as a comment. They are loaded in a fresh
 session of the sign-off timer for each level, mode and corner, with the top's netlist on the
-partition's LEF and timing model. Every read is silent, no endpoint is unconstrained, and the slacks
-agree with sign-off's to 2 ps:
+partition's LEF and timing model. Every read is silent and no endpoint is unconstrained. The slacks
+agree with sign-off's to 2 ps, except the partition's functional setup at fast, which reads back
+as +2.651 ns against sign-off's +2.661 ns:
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +56,17 @@ agree with sign-off's to 2 ps:
      - Setup slow / fast (ns)
      - Hold slow / fast (ns)
    * - ``anabatic_sync`` functional
-     - +0.236 / +3.434
-     - +0.357 / +0.113
+     - +0.298 / +3.290
+     - +0.340 / +0.114
    * - ``anabatic_sync`` shift
-     - +27.502 / +28.858
-     - +0.286 / +0.062
+     - +27.593 / +28.889
+     - +0.340 / +0.090
    * - ``sync_branch`` functional
-     - +0.783 / +2.697
-     - +0.196 / +0.061
+     - +0.803 / +2.651
+     - +0.160 / +0.045
    * - ``sync_branch`` shift
-     - +24.760 / +25.348
-     - +0.196 / +0.061
+     - +24.732 / +25.337
+     - +0.160 / +0.045
 
 Timing views
 ~~~~~~~~~~~~
@@ -140,23 +141,23 @@ arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` an
      - Fast: earliest / mean / latest (ns)
    * - ``clk_core``
      - 7,699
-     - 4.092 / 4.227 / 4.398
-     - 1.732 / 1.801 / 1.843
+     - 4.108 / 4.214 / 4.370
+     - 1.721 / 1.788 / 1.840
    * - ``clk_half``
      - 7,836
-     - 3.772 / 4.016 / 4.209
-     - 1.589 / 1.689 / 1.768
+     - 4.044 / 4.253 / 4.453
+     - 1.661 / 1.756 / 1.872
    * - ``clk_qtr``
      - 771
-     - 3.998 / 4.159 / 4.346
-     - 1.720 / 1.765 / 1.813
+     - 4.122 / 4.292 / 4.441
+     - 1.768 / 1.831 / 1.883
    * - ``clk_cfg``
      - 84
-     - 4.281 / 4.288 / 4.293
-     - 1.801 / 1.805 / 1.808
+     - 4.470 / 4.478 / 4.485
+     - 1.881 / 1.888 / 1.890
 
 The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included, and the
-launch-capture spread on every crossing is at most 0.380 ns against 0.8 ns
+launch-capture spread on every crossing is at most 0.196 ns against 0.8 ns
 (``build/handoff/crossing_report.txt``).
 
 Port budgets
@@ -211,22 +212,22 @@ The reference registers' arrivals (``build/handoff/readback/references.txt``) ar
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.310 (4.317 in shift mode)
-     - 1.812 (1.814 in shift mode)
+     - 4.288 (4.305 in shift mode)
+     - 1.813 (1.821 in shift mode)
    * - ``clk_half``
-     - 4.202
-     - 1.767
+     - 4.451
+     - 1.870
    * - ``clk_qtr``
-     - 4.311
-     - 1.805
+     - 4.420
+     - 1.876
    * - ``clk_cfg``
-     - 4.289
-     - 1.804
+     - 4.478
+     - 1.887
 
 For example, ``div_sync`` must reach its pin no later than 3.5 ns after the ``clk_core`` edge
-arrives at the block's reference register, which is 4.310 ns after the clock pin at slow, and no
-earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.549 ns of
-setup and +0.414 ns of hold slack at slow and +3.434 ns and +0.150 ns at fast.
+arrives at the block's reference register, which is 4.288 ns after the clock pin at slow, and no
+earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.182 ns of
+setup and +0.751 ns of hold slack at slow and +3.290 ns and +0.279 ns at fast.
 
 Resets
 ------
@@ -320,19 +321,19 @@ the straps only at their ends was not analysed. The two drops add, and the 2.5% 
      - VSS drop
      - Limit
    * - ``sync_branch``
-     - 0.352 mV (0.029%)
-     - 0.343 mV (0.029%)
+     - 1.120 mV (0.093%)
+     - 1.072 mV (0.089%)
      - 1.5%
    * - ``anabatic_sync``
-     - 0.897 mV (0.075%)
-     - 0.765 mV (0.064%)
+     - 2.020 mV (0.168%)
+     - 1.189 mV (0.099%)
      - 1.0%
    * - sum
-     - 0.104%
-     - 0.092%
+     - 0.262%
+     - 0.188%
      - 2.5%
 
-Power is 73.57 mW at ``typ_1p20V_25C`` on the testbench's workload run (1.162 ms), with the
+Power is 72.77 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.931 ms), with the
 activity of a zero-delay simulation, so glitch power is left out.
 
 .. list-table::
@@ -342,14 +343,14 @@ activity of a zero-delay simulation, so glitch power is left out.
      - Power
      - Of which
    * - each ``sync_branch``
-     - 14.67 mW
-     - clock tree 2.90 mW, SRAMs 0.15 mW, leakage 0.008 mW
+     - 14.44 mW
+     - clock tree 2.68 mW, SRAMs 0.15 mW, leakage 0.008 mW
    * - top logic
-     - 14.90 mW
-     - clock tree 5.97 mW, leakage 0.006 mW
+     - 15.00 mW
+     - clock tree 6.00 mW, leakage 0.007 mW
    * - block
-     - 73.57 mW
-     - four partitions 58.68 mW
+     - 72.77 mW
+     - four partitions 57.78 mW
 
 Abstract
 --------
