@@ -68,7 +68,8 @@ flow check that shows the case.
      - serious
      - Pilot count and index checksum per symbol flag a mismatch; the symbol closes at the last
        index or at the next symbol's first pilot
-     - ``traffic``: a dropped first and a dropped last pilot
+     - ``traffic``: a dropped first and a dropped last pilot, and a lone last pilot after an open
+       symbol, whose pilot unit makes a double report
    * - 8
      - Writing G = 256 while G = 2048 runs leaves 1,791 terms in the moving sum
      - serious
@@ -87,7 +88,9 @@ flow check that shows the case.
      - serious
      - ``rst_n`` holds the divider until the first ``div_sync``; the divided resets release a
        fixed number of divided cycles later; every reset stage has an asynchronous clear
-     - ``reset`` and ``traffic`` (``div_sync`` in and out of phase)
+     - ``reset`` and ``traffic`` (``div_sync`` in and out of phase); ``reset`` also offers samples,
+       pilots and register writes while each reset is applied, and ``testmode`` takes every reset
+       straight from its pin
    * - 11
      - The first outline gave 62% utilization, not 66%
      - serious
