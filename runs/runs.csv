@@ -28,3 +28,7 @@ congestion-01,2026-12-24,1d90efe,sync_branch,grt,,,,2,0,1033118,28052,via stacks
 congestion-01,2026-12-24,00b4808,anabatic_sync,final,0.537,0.000,0.114,4,0,4638770,137624,flow's routed repair figures; via stacks two cuts wide (first route 4 tracks over against 160) and a full reroute after the repairs (4 against 68 incremental; 476 before); density 0.75 tried and left out (3)
 signoff-03,2026-12-24,b137f1c,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,SIGNOFF_RECORD=1 make signoff on a clean clone: SIGNOFF PASS; coverage 100%/100%; mutants 28 of 30 (26 by the own bench); IR 0.093%
 signoff-03,2026-12-24,b137f1c,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,SIGNOFF_RECORD=1 make signoff on a clean clone: SIGNOFF PASS; every own check passes; flat +0.361 / +0.025 ns; crossings spread 0.196 ns; IR 0.168%
+drc-extra-01,2026-12-24,00b4808,sync_branch,final,,,,,0,1033118,28052,the kit's extra DRC rules (maximal deck) on the final GDS: 272 rules and 0 markers in 2356 s; equal to the release GDS dates aside
+drc-extra-01,2026-12-24,00b4808,anabatic_sync,final,,,,,0,4638770,137624,the kit's extra DRC rules (maximal deck) on the final GDS with the partitions: 272 rules and 0 markers in 5323 s; equal to the release GDS dates aside
+release-1.0,2026-12-24,3e3dc82,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: make signoff and signoff run --release give SIGNOFF PASS; mutants 26 of 30 by the own bench (the bar); read-back passes
+release-1.0,2026-12-24,3e3dc82,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,make release on a clean clone: every step passes in 54 min; SIGNOFF PASS with --release; hand-off views read back at both corners and modes
