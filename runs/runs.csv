@@ -32,3 +32,4 @@ drc-extra-01,2026-12-24,00b4808,sync_branch,final,,,,,0,1033118,28052,the kit's 
 drc-extra-01,2026-12-24,00b4808,anabatic_sync,final,,,,,0,4638770,137624,the kit's extra DRC rules (maximal deck) on the final GDS with the partitions: 272 rules and 0 markers in 5323 s; equal to the release GDS dates aside
 release-1.0,2026-12-24,3e3dc82,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: make signoff and signoff run --release give SIGNOFF PASS; mutants 26 of 30 by the own bench (the bar); read-back passes
 release-1.0,2026-12-24,3e3dc82,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,make release on a clean clone: every step passes in 54 min; SIGNOFF PASS with --release; hand-off views read back at both corners and modes
+ci-05,2026-12-24,54c6b1a,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,clean-checkout CI run of the release record commit (release 1.0 at 3e3dc82): 24 of 24 steps pass in 25 min
