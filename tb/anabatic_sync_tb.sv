@@ -148,7 +148,7 @@ module anabatic_sync_tb;
         cadence_valid = 1'b1;
         cadence_pending = 1'b0;
       end
-      aligned = cadence_valid && core_edge >= cadence_base && ((core_edge - cadence_base) % 4 == 0);
+      aligned = cadence_valid && core_edge >= cadence_base && ((core_edge - cadence_base) & 3) == 0;
       if (div_h == 1'b0 && div_q == 1'b0) begin
         if (aligned) begin
           div_h = 1'b1;

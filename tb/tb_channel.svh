@@ -220,9 +220,11 @@
     len = OVERSAMPLE * (ch_n + ch_g);
     for (int i = 0; i < len; i++) begin
       int src;
-      src = (i - OVERSAMPLE * ch_g + m) % m;
-      ch_buf_re[int'((ch_gen_end + i) % CH_BUF)] = ch_amp * ifft_re[src];
-      ch_buf_im[int'((ch_gen_end + i) % CH_BUF)] = ch_amp * ifft_im[src];
+      int a;
+      src = (i - OVERSAMPLE * ch_g + m) & (m - 1);
+      a = int'(ch_gen_end + i) & (CH_BUF - 1);
+      ch_buf_re[a] = ch_amp * ifft_re[src];
+      ch_buf_im[a] = ch_amp * ifft_im[src];
     end
     ch_sym_start[int'(ch_symbols % 16)] = ch_gen_end;
     ch_sym_len[int'(ch_symbols % 16)] = len;
@@ -273,7 +275,7 @@
     si = 0.0;
     for (int k = 0; k < 4; k++) begin
       int a;
-      a = int'((i0 - 1 + k + CH_BUF) % CH_BUF);
+      a = int'(i0 - 1 + k) & (CH_BUF - 1);
       sr = sr + w[k] * ch_buf_re[a];
       si = si + w[k] * ch_buf_im[a];
     end

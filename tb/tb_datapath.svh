@@ -66,9 +66,19 @@
     return int'(value);
   endfunction
 
+  function automatic int clip(int value, int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
   // One clk_qtr edge: the accumulators' step on the way to the partitions
   function automatic void dp_step();
-    longint m;
+    int m;
     longint unsigned sum;
     int mu;
     int phase16;
@@ -97,8 +107,8 @@
           dp_x_flag[b][s] = 1'b1;
         end
     end
-    m = qtr_edges - dp_q0;
-    dp_slot_half[int'(m % DP_SLOTS)] = half_edges;
+    m = int'(qtr_edges - dp_q0);
+    dp_slot_half[m & (DP_SLOTS - 1)] = half_edges;
     if (m < DP_FIRST_STEP)
       return;
 
@@ -116,80 +126,83 @@
         mu = 4095;
       phase16 = int'(dp_phase >> 16);
       // theta = ctl_phase - ((ctl_mu x ctl_freq) >>> 16), modulo a turn
-      theta = (phase16 - int'((longint'(mu) * longint'(freq16)) >>> 16)) & 16'hFFFF;
+      theta = (phase16 - ((mu * freq16) >>> 16)) & 16'hFFFF;
       if (dp_size == DP_QUEUE) begin
         `FAIL("bench: datapath queue overflow")
         return;
       end
-      dp_slot[(dp_head + dp_size) % DP_QUEUE] = m + DP_CAPTURE;
-      dp_mu[(dp_head + dp_size) % DP_QUEUE] = mu;
-      dp_theta[(dp_head + dp_size) % DP_QUEUE] = theta;
+      dp_slot[(dp_head + dp_size) & (DP_QUEUE - 1)] = m + DP_CAPTURE;
+      dp_mu[(dp_head + dp_size) & (DP_QUEUE - 1)] = mu;
+      dp_theta[(dp_head + dp_size) & (DP_QUEUE - 1)] = theta;
       dp_size++;
     end
   endfunction
 
   // The front-end sample that the input stage takes on the next clk_qtr edge
   function automatic void dp_input(int b, bit valid, int value_i, int value_q);
-    longint s;
+    int s;
     if (!dp_armed)
       return;
-    s = qtr_edges - dp_q0 + 1;
-    dp_x_i[b][int'(s % DP_SLOTS)] = valid ? value_i : 0;
-    dp_x_q[b][int'(s % DP_SLOTS)] = valid ? value_q : 0;
-    dp_x_flag[b][int'(s % DP_SLOTS)] = !valid;
+    s = int'(qtr_edges - dp_q0 + 1) & (DP_SLOTS - 1);
+    dp_x_i[b][s] = valid ? value_i : 0;
+    dp_x_q[b][s] = valid ? value_q : 0;
+    dp_x_flag[b][s] = !valid;
   endfunction
 
   // Whether the FFT sample leaving now had a slot without valid in its Farrow window, which
   // the correlator takes as zero. The slot is the one that started the fixed latency before.
   function automatic void dp_flags(output bit flagged [4], output bit known);
-    longint m;
+    int m;
+    longint half_then;
     known = 1'b0;
     for (int b = 0; b < 4; b++)
       flagged[b] = 1'b0;
     if (!dp_armed || dp_latency < 0)
       return;
-    m = qtr_edges - dp_q0;
+    m = int'(qtr_edges - dp_q0);
+    half_then = half_edges - dp_latency;
     for (int back = 0; back < 16 && m - back >= 0; back++)
-      if (dp_slot_half[int'((m - back) % DP_SLOTS)] == half_edges - dp_latency) begin
+      if (dp_slot_half[(m - back) & (DP_SLOTS - 1)] == half_then) begin
         known = 1'b1;
         for (int b = 0; b < 4; b++)
           for (int k = 0; k < FARROW_TAPS; k++)
-            if (m - back - k < DP_FIRST_STEP || dp_x_flag[b][int'((m - back - k) % DP_SLOTS)])
+            if (m - back - k < DP_FIRST_STEP || dp_x_flag[b][(m - back - k) & (DP_SLOTS - 1)])
               flagged[b] = 1'b1;
         break;
       end
   endfunction
 
-  function automatic int farrow_output(int b, longint slot, int mu, bit quadrature);
-    longint v [4];
-    longint h;
+  // The sums stay within 32 bits: 12-bit samples against coefficients whose magnitudes add up to
+  // less than 2^15, and a 16-bit value times a 12-bit mu.
+  function automatic int farrow_output(int b, int slot, int mu, bit quadrature);
+    int v [4];
+    int x [FARROW_TAPS];
+    int h;
+    for (int k = 0; k < FARROW_TAPS; k++) begin
+      x[k] = 0;
+      if (slot - k >= DP_FIRST_STEP)
+        x[k] = quadrature ? dp_x_q[b][(slot - k) & (DP_SLOTS - 1)] : dp_x_i[b][(slot - k) & (DP_SLOTS - 1)];
+    end
     for (int order = 0; order < 4; order++) begin
-      longint acc;
+      int acc;
       acc = 0;
-      for (int k = 0; k < FARROW_TAPS; k++) begin
-        longint s;
-        int x;
-        s = slot - k;
-        x = 0;
-        if (s >= DP_FIRST_STEP)
-          x = quadrature ? dp_x_q[b][int'(s % DP_SLOTS)] : dp_x_i[b][int'(s % DP_SLOTS)];
-        acc = acc + longint'(dp_coeff[order][k]) * longint'(x);
-      end
-      v[order] = sat_bits((acc + 2048) >>> 12, 14);
+      for (int k = 0; k < FARROW_TAPS; k++)
+        acc = acc + dp_coeff[order][k] * x[k];
+      v[order] = clip((acc + 2048) >>> 12, 14);
     end
     h = v[3];
-    h = sext(v[2] + ((h * mu) >>> 12), 16);
-    h = sext(v[1] + ((h * mu) >>> 12), 16);
-    h = sext(v[0] + ((h * mu) >>> 12), 16);
-    return sat_bits(h, 12);
+    h = int'(shortint'(v[2] + ((h * mu) >>> 12)));
+    h = int'(shortint'(v[1] + ((h * mu) >>> 12)));
+    h = int'(shortint'(v[0] + ((h * mu) >>> 12)));
+    return clip(h, 12);
   endfunction
 
   // Rotation by a = -theta: quarter turns, then 14 CORDIC iterations and the gain 2487 / 4096
   function automatic void derotate(int in_i, int in_q, int theta, output int out_i, output int out_q);
     int a;
-    longint x;
-    longint y;
-    longint z;
+    int x;
+    int y;
+    int z;
     a = (-theta) & 16'hFFFF;
     case (a >> 14)
       0: begin x = 4 * in_i; y = 4 * in_q; end
@@ -199,7 +212,7 @@
     endcase
     z = a & 16'h3FFF;
     for (int i = 0; i < 14; i++) begin
-      longint xn;
+      int xn;
       if (z >= 0) begin
         xn = x - (y >>> i);
         y = y + (x >>> i);
@@ -211,14 +224,14 @@
       end
       x = xn;
     end
-    out_i = sat_bits((x * 2487 + 8192) >>> 14, 12);
-    out_q = sat_bits((y * 2487 + 8192) >>> 14, 12);
+    out_i = clip((x * 2487 + 8192) >>> 14, 12);
+    out_q = clip((y * 2487 + 8192) >>> 14, 12);
   endfunction
 
   // One FFT sample of every branch against the model, while slots strobed in the known state are
   // on their way. Each of them also shows the fixed latency from its slot to the FFT port.
   function automatic void dp_output(longint at_edge);
-    longint slot;
+    int slot;
     int mu;
     int theta;
     longint latency;
@@ -229,12 +242,12 @@
         `FAIL("an FFT sample without a strobed slot before it")
       return;
     end
-    slot = dp_slot[dp_head];
+    slot = int'(dp_slot[dp_head]);
     mu = dp_mu[dp_head];
     theta = dp_theta[dp_head];
-    dp_head = (dp_head + 1) % DP_QUEUE;
+    dp_head = (dp_head + 1) & (DP_QUEUE - 1);
     dp_size--;
-    latency = half_edges - dp_slot_half[int'(slot % DP_SLOTS)];
+    latency = half_edges - dp_slot_half[slot & (DP_SLOTS - 1)];
     if (dp_latency < 0)
       dp_latency = latency;
     else if (latency != dp_latency)

@@ -161,7 +161,7 @@
           int a;
           real vr;
           real vi;
-          a = int'((start + n) % KEPT_BUF);
+          a = (int'(start) + n) & (KEPT_BUF - 1);
           vr = kept_re[b][a];
           vi = kept_im[b][a];
           sr = sr + vr * dft_cos[idx] - vi * dft_sin[idx];
@@ -462,8 +462,8 @@
         end
         pk_sample(out_position == 0, win_count - 1, value_i, value_q, flagged, flags_known);
         for (int b = 0; b < 4; b++) begin
-          kept_re[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_i[b]));
-          kept_im[b][int'(kept_count % KEPT_BUF)] = real'(signed'(fft_q[b]));
+          kept_re[b][int'(kept_count) & (KEPT_BUF - 1)] = real'(signed'(fft_i[b]));
+          kept_im[b][int'(kept_count) & (KEPT_BUF - 1)] = real'(signed'(fft_q[b]));
         end
         kept_count = kept_count + 1;
         while (pend_size > 0 && pend_start[pend_head] + ch_n <= kept_count) begin

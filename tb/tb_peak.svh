@@ -10,8 +10,8 @@
   int cp_line_q [4][CP_LINE];
   longint cp_written = 0;
   int cp_fill = 0;
-  longint cp_sum_i [4];
-  longint cp_sum_q [4];
+  int cp_sum_i [4];
+  int cp_sum_q [4];
   bit cp_known = 1'b1;
 
   // peak search
@@ -20,10 +20,10 @@
   bit pk_complete = 1'b0;
   bit pk_have_best = 1'b0;
   bit pk_frame_known = 1'b1;
-  longint pk_best_metric = 0;
+  int pk_best_metric = 0;
   int pk_best_position = 0;
-  longint pk_best_i = 0;
-  longint pk_best_q = 0;
+  int pk_best_i = 0;
+  int pk_best_q = 0;
   bit pk_placed = 1'b0;
   bit pk_have_previous = 1'b0;
   int pk_previous = 0;
@@ -143,12 +143,12 @@
     pk_frames_known++;
     raw = pk_best_position - (useful - 1) - (reg_window & 32'hFFF);
     pk_offset = ((raw + guard) % (useful + guard) + (useful + guard)) % (useful + guard) - guard;
-    mx = abs_l(pk_best_i) > abs_l(pk_best_q) ? abs_l(pk_best_i) : abs_l(pk_best_q);
+    mx = abs_l(longint'(pk_best_i)) > abs_l(longint'(pk_best_q)) ? abs_l(longint'(pk_best_i)) : abs_l(longint'(pk_best_q));
     sh = bit_length(longint'(mx)) - 11;
     if (sh < 0)
       sh = 0;
-    s_i = int'(pk_best_i >>> sh);
-    s_q = int'(pk_best_q >>> sh);
+    s_i = pk_best_i >>> sh;
+    s_q = pk_best_q >>> sh;
     cordic_vector(s_i, s_q, phase, magnitude);
     pk_angle = int'(sext(longint'(phase), 16));
     pk_ref = longint'(pk_angle) + (longint'(pk_angle) >>> (5 - guard_code));
@@ -167,32 +167,48 @@
     pk_pred_move[(w + 1) % PK_RING] = move;
   endfunction
 
+  // The correlator sums wrap at 20 bits, as the block's do
+  function automatic int wrap20(int value);
+    return ((value & 32'hF_FFFF) ^ 32'h8_0000) - 32'h8_0000;
+  endfunction
+
+  function automatic int abs_i(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
   // One kept sample of every branch; mark is set for the sample of a window start w
   function automatic void pk_sample(bit mark, int w, int value_i [4], int value_q [4], bit flagged [4], bit flag_known);
     int useful;
     int guard;
     int cp_shift;
     bit full;
+    int slot;
+    int slot_back;
+    int slot_guard;
+    int slot_guard_back;
     useful = 2048 << (((shadow_mode & 3) == 3) ? 2 : (shadow_mode & 3));
     guard = useful >> (5 - ((shadow_mode >> 2) & 3));
     cp_shift = (shadow_mode >> 4) & 7;
     if (!flag_known)
       cp_known = 1'b0;
+    // cp_written never falls below cp_fill, so every line index below is of a sample written
+    slot = int'(cp_written) & (CP_LINE - 1);
+    slot_back = (slot - useful) & (CP_LINE - 1);
+    slot_guard = (slot - guard) & (CP_LINE - 1);
+    slot_guard_back = (slot - guard - useful) & (CP_LINE - 1);
     for (int b = 0; b < 4; b++) begin
       int a;
       int bq;
-      int slot;
       a = flagged[b] ? 0 : cp_quantize(value_i[b], cp_shift);
       bq = flagged[b] ? 0 : cp_quantize(value_q[b], cp_shift);
-      slot = int'(cp_written % CP_LINE);
       cp_line_i[b][slot] = a;
       cp_line_q[b][slot] = bq;
       // p(n) = r(n) conj(r(n - N)), added from n = N on and taken off G samples later
       if (cp_fill >= useful) begin
         int c;
         int d;
-        c = cp_line_i[b][int'((cp_written - useful) % CP_LINE)];
-        d = cp_line_q[b][int'((cp_written - useful) % CP_LINE)];
+        c = cp_line_i[b][slot_back];
+        d = cp_line_q[b][slot_back];
         cp_sum_i[b] = cp_sum_i[b] + a * c + bq * d;
         cp_sum_q[b] = cp_sum_q[b] + bq * c - a * d;
       end
@@ -201,15 +217,15 @@
         int f;
         int c;
         int d;
-        e = cp_line_i[b][int'((cp_written - guard) % CP_LINE)];
-        f = cp_line_q[b][int'((cp_written - guard) % CP_LINE)];
-        c = cp_line_i[b][int'((cp_written - guard - useful) % CP_LINE)];
-        d = cp_line_q[b][int'((cp_written - guard - useful) % CP_LINE)];
+        e = cp_line_i[b][slot_guard];
+        f = cp_line_q[b][slot_guard];
+        c = cp_line_i[b][slot_guard_back];
+        d = cp_line_q[b][slot_guard_back];
         cp_sum_i[b] = cp_sum_i[b] - (e * c + f * d);
         cp_sum_q[b] = cp_sum_q[b] - (f * c - e * d);
       end
-      cp_sum_i[b] = sext(cp_sum_i[b], 20);
-      cp_sum_q[b] = sext(cp_sum_q[b], 20);
+      cp_sum_i[b] = wrap20(cp_sum_i[b]);
+      cp_sum_q[b] = wrap20(cp_sum_q[b]);
     end
     cp_written++;
     full = cp_fill >= useful + guard - 1;
@@ -232,19 +248,19 @@
     if (!full)
       pk_complete = 1'b0;
     if (pk_complete) begin
-      longint metric;
-      longint sum_i;
-      longint sum_q;
+      int metric;
+      int sum_i;
+      int sum_q;
       metric = 0;
       sum_i = 0;
       sum_q = 0;
       for (int b = 0; b < 4; b++) begin
-        longint high;
-        longint low;
-        high = abs_l(cp_sum_i[b]);
-        low = abs_l(cp_sum_q[b]);
+        int high;
+        int low;
+        high = abs_i(cp_sum_i[b]);
+        low = abs_i(cp_sum_q[b]);
         if (low > high) begin
-          longint t;
+          int t;
           t = high;
           high = low;
           low = t;
