@@ -283,6 +283,7 @@
 
     if (burst_size == BURSTS) begin
       `FAIL("bench: pilot burst queue overflow")
+      -> state_changed;
       return;
     end
     slot = (burst_head + burst_size) % BURSTS;
@@ -310,6 +311,7 @@
         burst_raise_mask[slot] |= mod_raise[m];
         burst_lone_mask[slot] |= mod_lone[m];
       end
+    -> state_changed;
   endfunction
 
   // 128 more pilots in one window, on carriers outside the pilot set whose indices add up to a
@@ -448,9 +450,10 @@
         pend_size = pend_size + 1;
       end
       win_count = win_count + 1;
+      -> state_changed;
     end
     if (window_seen) begin
-      if (out_position % 2 == 0) begin
+      if ((out_position & 1) == 0) begin
         bit flagged [4];
         bit flags_known;
         int value_i [4];
@@ -536,6 +539,7 @@
     if (!fft_garbage && !burst_active && burst_size > 0 && burst_ready[burst_head] <= half_edges && pil_idle >= fft_gap) begin
       burst_active = 1'b1;
       burst_pos = 0;
+      -> state_changed;
     end
     if (fft_garbage) begin
       for (int b = 0; b < 4; b++) begin
@@ -578,6 +582,7 @@
           burst_size = burst_size - 1;
           pil_idle = 0;
           bursts_sent = bursts_sent + 1;
+          -> state_changed;
         end
       end
     end else begin
@@ -595,6 +600,7 @@
         lone_mask = 0;
         lone_sent++;
         pil_idle = 0;
+        -> state_changed;
       end
     end
     for (int b = 0; b < 4; b++) begin

@@ -47,7 +47,8 @@
   initial begin
     int n;
     forever begin
-      wait (serve_request && !serve_done);
+      while (!(serve_request && !serve_done))
+        @(state_changed);
       @(posedge clk_cfg);
       @(negedge clk_cfg);
       host_abort = 1'b0;
@@ -108,6 +109,7 @@
       if (serve_acked && serve_we && host_model_writes)
         model_write(serve_address, serve_wdata);
       serve_done = 1'b1;
+      -> state_changed;
     end
   end
 
@@ -121,7 +123,9 @@
     serve_wdata = wdata;
     serve_done = 1'b0;
     serve_request = 1'b1;
-    wait (serve_done);
+    -> state_changed;
+    while (!serve_done)
+      @(state_changed);
     serve_request = 1'b0;
     rdata = serve_rdata;
     acked = serve_acked;

@@ -450,6 +450,7 @@
     cmb_window[slot] = capture_window;
     last_combined_window = capture_window;
     last_combined_skip = skip;
+    -> state_changed;
     cmb_normal[slot] = normal;
     cmb_used[slot] = mask;
     cmb_f_check[slot] = 1'b0;

@@ -6,8 +6,10 @@
   longint est_words_total = 0;
 
   function automatic void est_sample(longint at_edge);
+    int pending;
     if (!checks_on)
       return;
+    pending = cmb_size;
     if ($isunknown(est_valid))
       `FAIL("est_valid unknown")
     if (est_valid === 1'b1) begin
@@ -29,6 +31,8 @@
       est_run = 0;
     end
     model_deadline(at_edge);
+    if (cmb_size != pending || est_run == 1)
+      -> state_changed;
   endfunction
 
   // Outputs may change only on the rising edges of their own clocks as the bench's divider has

@@ -63,6 +63,7 @@
     fft_reset();
     dp_reset();
     est_run = 0;
+    -> state_changed;
     if (offer_in_reset) begin
       fe_reset_drive();
       fork
@@ -85,11 +86,14 @@
       pil_i[b] = 12'sd700;
       pil_q[b] = -12'sd300;
     end
-    wait (rst_n && !first_aligned_seen);
-    wait (first_aligned_seen);
+    while (!(rst_n && !first_aligned_seen))
+      @(posedge clk_core);
+    while (!first_aligned_seen)
+      @(posedge clk_core);
     while (core_edge < first_aligned_edge + 15)
       @(posedge clk_core);
     fft_garbage = 1'b0;
+    -> state_changed;
   endtask
 
   task automatic reset_cfg(real cycles);
@@ -215,7 +219,8 @@
   task automatic start_traffic();
     slot_at_sync = ch_slot;
     pulse_div_sync(-1);
-    wait (first_aligned_seen);
+    while (!first_aligned_seen)
+      @(posedge clk_core);
     while (core_edge < half_run_edge)
       @(posedge clk_core);
     slot_at_release = ch_slot;
@@ -223,7 +228,8 @@
     start_after_release = -1;
     fork
       begin
-        wait (win_count != 0 || !rst_n);
+        while (!(win_count != 0 || !rst_n))
+          @(state_changed);
         slot_at_first_start = start_slot_last;
         start_after_release = slot_at_first_start - slot_at_release;
       end
@@ -231,11 +237,13 @@
   endtask
 
   task automatic wait_windows_done(int count);
-    wait (win_done >= count);
+    while (win_done < count)
+      @(state_changed);
   endtask
 
   task automatic wait_starts(int count);
-    wait (win_count >= count);
+    while (win_count < count)
+      @(state_changed);
   endtask
 
   // No pilots on the way and no estimate words pending, with room for a few accesses

@@ -184,7 +184,8 @@
 
     // reads that meet the loop update of window 1: each value must be one the register held
     wait_windows_done(2);
-    wait (burst_active);
+    while (!burst_active)
+      @(state_changed);
     core_cycles(2 * pilot_count - 12);
     read_in_flight(ADDR_NCO_FREQ);
     read_in_flight(ADDR_RATE_OFFSET);
@@ -280,7 +281,8 @@
     else
       written = longint'($rtoi(expected_freq_word())) + ((offset % 2 == 0) ? 4000 : -4000);
     address = rate ? ADDR_RATE_OFFSET : ADDR_NCO_FREQ;
-    wait (burst_active);
+    while (!burst_active)
+      @(state_changed);
     t_last = $realtime - period_ns / 2.0 + 2.0 * real'(pilot_count) * period_ns;
     t_req = t_last + (real'(lc + offset) + 0.3) * period_ns;
     trial_freq = !rate;
@@ -419,7 +421,8 @@
     skips_before = unused_skips;
     #(0.5 * symbol_ns());
     ch_toff = ch_toff + samples;
-    wait ((moves_seen != 0 && last_move_win >= 5) || win_count >= 9);
+    while (!((moves_seen != 0 && last_move_win >= 5) || win_count >= 9))
+      @(state_changed);
     if (moves_seen == 0 || last_move_win < 5) begin
       `FAIL($sformatf("the window did not move after a jump of %0.0f samples", samples))
       return;
@@ -432,7 +435,8 @@
     if (moves_seen > 2)
       `FAIL($sformatf("%0d window moves, expected the first placement and one move after the jump", moves_seen))
 
-    wait (last_combined_window >= move_window);
+    while (last_combined_window < move_window)
+      @(state_changed);
     wait_quiet();
     if (last_combined_window != move_window || !last_combined_skip)
       `FAIL($sformatf("bench expected the moved window %0d to give the skipped combination", move_window))
@@ -496,7 +500,8 @@
       `FAIL("STATUS.RESYNC set by a div_sync in phase")
     for (int o = 1; o <= 3; o++) begin
       if (o == 2)
-        wait (burst_active);
+        while (!burst_active)
+          @(state_changed);
       pulse_div_sync(o);
       core_cycles(40);
       reg_read(ADDR_STATUS, value);
@@ -539,7 +544,8 @@
     for (int b = 0; b < 4; b++)
       ch_valid[b] = 1'b0;
     blank_skips = unused_skips;
-    wait (last_combined_window >= 4);
+    while (last_combined_window < 4)
+      @(state_changed);
     wait_quiet();
     check_counters("traffic, branch 2 faded");
     if (model_last_used != 4'b1011)
@@ -556,7 +562,8 @@
     wait_starts(6);
     for (int b = 0; b < 4; b++)
       ch_valid[b] = 1'b1;
-    wait (last_combined_window >= 5);
+    while (last_combined_window < 5)
+      @(state_changed);
     wait_quiet();
     blank_skips = unused_skips - blank_skips;
     check_counters("traffic, no valid samples");
@@ -564,7 +571,8 @@
       `FAIL("bench: window 5 did not lie wholly in the stretch without valid samples")
 
     // branch 0's lone pilot of window 6
-    wait (lone_sent != 0);
+    while (lone_sent == 0)
+      @(state_changed);
     wait_quiet();
     check_counters("traffic, a lone last pilot after an open symbol");
     if (refused_reports == 0 || second_reports == 0)
@@ -712,7 +720,8 @@
     write_configuration();
     core_cycles(8);
     start_traffic();
-    wait (!fft_garbage);
+    while (fft_garbage)
+      @(state_changed);
     core_cycles(40);
     reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
     reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
@@ -722,7 +731,8 @@
     // rst_n alone then falls on the update's first estimate word.
     wait_windows_done(2);
     calibrate_latency(1);
-    wait (burst_size > 0 && burst_win[burst_head] == 1);
+    while (!(burst_size > 0 && burst_win[burst_head] == 1))
+      @(state_changed);
     while (half_edges < burst_ready[burst_head] - 4)
       @(posedge clk_core);
     cfg_reset_edge = core_edge;
@@ -740,7 +750,8 @@
     int value;
     real expected_d;
     if (on_estimate) begin
-      wait (est_run == 1);
+      while (est_run != 1)
+        @(state_changed);
       $display("%s: rst_n falls with the first estimate word on the port, core edge %0d", what, core_edge);
       if (est_t1 < cfg_reset_edge || est_t1 > cfg_reset_edge + 1000)
         `FAIL("bench: the estimate word was not the one of the update after rst_cfg_n alone")
@@ -987,7 +998,8 @@
 
     // window 2 still took the reference of the incomplete frame 0; window 3 is the first with frame 1's
     wait_windows_done(3);
-    wait (!burst_active && burst_size == 0 && cmb_size == 0);
+    while (!(!burst_active && burst_size == 0 && cmb_size == 0))
+      @(state_changed);
     wait_quiet();
     // the sampling loop stays at its preset value, since the inter-carrier interference of the
     // 0.45 spacing would kick it until the frequency loop has caught up.
@@ -1014,8 +1026,10 @@
             `FAIL($sformatf("test mode: fft%0d_valid, fft%0d_start or est_valid not low while rst_n is low", b, b))
       if (rst_cfg_n === 1'b0 && $realtime - rst_cfg_fall_t >= 1.0 && cfg_ack !== 1'b0)
         `FAIL("test mode: cfg_ack not low while rst_cfg_n is low")
-      if (rst_n === 1'b1 && fft_valid[0] === 1'b1)
+      if (rst_n === 1'b1 && fft_valid[0] === 1'b1) begin
         testmode_fft_outputs++;
+        -> state_changed;
+      end
     end
   endtask
 
@@ -1108,7 +1122,8 @@
 
     // samples on the FFT port, then both resets while one leaves: every valid falls at once
     pulse_div_sync(-1);
-    wait (testmode_fft_outputs > 8);
+    while (testmode_fft_outputs <= 8)
+      @(state_changed);
     do begin
       @(posedge clk_core);
       #(DRIVE_NS);

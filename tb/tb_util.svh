@@ -110,6 +110,11 @@
     return (s << 8) | m;
   endfunction
 
+  // The waits on the bench's own state all take this one event, which every change that they
+  // wait for triggers. Each distinct wait expression would add a trigger and a scheduler that the
+  // simulator visits in every evaluation pass.
+  event state_changed;
+
   // Edge waits
   task automatic core_cycles(int n);
     repeat (n) @(posedge clk_core);
