@@ -649,7 +649,7 @@ keeps the partition's area:
      - 0.50 mm2 routed, with the clock trunks and repairs
    * - top strip, channels, input column
      - 0.24 mm strip, four 40 um channels, 20 um column
-     - 306.24 um strip, four 56.70 um channels, 20.16 um column
+     - 303.36 um strip, four 56.70 um channels, 23.04 um column
    * - core
      - 3.16 x 2.56 mm, 8.09 mm2, 66% overall
      - 2889.60 x 2388.96 um, 6.90 mm2, 67.1% overall routed
@@ -664,7 +664,11 @@ keep-out, 2,413.44 um in all) and an east column, and its height h comes from an
 its width is S = 731,600 / (4 (h + 56.70)). The die is then W + S + 60.48 um wide (margins and
 input column) and 4 (h + 56.70) + 37.80 um tall. For example W = 2563.20 um and h = 540.54 um (143
 rows, 1.39 mm2, a little over 1.37 mm2 so that the core keeps its 6.9 mm2 with the shorter
-channels) give S = 306.24 um and a die of 2929.92 x 2426.76 um, 1.21:1. The TopMetal2 straps repeat
+channels) give S = 306.24 um and a die of 2929.92 x 2426.76 um, 1.21:1. The input column then
+takes 2.88 um of the strip, to 23.04 um against S = 303.36 um, so that the partitions' east edges
+lie on the global router's 7.2 um gcell grid. An edge inside a gcell leaves it a sliver of free
+tracks beside the partition, and global routing overflowed in those slivers where a channel meets
+the strip. The TopMetal2 straps repeat
 with the band of h + 56.70 = 597.24 um, twelve to a band, so that one of them runs along the middle
 of every channel.
 
@@ -684,7 +688,7 @@ A partition has Metal1 rails, Metal5 straps over the SRAMs to meet their Metal4 
 vertical TopMetal1 straps that are its supply pins. The top adds horizontal TopMetal2 straps over
 the whole die, joined to the partitions' TopMetal1 pins, and its own rails and TopMetal1 straps in
 the strip, the channels and the input column, where the grid generator places a pair of straps
-within the column's 20 um. Each rail meets a TopMetal1 strap through a via stack two cuts wide,
+within the column's 23 um. Each rail meets a TopMetal1 strap through a via stack two cuts wide,
 not one as wide as the strap, so that the Metal2 and Metal4 tracks under the straps stay free for
 signal routing. The static drop limit of 2.5% is shared as 1.5% inside a partition and
 1.0% at the top, and it is computed with source points where a chip grid would feed the block's

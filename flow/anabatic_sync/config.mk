@@ -13,7 +13,7 @@ export ADDITIONAL_FAST_LIBS = $(PARTITION_ABSTRACT)/sync_branch_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_typ.lib
 
 # Floorplan
-# The core is the 20.16 um input column, the partition's 2563.20 um and a 306.24 um strip across
+# The core is the 23.04 um input column, the partition's 2563.20 um and a 303.36 um strip across
 # (2889.60 um), and four bands of a partition (143 rows) and its 56.70 um channel (15 rows) high
 # (2388.96 um). The die adds 42 sites (20.16 um) and 5 rows (18.90 um) on each side, so that the
 # rows keep to the die's grid, and comes to 2929.92 x 2426.76 um (1.21:1).
@@ -26,8 +26,13 @@ export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_typ.lib
 # um2 of cells fill 67% of the 6.90 mm2 core.
 export DIE_AREA = 0 0 2929.92 2426.76
 export CORE_AREA = 20.16 18.90 2909.76 2407.86
-export INPUT_COLUMN_UM = 20.16
-export TOP_STRIP_UM = 306.24
+# The column is 2.88 um wider than the die's margin, so that the partitions' east edges fall on the
+# global router's 7.2 um gcell grid, at 2606.40 um, and the strip is that much narrower. With a
+# 20.16 um column each edge lay 4.32 um inside a gcell, whose free 2.88 um kept five vertical
+# tracks, and global routing overflowed there at the partitions' north-east corners, where a
+# channel meets the strip.
+export INPUT_COLUMN_UM = 23.04
+export TOP_STRIP_UM = 303.36
 export CHANNEL_UM = 56.70
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export DONT_TOUCH_CELLS = u_clock_divider.u_*
