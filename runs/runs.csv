@@ -33,3 +33,10 @@ drc-extra-01,2026-12-24,00b4808,anabatic_sync,final,,,,,0,4638770,137624,the kit
 release-1.0,2026-12-24,3e3dc82,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: make signoff and signoff run --release give SIGNOFF PASS; mutants 26 of 30 by the own bench (the bar); read-back passes
 release-1.0,2026-12-24,3e3dc82,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,make release on a clean clone: every step passes in 54 min; SIGNOFF PASS with --release; hand-off views read back at both corners and modes
 ci-05,2026-12-24,54c6b1a,anabatic_sync,final,0.298,0.000,0.090,4,0,4638770,137624,clean-checkout CI run of the release record commit (release 1.0 at 3e3dc82): 24 of 24 steps pass in 25 min
+congestion-02,2026-12-24,b7d272c,anabatic_sync,grt,,,,1,,,,input column 23.04 um so the partitions' east edges lie on the 7.2 um gcell grid: top 4 edges over to 1 (capacity 18); kept in d73d7ee
+congestion-02,2026-12-24,b7d272c,anabatic_sync,final,0.449,0.000,0.114,1,0,,,the column run through detailed routing; signoff --only slack electrical routing ir pass; IR 0.243%
+congestion-02,2026-12-24,b7d272c,sync_branch,final,0.716,0.000,0.062,1,0,,,east pins end 14.4 um below the pilot SRAM keep-out: partition 2 edges to 1 but top 2 and setup -87 ps; left out
+congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,1,,,,east pins lower and pilot SRAM pin-side keep-out 20 um: 1 edge one gcell lower; left out
+congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,1,,,,east pins lower and pilot SRAM west edge on the gcell grid: 1 edge at the same gcell; left out
+congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,3,,,,pins at least three tracks apart (with the column and lower pins): partition 3 edges and top 2; left out
+congestion-02,2026-12-24,b7d272c,anabatic_sync,grt,,,,4,,,,strip 14.4 um wider (die 2944.32 um) with the column: top 4 edges; left out
