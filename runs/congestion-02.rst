@@ -24,8 +24,8 @@ The partition's edges
 ---------------------
 
 The two edges lie in the gcell from 2138.4 to 2145.6 um under the west end of the pilot SRAM, in
-its pin-side keep-out band. A picture of the routed partition zoomed there (not kept) shows Metal3 and Metal5 full across the
-band: the write data of the pilot unit to the SRAM, and the nets to the 211 east pins, which the
+its pin-side keep-out band. A picture of the routed partition zoomed there (not kept) shows
+Metal3 and Metal5 full across the band: the write data of the pilot unit to the SRAM, and the nets to the 211 east pins, which the
 pin placer packs at 0.84 um from 178 to 335 um, right up to the keep-out, all run east under the
 SRAM, which blocks the top 195 um of the partition's east end.
 
