@@ -168,7 +168,7 @@ flow check that shows the case.
      - minor
      - The plan did not name the column; the layout holds, since the grid generator adds a VDD and a VSS TopMetal1 strap inside the
        column (at 26.54 and 33.38 um) with vias to every rail there; the specification now names
-       the column in the power grid
+       the column in the power grid, and the column is 23.04 um since runs/congestion-02
      - the grid generator's connectivity check (every shape on VDD and VSS connected); sign-off's
        ``grid`` and ``lvs`` on the routed top
    * - 23
@@ -177,8 +177,9 @@ flow check that shows the case.
      - minor
      - The specification gives the channel as the tallest whole-row height under the 60 um
        limit, 182 tracks for the 126 nets, about 70% as in the strip
-     - global routing of the top (runs/floorplan-01, and runs/congestion-01 since the via stacks
-       under the straps were narrowed)
+     - global routing of the top (runs/floorplan-01, and runs/congestion-01 and congestion-02
+       since the via stacks under the straps were narrowed and the partitions' edges put on the
+       gcell grid)
    * - 24
      - The correlator's reads from delay-line SRAM 0 were said to cross less than 2 mm, but the
        correlator takes the east end, up to 2.55 mm from SRAM 0's data pins
