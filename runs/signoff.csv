@@ -2,19 +2,19 @@ name,figure,value
 anabatic_sync,bench_cycles,119219
 anabatic_sync,bench_input_samples_per_kcycle,1000
 anabatic_sync,bench_loop_latency_core_cycles,29
-anabatic_sync,cell_area_um2,506296
+anabatic_sync,cell_area_um2,507096
 anabatic_sync,core_area_um2,6.90314e+06
 anabatic_sync,die_area_um2,7.11021e+06
 anabatic_sync,excepted_endpoints,852
 anabatic_sync,exceptions,13
-anabatic_sync,hold_slack_ns,0.090381
+anabatic_sync,hold_slack_ns,0.114018
 anabatic_sync,max_delays_ns,7.8125
 anabatic_sync,period_ns,7.8125
-anabatic_sync,power_mw,72.7747
-anabatic_sync,setup_slack_ns,0.298203
+anabatic_sync,power_mw,72.8393
+anabatic_sync,setup_slack_ns,0.44867
 anabatic_sync,synth_cells,25416
 anabatic_sync,timed_endpoints,17429
-anabatic_sync,wire_length_um,2.95556e+06
+anabatic_sync,wire_length_um,3.01441e+06
 sync_branch,bench_cycles,119219
 sync_branch,bench_input_samples_per_kcycle,1000
 sync_branch,bench_loop_latency_core_cycles,29
