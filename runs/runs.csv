@@ -40,3 +40,5 @@ congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,1,,,,east pins lower and pil
 congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,1,,,,east pins lower and pilot SRAM west edge on the gcell grid: 1 edge at the same gcell; left out
 congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,3,,,,pins at least three tracks apart (with the column and lower pins): partition 3 edges and top 2; left out
 congestion-02,2026-12-24,b7d272c,anabatic_sync,grt,,,,4,,,,strip 14.4 um wider (die 2944.32 um) with the column: top 4 edges; left out
+signoff-04,2026-12-24,cc10f5f,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,clean-clone make signoff with --record: SIGNOFF PASS and every own check; bench runs 28.7 s together
+signoff-04,2026-12-24,cc10f5f,anabatic_sync,final,0.449,0.000,0.114,1,0,4639570,137624,clean-clone make signoff with --record: SIGNOFF PASS; partitions' edges on the gcell grid; bench runs 28.2 s together
