@@ -5,10 +5,11 @@ These notes are for the chip team that places Anabatic-SYNC beside the front end
 and the host. The block is one hard macro with its own grid, trees and scan chains. Port timing
 and register behaviour are in the Anabatic-SYNC interface document.
 
-The figures below come from the sign-off of a clean clone of commit b137f1c, recorded as
-``runs/signoff-03`` (SIGNOFF PASS at both levels), and from ``make handoff`` and
-``make handoff-check`` in the same build. Where a figure is written to ``build/handoff/`` by
-``make handoff`` or ``make handoff-check``, that file is named.
+The figures below come from ``runs/release-1.1``, a ``make release`` on a clean clone of commit
+cdf229f: ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS at both levels), then
+``make handoff`` and ``make handoff-check`` in the same build. Its layout and sign-off figures
+repeat those of ``runs/signoff-04`` (commit cc10f5f). Where a figure is written to
+``build/handoff/`` by ``make handoff`` or ``make handoff-check``, that file is named.
 
 Hand-off views
 --------------
@@ -56,11 +57,11 @@ as +2.651 ns against sign-off's +2.661 ns:
      - Setup slow / fast (ns)
      - Hold slow / fast (ns)
    * - ``anabatic_sync`` functional
-     - +0.298 / +3.290
-     - +0.340 / +0.114
+     - +0.449 / +3.403
+     - +0.339 / +0.114
    * - ``anabatic_sync`` shift
-     - +27.593 / +28.889
-     - +0.340 / +0.090
+     - +27.531 / +28.860
+     - +0.339 / +0.114
    * - ``sync_branch`` functional
      - +0.803 / +2.651
      - +0.160 / +0.045
@@ -141,23 +142,23 @@ arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` an
      - Fast: earliest / mean / latest (ns)
    * - ``clk_core``
      - 7,699
-     - 4.108 / 4.214 / 4.370
-     - 1.721 / 1.788 / 1.840
+     - 4.183 / 4.397 / 4.597
+     - 1.740 / 1.857 / 1.930
    * - ``clk_half``
      - 7,836
-     - 4.044 / 4.253 / 4.453
-     - 1.661 / 1.756 / 1.872
+     - 3.987 / 4.203 / 4.401
+     - 1.643 / 1.739 / 1.816
    * - ``clk_qtr``
      - 771
-     - 4.122 / 4.292 / 4.441
-     - 1.768 / 1.831 / 1.883
+     - 4.120 / 4.273 / 4.417
+     - 1.771 / 1.809 / 1.837
    * - ``clk_cfg``
      - 84
-     - 4.470 / 4.478 / 4.485
-     - 1.881 / 1.888 / 1.890
+     - 4.455 / 4.463 / 4.468
+     - 1.877 / 1.882 / 1.886
 
 The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included, and the
-launch-capture spread on every crossing is at most 0.196 ns against 0.8 ns
+launch-capture spread on every crossing is at most 0.451 ns against 0.8 ns
 (``build/handoff/crossing_report.txt``).
 
 Port budgets
@@ -212,22 +213,22 @@ The reference registers' arrivals (``build/handoff/readback/references.txt``) ar
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.288 (4.305 in shift mode)
-     - 1.813 (1.821 in shift mode)
+     - 4.503 (4.497 in shift mode)
+     - 1.898 (1.894 in shift mode)
    * - ``clk_half``
-     - 4.451
-     - 1.870
+     - 4.290
+     - 1.817
    * - ``clk_qtr``
-     - 4.420
-     - 1.876
+     - 4.399
+     - 1.833
    * - ``clk_cfg``
-     - 4.478
-     - 1.887
+     - 4.463
+     - 1.881
 
 For example, ``div_sync`` must reach its pin no later than 3.5 ns after the ``clk_core`` edge
-arrives at the block's reference register, which is 4.288 ns after the clock pin at slow, and no
-earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.182 ns of
-setup and +0.751 ns of hold slack at slow and +3.290 ns and +0.279 ns at fast.
+arrives at the block's reference register, which is 4.503 ns after the clock pin at slow, and no
+earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.433 ns of
+setup and +0.491 ns of hold slack at slow and +3.403 ns and +0.161 ns at fast.
 
 Resets
 ------
@@ -325,15 +326,15 @@ the straps only at their ends was not analysed. The two drops add, and the 2.5% 
      - 1.072 mV (0.089%)
      - 1.5%
    * - ``anabatic_sync``
-     - 2.020 mV (0.168%)
-     - 1.189 mV (0.099%)
+     - 2.911 mV (0.243%)
+     - 1.505 mV (0.125%)
      - 1.0%
    * - sum
-     - 0.262%
-     - 0.188%
+     - 0.336%
+     - 0.215%
      - 2.5%
 
-Power is 72.77 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.931 ms), with the
+Power is 72.84 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.931 ms), with the
 activity of a zero-delay simulation, so glitch power is left out.
 
 .. list-table::
@@ -346,10 +347,10 @@ activity of a zero-delay simulation, so glitch power is left out.
      - 14.44 mW
      - clock tree 2.68 mW, SRAMs 0.15 mW, leakage 0.008 mW
    * - top logic
-     - 15.00 mW
-     - clock tree 6.00 mW, leakage 0.007 mW
+     - 15.06 mW
+     - clock tree 6.03 mW, leakage 0.007 mW
    * - block
-     - 72.77 mW
+     - 72.84 mW
      - four partitions 57.78 mW
 
 Abstract
