@@ -42,3 +42,5 @@ congestion-02,2026-12-24,b7d272c,sync_branch,grt,,,,3,,,,pins at least three tra
 congestion-02,2026-12-24,b7d272c,anabatic_sync,grt,,,,4,,,,strip 14.4 um wider (die 2944.32 um) with the column: top 4 edges; left out
 signoff-04,2026-12-24,cc10f5f,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,clean-clone make signoff with --record: SIGNOFF PASS and every own check; bench runs 28.7 s together
 signoff-04,2026-12-24,cc10f5f,anabatic_sync,final,0.449,0.000,0.114,1,0,4639570,137624,clean-clone make signoff with --record: SIGNOFF PASS; partitions' edges on the gcell grid; bench runs 28.2 s together
+release-1.1,2026-12-24,cdf229f,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: SIGNOFF PASS with --release; mutants 26 of 30 by the own bench (the bar); GDS equal to release 1.0's; bench 24.6 to 38.9 s
+release-1.1,2026-12-24,cdf229f,anabatic_sync,final,0.449,0.000,0.114,1,0,4639570,137624,make release on a clean clone: every step passes in 50 min; SIGNOFF PASS with --release; hand-off read back at both corners and modes
