@@ -149,8 +149,14 @@ The kit's extra DRC rules
 -------------------------
 
 The partition's release GDS equals that of release 1.0, dates aside (``scripts/gds_compare.py``,
-3,875,683 records), whose extra rules gave 0 markers. The top's GDS is new, and its run is
-given below.
+3,875,683 records), whose extra rules gave 0 markers. The top's GDS is new, so
+``scripts/drc_extra.sh`` ran the kit's maximal deck, with its recommended rules, on the release
+clone's top GDS with four threads, after the release:
+
+.. code-block:: text
+
+   anabatic_sync: extra rules ran in 4588 s on bdfa736a7d9420e2
+   272 rules, 0 markers
 
 What stays open
 ---------------
