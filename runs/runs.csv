@@ -46,3 +46,4 @@ release-1.1,2026-12-24,cdf229f,sync_branch,final,0.803,0.000,0.046,2,0,1033118,2
 release-1.1,2026-12-24,cdf229f,anabatic_sync,final,0.449,0.000,0.114,1,0,4639570,137624,make release on a clean clone: every step passes in 50 min; SIGNOFF PASS with --release; hand-off read back at both corners and modes
 ci-06,2026-12-24,fdf2680,anabatic_sync,final,,,,1,0,,,clean-checkout CI run of the release 1.1 record commit: 24 of 24 steps pass in 25 min
 drc-extra-02,2026-12-24,cdf229f,anabatic_sync,final,,,,,0,4639570,137624,the kit's extra DRC rules (maximal deck) on release 1.1's top GDS with the partitions: 272 rules and 0 markers in 4588 s
+ci-07,2026-12-25,9b1b19b,anabatic_sync,final,,,,1,0,,,clean-checkout CI run after the extra DRC record: 24 of 24 steps pass in 25 min
