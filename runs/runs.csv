@@ -10,12 +10,12 @@ place-03,2026-12-24,2f9ae94,sync_branch,place,0.739,0.000,-0.678,0.099,,990259,2
 place-03,2026-12-24,2f9ae94,anabatic_sync,place,0.386,0.000,0.288,0.100,,5919874,134177,every report lands in a plain register; weighting split at the capture; loop delay 26 core cycles; 67.7% overall with 252 top cells in the west input column; shift mode WNS 28.309
 ci-01,2026-12-24,9cbee75,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run: placed clk_core 0.777; routed sign-off slack at all corners and modes; mutants 23 of 30
 ci-01,2026-12-24,9cbee75,anabatic_sync,final,0.281,0.000,-0.084,,0,,134058,clean-checkout CI run: placed clk_core 0.427; 9 antenna nets at the partitions' scan_in; shift-mode hold misses on cfg read data; mutants pass
-ci-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run, 24 of 24 steps pass in 37 min; mutants 25 of 30
+ci-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,,0,,27831,clean-checkout CI run; 24 of 24 steps pass in 37 min; mutants 25 of 30
 ci-02,2026-12-24,edda4c8,anabatic_sync,final,0.295,0.000,0.115,,0,,134058,clean-checkout CI run; antenna and shift-mode hold closed by the top's routing repairs; mutants pass
 layout-02,2026-12-24,edda4c8,sync_branch,final,0.657,0.000,0.065,3,0,1031899,27831,crossings keep 0.45 ns of hold for the top's separate trunks; core a row in from the north and south edges; sign-off OPEN (gate-level random starts and mutants only)
 layout-02,2026-12-24,edda4c8,anabatic_sync,final,0.295,0.000,0.117,383,0,4638556,137713,trunks to the partition pins and trees to one target (flat insertion 4.50 ns and skew 0.69 ns at slow); 345.6 um strip and 56.7 um channels; sign-off OPEN (gate-level random starts; shift-mode port skew at the divider)
 signoff-01,2026-12-24,faeb80d,sync_branch,final,0.792,0.000,0.064,,0,1033877,28052,make signoff: SIGNOFF PASS; partition bench at the ports (mutants 27 of 30); pilot unit short-symbol fix
-signoff-01,2026-12-24,faeb80d,anabatic_sync,final,0.146,0.000,0.112,,0,4636117,137837,make signoff: every check passes, record renewed (SIGNOFF PASS); flat +0.203 / +0.007 ns; crossings spread 0.511 ns; divider clear off in test mode
+signoff-01,2026-12-24,faeb80d,anabatic_sync,final,0.146,0.000,0.112,,0,4636117,137837,make signoff: every check passes; record renewed (SIGNOFF PASS); flat +0.203 / +0.007 ns; crossings spread 0.511 ns; divider clear off in test mode
 floorplan-01,2026-12-24,c24d42a,sync_branch,place,0.815,0.000,-0.587,0.099,,1002038,27402,2563.20 x 540.54 um with the pilot SRAM in the north-east corner at 73.3% local; hold before the tree
 floorplan-01,2026-12-24,c24d42a,anabatic_sync,place,0.171,0.000,0.289,0.099,,5989957,134497,2929.92 x 2426.76 um die (1.21:1) at 64.6% overall; worst is the power_min register into the combiner's capture
 floorplan-01,2026-12-24,c24d42a,sync_branch,final,0.783,0.000,0.061,4,0,1033612,27402,sign-off's layout and timing checks pass; IR drop 0.03%
@@ -47,3 +47,8 @@ release-1.1,2026-12-24,cdf229f,anabatic_sync,final,0.449,0.000,0.114,1,0,4639570
 ci-06,2026-12-24,fdf2680,anabatic_sync,final,,,,1,0,,,clean-checkout CI run of the release 1.1 record commit: 24 of 24 steps pass in 25 min
 drc-extra-02,2026-12-24,cdf229f,anabatic_sync,final,,,,,0,4639570,137624,the kit's extra DRC rules (maximal deck) on release 1.1's top GDS with the partitions: 272 rules and 0 markers in 4588 s
 ci-07,2026-12-25,9b1b19b,anabatic_sync,final,,,,1,0,,,clean-checkout CI run after the extra DRC record: 24 of 24 steps pass in 25 min
+congestion-03,2026-12-25,05abd0b,sync_branch,grt,,,,1,,,,partition two rows taller (548.10 um): the edge rises with the pilot SRAM's west end; left out
+congestion-03,2026-12-25,05abd0b,sync_branch,grt,,,,1,,,,TopMetal1 straps 57.6 um apart in two placements and 72 um apart or 10 um east: the edge follows the nearest strap at the pilot SRAM's west end; left out
+congestion-03,2026-12-25,05abd0b,sync_branch,grt,,,,12,,,,report pins beside the pilot SRAM: packed at its south-east corner; top 7 edges; left out
+congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,1,,,,top straps 57.6 um apart with none in the strip's first column and with or without that column blocked: 1 edge at a strap's gcell; left out
+congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,2,,,,top straps and strip 36 um wider (die 2965.92 um): 2 edges in the first column; with the column blocked 8; left out
