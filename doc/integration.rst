@@ -48,7 +48,12 @@ clock-to-clock uncertainty carries its written reason as a comment. They are loa
 session of the sign-off timer for each level, mode and corner, with the top's netlist on the
 partition's LEF and timing model. Every read is silent and no endpoint is unconstrained. The slacks
 agree with sign-off's to 2 ps, except the partition's functional setup at fast, which reads back
-as +2.651 ns against sign-off's +2.661 ns:
+as +2.651 ns against sign-off's +2.661 ns. Each budget names one reference pin for both corners,
+the register nearest the clock's mean arrival at both together (``readback/references.txt``),
+while sign-off chooses one for each corner. At fast the partition's ``clk_core`` reference
+(``u_farrow.window_q[2][4]``) arrives 0.837 ns after the clock edge, 10 ps after the one that
+sign-off takes there, so at fast every ``clk_core`` input budget of the partition is 10 ps
+tighter in these constraints, and every output budget 10 ps looser:
 
 .. list-table::
    :header-rows: 1
