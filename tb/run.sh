@@ -40,6 +40,9 @@ case "${TB_START:-}" in
   random) obj=$build/obj-random; xinit="--x-initial unique --x-assign unique"; start_args="+verilator+rand+reset+2 +verilator+seed+${TB_SEED:-5}" ;;
 esac
 
+# The three kit cells that the RTL places come from tb/kit_cells.sv: with the kit's own models
+# (sg13g2_stdcell.v and its primitives) every run of this build ended on the watchdog, because the
+# divided and gated clocks never ran.
 # The test-mode run has a build of its own, in which scan_mode is driven (TB_SCAN_MODE); the other
 # runs tie it low, which keeps the clock muxes out of their evaluation.
 build_bench() {
@@ -48,8 +51,7 @@ build_bench() {
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     -DFUNCTIONAL $2 -Itb --top-module anabatic_sync_tb -Mdir "$1" \
     tb/anabatic_sync_tb.sv $rtl \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    tb/kit_cells.sv \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
