@@ -164,7 +164,9 @@ arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` an
 
 The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included, and the
 launch-capture spread on every crossing is at most 0.451 ns against 0.8 ns
-(``build/handoff/crossing_report.txt``).
+(``build/handoff/crossing_report.txt``). The widest pair launches from the top's register file at
+the strip's north end, where the top's ``clk_core`` tree ends latest, and captures in a partition's
+early ``clk_half`` register.
 
 Port budgets
 ------------
