@@ -54,3 +54,27 @@ The same work found that ``make bench`` (``tb/run.sh``) ended every run on its w
 clocks stopped, when it built the bench with the kit's cell models; it now builds with plain
 models of the three kit cells that the RTL places (``tb/kit_cells.sv``), and all ten runs pass.
 Sign-off builds the bench with its own cell models and was not affected.
+
+The top's ``sample_flag`` survivor
+----------------------------------
+
+The top's mutant of the input stage's ``sample_flag`` without reset survives at release 1.1. We
+ran the top bench's ``reset`` run, which holds ``fe_valid`` high through each release of
+``rst_qtr_n``, on two copies of the RTL outside the repository, the unchanged one and one with the
+flag as a plain register without reset, each with a probe that prints ``u_branch0``'s first six
+delay-line samples after every reset (``make bench`` with ``TB_RTL``):
+
+.. code-block:: text
+
+   unchanged   PROBE 3886000 fill 0 flag 1 sample 00      mutant   PROBE 3886000 fill 0 flag 0 sample 11
+               PROBE 466177000 fill 0 flag 1 sample 00             PROBE 466177000 fill 0 flag 0 sample 01
+               PROBE 947420000 fill 0 flag 1 sample 00             PROBE 947420000 fill 0 flag 0 sample f0
+
+After each of the three resets only sample 0 differs; samples 1 to 5 are the same in both. Sample
+0 enters the moving sum once, in the term r(N) conj(r(0)) added at sample N, and leaves it at
+sample N + G, when the same term is subtracted from the values read back from the delay line. The
+sums differ therefore only from sample N to N + G - 1. The first window mark falls on sample 0 and
+the next on sample N + G, so all of those sums lie in frame 0, which starts before the first full
+sum and is never complete, and the peak search takes no decision from it. No port can show the
+mutant, so it stays a survivor; the reachable case that was expected before these runs does not
+exist.
