@@ -53,3 +53,4 @@ congestion-03,2026-12-25,05abd0b,sync_branch,grt,,,,12,,,,report pins beside the
 congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,1,,,,top straps 57.6 um apart with none in the strip's first column and with or without that column blocked: 1 edge at a strap's gcell; left out
 congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,2,,,,top straps and strip 36 um wider (die 2965.92 um): 2 edges in the first column; with the column blocked 8; left out
 ci-08,2026-12-25,cb6a6ad,anabatic_sync,final,,,,1,0,,,clean-checkout CI run after the congestion-03/handoff-01/mutants-01/crossing-01 records and the bench script's cell models: 24 of 24 steps pass in 24 min
+ci-09,2026-12-25,1f75dc4,anabatic_sync,final,,,,1,0,,,clean-checkout CI run of the session's last record and README commit: 24 of 24 steps pass in 25 min
