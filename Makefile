@@ -625,3 +625,33 @@ $(eval $(call equivalence_rules,$(TOP),clk_core clk_cfg,$(ABSTRACT)/$(PARTITION)
 
 .PHONY: equivalence
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
+
+# ---------------------------------------------------------------------------------------------
+# Functional ECO 1: the PILOT_COUNT and REPORTS registers, on the released top
+# ---------------------------------------------------------------------------------------------
+
+# The released RTL, bench and flow stay as they are, and the patches in eco/report_registers/ are
+# applied to a copy of rtl/ and tb/ here. The copy is made again whenever a patch or a patched
+# file changes.
+ECO := report_registers
+ECO_BUILD := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := $(sort $(shell find rtl tb -type f))
+
+.PHONY: eco-apply
+eco-apply: $(ECO_SRC)/applied
+$(ECO_BUILD)/stamps/apply: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
+$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/apply
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(patch)$(newline))
+	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | { ! grep . ; }
+	touch $@
+
+define newline
+
+
+endef

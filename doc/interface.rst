@@ -420,6 +420,25 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
      - RO
      - [15:0] last combined CP angle c (signed, scale 2^-16 turn), [31:16] 0
      - 0
+   * - 0x11
+     - PILOT_COUNT
+     - RO
+     - [7:0] branch 0's pilot count (``rpt_count``) of its last report, [15:8] branch 1's,
+       [23:16] branch 2's, [31:24] branch 3's
+     - 0
+   * - 0x12
+     - REPORTS
+     - RO
+     - [7:0] reports of branch 0 since reset, wrapping, [15:8] branch 1's, [23:16] branch 2's,
+       [31:24] branch 3's
+     - 0
+
+PILOT_COUNT and REPORTS exist from release 1.2 on (functional ECO 1), and read as unlisted
+addresses before it. A branch reports once for every symbol that it closes, flagged or not, and
+only then do its two fields change: the count field takes the report's pilot count and the report
+field steps by one. A branch whose pilots stop never closes its open symbol, so its REPORTS field
+stands still while the other branches' fields move. Both registers are cleared by ``rst_n`` and
+kept through ``rst_cfg_n``.
 
 A write to MODE or PILOT reaches the branches' and the top's shadows at the next window start,
 so a mode written in mid-symbol takes effect there and never inside a symbol. The STATUS write
@@ -449,6 +468,11 @@ When requests meet:
    * - read of NCO_FREQ, RATE_OFFSET, counters or STATUS while the loop runs
      - the whole value of the core cycle in which the read executes. Whether that is before or
        after an update in flight is free
+   * - read of PILOT_COUNT or REPORTS while a report arrives
+     - the whole word of the core cycle in which the read executes, so every field is that
+       branch's value either before or after its report, and the branches that report in one
+       cycle read all before or all after it. A report that arrives in the very cycle of the read
+       shows from the next read on
    * - write to STATUS and a new RESYNC event in one cycle
      - RESYNC stays set
    * - write to MODE or PILOT in mid-symbol
