@@ -634,6 +634,8 @@ equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
 # applied to a copy of rtl/ and tb/ here. The copy is made again whenever a patch or a patched
 # file changes.
 ECO := report_registers
+# The patch's modules, kept whole by synthesis; the first is the instance that the ECO copies
+ECO_MODULES := report_registers read_join
 ECO_BUILD := $(BUILD)/eco/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -655,3 +657,142 @@ define newline
 
 
 endef
+include tools/eco.mk
+
+# The patched top, synthesized as the release's top with the patch's module kept whole: its cells
+# are what the ECO copies into the released database, and the whole netlist is what the ECO's
+# layout is proved equal to
+# The patched RTL is the released RTL and the files that the patches add, packages first
+ECO_RTL_ALL := $(sort $(RTL_ALL) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES)))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter %_pkg.sv,$(ECO_RTL_ALL)) $(filter-out %_pkg.sv,$(ECO_RTL_ALL)))
+ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
+$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/applied $(ABSTRACT_FILES) FORCE
+	$(call stamp,$(ECO_RTL) $(call LEVEL_CONSTRAINTS,$(TOP)) tools/synth.tcl tools/synth_eco.tcl tools/tools.mk tools/eco.mk $(ABSTRACT_FILES),$(SYNTH_DONT_USE) $(ECO_MODULES))
+$(ECO_SYNTH): $(ECO_BUILD)/stamps/synth
+	$(call synthesize_eco,$(TOP),$(@D),$(ECO_RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION),$(ECO_MODULES))
+
+# ECO stages on the released top's final database, a database saved after each. The steps of the
+# ECO's own scripts run first, through global routing; the flow's own stages then route, fill and
+# stream it, in a variant of its own beside the released one.
+ECO_LAYOUT := eco/$(ECO)/layout
+ECO_VARIANT := eco1
+ECO_ORFS := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_ORFS)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(ECO_ORFS)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS := $(ECO_ORFS)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
+ECO_START := $(call RESULTS,$(TOP))/6_final.odb
+ECO_PATCH_CELLS := $(ECO_BUILD)/patch_cells.tcl
+ECO_STEPS := 1_netlist 2_place 3_clock 4_repair 5_global_route
+ECO_FINAL := $(ECO_BUILD)/final
+
+$(ECO_PATCH_CELLS): $(ECO_SYNTH) $(ECO_LAYOUT)/patch_cells.py
+	$(PYTHON) $(ECO_LAYOUT)/patch_cells.py $< $(ECO) $@
+
+# Settings of the released top that the steps share
+ECO_ENV = ECO_MODULE=$(ECO) PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) \
+    SLOW_LIBS="$(abspath $(SLOW_LIBS) $(ABSTRACT)/$(PARTITION)_slow.lib)" \
+    FAST_LIBS="$(abspath $(FAST_LIBS) $(ABSTRACT)/$(PARTITION)_fast.lib)" \
+    ECO_SDC=$(abspath $(call RESULTS,$(TOP))/6_final.sdc) LAYER_RC=$(abspath flow/route/layer_rc.tcl) \
+    PLATFORM_DIR=$(KIT_DIR) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
+    SCAN_REPORT_IN=$(abspath $(call CHAIN_REPORT,$(TOP))) SCAN_REPORT_OUT=$(abspath $(ECO_REPORTS))/scan_chains.txt \
+    TOP_MAX_WIRE_UM=700 HOLD_SLACK_MARGIN=0.1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+    GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose" \
+    MAX_REPAIR_ANTENNAS_ITER_GRT=3
+
+# $(call eco_step,step,previous step or start database,its stamp)
+define eco_step
+$(ECO_BUILD)/stamps/$(1): $(3) FORCE
+	$$(call stamp,$(3) $(ECO_LAYOUT)/$(1).tcl $(ECO_LAYOUT)/load.tcl,$$(ECO_ENV))
+$(ECO_RESULTS)/eco_$(1).odb: $(ECO_BUILD)/stamps/$(1) $(2)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$$(call pnr_script,$(ECO_LAYOUT)/$(1).tcl,$(ECO_LOGS)/eco_$(1).log,$$(ECO_ENV) ECO_IN=$(abspath $(2)) ECO_OUT=$$(abspath $$@))
+	grep '^eco: ' $(ECO_LOGS)/eco_$(1).log
+endef
+$(ECO_BUILD)/stamps/start: $(FLOW_BUILD)/$(TOP)/stamps/grt $(ECO_BUILD)/stamps/synth $(ECO_PATCH_CELLS) FORCE
+	$(call stamp,$(FLOW_BUILD)/$(TOP)/stamps/grt $(ECO_BUILD)/stamps/synth $(ECO_PATCH_CELLS))
+$(eval $(call eco_step,1_netlist,$(ECO_START),$(ECO_BUILD)/stamps/start))
+$(eval $(call eco_step,2_place,$(ECO_RESULTS)/eco_1_netlist.odb,$(ECO_BUILD)/stamps/1_netlist))
+$(eval $(call eco_step,3_clock,$(ECO_RESULTS)/eco_2_place.odb,$(ECO_BUILD)/stamps/2_place))
+$(eval $(call eco_step,4_repair,$(ECO_RESULTS)/eco_3_clock.odb,$(ECO_BUILD)/stamps/3_clock))
+$(eval $(call eco_step,5_global_route,$(ECO_RESULTS)/eco_4_repair.odb,$(ECO_BUILD)/stamps/4_repair))
+
+.PHONY: eco-grt
+eco-grt: $(ECO_RESULTS)/eco_5_global_route.odb
+
+# From the ECO's global routes on, the flow's own detailed routing with its repair of the routed
+# layout, fill, final views and GDS, as at the release. The start cells and released nets keep
+# the dont_touch that step 4 gave them, so these repairs change only the ECO's cells and nets.
+$(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc &: $(ECO_RESULTS)/eco_5_global_route.odb
+	cp $< $(ECO_RESULTS)/5_1_grt.odb
+	cp $(call RESULTS,$(TOP))/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc
+	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-5_2_route)
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
+	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ABSTRACT)/$(PARTITION).gds
+	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-gds)
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO_RESULTS)/5_2_route.odb
+eco-final: $(foreach view,def gds v spef sdc png,$(ECO_FINAL)/$(TOP).$(view))
+$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).spef $(ECO_FINAL)/$(TOP).sdc &: $(ECO_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	$(foreach view,def v spef sdc,cp $(ECO_RESULTS)/6_final.$(view) $(ECO_FINAL)/$(TOP).$(view)$(newline))
+$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(ECO_FINAL)/$(TOP).png: $(ECO_FINAL)/$(TOP).def
+	$(call picture,flow/picture.tcl,$(ECO_FINAL)/picture.log,DEF=$< PNG=$@ LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
+
+# Own checks of the ECO'd top, as for the released one: scan flush with the new chain lengths,
+# four-state run, utilization, clock trees, flat timing in both modes and corners and the crossing
+# report. The timing checks read the netlist and parasitics that the ECO's sign-off run exported.
+ECO_NAME := $(TOP)_$(ECO_VARIANT)
+ECO_CHECKS := $(CHECKS_BUILD)/$(ECO_NAME)
+ECO_CHECK_NETLIST := $(ECO_CHECKS)/$(TOP).$(CHECK_STAGE).v
+ECO_CHAIN_REPORT := $(ECO_REPORTS)/scan_chains.txt
+ECO_TIMING := $(ECO_CHECKS)/timing
+ECO_NETLISTS = $(call SIGNOFF_NETLIST,$(ECO_NAME)) $(call SIGNOFF_NETLIST,$(PARTITION))
+ECO_SPEFS = . $(abspath $(call SIGNOFF_SPEF,$(ECO_NAME),$(1))) \
+    $(foreach instance,$(PARTITION_INSTANCES),$(instance) $(abspath $(call SIGNOFF_SPEF,$(PARTITION),$(1))))
+ECO_CROSSING_REPORT := $(ECO_TIMING)/crossing_report.txt
+
+$(ECO_CHECK_NETLIST): FLOW_THREADS := $(CHECK_THREADS)
+$(ECO_CHECK_NETLIST): FORCE
+	@test -f $(ECO_RESULTS)/$(CHECK_STAGE).odb || { echo "no $(CHECK_STAGE) database of the ECO: run make eco-final first"; exit 1; }
+	mkdir -p $(@D)
+	$(call pnr_script,scripts/scan/write_netlist.tcl,$(@D)/write_netlist.log,ODB=$(ECO_RESULTS)/$(CHECK_STAGE).odb NETLIST=$(abspath $@))
+
+.PHONY: eco-scan-flush eco-four-state eco-check-utilization eco-check-clocks eco-flat-timing eco-crossing-report
+eco-scan-flush: $(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST)
+	$(SCAN_FLUSH) --clock clk_core --clock clk_cfg --hold rst_n=1 --hold rst_cfg_n=1 \
+	    --box $(call CHECK_NETLIST,$(PARTITION)) --stitch-report $(ECO_CHAIN_REPORT) --out $(ECO_CHECKS)/scan $(ECO_CHECK_NETLIST)
+
+eco-four-state: $(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
+	mkdir -p $(FOUR_STATE_BUILD)
+	$(call four_state_run,eco_rtl,$(ECO_RTL))
+	$(call four_state_run,eco_synthesized,$(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v $(ECO_SYNTH))
+	$(call four_state_run,eco_$(CHECK_STAGE),$(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST))
+
+eco-check-utilization: $(PARTITION_FINAL).def $(ECO_FINAL)/$(TOP).def
+	$(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(PARTITION_FINAL).def $(ECO_FINAL)/$(TOP).def
+
+eco-check-clocks: private FLOW_THREADS := 4
+eco-check-clocks:
+	mkdir -p $(ECO_TIMING)
+	$(call clock_check,$(TOP),slow,$(ECO_NETLISTS),$(call ECO_SPEFS,slow),$(BLOCK_INSERTION_NS),$(abspath $(ECO_TIMING)/clock_tree_$(TOP)_slow.txt),LEVEL_OFFSET_NS=$(LEVEL_OFFSET_NS))
+	$(call clock_check,$(TOP),fast,$(ECO_NETLISTS),$(call ECO_SPEFS,fast),$(BLOCK_INSERTION_NS),$(abspath $(ECO_TIMING)/clock_tree_$(TOP)_fast.txt),LEVEL_OFFSET_NS=$(LEVEL_OFFSET_NS))
+
+define eco_flat_rule
+.PHONY: eco-flat-$(1)-$(2)
+eco-flat-$(1)-$(2): private FLOW_THREADS := 3
+eco-flat-$(1)-$(2):
+	mkdir -p $(ECO_TIMING)
+	$$(call flat_timing,$(1),$(2),$(ECO_NETLISTS),$$(call ECO_SPEFS,$(2)),$(ECO_TIMING)/flat_$(1)_$(2).txt)
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call eco_flat_rule,$(mode),$(corner)))))
+eco-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),eco-flat-$(mode)-$(corner)))
+
+eco-crossing-report:
+	$(PYTHON) scripts/crossing_report.py --max-spread $(CLOCK_SKEW_NS) --out $(ECO_CROSSING_REPORT) \
+	    $(call CORNER_NAME,slow)=$(ECO_TIMING)/flat_func_slow.txt $(call CORNER_NAME,fast)=$(ECO_TIMING)/flat_func_fast.txt

@@ -30,6 +30,7 @@
     "build/eco/report_registers/src/rtl/top/register_file.sv",
     "build/eco/report_registers/src/rtl/top/register_port_core.sv",
     "build/eco/report_registers/src/rtl/top/register_port_host.sv",
+    "build/eco/report_registers/src/rtl/top/read_join.sv",
     "build/eco/report_registers/src/rtl/top/report_registers.sv",
     "build/eco/report_registers/src/rtl/top/reset_control.sv",
     "build/eco/report_registers/src/rtl/top/slot_accumulators.sv",

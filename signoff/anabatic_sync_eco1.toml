@@ -138,3 +138,25 @@ files = ["build/eco/report_registers/src/tb/anabatic_sync_tb.sv"]
 inc = ["build/eco/report_registers/src/tb"]
 defines = ["TB_SCAN_MODE"]
 plusargs = ["+test=testmode"]
+
+# The ECO on the released top: what it keeps of the released database
+[frozen]
+start = "build/flow/anabatic_sync/final/anabatic_sync.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_report_registers.*"]
+reason = "u_report_registers.* are the ECO's 64 new scan flip-flops (PILOT_COUNT and REPORTS) and their 8 clock gates, new sinks of the clk_core tree that hang on nets of the released tree; no released cell is removed, resized or moved"
+
+# Size of the ECO: the resynthesized patch holds 246 cells (64 flip-flops, 8 clock gates, the
+# read select and 32 ORs of the join), and the ECO may add at most twice that with its
+# buffers, repairs and diodes
+[[goal]]
+figure = "cells_added"
+max = 492
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

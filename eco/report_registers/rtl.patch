@@ -37,15 +37,31 @@ diff -ruN a/rtl/top/anabatic_sync.sv b/rtl/top/anabatic_sync.sv
      // Peak search, combiner and loops
      peak_search u_peak_search (
          .clk_core     (clk_core),
+diff -ruN a/rtl/top/read_join.sv b/rtl/top/read_join.sv
+--- a/rtl/top/read_join.sv
++++ b/rtl/top/read_join.sv
+@@ -0,0 +1,12 @@
++// Join of the register file's read value and the report registers' fields: one OR a bit. It is a
++// module of its own so that synthesis keeps it so, since the released read path from the host
++// side's held address has only half a nanosecond to spare and must gain no more than one gate.
++module read_join (
++    input  logic [31:0] register_value,
++    input  logic [31:0] report_value,
++    output logic [31:0] read_value
++);
++
++    assign read_value = register_value | report_value;
++
++endmodule
 diff -ruN a/rtl/top/report_registers.sv b/rtl/top/report_registers.sv
 --- a/rtl/top/report_registers.sv
 +++ b/rtl/top/report_registers.sv
-@@ -0,0 +1,73 @@
+@@ -0,0 +1,77 @@
 +// Branch report registers PILOT_COUNT and REPORTS.
 +// Each branch's report valid and pilot count land in registers beside its report pins: the count
 +// of the last report, and the reports since reset, wrapping. Both addresses read as zero in the
-+// register file's read value, so the fields are joined to it by an OR, and the read data register
-+// takes the whole word from one core cycle.
++// register file's read value, so the fields are joined to it by an OR a bit, and the read data
++// register takes the whole word from one core cycle.
 +module report_registers (
 +    input  logic        clk_core,
 +    input  logic        rst_n,
@@ -111,6 +127,10 @@ diff -ruN a/rtl/top/report_registers.sv b/rtl/top/report_registers.sv
 +        endcase
 +    end
 +
-+    assign read_value = register_value | report_value;
++    read_join u_read_join (
++        .register_value (register_value),
++        .report_value   (report_value),
++        .read_value     (read_value)
++    );
 +
 +endmodule
