@@ -682,7 +682,6 @@ ECO_REPORTS := $(ECO_ORFS)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 ECO_LOGS := $(ECO_ORFS)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
 ECO_START := $(call RESULTS,$(TOP))/6_final.odb
 ECO_PATCH_CELLS := $(ECO_BUILD)/patch_cells.tcl
-ECO_STEPS := 1_netlist 2_place 3_clock 4_repair 5_global_route
 ECO_FINAL := $(ECO_BUILD)/final
 
 $(ECO_PATCH_CELLS): $(ECO_SYNTH) $(ECO_LAYOUT)/patch_cells.py
@@ -715,14 +714,15 @@ $(eval $(call eco_step,2_place,$(ECO_RESULTS)/eco_1_netlist.odb,$(ECO_BUILD)/sta
 $(eval $(call eco_step,3_clock,$(ECO_RESULTS)/eco_2_place.odb,$(ECO_BUILD)/stamps/2_place))
 $(eval $(call eco_step,4_repair,$(ECO_RESULTS)/eco_3_clock.odb,$(ECO_BUILD)/stamps/3_clock))
 $(eval $(call eco_step,5_global_route,$(ECO_RESULTS)/eco_4_repair.odb,$(ECO_BUILD)/stamps/4_repair))
+$(eval $(call eco_step,6_route_guides,$(ECO_RESULTS)/eco_4_repair.odb,$(ECO_BUILD)/stamps/4_repair))
 
 .PHONY: eco-grt
-eco-grt: $(ECO_RESULTS)/eco_5_global_route.odb
+eco-grt: $(ECO_RESULTS)/eco_5_global_route.odb $(ECO_RESULTS)/eco_6_route_guides.odb
 
 # From the ECO's global routes on, the flow's own detailed routing with its repair of the routed
 # layout, fill, final views and GDS, as at the release. The start cells and released nets keep
 # the dont_touch that step 4 gave them, so these repairs change only the ECO's cells and nets.
-$(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc &: $(ECO_RESULTS)/eco_5_global_route.odb
+$(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc &: $(ECO_RESULTS)/eco_6_route_guides.odb $(ECO_RESULTS)/eco_5_global_route.odb
 	cp $< $(ECO_RESULTS)/5_1_grt.odb
 	cp $(call RESULTS,$(TOP))/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc
@@ -796,3 +796,18 @@ eco-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),e
 eco-crossing-report:
 	$(PYTHON) scripts/crossing_report.py --max-spread $(CLOCK_SKEW_NS) --out $(ECO_CROSSING_REPORT) \
 	    $(call CORNER_NAME,slow)=$(ECO_TIMING)/flat_func_slow.txt $(call CORNER_NAME,fast)=$(ECO_TIMING)/flat_func_fast.txt
+
+# Equivalence of the ECO'd top's layout netlist with the patched RTL, scan held off. The patched
+# top is synthesized again only to write its inner stages, which guide the proof.
+ECO_EQUIVALENCE := $(EQUIVALENCE_BUILD)/$(ECO_NAME)
+.PHONY: eco-equivalence
+eco-equivalence: export SYNTH_STAGES = $(abspath $(ECO_EQUIVALENCE)/in/stages)
+eco-equivalence: FLOW_THREADS := $(CHECK_THREADS)
+eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
+	rm -rf $(ECO_EQUIVALENCE)
+	$(call synthesize_eco,$(TOP),$(ECO_EQUIVALENCE)/synth,$(ECO_RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION),$(ECO_MODULES))
+	cmp -s $(ECO_EQUIVALENCE)/synth/$(TOP).v $(ECO_SYNTH) \
+	    || { echo "the ECO's patch comes from another RTL or synthesis setting: run the ECO first"; exit 1; }
+	$(PYTHON) scripts/scan/drop_scan_outputs.py $< $(ECO_EQUIVALENCE)/in/netlist.v
+	$(EQUIVALENCE) --folder $(ECO_EQUIVALENCE) --top $(TOP) --clock clk_core --clock clk_cfg \
+	    --blackbox $(PARTITION) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(ECO_RTL)

@@ -39,6 +39,7 @@ foreach branch {0 1 2 3} {
 for {set bit 0} {$bit < 8} {incr bit} {
     set held [find_register "u_port_host.held_address\[$bit\]"]
     dict set port_net "held_address\[$bit\]" [[$held findITerm Q] getNet]
+    odb::dbBoolProperty_create [[$held findITerm Q] getNet] eco_held_address 1
 }
 
 # The read data register takes the joined value, and the register file's value goes into the join

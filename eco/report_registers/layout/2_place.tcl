@@ -4,15 +4,35 @@ source [file join [file dirname [info script]] load.tcl]
 
 # Targets
 # Each branch's report registers, their clock gates and the logic in front of them go beside that
-# branch's report count pins in the strip, as the partitions' report budget asks, but 48 um into
-# it: the strip's first columns carry the top's north-south traffic along the partitions' edges
-# with 18 of their 22 vertical tracks, and the first placement, 12 um from the pins, left 9 gcell
-# edges over capacity there. The read select of each branch goes to the strip's east quarter at
-# that branch's height, whose columns carry half the vertical wires of the west ones, so the long
-# wires to the read data register climb there. Every other new cell goes to the mean of the pins
-# that it joins, over a few rounds; nets of more than 16 pins (reset, scan enable) pull nothing.
+# branch's report count pins in the strip, as the partitions' report budget asks: to the nearest
+# 60 um square of the strip with room for half of them, and that leaves the strip's first 48 um
+# free; the legalizer spreads the rest into the squares around it. Those columns carry the top's north-south traffic along the partitions' edges with
+# 18 of their 22 vertical tracks, and the first placement, 12 um from the pins in the fullest
+# part of the strip, spread the cells up to 290 um and left 9 gcell edges over capacity there.
+# The read select of each branch goes to the strip's east quarter at that branch's height, whose
+# columns carry half the vertical wires of the west ones, so the long wires to the read data
+# register climb there. Every other new cell goes to the mean of the pins that it joins, over a
+# few rounds; nets of more than 16 pins (reset, scan enable) pull nothing.
 set strip_offset [ord::microns_to_dbu 48.0]
+set square [ord::microns_to_dbu 60.0]
 set east_column [expr {[[$block getCoreArea] xMax] - [ord::microns_to_dbu 60.0]}]
+set strip_west [[[$block findInst u_branch0] getBBox] xMax]
+set strip_east [[$block getCoreArea] xMax]
+
+# Room in the strip, by square: core area less the start cells' area
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {![is_start_cell $inst] || [[$inst getMaster] isBlock]} continue
+    lassign [centre $inst] x y
+    if {$x < $strip_west} continue
+    set key [list [expr {($x - $strip_west) / $square}] [expr {$y / $square}]]
+    set box [$inst getBBox]
+    dict incr taken $key [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / 1000000}]
+}
+proc room {key} {
+    set area [expr {$::square / 1000 * $::square / 1000}]
+    expr {$area - ([dict exists $::taken $key] ? [dict get $::taken $key] : 0)}
+}
 
 proc branch_of {inst} {
     set name [$inst getName]
@@ -32,15 +52,92 @@ foreach branch {0 1 2 3} {
         lappend xs $x
         lappend ys $y
     }
-    set x [expr {[tcl::mathfunc::max {*}$xs] + $strip_offset}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set pin_x [tcl::mathfunc::max {*}$xs]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set cells [lmap inst [patch_cells] { expr {[branch_of $inst] == $branch ? $inst : [continue]} }]
+    set need [expr {0.5 * [tcl::mathop::+ {*}[lmap inst $cells {
+        expr {[[$inst getMaster] getWidth] / 1000.0 * [[$inst getMaster] getHeight] / 1000.0}
+    }]]}]
+
+    set best ""
+    for {set i 0} {$strip_west + ($i + 1) * $square <= $strip_east} {incr i} {
+        set x [expr {$strip_west + $i * $square + $square / 2}]
+        if {$x - $square / 2 < $strip_west + $strip_offset} continue
+        for {set j [expr {($pin_y - 6 * $square) / $square}]} {$j <= ($pin_y + 6 * $square) / $square} {incr j} {
+            if {[room [list $i $j]] < $need} continue
+            set y [expr {$j * $square + $square / 2}]
+            set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $x $y] }
+        }
+    }
+    if {$best eq ""} { utl::error ECO 11 "no square of the strip has room for branch $branch's cells" }
+    lassign $best gap x y
+    puts "eco: branch $branch's report registers at ([expr {$x / 1000}], [expr {$y / 1000}]) um, [expr {$gap / 1000}] um from its report pins"
     dict set anchor_y $branch $y
-    foreach inst [patch_cells] {
-        if {[branch_of $inst] != $branch} continue
+    foreach inst $cells {
         dict set target $inst [list $x $y]
         dict set anchored $inst 1
     }
 }
+
+# The join of each bit, an OR of the register file's read value (on nets that step 1 marks) and
+# the report fields, goes beside the multiplexer's last gate, which drove the read data register
+# over about 300 um. The OR then drives that wire in its place, and the multiplexer's last gates,
+# the released cells of the tightest read paths (0.48 ns to spare at sign-off, set by the
+# register port's 7.8 ns bound from the host side), see a short wire instead. Beside the read
+# data register it cost those paths 0.2 ns more at global routing.
+foreach inst [patch_cells] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[odb::dbBoolProperty_find [$iterm getNet] eco_register_value] eq "NULL"} continue
+        dict set target $inst [centre [driver_of [$iterm getNet]]]
+        dict set anchored $inst 1
+    }
+}
+
+# The address decode, the cells that the host side's held address alone feeds (step 1 marks those
+# nets), goes beside the held address registers. Placed at the mean of its pins, between the
+# north end and the four branches, it put a long wire on each address bit and its selects
+# reached the branches 4.5 ns after the held address changed, and six read paths missed the
+# register port's 7.8 ns bound from the host side by up to 0.09 ns at sign-off.
+set decode_inputs {}
+set decode [dict create]
+foreach net [$block getNets] {
+    if {[odb::dbBoolProperty_find $net eco_held_address] ne "NULL"} { lappend decode_inputs $net }
+}
+set held_xs {}
+set held_ys {}
+foreach net $decode_inputs {
+    lassign [centre [[driver_of $net] getInst]] x y
+    lappend held_xs $x
+    lappend held_ys $y
+}
+set held_centre [list [expr {[tcl::mathop::+ {*}$held_xs] / [llength $held_xs]}] [expr {[tcl::mathop::+ {*}$held_ys] / [llength $held_ys]}]]
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [patch_cells] {
+        if {[dict exists $decode $inst] || [[$inst getMaster] isSequential]} continue
+        set inputs 0
+        set fed 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            incr inputs
+            set net [$iterm getNet]
+            set driver [driver_of $net]
+            if {[lsearch -exact $decode_inputs $net] >= 0} continue
+            if {$driver ne "NULL" && [dict exists $decode [$driver getInst]]} continue
+            set fed 0
+        }
+        if {$inputs && $fed} {
+            dict set decode $inst 1
+            dict set target $inst $held_centre
+            dict set anchored $inst 1
+            set grown 1
+        }
+    }
+}
+puts "eco: [dict size $decode] address decode cells beside the held address registers"
 
 # A read select cell takes a branch's register outputs and leads to the joined read value
 proc feeds_read_value {inst} {
@@ -61,21 +158,6 @@ proc feeds_read_value {inst} {
         }
     }
     return 0
-}
-
-# The join of each bit, an OR of the register file's read value (on nets that step 1 marks) and
-# the report fields, goes beside the multiplexer's last gate, which drove the read data register
-# over about 300 um. The OR then drives that wire in its place, and the multiplexer's last gates,
-# the released cells of the tightest read paths (0.48 ns to spare at sign-off, set by the
-# register port's 7.8 ns bound from the host side), see a short wire instead. Beside the read
-# data register it cost those paths 0.2 ns more at global routing.
-foreach inst [patch_cells] {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[odb::dbBoolProperty_find [$iterm getNet] eco_register_value] eq "NULL"} continue
-        dict set target $inst [centre [driver_of [$iterm getNet]]]
-        dict set anchored $inst 1
-    }
 }
 
 foreach inst [patch_cells] {

@@ -24,11 +24,12 @@ estimate_parasitics -placement
 
 # As at the release's global routing, with the same margins. Hold is repaired only once the layout
 # is routed and extracted: on this estimate the released paths, routed and extracted at the
-# release, read up to 0.1 ns of false hold misses, whose buffers would sit on start nets. Setup
-# is repaired where a path misses by more than the 0.6 ns that this estimate reads below the
-# routed layout's timing, which leaves the released paths alone.
+# release, read up to 0.1 ns of false hold misses. Setup is repaired with 0.3 ns in hand, which
+# only the ECO's cells and nets can give: the read paths through the new logic run from the host
+# side's held address to the branches and back under the register port's 7.8 ns bound, and
+# sign-off's extraction read them 0.5 ns slower than the flow's.
 repair_design -max_wire_length $::env(TOP_MAX_WIRE_UM) -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin -0.6
+repair_timing -setup -setup_margin 0.3
 
 detailed_placement
 check_placement -verbose
