@@ -471,8 +471,7 @@ When requests meet:
    * - read of PILOT_COUNT or REPORTS while a report arrives
      - the whole word of the core cycle in which the read executes, so every field is that
        branch's value either before or after its report, and the branches that report in one
-       cycle read all before or all after it. A report that arrives in the very cycle of the read
-       shows from the next read on
+       cycle read all before or all after it. Which of the two a read meets is free
    * - write to STATUS and a new RESYNC event in one cycle
      - RESYNC stays set
    * - write to MODE or PILOT in mid-symbol
