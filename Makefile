@@ -216,6 +216,15 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# Sources of each level's views: the partition as the flow built it, and the top as ECO 1 left it
+# (release 1.2), with the sign-off run, scan chains and timing reports of the ECO'd top
+HANDOFF_RESULTS = $(if $(filter $(TOP),$(1)),$(ECO_RESULTS),$(call RESULTS,$(1)))
+HANDOFF_FINAL = $(if $(filter $(TOP),$(1)),$(ECO_FINAL),$(call FINAL,$(1)))
+HANDOFF_SIGNOFF = $(if $(filter $(TOP),$(1)),$(SIGNOFF_BUILD)/$(ECO_NAME),$(SIGNOFF_BUILD)/$(1))
+HANDOFF_CHAINS = $(if $(filter $(TOP),$(1)),$(ECO_CHAIN_REPORT),$(call CHAIN_REPORT,$(1)))
+HANDOFF_TIMING = $(ECO_TIMING)
+HANDOFF_CROSSING = $(ECO_CROSSING_REPORT)
+
 # $(call require_newer,file,reference,what to run), a line of its own
 define require_newer
 test -f $(1) && ! test $(1) -ot $(2) || { echo "$(1) is missing or older than $(2): $(3)"; exit 1; }
@@ -225,33 +234,33 @@ endef
 # Views that must be at least as new as the layout they come from
 define handoff_inputs
 $(foreach level,$(PARTITION) $(TOP),\
-    $(foreach view,def gds,$(call require_newer,$(call FINAL,$(level))/$(level).$(view),$(call RESULTS,$(level))/6_final.odb,run the flow first))\
+    $(foreach view,def gds,$(call require_newer,$(call HANDOFF_FINAL,$(level))/$(level).$(view),$(call HANDOFF_RESULTS,$(level))/6_final.odb,run the flow first))\
     $(foreach view,layout/final.v $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef),\
-        $(call require_newer,$(SIGNOFF_BUILD)/$(level)/$(view),$(call FINAL,$(level))/$(level).def,run make signoff first)))
+        $(call require_newer,$(call HANDOFF_SIGNOFF,$(level))/$(view),$(call HANDOFF_FINAL,$(level))/$(level).def,run make signoff first)))
 $(foreach view,$(ABSTRACT_FILES),$(call require_newer,$(view),$(call RESULTS,$(PARTITION))/6_final.odb,run the flow first))
-$(foreach report,$(CROSSING_REPORT) $(TIMING_BUILD)/clock_tree_$(TOP)_slow.txt $(TIMING_BUILD)/clock_tree_$(TOP)_fast.txt,\
-    $(call require_newer,$(report),$(call FINAL,$(TOP))/$(TOP).def,run make signoff first))
+$(foreach report,$(HANDOFF_CROSSING) $(HANDOFF_TIMING)/clock_tree_$(TOP)_slow.txt $(HANDOFF_TIMING)/clock_tree_$(TOP)_fast.txt,\
+    $(call require_newer,$(report),$(call HANDOFF_FINAL,$(TOP))/$(TOP).def,run make signoff first))
 endef
 
 # $(call handoff_level,level)
 define handoff_level
 mkdir -p $(HANDOFF)/$(1)
-cp $(call RESULTS,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
-cp $(foreach view,gds def,$(call FINAL,$(1))/$(1).$(view)) $(HANDOFF)/$(1)/
-cp $(SIGNOFF_BUILD)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+cp $(call HANDOFF_RESULTS,$(1))/6_final.odb $(HANDOFF)/$(1)/$(1).odb
+cp $(foreach view,gds def,$(call HANDOFF_FINAL,$(1))/$(1).$(view)) $(HANDOFF)/$(1)/
+cp $(call HANDOFF_SIGNOFF,$(1))/layout/final.v $(HANDOFF)/$(1)/$(1).v
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
-awk '{ print $$2, $$3, $$4 }' $(call CHAIN_REPORT,$(1)) > $(HANDOFF)/$(1)/$(1).scan_chains.txt
+awk '{ print $$2, $$3, $$4 }' $(call HANDOFF_CHAINS,$(1)) > $(HANDOFF)/$(1)/$(1).scan_chains.txt
 endef
 
 # $(call handoff_spef,level,corner), a line of its own
 define handoff_spef
-cp $(SIGNOFF_BUILD)/$(1)/parasitics/$(2).spef $(HANDOFF)/$(1)/$(1).$(2).spef
+cp $(call HANDOFF_SIGNOFF,$(1))/parasitics/$(2).spef $(HANDOFF)/$(1)/$(1).$(2).spef
 
 endef
 
 # $(call top_abstract,corner,libraries,extra variables)
 define top_abstract
-$(call pnr_script,flow/abstract.tcl,$(HANDOFF_LOGS)/abstract_$(1).log,DESIGN=$(TOP) ODB=$(call RESULTS,$(TOP))/6_final.odb SPEF=$(abspath $(call RESULTS,$(TOP))/6_final.spef) CORNER=$(1) LIBS="$(2)" SDC=$(abspath $(HANDOFF_LOGS)/$(TOP).abstract.sdc) OUT=$(abspath $(HANDOFF)/$(TOP)) $(3))
+$(call pnr_script,flow/abstract.tcl,$(HANDOFF_LOGS)/abstract_$(1).log,DESIGN=$(TOP) ODB=$(call HANDOFF_RESULTS,$(TOP))/6_final.odb SPEF=$(abspath $(call HANDOFF_RESULTS,$(TOP))/6_final.spef) CORNER=$(1) LIBS="$(2)" SDC=$(abspath $(HANDOFF_LOGS)/$(TOP).abstract.sdc) OUT=$(abspath $(HANDOFF)/$(TOP)) $(3))
 endef
 
 # $(call handoff_sdc,level,mode,LEFs,slow libraries,fast libraries), a line of its own
@@ -272,15 +281,15 @@ handoff:
 	$(call handoff_level,$(PARTITION))
 	$(call handoff_level,$(TOP))
 	cp $(ABSTRACT_FILES) $(HANDOFF)/$(PARTITION)/
-	grep -v set_driving_cell $(call RESULTS,$(TOP))/6_final.sdc > $(HANDOFF_LOGS)/$(TOP).abstract.sdc
+	grep -v set_driving_cell $(call HANDOFF_RESULTS,$(TOP))/6_final.sdc > $(HANDOFF_LOGS)/$(TOP).abstract.sdc
 	$(call top_abstract,slow,$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call HANDOFF_PARTITION_LIB,slow))
 	$(call top_abstract,typ,$(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call HANDOFF_PARTITION_LIB,typ))
 	$(call top_abstract,fast,$(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call HANDOFF_PARTITION_LIB,fast),LEF=1)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(PARTITION),$(mode),$(KIT_LEFS) $(SRAM_LEFS),$(SLOW_LIBS),$(FAST_LIBS)))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(TOP),$(mode),$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(HANDOFF_PARTITION_VIEWS)),\
 	    $(SLOW_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,slow)),$(FAST_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,fast))))
-	cp $(CROSSING_REPORT) $(HANDOFF)/
-	cp $(TIMING_BUILD)/clock_tree_$(TOP)_slow.txt $(TIMING_BUILD)/clock_tree_$(TOP)_fast.txt $(HANDOFF)/
+	cp $(HANDOFF_CROSSING) $(HANDOFF)/
+	cp $(HANDOFF_TIMING)/clock_tree_$(TOP)_slow.txt $(HANDOFF_TIMING)/clock_tree_$(TOP)_fast.txt $(HANDOFF)/
 	ls -l $(HANDOFF) $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 
 # Read-back of the hand-off views, each level, mode and corner in a fresh session: the partition
@@ -696,7 +705,7 @@ ECO_ENV = ECO_MODULE=$(ECO) PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) \
     SCAN_REPORT_IN=$(abspath $(call CHAIN_REPORT,$(TOP))) SCAN_REPORT_OUT=$(abspath $(ECO_REPORTS))/scan_chains.txt \
     TOP_MAX_WIRE_UM=700 HOLD_SLACK_MARGIN=0.1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
     GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose" \
-    MAX_REPAIR_ANTENNAS_ITER_GRT=3
+    MAX_REPAIR_ANTENNAS_ITER_GRT=3 ECO_PORT_DELAY_CELL=sg13g2_dlygate4sd1_1
 
 # $(call eco_step,step,previous step or start database,its stamp)
 define eco_step

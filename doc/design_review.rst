@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 each working concrete cases through it. A second reading of the plan and the requirements added
 six more cases. The floorplan at 1.21:1, which moved the pilot SRAM to each partition's corner,
-was read the same way (rows 22 to 24). Every case below held for the plan as it was read, and the
+was read the same way (rows 22 to 24), and so was functional ECO 1 after release 1.1, with the
+released design in hand (rows 25 to 30). Every case below held for the plan as it was read, and the
 specification now carries its fix. The last column names the testbench run (``+test=NAME``), the unit test or the
 flow check that shows the case.
 
@@ -187,3 +188,48 @@ flow check that shows the case.
      - The specification states the reach as at most 2.55 mm, within the ``clk_half`` cycle
        after the SRAM's 6.73 ns access at slow; the floorplan is unchanged
      - sign-off's setup at slow on the routed partition
+   * - 25
+     - The counts were to reach the register file's read multiplexer straight from branch 3's
+       ``rpt_count`` pins, about 1.5 mm and the multiplexer in one core cycle, where the
+       partition's report budget gives the top 4 ns to a register near the pin
+     - serious
+     - The counts land in registers in the strip beside each branch's report pins and reach the
+       read data register from there in a full core cycle
+     - the ECO's sign-off timing at both corners and the flat timing of the ECO'd top
+       (runs/eco-01)
+   * - 26
+     - "No register is added" does not hold: about 64 flip-flops need scan, clock tree sinks and
+       hold repair
+     - serious
+     - 64 scan flip-flops stitched into the top's clk_core chains and 8 clock gates hung on the
+       released tree, listed under the ECO's frozen exceptions
+     - scan flush of the ECO'd top with the new chain lengths, and the clock tree check
+       (runs/eco-01)
+   * - 27
+     - The new nets start in the strip's first column and cross the top's last overflowed edge;
+       an incremental reroute once left 67 edges over where a full route left 4
+     - serious
+     - Routing is judged at a global route of every net; the ECO's cells keep out of the
+       strip's first 48 um, and the released wires are kept so that only the ECO's nets are
+       routed again in detail
+     - the ECO's global route and detailed route record (runs/eco-01)
+   * - 28
+     - PILOT_COUNT alone cannot show a branch whose FFT stops, since that branch keeps its last
+       count and the window start never closes a symbol
+     - serious
+     - The REPORTS register, whose field stands still for such a branch
+     - the ECO bench: a branch whose pilots stop in mid-run, read twice
+   * - 29
+     - Addresses 0x11 and 0x12 put data where the read value was zero, so resynthesis rebuilds
+       the read multiplexer, and each replaced gate is a removed start cell
+     - serious
+     - The new fields join the register file's read value by one OR a bit ahead of the read
+       data register, in a module of their own; the released multiplexer is untouched
+     - the ECO's frozen check: no start cell removed, resized or moved (runs/eco-01)
+   * - 30
+     - CI takes 25 minutes and a third configuration's bench, coverage and mutants take about 7
+       minutes; the released bench tests 0x11 as an unlisted address
+     - minor
+     - CI's run of the ECO's bench, coverage and mutants goes beside the layout steps; the ECO's
+       bench patch tests 0x11 and 0x12 as registers and 0x13 as the first unlisted address
+     - the clean-checkout CI record (runs.csv) and the ECO bench's ``regs`` run

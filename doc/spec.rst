@@ -214,6 +214,20 @@ register in one core cycle wins, and the loop's update of that register is lost 
 A read returns the whole 32-bit value of one core cycle, so a value that the loop changes is never
 torn. The register map is in the Anabatic-SYNC interface document.
 
+From release 1.2 (functional ECO 1) the top keeps two read-only registers of the branches'
+reports, PILOT_COUNT and REPORTS. Each branch's ``rpt_valid`` and ``rpt_count`` land in sixteen
+flip-flops in the strip beside that branch's report pins, behind two clock gates that open on
+``rpt_valid``: the count of the last report, and an 8-bit count of reports since ``rst_n``. The
+landing registers meet the partition's report budget of 4 ns to a register near the pin, and
+their outputs reach the read data register in a full core cycle. The address decode sits beside
+the held address registers, and each branch's read select of its own two fields sits in the
+strip at that branch's height. The register file's read value is zero at both addresses, so the
+selected fields join it by one OR a bit just ahead of the read data register, and the released
+read multiplexer is left as it was. The join is a module of its own (``read_join``), so that the
+read paths from the host side's held address, which have about 0.5 ns to spare under the
+7.8 ns bound of the register port, gain one gate. A read takes its word from one core cycle, so
+branches that report in one cycle read all before their reports or all after them.
+
 Branch partition
 ----------------
 

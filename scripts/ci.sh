@@ -7,18 +7,39 @@ passed=0
 failed=0
 mkdir -p build/ci
 
+report() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name ($seconds s), last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log" | sed 's/^/      /'
+    fi
+}
+
 step() {
     local name=$1
     shift
     local started=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
-        tail -25 "build/ci/$name.log" | sed 's/^/      /'
-    fi
+    "$@" > "build/ci/$name.log" 2>&1
+    report "$name" $? $((SECONDS - started))
+}
+
+# In the background, reported by a later wait_step
+start_step() {
+    local name=$1
+    shift
+    rm -f "build/ci/$name.status"
+    ( started=$SECONDS; "$@" > "build/ci/$name.log" 2>&1; echo "$? $((SECONDS - started))" > "build/ci/$name.status" ) &
+}
+
+wait_step() {
+    local name=$1
+    while [ ! -f "build/ci/$name.status" ]; do sleep 5; done
+    read -r status seconds < "build/ci/$name.status"
+    report "$name" "$status" "$seconds"
 }
 
 # Reference model
@@ -37,6 +58,12 @@ for level in anabatic_sync sync_branch; do
         --out "build/signoff/ci_$level"
 done
 
+# The same on ECO 1's configuration, with its patches applied to a copy of the RTL and the bench.
+# It runs beside the layout steps below, on cores that they leave free.
+step eco_apply make eco-apply
+start_step signoff_anabatic_sync_eco1 signoff run signoff/anabatic_sync_eco1.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_anabatic_sync_eco1
+
 # Layout at full size through placement, then the floorplan check and its failing case
 step flow make place
 step floorplan make check-floorplan
@@ -53,6 +80,14 @@ for level in sync_branch anabatic_sync; do
         --out "build/signoff/ci_layout_$level"
 done
 
+# ECO 1 on the released top's database, through detailed routing, with its layout checks and
+# the equivalence of its routed netlist with the patched RTL
+step eco_route make eco-final
+step layout_anabatic_sync_eco1 signoff run signoff/anabatic_sync_eco1.toml \
+    --only macros,grid,routing,antenna,constrained,exceptions,sdc,slack,frozen \
+    --out build/signoff/ci_layout_anabatic_sync_eco1
+step eco_equivalence make eco-equivalence
+
 # Constraints and taps of each placed level
 step early_sync_branch signoff run signoff/sync_branch.toml \
     --early build/flow/sync_branch/sync_branch.placed.def --out build/signoff/ci_early_sync_branch
@@ -66,6 +101,8 @@ step scan_flush_case make scan-flush-case
 step four_state make four-state
 step four_state_case make four-state-case
 step equivalence make equivalence
+
+wait_step signoff_anabatic_sync_eco1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

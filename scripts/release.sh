@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Release: the full sign-off, sign-off's release bars at both levels, then the hand-off views and
-# their read-back. Prints one line per step; a failed step does not stop the next. Exits 0 only
-# when every step passes and both release runs say SIGNOFF PASS.
+# Release: the full sign-off, sign-off's release bars at both levels and on ECO 1's configuration,
+# then the hand-off views (the partition and the ECO'd top) and their read-back. Prints one line
+# per step; a failed step does not stop the next. Exits 0 only when every step passes and every
+# release run says SIGNOFF PASS.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +39,8 @@ step release_sync_branch verdict \
     signoff run signoff/sync_branch.toml --release --out build/signoff/release_sync_branch
 step release_anabatic_sync verdict \
     signoff run signoff/anabatic_sync.toml --release --out build/signoff/release_anabatic_sync
+step release_anabatic_sync_eco1 verdict \
+    signoff run signoff/anabatic_sync_eco1.toml --release --out build/signoff/release_anabatic_sync_eco1
 
 step handoff "" make handoff
 step handoff_check "" make -j4 handoff-check
