@@ -820,3 +820,15 @@ eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
 	$(PYTHON) scripts/scan/drop_scan_outputs.py $< $(ECO_EQUIVALENCE)/in/netlist.v
 	$(EQUIVALENCE) --folder $(ECO_EQUIVALENCE) --top $(TOP) --clock clk_core --clock clk_cfg \
 	    --blackbox $(PARTITION) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(ECO_RTL)
+
+# Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
+ECO_PICTURES := runs/images
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FINAL)/$(TOP).def $(call FINAL,$(TOP))/$(TOP).def
+	mkdir -p $(ECO_PICTURES)
+	DEF=$< START_DEF=$(abspath $(call FINAL,$(TOP))/$(TOP).def) \
+	    PNG=$(abspath $(ECO_PICTURES)/eco-01_top.png) STRIP_PNG=$(abspath $(ECO_PICTURES)/eco-01_strip.png) WIDTH=800 \
+	    LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_LAYOUT)/picture.tcl > $(ECO_FINAL)/pictures.log 2>&1 < /dev/null \
+	    || { tail -20 $(ECO_FINAL)/pictures.log; exit 1; }
+	grep '^picture:' $(ECO_FINAL)/pictures.log

@@ -20,6 +20,39 @@ foreach net [$block getNets] {
 puts "eco: $kept released nets kept as they are, [dict size $touched] nets of the ECO's cells"
 
 set before [llength [eco_cells]]
+
+# Hold margin of the estimate outputs
+# The port budgets count from the register nearest the clock's mean arrival. The ECO's sinks move
+# that mean, and with it the reference register of the estimate outputs in shift mode, whose flat
+# hold at the fast corner then went from +0.024 to -0.015 ns on 18 of the 33 ports, on released
+# cells and wires. A delay cell before each estimate output's port buffer gives them their margin
+# back; these outputs have about 15 ns of setup to spare.
+set delay_master [[ord::get_db] findMaster $::env(ECO_PORT_DELAY_CELL)]
+set delayed 0
+foreach bterm [$block getBTerms] {
+    if {![string match est_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set port_buffer [[driver_of [$bterm getNet]] getInst]
+    if {![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+        utl::error ECO 40 "[$bterm getName] is driven by [$port_buffer getName], not by a port buffer"
+    }
+    set input [$port_buffer findITerm A]
+    set source [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master [db_name "${prefix}port_delay_[$bterm getName]"]]
+    set net [odb::dbNet_create $block [db_name "${prefix}port_delayed_[$bterm getName]"]]
+    lassign [centre $port_buffer] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $source setDoNotTouch 0
+    $port_buffer setDoNotTouch 0
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $port_buffer setDoNotTouch 1
+    incr delayed
+}
+global_connect
+puts "eco: $delayed estimate outputs behind a delay cell"
 estimate_parasitics -placement
 
 # As at the release's global routing, with the same margins. Hold is repaired only once the layout
