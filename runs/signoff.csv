@@ -15,6 +15,22 @@ anabatic_sync,setup_slack_ns,0.44867
 anabatic_sync,synth_cells,25416
 anabatic_sync,timed_endpoints,17429
 anabatic_sync,wire_length_um,3.01441e+06
+anabatic_sync_eco1,bench_cycles,119311
+anabatic_sync_eco1,bench_input_samples_per_kcycle,1000
+anabatic_sync_eco1,bench_loop_latency_core_cycles,29
+anabatic_sync_eco1,cell_area_um2,515368
+anabatic_sync_eco1,core_area_um2,6.90314e+06
+anabatic_sync_eco1,die_area_um2,7.11021e+06
+anabatic_sync_eco1,excepted_endpoints,852
+anabatic_sync_eco1,exceptions,13
+anabatic_sync_eco1,hold_slack_ns,0.113402
+anabatic_sync_eco1,max_delays_ns,7.8125
+anabatic_sync_eco1,period_ns,7.8125
+anabatic_sync_eco1,power_mw,72.8971
+anabatic_sync_eco1,setup_slack_ns,0.132422
+anabatic_sync_eco1,synth_cells,25687
+anabatic_sync_eco1,timed_endpoints,17829
+anabatic_sync_eco1,wire_length_um,3.11949e+06
 sync_branch,bench_cycles,119219
 sync_branch,bench_input_samples_per_kcycle,1000
 sync_branch,bench_loop_latency_core_cycles,29
