@@ -54,3 +54,8 @@ congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,1,,,,top straps 57.6 um ap
 congestion-03,2026-12-25,05abd0b,anabatic_sync,grt,,,,2,,,,top straps and strip 36 um wider (die 2965.92 um): 2 edges in the first column; with the column blocked 8; left out
 ci-08,2026-12-25,cb6a6ad,anabatic_sync,final,,,,1,0,,,clean-checkout CI run after the congestion-03/handoff-01/mutants-01/crossing-01 records and the bench script's cell models: 24 of 24 steps pass in 24 min
 ci-09,2026-12-25,1f75dc4,anabatic_sync,final,,,,1,0,,,clean-checkout CI run of the session's last record and README commit: 24 of 24 steps pass in 25 min
+eco-01-1,2026-12-25,2cb9e28,anabatic_sync_eco1,grt,-1.694,,,9,,,,ECO 1 run 1 (uncommitted scripts on 2cb9e28): registers 12 um from the report pins and repairs on every net; 148 repair cells
+eco-01-3,2026-12-25,d0c3252,anabatic_sync_eco1,final,-0.005,,0.114,3,0,,374,ECO 1 run 3: one OR a bit and every net routed again in detail; the release's worst path lost 0.45 ns on released cells; clock slew 415 ps at the new flip-flops
+eco-01-5,2026-12-25,d0c3252,anabatic_sync_eco1,final,0.175,0.000,0.113,8,0,,401,ECO 1 run 5 (uncommitted scripts on d0c3252): leaf buffers and released wires kept; decode beside the held address
+eco-01-6,2026-12-25,7048ecd,anabatic_sync_eco1,final,0.194,0.000,0.113,1,0,,406,ECO 1 run 6: global routing by congestion alone; flat shift hold at fast -0.015 ns on 18 estimate outputs
+eco-01-7,2026-12-25,51e956d,anabatic_sync_eco1,final,0.132,0.000,0.113,1,0,515368,435,ECO 1 run 7: delay cells before the estimate outputs; SIGNOFF PASS and every own check passes
