@@ -59,3 +59,4 @@ eco-01-3,2026-12-25,d0c3252,anabatic_sync_eco1,final,-0.005,,0.114,3,0,,374,ECO 
 eco-01-5,2026-12-25,d0c3252,anabatic_sync_eco1,final,0.175,0.000,0.113,8,0,,401,ECO 1 run 5 (uncommitted scripts on d0c3252): leaf buffers and released wires kept; decode beside the held address
 eco-01-6,2026-12-25,7048ecd,anabatic_sync_eco1,final,0.194,0.000,0.113,1,0,,406,ECO 1 run 6: global routing by congestion alone; flat shift hold at fast -0.015 ns on 18 estimate outputs
 eco-01-7,2026-12-25,51e956d,anabatic_sync_eco1,final,0.132,0.000,0.113,1,0,515368,435,ECO 1 run 7: delay cells before the estimate outputs; SIGNOFF PASS and every own check passes
+ci-10,2026-12-25,25ffbd0,anabatic_sync_eco1,final,,,,1,0,,,clean-checkout CI run with ECO 1's steps: 29 of 29 steps pass in 28.6 min; the ECO's bench coverage and mutants (316 s) beside the layout steps and its routing (38 s) and layout checks (244 s)
