@@ -5,17 +5,19 @@ These notes are for the chip team that places Anabatic-SYNC beside the front end
 and the host. The block is one hard macro with its own grid, trees and scan chains. Port timing
 and register behaviour are in the Anabatic-SYNC interface document.
 
-The figures below come from ``runs/release-1.1``, a ``make release`` on a clean clone of commit
-cdf229f: ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS at both levels), then
-``make handoff`` and ``make handoff-check`` in the same build. Its layout and sign-off figures
-repeat those of ``runs/signoff-04`` (commit cc10f5f). Where a figure is written to
+The figures below come from ``runs/release-1.2``, a ``make release`` on a clean clone of commit
+6bd968d: ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS at the partition, at the
+top of release 1.1 and at the top after functional ECO 1), then ``make handoff`` and ``make
+handoff-check`` in the same build. Release 1.2 is the partition of release 1.1 and the top with
+ECO 1, which adds the PILOT_COUNT and REPORTS registers (interface document, Register map); its
+ports, pins, outline and power pins are those of release 1.1. Where a figure is written to
 ``build/handoff/`` by ``make handoff`` or ``make handoff-check``, that file is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects both levels into ``build/handoff/<level>/`` after ``make signoff`` has
-run on the layout, and ``make handoff-check`` reads them back.
+run on the layout, the top as ECO 1 left it, and ``make handoff-check`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ run on the layout, and ``make handoff-check`` reads them back.
    * - File
      - Contents
    * - ``<level>.odb``, ``.def``, ``.gds``
-     - final database, DEF and GDS of the flow
+     - final database, DEF and GDS of the flow (for the top, of the ECO's variant of it; its
+       database keeps its released cells and nets marked dont_touch and locked)
    * - ``<level>.v``
      - netlist that sign-off exported from that DEF and timed, antenna diodes included
    * - ``<level>.<corner>.spef``
@@ -47,7 +50,7 @@ arrival at a named register clock pin (``-reference_pin``), and each exception, 
 clock-to-clock uncertainty carries its written reason as a comment. They are loaded in a fresh
 session of the sign-off timer for each level, mode and corner, with the top's netlist on the
 partition's LEF and timing model. Every read is silent and no endpoint is unconstrained. The slacks
-agree with sign-off's to 2 ps, except the partition's functional setup at fast, which reads back
+agree with sign-off's to 1 ps, except the partition's functional setup at fast, which reads back
 as +2.651 ns against sign-off's +2.661 ns. Each budget names one reference pin for both corners,
 the register nearest the clock's mean arrival at both together (``readback/references.txt``),
 while sign-off chooses one for each corner. At fast the partition's ``clk_core`` reference
@@ -62,11 +65,11 @@ tighter in these constraints, and every output budget 10 ps looser:
      - Setup slow / fast (ns)
      - Hold slow / fast (ns)
    * - ``anabatic_sync`` functional
-     - +0.449 / +3.403
-     - +0.339 / +0.114
+     - +0.132 / +3.400
+     - +0.330 / +0.113
    * - ``anabatic_sync`` shift
-     - +27.531 / +28.860
-     - +0.339 / +0.114
+     - +27.518 / +28.856
+     - +0.331 / +0.113
    * - ``sync_branch`` functional
      - +0.803 / +2.651
      - +0.160 / +0.045
@@ -146,25 +149,25 @@ arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` an
      - Slow: earliest / mean / latest (ns)
      - Fast: earliest / mean / latest (ns)
    * - ``clk_core``
-     - 7,699
-     - 4.183 / 4.397 / 4.597
-     - 1.740 / 1.857 / 1.930
+     - 7,763
+     - 4.183 / 4.403 / 4.856
+     - 1.740 / 1.859 / 2.030
    * - ``clk_half``
      - 7,836
-     - 3.987 / 4.203 / 4.401
-     - 1.643 / 1.739 / 1.816
+     - 3.996 / 4.208 / 4.405
+     - 1.644 / 1.740 / 1.817
    * - ``clk_qtr``
      - 771
-     - 4.120 / 4.273 / 4.417
-     - 1.771 / 1.809 / 1.837
+     - 4.123 / 4.277 / 4.424
+     - 1.772 / 1.810 / 1.839
    * - ``clk_cfg``
      - 84
-     - 4.455 / 4.463 / 4.468
-     - 1.877 / 1.882 / 1.886
+     - 4.463 / 4.471 / 4.477
+     - 1.880 / 1.884 / 1.889
 
-The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included, and the
-launch-capture spread on every crossing is at most 0.451 ns against 0.8 ns
-(``build/handoff/crossing_report.txt``). The widest pair launches from the top's register file at
+The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included; the latest
+``clk_core`` registers are ECO 1's REPORTS flip-flops of branch 2. The launch-capture spread on
+every crossing is at most 0.470 ns against 0.8 ns (``build/handoff/crossing_report.txt``). The widest pair launches from the top's register file at
 the strip's north end, where the top's ``clk_core`` tree ends latest, and captures in a partition's
 early ``clk_half`` register.
 
@@ -220,22 +223,22 @@ The reference registers' arrivals (``build/handoff/readback/references.txt``) ar
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.503 (4.497 in shift mode)
-     - 1.898 (1.894 in shift mode)
+     - 4.516 (4.511 in shift mode)
+     - 1.901 (1.899 in shift mode)
    * - ``clk_half``
-     - 4.290
-     - 1.817
+     - 4.292
+     - 1.818
    * - ``clk_qtr``
-     - 4.399
-     - 1.833
+     - 4.404
+     - 1.834
    * - ``clk_cfg``
-     - 4.463
-     - 1.881
+     - 4.472
+     - 1.883
 
 For example, ``div_sync`` must reach its pin no later than 3.5 ns after the ``clk_core`` edge
-arrives at the block's reference register, which is 4.503 ns after the clock pin at slow, and no
-earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.433 ns of
-setup and +0.491 ns of hold slack at slow and +3.403 ns and +0.161 ns at fast.
+arrives at the block's reference register, which is 4.516 ns after the clock pin at slow, and no
+earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.423 ns of
+setup and +0.499 ns of hold slack at slow and +3.400 ns and +0.163 ns at fast.
 
 Resets
 ------
@@ -285,7 +288,7 @@ The block has 40 chains. Each lies within one clock domain and is at most 800 fl
    * - 32 to 36
      - top
      - ``clk_core``
-     - 587, 587, 587, 587, 584
+     - 587, 635, 603, 587, 584
    * - 37
      - top
      - ``clk_half``
@@ -305,7 +308,8 @@ reset synchronizers, so the registers follow ``rst_n`` and ``rst_cfg_n`` directl
 and slot phase generator's flip-flops keep no clear in test mode and are set through the chains.
 Hold ``rst_n`` and ``rst_cfg_n`` high while shifting. With ``scan_en`` high the chains shift on
 the test clock, 50 ns (20 MHz) on ``clk_core`` and ``clk_cfg`` together, and ``scan_en`` also
-opens every clock gate. The longest chain takes 587 shift cycles, 29.35 us. A flush
+opens every clock gate. The longest chain takes 635 shift cycles, 31.75 us. ECO 1 put its 64
+flip-flops into chains 33 and 34. A flush
 of every chain in this mode passes on the layout netlists (``make scan-flush``). Only the
 functional and shift modes are timed, so capture cycles (``scan_en`` low, ``scan_mode`` high) are
 not covered by the handed-over constraints.
@@ -333,15 +337,15 @@ the straps only at their ends was not analysed. The two drops add, and the 2.5% 
      - 1.072 mV (0.089%)
      - 1.5%
    * - ``anabatic_sync``
-     - 2.911 mV (0.243%)
-     - 1.505 mV (0.125%)
+     - 2.912 mV (0.243%)
+     - 1.51 mV (0.126%)
      - 1.0%
    * - sum
      - 0.336%
      - 0.215%
      - 2.5%
 
-Power is 72.84 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.931 ms), with the
+Power is 72.90 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.932 ms), with the
 activity of a zero-delay simulation, so glitch power is left out.
 
 .. list-table::
@@ -354,10 +358,10 @@ activity of a zero-delay simulation, so glitch power is left out.
      - 14.44 mW
      - clock tree 2.68 mW, SRAMs 0.15 mW, leakage 0.008 mW
    * - top logic
-     - 15.06 mW
-     - clock tree 6.03 mW, leakage 0.007 mW
+     - 15.12 mW
+     - clock tree 6.08 mW, leakage 0.007 mW
    * - block
-     - 72.84 mW
+     - 72.90 mW
      - four partitions 57.78 mW
 
 Abstract
