@@ -559,8 +559,8 @@ scan-flush-case: $(call CHECK_NETLIST,$(PARTITION))
 	grep '^FAIL chain 3: .* bits wrong after' $(CHECKS_BUILD)/cases/chain_cut.log
 	test $$(grep -c '^FAIL chain' $(CHECKS_BUILD)/cases/chain_cut.log) -eq 1
 
-# The kit's extra DRC rules on both levels' final GDS. They take hours at this size, so they stay
-# out of make signoff and run by hand, in the background.
+# The kit's extra DRC rules on both levels' final GDS and the ECO'd top's. They take hours at this
+# size, so they stay out of make signoff and run by hand, in the background.
 EXTRA_DRC_BUILD := $(CHECKS_BUILD)/drc_extra
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 EXTRA_DRC_THREADS ?= 2
@@ -569,6 +569,7 @@ EXTRA_DRC_THREADS ?= 2
 drc-extra: $(PARTITION_FINAL).gds $(TOP_FINAL).gds
 	scripts/drc_extra.sh $(PARTITION_FINAL).gds $(PARTITION) $(EXTRA_DRC_BUILD)/$(PARTITION) $(EXTRA_DRC_THREADS)
 	scripts/drc_extra.sh $(TOP_FINAL).gds $(TOP) $(EXTRA_DRC_BUILD)/$(TOP) $(EXTRA_DRC_THREADS)
+	scripts/drc_extra.sh $(ECO_FINAL)/$(TOP).gds $(TOP) $(EXTRA_DRC_BUILD)/$(ECO_NAME) $(EXTRA_DRC_THREADS)
 
 # The run must fail on an NWell strip narrower than the kit allows, with that one marker
 drc-extra-case:
@@ -824,6 +825,9 @@ eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
 # Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
 ECO_PICTURES := runs/images
 .PHONY: eco-pictures
+# The ECO'd top's GDS for the kit's extra DRC rules
+drc-extra: $(ECO_FINAL)/$(TOP).gds
+
 eco-pictures: $(ECO_FINAL)/$(TOP).def $(call FINAL,$(TOP))/$(TOP).def
 	mkdir -p $(ECO_PICTURES)
 	DEF=$< START_DEF=$(abspath $(call FINAL,$(TOP))/$(TOP).def) \
