@@ -822,12 +822,12 @@ eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
 	$(EQUIVALENCE) --folder $(ECO_EQUIVALENCE) --top $(TOP) --clock clk_core --clock clk_cfg \
 	    --blackbox $(PARTITION) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(ECO_RTL)
 
-# Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
-ECO_PICTURES := runs/images
-.PHONY: eco-pictures
 # The ECO'd top's GDS for the kit's extra DRC rules
 drc-extra: $(ECO_FINAL)/$(TOP).gds
 
+# Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
+ECO_PICTURES := runs/images
+.PHONY: eco-pictures
 eco-pictures: $(ECO_FINAL)/$(TOP).def $(call FINAL,$(TOP))/$(TOP).def
 	mkdir -p $(ECO_PICTURES)
 	DEF=$< START_DEF=$(abspath $(call FINAL,$(TOP))/$(TOP).def) \
