@@ -150,6 +150,19 @@ or unconstrained endpoint:
 The top's slacks agree with sign-off's to 1 ps, and the partition's are those of release 1.1,
 with the same 10 ps at fast functional setup (runs/handoff-01.rst).
 
+The kit's extra DRC rules
+-------------------------
+
+The partition's GDS is that of release 1.1, dates aside, whose extra rules gave 0 markers.
+``scripts/drc_extra.sh`` ran the kit's maximal deck with its recommended rules, three threads, on
+the ECO'd top's GDS of the working build of 51e956d, which equals the release clone's
+(``scripts/gds_compare.py``, 9,584,009 records, dates aside):
+
+.. code-block:: text
+
+   anabatic_sync: extra rules ran in 5155 s on 1f1f8a10e728a1eb
+   272 rules, 0 markers
+
 What stays open
 ---------------
 
