@@ -36,7 +36,7 @@ detailed routing, fill, final report and GDS in a variant of their own:
    * - 2 place
      - puts each branch's registers in the nearest 60 um square of the strip with room for half of
        them, at least 48 um from the partitions' edge (103 to 131 um from the report pins, since
-       the strip's west part is 80 to 90% full there); the decode beside the held address
+       no nearer square of the strip has that room); the decode beside the held address
        registers, each read select in the strip's east quarter at its branch's height, each OR beside
        the multiplexer gate whose output it takes; legalizes around the locked cells; moves the new
        reset and scan enable pins to the nearest net of their released trees; stitches each branch's
