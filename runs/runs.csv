@@ -62,3 +62,4 @@ eco-01-7,2026-12-25,51e956d,anabatic_sync_eco1,final,0.132,0.000,0.113,1,0,51536
 ci-10,2026-12-25,25ffbd0,anabatic_sync_eco1,final,,,,1,0,,,clean-checkout CI run with ECO 1's steps: 29 of 29 steps pass in 28.6 min; the ECO's bench coverage and mutants (316 s) beside the layout steps and its routing (38 s) and layout checks (244 s)
 release-1.2,2026-12-25,6bd968d,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: the partition of release 1.1; SIGNOFF PASS with --release
 release-1.2,2026-12-25,6bd968d,anabatic_sync_eco1,final,0.132,0.000,0.113,1,0,4647842,137895,make release on a clean clone: every step passes in 71 min; SIGNOFF PASS with --release at the partition and at the released and ECO'd top; the ECO'd top handed over and read back
+ci-11,2026-12-25,bb20a30,anabatic_sync_eco1,final,,,,1,0,,,clean-checkout CI run after release 1.2's records: 29 of 29 steps pass in 33.4 min (28.6 min in ci-10)
