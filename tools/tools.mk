@@ -33,13 +33,14 @@ endef
 
 # Place and route: the stock OpenROAD-flow-scripts Makefile with laypnr in place of openroad.
 # The netlist comes from synthesis, so make must not try to remake 1_2_yosys.v and .sdc.
+# The level's settings come from $(LEVEL_CONFIG_DIR), and its results go to $(FLOW_VARIANT).
 # $(call orfs,level,level build folder,targets)
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)/orfs) LEVEL_BUILD=$(abspath $(2)) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-    -o $(abspath $(2))/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
-    -o $(abspath $(2))/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc \
+    DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG_DIR)/$(1)/config.mk) WORK_HOME=$(abspath $(2)/orfs) LEVEL_BUILD=$(abspath $(2)) \
+    FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+    -o $(abspath $(2))/orfs/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/1_2_yosys.v \
+    -o $(abspath $(2))/orfs/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/1_2_yosys.sdc \
     $(3)
 endef
 
