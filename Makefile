@@ -19,13 +19,95 @@ endef
 
 
 # ---------------------------------------------------------------------------------------------
-# Physical flow: synthesis, floorplan and placement of the partition, then of the top
+# Sources of the two products
 # ---------------------------------------------------------------------------------------------
 
-FLOW_BUILD := $(BUILD)/flow
+# Release 1.2 builds rtl/ and tb/ as they are, and ECO 1's patches in eco/report_registers/ are
+# applied to a copy for the ECO's stage on the released top. Derivative T4, four Farrow taps on an
+# outline of its own, is that patched copy with T4's patches in t4/ on top. Each copy is made again
+# whenever a patch or a patched file changes.
+ECO := report_registers
+# The patch's modules, kept whole by synthesis; the first is the instance that the ECO copies
+ECO_MODULES := report_registers read_join
+ECO_BUILD := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := $(sort $(shell find rtl tb -type f))
+T4_BUILD := $(BUILD)/t4
+T4_SRC := $(T4_BUILD)/src
+T4_PATCHES := $(sort $(wildcard t4/*.patch))
+
+define newline
+
+
+endef
+
+# $(call apply_patches,copy,patches)
+define apply_patches
+$(foreach patch,$(2),patch -d $(1) -p1 -s --no-backup-if-mismatch < $(patch)$(newline))
+find $(1) -name '*.orig' -o -name '*.rej' | { ! grep . ; }
+endef
+
+.PHONY: eco-apply t4-apply
+eco-apply: $(ECO_SRC)/applied
+$(ECO_BUILD)/stamps/apply: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
+$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/apply
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+	touch $@
+
+t4-apply: $(T4_SRC)/applied
+$(T4_BUILD)/stamps/apply: FORCE
+	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(T4_PATCHES))
+$(T4_SRC)/applied: $(T4_BUILD)/stamps/apply
+	rm -rf $(T4_SRC)
+	mkdir -p $(T4_SRC)
+	cp -r rtl tb $(T4_SRC)/
+	$(call apply_patches,$(T4_SRC),$(ECO_PATCHES) $(T4_PATCHES))
+	touch $@
+
 # Packages first, since the sources form one compilation unit
 RTL_ALL := $(sort $(shell find rtl -name '*.sv'))
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+
+# Each patched RTL is the released RTL and the files that its patches add, packages first
+PATCHED_RTL = $(sort $(RTL_ALL) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2)))
+SOURCE_ORDER = $(addprefix $(1)/,$(filter %_pkg.sv,$(2)) $(filter-out %_pkg.sv,$(2)))
+ECO_RTL := $(call SOURCE_ORDER,$(ECO_SRC),$(call PATCHED_RTL,,$(ECO_PATCHES)))
+T4_RTL := $(call SOURCE_ORDER,$(T4_SRC),$(call PATCHED_RTL,,$(ECO_PATCHES) $(T4_PATCHES)))
+
+
+# ---------------------------------------------------------------------------------------------
+# Physical flow: synthesis, floorplan and placement of the partition, then of the top
+# ---------------------------------------------------------------------------------------------
+
+# The product that the flow, the counts and the own checks build: release 1.2 by default, or T4
+# with PRODUCT=t4, in flow variant t4 from its patched copy and the level settings in t4/flow/,
+# into build/t4/. make t4-TARGET makes TARGET of T4.
+PRODUCT ?= release
+ifeq ($(PRODUCT),t4)
+PRODUCT_BUILD := $(T4_BUILD)
+RTL := $(T4_RTL)
+LEVEL_CONFIG_DIR := t4/flow
+FLOW_VARIANT := t4
+SIGNOFF_SUFFIX := _t4
+else
+PRODUCT_BUILD := $(BUILD)
+LEVEL_CONFIG_DIR := flow
+FLOW_VARIANT := base
+SIGNOFF_SUFFIX :=
+endif
+
+.PHONY: t4-%
+t4-%: $(T4_SRC)/applied
+	$(MAKE) --no-print-directory PRODUCT=t4 $*
+
+FLOW_BUILD := $(PRODUCT_BUILD)/flow
+# A product's own settings files of a level, beside the released ones: $(call PRODUCT_FILES,level,patterns)
+PRODUCT_FILES = $(if $(filter-out flow,$(LEVEL_CONFIG_DIR)),$(wildcard $(addprefix $(LEVEL_CONFIG_DIR)/$(1)/,$(2))))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PARTITION := sync_branch
 TOP := anabatic_sync
@@ -55,9 +137,9 @@ $(FLOW_BUILD)/$(TOP)/synth/$(TOP).v: $(FLOW_BUILD)/$(TOP)/stamps/synth
 	$(call synthesize,$(TOP),$(@D),$(RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION))
 
 # Floorplan, from the netlist to the power grid, with the scan flip-flops swapped in
-FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/$(1)/*.tcl) flow/common.mk flow/$(1)/config.mk \
+FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/$(1)/*.tcl) flow/common.mk flow/$(1)/config.mk $(call PRODUCT_FILES,$(1),*.tcl config.mk outline.mk) \
     $(call LEVEL_CONSTRAINTS,$(1)) $(FLOW_BUILD)/$(1)/synth/$(1).v
-RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
@@ -125,9 +207,11 @@ CHECK_LEFS = $(foreach lef,$(KIT_LEFS) $(SRAM_LEFS) $(ABSTRACT)/$(PARTITION).lef
 PLACED_PARTITION := $(FLOW_BUILD)/$(PARTITION)/$(PARTITION).placed.def
 PLACED_TOP := $(FLOW_BUILD)/$(TOP)/$(TOP).placed.def
 .PHONY: check-floorplan check-floorplan-case
+# A product's own settings files override the level's
+CHECK_SETTINGS = $(foreach file,$(wildcard $(LEVEL_CONFIG_DIR)/$(1)/outline.mk),--settings $(file))
 check-floorplan: $(PLACED_PARTITION) $(PLACED_TOP)
-	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) $(CHECK_LEFS) $(PLACED_PARTITION)
-	$(PYTHON) scripts/check_floorplan.py --level $(TOP) $(CHECK_LEFS) --partition-def $(PLACED_PARTITION) $(PLACED_TOP)
+	$(PYTHON) scripts/check_floorplan.py --level $(PARTITION) $(CHECK_LEFS) $(call CHECK_SETTINGS,$(PARTITION)) $(PLACED_PARTITION)
+	$(PYTHON) scripts/check_floorplan.py --level $(TOP) $(CHECK_LEFS) $(call CHECK_SETTINGS,$(TOP)) --partition-def $(PLACED_PARTITION) $(PLACED_TOP)
 
 # The check must fail on a partition whose front-end pin was moved to the east edge
 check-floorplan-case: $(PLACED_PARTITION)
@@ -150,7 +234,7 @@ CTS_FILES := flow/cts.mk flow/cts/post_cts.tcl flow/cts/balance.tcl
 ROUTE_FILES := flow/route.mk
 TOP_CTS_FILES := $(wildcard flow/cts/*.tcl) flow/route/layer_rc.tcl
 TOP_ROUTE_FILES := $(wildcard flow/route/*.tcl) tools/post_route.tcl
-LAYOUT_CONFIG = DESIGN_CONFIG=$(abspath flow/$(1)/layout.mk)
+LAYOUT_CONFIG = DESIGN_CONFIG=$(abspath $(LEVEL_CONFIG_DIR)/$(1)/layout.mk)
 FINAL = $(FLOW_BUILD)/$(1)/final
 
 define stage_rules
@@ -162,7 +246,7 @@ final-$(1): $(foreach view,def gds v spef sdc png,$(call FINAL,$(1))/$(1).$(view
 
 # Clock tree and the repair behind it
 $(FLOW_BUILD)/$(1)/stamps/cts: $(FLOW_BUILD)/$(1)/stamps/place FORCE
-	$$(call stamp,$$< flow/$(1)/layout.mk $(CTS_FILES) $(4) $(call LEVEL_CONSTRAINTS,$(1)))
+	$$(call stamp,$$< flow/$(1)/layout.mk $(call PRODUCT_FILES,$(1),layout.mk outline.mk) $(CTS_FILES) $(4) $(call LEVEL_CONSTRAINTS,$(1)))
 $(call RESULTS,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/stamps/cts $(call RESULTS,$(1))/3_place.odb
 	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-cts)
 
@@ -201,6 +285,9 @@ endef
 
 $(eval $(call stage_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS)))
 $(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(TOP_CTS_FILES),$(TOP_ROUTE_FILES)))
+
+# Release 1.2 only, for now
+ifneq ($(PRODUCT),t4)
 
 # Hand-off views of both levels. They are collected from the build and never remake the layout:
 # the flow's database, GDS and DEF, and the netlist and the parasitics of the slow, typical and fast
@@ -342,19 +429,21 @@ handoff-check-case:
 	grep '^FAIL .*check_setup -no_input_delay: fe_i\[3\] reaches no timed path' $(HANDOFF_CHECK)/case/port_renamed.log
 	grep '^READBACK .* FAIL$$' $(HANDOFF_CHECK)/case/port_renamed.log
 
+endif
+
 # Own timing checks of the final layouts. They read the netlists and the corner's parasitics that
 # the whole sign-off runs exported and extracted, the top flat with its partitions under their
 # instances, one corner a session. They fail where those runs have not been made.
 SIGNOFF_BUILD := $(BUILD)/signoff
-TIMING_BUILD := $(BUILD)/checks/timing
+TIMING_BUILD := $(PRODUCT_BUILD)/checks/timing
 CLOCK_CLOCKS := clk_core clk_half clk_qtr
 PARTITION_INSTANCES := u_branch0 u_branch1 u_branch2 u_branch3
 PARTITION_FINAL = $(call FINAL,$(PARTITION))/$(PARTITION)
 TOP_FINAL = $(call FINAL,$(TOP))/$(TOP)
 CORNER_LIBS = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 CORNER_NAME = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
-SIGNOFF_NETLIST = $(SIGNOFF_BUILD)/$(1)/layout/final.v
-SIGNOFF_SPEF = $(SIGNOFF_BUILD)/$(1)/parasitics/$(call CORNER_NAME,$(2)).spef
+SIGNOFF_NETLIST = $(SIGNOFF_BUILD)/$(1)$(SIGNOFF_SUFFIX)/layout/final.v
+SIGNOFF_SPEF = $(SIGNOFF_BUILD)/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(call CORNER_NAME,$(2)).spef
 PARTITION_SPEFS = . $(abspath $(call SIGNOFF_SPEF,$(PARTITION),$(1)))
 TOP_SPEFS = . $(abspath $(call SIGNOFF_SPEF,$(TOP),$(1))) \
     $(foreach instance,$(PARTITION_INSTANCES),$(instance) $(abspath $(call SIGNOFF_SPEF,$(PARTITION),$(1))))
@@ -446,29 +535,30 @@ check-utilization-case: $(PARTITION_FINAL).def $(TOP_FINAL).def
 # Congestion maps: the global routes' use of each gcell against the capacity that the router was
 # given (flow/fastroute.tcl, flow/route/top_global_route.tcl), with the partitions or SRAMs in grey
 # and the edges of the last congestion report in white
-REPORTS = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+REPORTS = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 TOP_ROUTE_ADJUST := Metal2=0.4,Metal3=0.25,Metal4=0.1,Metal5=0.1
 PARTITION_ROUTE_ADJUST := Metal2=0.65,Metal3=0.5,Metal4=0.15,Metal5=0.15
 
-# Layout pictures and congestion maps for the README, redrawn from the routed layouts and committed
-# with this target
+# Layout pictures and congestion maps, redrawn from the routed layouts and committed with this
+# target: release 1.2's for the README, T4's for its run records
+PICTURES := $(if $(filter t4,$(PRODUCT)),runs/images/t4_,doc/images/)
 .PHONY: pictures
 pictures: $(PARTITION_FINAL).def $(TOP_FINAL).def
-	mkdir -p doc/images
-	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(TOP_FINAL).def PNG=$(abspath doc/images/anabatic_sync_routed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
-	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PARTITION_FINAL).def PNG=$(abspath doc/images/sync_branch_routed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
+	mkdir -p $(dir $(PICTURES))
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_top.log,DEF=$(TOP_FINAL).def PNG=$(abspath $(PICTURES)anabatic_sync_routed.png) WIDTH=800 LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
+	$(call picture,flow/picture.tcl,$(FLOW_BUILD)/pictures_partition.log,DEF=$(PARTITION_FINAL).def PNG=$(abspath $(PICTURES)sync_branch_routed.png) WIDTH=1200 LEFS="$(KIT_LEFS) $(SRAM_LEFS)")
 	$(PYTHON) scripts/congestion_map.py --def $(TOP_FINAL).def --guide $(call RESULTS,$(TOP))/route.guide \
 	    --report $(call REPORTS,$(TOP))/congestion_rerouted.rpt --lef $(ABSTRACT)/$(PARTITION).lef \
-	    --adjust $(TOP_ROUTE_ADJUST) --png doc/images/anabatic_sync_congestion.png
+	    --adjust $(TOP_ROUTE_ADJUST) --png $(PICTURES)anabatic_sync_congestion.png
 	$(PYTHON) scripts/congestion_map.py --def $(PARTITION_FINAL).def --guide $(call RESULTS,$(PARTITION))/route.guide \
 	    --report $(call REPORTS,$(PARTITION))/congestion_post_recover_power.rpt $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
-	    --adjust $(PARTITION_ROUTE_ADJUST) --pixels 3 --png doc/images/sync_branch_congestion.png
+	    --adjust $(PARTITION_ROUTE_ADJUST) --pixels 3 --png $(PICTURES)sync_branch_congestion.png
 
 # Cells per unit, from a synthesis that keeps the hierarchy, at the chosen FARROW_TAPS and either
 # side of it; these netlists serve the counts only. The settings are private, so that a stage of
 # the flow that these targets wait for never inherits them.
-COUNT_BUILD := $(BUILD)/counts
-COUNT_TAPS := 7 8 9
+COUNT_BUILD := $(PRODUCT_BUILD)/counts
+COUNT_TAPS := $(if $(filter t4,$(PRODUCT)),4,7 8 9)
 define count_rules
 $(COUNT_BUILD)/taps$(1)/$(PARTITION).v: private export SYNTH_KEEP_HIERARCHY = 1
 $(COUNT_BUILD)/taps$(1)/$(PARTITION).v: private export SYNTH_PARAMETERS = FARROW_TAPS=$(1)
@@ -515,14 +605,14 @@ bench:
 
 include tools/simulation.mk tools/equivalence.mk
 
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(PRODUCT_BUILD)/checks
 CHECK_THREADS := 3
 
 # Netlists of the last stage that CI builds. They are written afresh each time and never remake
 # the layout, so these checks fail where the flow has not run.
 CHECK_STAGE := 6_final
 CHECK_NETLIST = $(CHECKS_BUILD)/$(1)/$(1).$(CHECK_STAGE).v
-CHAIN_REPORT = $(FLOW_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.txt
+CHAIN_REPORT = $(call REPORTS,$(1))/scan_chains.txt
 
 define check_netlist_rule
 $(call CHECK_NETLIST,$(1)): FLOW_THREADS := $(CHECK_THREADS)
@@ -640,41 +730,14 @@ equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
 # Functional ECO 1: the PILOT_COUNT and REPORTS registers, on the released top
 # ---------------------------------------------------------------------------------------------
 
-# The released RTL, bench and flow stay as they are, and the patches in eco/report_registers/ are
-# applied to a copy of rtl/ and tb/ here. The copy is made again whenever a patch or a patched
-# file changes.
-ECO := report_registers
-# The patch's modules, kept whole by synthesis; the first is the instance that the ECO copies
-ECO_MODULES := report_registers read_join
-ECO_BUILD := $(BUILD)/eco/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := $(sort $(shell find rtl tb -type f))
+# Release 1.2 only: T4 builds ECO 1's registers as ordinary RTL
+ifneq ($(PRODUCT),t4)
 
-.PHONY: eco-apply
-eco-apply: $(ECO_SRC)/applied
-$(ECO_BUILD)/stamps/apply: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
-$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/apply
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(patch)$(newline))
-	find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | { ! grep . ; }
-	touch $@
-
-define newline
-
-
-endef
 include tools/eco.mk
 
 # The patched top, synthesized as the release's top with the patch's module kept whole: its cells
 # are what the ECO copies into the released database, and the whole netlist is what the ECO's
 # layout is proved equal to
-# The patched RTL is the released RTL and the files that the patches add, packages first
-ECO_RTL_ALL := $(sort $(RTL_ALL) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(ECO_PATCHES)))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(filter %_pkg.sv,$(ECO_RTL_ALL)) $(filter-out %_pkg.sv,$(ECO_RTL_ALL)))
 ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
 $(ECO_BUILD)/stamps/synth: $(ECO_SRC)/applied $(ABSTRACT_FILES) FORCE
 	$(call stamp,$(ECO_RTL) $(call LEVEL_CONSTRAINTS,$(TOP)) tools/synth.tcl tools/synth_eco.tcl tools/tools.mk tools/eco.mk $(ABSTRACT_FILES),$(SYNTH_DONT_USE) $(ECO_MODULES))
@@ -836,3 +899,5 @@ eco-pictures: $(ECO_FINAL)/$(TOP).def $(call FINAL,$(TOP))/$(TOP).def
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_LAYOUT)/picture.tcl > $(ECO_FINAL)/pictures.log 2>&1 < /dev/null \
 	    || { tail -20 $(ECO_FINAL)/pictures.log; exit 1; }
 	grep '^picture:' $(ECO_FINAL)/pictures.log
+
+endif

@@ -68,11 +68,13 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(level):
-    """The exported make variables of the level's layout settings, without expansion."""
+def read_settings(level, overrides):
+    """The exported make variables of the level's layout settings, without expansion, and those of
+    a product's own settings files over them."""
     settings = {}
     for path in [ROOT / "flow/common.mk", ROOT / "flow/place.mk",
-                 ROOT / f"flow/{level}/config.mk", ROOT / f"flow/{level}/place.mk"]:
+                 ROOT / f"flow/{level}/config.mk", ROOT / f"flow/{level}/place.mk",
+                 *(Path(name) for name in overrides)]:
         for line in path.read_text().splitlines():
             found = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
             if found:
@@ -474,10 +476,12 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(PIN_EDGES))
     parser.add_argument("--lef", action="append", default=[], help="LEF of cells and macros, repeated")
     parser.add_argument("--partition-def", help="the placed partition, for the top's overall utilization")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="a product's settings file that overrides the level's, repeated")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
-    settings = read_settings(args.level)
+    settings = read_settings(args.level, args.settings)
     masters = read_lefs(args.lef)
     design = read_def(args.def_file)
     failures = Failures()

@@ -1,0 +1,4 @@
+# Partition settings of derivative T4 for the stages after placement
+T4_LEVEL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(T4_LEVEL_DIR)../../../flow/sync_branch/layout.mk
+include $(T4_LEVEL_DIR)outline.mk
