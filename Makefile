@@ -522,13 +522,13 @@ flat-timing-case:
 	grep -E 'FAIL$$' $(TIMING_BUILD)/cases/flat_half_late.txt
 
 check-utilization: $(PARTITION_FINAL).def $(TOP_FINAL).def
-	$(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(PARTITION_FINAL).def $(TOP_FINAL).def
+	$(PYTHON) scripts/utilization.py $(CHECK_LEFS) $(call CHECK_SETTINGS,$(TOP)) --partition-def $(PARTITION_FINAL).def $(TOP_FINAL).def
 
 # The check must fail on a partition with half of its cells taken out
 check-utilization-case: $(PARTITION_FINAL).def $(TOP_FINAL).def
 	mkdir -p $(FLOW_BUILD)/cases
 	$(PYTHON) tests/cases/utilization_sparse/make_case.py $(PARTITION_FINAL).def $(FLOW_BUILD)/cases/sparse.def
-	! $(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(FLOW_BUILD)/cases/sparse.def $(TOP_FINAL).def \
+	! $(PYTHON) scripts/utilization.py $(CHECK_LEFS) $(call CHECK_SETTINGS,$(TOP)) --partition-def $(FLOW_BUILD)/cases/sparse.def $(TOP_FINAL).def \
 	    > $(FLOW_BUILD)/cases/sparse.log
 	grep 'FAIL  overall utilization' $(FLOW_BUILD)/cases/sparse.log
 

@@ -68,7 +68,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(level, overrides):
+def read_settings(level, overrides=()):
     """The exported make variables of the level's layout settings, without expansion, and those of
     a product's own settings files over them."""
     settings = {}

@@ -38,13 +38,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", action="append", default=[], help="LEF of cells and macros, repeated")
     parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--settings", action="append", default=[],
+                        help="a product's settings file that overrides the top's, repeated")
     parser.add_argument("top_def")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
     partition = read_def(args.partition_def)
     top = read_def(args.top_def)
-    settings = read_settings("anabatic_sync")
+    settings = read_settings("anabatic_sync", args.settings)
     dbu = top["dbu"]
     core = core_of(settings, dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
