@@ -100,3 +100,77 @@ boundaries, so these totals are a little above the flat ones.
      - 26,572
 
 The partition's Farrow is 43% of its cells and the top's combiner and loops 61% of its own.
+
+Derivative T4 at four taps
+--------------------------
+
+T4 is the same RTL with ``FARROW_TAPS`` = 4, and its top holds ECO 1's report registers as
+ordinary RTL. Its first synthesis (``make t4-synth``, commit 27fa127) counts as follows, flat and
+without buffers and ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+   * - ``sync_branch`` (4 taps)
+     - 23,403
+     - 2,989
+   * - ``anabatic_sync``, own cells, with ECO 1's registers
+     - 25,049
+     - 3,423
+   * - whole block, 4 x partition + top
+     - 118,661
+     -
+
+The requirements estimate about 89,000 cells at four taps, about 17,750 a partition if the top
+stays near 18,000. The measured block is 33% larger. Four taps remove 3,938 cells a partition
+(984 a tap, all of it in the Farrow), and nothing else in the block depends on the tap count, so
+the estimate's saving of about 45,000 cells cannot come from the Farrow alone. The top is
+25,049 cells against the plan's 18,000, as it was at eight taps (24,658 before ECO 1). T4's
+planned size is therefore 23,400 cells a partition and 118,700 for the block.
+
+``make t4-count-units`` keeps the hierarchy, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 4 taps
+     - 8 taps
+   * - input stage
+     - 50
+     - 50
+   * - Farrow
+     - 7,635
+     - 11,860
+   * - derotator
+     - 5,042
+     - 5,076
+   * - FFT output stage
+     - 27
+     - 27
+   * - CP correlator
+     - 2,723
+     - 2,716
+   * - pilot unit (with its CORDIC)
+     - 7,814
+     - 7,532
+   * - configuration shadow
+     - 205
+     - 207
+   * - report outputs
+     - 149
+     - 149
+   * - partition glue, clock gates and SRAM wrappers
+     - 208
+     - 214
+   * - ``sync_branch``
+     - 23,853
+     - 27,831
+
+The eight-tap column is the count above, from the older commit 2297508, so units that the tap
+count does not reach (the pilot unit most) differ by up to a few hundred cells. The top with the
+partition as a black box counts 25,356 cells kept whole, of which ECO 1's report registers and
+read join are 230.
