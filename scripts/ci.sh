@@ -42,6 +42,44 @@ wait_step() {
     report "$name" "$status" "$seconds"
 }
 
+# One step of a chain that runs in the background, with its status kept for a later wait_step
+chain_step() {
+    local name=$1
+    shift
+    rm -f "build/ci/$name.status"
+    local started=$SECONDS
+    "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $((SECONDS - started))" > "build/ci/$name.status"
+}
+
+# Derivative T4 beside the released levels, on four threads: its patched copy, its layout through
+# detailed routing with the floorplan and scan check and the same layout checks, --early on the
+# placed levels and the equivalence of the routed netlists, then bench, coverage and mutants at
+# both levels
+T4_STEPS="t4_apply t4_flow t4_floorplan t4_route layout_sync_branch_t4 layout_anabatic_sync_t4
+early_sync_branch_t4 early_anabatic_sync_t4 t4_equivalence signoff_sync_branch_t4 signoff_anabatic_sync_t4"
+t4_chain() {
+    chain_step t4_apply make t4-apply
+    chain_step t4_flow make t4-place FLOW_THREADS=4
+    chain_step t4_floorplan make t4-check-floorplan
+    chain_step t4_route make t4-final-sync_branch t4-final-anabatic_sync FLOW_THREADS=4
+    for level in sync_branch anabatic_sync; do
+        chain_step "layout_${level}_t4" signoff run "signoff/${level}_t4.toml" \
+            --only macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
+            --out "build/signoff/ci_layout_${level}_t4"
+    done
+    for level in sync_branch anabatic_sync; do
+        chain_step "early_${level}_t4" signoff run "signoff/${level}_t4.toml" \
+            --early "build/t4/flow/$level/$level.placed.def" --out "build/signoff/ci_early_${level}_t4"
+    done
+    chain_step t4_equivalence make t4-equivalence
+    for level in sync_branch anabatic_sync; do
+        chain_step "signoff_${level}_t4" signoff run "signoff/${level}_t4.toml" \
+            --only lock,design,bench,coverage,mutants --out "build/signoff/ci_${level}_t4"
+    done
+}
+t4_chain &
+
 # Reference model
 step model /usr/bin/python3 -m pytest -q tests/model
 
@@ -103,6 +141,9 @@ step four_state_case make four-state-case
 step equivalence make equivalence
 
 wait_step signoff_anabatic_sync_eco1
+for name in $T4_STEPS; do
+    wait_step "$name"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels rebuilt to GDS and ECO 1 on the released top, signoff run whole at
-# each, then the own checks. Prints one line per step; a failed step does not stop the next. Exits
-# 0 only when the partition, the top and the ECO'd top say SIGNOFF PASS and every own check passes.
+# Full sign-off: both levels rebuilt to GDS and ECO 1 on the released top, then derivative T4's two
+# levels, signoff run whole at each, and the own checks. Prints one line per step; a failed step
+# does not stop the next. Exits 0 only when all five configurations say SIGNOFF PASS and every own
+# check passes.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -105,7 +106,24 @@ step eco_flat_timing eco_flat_timing make -k -j4 eco-flat-timing
 wait_step eco_clock_tree eco_clock_tree
 step eco_crossing_report eco_crossing_report make eco-crossing-report
 
+# Derivative T4: both levels to GDS in their own variant, the partition's sign-off beside the own
+# checks on the layout databases, then the top's, and the own timing checks on their netlists and
+# parasitics
+step t4_layout "" make t4-final-sync_branch t4-abstract-sync_branch t4-final-anabatic_sync
+start_step signoff_sync_branch_t4 verdict signoff run signoff/sync_branch_t4.toml $record_flag --out build/signoff/sync_branch_t4
+step t4_scan_flush t4_scan_flush make t4-scan-flush
+step t4_four_state t4_four_state make t4-four-state
+step t4_utilization t4_utilization make t4-check-utilization
+step t4_equivalence t4_equivalence make t4-equivalence
+wait_step signoff_sync_branch_t4 verdict
+step signoff_anabatic_sync_t4 verdict signoff run signoff/anabatic_sync_t4.toml $record_flag --out build/signoff/anabatic_sync_t4
+start_step t4_clock_tree "" make t4-check-clocks
+step t4_flat_timing t4_flat_timing make -k -j4 t4-flat-timing
+wait_step t4_clock_tree t4_clock_tree
+step t4_crossing_report t4_crossing_report make t4-crossing-report
+
 echo "sync_branch: $(verdict_of sync_branch), anabatic_sync: $(verdict_of anabatic_sync)," \
-    "anabatic_sync_eco1: $(verdict_of anabatic_sync_eco1)"
+    "anabatic_sync_eco1: $(verdict_of anabatic_sync_eco1)," \
+    "sync_branch_t4: $(verdict_of sync_branch_t4), anabatic_sync_t4: $(verdict_of anabatic_sync_t4)"
 echo "$failed failed, $open open"
 [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
