@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 each working concrete cases through it. A second reading of the plan and the requirements added
 six more cases. The floorplan at 1.21:1, which moved the pilot SRAM to each partition's corner,
-was read the same way (rows 22 to 24), and so was functional ECO 1 after release 1.1, with the
-released design in hand (rows 25 to 30). Every case below held for the plan as it was read, and the
+was read the same way (rows 22 to 24), and so were functional ECO 1 after release 1.1 (rows 25
+to 30) and derivative T4 after release 1.2 (rows 31 to 35), each with the released design in hand. Every case below held for the plan as it was read, and the
 specification now carries its fix. The last column names the testbench run (``+test=NAME``), the unit test or the
 flow check that shows the case.
 
@@ -233,3 +233,52 @@ flow check that shows the case.
      - CI's run of the ECO's bench, coverage and mutants goes beside the layout steps; the ECO's
        bench patch tests 0x11 and 0x12 as registers and 0x13 as the first unlisted address
      - the clean-checkout CI record (runs.csv) and the ECO bench's ``regs`` run
+   * - 31
+     - At 1.2:1 the T4 partitions would be 2.44 x 0.52 mm, which leaves 110 um (15 global-routing
+       rows) between the SRAM row's keep-out and the pilot SRAM, where release 1.2 has 138 um (19
+       rows) with up to 367 nets and the partition's last overflow; T4 also moves the FFT output
+       stage, the pilot inputs and the 211 east pins into that strip
+     - serious
+     - The released height is kept and only the width narrows, to 2440.80 um (die 2807.52 x
+       2426.76 um, 1.16:1, 66.7% routed). The east pins take a stated span above the SRAM row on
+       Metal3 and Metal5, chosen from three arrangements judged at global route
+     - T4's partition global route and congestion maps (runs/outline-t4) and its routed pass
+       (runs/t4-01)
+   * - 32
+     - T4 ran only through placement in CI, where every level must be routed with ``--early`` and
+       an equivalence check, and two more levels in series would take CI from 33 to about 55
+       minutes
+     - serious
+     - CI runs T4's levels through detailed routing, their layout checks, ``--early``, the
+       floorplan and scan check, the equivalence of the routed netlists and the bench, coverage
+       and mutants, in a chain beside the released levels
+     - the clean-checkout CI record (runs.csv)
+   * - 33
+     - A top parameter for the tap count breaks the hardened level: the partition must be
+       instantiated without an override, the bench fixes its own constant at 8, and the partition's
+       design file lists RTL whose default is 8, so the RTL-to-netlist check would compare 8-tap RTL
+       with a 4-tap netlist
+     - serious
+     - T4 is a patch set in ``t4/`` applied to a copy under ``build/`` after ECO 1's patches,
+       setting the partition's default and the bench's constant to 4; T4's design files list that
+       copy, and ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` stay as released
+     - sign-off's design, equiv and rtl checks of both T4 configurations and the equivalence of
+       T4's routed netlists with its RTL (runs/t4-01)
+   * - 34
+     - With the module names shared, the hand-off and the top's macro entry would find the
+       partition by level name and take release 1.2's views, and the integration notes carried
+       only release 1.2's figures
+     - serious
+     - T4 builds under ``build/t4/`` in flow variant ``t4``, and its top configuration names the
+       T4 partition's LEF, GDS, Liberty views and sign-off report; the integration notes have a T4
+       part. T4's hand-off, by product, is not built yet
+     - sign-off's levels and macros checks of ``anabatic_sync_t4`` (runs/t4-01)
+   * - 35
+     - The Farrow is not on the loop-delay path, so T4 does not shorten it; the size estimate mixed
+       a kept-hierarchy count with a flat total, and the die-area goal can only follow a routed
+       pass
+     - minor
+     - The specification keeps the 32-cycle bound and records T4's measured count (23,403 a
+       partition, 118,661 in all) as its planned size; the routed pass gives the die area for the
+       goal
+     - the bench's loop-delay figure at four taps, runs/cell-count and runs/outline-t4

@@ -391,3 +391,46 @@ wire crosses it. The signal pins sit on the edges:
      - 82, the scan ports, ``scan_en`` and ``scan_mode``
 
 Signals use Metal1 to Metal5 inside the block, and the grid uses TopMetal1 and TopMetal2.
+
+Derivative T4
+-------------
+
+T4 is the same block with four Farrow taps: the same function, registers, clocks, modes, ports,
+port budgets and pin edges as release 1.2, on a narrower outline. It is not released. Its first
+routed pass (runs/t4-01.rst, runs/outline-t4.rst) gives these figures, and its hand-off views and
+their read-back are not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - T4
+   * - block outline
+     - 2929.92 x 2426.76 um (1.21:1)
+     - 2807.52 x 2426.76 um (1.16:1)
+   * - partition outline
+     - 2563.20 x 540.54 um
+     - 2440.80 x 540.54 um
+   * - partitions' east edges in the block
+     - x = 2606.40 um
+     - x = 2484.00 um
+   * - block pins
+     - west 100, east 259, north 110, south 82
+     - the same pins on the same edges and layers, placed by the same rules over the new width
+   * - power, ``typ_1p20V_25C``, workload run
+     - 72.90 mW
+     - 57.82 mW (four partitions at 10.72 mW, top 14.94 mW)
+   * - static drop, partition / top, worst rail
+     - 0.093% / 0.243%
+     - 0.094% / 0.134%
+
+The block's pins keep their edges: front ends on the west level with their partitions, FFT ports
+on the east, the register port, estimates and host clock on the north over the strip, the test
+pins on the south and ``clk_core``, ``div_sync`` and ``rst_n`` at mid-height on the east. Only the
+north and south spans move with the strip, which now starts 122.40 um further west. Inside the
+block, each partition's 211 ``fft_*``, ``pil_*`` and ``rpt_*`` pins sit on its east edge between
+205 and 335 um above its south edge, on Metal3 and Metal5, which the top's routing meets in the
+strip. The grid is release 1.2's: 48 VDD and 48 VSS TopMetal2 straps at the same pitch and
+heights, since the height is unchanged. The drops were computed as for release 1.2, with an ideal
+supply on every pin shape.
