@@ -747,3 +747,50 @@ Budgets
      - two ``clk_qtr`` cycles, identical for all branches
    * - scan
      - one chain per clock domain and partition at most 800 flip-flops long, 8 chains per partition
+
+Derivative T4
+-------------
+
+T4 is this design with ``FARROW_TAPS`` = 4, for the same receivers at a lower cost. Its function
+(the registers of ECO 1 included), clocks, modes, ports, port budgets, pin edges, layer stacks,
+grid and targets are those above. It is built from ``rtl/`` and ``tb/`` with ECO 1's patches and
+T4's own (``t4/``) applied to a copy, so the partition is still instantiated without a parameter
+override, and the testbench's own tap constant is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+     - T4
+   * - cells a partition, first synthesis, without buffers and ties
+     - about 17,750
+     - 23,403 (2,989 flip-flops)
+   * - top's own cells, with ECO 1's registers
+     - about 18,000
+     - 25,049
+   * - whole block
+     - about 89,000
+     - 118,661
+   * - partition outline
+     - as release 1.2's, narrowed
+     - 2440.80 x 540.54 um (5085 sites by 143 rows)
+   * - die
+     - about 2.81 x 2.43 mm
+     - 2807.52 x 2426.76 um (1.16:1), 66.7% routed
+
+The planned size of T4 is therefore 23,400 cells a partition and 118,700 for the block. The four
+taps take 3,938 cells from each partition, all in the Farrow, which is the only unit that the tap
+count reaches. The outline keeps the partition's height, and with it the 19-row routing strip
+between the delay-line row and the pilot SRAM, and narrows the width to the row with its margins
+and keep-out and a 27.28 um column beside it. The 211 east pins then sit above the row, between
+205.12 and 335.42 um from the partition's south edge on Metal3 and Metal5, beside the empty strip
+under the pilot SRAM that carries their wires. The FFT output stage and the pilot input registers
+are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their pins, which the
+``clk_half`` port budgets allow.
+
+At four taps the Farrow's interpolation error (about -29 dB) lies below the testbench's channel
+noise and the correlator's 4-bit quantization, so every check whose bound rests on it (lock of
+both loops, window position, the correlator's angle, drift and phase in the traffic run) keeps
+its released bound. The loop delay (29 core cycles, the Farrow is not on that path) and the
+throughput (1000 input samples per 1000 ``clk_qtr`` cycles) are unchanged.
