@@ -63,3 +63,8 @@ ci-10,2026-12-25,25ffbd0,anabatic_sync_eco1,final,,,,1,0,,,clean-checkout CI run
 release-1.2,2026-12-25,6bd968d,sync_branch,final,0.803,0.000,0.046,2,0,1033118,28052,make release on a clean clone: the partition of release 1.1; SIGNOFF PASS with --release
 release-1.2,2026-12-25,6bd968d,anabatic_sync_eco1,final,0.132,0.000,0.113,1,0,4647842,137895,make release on a clean clone: every step passes in 71 min; SIGNOFF PASS with --release at the partition and at the released and ECO'd top; the ECO'd top handed over and read back
 ci-11,2026-12-25,bb20a30,anabatic_sync_eco1,final,,,,1,0,,,clean-checkout CI run after release 1.2's records: 29 of 29 steps pass in 33.4 min (28.6 min in ci-10)
+outline-t4-A,2026-12-25,3927818,sync_branch_t4,global route,0.731,0.000,,4,,,23403,T4 partition 2440.80 x 540.54 um with release 1.2's scripts: the macro placer blocks the strip under the pilot SRAM; overflow at its west mouth
+outline-t4-B,2026-12-25,3927818,sync_branch_t4,global route,0.460,0.000,,25,,,23403,A without the macro halos: cells fill the strip under the pilot SRAM and 24 edges overflow at its west keep-out
+outline-t4-C,2026-12-25,27fa127,sync_branch_t4,global route,0.855,0.000,,4,,,23403,A with the 211 east pins above the SRAM row on Metal3 and Metal5; chosen
+t4-01,2026-12-25,ca36910,sync_branch_t4,final,0.866,0.000,0.067,4,0,976202,23403,T4's first full pass: SIGNOFF PASS at the partition; 75.0% local
+t4-01,2026-12-25,ca36910,anabatic_sync_t4,final,-0.012,-0.012,0.087,1,0,4407542,118661,T4's first full pass: the top misses setup by 12 ps on one configuration wire to branch 3 (flat +0.004 ns); 66.7% overall on a 2807.52 x 2426.76 um die

@@ -31,6 +31,22 @@ anabatic_sync_eco1,setup_slack_ns,0.132422
 anabatic_sync_eco1,synth_cells,25687
 anabatic_sync_eco1,timed_endpoints,17829
 anabatic_sync_eco1,wire_length_um,3.11949e+06
+anabatic_sync_t4,bench_cycles,119311
+anabatic_sync_t4,bench_input_samples_per_kcycle,1000
+anabatic_sync_t4,bench_loop_latency_core_cycles,29
+anabatic_sync_t4,cell_area_um2,502732
+anabatic_sync_t4,core_area_um2,6.61073e+06
+anabatic_sync_t4,die_area_um2,6.81318e+06
+anabatic_sync_t4,excepted_endpoints,852
+anabatic_sync_t4,exceptions,13
+anabatic_sync_t4,hold_slack_ns,0.086909
+anabatic_sync_t4,max_delays_ns,7.8125
+anabatic_sync_t4,period_ns,7.8125
+anabatic_sync_t4,power_mw,57.8357
+anabatic_sync_t4,setup_slack_ns,-0.011977
+anabatic_sync_t4,synth_cells,25613
+anabatic_sync_t4,timed_endpoints,17829
+anabatic_sync_t4,wire_length_um,2.9235e+06
 sync_branch,bench_cycles,119219
 sync_branch,bench_input_samples_per_kcycle,1000
 sync_branch,bench_loop_latency_core_cycles,29
@@ -46,3 +62,18 @@ sync_branch,setup_slack_ns,0.802798
 sync_branch,synth_cells,28052
 sync_branch,timed_endpoints,17756
 sync_branch,wire_length_um,1.38261e+06
+sync_branch_t4,bench_cycles,119311
+sync_branch_t4,bench_input_samples_per_kcycle,1000
+sync_branch_t4,bench_loop_latency_core_cycles,29
+sync_branch_t4,cell_area_um2,446175
+sync_branch_t4,core_area_um2,1.3009e+06
+sync_branch_t4,die_area_um2,1.31935e+06
+sync_branch_t4,excepted_endpoints,16
+sync_branch_t4,exceptions,6
+sync_branch_t4,hold_slack_ns,0.067251
+sync_branch_t4,period_ns,7.8125
+sync_branch_t4,power_mw,10.7249
+sync_branch_t4,setup_slack_ns,0.865791
+sync_branch_t4,synth_cells,24022
+sync_branch_t4,timed_endpoints,16156
+sync_branch_t4,wire_length_um,1.29676e+06
