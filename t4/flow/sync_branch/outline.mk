@@ -6,7 +6,7 @@
 export DIE_AREA = 0 0 2440.80 540.54
 export CORE_AREA = 0 3.78 2440.80 536.76
 
-
-# East pins above the delay-line row only
+# East pins above the delay-line row only. Their 130 um span holds 155 pins on every second
+# Metal3 track, too few for 211, so they take Metal5 as well.
 export IO_CONSTRAINTS = $(T4_LEVEL_DIR)pins.tcl
 export IO_PLACER_H = Metal3 Metal5

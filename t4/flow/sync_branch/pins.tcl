@@ -4,10 +4,12 @@
 # east towards the top's strip, and all that comes from the top's channel enters on the north:
 # the control broadcast and slot phase over the Farrow, the clocks and resets at the centre, then
 # the test pins and the configuration at the east end. The pilot SRAM and its keep-out take the
-# north-east corner, where no wire could reach a pin, so these pins move west of it and the east
-# pins keep to the edge below it. The configuration comes last, nearest the strip, because it is
-# timed at the core clock and the test pins only at the shift clock. The macros are placed after
-# these constraints are set, so both spans come from the SRAM's size.
+# north-east corner, where no wire could reach a pin, so these pins move west of it. The east pins
+# keep to the edge between the SRAM row's keep-out and the pilot SRAM's, beside the strip under the
+# pilot SRAM that carries their wires, since the 27 um column beside the row is too narrow for them.
+# The configuration comes last, nearest the strip, because it is timed at the core clock and the
+# test pins only at the shift clock. The macros are placed after these constraints are set, so the
+# spans come from the SRAMs' sizes.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
