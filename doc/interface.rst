@@ -148,7 +148,8 @@ Partition ports (``sync_branch``)
 ---------------------------------
 
 The partition is one hardened block, placed four times. Its parameter ``FARROW_TAPS`` is set in
-its own RTL and never overridden by the top.
+its own RTL and never overridden by the top: 8 in release 1.2 and 4 in derivative T4, whose ports,
+registers and timing at the ports are the same, so this document holds for both.
 
 .. list-table::
    :header-rows: 1
