@@ -148,8 +148,9 @@ Partition ports (``sync_branch``)
 ---------------------------------
 
 The partition is one hardened block, placed four times. Its parameter ``FARROW_TAPS`` is set in
-its own RTL and never overridden by the top: 8 in release 1.2 and 4 in derivative T4, whose ports,
-registers and timing at the ports are the same, so this document holds for both.
+its own RTL and never overridden by the top: 8 in release 1.2 and 4 in derivative T4. Ports,
+registers and port timing are the same in both, so this document holds for both; only the
+resampler's response and delay differ, as the specification gives them ("Farrow resampler").
 
 .. list-table::
    :header-rows: 1
