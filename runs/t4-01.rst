@@ -140,5 +140,10 @@ final GDS had been copied from an earlier, identical run of the flow (the same l
 aside). Sign-off then checked the partition inside the top in full, and the kit's SRAM views gave
 14,336 off-grid markers there. Both runs were made again on one copy, and pass.
 
+A clean clone of 487f49e then ran ``make signoff`` whole in 57.6 minutes: release 1.2's three
+configurations gave SIGNOFF PASS (the ECO's frozen check included), ``sync_branch_t4`` SIGNOFF
+PASS and ``anabatic_sync_t4`` SIGNOFF OPEN on the same listed path with the same figures
+(+0.866 and -0.012 ns), and every own check of the three tops passed ("0 failed, 1 open").
+
 Not run: the kit's extra DRC rules on T4's GDS, T4's hand-off and its read-back, and
 ``signoff run --release``.
