@@ -105,7 +105,7 @@ Results
 
 Own checks: the scan flush passes through every chain (8 partition chains and 40 at the top,
 3,423 flip-flops at the top), the four-state run passes on the RTL, the synthesized and the
-routed netlists, the equivalence of both routed netlists with T4's RTL passes (eqcheck, 7 s at the
+routed netlists, the equivalence of both routed netlists with T4's RTL passes (7 s at the
 top), and the clock tree check passes at both corners.
 
 The miss
