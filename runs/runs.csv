@@ -70,3 +70,4 @@ t4-01,2026-12-25,ca36910,sync_branch_t4,final,0.866,0.000,0.067,4,0,976202,23403
 t4-01,2026-12-25,ca36910,anabatic_sync_t4,final,-0.012,-0.012,0.087,1,0,4407542,118661,T4's first full pass: the top misses setup by 12 ps on one configuration wire to branch 3 (flat +0.004 ns); 66.7% overall on a 2807.52 x 2426.76 um die
 ci-12,2026-12-25,487f49e,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run with T4's chain beside the released levels: 40 of 40 steps pass in 31.9 min; T4's chain (layout of both levels through GDS with layout checks, --early, equivalence, bench coverage and mutants of both configurations) took 23 min
 signoff-05,2026-12-25,487f49e,anabatic_sync_t4,final,-0.012,-0.012,0.087,1,0,4407542,118661,clean-clone make signoff in 57.6 min: SIGNOFF PASS at sync_branch anabatic_sync anabatic_sync_eco1 and sync_branch_t4; anabatic_sync_t4 OPEN on its listed setup path; every own check passes (0 failed 1 open)
+ci-13,2026-12-25,3a97dee,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run after T4's records: 40 of 40 steps pass in 33.0 min (31.9 min in ci-12)
