@@ -137,7 +137,7 @@ $(FLOW_BUILD)/$(TOP)/synth/$(TOP).v: $(FLOW_BUILD)/$(TOP)/stamps/synth
 	$(call synthesize,$(TOP),$(@D),$(RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION))
 
 # Floorplan, from the netlist to the power grid, with the scan flip-flops swapped in
-FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/$(1)/*.tcl) flow/common.mk flow/$(1)/config.mk $(call PRODUCT_FILES,$(1),*.tcl config.mk outline.mk) \
+FLOORPLAN_INPUTS = $(wildcard flow/*.tcl flow/$(1)/*.tcl) flow/common.mk flow/$(1)/config.mk $(call PRODUCT_FILES,$(1),pins.tcl config.mk outline.mk) \
     $(call LEVEL_CONSTRAINTS,$(1)) $(FLOW_BUILD)/$(1)/synth/$(1).v
 RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
 
@@ -246,7 +246,7 @@ final-$(1): $(foreach view,def gds v spef sdc png,$(call FINAL,$(1))/$(1).$(view
 
 # Clock tree and the repair behind it
 $(FLOW_BUILD)/$(1)/stamps/cts: $(FLOW_BUILD)/$(1)/stamps/place FORCE
-	$$(call stamp,$$< flow/$(1)/layout.mk $(call PRODUCT_FILES,$(1),layout.mk outline.mk) $(CTS_FILES) $(4) $(call LEVEL_CONSTRAINTS,$(1)))
+	$$(call stamp,$$< flow/$(1)/layout.mk $(call PRODUCT_FILES,$(1),layout.mk outline.mk post_cts.tcl) $(CTS_FILES) $(4) $(call LEVEL_CONSTRAINTS,$(1)))
 $(call RESULTS,$(1))/4_cts.odb: $(FLOW_BUILD)/$(1)/stamps/cts $(call RESULTS,$(1))/3_place.odb
 	$(call orfs,$(1),$(FLOW_BUILD)/$(1),$(call LAYOUT_CONFIG,$(1)) do-cts)
 
