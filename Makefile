@@ -286,9 +286,6 @@ endef
 $(eval $(call stage_rules,$(PARTITION),,$(KIT_LEFS) $(SRAM_LEFS)))
 $(eval $(call stage_rules,$(TOP),$(ABSTRACT)/$(PARTITION).gds,$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef),$(TOP_CTS_FILES),$(TOP_ROUTE_FILES)))
 
-# Release 1.2 only, for now
-ifneq ($(PRODUCT),t4)
-
 # Hand-off views of both levels. They are collected from the build and never remake the layout:
 # the flow's database, GDS and DEF, and the netlist and the parasitics of the slow, typical and fast
 # corners that the whole sign-off run exported from that DEF and extracted and timed, so make
@@ -298,19 +295,31 @@ ifneq ($(PRODUCT),t4)
 # partition's abstract is the one the top was built with; the top's is written here from its final
 # database, each corner in a session of its own. The scan chain list gives each chain's scan_in bit,
 # clock and length, from the stitch report.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Sources of each level's views: the partition as the flow built it, and the top as ECO 1 left it
-# (release 1.2), with the sign-off run, scan chains and timing reports of the ECO'd top
+ifeq ($(PRODUCT),t4)
+# T4's views go to a folder of their own beside release 1.2's: both levels as T4's flow built
+# them, with their sign-off runs and T4's own timing reports
+HANDOFF := $(BUILD)/handoff-t4
+HANDOFF_RESULTS = $(call RESULTS,$(1))
+HANDOFF_FINAL = $(call FINAL,$(1))
+HANDOFF_SIGNOFF = $(SIGNOFF_BUILD)/$(1)$(SIGNOFF_SUFFIX)
+HANDOFF_CHAINS = $(call CHAIN_REPORT,$(1))
+HANDOFF_TIMING = $(TIMING_BUILD)
+HANDOFF_CROSSING = $(CROSSING_REPORT)
+else
+# Release 1.2: the partition as the flow built it, and the top as ECO 1 left it, with the sign-off
+# run, scan chains and timing reports of the ECO'd top
+HANDOFF := $(BUILD)/handoff
 HANDOFF_RESULTS = $(if $(filter $(TOP),$(1)),$(ECO_RESULTS),$(call RESULTS,$(1)))
 HANDOFF_FINAL = $(if $(filter $(TOP),$(1)),$(ECO_FINAL),$(call FINAL,$(1)))
 HANDOFF_SIGNOFF = $(if $(filter $(TOP),$(1)),$(SIGNOFF_BUILD)/$(ECO_NAME),$(SIGNOFF_BUILD)/$(1))
 HANDOFF_CHAINS = $(if $(filter $(TOP),$(1)),$(ECO_CHAIN_REPORT),$(call CHAIN_REPORT,$(1)))
 HANDOFF_TIMING = $(ECO_TIMING)
 HANDOFF_CROSSING = $(ECO_CROSSING_REPORT)
+endif
+HANDOFF_LOGS := $(HANDOFF)/logs
 
 # $(call require_newer,file,reference,what to run), a line of its own
 define require_newer
@@ -377,6 +386,7 @@ handoff:
 	    $(SLOW_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,slow)),$(FAST_LIBS) $(abspath $(call HANDOFF_PARTITION_LIB,fast))))
 	cp $(HANDOFF_CROSSING) $(HANDOFF)/
 	cp $(HANDOFF_TIMING)/clock_tree_$(TOP)_slow.txt $(HANDOFF_TIMING)/clock_tree_$(TOP)_fast.txt $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -path './logs/*' ! -name MANIFEST.sha256 | LC_ALL=C sort | xargs sha256sum > MANIFEST.sha256
 	ls -l $(HANDOFF) $(HANDOFF)/$(PARTITION) $(HANDOFF)/$(TOP)
 
 # Read-back of the hand-off views, each level, mode and corner in a fresh session: the partition
@@ -428,8 +438,6 @@ handoff-check-case:
 	grep -m 1 '^FAIL .*read_sdc: .*fe_i\[13\]' $(HANDOFF_CHECK)/case/port_renamed.log
 	grep '^FAIL .*check_setup -no_input_delay: fe_i\[3\] reaches no timed path' $(HANDOFF_CHECK)/case/port_renamed.log
 	grep '^READBACK .* FAIL$$' $(HANDOFF_CHECK)/case/port_renamed.log
-
-endif
 
 # Own timing checks of the final layouts. They read the netlists and the corner's parasitics that
 # the whole sign-off runs exported and extracted, the top flat with its partitions under their
