@@ -272,7 +272,8 @@ flow check that shows the case.
      - T4 builds under ``build/t4/`` in flow variant ``t4``, and its top configuration names the
        T4 partition's LEF, GDS, Liberty views and sign-off report; the integration notes have a T4
        part. T4's hand-off, by product, is not built yet
-     - sign-off's levels and macros checks of ``anabatic_sync_t4`` (runs/t4-01)
+     - sign-off's levels and macros checks of ``anabatic_sync_t4`` (runs/t4-01), and the
+       read-back of T4's hand-off (runs/t4-02)
    * - 35
      - The Farrow is not on the loop-delay path, so T4 does not shorten it; the size estimate mixed
        a kept-hierarchy count with a flat total, and the die-area goal can only follow a routed
@@ -282,3 +283,28 @@ flow check that shows the case.
        partition, 118,661 in all) as its planned size; the routed pass gives the die area for the
        goal
      - the bench's loop-delay figure at four taps, runs/cell-count and runs/outline-t4
+   * - 36
+     - T4's top misses setup by 0.012 ns from the register file to ``u_branch3/conf_guard[1]``:
+       the top's repairs leave the long ``conf_*`` and ``ctl_*`` wires on the smallest cells,
+       since placement's repair cuts only at the 2.5 ns slew limit, the repair after the tree sees
+       placement's +1.7 ns and rebuilds paths that meet for area, and global routing's repair cuts
+       at 0.7 mm with the smallest buffer
+     - serious
+     - T4's hook after the tree buffers every net to those pins again for 0.5 ns of slew and
+       400 um of wire, without the two smallest buffers and inverters, and holds the chains
+     - sign-off's slack check of ``anabatic_sync_t4`` (runs/t4-02: +0.761 ns on the class)
+   * - 37
+     - T4's top registers on ``clk_qtr`` arrive 0.397 ns after ``u_branch0``'s against 0.4 ns: the
+       trunk script aims at the partitions' pins' late arrival, which carries the 5% derate, and
+       measures the top's registers before legalization (0.28 ns late once legalized)
+     - serious
+     - T4's hook measures both sides without derates after legalization and moves root delay
+       buffers until they meet
+     - the clock tree check at both corners (runs/t4-02: within 0.11 ns)
+   * - 38
+     - Once the top's trees meet the partitions' at slow, they are 0.03 to 0.06 ns early at fast,
+       and the estimate outputs, whose budgets count from the block's mean arrival, miss flat hold
+       by 0.005 ns although the top's own timing gives +0.155 ns
+     - serious
+     - a delay cell before each ``est_*`` output
+     - flat timing in both modes at fast (runs/t4-02: +0.077 ns at those ports, +0.067 ns worst)

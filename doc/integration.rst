@@ -396,9 +396,40 @@ Derivative T4
 -------------
 
 T4 is the same block with four Farrow taps: the same function, registers, clocks, modes, ports,
-port budgets and pin edges as release 1.2, on a narrower outline. It is not released. Its first
-routed pass (runs/t4-01.rst, runs/outline-t4.rst) gives these figures, and its hand-off views and
-their read-back are not built yet.
+port budgets and pin edges as release 1.2, on a narrower outline. The figures here come from the
+closed layout of runs/t4-02.rst (commit a7b91d3): ``signoff run`` whole at both T4 levels, T4's own
+checks, then ``make t4-handoff`` and ``make t4-handoff-check`` in the same build. Everything said
+above for release 1.2 holds for T4 unless this part says otherwise.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make t4-handoff`` collects T4's levels into ``build/handoff-t4/<level>/``, beside release 1.2's
+``build/handoff/``, with the same files, and ``MANIFEST.sha256`` lists the SHA-256 of every file.
+The top's views are those of T4's own flow, since T4 builds ECO 1's registers as ordinary RTL.
+``make t4-handoff-check`` reads them back as for release 1.2, and every session passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup slow / fast (ns)
+     - Hold slow / fast (ns)
+   * - ``anabatic_sync`` functional
+     - +0.379 / +3.455
+     - +0.333 / +0.103
+   * - ``anabatic_sync`` shift
+     - +27.939 / +29.034
+     - +0.333 / +0.103
+   * - ``sync_branch`` functional
+     - +0.866 / +2.716
+     - +0.155 / +0.067
+   * - ``sync_branch`` shift
+     - +24.795 / +25.376
+     - +0.155 / +0.067
+
+Outline and pins
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -408,29 +439,168 @@ their read-back are not built yet.
      - T4
    * - block outline
      - 2929.92 x 2426.76 um (1.21:1)
-     - 2807.52 x 2426.76 um (1.16:1)
+     - 2807.52 x 2426.76 um (1.16:1), 6.81 mm2
    * - partition outline
      - 2563.20 x 540.54 um
      - 2440.80 x 540.54 um
    * - partitions' east edges in the block
      - x = 2606.40 um
      - x = 2484.00 um
-   * - block pins
-     - west 100, east 259, north 110, south 82
-     - the same pins on the same edges and layers, placed by the same rules over the new width
-   * - power, ``typ_1p20V_25C``, workload run
-     - 72.90 mW
-     - 57.82 mW (four partitions at 10.72 mW, top 14.94 mW)
-   * - static drop, partition / top, worst rail
-     - 0.093% / 0.243%
-     - 0.094% / 0.134%
+   * - west pins, Metal3, y span
+     - 100, 487.62 to 2312.94 um
+     - 100, 348.18 to 2212.98 um
+   * - east pins, Metal3, y span
+     - 259, 37.38 to 2144.94 um
+     - 259, 244.02 to 2153.34 um
+   * - north pins, Metal2, x span
+     - 110, 2650.08 to 2760.48 um
+     - 110, 2545.44 to 2650.08 um
+   * - south pins, Metal2, x span
+     - 82, 2629.92 to 2848.80 um
+     - 82, 2508.00 to 2745.12 um
 
-The block's pins keep their edges: front ends on the west level with their partitions, FFT ports
-on the east, the register port, estimates and host clock on the north over the strip, the test
-pins on the south and ``clk_core``, ``div_sync`` and ``rst_n`` at mid-height on the east. Only the
-north and south spans move with the strip, which now starts 122.40 um further west. Inside the
-block, each partition's 211 ``fft_*``, ``pil_*`` and ``rpt_*`` pins sit on its east edge between
-205 and 335 um above its south edge, on Metal3 and Metal5, which the top's routing meets in the
-strip. The grid is release 1.2's: 48 VDD and 48 VSS TopMetal2 straps at the same pitch and
-heights, since the height is unchanged. The drops were computed as for release 1.2, with an ideal
-supply on every pin shape.
+The pins keep their edges, layers and order. The north and south spans move west with the strip,
+which starts 122.40 um further west, and the west and east spans follow the pin placer's rules
+over the new width. Inside the block, each partition's 211 ``fft_*``, ``pil_*`` and ``rpt_*``
+pins sit on its east edge between 205.12 and 335.42 um above its south edge, on Metal3 and
+Metal5. The grid is release 1.2's: 48 VDD and 48 VSS TopMetal2 straps at the same pitch and
+heights, since the height is unchanged, and 49 VDD and 49 VSS TopMetal1 straps in a partition.
+
+Clocks
+~~~~~~
+
+The ``div_sync`` requirement is unchanged: one ``clk_core`` cycle wide, 3.5 ns of input delay,
+after every ``rst_n`` and no earlier than its third ``clk_core`` cycle. Its first register
+``u_slot_phase.sync_first`` has +2.559 ns of setup and +0.498 ns of hold slack at slow and
++3.455 ns and +0.166 ns at fast. Arrivals at the block's registers, partitions included
+(``build/handoff-t4/clock_tree_anabatic_sync_<corner>.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow: earliest / mean / latest (ns)
+     - Fast: earliest / mean / latest (ns)
+   * - ``clk_core``
+     - 6,699
+     - 3.776 / 3.856 / 3.970
+     - 1.602 / 1.649 / 1.735
+   * - ``clk_half``
+     - 7,836
+     - 3.452 / 3.682 / 3.773
+     - 1.460 / 1.568 / 1.615
+   * - ``clk_qtr``
+     - 771
+     - 3.681 / 3.767 / 3.825
+     - 1.535 / 1.577 / 1.624
+   * - ``clk_cfg``
+     - 84
+     - 3.727 / 3.734 / 3.742
+     - 1.573 / 1.580 / 1.586
+
+T4's insertion is about 0.55 ns shorter than release 1.2's (mean 3.856 against 4.403 ns at slow),
+so the chip's tree delivers ``clk_core`` to T4 that much later. The top's registers arrive within 0.11 ns of each
+partition's at both corners, and the launch-capture spread on every crossing is at most 0.328 ns
+against 0.8 ns (``build/handoff-t4/crossing_report.txt``). The budget references
+(``build/handoff-t4/readback/references.txt``) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 3.854 (3.849 in shift mode)
+     - 1.621 (1.619 in shift mode)
+   * - ``clk_half``
+     - 3.691
+     - 1.550
+   * - ``clk_qtr``
+     - 3.772
+     - 1.547
+   * - ``clk_cfg``
+     - 3.739
+     - 1.579
+
+Port budgets and margins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are release 1.2's. The worst slack at each group of ports in the functional mode, from
+the top's sign-off with the partitions' timing models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup slow / fast (ns)
+     - Hold slow / fast (ns)
+   * - ``fe<b>_*`` in
+     - 14.0 ns of ``clk_qtr``
+     - +14.641 / +16.130
+     - +0.692 / +0.186
+   * - ``pil<b>_*`` in
+     - 7.8 ns of ``clk_half``
+     - +4.902 / +6.539
+     - +0.444 / +0.153
+   * - ``fft<b>_*`` out
+     - 6.9 ns of ``clk_half``
+     - +5.986 / +7.481
+     - +1.041 / +0.409
+   * - ``est_valid``, ``est_data`` out
+     - 12.5 ns of ``clk_qtr``
+     - +17.241 / +18.036
+     - +0.652 / +0.242
+   * - ``div_sync`` in
+     - 3.5 ns of ``clk_core``
+     - +2.558 / +3.454
+     - +0.498 / +0.167
+   * - ``cfg_*`` in
+     - 20.0 ns of ``clk_cfg``
+     - +17.939 / +19.033
+     - +0.353 / +0.104
+   * - ``cfg_*`` out
+     - 20.0 ns of ``clk_cfg``
+     - +18.981 / +19.446
+     - +0.491 / +0.167
+
+The estimate outputs each carry a delay cell, so that their hold also holds against the block's
+mean ``clk_qtr`` arrival with the partitions' registers counted (+0.077 ns at fast, flat).
+
+Scan chains
+~~~~~~~~~~~
+
+T4 has the same 40 chains on the same bits. The partition's ``clk_core`` chains hold 309
+flip-flops each (398 in release 1.2) and its ``clk_half`` and ``clk_qtr`` chains are unchanged. The
+top's ``clk_core`` chains hold 600, 600, 600, 600 and 596, so the longest chain takes 600 shift
+cycles (30.0 us).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power at ``typ_1p20V_25C`` on the workload run, and the static drop with an ideal supply on every
+pin shape, as for release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - T4
+   * - each ``sync_branch``
+     - 14.44 mW
+     - 10.72 mW (clock tree 2.36 mW, SRAMs 0.15 mW, leakage 0.007 mW)
+   * - top logic
+     - 15.12 mW
+     - 15.07 mW (clock tree 6.05 mW, leakage 0.007 mW)
+   * - block
+     - 72.90 mW
+     - 57.97 mW
+   * - drop in a partition, VDD / VSS
+     - 0.093% / 0.089%
+     - 0.094% / 0.079%
+   * - drop at the top, VDD / VSS
+     - 0.243% / 0.126%
+     - 0.108% / 0.141%
