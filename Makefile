@@ -667,7 +667,9 @@ EXTRA_DRC_THREADS ?= 2
 drc-extra: $(PARTITION_FINAL).gds $(TOP_FINAL).gds
 	scripts/drc_extra.sh $(PARTITION_FINAL).gds $(PARTITION) $(EXTRA_DRC_BUILD)/$(PARTITION) $(EXTRA_DRC_THREADS)
 	scripts/drc_extra.sh $(TOP_FINAL).gds $(TOP) $(EXTRA_DRC_BUILD)/$(TOP) $(EXTRA_DRC_THREADS)
+ifneq ($(PRODUCT),t4)
 	scripts/drc_extra.sh $(ECO_FINAL)/$(TOP).gds $(TOP) $(EXTRA_DRC_BUILD)/$(ECO_NAME) $(EXTRA_DRC_THREADS)
+endif
 
 # The run must fail on an NWell strip narrower than the kit allows, with that one marker
 drc-extra-case:
