@@ -90,7 +90,8 @@
    "+test=reset",
    "+test=reset_transfer",
    "+test=fft8k",
-   "+test=alias"
+   "+test=alias",
+   "+test=reference"
   ]
  },
  "spec": "doc/spec.rst",

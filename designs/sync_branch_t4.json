@@ -92,7 +92,8 @@
    "+test=reset",
    "+test=reset_transfer",
    "+test=fft8k",
-   "+test=alias"
+   "+test=alias",
+   "+test=reference"
   ]
  },
  "spec": "doc/spec.rst",

@@ -231,6 +231,9 @@ module anabatic_sync_tb;
   `include "tb_monitor.svh"
   `include "tb_sequences.svh"
   `include "tb_tests.svh"
+  `include "tb_reference.svh"
+
+  `TB_RUN("reference", test_reference())
 
   // Watchdog
   real watchdog_ms = 30.0;

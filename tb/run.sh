@@ -20,6 +20,7 @@ entries="+test=workload
 +test=reset_transfer
 +test=fft8k
 +test=alias
++test=reference
 +test=testmode"
 if [ $# -gt 0 ]; then
   entries=$(printf '%s\n' "$@")
@@ -63,6 +64,10 @@ if printf '%s\n' "$entries" | grep -q -v 'test=testmode'; then
 fi
 if printf '%s\n' "$entries" | grep -q 'test=testmode'; then
   build_bench "$obj-scan" "-DTB_SCAN_MODE"
+fi
+# TB_BUILD_ONLY=1 stops after the builds, for runs of the binaries elsewhere
+if [ -n "${TB_BUILD_ONLY:-}" ]; then
+  exit 0
 fi
 
 rm -f "$build/failed"

@@ -482,54 +482,73 @@
   // Two pilots of a chosen window whose steps lie 2 to 4 inside half a turn from the reference
   // step, one on either side, so that an error of 4 or more in the reference moves one of them by
   // a whole turn. The pilot unit's model gives the previous phase of the same ordinal and the
-  // symbol's reference step, and the CORDIC model picks the value among the neighbours of the
-  // target point.
+  // symbol's reference step, and the CORDIC model picks the value along the ray of the target.
+  // The vectoring CORDIC returns only odd phases (its angles add up to an odd number), and about
+  // a fifth of those from no input at all. With an odd reference step the target is odd and must
+  // be met exactly, so each side starts at its own ordinal and moves on to the next pilot until
+  // a value is found.
   int craft_win [2] = '{-1, -1};
   int craft_pilots [2] = '{-1, -1};
+  int craft_done [4];
+  int craft_done_win [4] = '{-1, -1, -1, -1};
+  longint crafted_pilots = 0;
 
-  function automatic void craft_pilot(int b, int w, int o);
-    int side;
-    longint target;
+  function automatic bit craft_value(longint target, output int value_i, output int value_q);
     real angle;
-    side = -1;
-    if (w != craft_win[0] && w != craft_win[1])
-      return;
-    for (int k = 0; k < 2; k++)
-      if (o == craft_pilots[k])
-        side = k;
-    if (side < 0 || !pu_open[b] || !pu_ref_known[b] || !pu_bank_known[b][pu_cur[b] ^ 1][o])
-      return;
-    target = longint'(pu_bank[b][pu_cur[b] ^ 1][o]) + pu_ref[b] + (side == 0 ? 32768 - 3 : -32768 + 3);
     angle = 2.0 * PI * real'(target & 16'hFFFF) / 65536.0;
-    begin
+    for (int radius = 900; radius < 1000; radius++) begin
       int base_i;
       int base_q;
-      bit found;
-      base_i = $rtoi(900.0 * $cos(angle) + (900.0 * $cos(angle) >= 0.0 ? 0.5 : -0.5));
-      base_q = $rtoi(900.0 * $sin(angle) + (900.0 * $sin(angle) >= 0.0 ? 0.5 : -0.5));
-      found = 1'b0;
-      for (int di = -6; di <= 6 && !found; di++)
-        for (int dq = -6; dq <= 6 && !found; dq++) begin
+      base_i = $rtoi(radius * $cos(angle) + ($cos(angle) >= 0.0 ? 0.5 : -0.5));
+      base_q = $rtoi(radius * $sin(angle) + ($sin(angle) >= 0.0 ? 0.5 : -0.5));
+      for (int di = -1; di <= 1; di++)
+        for (int dq = -1; dq <= 1; dq++) begin
           int phase;
           int magnitude;
           longint miss;
           cordic_vector(base_i + di, base_q + dq, phase, magnitude);
           miss = sext(longint'(phase) - target, 16);
           if (miss >= -1 && miss <= 1) begin
-            drv_i[b] = base_i + di;
-            drv_q[b] = base_q + dq;
-            found = 1'b1;
+            value_i = base_i + di;
+            value_q = base_q + dq;
+            return 1'b1;
           end
         end
-      if (!found)
-        `FAIL("bench: no pilot value within 1 of the target phase")
     end
-    crafted_pilots++;
-    if (b == 0 && side == 0)
-      $display("window %0d: pilots %0d and %0d placed near half a turn from the reference step %0d", w, craft_pilots[0],
-               craft_pilots[1], pu_ref[b]);
+    return 1'b0;
   endfunction
-  longint crafted_pilots = 0;
+
+  function automatic void craft_pilot(int b, int w, int o);
+    int side;
+    int other;
+    longint target;
+    int value_i;
+    int value_q;
+    if (w != craft_win[0] && w != craft_win[1])
+      return;
+    if (craft_done_win[b] != w) begin
+      craft_done_win[b] = w;
+      craft_done[b] = 0;
+    end
+    side = -1;
+    if (!craft_done[b][0] && o >= craft_pilots[0])
+      side = 0;
+    else if (craft_done[b][0] && !craft_done[b][1] && o >= craft_pilots[1])
+      side = 1;
+    other = pu_cur[b] ^ 1;
+    if (side < 0 || !pu_open[b] || !pu_ref_known[b] || !pu_bank_known[b][other][o])
+      return;
+    target = longint'(pu_bank[b][other][o]) + pu_ref[b] + (side == 0 ? 32768 - 3 : -32768 + 3);
+    if (!craft_value(target, value_i, value_q))
+      return;
+    drv_i[b] = value_i;
+    drv_q[b] = value_q;
+    craft_done[b][side] = 1'b1;
+    crafted_pilots++;
+    if (b == 0)
+      $display("window %0d: pilot %0d placed just inside half a turn %s the reference step %0d", w, o,
+               side == 0 ? "above" : "below", pu_ref[b]);
+  endfunction
 
   // Pilot pins for the next clk_half cycle
   function automatic void pilot_drive();

@@ -313,14 +313,86 @@
       `FAIL($sformatf("%s: RATE_OFFSET has the wrong sign", what))
   endtask
 
-  // The window starts BACKOFF samples into the guard, within the noise of the correlator peak.
-  // Moving the sum by one sample swaps one matched term for an unmatched one, against a noise of
-  // the random data that grows as sqrt(G) terms, so a peak taken from one frame wanders by a few
-  // times sqrt(G)/4 samples; we allow 1.25 sqrt(G), 10 samples at G = 64 (seen up to 8).
+  // Pull-in and lock from a cold start at 1000 Hz and 30 ppm with the workload run's gains, from
+  // the model over seeds 1 to 50. Updates count the estimate word pairs, so a skipped update does
+  // not count.
+  localparam int FREQ_LOCK_UPDATE = 5;
+  localparam real FREQ_LOCK_HZ = 10.0;
+  localparam int RATE_LOCK_UPDATE = 5;
+  localparam real RATE_LOCK_PPM = 2.5;
+  // the frequency loop's second update at 0.45 carrier spacing, with the window held
+  localparam real ALIAS_SECOND_SPACINGS = 0.04;
+
+  function automatic real hz_word(real hz);
+    return hz / (32.0e6 * (1.0 + ch_ppm * 1.0e-6)) * 4294967296.0;
+  endfunction
+
+  function automatic real ppm_word(real ppm);
+    return ppm * 1.0e-6 * real'(R_NOM);
+  endfunction
+
+  // Every estimate word pair from update f_first (r_first for RATE_OFFSET) on, counted from pair
+  // first_pair, against the applied offsets. A first update of 0 leaves that loop unchecked.
+  task automatic check_pull_in(string what, int first_pair, int f_first, real f_tol, int r_first, real r_tol);
+    real f_expected;
+    real r_expected;
+    real f_worst;
+    real r_worst;
+    int n;
+    n = est_f_hist.size() - first_pair;
+    if (n < f_first || n < r_first) begin
+      `FAIL($sformatf("%s: only %0d updates, the lock check needs %0d", what, n, f_first > r_first ? f_first : r_first))
+      return;
+    end
+    f_expected = expected_freq_word();
+    r_expected = expected_rate_offset();
+    f_worst = 0.0;
+    r_worst = 0.0;
+    for (int k = 1; k <= n; k++) begin
+      real f_error;
+      real r_error;
+      f_error = real'(est_f_hist[first_pair + k - 1]) - f_expected;
+      r_error = real'(est_r_hist[first_pair + k - 1]) - r_expected;
+      if (est_trace)
+        $display("%s: update %0d, NCO_FREQ error %0.1f, RATE_OFFSET error %0.1f", what, k, f_error, r_error);
+      if (f_first > 0 && k >= f_first) begin
+        if (abs_r(f_error) > f_worst)
+          f_worst = abs_r(f_error);
+        if (abs_r(f_error) > f_tol)
+          `FAIL($sformatf("%s: update %0d: NCO_FREQ %0d is %0.1f from the applied offset %0.1f, over %0.1f", what, k,
+                          est_f_hist[first_pair + k - 1], f_error, f_expected, f_tol))
+      end
+      if (r_first > 0 && k >= r_first) begin
+        if (abs_r(r_error) > r_worst)
+          r_worst = abs_r(r_error);
+        if (abs_r(r_error) > r_tol)
+          `FAIL($sformatf("%s: update %0d: RATE_OFFSET %0d is %0.1f from the applied offset %0.1f, over %0.1f", what, k,
+                          est_r_hist[first_pair + k - 1], r_error, r_expected, r_tol))
+      end
+    end
+    $display("%s: %0d updates; NCO_FREQ within %0.1f of %0.1f from update %0d on (tolerance %0.1f); RATE_OFFSET within %0.1f of %0.1f from update %0d on (tolerance %0.1f)",
+             what, n, f_worst, f_expected, f_first, f_tol, r_worst, r_expected, r_first, r_tol);
+  endtask
+
+  // Window position: the peak search's offset against the one that the window's true start asks
+  // for, from the model at G = N/32 in 2K. Any deciding frame is within 15 samples, which the
+  // first placement from an arbitrary start can need, and a window already placed at BACKOFF
+  // within 11. Other guards keep 1.25 sqrt(G).
+  localparam real WINDOW_ERROR_G64 = 15.0;
+  localparam real PLACED_ERROR_G64 = 11.0;
+
   function automatic real window_tolerance();
     real tol;
+    if (ch_n == 2048 && ch_g == 64)
+      return WINDOW_ERROR_G64;
     tol = 1.25 * $sqrt(real'(ch_g));
     return tol < 4.0 ? 4.0 : tol;
+  endfunction
+
+  function automatic real placed_tolerance();
+    if (ch_n == 2048 && ch_g == 64)
+      return PLACED_ERROR_G64;
+    return window_tolerance();
   endfunction
 
   // A window offset as the peak search reports it, wrapped into [-G, N)
@@ -384,6 +456,11 @@
       `FAIL($sformatf("%s: STATUS reads 0x%02h, expected LAST_USED %b and LAST_SKIPPED %0d", what, value & 255,
                       model_last_used[3:0], model_last_skipped))
     check_peak(what);
+    // The move count steps at the top's window start, about 20 core cycles before the FFT port
+    // shows that start, so the read keeps clear of window starts.
+    for (int k = 0; k < 14 * (ch_n + ch_g) && window_seen &&
+                    (core_edge - start_edge_last < 100 || core_edge - start_edge_last > 14 * ch_n - 200); k++)
+      @(posedge clk_core);
     reg_read(ADDR_WINDOW_STAT, value);
     if (((value >> 16) & 16'hFFFF) != moves_seen)
       `FAIL($sformatf("%s: WINDOW_STAT counts %0d moves, the FFT port showed %0d", what, (value >> 16) & 16'hFFFF, moves_seen))

@@ -34,6 +34,8 @@
   endfunction
 
   // Sustained traffic on all branches from a cold start: pull-in, throughput and activity
+  localparam int WORKLOAD_UPDATES = 8;
+
   task automatic test_workload();
     longint q0;
     longint q1;
@@ -78,11 +80,11 @@
         slowest = per_kcycle;
     end
     $display("FIGURE input_samples_per_kcycle %0d", slowest);
-    // the loops have pulled in by window 2's update, and window 3, the first placed one, gives
-    // the window position
-    wait_windows_done(4);
+    // pull-in from the cold start, then every word from the lock updates on
+    while (est_f_hist.size() < WORKLOAD_UPDATES && win_count < 16)
+      @(state_changed);
     wait_quiet();
-    check_lock("workload", 1);
+    check_pull_in("workload", 0, FREQ_LOCK_UPDATE, hz_word(FREQ_LOCK_HZ), RATE_LOCK_UPDATE, ppm_word(RATE_LOCK_PPM));
     check_window_position("workload", first_move_win, win_done - 1);
     check_counters("workload");
   endtask
@@ -403,6 +405,7 @@
     real samples;
     int move_window;
     int jump_d;
+    real wanted;
     int value;
     int skips_before;
     samples = -24.0;
@@ -429,9 +432,14 @@
     end
     move_window = last_move_win;
     jump_d = last_move_d;
-    $display("window %0d moved by %0d samples after a jump of %0.0f", move_window, jump_d, samples);
-    if (abs_r(real'(jump_d) + samples) > window_tolerance())
-      `FAIL($sformatf("the window moved by %0d samples after a jump of %0.0f", jump_d, samples))
+    // The move must be the one that the window's start after the jump asks for. That start is
+    // the jump away from the first placement, which itself carries the peak search's error.
+    wanted = -(win_tau[(move_window - 1) % WIN_RING] + real'(run_backoff));
+    $display("window %0d moved by %0d samples after a jump of %0.0f; window %0d started %0.2f samples from the useful part",
+             move_window, jump_d, samples, move_window - 1, win_tau[(move_window - 1) % WIN_RING]);
+    if (!win_measured[(move_window - 1) % WIN_RING] || abs_r(real'(jump_d) - wanted) > window_tolerance())
+      `FAIL($sformatf("the window moved by %0d samples after a jump of %0.0f, where its start asked for %0.1f", jump_d, samples,
+                      wanted))
     if (moves_seen > 2)
       `FAIL($sformatf("%0d window moves, expected the first placement and one move after the jump", moves_seen))
 
@@ -444,7 +452,7 @@
     if (unused_skips - skips_before < 2)
       `FAIL("bench: the reports of windows 4 and 5 were not both flagged for their pilot counts")
     reg_read(ADDR_WINDOW_STAT, value);
-    if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
+    if (abs_r(real'($signed(value[15:0]))) > placed_tolerance())
       `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
     check_lock("window, after the move", 1);
     check_counters("window, end");
@@ -979,6 +987,7 @@
   // frame is not lost to a move, and the frequency loop runs from then on.
   task automatic test_alias();
     int value;
+    int first_pair;
     setup_run(0, 3, 45, 0.45 * 64.0e6 / 7.0 / 2048.0, -20.0);
     run_ctrl = 4;
     run_ki_f = 0.61;
@@ -1004,10 +1013,11 @@
     // the sampling loop stays at its preset value, since the inter-carrier interference of the
     // 0.45 spacing would kick it until the frequency loop has caught up.
     loops_any = 1'b0;
+    first_pair = est_f_hist.size();
     reg_write(ADDR_CTRL, 32'h5);
     wait_windows_done(win_done + 2);
     wait_quiet();
-    check_lock("0.45 carrier spacing", 1);
+    check_pull_in("0.45 carrier spacing", first_pair, 2, ALIAS_SECOND_SPACINGS * spacing_word(), 1, ppm_word(RATE_LOCK_PPM));
   endtask
 
   // Test mode: scan_mode bypasses the dividers and the reset synchronizers, so clk_half and clk_qtr
@@ -1160,8 +1170,8 @@
   `TB_RUN("alias", test_alias())
   `TB_RUN("testmode", test_testmode())
 
-  string known_tests [10] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias",
-                              "testmode"};
+  string known_tests [11] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias",
+                              "reference", "testmode"};
 
   initial begin
     bit found;

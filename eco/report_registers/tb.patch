@@ -50,7 +50,7 @@ diff -ruN a/tb/tb_fft.svh b/tb/tb_fft.svh
      for (int w = 0; w < WIN_RING; w++)
        win_measured[w] = 1'b0;
      for (int b = 0; b < 4; b++)
-@@ -536,7 +560,16 @@
+@@ -555,7 +579,16 @@
      bit emit;
      for (int b = 0; b < 4; b++)
        drv_valid[b] = 1'b0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/tb_fft.svh b/tb/tb_fft.svh
        burst_active = 1'b1;
        burst_pos = 0;
        -> state_changed;
-@@ -548,6 +581,30 @@
+@@ -567,6 +600,30 @@
          drv_i[b] = 700;
          drv_q[b] = -300;
        end
@@ -99,7 +99,7 @@ diff -ruN a/tb/tb_fft.svh b/tb/tb_fft.svh
      end else if (burst_active) begin
        emit = 1'b1;
        if (fft_gap_prob > 0.0 && burst_pos > 0 && rng_uniform(2) < fft_gap_prob)
-@@ -555,10 +612,12 @@
+@@ -574,10 +631,12 @@
        if (emit) begin
          bit last_pos;
          last_pos = burst_pos == burst_n[burst_head] - 1;
@@ -113,7 +113,7 @@ diff -ruN a/tb/tb_fft.svh b/tb/tb_fft.svh
            drv_window = burst_win[burst_head];
            if (!drop) begin
              drv_valid[b] = 1'b1;
-@@ -590,7 +649,7 @@
+@@ -609,7 +668,7 @@
        // a strong value, so that the lone pilot's power alone passes POWER_MIN
        if (lone_mask != 0 && pil_idle == 3) begin
          for (int b = 0; b < 4; b++)
@@ -460,7 +460,7 @@ diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
        next_ready = burst_size > 0 ? burst_ready[burst_head] : 64'h7fffffffffffffff;
        if (pend_size > 0) begin
          longint done_half;
-@@ -387,6 +387,7 @@
+@@ -464,6 +464,7 @@
      reg_read(ADDR_WINDOW_STAT, value);
      if (((value >> 16) & 16'hFFFF) != moves_seen)
        `FAIL($sformatf("%s: WINDOW_STAT counts %0d moves, the FFT port showed %0d", what, (value >> 16) & 16'hFFFF, moves_seen))
@@ -471,7 +471,7 @@ diff -ruN a/tb/tb_sequences.svh b/tb/tb_sequences.svh
 diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
-@@ -55,6 +55,7 @@
+@@ -57,6 +57,7 @@
        offered0[b] = ch_valid_slots[b];
      end
      pair0 = est_r_hist.size();
@@ -479,7 +479,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      wait_starts(4);
      q1 = qtr_edges;
      rate_mean = 0.0;
-@@ -96,9 +97,9 @@
+@@ -98,9 +99,9 @@
                              ADDR_POWER_MIN, ADDR_TOTAL_MIN, ADDR_STEP_RANGE, ADDR_WINDOW};
      int rw_mask [9] = '{32'h7, 32'h7F, 32'h1FFF_3FFF, 32'h1FFF_1FFF, 32'h1FFF_1FFF,
                          32'hFF_FFFF, 32'h3FF_FFFF, 32'hFF_FFFF, 32'hFFF};
@@ -492,7 +492,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      setup_run(0, 0, 45, -1200.0, -20.0);
      run_preset = 1'b1;
      // the window stays where it starts, so that no update is lost to a move
-@@ -132,7 +133,7 @@
+@@ -134,7 +135,7 @@
        end
      join
  
@@ -501,7 +501,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
        reg_expect(a, reset_value[a], "reset value");
      foreach (unlisted[k]) begin
        reg_expect(unlisted[k], 0, "unlisted address");
-@@ -149,7 +150,7 @@
+@@ -151,7 +152,7 @@
      end
      reg_write(ADDR_ID, 0);
      reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
@@ -510,7 +510,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
        reg_write(a, -1);
        reg_expect(a, 0, "read-only register after a write");
      end
-@@ -209,6 +210,14 @@
+@@ -211,6 +212,14 @@
      if (value != held)
        `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, held))
      check_lock("regs, after the host writes", 1);
@@ -525,7 +525,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      check_counters("regs, end");
      if (crafted_pilots != 8)
        `FAIL($sformatf("bench: %0d pilots placed near half a turn from the reference step, 8 expected", crafted_pilots))
-@@ -413,11 +422,17 @@
+@@ -416,11 +425,17 @@
      fft_latency = symbol_half_cycles() / 2;
      fft_pair_extra = symbol_half_cycles() + 64;
      fft_pair_win = '{2, -1, -1, -1};
@@ -543,8 +543,8 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      skips_before = unused_skips;
      #(0.5 * symbol_ns());
      ch_toff = ch_toff + samples;
-@@ -447,6 +462,8 @@
-     if (abs_r(real'($signed(value[15:0]))) > window_tolerance())
+@@ -455,6 +470,8 @@
+     if (abs_r(real'($signed(value[15:0]))) > placed_tolerance())
        `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
      check_lock("window, after the move", 1);
 +    while (!stopped_checked)
@@ -552,7 +552,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      check_counters("window, end");
    endtask
  
-@@ -725,6 +742,7 @@
+@@ -733,6 +750,7 @@
      core_cycles(40);
      reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
      reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
@@ -560,7 +560,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
  
      // rst_cfg_n alone as window 1's pilots start, with a write offered while it is low: the pilots
      // and the loop update go on, the registers keep their values and the write leaves no trace.
-@@ -740,6 +758,10 @@
+@@ -748,6 +766,10 @@
      reg_expect(ADDR_WINDOW, run_backoff, "write offered while rst_cfg_n was low");
      reg_expect(ADDR_SKIPS, int'(model_skips), "SKIPS after rst_cfg_n alone");
      reset_trial("rst_n alone at its least length on an estimate word, window at a guard start", 1'b0, 1'b1, 0.0);
@@ -571,7 +571,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      reset_trial("both resets at their least length, window in mid-symbol", 1'b1, 1'b0, real'(ch_n / 2));
      check_lock("reset, end", 1);
    endtask
-@@ -763,6 +785,7 @@
+@@ -771,6 +793,7 @@
      else
        reset_core(4.0);
      reg_expect(ADDR_CTRL, 3, $sformatf("%s: access in the first cycle after the reset", what));
@@ -579,7 +579,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      reg_expect(ADDR_NCO_FREQ, 0, $sformatf("%s: NCO_FREQ", what));
      reg_expect(ADDR_UPDATES, 0, $sformatf("%s: UPDATES", what));
      reg_expect(ADDR_WINDOW_STAT, 0, $sformatf("%s: WINDOW_STAT", what));
-@@ -932,6 +955,7 @@
+@@ -940,6 +963,7 @@
      join
      reg_write(ADDR_WINDOW, 32'h9);
      reg_expect(ADDR_WINDOW, 32'h9, "write after a long reset");
@@ -587,15 +587,15 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      pulse_div_sync(-1);
    endtask
  
-@@ -1008,6 +1032,7 @@
+@@ -1018,6 +1042,7 @@
      wait_windows_done(win_done + 2);
      wait_quiet();
-     check_lock("0.45 carrier spacing", 1);
+     check_pull_in("0.45 carrier spacing", first_pair, 2, ALIAS_SECOND_SPACINGS * spacing_word(), 1, ppm_word(RATE_LOCK_PPM));
 +    check_report_registers("0.45 carrier spacing");
    endtask
  
    // Test mode: scan_mode bypasses the dividers and the reset synchronizers, so clk_half and clk_qtr
-@@ -1133,6 +1158,11 @@
+@@ -1143,6 +1168,11 @@
        reset_cfg(2.0);
      join
      reg_expect(ADDR_WINDOW, 4, "test mode: WINDOW after both resets");
@@ -607,7 +607,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
      core_cycles(20);
      $display("test mode: %0d core cycles with an FFT sample valid", testmode_fft_outputs);
    endtask
-@@ -1145,6 +1175,7 @@
+@@ -1155,6 +1185,7 @@
      rng_seed(3, run_seed + 303);
      est_trace = $test$plusargs("trace");
      void'($value$plusargs("collision_start=%d", collision_start));
@@ -615,7 +615,7 @@ diff -ruN a/tb/tb_tests.svh b/tb/tb_tests.svh
    endtask
  
    `define TB_RUN(name, body) initial begin #(0.1); if (test_name == name) begin seed_streams(); body; finish_run(); end end
-@@ -1180,6 +1211,7 @@
+@@ -1190,6 +1221,7 @@
      $display("datapath: %0d FFT samples of each branch checked bit-exact, %0d clk_half cycles from the slot to the FFT port",
               dp_checked, dp_latency);
      $display("peak search: %0d frames and %0d window starts checked against the model", pk_frames_known, pk_moves_checked);

@@ -42,6 +42,9 @@ verilator --binary --timing -j 3 $xinit -Wno-fatal -Wno-lint -Wno-style -Wno-SPE
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+if [ -n "${TB_BUILD_ONLY:-}" ]; then
+  exit 0
+fi
 
 failed=0
 for file in $files; do
