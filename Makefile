@@ -607,6 +607,18 @@ test-model:
 bench:
 	sh tb/run.sh
 
+# The partition and top benches of every configuration at seeds SEED_FIRST to SEED_LAST, SEED_JOBS
+# runs side by side; fails on any failing run. SEED_CONFIGS picks configurations.
+SEED_FIRST ?= 1
+SEED_LAST ?= 20
+SEED_JOBS ?= 8
+SEED_OUT ?= $(BUILD)/seeds
+SEED_CONFIGS ?=
+.PHONY: seed-sweep
+seed-sweep: $(ECO_SRC)/applied $(T4_SRC)/applied
+	$(PYTHON) scripts/seed_sweep.py --out $(SEED_OUT) --first $(SEED_FIRST) --last $(SEED_LAST) \
+	    --jobs $(SEED_JOBS) $(foreach config,$(SEED_CONFIGS),--config $(config))
+
 # ---------------------------------------------------------------------------------------------
 # Own checks: scan shift, four-state run after reset, equivalence of the layout netlists
 # ---------------------------------------------------------------------------------------------

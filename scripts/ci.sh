@@ -102,6 +102,11 @@ step eco_apply make eco-apply
 start_step signoff_anabatic_sync_eco1 signoff run signoff/anabatic_sync_eco1.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_anabatic_sync_eco1
 
+# Each top configuration's bench at two seeds besides sign-off's seed 1, on three threads beside
+# the layout steps; make signoff runs every configuration at seeds 1 to 20
+start_step seeds make seed-sweep SEED_FIRST=2 SEED_LAST=3 SEED_JOBS=3 SEED_OUT=build/ci/seeds \
+    SEED_CONFIGS="anabatic_sync anabatic_sync_eco1 anabatic_sync_t4"
+
 # Layout at full size through placement, then the floorplan check and its failing case
 step flow make place
 step floorplan make check-floorplan
@@ -141,6 +146,7 @@ step four_state_case make four-state-case
 step equivalence make equivalence
 
 wait_step signoff_anabatic_sync_eco1
+wait_step seeds
 for name in $T4_STEPS; do
     wait_step "$name"
 done

@@ -75,6 +75,11 @@ verdict_of() {
 # SIGNOFF_RECORD=1 has both runs write their figures to runs/signoff.csv
 record_flag=${SIGNOFF_RECORD:+--record}
 
+# Every configuration's benches at seeds 1 to 20, on four threads beside the layout, from the
+# patched copies, which are made first so that no later step makes them again meanwhile
+step apply "" make eco-apply t4-apply
+start_step seed_sweep "" make seed-sweep SEED_JOBS=4
+
 # Layout of both levels to GDS, with the partition's abstract for the top, then ECO 1 on the
 # released top's database
 step layout "" make final-sync_branch abstract final-anabatic_sync eco-final
@@ -121,6 +126,8 @@ start_step t4_clock_tree "" make t4-check-clocks
 step t4_flat_timing t4_flat_timing make -k -j4 t4-flat-timing
 wait_step t4_clock_tree t4_clock_tree
 step t4_crossing_report t4_crossing_report make t4-crossing-report
+
+wait_step seed_sweep seed_sweep
 
 echo "sync_branch: $(verdict_of sync_branch), anabatic_sync: $(verdict_of anabatic_sync)," \
     "anabatic_sync_eco1: $(verdict_of anabatic_sync_eco1)," \
