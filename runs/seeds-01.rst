@@ -195,6 +195,38 @@ The bench times are those of ``--only lock,design,bench`` with the load of other
 machine; the workload run takes 2.7 s on its own where it took 1.1 s. The survivors are those of
 signoff-04. In the full runs the bench took 54 to 74 s, under a load average of 14 to 18.
 
+The checks fail where the loops do not pull in as stated. With the workload run's rate gain
+written as 0.15 in place of 0.45 (a scratch copy of the bench, seed 1), the run stops at the fifth
+update:
+
+.. code-block:: text
+
+   workload: update 5: RATE_OFFSET -45068 is 28557.5 from the applied offset -73625.5, over 6135.7
+
+Sweep of every configuration
+----------------------------
+
+``make seed-sweep`` runs the partition and top benches of all five configurations, every entry
+that sign-off runs (the new ``reference`` run and the test-mode run included), at seeds 1 to 20,
+six runs side by side. On the tree committed as 64a2d18 and b787f42 it passed every run in
+5.7 minutes:
+
+.. code-block:: text
+
+   configuration          1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18  19  20
+   sync_branch           ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+   anabatic_sync         ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+   anabatic_sync_eco1    ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+   sync_branch_t4        ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+   anabatic_sync_t4      ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok  ok
+   900 runs, 0 failed, longest run 3.3 s
+
+On the bench of 1643eba the same script failed at seed 2 of ``sync_branch_t4`` (``workload:
+sampling loop not locked: RATE_OFFSET -57348``). The partition bench takes its seed through the
+simulator's own seed (``+verilator+seed``), which sets its random traffic and control values. With
+the longer workload run and the new run, sign-off's simulation of the top bench at seed 1 took
+28.5 s for ``anabatic_sync_t4`` (24.9 s before), against the 40 s that its design file allows.
+
 Not checked
 -----------
 

@@ -1,5 +1,5 @@
 name,figure,value
-anabatic_sync,bench_cycles,119219
+anabatic_sync,bench_cycles,296935
 anabatic_sync,bench_input_samples_per_kcycle,1000
 anabatic_sync,bench_loop_latency_core_cycles,29
 anabatic_sync,cell_area_um2,507096
@@ -15,7 +15,7 @@ anabatic_sync,setup_slack_ns,0.44867
 anabatic_sync,synth_cells,25416
 anabatic_sync,timed_endpoints,17429
 anabatic_sync,wire_length_um,3.01441e+06
-anabatic_sync_eco1,bench_cycles,119311
+anabatic_sync_eco1,bench_cycles,297028
 anabatic_sync_eco1,bench_input_samples_per_kcycle,1000
 anabatic_sync_eco1,bench_loop_latency_core_cycles,29
 anabatic_sync_eco1,cell_area_um2,515368
@@ -31,23 +31,23 @@ anabatic_sync_eco1,setup_slack_ns,0.132422
 anabatic_sync_eco1,synth_cells,25687
 anabatic_sync_eco1,timed_endpoints,17829
 anabatic_sync_eco1,wire_length_um,3.11949e+06
-anabatic_sync_t4,bench_cycles,119311
+anabatic_sync_t4,bench_cycles,297028
 anabatic_sync_t4,bench_input_samples_per_kcycle,1000
 anabatic_sync_t4,bench_loop_latency_core_cycles,29
-anabatic_sync_t4,cell_area_um2,502732
+anabatic_sync_t4,cell_area_um2,538937
 anabatic_sync_t4,core_area_um2,6.61073e+06
 anabatic_sync_t4,die_area_um2,6.81318e+06
 anabatic_sync_t4,excepted_endpoints,852
 anabatic_sync_t4,exceptions,13
-anabatic_sync_t4,hold_slack_ns,0.086909
+anabatic_sync_t4,hold_slack_ns,0.103788
 anabatic_sync_t4,max_delays_ns,7.8125
 anabatic_sync_t4,period_ns,7.8125
-anabatic_sync_t4,power_mw,57.8357
-anabatic_sync_t4,setup_slack_ns,-0.011977
+anabatic_sync_t4,power_mw,57.8086
+anabatic_sync_t4,setup_slack_ns,0.378884
 anabatic_sync_t4,synth_cells,25613
 anabatic_sync_t4,timed_endpoints,17829
-anabatic_sync_t4,wire_length_um,2.9235e+06
-sync_branch,bench_cycles,119219
+anabatic_sync_t4,wire_length_um,3.11463e+06
+sync_branch,bench_cycles,296935
 sync_branch,bench_input_samples_per_kcycle,1000
 sync_branch,bench_loop_latency_core_cycles,29
 sync_branch,cell_area_um2,503091
@@ -62,7 +62,7 @@ sync_branch,setup_slack_ns,0.802798
 sync_branch,synth_cells,28052
 sync_branch,timed_endpoints,17756
 sync_branch,wire_length_um,1.38261e+06
-sync_branch_t4,bench_cycles,119311
+sync_branch_t4,bench_cycles,297028
 sync_branch_t4,bench_input_samples_per_kcycle,1000
 sync_branch_t4,bench_loop_latency_core_cycles,29
 sync_branch_t4,cell_area_um2,446175
