@@ -936,3 +936,45 @@ the fifth update is 2.7 ppm, where eight taps give 1.7 ppm, while the settled er
 The correlator's angle and the drift and phase in the traffic run keep their released bounds.
 The loop delay (29 core cycles, the Farrow is not on that path) and the throughput (1000 input
 samples per 1000 ``clk_qtr`` cycles) are unchanged.
+
+T4's top takes three steps after the clock tree that release 1.2's does not (runs/t4-02.rst). Its
+own trees are trimmed to the partitions' registers, measured without derates after legalization.
+The nets to the partitions' ``conf_*`` and ``ctl_*`` pins are buffered again for 0.5 ns of slew
+and 400 um of wire without the two smallest buffers and inverters, and held. Each ``est_*``
+output gets a delay cell, since its hold counts from the block's mean ``clk_qtr`` arrival, which
+the partitions' registers set about 0.05 ns after the top's at the fast corner. The closed
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - T4
+   * - utilization over the top's core, die area
+     - 66%, at most 6.88 mm2
+     - 67.2% routed, 6.81 mm2
+   * - setup slack, every mode and corner
+     - 0
+     - partition +0.866 ns, top +0.379 ns, flat +0.378 ns
+   * - hold slack, every mode and corner
+     - 0
+     - partition +0.067 ns, top +0.104 ns, flat +0.067 ns
+   * - configuration wires (``conf_*``), worst setup
+     - 
+     - +0.761 ns
+   * - insertion, slow, latest register, divider included
+     - 5.1 ns
+     - 3.97 ns
+   * - skew within a clock, slow
+     - 0.8 ns
+     - 0.32 ns (``clk_half``)
+   * - top's registers against each partition's
+     - 0.4 ns
+     - at most 0.11 ns at either corner
+   * - launch-capture spread on crossings
+     - 0.8 ns
+     - 0.328 ns
+   * - static drop, partition and top, worst rail
+     - 1.5% and 1.0%
+     - 0.094% and 0.141%
