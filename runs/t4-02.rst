@@ -9,8 +9,8 @@ and reruns the top from its placed database (``make t4-final-anabatic_sync``). T
 abstract and the top's placement are those of t4-01, and release 1.2's scripts are unchanged.
 Sign-off ran whole on ``signoff/anabatic_sync_t4.toml`` after the partition's own run on the same
 GDS, then T4's own checks (``make t4-check-clocks t4-flat-timing t4-crossing-report
-t4-scan-flush t4-four-state t4-check-utilization t4-equivalence``). The bench in those runs was
-that of commit 1643eba.
+t4-scan-flush t4-four-state t4-check-utilization t4-equivalence``). The layout is that of commit
+a7b91d3, and the bench in those runs was that of commit 1643eba.
 
 .. image:: images/t4-02_anabatic_sync_routed.png
    :alt: routed T4 top after its closure
@@ -100,7 +100,7 @@ Results
      - this pass
    * - sign-off verdict
      - SIGNOFF OPEN (slack)
-     - every check passes but ``record``, whose figures are those of t4-01 until a recorded run
+     - SIGNOFF PASS once its figures were recorded (``record`` first failed on t4-01's)
    * - setup slack, worst mode and corner
      - -0.012 ns
      - +0.379 ns (host write to the rate loop's output, ``func``, slow)
@@ -149,5 +149,21 @@ The same two steps would help release 1.2's top, whose ``clk_qtr`` registers arr
 after the partitions' and whose configuration wires have +0.484 ns. Release 1.2's layout is left
 as released.
 
-Not run here: sign-off with ``--release``, the hand-off and the kit's extra DRC rules, which
-follow with the bench of the issue on seeds and release 1.3.
+Hand-off and extra DRC
+----------------------
+
+On this layout ``make t4-handoff`` collected both levels into ``build/handoff-t4/`` with their
+manifest, and ``make t4-handoff-check`` read them back in all eight sessions (both levels, modes
+and corners) without a warning and with the sign-off slacks; its failing case failed as it must.
+The kit's extra DRC rules (``scripts/drc_extra.sh``, three threads) found no marker:
+
+.. code-block:: text
+
+   sync_branch: extra rules ran in 1698 s on 22c79d9589e5dabf
+   272 rules, 0 markers
+   anabatic_sync: extra rules ran in 4111 s on af4de66fce9638ab
+   272 rules, 0 markers
+
+A clean-clone ``SIGNOFF_RECORD=1 make signoff`` of 5516958 rebuilt both T4 levels with the same
+DEFs and gave SIGNOFF PASS at all five configurations, every own check passing, in 58.3 minutes
+(runs.csv, signoff-06). Sign-off with ``--release`` is part of release 1.3.
