@@ -9,12 +9,13 @@ BUILD := build
 include tools/tools.mk
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage
-# reruns on a change of content and never on a change of date alone.
+# reruns on a change of content and never on a change of date alone. Each make call writes its
+# own temporary file, since two calls that run side by side may check one stamp.
 # $(call stamp,files,words)
 define stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.$$$$.new; \
+if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs changed: $@"; fi
 endef
 
 
