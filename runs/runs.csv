@@ -74,3 +74,4 @@ ci-13,2026-12-25,3a97dee,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run a
 t4-02,2026-12-25,a7b91d3,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,T4's top closed: trees trimmed to the partitions' registers (clk_qtr 0.02 to 0.11 ns after them at slow) and configuration wires buffered again (+0.761 ns); every sign-off check passes bar record (figures of t4-01); 67.2% overall
 signoff-06,2026-12-25,5516958,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,clean-clone SIGNOFF_RECORD=1 make signoff in 58.3 min: SIGNOFF PASS at all five configurations (sync_branch anabatic_sync anabatic_sync_eco1 sync_branch_t4 anabatic_sync_t4) and every own check passes (0 failed 0 open); T4's DEFs identical to those of t4-02; bench of 1643eba
 release-1.3-run,2026-12-25,4a267a0,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,clean-clone make release in 88.7 min: SIGNOFF PASS with --release at all five configurations and release 1.2's hand-off read back; one make signoff step (T4's clock tree check) failed on a race between two make calls over T4's patched copy and T4's hand-off with it; both passed when run alone in the clone; fixed in a54a0f9
+ci-14,2026-12-25,6055eb2,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run with the seed step (each top configuration at seeds 2 and 3; 342 s beside the layout steps) and T4's closed layout: 41 of 41 steps pass in 29.2 min
