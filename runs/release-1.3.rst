@@ -123,5 +123,5 @@ most 0.328 ns, every group closed; the seed sweep passed all 900 runs. T4's read
 figures of the integration notes (``anabatic_sync`` +0.379 / +3.455 ns setup, +0.333 / +0.103 ns
 hold; ``sync_branch`` +0.866 / +2.716 ns and +0.155 / +0.067 ns).
 
-Not run in this record: a ``make release`` that passes every step, on a54a0f9 or later, and CI on a
-clean checkout of the record's commit.
+CI on a clean checkout of this record's commit, 6055eb2, passed 41 of 41 steps in 29.2 minutes
+(runs.csv, ci-14). Not run: a ``make release`` that passes every step, on a54a0f9 or later.
