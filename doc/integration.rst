@@ -43,6 +43,13 @@ run on the layout, the top as ECO 1 left it, and ``make handoff-check`` reads th
      - worst slacks read back from these views, the clock arrival at each budget reference and
        the slacks from ``div_sync``
 
+Each timing model is written in a timing session of its own with only its corner's libraries
+loaded, so no corner's delays leak into another's view: the partition's ``fft_start``
+clock-to-output at the smallest load and slew reads 2.903, 1.830 and 1.216 ns at slow, typical
+and fast in release 1.2's views (2.341, 1.495 and 1.003 ns in T4's), from the hand-off of
+runs/release-1.3.rst. The models are written from the constraints without ``set_driving_cell``,
+so no driver delay on the clock ports enters their arcs.
+
 The constraints were written by a timing session of the handed-over netlist with the slow and fast
 parasitics. They need no script or environment of ours: clocks, generated clocks, case analysis,
 derates and uncertainties are plain commands, every port budget is a number against the clock
@@ -398,8 +405,10 @@ Derivative T4
 T4 is the same block with four Farrow taps: the same function, registers, clocks, modes, ports,
 port budgets and pin edges as release 1.2, on a narrower outline. The figures here come from the
 closed layout of runs/t4-02.rst (commit a7b91d3): ``signoff run`` whole at both T4 levels, T4's own
-checks, then ``make t4-handoff`` and ``make t4-handoff-check`` in the same build. Everything said
-above for release 1.2 holds for T4 unless this part says otherwise.
+checks, then ``make t4-handoff`` and ``make t4-handoff-check`` in the same build. Release 1.3
+(runs/release-1.3.rst, a ``make release`` on a clean clone of f4fe5a4) rebuilt the same layout
+(identical DEFs) and gave the same read-back and clock tree reports. Everything said above for
+release 1.2 holds for T4 unless this part says otherwise.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -68,10 +68,12 @@ outline-t4-B,2026-12-25,3927818,sync_branch_t4,global route,0.460,0.000,,25,,,23
 outline-t4-C,2026-12-25,27fa127,sync_branch_t4,global route,0.855,0.000,,4,,,23403,A with the 211 east pins above the SRAM row on Metal3 and Metal5; chosen
 t4-01,2026-12-25,ca36910,sync_branch_t4,final,0.866,0.000,0.067,4,0,976202,23403,T4's first full pass: SIGNOFF PASS at the partition; 75.0% local
 t4-01,2026-12-25,ca36910,anabatic_sync_t4,final,-0.012,-0.012,0.087,1,0,4407542,118661,T4's first full pass: the top misses setup by 12 ps on one configuration wire to branch 3 (flat +0.004 ns); 66.7% overall on a 2807.52 x 2426.76 um die
-ci-12,2026-12-25,487f49e,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run with T4's chain beside the released levels: 40 of 40 steps pass in 31.9 min; T4's chain (layout of both levels through GDS with layout checks, --early, equivalence, bench coverage and mutants of both configurations) took 23 min
+ci-12,2026-12-25,487f49e,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run with T4's chain beside the released levels: 40 of 40 steps pass in 31.9 min; T4's chain (layout of both levels through GDS with layout checks; --early; equivalence; bench coverage and mutants of both configurations) took 23 min
 signoff-05,2026-12-25,487f49e,anabatic_sync_t4,final,-0.012,-0.012,0.087,1,0,4407542,118661,clean-clone make signoff in 57.6 min: SIGNOFF PASS at sync_branch anabatic_sync anabatic_sync_eco1 and sync_branch_t4; anabatic_sync_t4 OPEN on its listed setup path; every own check passes (0 failed 1 open)
 ci-13,2026-12-25,3a97dee,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run after T4's records: 40 of 40 steps pass in 33.0 min (31.9 min in ci-12)
 t4-02,2026-12-25,a7b91d3,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,T4's top closed: trees trimmed to the partitions' registers (clk_qtr 0.02 to 0.11 ns after them at slow) and configuration wires buffered again (+0.761 ns); every sign-off check passes bar record (figures of t4-01); 67.2% overall
 signoff-06,2026-12-25,5516958,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,clean-clone SIGNOFF_RECORD=1 make signoff in 58.3 min: SIGNOFF PASS at all five configurations (sync_branch anabatic_sync anabatic_sync_eco1 sync_branch_t4 anabatic_sync_t4) and every own check passes (0 failed 0 open); T4's DEFs identical to those of t4-02; bench of 1643eba
 release-1.3-run,2026-12-25,4a267a0,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,clean-clone make release in 88.7 min: SIGNOFF PASS with --release at all five configurations and release 1.2's hand-off read back; one make signoff step (T4's clock tree check) failed on a race between two make calls over T4's patched copy and T4's hand-off with it; both passed when run alone in the clone; fixed in a54a0f9
 ci-14,2026-12-25,6055eb2,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run with the seed step (each top configuration at seeds 2 and 3; 342 s beside the layout steps) and T4's closed layout: 41 of 41 steps pass in 29.2 min
+ci-15,2026-12-25,f4fe5a4,anabatic_sync_t4,final,,,,,,,,clean-checkout CI of f4fe5a4 on this machine: 20 of 41 steps passed in 885 s and the rest failed on no space left on device (about 120 GB of old clean clones under the build cache); the clones were removed and the same commit then passed make release (release-1.3)
+release-1.3,2026-12-25,f4fe5a4,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,release 1.3 cut: clean-clone make release in 94.6 min passes every step: make signoff (29 steps with the seed sweep of 900 runs) and SIGNOFF PASS with --release at all five configurations and both products' hand-off read back; DEFs identical to t4-02 and release 1.2
