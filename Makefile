@@ -693,6 +693,41 @@ drc-extra-case:
 	grep '^FAIL  NW.a: 1 markers' $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
 	grep ' 1 markers$$' $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
 
+# The kit's antenna rules made strict (scripts/antenna_strict.sh) on the top's final GDS with its
+# partitions merged, where nets cross the partitions' edges, and on the ECO'd top's. About 20
+# minutes a top on ANTENNA_THREADS threads, so they stay out of make signoff and run by hand.
+ANTENNA_BUILD := $(CHECKS_BUILD)/antenna_strict
+ANTENNA_THREADS ?= 4
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict antenna-strict-case
+antenna-strict: $(TOP_FINAL).gds
+	scripts/antenna_strict.sh $(TOP_FINAL).gds $(TOP) $(ANTENNA_BUILD)/$(TOP) $(ANTENNA_THREADS)
+ifneq ($(PRODUCT),t4)
+	scripts/antenna_strict.sh $(ECO_FINAL)/$(TOP).gds $(TOP) $(ANTENNA_BUILD)/$(ECO_NAME) $(ANTENNA_THREADS)
+endif
+
+# The run must fail on a gate under a Metal1 plate without a diode, and on one whose diode only
+# Metal2 joins, which the kit's deck as shipped passes
+antenna-strict-case:
+	mkdir -p $(ANTENNA_BUILD)/cases
+	klayout -b -r tests/cases/antenna_plate/make_case.py -rd output=$(ANTENNA_BUILD)/cases/antenna_plate.gds
+	! scripts/antenna_strict.sh $(ANTENNA_BUILD)/cases/antenna_plate.gds antenna_plate \
+	    $(ANTENNA_BUILD)/cases/antenna_plate 2 > $(ANTENNA_BUILD)/cases/antenna_plate.log
+	grep '^FAIL  Ant.b_Metal1: 1 markers' $(ANTENNA_BUILD)/cases/antenna_plate.log
+	klayout -b -r tests/cases/antenna_diode_above/make_case.py \
+	    -rd output=$(ANTENNA_BUILD)/cases/antenna_diode_above.gds
+	! scripts/antenna_strict.sh $(ANTENNA_BUILD)/cases/antenna_diode_above.gds antenna_diode_above \
+	    $(ANTENNA_BUILD)/cases/antenna_diode_above 2 > $(ANTENNA_BUILD)/cases/antenna_diode_above.log
+	grep '^FAIL  Ant.b_Metal1: 1 markers' $(ANTENNA_BUILD)/cases/antenna_diode_above.log
+	rm -f $(ANTENNA_BUILD)/cases/antenna_diode_above_kit.lyrdb
+	klayout -b -r $(ANTENNA_DECKS)/antenna.drc -rd input=$(abspath $(ANTENNA_BUILD)/cases/antenna_diode_above.gds) \
+	    -rd topcell=antenna_diode_above -rd threads=2 \
+	    -rd report=$(abspath $(ANTENNA_BUILD)/cases/antenna_diode_above_kit.lyrdb) \
+	    > $(ANTENNA_BUILD)/cases/antenna_diode_above_kit.log 2>&1
+	grep -q '<categories>' $(ANTENNA_BUILD)/cases/antenna_diode_above_kit.lyrdb
+	! grep -q '<item>' $(ANTENNA_BUILD)/cases/antenna_diode_above_kit.lyrdb
+
 # Four-state run from an unknown start through both resets and the first div_sync: on the RTL,
 # on the synthesized netlists and on the layout netlists
 FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
@@ -910,6 +945,7 @@ eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
 
 # The ECO'd top's GDS for the kit's extra DRC rules
 drc-extra: $(ECO_FINAL)/$(TOP).gds
+antenna-strict: $(ECO_FINAL)/$(TOP).gds
 
 # Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
 ECO_PICTURES := runs/images
