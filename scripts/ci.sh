@@ -145,6 +145,10 @@ step four_state make four-state
 step four_state_case make four-state-case
 step equivalence make equivalence
 
+# The strict antenna check's own cases; the check itself reads a top's whole GDS for about 20
+# minutes and runs by hand (make antenna-strict)
+step antenna_strict_case make antenna-strict-case
+
 wait_step signoff_anabatic_sync_eco1
 wait_step seeds
 for name in $T4_STEPS; do
