@@ -61,7 +61,9 @@ The clone's layouts are those of the working build: the DEFs of release 1.1's tw
 top and T4's two levels have the same checksums as the working build's (T4's partition md5
 278e983c, top 271a7e3e, as in runs/t4-02.rst), so the kit's extra DRC rules, run on that layout's
 GDS (0 markers at both T4 levels, runs/t4-02.rst; 0 on ECO 1's top, runs/eco-01.rst), hold for
-it; they were not run in this clone. T4's clock tree reports at both corners and its hand-off
+it; they were not run in this clone. After the release, the strict antenna check
+(runs/antenna-01.rst, commit ed8331a) ran in this clone on the handed-over GDS of both tops and on
+release 1.1's top, and found no marker. T4's clock tree reports at both corners and its hand-off
 read-back (``readback.txt``, ``references.txt``) are identical to the working build's.
 
 Figures
