@@ -78,3 +78,4 @@ ci-14,2026-12-25,6055eb2,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI run w
 ci-15,2026-12-25,f4fe5a4,anabatic_sync_t4,final,,,,,,,,clean-checkout CI of f4fe5a4 on this machine: 20 of 41 steps passed in 885 s and the rest failed on no space left on device (about 120 GB of old clean clones under the build cache); the clones were removed and the same commit then passed make release (release-1.3)
 release-1.3,2026-12-25,f4fe5a4,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,release 1.3 cut: clean-clone make release in 94.6 min passes every step: make signoff (29 steps with the seed sweep of 900 runs) and SIGNOFF PASS with --release at all five configurations and both products' hand-off read back; DEFs identical to t4-02 and release 1.2
 ci-16,2026-12-26,bcc843c,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI of release 1.3's record commit: 41 of 41 steps pass in 32.7 min (seed step 380 s beside the layout steps); build folder 11 GB
+ci-17,2026-12-26,abbd32f,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI with the strict antenna check's cases as a step: 42 of 42 steps pass in 30.8 min
