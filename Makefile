@@ -23,17 +23,10 @@ endef
 # Sources of the two products
 # ---------------------------------------------------------------------------------------------
 
-# Release 1.2 builds rtl/ and tb/ as they are, and ECO 1's patches in eco/report_registers/ are
-# applied to a copy for the ECO's stage on the released top. Derivative T4, four Farrow taps on an
-# outline of its own, is that patched copy with T4's patches in t4/ on top. Each copy is made again
-# whenever a patch or a patched file changes.
-ECO := report_registers
-# The patch's modules, kept whole by synthesis; the first is the instance that the ECO copies
-ECO_MODULES := report_registers read_join
-ECO_BUILD := $(BUILD)/eco/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := $(sort $(shell find rtl tb -type f))
+# The release builds rtl/ and tb/ as they are. Derivative T4, four Farrow taps on an outline of its
+# own, is a copy of them with T4's patches in t4/ applied, made again whenever a patch or a patched
+# file changes.
+SOURCE_FILES := $(sort $(shell find rtl tb -type f))
 T4_BUILD := $(BUILD)/t4
 T4_SRC := $(T4_BUILD)/src
 T4_PATCHES := $(sort $(wildcard t4/*.patch))
@@ -49,36 +42,25 @@ $(foreach patch,$(2),patch -d $(1) -p1 -s --no-backup-if-mismatch < $(patch)$(ne
 find $(1) -name '*.orig' -o -name '*.rej' | { ! grep . ; }
 endef
 
-.PHONY: eco-apply t4-apply
-eco-apply: $(ECO_SRC)/applied
-$(ECO_BUILD)/stamps/apply: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES))
-$(ECO_SRC)/applied: $(ECO_BUILD)/stamps/apply
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
-	touch $@
-
+.PHONY: t4-apply
 t4-apply: $(T4_SRC)/applied
 $(T4_BUILD)/stamps/apply: FORCE
-	$(call stamp,$(ECO_COPIED) $(ECO_PATCHES) $(T4_PATCHES))
+	$(call stamp,$(SOURCE_FILES) $(T4_PATCHES))
 $(T4_SRC)/applied: $(T4_BUILD)/stamps/apply
 	rm -rf $(T4_SRC)
 	mkdir -p $(T4_SRC)
 	cp -r rtl tb $(T4_SRC)/
-	$(call apply_patches,$(T4_SRC),$(ECO_PATCHES) $(T4_PATCHES))
+	$(call apply_patches,$(T4_SRC),$(T4_PATCHES))
 	touch $@
 
 # Packages first, since the sources form one compilation unit
 RTL_ALL := $(sort $(shell find rtl -name '*.sv'))
 RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 
-# Each patched RTL is the released RTL and the files that its patches add, packages first
+# T4's RTL is the released RTL and the files that its patches add, packages first
 PATCHED_RTL = $(sort $(RTL_ALL) $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' $(2)))
 SOURCE_ORDER = $(addprefix $(1)/,$(filter %_pkg.sv,$(2)) $(filter-out %_pkg.sv,$(2)))
-ECO_RTL := $(call SOURCE_ORDER,$(ECO_SRC),$(call PATCHED_RTL,,$(ECO_PATCHES)))
-T4_RTL := $(call SOURCE_ORDER,$(T4_SRC),$(call PATCHED_RTL,,$(ECO_PATCHES) $(T4_PATCHES)))
+T4_RTL := $(call SOURCE_ORDER,$(T4_SRC),$(call PATCHED_RTL,,$(T4_PATCHES)))
 
 
 # ---------------------------------------------------------------------------------------------
@@ -310,15 +292,14 @@ HANDOFF_CHAINS = $(call CHAIN_REPORT,$(1))
 HANDOFF_TIMING = $(TIMING_BUILD)
 HANDOFF_CROSSING = $(CROSSING_REPORT)
 else
-# Release 1.2: the partition as the flow built it, and the top as ECO 1 left it, with the sign-off
-# run, scan chains and timing reports of the ECO'd top
+# The release: both levels as the flow built them, with their sign-off runs and timing reports
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RESULTS = $(if $(filter $(TOP),$(1)),$(ECO_RESULTS),$(call RESULTS,$(1)))
-HANDOFF_FINAL = $(if $(filter $(TOP),$(1)),$(ECO_FINAL),$(call FINAL,$(1)))
-HANDOFF_SIGNOFF = $(if $(filter $(TOP),$(1)),$(SIGNOFF_BUILD)/$(ECO_NAME),$(SIGNOFF_BUILD)/$(1))
-HANDOFF_CHAINS = $(if $(filter $(TOP),$(1)),$(ECO_CHAIN_REPORT),$(call CHAIN_REPORT,$(1)))
-HANDOFF_TIMING = $(ECO_TIMING)
-HANDOFF_CROSSING = $(ECO_CROSSING_REPORT)
+HANDOFF_RESULTS = $(call RESULTS,$(1))
+HANDOFF_FINAL = $(call FINAL,$(1))
+HANDOFF_SIGNOFF = $(SIGNOFF_BUILD)/$(1)
+HANDOFF_CHAINS = $(call CHAIN_REPORT,$(1))
+HANDOFF_TIMING = $(TIMING_BUILD)
+HANDOFF_CROSSING = $(CROSSING_REPORT)
 endif
 HANDOFF_LOGS := $(HANDOFF)/logs
 
@@ -549,7 +530,7 @@ TOP_ROUTE_ADJUST := Metal2=0.4,Metal3=0.25,Metal4=0.1,Metal5=0.1
 PARTITION_ROUTE_ADJUST := Metal2=0.65,Metal3=0.5,Metal4=0.15,Metal5=0.15
 
 # Layout pictures and congestion maps, redrawn from the routed layouts and committed with this
-# target: release 1.2's for the README, T4's for its run records
+# target: the 8-tap product's for the README, T4's for its run records
 PICTURES := $(if $(filter t4,$(PRODUCT)),runs/images/t4_,doc/images/)
 .PHONY: pictures
 pictures: $(PARTITION_FINAL).def $(TOP_FINAL).def
@@ -616,7 +597,7 @@ SEED_JOBS ?= 8
 SEED_OUT ?= $(BUILD)/seeds
 SEED_CONFIGS ?=
 .PHONY: seed-sweep
-seed-sweep: $(ECO_SRC)/applied $(T4_SRC)/applied
+seed-sweep: $(T4_SRC)/applied
 	$(PYTHON) scripts/seed_sweep.py --out $(SEED_OUT) --first $(SEED_FIRST) --last $(SEED_LAST) \
 	    --jobs $(SEED_JOBS) $(foreach config,$(SEED_CONFIGS),--config $(config))
 
@@ -670,8 +651,7 @@ scan-flush-case: $(call CHECK_NETLIST,$(PARTITION))
 	grep '^FAIL chain 3: .* bits wrong after' $(CHECKS_BUILD)/cases/chain_cut.log
 	test $$(grep -c '^FAIL chain' $(CHECKS_BUILD)/cases/chain_cut.log) -eq 1
 
-# The kit's extra DRC rules on both levels' final GDS and the ECO'd top's. They take hours at this
-# size, so they stay out of make signoff and run by hand, in the background.
+# The kit's extra DRC rules on both levels' final GDS. They take hours at this size, so they stay out of make signoff and run by hand, in the background.
 EXTRA_DRC_BUILD := $(CHECKS_BUILD)/drc_extra
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 EXTRA_DRC_THREADS ?= 2
@@ -680,9 +660,6 @@ EXTRA_DRC_THREADS ?= 2
 drc-extra: $(PARTITION_FINAL).gds $(TOP_FINAL).gds
 	scripts/drc_extra.sh $(PARTITION_FINAL).gds $(PARTITION) $(EXTRA_DRC_BUILD)/$(PARTITION) $(EXTRA_DRC_THREADS)
 	scripts/drc_extra.sh $(TOP_FINAL).gds $(TOP) $(EXTRA_DRC_BUILD)/$(TOP) $(EXTRA_DRC_THREADS)
-ifneq ($(PRODUCT),t4)
-	scripts/drc_extra.sh $(ECO_FINAL)/$(TOP).gds $(TOP) $(EXTRA_DRC_BUILD)/$(ECO_NAME) $(EXTRA_DRC_THREADS)
-endif
 
 # The run must fail on an NWell strip narrower than the kit allows, with that one marker
 drc-extra-case:
@@ -694,8 +671,7 @@ drc-extra-case:
 	grep ' 1 markers$$' $(EXTRA_DRC_BUILD)/cases/nwell_narrow.log
 
 # The kit's antenna rules made strict (scripts/antenna_strict.sh) on the top's final GDS with its
-# partitions merged, where nets cross the partitions' edges, and on the ECO'd top's. About 20
-# minutes a top on ANTENNA_THREADS threads, so they stay out of make signoff and run by hand.
+# partitions merged, where nets cross the partitions' edges. About 20 minutes a top on ANTENNA_THREADS threads, so they stay out of make signoff and run by hand.
 ANTENNA_BUILD := $(CHECKS_BUILD)/antenna_strict
 ANTENNA_THREADS ?= 4
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -703,9 +679,6 @@ ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 .PHONY: antenna-strict antenna-strict-case
 antenna-strict: $(TOP_FINAL).gds
 	scripts/antenna_strict.sh $(TOP_FINAL).gds $(TOP) $(ANTENNA_BUILD)/$(TOP) $(ANTENNA_THREADS)
-ifneq ($(PRODUCT),t4)
-	scripts/antenna_strict.sh $(ECO_FINAL)/$(TOP).gds $(TOP) $(ANTENNA_BUILD)/$(ECO_NAME) $(ANTENNA_THREADS)
-endif
 
 # The run must fail on a gate under a Metal1 plate without a diode, and on one whose diode only
 # Metal2 joins, which the kit's deck as shipped passes
@@ -783,180 +756,3 @@ $(eval $(call equivalence_rules,$(TOP),clk_core clk_cfg,$(ABSTRACT)/$(PARTITION)
 
 .PHONY: equivalence
 equivalence: equivalence-$(PARTITION) equivalence-$(TOP)
-
-# ---------------------------------------------------------------------------------------------
-# Functional ECO 1: the PILOT_COUNT and REPORTS registers, on the released top
-# ---------------------------------------------------------------------------------------------
-
-# Release 1.2 only: T4 builds ECO 1's registers as ordinary RTL
-ifneq ($(PRODUCT),t4)
-
-include tools/eco.mk
-
-# The patched top, synthesized as the release's top with the patch's module kept whole: its cells
-# are what the ECO copies into the released database, and the whole netlist is what the ECO's
-# layout is proved equal to
-ECO_SYNTH := $(ECO_BUILD)/synth/$(TOP).v
-$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/applied $(ABSTRACT_FILES) FORCE
-	$(call stamp,$(ECO_RTL) $(call LEVEL_CONSTRAINTS,$(TOP)) tools/synth.tcl tools/synth_eco.tcl tools/tools.mk tools/eco.mk $(ABSTRACT_FILES),$(SYNTH_DONT_USE) $(ECO_MODULES))
-$(ECO_SYNTH): $(ECO_BUILD)/stamps/synth
-	$(call synthesize_eco,$(TOP),$(@D),$(ECO_RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION),$(ECO_MODULES))
-
-# ECO stages on the released top's final database, a database saved after each. The steps of the
-# ECO's own scripts run first, through global routing; the flow's own stages then route, fill and
-# stream it, in a variant of its own beside the released one.
-ECO_LAYOUT := eco/$(ECO)/layout
-ECO_VARIANT := eco1
-ECO_ORFS := $(ECO_BUILD)/orfs
-ECO_RESULTS := $(ECO_ORFS)/results/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_REPORTS := $(ECO_ORFS)/reports/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_LOGS := $(ECO_ORFS)/logs/ihp-sg13g2/$(TOP)/$(ECO_VARIANT)
-ECO_START := $(call RESULTS,$(TOP))/6_final.odb
-ECO_PATCH_CELLS := $(ECO_BUILD)/patch_cells.tcl
-ECO_FINAL := $(ECO_BUILD)/final
-
-$(ECO_PATCH_CELLS): $(ECO_SYNTH) $(ECO_LAYOUT)/patch_cells.py
-	$(PYTHON) $(ECO_LAYOUT)/patch_cells.py $< $(ECO) $@
-
-# Settings of the released top that the steps share
-ECO_ENV = ECO_MODULE=$(ECO) PATCH_CELLS=$(abspath $(ECO_PATCH_CELLS)) \
-    SLOW_LIBS="$(abspath $(SLOW_LIBS) $(ABSTRACT)/$(PARTITION)_slow.lib)" \
-    FAST_LIBS="$(abspath $(FAST_LIBS) $(ABSTRACT)/$(PARTITION)_fast.lib)" \
-    ECO_SDC=$(abspath $(call RESULTS,$(TOP))/6_final.sdc) LAYER_RC=$(abspath flow/route/layer_rc.tcl) \
-    PLATFORM_DIR=$(KIT_DIR) ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-    SCAN_REPORT_IN=$(abspath $(call CHAIN_REPORT,$(TOP))) SCAN_REPORT_OUT=$(abspath $(ECO_REPORTS))/scan_chains.txt \
-    TOP_MAX_WIRE_UM=700 HOLD_SLACK_MARGIN=0.1 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-    GLOBAL_ROUTE_ARGS="-congestion_iterations 50 -congestion_report_iter_step 10 -verbose" \
-    MAX_REPAIR_ANTENNAS_ITER_GRT=3 ECO_PORT_DELAY_CELL=sg13g2_dlygate4sd1_1
-
-# $(call eco_step,step,previous step or start database,its stamp)
-define eco_step
-$(ECO_BUILD)/stamps/$(1): $(3) FORCE
-	$$(call stamp,$(3) $(ECO_LAYOUT)/$(1).tcl $(ECO_LAYOUT)/load.tcl,$$(ECO_ENV))
-$(ECO_RESULTS)/eco_$(1).odb: $(ECO_BUILD)/stamps/$(1) $(2)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	$$(call pnr_script,$(ECO_LAYOUT)/$(1).tcl,$(ECO_LOGS)/eco_$(1).log,$$(ECO_ENV) ECO_IN=$(abspath $(2)) ECO_OUT=$$(abspath $$@))
-	grep '^eco: ' $(ECO_LOGS)/eco_$(1).log
-endef
-$(ECO_BUILD)/stamps/start: $(FLOW_BUILD)/$(TOP)/stamps/grt $(ECO_BUILD)/stamps/synth $(ECO_PATCH_CELLS) FORCE
-	$(call stamp,$(FLOW_BUILD)/$(TOP)/stamps/grt $(ECO_BUILD)/stamps/synth $(ECO_PATCH_CELLS))
-$(eval $(call eco_step,1_netlist,$(ECO_START),$(ECO_BUILD)/stamps/start))
-$(eval $(call eco_step,2_place,$(ECO_RESULTS)/eco_1_netlist.odb,$(ECO_BUILD)/stamps/1_netlist))
-$(eval $(call eco_step,3_clock,$(ECO_RESULTS)/eco_2_place.odb,$(ECO_BUILD)/stamps/2_place))
-$(eval $(call eco_step,4_repair,$(ECO_RESULTS)/eco_3_clock.odb,$(ECO_BUILD)/stamps/3_clock))
-$(eval $(call eco_step,5_global_route,$(ECO_RESULTS)/eco_4_repair.odb,$(ECO_BUILD)/stamps/4_repair))
-$(eval $(call eco_step,6_route_guides,$(ECO_RESULTS)/eco_4_repair.odb,$(ECO_BUILD)/stamps/4_repair))
-
-.PHONY: eco-grt
-eco-grt: $(ECO_RESULTS)/eco_5_global_route.odb $(ECO_RESULTS)/eco_6_route_guides.odb
-
-# From the ECO's global routes on, the flow's own detailed routing with its repair of the routed
-# layout, fill, final views and GDS, as at the release. The start cells and released nets keep
-# the dont_touch that step 4 gave them, so these repairs change only the ECO's cells and nets.
-$(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc &: $(ECO_RESULTS)/eco_6_route_guides.odb $(ECO_RESULTS)/eco_5_global_route.odb
-	cp $< $(ECO_RESULTS)/5_1_grt.odb
-	cp $(call RESULTS,$(TOP))/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
-$(ECO_RESULTS)/5_2_route.odb: $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc
-	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-5_2_route)
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb
-	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ABSTRACT)/$(PARTITION).gds
-	$(call orfs_eco,$(TOP),$(FLOW_BUILD)/$(TOP),$(ECO_ORFS),$(ECO_VARIANT),do-gds)
-
-.PHONY: eco-route eco-final
-eco-route: $(ECO_RESULTS)/5_2_route.odb
-eco-final: $(foreach view,def gds v spef sdc png,$(ECO_FINAL)/$(TOP).$(view))
-$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).spef $(ECO_FINAL)/$(TOP).sdc &: $(ECO_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	$(foreach view,def v spef sdc,cp $(ECO_RESULTS)/6_final.$(view) $(ECO_FINAL)/$(TOP).$(view)$(newline))
-$(ECO_FINAL)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
-$(ECO_FINAL)/$(TOP).png: $(ECO_FINAL)/$(TOP).def
-	$(call picture,flow/picture.tcl,$(ECO_FINAL)/picture.log,DEF=$< PNG=$@ LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)")
-
-# Own checks of the ECO'd top, as for the released one: scan flush with the new chain lengths,
-# four-state run, utilization, clock trees, flat timing in both modes and corners and the crossing
-# report. The timing checks read the netlist and parasitics that the ECO's sign-off run exported.
-ECO_NAME := $(TOP)_$(ECO_VARIANT)
-ECO_CHECKS := $(CHECKS_BUILD)/$(ECO_NAME)
-ECO_CHECK_NETLIST := $(ECO_CHECKS)/$(TOP).$(CHECK_STAGE).v
-ECO_CHAIN_REPORT := $(ECO_REPORTS)/scan_chains.txt
-ECO_TIMING := $(ECO_CHECKS)/timing
-ECO_NETLISTS = $(call SIGNOFF_NETLIST,$(ECO_NAME)) $(call SIGNOFF_NETLIST,$(PARTITION))
-ECO_SPEFS = . $(abspath $(call SIGNOFF_SPEF,$(ECO_NAME),$(1))) \
-    $(foreach instance,$(PARTITION_INSTANCES),$(instance) $(abspath $(call SIGNOFF_SPEF,$(PARTITION),$(1))))
-ECO_CROSSING_REPORT := $(ECO_TIMING)/crossing_report.txt
-
-$(ECO_CHECK_NETLIST): FLOW_THREADS := $(CHECK_THREADS)
-$(ECO_CHECK_NETLIST): FORCE
-	@test -f $(ECO_RESULTS)/$(CHECK_STAGE).odb || { echo "no $(CHECK_STAGE) database of the ECO: run make eco-final first"; exit 1; }
-	mkdir -p $(@D)
-	$(call pnr_script,scripts/scan/write_netlist.tcl,$(@D)/write_netlist.log,ODB=$(ECO_RESULTS)/$(CHECK_STAGE).odb NETLIST=$(abspath $@))
-
-.PHONY: eco-scan-flush eco-four-state eco-check-utilization eco-check-clocks eco-flat-timing eco-crossing-report
-eco-scan-flush: $(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST)
-	$(SCAN_FLUSH) --clock clk_core --clock clk_cfg --hold rst_n=1 --hold rst_cfg_n=1 \
-	    --box $(call CHECK_NETLIST,$(PARTITION)) --stitch-report $(ECO_CHAIN_REPORT) --out $(ECO_CHECKS)/scan $(ECO_CHECK_NETLIST)
-
-eco-four-state: $(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
-	mkdir -p $(FOUR_STATE_BUILD)
-	$(call four_state_run,eco_rtl,$(ECO_RTL))
-	$(call four_state_run,eco_synthesized,$(FLOW_BUILD)/$(PARTITION)/synth/$(PARTITION).v $(ECO_SYNTH))
-	$(call four_state_run,eco_$(CHECK_STAGE),$(call CHECK_NETLIST,$(PARTITION)) $(ECO_CHECK_NETLIST))
-
-eco-check-utilization: $(PARTITION_FINAL).def $(ECO_FINAL)/$(TOP).def
-	$(PYTHON) scripts/utilization.py $(CHECK_LEFS) --partition-def $(PARTITION_FINAL).def $(ECO_FINAL)/$(TOP).def
-
-eco-check-clocks: private FLOW_THREADS := 4
-eco-check-clocks:
-	mkdir -p $(ECO_TIMING)
-	$(call clock_check,$(TOP),slow,$(ECO_NETLISTS),$(call ECO_SPEFS,slow),$(BLOCK_INSERTION_NS),$(abspath $(ECO_TIMING)/clock_tree_$(TOP)_slow.txt),LEVEL_OFFSET_NS=$(LEVEL_OFFSET_NS))
-	$(call clock_check,$(TOP),fast,$(ECO_NETLISTS),$(call ECO_SPEFS,fast),$(BLOCK_INSERTION_NS),$(abspath $(ECO_TIMING)/clock_tree_$(TOP)_fast.txt),LEVEL_OFFSET_NS=$(LEVEL_OFFSET_NS))
-
-define eco_flat_rule
-.PHONY: eco-flat-$(1)-$(2)
-eco-flat-$(1)-$(2): private FLOW_THREADS := 3
-eco-flat-$(1)-$(2):
-	mkdir -p $(ECO_TIMING)
-	$$(call flat_timing,$(1),$(2),$(ECO_NETLISTS),$$(call ECO_SPEFS,$(2)),$(ECO_TIMING)/flat_$(1)_$(2).txt)
-endef
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call eco_flat_rule,$(mode),$(corner)))))
-eco-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),eco-flat-$(mode)-$(corner)))
-
-eco-crossing-report:
-	$(PYTHON) scripts/crossing_report.py --max-spread $(CLOCK_SKEW_NS) --out $(ECO_CROSSING_REPORT) \
-	    $(call CORNER_NAME,slow)=$(ECO_TIMING)/flat_func_slow.txt $(call CORNER_NAME,fast)=$(ECO_TIMING)/flat_func_fast.txt
-
-# Equivalence of the ECO'd top's layout netlist with the patched RTL, scan held off. The patched
-# top is synthesized again only to write its inner stages, which guide the proof.
-ECO_EQUIVALENCE := $(EQUIVALENCE_BUILD)/$(ECO_NAME)
-.PHONY: eco-equivalence
-eco-equivalence: export SYNTH_STAGES = $(abspath $(ECO_EQUIVALENCE)/in/stages)
-eco-equivalence: FLOW_THREADS := $(CHECK_THREADS)
-eco-equivalence: $(ECO_CHECK_NETLIST) $(ECO_SRC)/applied
-	rm -rf $(ECO_EQUIVALENCE)
-	$(call synthesize_eco,$(TOP),$(ECO_EQUIVALENCE)/synth,$(ECO_RTL),constraints/$(TOP).func.sdc,$(ABSTRACT)/$(PARTITION)_slow.lib,$(ABSTRACT)/$(PARTITION).lef,$(PARTITION),$(ECO_MODULES))
-	cmp -s $(ECO_EQUIVALENCE)/synth/$(TOP).v $(ECO_SYNTH) \
-	    || { echo "the ECO's patch comes from another RTL or synthesis setting: run the ECO first"; exit 1; }
-	$(PYTHON) scripts/scan/drop_scan_outputs.py $< $(ECO_EQUIVALENCE)/in/netlist.v
-	$(EQUIVALENCE) --folder $(ECO_EQUIVALENCE) --top $(TOP) --clock clk_core --clock clk_cfg \
-	    --blackbox $(PARTITION) --remove-port scan_out --hold scan_en=0 --hold scan_mode=0 $(ECO_RTL)
-
-# The ECO'd top's GDS for the kit's extra DRC rules
-drc-extra: $(ECO_FINAL)/$(TOP).gds
-antenna-strict: $(ECO_FINAL)/$(TOP).gds
-
-# Picture of the ECO'd top with the ECO's cells highlighted, and of the strip alone, for runs/
-ECO_PICTURES := runs/images
-.PHONY: eco-pictures
-eco-pictures: $(ECO_FINAL)/$(TOP).def $(call FINAL,$(TOP))/$(TOP).def
-	mkdir -p $(ECO_PICTURES)
-	DEF=$< START_DEF=$(abspath $(call FINAL,$(TOP))/$(TOP).def) \
-	    PNG=$(abspath $(ECO_PICTURES)/eco-01_top.png) STRIP_PNG=$(abspath $(ECO_PICTURES)/eco-01_strip.png) WIDTH=800 \
-	    LEFS="$(KIT_LEFS) $(SRAM_LEFS) $(abspath $(ABSTRACT)/$(PARTITION).lef)" \
-	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $(ECO_LAYOUT)/picture.tcl > $(ECO_FINAL)/pictures.log 2>&1 < /dev/null \
-	    || { tail -20 $(ECO_FINAL)/pictures.log; exit 1; }
-	grep '^picture:' $(ECO_FINAL)/pictures.log
-
-endif

@@ -30,6 +30,8 @@
   "rtl/top/register_file.sv",
   "rtl/top/register_port_core.sv",
   "rtl/top/register_port_host.sv",
+  "rtl/top/read_join.sv",
+  "rtl/top/report_registers.sv",
   "rtl/top/reset_control.sv",
   "rtl/top/slot_accumulators.sv",
   "rtl/top/slot_phase_generator.sv",

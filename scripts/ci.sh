@@ -96,16 +96,10 @@ for level in anabatic_sync sync_branch; do
         --out "build/signoff/ci_$level"
 done
 
-# The same on ECO 1's configuration, with its patches applied to a copy of the RTL and the bench.
-# It runs beside the layout steps below, on cores that they leave free.
-step eco_apply make eco-apply
-start_step signoff_anabatic_sync_eco1 signoff run signoff/anabatic_sync_eco1.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci_anabatic_sync_eco1
-
 # Each top configuration's bench at two seeds besides sign-off's seed 1, on three threads beside
 # the layout steps; make signoff runs every configuration at seeds 1 to 20
 start_step seeds make seed-sweep SEED_FIRST=2 SEED_LAST=3 SEED_JOBS=3 SEED_OUT=build/ci/seeds \
-    SEED_CONFIGS="anabatic_sync anabatic_sync_eco1 anabatic_sync_t4"
+    SEED_CONFIGS="anabatic_sync anabatic_sync_t4"
 
 # Layout at full size through placement, then the floorplan check and its failing case
 step flow make place
@@ -122,14 +116,6 @@ for level in sync_branch anabatic_sync; do
         --only macros,grid,routing,antenna,constrained,exceptions,sdc,slack \
         --out "build/signoff/ci_layout_$level"
 done
-
-# ECO 1 on the released top's database, through detailed routing, with its layout checks and
-# the equivalence of its routed netlist with the patched RTL
-step eco_route make eco-final
-step layout_anabatic_sync_eco1 signoff run signoff/anabatic_sync_eco1.toml \
-    --only macros,grid,routing,antenna,constrained,exceptions,sdc,slack,frozen \
-    --out build/signoff/ci_layout_anabatic_sync_eco1
-step eco_equivalence make eco-equivalence
 
 # Constraints and taps of each placed level
 step early_sync_branch signoff run signoff/sync_branch.toml \
@@ -149,7 +135,6 @@ step equivalence make equivalence
 # minutes and runs by hand (make antenna-strict)
 step antenna_strict_case make antenna-strict-case
 
-wait_step signoff_anabatic_sync_eco1
 wait_step seeds
 for name in $T4_STEPS; do
     wait_step "$name"

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Release: the full sign-off, sign-off's release bars on release 1.2's three configurations and on
-# T4's two, then the hand-off views of both products (release 1.2's partition and ECO'd top, T4's
-# two levels) and their read-back. Prints one line per step; a failed step does not stop the next.
+# Release: the full sign-off, sign-off's release bars on both levels of both products, then the
+# hand-off views of both products and their read-back. Prints one line per step; a failed step does not stop the next.
 # Exits 0 only when every step passes and every release run says SIGNOFF PASS.
 set -u
 cd "$(dirname "$0")/.."
@@ -55,7 +54,7 @@ wait_step() {
     report "$name" "$verdict" "$status" "$seconds"
 }
 
-# T4's release runs beside release 1.2's. The top's check of levels reads the latest partition
+# T4's release runs beside the 8-tap product's. The top's check of levels reads the latest partition
 # run, so each product's partition goes first.
 rm -f "$logs"/*.status
 t4_release() {
@@ -69,8 +68,6 @@ step release_sync_branch verdict \
     signoff run signoff/sync_branch.toml --release --out build/signoff/release_sync_branch
 step release_anabatic_sync verdict \
     signoff run signoff/anabatic_sync.toml --release --out build/signoff/release_anabatic_sync
-step release_anabatic_sync_eco1 verdict \
-    signoff run signoff/anabatic_sync_eco1.toml --release --out build/signoff/release_anabatic_sync_eco1
 wait_step release_sync_branch_t4 verdict
 wait_step release_anabatic_sync_t4 verdict
 

@@ -3,7 +3,7 @@
 
 scripts/seed_sweep.py --out DIR --first 1 --last 20 --jobs 8 [--config NAME ...]
 
-Each bench is built once from its sources (release 1.2's tree, ECO 1's patched copy or T4's) by
+Each bench is built once from its sources (the tree itself or T4's patched copy) by
 its own run script, and its binary then runs every entry that sign-off runs, at every seed. A run
 passes when its log ends in BENCH PASS with no failure or simulator error in it, as in the run
 scripts. The table gives each configuration's verdict per seed; the exit status is 1 on any
@@ -25,7 +25,6 @@ ROOT = Path(__file__).resolve().parent.parent
 # Sources of each bench build
 SOURCES = {
     "release": ROOT,
-    "eco1": ROOT / "build/eco/report_registers/src",
     "t4": ROOT / "build/t4/src",
 }
 
@@ -33,7 +32,6 @@ SOURCES = {
 CONFIGURATIONS = {
     "sync_branch": ("release", "release"),
     "anabatic_sync": ("release", None),
-    "anabatic_sync_eco1": ("eco1", None),
     "sync_branch_t4": ("t4", "t4"),
     "anabatic_sync_t4": ("t4", None),
 }

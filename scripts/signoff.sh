@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels rebuilt to GDS and ECO 1 on the released top, then derivative T4's two
-# levels, signoff run whole at each, and the own checks. Prints one line per step; a failed step
-# does not stop the next. Exits 0 only when all five configurations say SIGNOFF PASS and every own
-# check passes.
+# Full sign-off: both levels rebuilt to GDS, then derivative T4's two levels, signoff run whole at
+# each, and the own checks. Prints one line per step; a failed step does not stop the next. Exits 0
+# only when all four configurations say SIGNOFF PASS and every own check passes.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -77,27 +76,20 @@ record_flag=${SIGNOFF_RECORD:+--record}
 
 # Every configuration's benches at seeds 1 to 20, on four threads beside the layout, from the
 # patched copies, which are made first so that no later step makes them again meanwhile
-step apply "" make eco-apply t4-apply
+step apply "" make t4-apply
 start_step seed_sweep "" make seed-sweep SEED_JOBS=4
 
-# Layout of both levels to GDS, with the partition's abstract for the top, then ECO 1 on the
-# released top's database
-step layout "" make final-sync_branch abstract final-anabatic_sync eco-final
+# Layout of both levels to GDS, with the partition's abstract for the top
+step layout "" make final-sync_branch abstract final-anabatic_sync
 
 # The partition's sign-off beside the own checks that need only the layout databases
 start_step signoff_sync_branch verdict signoff run signoff/sync_branch.toml $record_flag --out build/signoff/sync_branch
 step scan_flush scan_flush make scan-flush
 step four_state four_state make four-state
 step utilization utilization make check-utilization
-step eco_scan_flush eco_scan_flush make eco-scan-flush
-step eco_four_state eco_four_state make eco-four-state
-step eco_utilization eco_utilization make eco-check-utilization
-step eco_equivalence eco_equivalence make eco-equivalence
 wait_step signoff_sync_branch verdict
 
-# The top and the ECO'd top read the partition's run for their check of levels, side by side
-start_step signoff_anabatic_sync_eco1 verdict \
-    signoff run signoff/anabatic_sync_eco1.toml $record_flag --out build/signoff/anabatic_sync_eco1
+# The top reads the partition's run for its check of levels
 step signoff_anabatic_sync verdict signoff run signoff/anabatic_sync.toml $record_flag --out build/signoff/anabatic_sync
 
 # Own timing checks on the sign-off runs' netlists and parasitics
@@ -105,11 +97,6 @@ start_step clock_tree "" make check-clocks
 step flat_timing flat_timing make -k -j4 flat-timing
 wait_step clock_tree clock_tree
 step crossing_report crossing_report make crossing-report
-wait_step signoff_anabatic_sync_eco1 verdict
-start_step eco_clock_tree "" make eco-check-clocks
-step eco_flat_timing eco_flat_timing make -k -j4 eco-flat-timing
-wait_step eco_clock_tree eco_clock_tree
-step eco_crossing_report eco_crossing_report make eco-crossing-report
 
 # Derivative T4: both levels to GDS in their own variant, the partition's sign-off beside the own
 # checks on the layout databases, then the top's, and the own timing checks on their netlists and
@@ -130,7 +117,6 @@ step t4_crossing_report t4_crossing_report make t4-crossing-report
 wait_step seed_sweep seed_sweep
 
 echo "sync_branch: $(verdict_of sync_branch), anabatic_sync: $(verdict_of anabatic_sync)," \
-    "anabatic_sync_eco1: $(verdict_of anabatic_sync_eco1)," \
     "sync_branch_t4: $(verdict_of sync_branch_t4), anabatic_sync_t4: $(verdict_of anabatic_sync_t4)"
 echo "$failed failed, $open open"
 [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]

@@ -228,6 +228,7 @@ module anabatic_sync_tb;
   `include "tb_peak.svh"
   `include "tb_fft.svh"
   `include "tb_host.svh"
+  `include "tb_reports.svh"
   `include "tb_monitor.svh"
   `include "tb_sequences.svh"
   `include "tb_tests.svh"

@@ -73,6 +73,28 @@
   int lone_window = -1;
   int lone_sent = 0;
 
+  // branches whose pilots stop for good halfway through the burst of one window
+  int stop_window = -1;
+  int stop_branches = 0;
+  int pilots_stopped = 0;
+
+  // Short symbols in place of the FFT's pilots. Every slot of STREAM_SLOT clk_half cycles ends
+  // on the last pilot index, and branch b takes part in a slot unless its index is a multiple of
+  // b + 5, with one to four pilots in turn, so that the four branches' counts and report totals
+  // differ. The odd slot length puts every other last pilot on the other clk_half phase.
+  localparam int STREAM_SLOT = 13;
+  int stream_slots = 0;
+  bit stream_active = 1'b0;
+  int stream_slot = 0;
+  int stream_pos = 0;
+  int stream_sent [4] = '{0, 0, 0, 0};
+  longint stream_edge0 = 0;
+  realtime stream_t0 = 0.0;
+
+  function automatic bit stream_takes_part(int b, int slot);
+    return slot % (b + 5) != 0;
+  endfunction
+
   // what the FFT saw of each window, for the bench's own checks
   real win_tau [WIN_RING];
   real win_phase [WIN_RING][4];
@@ -109,6 +131,8 @@
     burst_active = 1'b0;
     pil_idle = 100;
     lone_mask = 0;
+    stream_slots = 0;
+    stream_active = 1'b0;
     for (int w = 0; w < WIN_RING; w++)
       win_measured[w] = 1'b0;
     for (int b = 0; b < 4; b++)
@@ -555,7 +579,16 @@
     bit emit;
     for (int b = 0; b < 4; b++)
       drv_valid[b] = 1'b0;
-    if (!fft_garbage && !burst_active && burst_size > 0 && burst_ready[burst_head] <= half_edges && pil_idle >= fft_gap) begin
+    if (!fft_garbage && !stream_active && stream_slots > 0 && !burst_active && lone_mask == 0 && pil_idle >= fft_gap) begin
+      stream_active = 1'b1;
+      stream_slot = 0;
+      stream_pos = 0;
+      stream_edge0 = half_rise_edge;
+      stream_t0 = $realtime - period_ns / 2.0;
+      -> state_changed;
+    end
+    if (!fft_garbage && stream_slots == 0 && !burst_active && burst_size > 0 && burst_ready[burst_head] <= half_edges &&
+        pil_idle >= fft_gap) begin
       burst_active = 1'b1;
       burst_pos = 0;
       -> state_changed;
@@ -567,6 +600,30 @@
         drv_i[b] = 700;
         drv_q[b] = -300;
       end
+    end else if (stream_active) begin
+      for (int b = 0; b < 4; b++) begin
+        int n;
+        n = 1 + (stream_sent[b] + b) % 4;
+        if (stream_takes_part(b, stream_slot) && !pilots_stopped[b] && stream_pos >= 4 - n && stream_pos < 4) begin
+          drv_valid[b] = 1'b1;
+          drv_index[b] = pilot_index[pilot_count - 4 + stream_pos];
+          drv_i[b] = 1900 - 300 * stream_pos;
+          drv_q[b] = -600 + 200 * b;
+          if (stream_pos == 3)
+            stream_sent[b]++;
+        end
+      end
+      stream_pos++;
+      if (stream_pos == STREAM_SLOT) begin
+        stream_pos = 0;
+        stream_slot++;
+        if (stream_slot == stream_slots) begin
+          stream_active = 1'b0;
+          stream_slots = 0;
+          pil_idle = STREAM_SLOT - 4;
+          -> state_changed;
+        end
+      end
     end else if (burst_active) begin
       emit = 1'b1;
       if (fft_gap_prob > 0.0 && burst_pos > 0 && rng_uniform(2) < fft_gap_prob)
@@ -574,10 +631,12 @@
       if (emit) begin
         bit last_pos;
         last_pos = burst_pos == burst_n[burst_head] - 1;
+        if (burst_win[burst_head] == stop_window && burst_pos == burst_n[burst_head] / 2)
+          pilots_stopped = pilots_stopped | stop_branches;
         for (int b = 0; b < 4; b++) begin
           bit drop;
           drop = (burst_pos == 0 && burst_first_mask[burst_head][b]) ||
-                 (last_pos && burst_last_mask[burst_head][b]) || burst_lone_mask[burst_head][b];
+                 (last_pos && burst_last_mask[burst_head][b]) || burst_lone_mask[burst_head][b] || pilots_stopped[b];
           drv_window = burst_win[burst_head];
           if (!drop) begin
             drv_valid[b] = 1'b1;
@@ -609,7 +668,7 @@
       // a strong value, so that the lone pilot's power alone passes POWER_MIN
       if (lone_mask != 0 && pil_idle == 3) begin
         for (int b = 0; b < 4; b++)
-          if (lone_mask[b]) begin
+          if (lone_mask[b] && !pilots_stopped[b]) begin
             drv_valid[b] = 1'b1;
             drv_index[b] = lone_index;
             drv_i[b] = 1900;

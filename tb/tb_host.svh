@@ -17,6 +17,8 @@
   localparam int ADDR_SKIPS = 8'h0E;
   localparam int ADDR_WINDOW_STAT = 8'h0F;
   localparam int ADDR_CP_ANGLE = 8'h10;
+  localparam int ADDR_PILOT_COUNT = 8'h11;
+  localparam int ADDR_REPORTS = 8'h12;
   localparam int ID_VALUE = 32'h414E_5331;
 
   logic ack_before = 1'b0;

@@ -244,6 +244,7 @@
     cmb_head = 0;
     cmb_size = 0;
     accept_t0 = -100;
+    report_reset();
   endfunction
 
   // window start as the branches see it: the shadow load and a queue entry
@@ -542,6 +543,9 @@
       any = any | rep_valid[b];
       any_second = any_second | second_valid[b];
     end
+    report_group(t0, rep_valid, rep_count);
+    if (any_second)
+      report_group(t0 + 2, second_valid, second_count);
     if (any)
       model_combine(t0);
     if (any_second) begin

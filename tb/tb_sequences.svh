@@ -252,7 +252,7 @@
       longint next_ready;
       bit busy;
       #(20.0 * period_ns);
-      busy = burst_active || lone_mask != 0 || cmb_size > 0 || est_run != 0;
+      busy = burst_active || lone_mask != 0 || stream_active || stream_slots > 0 || cmb_size > 0 || est_run != 0;
       next_ready = burst_size > 0 ? burst_ready[burst_head] : 64'h7fffffffffffffff;
       if (pend_size > 0) begin
         longint done_half;
@@ -464,6 +464,7 @@
     reg_read(ADDR_WINDOW_STAT, value);
     if (((value >> 16) & 16'hFFFF) != moves_seen)
       `FAIL($sformatf("%s: WINDOW_STAT counts %0d moves, the FFT port showed %0d", what, (value >> 16) & 16'hFFFF, moves_seen))
+    check_report_registers(what);
   endtask
 
   // Where the first window after the next release must start, as a tx time: calibrated from the

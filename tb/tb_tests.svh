@@ -57,6 +57,7 @@
       offered0[b] = ch_valid_slots[b];
     end
     pair0 = est_r_hist.size();
+    report_reads_in_flight("workload, reads across a report");
     wait_starts(4);
     q1 = qtr_edges;
     rate_mean = 0.0;
@@ -98,9 +99,9 @@
                             ADDR_POWER_MIN, ADDR_TOTAL_MIN, ADDR_STEP_RANGE, ADDR_WINDOW};
     int rw_mask [9] = '{32'h7, 32'h7F, 32'h1FFF_3FFF, 32'h1FFF_1FFF, 32'h1FFF_1FFF,
                         32'hFF_FFFF, 32'h3FF_FFFF, 32'hFF_FFFF, 32'hFFF};
-    int reset_value [17] = '{ID_VALUE, 32'h3, 32'h40, 32'h06A8_06A8, 32'h0CCA_0DCA, 32'h13D1_14D1,
-                             32'h100, 32'h400, 32'h10_0000, 32'h4, 0, 0, 0, 0, 0, 0, 0};
-    int unlisted [7] = '{8'h11, 8'h1F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    int reset_value [19] = '{ID_VALUE, 32'h3, 32'h40, 32'h06A8_06A8, 32'h0CCA_0DCA, 32'h13D1_14D1,
+                             32'h100, 32'h400, 32'h10_0000, 32'h4, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int unlisted [7] = '{8'h13, 8'h1F, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     setup_run(0, 0, 45, -1200.0, -20.0);
     run_preset = 1'b1;
     // the window stays where it starts, so that no update is lost to a move
@@ -134,7 +135,7 @@
       end
     join
 
-    for (int a = 0; a <= ADDR_CP_ANGLE; a++)
+    for (int a = 0; a <= ADDR_REPORTS; a++)
       reg_expect(a, reset_value[a], "reset value");
     foreach (unlisted[k]) begin
       reg_expect(unlisted[k], 0, "unlisted address");
@@ -151,7 +152,7 @@
     end
     reg_write(ADDR_ID, 0);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    for (int a = ADDR_UPDATES; a <= ADDR_CP_ANGLE; a++) begin
+    for (int a = ADDR_UPDATES; a <= ADDR_REPORTS; a++) begin
       reg_write(a, -1);
       reg_expect(a, 0, "read-only register after a write");
     end
@@ -211,6 +212,14 @@
     if (value != held)
       `FAIL($sformatf("NCO_FREQ %0d changed with FREQ_LOOP_EN low, held value %0d", value, held))
     check_lock("regs, after the host writes", 1);
+
+    // PILOT_COUNT and REPORTS ignore writes, also once the reports have set them
+    reg_write(ADDR_PILOT_COUNT, 0);
+    reg_write(ADDR_REPORTS, 0);
+    check_report_registers("PILOT_COUNT and REPORTS after writing zeros");
+    reg_write(ADDR_PILOT_COUNT, -1);
+    reg_write(ADDR_REPORTS, -1);
+    check_report_registers("PILOT_COUNT and REPORTS after writing ones");
     check_counters("regs, end");
     if (crafted_pilots != 8)
       `FAIL($sformatf("bench: %0d pilots placed near half a turn from the reference step, 8 expected", crafted_pilots))
@@ -416,11 +425,17 @@
     fft_latency = symbol_half_cycles() / 2;
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{2, -1, -1, -1};
+    // branch 2's pilots stop halfway through window 4, whose symbol it never closes
+    stop_window = 4;
+    stop_branches = 4'b0100;
     bring_up(4, 2);
 
     // the loops are held, since the pilots of the window with the jump give steps of no meaning
     wait_starts(3);
     hold_loops();
+    fork
+      stopped_branch_reads(4);
+    join_none
     skips_before = unused_skips;
     #(0.5 * symbol_ns());
     ch_toff = ch_toff + samples;
@@ -455,6 +470,8 @@
     if (abs_r(real'($signed(value[15:0]))) > placed_tolerance())
       `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
     check_lock("window, after the move", 1);
+    while (!stopped_checked)
+      @(state_changed);
     check_counters("window, end");
   endtask
 
@@ -733,6 +750,7 @@
     core_cycles(40);
     reg_expect(ADDR_SKIPS, 0, "pilots driven in reset were taken");
     reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
+    check_report_registers("pilots driven in reset were taken");
 
     // rst_cfg_n alone as window 1's pilots start, with a write offered while it is low: the pilots
     // and the loop update go on, the registers keep their values and the write leaves no trace.
@@ -748,6 +766,10 @@
     reg_expect(ADDR_WINDOW, run_backoff, "write offered while rst_cfg_n was low");
     reg_expect(ADDR_SKIPS, int'(model_skips), "SKIPS after rst_cfg_n alone");
     reset_trial("rst_n alone at its least length on an estimate word, window at a guard start", 1'b0, 1'b1, 0.0);
+
+    // short symbols until every REPORTS field has wrapped, so that the reset below clears fields
+    // that all differ
+    report_stream(360);
     reset_trial("both resets at their least length, window in mid-symbol", 1'b1, 1'b0, real'(ch_n / 2));
     check_lock("reset, end", 1);
   endtask
@@ -771,6 +793,7 @@
     else
       reset_core(4.0);
     reg_expect(ADDR_CTRL, 3, $sformatf("%s: access in the first cycle after the reset", what));
+    check_report_registers($sformatf("%s: right after the reset", what));
     reg_expect(ADDR_NCO_FREQ, 0, $sformatf("%s: NCO_FREQ", what));
     reg_expect(ADDR_UPDATES, 0, $sformatf("%s: UPDATES", what));
     reg_expect(ADDR_WINDOW_STAT, 0, $sformatf("%s: WINDOW_STAT", what));
@@ -940,6 +963,7 @@
     join
     reg_write(ADDR_WINDOW, 32'h9);
     reg_expect(ADDR_WINDOW, 32'h9, "write after a long reset");
+    check_report_registers("after a long reset");
     pulse_div_sync(-1);
   endtask
 
@@ -1018,6 +1042,7 @@
     wait_windows_done(win_done + 2);
     wait_quiet();
     check_pull_in("0.45 carrier spacing", first_pair, 2, ALIAS_SECOND_SPACINGS * spacing_word(), 1, ppm_word(RATE_LOCK_PPM));
+    check_report_registers("0.45 carrier spacing");
   endtask
 
   // Test mode: scan_mode bypasses the dividers and the reset synchronizers, so clk_half and clk_qtr
@@ -1143,6 +1168,11 @@
       reset_cfg(2.0);
     join
     reg_expect(ADDR_WINDOW, 4, "test mode: WINDOW after both resets");
+    // These resets rise 1 ns after a clk_core edge. The first ones of the run rise on the edge
+    // itself, and since the bypass passes rst_n straight to the report registers, whose clock
+    // gates are open in reset, REPORTS counts that edge in simulation.
+    reg_expect(ADDR_PILOT_COUNT, 0, "test mode: PILOT_COUNT after both resets");
+    reg_expect(ADDR_REPORTS, 0, "test mode: REPORTS after both resets");
     core_cycles(20);
     $display("test mode: %0d core cycles with an FFT sample valid", testmode_fft_outputs);
   endtask
@@ -1155,6 +1185,7 @@
     rng_seed(3, run_seed + 303);
     est_trace = $test$plusargs("trace");
     void'($value$plusargs("collision_start=%d", collision_start));
+    void'($value$plusargs("report_sweep_start=%d", report_sweep_first));
   endtask
 
   `define TB_RUN(name, body) initial begin #(0.1); if (test_name == name) begin seed_streams(); body; finish_run(); end end
@@ -1190,6 +1221,7 @@
     $display("datapath: %0d FFT samples of each branch checked bit-exact, %0d clk_half cycles from the slot to the FFT port",
              dp_checked, dp_latency);
     $display("peak search: %0d frames and %0d window starts checked against the model", pk_frames_known, pk_moves_checked);
+    $display("report registers: %0d reads checked, %0d of them with a report in flight", report_reads, report_reads_open);
     $display("summary: %0d windows, %0d combinations (%0d updates, %0d skipped), %0d estimate pairs, %0d checked bit-exact, %0d edge-checked output changes",
              win_count, model_combinations, model_updates, model_skips, est_pairs, model_checked_words, edge_checked_changes);
     if (latency_count > 0)

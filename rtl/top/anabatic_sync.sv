@@ -91,6 +91,7 @@ module anabatic_sync (
     logic [31:0] held_data;
     logic        done;
     logic        execute;
+    logic [31:0] register_value;
     logic [31:0] read_value;
     logic        read_wait;
     logic [31:0] read_data;
@@ -256,7 +257,7 @@ module anabatic_sync (
         .held_write   (held_write),
         .held_address (held_address),
         .held_data    (held_data),
-        .read_value   (read_value),
+        .read_value   (register_value),
         .read_wait    (read_wait),
         .resync_event (resync),
         .window_set   (window_set),
@@ -286,6 +287,18 @@ module anabatic_sync (
         .host_freq    (host_freq),
         .host_rate_we (host_rate_we),
         .host_rate    (host_rate)
+    );
+
+    // PILOT_COUNT and REPORTS, read through the register file's read value
+    report_registers u_report_registers (
+        .clk_core       (clk_core),
+        .rst_n          (rst_core_n[4]),
+        .scan_en        (scan_en),
+        .rpt_valid      (rpt_valid),
+        .rpt_count_all  (rpt_count_all),
+        .held_address   (held_address),
+        .register_value (register_value),
+        .read_value     (read_value)
     );
 
     // Peak search, combiner and loops
