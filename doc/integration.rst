@@ -260,7 +260,8 @@ FFT requirements
 
 - The FFT takes the window that starts at ``fft<b>_start`` (all four branches start in the same
   cycle) and returns the continual pilots of that window in ascending index order, at most one per
-  ``clk_half`` cycle.
+  ``clk_half`` cycle, and at most 512 continual pilots a window.
+- The four FFTs return the pilots of a window in the same ``clk_half`` cycles.
 - It leaves at least eight idle ``clk_half`` cycles between the last pilot of one symbol and the
   first of the next.
 - It returns the last pilot of a window before the fourth following window starts.

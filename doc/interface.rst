@@ -279,7 +279,7 @@ resampler's response and delay differ, as the specification gives them ("Farrow 
      - out
      - 8
      - ``clk_core``
-     - number of pilots in the symbol
+     - number of pilots in the symbol, modulo 256
    * - ``rpt_flags``
      - out
      - 4
@@ -381,7 +381,7 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
    * - 0x09
      - WINDOW
      - RW
-     - [11:0] BACKOFF, in OFDM samples
+     - [11:0] BACKOFF, in OFDM samples, 0 to G/4
      - 0x4
    * - 0x0A
      - NCO_FREQ
@@ -396,11 +396,12 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
      - 0
    * - 0x0C
      - STATUS
-     - RO, W1C
+     - RO, bit 0 W1C
      - [0] RESYNC (sticky: a ``div_sync`` found the divider out of phase; write 1 to clear),
-       [1] WINDOW_SET (the window has been placed since reset or the last mode change),
-       [2] LAST_SKIPPED (the last combination skipped its update), [7:4] LAST_USED (branches with
-       weight in the last combination)
+       [1] WINDOW_SET (the window has been placed since reset or the last change of FFT_MODE or
+       GUARD), [2] LAST_SKIPPED (the last combination skipped its update), [7:4] LAST_USED (the
+       branches with used_b set, as the specification's Combiner defines it, in the last
+       combination, applied or skipped; 0 after a refused report)
      - 0
    * - 0x0D
      - UPDATES
@@ -415,7 +416,8 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
    * - 0x0F
      - WINDOW_STAT
      - RO
-     - [15:0] last frame's offset d (signed), [31:16] window moves since reset, wrapping
+     - [15:0] last frame's offset d (signed), [31:16] window starts that carried a move since
+       reset, the first placement included, wrapping
      - 0
    * - 0x10
      - CP_ANGLE
@@ -425,8 +427,8 @@ Unlisted bits read as 0. A field that the loop changes is read whole from one co
    * - 0x11
      - PILOT_COUNT
      - RO
-     - [7:0] branch 0's pilot count (``rpt_count``) of its last report, [15:8] branch 1's,
-       [23:16] branch 2's, [31:24] branch 3's
+     - [7:0] branch 0's pilot count (``rpt_count``, modulo 256) of its last report, [15:8] branch
+       1's, [23:16] branch 2's, [31:24] branch 3's
      - 0
    * - 0x12
      - REPORTS
@@ -442,10 +444,10 @@ field steps by one. A branch whose pilots stop never closes its open symbol, so 
 stands still while the other branches' fields move. Both registers are cleared by ``rst_n`` and
 kept through ``rst_cfg_n``.
 
-A write to MODE or PILOT reaches the branches' and the top's shadows at the next window start,
-so a mode written in mid-symbol takes effect there and never inside a symbol. The STATUS write
-clears the bits written as 1; a RESYNC event in the same core cycle as that write leaves RESYNC
-set.
+A write to MODE or PILOT reaches the branches' and the top's shadows at the next window start, so a
+mode written in mid-symbol takes effect there and never inside a symbol. A STATUS write with bit 0
+set clears RESYNC; the other bits ignore writes. A RESYNC event in the same core cycle as that write
+leaves RESYNC set.
 
 Register accesses
 -----------------
@@ -519,7 +521,9 @@ branches' outputs leave in the same cycle.
 FFT pilots
 ~~~~~~~~~~
 
-Pilots of a window come in ascending index order, at most one per ``clk_half`` cycle. Between the
+Pilots of a window come in ascending index order, at most one per ``clk_half`` cycle, and at
+most 512 continual pilots a window. The four FFTs return the pilots of a window in the same
+``clk_half`` cycles. Between the
 last pilot of one symbol and the first of the next the FFT leaves at least eight idle cycles. The
 last pilot of a window must arrive before the fourth following ``fft<b>_start``. Pilots are
 ignored while ``rst_half_n`` is low.

@@ -373,9 +373,9 @@ Pilot unit
 ~~~~~~~~~~
 
 The FFT returns the continual pilots of each window in ascending index order, at most one per
-``clk_half`` cycle, and leaves at least eight idle cycles between the last pilot of one symbol and
-the first of the next. It must return the last pilot of a window before the fourth following
-window starts (an FFT latency below three symbols).
+``clk_half`` cycle and at most 512 a window, and leaves at least eight idle cycles between the last
+pilot of one symbol and the first of the next. It must return the last pilot of a window before the
+fourth following window starts (an FFT latency below three symbols).
 
 Each pilot goes through a CORDIC in vectoring mode, bit-exact as follows.
 
@@ -466,9 +466,11 @@ Once per quarter slot, on ``clk_qtr``:
   = sat16(F >>> 12).
 - window counter: counts the outputs modulo 2(N + G), see "FFT window".
 
-The accumulators feed the launch registers of the broadcast, whose values the partitions capture
-at their pins one ``clk_qtr`` cycle later. F and R are ``clk_core`` registers, read across on the
-aligned edge.
+The accumulators feed the launch registers of the broadcast, whose values the partitions capture at
+their pins one ``clk_qtr`` cycle later. F and R are ``clk_core`` registers. A ``clk_qtr`` register
+copies them on the first aligned edge at least two core cycles after they change, and the
+accumulators step with that copy from the next aligned edge, so the first step after reset uses zero
+for both.
 
 FFT window
 ~~~~~~~~~~
@@ -506,21 +508,25 @@ the first largest M, its j and its S. At the frame's end:
   same offset again, and acting on it would move the window twice and set up a limit cycle. Its
   angle still updates ``ctl_ref``
 
-Some finer points follow the same idea. A frame that is not complete neither decides nor breaks
-the two-frame chain, and it ends the skip after a move. Frames under ``CTRL.HOLD_WINDOW`` count in
-the chain, and the first placement waits for a complete frame without the hold. The frame that
-ends at a mode-change window start was measured in the old mode and is dropped, and a change of
-any ``conf_*`` field counts as a mode change. BACKOFF is taken at the frame's end. The index j
-reaches 2N + G - 1 in the frame after a move, so it needs 15 bits.
+Some finer points follow the same idea. A frame that is not complete neither decides nor breaks the
+two-frame chain, and it ends the skip after a move. Frames under ``CTRL.HOLD_WINDOW`` count in the
+chain, and the first placement waits for a complete frame without the hold. The frame that ends at a
+mode-change window start was measured in the old mode and is dropped. Only a change of FFT_MODE or
+GUARD is a mode change here. A change of CP_SHIFT, K0 or LAST_INDEX restarts the branches'
+correlators, so the next frame is incomplete, and leaves the window placed. BACKOFF is taken at the
+frame's end. The index j reaches 2N + G - 1 in the frame after a move, so it needs 15 bits.
 
 Combiner
 ~~~~~~~~
 
-The combiner takes the reports that arrive in the cycle of the first report or the cycle after.
-A branch without a report there gets zero weight. The combiner holds its capture registers
-through the weighting, so a report that arrives 2 to 7 cycles after an accepted one is refused,
-and that combination counts as skipped with no branch used. Reports of one symbol arrive in the
-same cycle in every branch, so only a report that closed early (flag 3) can meet this. For branch b with sums PH_b, SL_b and power E_b:
+The combiner takes the reports that arrive in the cycle of the first report or the cycle after. A
+branch without a report there gets zero weight. The combiner holds its capture registers through the
+weighting, so a report that arrives 2 to 7 cycles after an accepted one is refused, and that
+combination counts as skipped with no branch used. Reports refused in one cycle, or in one cycle and
+the next, count as one skipped combination. STATUS, UPDATES and SKIPS take the combinations in the
+order of their first reports, so a refused report's skip follows the combination that it met.
+Reports of one symbol arrive in the same cycle in every branch, so only a report that closed early
+(flag 3) can meet this. For branch b with sums PH_b, SL_b and power E_b:
 
 - used_b: a report arrived, flags 0, 1 and 3 are clear, and E_b >= POWER_MIN
 - sh = max(0, bitlength(E_max) - 8), over used branches; w_b = E_b >> sh for used branches, else 0
@@ -585,12 +591,14 @@ is the worst of those seeds rounded up to a whole step, plus one step, because t
 seeds have about a 30% chance of going past the worst of fifty. Seeds 51 to 70, which the
 derivation never saw, are within every bound, in the model and in the testbench.
 
-The reference case is the fast-Doppler case of the workload run: 2K, G = N/32, 45 continual
-pilots, a carrier offset of 1000 Hz (0.22 of the carrier spacing) and a sampling offset of 30 ppm,
-both loops from zero. The gains take 0.6 of the measured frequency error and 0.45 of the measured
-rate error into the integrators at each update, and 0.02 of each into the outputs. The first
-window has no previous symbol and the window's first placement skips one update, so updates are
-counted as the estimate word pairs after the cold start. Errors at eight taps:
+The reference case is the fast-Doppler case of the workload run: 2K, G = N/32, branch gains of 1,
+0.8, 1.25 and 0.9, a signal of 400 LSB rms with 20 LSB rms of noise in each component, 45 continual
+pilots spread over carriers 0 to 1704, a carrier offset of 1000 Hz (0.22 of the carrier spacing) and
+a sampling offset of 30 ppm, both loops from zero. The gains take 0.6 of the measured frequency
+error and 0.45 of the measured rate error into the integrators at each update, and 0.02 of each into
+the outputs. The first window has no previous symbol and the window's first placement skips one
+update, so updates are counted as the estimate word pairs after the cold start. Errors at eight
+taps:
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +639,8 @@ its first measurements carry the inter-carrier interference of the frequency off
 yet removed.
 
 The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the
-carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, the window held
+carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the
+third window's update, the first whose symbol has a measured reference step, and the window held
 where it starts). After the loop's first update the error is 0.17 to 0.19 spacing, after its
 second at most 0.031 (median 0.005). That second update is not a lock. Each measurement compares
 a symbol taken before an update with one taken after it, so at these gains the loop swings back
@@ -681,7 +690,8 @@ Estimate output
 ~~~~~~~~~~~~~~~
 
 After every update that is not skipped, the estimate output sends two words on consecutive
-``clk_qtr`` cycles with ``est_valid`` high: F, then RATE_OFFSET, both signed 32-bit. The first word
+``clk_qtr`` cycles with ``est_valid`` high: F, then RATE_OFFSET, both signed 32-bit. Both words
+are the values of F and RATE_OFFSET on the aligned edge that launches the first word. The first word
 is on the port in the ``clk_qtr`` cycle that starts on the first aligned edge at least two core
 cycles after F changed, because the flag that the ``clk_qtr`` register reads may not load on an
 aligned edge. A testbench that measures the loop delay from the last pilot to the first word
