@@ -16,9 +16,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Overall utilization: every level's standard cells and SRAMs over the top's core
+# Overall utilization: every level's standard cells and SRAMs over the top's core, at least the
+# target and at most this much above it
 UTILIZATION_TARGET = 66.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_HEADROOM = 2.0
 # A partition alone, for information and a coarse bound
 PARTITION_UTILIZATION = (60.0, 80.0)
 # The top's die, long side over short side
@@ -467,8 +468,9 @@ def check_top(design, masters, settings, failures, partition_area):
         failures.check(False, "overall utilization needs the placed partition (--partition-def)")
         return
     overall = 100.0 * (top_cells + PARTITIONS * partition_area) / core_area
-    failures.check(abs(overall - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                   f"overall utilization {overall:.1f}%, target {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+    failures.check(UTILIZATION_TARGET <= overall <= UTILIZATION_TARGET + UTILIZATION_HEADROOM,
+                   f"overall utilization {overall:.1f}%, {UTILIZATION_TARGET:.0f} to "
+                   f"{UTILIZATION_TARGET + UTILIZATION_HEADROOM:.0f}%")
 
 
 def main():

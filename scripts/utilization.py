@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Overall utilization of the final layout: every level's cells and SRAMs over the top's core.
 
-The target is set for die cost, so the final layout fails only below it (less the tolerance that
-the placed levels are held to); the clock trees and repairs add area above it.
+The target is set for die cost, so the final layout fails only below it; the clock trees and
+repairs add area above it.
 """
 
 import argparse
 import fnmatch
 import sys
 
-from check_floorplan import (PARTITIONS, UTILIZATION_TARGET, UTILIZATION_TOLERANCE, core_of, read_def,
+from check_floorplan import (PARTITIONS, UTILIZATION_TARGET, core_of, read_def,
                              read_lefs, read_settings)
 
 # Fill cells hold no logic and are left out, as by the placer's own figure
@@ -65,9 +65,8 @@ def main():
     if len(instances) != PARTITIONS:
         print(f"FAIL  {len(instances)} partitions in the top, {PARTITIONS} planned")
         failed = True
-    ok = overall >= UTILIZATION_TARGET - UTILIZATION_TOLERANCE
-    print(f"{'pass' if ok else 'FAIL'}  overall utilization {overall:.1f}%, "
-          f"at least {UTILIZATION_TARGET - UTILIZATION_TOLERANCE:.0f}% (target {UTILIZATION_TARGET:.0f}%)")
+    ok = overall >= UTILIZATION_TARGET
+    print(f"{'pass' if ok else 'FAIL'}  overall utilization {overall:.1f}%, at least {UTILIZATION_TARGET:.0f}%")
     return 1 if failed or not ok else 0
 
 

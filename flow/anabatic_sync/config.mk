@@ -13,21 +13,21 @@ export ADDITIONAL_FAST_LIBS = $(PARTITION_ABSTRACT)/sync_branch_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PARTITION_ABSTRACT)/sync_branch_typ.lib
 
 # Floorplan
-# The core is the 23.04 um input column, the partition's 2563.20 um and a 303.36 um strip across
-# (2889.60 um), and four bands of a partition (143 rows) and its 56.70 um channel (15 rows) high
+# The core is the 23.04 um input column, the partition's 2476.80 um and a 303.36 um strip across
+# (2803.20 um), and four bands of a partition (143 rows) and its 56.70 um channel (15 rows) high
 # (2388.96 um). The die adds 42 sites (20.16 um) and 5 rows (18.90 um) on each side, so that the
-# rows keep to the die's grid, and comes to 2929.92 x 2426.76 um (1.21:1).
+# rows keep to the die's grid, and comes to 2843.52 x 2426.76 um (1.17:1).
 # The strip keeps the area of the 345.60 um strip of the 1.53:1 floorplan over its 2116.80 um
 # height (731,600 um2), and the channels keep their 15 rows. At first the strip was 285.12 um and
 # the channels 41.58 um. The top's own cells came to 480,000 um2 with the clock trunks and repairs,
 # 82% of that strip, and global routing overflowed across its height; and the 126 nets to each
 # partition's north pins need about 130 tracks across a channel's east end, which 41.58 um offered
-# only in full. Four routed partitions (1,031,900 um2 each with their SRAMs) and the top's 511,000
-# um2 of cells fill 67% of the 6.90 mm2 core.
-export DIE_AREA = 0 0 2929.92 2426.76
-export CORE_AREA = 20.16 18.90 2909.76 2407.86
+# only in full. The core's width therefore comes from the partition, which is narrowed to bring the
+# placed levels to the 66% utilization target.
+export DIE_AREA = 0 0 2843.52 2426.76
+export CORE_AREA = 20.16 18.90 2823.36 2407.86
 # The column is 2.88 um wider than the die's margin, so that the partitions' east edges fall on the
-# global router's 7.2 um gcell grid, at 2606.40 um, and the strip is that much narrower. With a
+# global router's 7.2 um gcell grid, at 2520.00 um, and the strip is that much narrower. With a
 # 20.16 um column each edge lay 4.32 um inside a gcell, whose free 2.88 um kept five vertical
 # tracks, and global routing overflowed there at the partitions' north-east corners, where a
 # channel meets the strip.

@@ -18,22 +18,23 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 
 # Floorplan
-# The outline is 5340 sites by 143 rows (2563.20 x 540.54 um). The three delay-line SRAMs stand in a
+# The outline is 5160 sites by 143 rows (2476.80 x 540.54 um). The three delay-line SRAMs stand in a
 # row on the south edge, which with the 10 um west margin, two 20 um channels and the 10 um keep-out
 # takes the west 2413.44 um. The pilot SRAM stands in the north-east corner over the pilot unit, and
-# the 150 um column east of the row holds the FFT output stage and the pilot unit's inputs. The
-# width is chosen for a 1.2:1 top. The height gives about the area of the 2900.16 x 472.50 um
-# outline before it (1.39 against 1.37 mm2), so the top's core stays at 6.9 mm2 and its utilization
-# where it was. The cells came out at about half the planned 24 um2 each (12 um2 at the first
-# synthesis, 17 um2 scanned and placed): 27,402 cells and 3,255 flip-flops take 472,000 um2 once
-# scanned and placed and about 503,000 um2 routed, which with the SRAMs' 530,027 um2 fill 73% of the
-# core placed and 76% routed. With all four SRAMs in one row the width was fixed at 2900.16 um, the
-# height came to 472.50 um, and the top to 1.53:1.
+# the 63.36 um column east of the row holds the FFT output stage and the pilot unit's inputs. The
+# width sets the top's utilization: at 2563.20 um (a 150 um column) the placed levels filled only
+# 64.6% of the top's core, against the 66% that die cost asks of the placed layout, and 86.40 um
+# less brings them to about 66.5% while the east edge stays on the top's 7.2 um gcell grid. The
+# cells came out at about half the planned 24 um2 each (12 um2 at the first synthesis, 17 um2
+# scanned and placed): 27,402 cells and 3,255 flip-flops take 472,000 um2 once scanned and placed
+# and about 503,000 um2 routed, which with the SRAMs' 530,027 um2 fill 76% of the core placed and
+# 79% routed. With all four SRAMs in one row the width was fixed at 2900.16 um and the top came to
+# 1.53:1.
 # The core stops a row short of the north and south edges (141 rows): the rails on the core's
 # edges and the straps' vias on them would otherwise stand out of the outline, and the abstract's
 # blockage with them, over the pins on those edges, which the top could then not reach.
-export DIE_AREA = 0 0 2563.20 540.54
-export CORE_AREA = 0 3.78 2563.20 536.76
+export DIE_AREA = 0 0 2476.80 540.54
+export CORE_AREA = 0 3.78 2476.80 536.76
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
