@@ -90,9 +90,10 @@ for script in tests/unit/*/run.sh; do
 done
 
 # Sign-off: lock, design description, bench, coverage (from the RTL freeze on) and mutants at
-# both levels
+# both levels, beside the layout steps below. Each run of the benches pays the partitions' drain
+# of 4.6 ms after every reset, so these take longer than the layout.
 for level in anabatic_sync sync_branch; do
-    step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    start_step "signoff_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         --out "build/signoff/ci_$level"
 done
 
@@ -136,6 +137,9 @@ step equivalence make equivalence
 step antenna_strict_case make antenna-strict-case
 
 wait_step seeds
+for level in anabatic_sync sync_branch; do
+    wait_step "signoff_$level"
+done
 for name in $T4_STEPS; do
     wait_step "$name"
 done

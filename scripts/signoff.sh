@@ -79,6 +79,38 @@ record_flag=${SIGNOFF_RECORD:+--record}
 step apply "" make t4-apply
 start_step seed_sweep "" make seed-sweep SEED_JOBS=4
 
+# Derivative T4 in a chain of its own beside the 8-tap product's steps: both levels to GDS in their
+# own variant, the partition's sign-off beside the own checks on the layout databases, then the
+# top's, and the own timing checks on their netlists and parasitics. Its lines are printed after
+# the 8-tap product's.
+chain_step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    echo "$? $((SECONDS - started))" > "$logs/$name.status"
+}
+await_status() {
+    while [ ! -f "$logs/$1.status" ]; do sleep 10; done
+}
+t4_chain() {
+    chain_step t4_layout make t4-final-sync_branch t4-abstract-sync_branch t4-final-anabatic_sync
+    chain_step signoff_sync_branch_t4 signoff run signoff/sync_branch_t4.toml $record_flag \
+        --out build/signoff/sync_branch_t4 &
+    chain_step t4_scan_flush make t4-scan-flush
+    chain_step t4_four_state make t4-four-state
+    chain_step t4_utilization make t4-check-utilization
+    chain_step t4_equivalence make t4-equivalence
+    await_status signoff_sync_branch_t4
+    chain_step signoff_anabatic_sync_t4 signoff run signoff/anabatic_sync_t4.toml $record_flag \
+        --out build/signoff/anabatic_sync_t4
+    chain_step t4_clock_tree make t4-check-clocks &
+    chain_step t4_flat_timing make -k -j4 t4-flat-timing
+    await_status t4_clock_tree
+    chain_step t4_crossing_report make t4-crossing-report
+}
+t4_chain &
+
 # Layout of both levels to GDS, with the partition's abstract for the top
 step layout "" make final-sync_branch abstract final-anabatic_sync
 
@@ -98,21 +130,14 @@ step flat_timing flat_timing make -k -j4 flat-timing
 wait_step clock_tree clock_tree
 step crossing_report crossing_report make crossing-report
 
-# Derivative T4: both levels to GDS in their own variant, the partition's sign-off beside the own
-# checks on the layout databases, then the top's, and the own timing checks on their netlists and
-# parasitics
-step t4_layout "" make t4-final-sync_branch t4-abstract-sync_branch t4-final-anabatic_sync
-start_step signoff_sync_branch_t4 verdict signoff run signoff/sync_branch_t4.toml $record_flag --out build/signoff/sync_branch_t4
-step t4_scan_flush t4_scan_flush make t4-scan-flush
-step t4_four_state t4_four_state make t4-four-state
-step t4_utilization t4_utilization make t4-check-utilization
-step t4_equivalence t4_equivalence make t4-equivalence
-wait_step signoff_sync_branch_t4 verdict
-step signoff_anabatic_sync_t4 verdict signoff run signoff/anabatic_sync_t4.toml $record_flag --out build/signoff/anabatic_sync_t4
-start_step t4_clock_tree "" make t4-check-clocks
-step t4_flat_timing t4_flat_timing make -k -j4 t4-flat-timing
-wait_step t4_clock_tree t4_clock_tree
-step t4_crossing_report t4_crossing_report make t4-crossing-report
+wait_step t4_layout ""
+for name in signoff_sync_branch_t4 t4_scan_flush t4_four_state t4_utilization t4_equivalence \
+            signoff_anabatic_sync_t4 t4_clock_tree t4_flat_timing t4_crossing_report; do
+    case $name in
+        signoff_*) wait_step "$name" verdict ;;
+        *) wait_step "$name" "$name" ;;
+    esac
+done
 
 wait_step seed_sweep seed_sweep
 
