@@ -264,7 +264,12 @@ FFT requirements
 - The four FFTs return the pilots of a window in the same ``clk_half`` cycles.
 - It leaves at least eight idle ``clk_half`` cycles between the last pilot of one symbol and the
   first of the next.
-- It returns the last pilot of a window before the fourth following window starts.
+- It returns the last pilot of a window before the fourth following window starts, with a
+  latency below three symbols.
+- It may run through the block's reset. For 4.6 ms after the half domain leaves reset (294,912
+  ``clk_half`` cycles) the block sends samples but no ``fft<b>_start`` and drops every pilot, so
+  that windows started before the reset are returned and dropped. The FFT and whatever follows it
+  get no window in that time.
 - The host writes twice the mean index of the mode's continual pilots (``PILOT.K0``) and the index
   of its last continual pilot (``PILOT.LAST_INDEX``) with the mode.
 

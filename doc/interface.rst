@@ -514,9 +514,10 @@ FFT samples
 ~~~~~~~~~~~
 
 ``fft<b>_valid`` is high for one ``clk_half`` cycle per resampled output, at most once every two
-``clk_half`` cycles; on average 4 outputs leave for every 7 front-end slots. ``fft<b>_start``
-marks the first sample of each window, which is the same output in all four branches. The four
-branches' outputs leave in the same cycle.
+``clk_half`` cycles; on average 4 outputs leave for every 7 front-end slots. ``fft<b>_start`` marks
+the first sample of each window, which is the same output in all four branches, and stays low in the
+drain after a reset (see "Resets") while the samples and ``fft<b>_valid`` go on. The four branches'
+outputs leave in the same cycle.
 
 FFT pilots
 ~~~~~~~~~~
@@ -526,7 +527,7 @@ most 512 continual pilots a window. The four FFTs return the pilots of a window 
 ``clk_half`` cycles. Between the
 last pilot of one symbol and the first of the next the FFT leaves at least eight idle cycles. The
 last pilot of a window must arrive before the fourth following ``fft<b>_start``. Pilots are
-ignored while ``rst_half_n`` is low.
+ignored while ``rst_half_n`` is low and in the drain after it (see "Resets").
 
 Estimates
 ~~~~~~~~~
@@ -555,7 +556,8 @@ reset as follows.
      - a register access on the next core edge
    * - half: FFT sample and pilot ports
      - from ``rst_n`` falling until A4
-     - a pilot on the first ``clk_half`` edge after A4
+     - a pilot on the first ``clk_half`` edge after the drain, which takes the 294,912 edges
+       after A4
    * - quarter: front end and estimates
      - from ``rst_n`` falling until A4
      - a front-end sample on A5
@@ -579,14 +581,27 @@ No port takes a transfer while the logic behind it is in reset:
    * - ``cfg_req`` and its fields
      - see "Register accesses" for a request during either reset
    * - ``fft<b>_valid``, ``fft<b>_start``
-     - low from the moment ``rst_n`` falls
+     - low from the moment ``rst_n`` falls. ``fft<b>_start`` also stays low in the drain after
+       the reset
    * - ``est_valid``
      - low from the moment ``rst_n`` falls
    * - ``cfg_ack``
      - low from the moment ``rst_cfg_n`` falls
 
 The front ends and the FFTs need not stop during a reset. They may go on driving samples and
-pilots, and the first ones that the block takes are those in the table above.
+pilots, and the first samples that the block takes are those in the table above.
+
+An FFT may still hold windows that started before the reset, so each branch drains it after the
+half domain leaves reset. On the 294,912 ``clk_half`` edges after A4 (4.6 ms) ``fft<b>_start``
+stays low, and every pilot is dropped and leaves no trace, as during reset, while
+``fft<b>_valid`` and the samples go on, so that a window cut by the reset can complete in the
+FFT. The drain is four windows of the longest mode (8K, G = N/4) at the slowest resampling step,
+so with the FFT's latency below three symbols (specification, Pilot unit) every pilot of a window
+started before the reset arrives within it. The first ``fft<b>_start`` after the drain marks the
+next window start of the window counter. The first report after the reset is that window's, with
+flags 0 and 1 set, and the first loop update compares it with the window after it. In 2K with G =
+N/32 about 20 window starts fall in the drain, and in test mode the drain takes 294,912 test
+clock cycles.
 
 Test mode
 ---------

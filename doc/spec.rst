@@ -182,9 +182,10 @@ behind it have their clear held off in test mode, and their flip-flops are set t
      - 2 to 3 ``clk_cfg`` cycles after ``rst_cfg_n`` rises
 
 Both lengths leave room for the asynchronous clear to settle at every flip-flop, and neither reset
-needs a clock to clear a pipeline or a handshake. The integration notes require a ``div_sync``
-after every ``rst_n``. No front-end sample, pilot or FFT sample is taken before its domain leaves
-reset, and none is taken before the first aligned edge, since the divided clocks do not run.
+needs a clock to clear a pipeline or a handshake. The integration notes require a ``div_sync`` after
+every ``rst_n``. No front-end sample, pilot or FFT sample is taken before its domain leaves reset,
+and none is taken before the first aligned edge, since the divided clocks do not run. No pilot is
+taken and no ``fft_start`` is sent before the drain after the reset ends (see "Pilot unit").
 
 A reset of one side alone:
 
@@ -332,10 +333,10 @@ The rotated sample goes to the FFT output stage, and to the correlator when ``ct
 FFT output stage
 ~~~~~~~~~~~~~~~~
 
-Each derotated output leaves on ``fft_i`` and ``fft_q`` with ``fft_valid`` high for one
-``clk_half`` cycle. ``fft_start`` is high with the output that carried ``ctl_start``. Outputs are
-at least two ``clk_half`` cycles apart. The latency from the front end to the FFT port is fixed
-and equal in all branches.
+Each derotated output leaves on ``fft_i`` and ``fft_q`` with ``fft_valid`` high for one ``clk_half``
+cycle. ``fft_start`` is high with the output that carried ``ctl_start``, except in the drain after a
+reset (see "Pilot unit"). Outputs are at least two ``clk_half`` cycles apart. The latency from the
+front end to the FFT port is fixed and equal in all branches.
 
 CP correlator
 ~~~~~~~~~~~~~
@@ -386,14 +387,14 @@ Each pilot goes through a CORDIC in vectoring mode, bit-exact as follows.
 - The phase is z modulo 2^16, and the 8-bit magnitude m = min(255, x >>> 7).
 
 Within a symbol the pilots are numbered by arrival (ordinal o from 0). The unit writes each phase
-into the SRAM bank of the present symbol, and reads the same ordinal of the other bank, which
-holds the previous symbol. Bank b holds two 16-bit phases a word at word address 256 b + o/2. Reads
-take priority over writes, and a write waits in a queue of four entries until a cycle without a
+into the SRAM bank of the present symbol, and reads the same ordinal of the other bank, which holds
+the previous symbol. Bank b holds two 16-bit phases a word at word address 256 b + o/2. Reads take
+priority over writes, and a write waits in a write queue of four entries until a cycle without a
 read. An even ordinal waits for its odd partner, and a phase still waiting in a cycle without a new
 phase is written alone as a half word. The eight idle cycles between symbols then let the queue
-drain, also after a symbol that the next symbol's first pilot closed. A previous phase at an ordinal that no
-symbol has written since reset reads as zero, so that the SRAM's power-up contents never reach
-the sums, even those of a flagged report.
+drain, also after a symbol that the next symbol's first pilot closed. A previous phase at an ordinal
+that no symbol has written since reset reads as zero, so that the SRAM's power-up contents never
+reach the sums, even those of a flagged report.
 
 For each pilot with phase f, previous phase f', index k and reference step ref:
 
@@ -409,12 +410,23 @@ previous one closes the open symbol first (``rpt_flags[3]``) and then opens the 
 last pilot costs only the partial report, which the count flag marks. The window start is never
 used to close a symbol.
 
-At each ``ctl_start`` the unit pushes {``ctl_move``, ``ctl_ref``} into a queue of four entries.
-The entry at the head of the queue gives ``ref`` for every pilot of the open symbol, and it is
-removed when that symbol closes, so every move flag meets the symbol of its own window however long
-the FFT takes. A symbol that opens with the queue empty uses ``ref`` = 0, is marked as moved, and
-removes nothing at its close. A push into a full queue is dropped, and the next report is marked
-as moved.
+At each ``fft_start`` the unit pushes {``ctl_move``, ``ctl_ref``} of that window into a reference
+queue of five entries. The entry at the head of the queue gives ``ref`` for every pilot of the open
+symbol, and it is removed when that symbol closes, so every move flag meets the symbol of its own
+window for every FFT latency that the rule above allows. The fifth entry is needed when a symbol
+lacks its last pilot. The symbol of window w then closes only at the first pilot of window w + 1,
+which may come after window w + 4 starts, so that push can find windows w to w + 3 in the queue.
+By the start of window w + 5 it has closed, because every pilot of window w + 1 arrives before
+that start. A symbol that opens with the queue empty uses ``ref`` = 0, is marked as moved, and
+removes nothing at its close.
+
+Only an FFT that breaks the latency rule, for example one whose pilot stream has stopped, can push
+into a full queue. The push then removes the oldest entry and marks the next report as moved, and
+a symbol still open on the removed entry keeps its ``ref`` and removes nothing at its close. Under
+the rule the oldest window's symbol must have closed, while the new window's is still to come, so
+the queue keeps the five latest windows, and once the FFT keeps the rule again a symbol takes the
+entry of a window at most three before its own. The pilots do not say which window they belong
+to, so only a reset puts such a queue fully back in step.
 
 At the close the unit reports the three sums, the count and the flags (``rpt_*``, one-cycle
 ``rpt_valid`` on ``clk_core``):
@@ -429,11 +441,33 @@ At the close the unit reports the three sums, the count and the flags (``rpt_*``
    * - 1
      - the count or the checksum differs from the previous closed symbol's
    * - 2
-     - the queue entry says the window moved, or the queue was empty or overflowed
+     - the queue entry says the window moved, or the queue was empty or had to remove an entry
    * - 3
      - the symbol was closed by the next symbol's first pilot
 
 The bank of the closed symbol becomes valid, and the next symbol uses the other bank.
+
+The FFTs may run through a reset and still hold windows that started before it. Their pilots must
+not reach the new queue and banks, and the branch cannot tell them from a new window's pilots by
+counting, since the reset clears every count and the FFT's latency may differ from window to
+window. The branch therefore drains the FFT by time. For 294,912 ``clk_half`` cycles after
+``rst_half_n`` is released it keeps ``fft_start`` low, pushes nothing into the reference queue and
+ignores every pilot, which then neither opens nor closes a symbol, as during reset. Samples and
+``fft_valid`` go on as usual, so that a window cut by the reset can complete in the FFT. The first
+``fft_start`` after the drain marks the next window start of the window counter, and the queue and
+banks are then empty, as after reset. All four branches leave the drain on the same edge, since
+they leave reset together. The correlator, the peak search and the window counter run through the
+drain, and the loops make no update in it, since no report arrives.
+
+The drain covers the longest time for which the FFT may hold a window started before the reset,
+the rest of that window and a latency below three symbols, that is four window periods from the
+moment the samples resume. The longest window is 8K with G = N/4, 2(N + G) = 20,480 outputs. At
+the slowest resampling step that the loops or a host write can reach, R = R_NOM - (2^24 - 1) with
+STEP_RANGE at its largest, an output takes 2^32 / R = 1.7620 slots, so four windows take 144,347
+slots or 288,694 ``clk_half`` cycles. The drain adds about 2% (6,218 cycles), which covers the few
+slots from the release to the first output at the FFT port. Every reset therefore costs 589,824
+core cycles (4.6 ms) before the first window reaches the FFT. In 2K with G = N/32 about 20 window
+starts fall in the drain.
 
 Configuration shadow
 ~~~~~~~~~~~~~~~~~~~~

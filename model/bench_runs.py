@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .bench_channel import BenchChannel, PilotFft
-from .branch import Branch, Control
+from .branch import Branch
 from .config import R_NOM, Conf
 from .farrow_coefficients import delay
 from .top import Top
@@ -172,8 +172,9 @@ class BenchRun:
             ch.next()
         for branch in self.branches:
             for _ in range(self.taps):
-                branch.slot(False, 0, 0, Control())
+                branch.shift(False, 0, 0)
 
+        # windows are numbered as the FFT sees them, without the starts in the reset drain
         window_number = -1
         windows = [None] * 4
         done = []
@@ -208,11 +209,13 @@ class BenchRun:
                 control = self.top.slot()
             samples = ch.next()
             kept = []
+            sent = False
             for b, branch in enumerate(self.branches):
                 output = branch.slot(ch.valid[b], *samples[b], control, self.top.conf)
                 if output is None:
                     continue
-                if output.start:
+                if output.fft_start:
+                    sent = True
                     windows[b] = (window_number + 1, [], [])
                 if output.keep:
                     kept.append(output.cp)
@@ -223,7 +226,7 @@ class BenchRun:
                         if len(values_i) == n:
                             done.append((number, b, values_i, values_q))
                             windows[b] = None
-            if control.start:
+            if sent:
                 window_number += 1
                 instant = ch.slot - 1 - delay(self.taps) - control.mu / 4096.0
                 error = ch.window_error(ch.slot_time(instant))

@@ -12,7 +12,7 @@ import sys
 
 import numpy as np
 
-from .branch import Branch
+from .branch import DRAIN_CYCLES, Branch
 from .config import R_NOM, Conf
 from .farrow_coefficients import delay
 from .top import Top
@@ -134,7 +134,7 @@ def run(args, stream=sys.stdout):
     useful = conf.useful
     period = useful + conf.guard_length
     slots_per_symbol = period * 3.5
-    total_slots = int(args.symbols * slots_per_symbol)
+    total_slots = DRAIN_CYCLES // 2 + int(args.symbols * slots_per_symbol)
     pending = []
     windows = [None] * 4
     trace = []
@@ -158,7 +158,7 @@ def run(args, stream=sys.stdout):
                 output = branch.slot(True, int(value_i), int(value_q), control, top.conf)
                 if output is None:
                     continue
-                if output.start:
+                if output.fft_start:
                     if windows[b] is not None:
                         raise RuntimeError(f"window {windows[b][0]} of branch {b} ended "
                                            f"before N samples")
@@ -239,7 +239,7 @@ def parse(argv=None):
     parser.add_argument("--frequency-offset", type=float, default=0.2,
                         help="carrier frequency offset in carrier spacings")
     parser.add_argument("--sco", type=float, default=50.0, help="front-end clock offset, ppm")
-    parser.add_argument("--symbols", type=int, default=60)
+    parser.add_argument("--symbols", type=int, default=60, help="after the reset drain")
     parser.add_argument("--snr", type=float, default=25.0, help="dB per branch")
     parser.add_argument("--guard", type=int, default=0)
     parser.add_argument("--taps", type=int, default=8)

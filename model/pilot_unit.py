@@ -6,7 +6,7 @@ from dataclasses import dataclass
 from .arith import sat, wrap
 from .cordic import vector
 
-QUEUE_DEPTH = 4
+QUEUE_DEPTH = 5
 FLAG_NO_PREVIOUS = 1 << 0
 FLAG_MISMATCH = 1 << 1
 FLAG_MOVED = 1 << 2
@@ -36,19 +36,30 @@ class PilotUnit:
         self.bank = 0
         self.queue = deque()
         self.overflow = False
+        self.holds_entry = False
         self.previous_count = 0
         self.previous_checksum = 0
         self.open = False
 
     def window_start(self, move, ref, conf=None):
         """ctl_start: shadow load, then push of {move, ref}."""
+        self.configure(conf)
+        self.push(move, ref)
+
+    def configure(self, conf):
+        """Shadow load at a window start; a changed field invalidates both banks."""
         if conf is not None and conf != self.conf:
             self.conf = conf
             self.bank_valid = [False, False]
+
+    def push(self, move, ref):
+        # A push into a full queue removes the oldest entry and flags the next report. An open
+        # symbol that held that entry keeps its ref and pops nothing at its close.
         if len(self.queue) >= QUEUE_DEPTH:
+            self.queue.popleft()
             self.overflow = True
-        else:
-            self.queue.append((bool(move), ref))
+            self.holds_entry = False
+        self.queue.append((bool(move), ref))
 
     def _open(self):
         self.open = True
@@ -61,6 +72,7 @@ class PilotUnit:
         self.defined = True
         # A symbol that opens on an empty queue takes ref 0 and pops nothing at its close.
         self.entry = self.queue[0] if self.queue else None
+        self.holds_entry = self.entry is not None
 
     def _close(self, closed_by_next):
         flags = 0
@@ -72,7 +84,7 @@ class PilotUnit:
             flags |= FLAG_MOVED
         if closed_by_next:
             flags |= FLAG_CLOSED_BY_NEXT
-        if self.entry is not None:
+        if self.holds_entry:
             self.queue.popleft()
         self.overflow = False
         report = Report(self.sum_phase, self.sum_slope, self.sum_power, self.ordinal & 0xFF,

@@ -30,7 +30,8 @@ module pilot_unit (
     // arrive with the CORDIC result. The side pipeline needs at least three stages for that.
     localparam int ITERATIONS_PER_STAGE = 5;
     localparam int CORDIC_LATENCY = (14 + ITERATIONS_PER_STAGE - 1) / ITERATIONS_PER_STAGE;
-    localparam int QUEUE_DEPTH = 4;
+    localparam int REFERENCE_DEPTH = 5;
+    localparam int WRITE_DEPTH = 4;
 
     // Port registers
     logic        pilot_valid;
@@ -83,9 +84,10 @@ module pilot_unit (
     logic [9:0]  written_count [2];
 
     // Reference queue
-    logic [18:0] queue_entry [QUEUE_DEPTH];
+    logic [18:0] queue_entry [REFERENCE_DEPTH];
     logic [2:0]  queue_count;
     logic        queue_overflow;
+    logic        queue_full_push;
 
     // Present pilot against the open symbol
     logic        close_before;
@@ -127,7 +129,7 @@ module pilot_unit (
     assign new_has_entry = queue_count > 3'(pop_before);
     assign pilot_has_entry = start_new ? new_has_entry : symbol_has_entry;
     assign pilot_moved = start_new ? new_entry[18] : symbol_moved;
-    assign pilot_ref = !pilot_has_entry ? 18'd0 : (start_new ? new_entry[17:0] : symbol_ref);
+    assign pilot_ref = !start_new ? symbol_ref : (new_has_entry ? new_entry[17:0] : 18'd0);
 
     // Flags of the symbol closed before this pilot
     logic [2:0]  flags_before;
@@ -176,7 +178,7 @@ module pilot_unit (
                 bank <= pilot_bank ^ close_after;
                 symbol_count <= count_with_pilot;
                 symbol_checksum <= checksum_with_pilot;
-                symbol_has_entry <= pilot_has_entry;
+                symbol_has_entry <= pilot_has_entry && !queue_full_push;
                 symbol_moved <= pilot_moved;
                 symbol_ref <= pilot_ref;
                 if (close_after) begin
@@ -186,6 +188,8 @@ module pilot_unit (
                     closed_count <= symbol_count;
                     closed_checksum <= symbol_checksum;
                 end
+            end else if (queue_full_push) begin
+                symbol_has_entry <= 1'b0;
             end
             if (clear) begin
                 bank_valid <= 2'd0;
@@ -195,26 +199,34 @@ module pilot_unit (
         end
     end
 
-    // Reference queue: pushed at each window start, popped at each close
+    // Reference queue: pushed at each window start, popped at each close. Under the FFT's
+    // latency rule a symbol without its last pilot can still be open at the fourth following
+    // push, so a push meets at most four entries. A push into a full queue, which only an FFT
+    // that breaks the rule can cause, removes the oldest entry and flags the next report, so
+    // the queue keeps the five latest windows. A symbol that held the removed entry keeps its
+    // ref and pops nothing at its close.
     logic [1:0]  queue_pops;
     logic [2:0]  queue_remaining;
-    logic        queue_drop;
-    logic [18:0] queue_shifted [QUEUE_DEPTH];
+    logic [1:0]  queue_shift;
+    logic [2:0]  queue_kept;
+    logic [18:0] queue_shifted [REFERENCE_DEPTH];
 
     assign queue_pops = 2'(pop_before) + 2'(close_after && pilot_has_entry);
     assign queue_remaining = queue_count - 3'(queue_pops);
-    assign queue_drop = start_push && (queue_remaining == 3'(QUEUE_DEPTH));
+    assign queue_full_push = start_push && (queue_remaining == 3'(REFERENCE_DEPTH));
+    assign queue_shift = queue_pops + 2'(queue_full_push);
+    assign queue_kept = queue_remaining - 3'(queue_full_push);
 
     always_comb begin
-        for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            case (queue_pops)
-                2'd1:    queue_shifted[e] = queue_entry[(e + 1) % QUEUE_DEPTH];
-                2'd2:    queue_shifted[e] = queue_entry[(e + 2) % QUEUE_DEPTH];
+        for (int e = 0; e < REFERENCE_DEPTH; e++) begin
+            case (queue_shift)
+                2'd1:    queue_shifted[e] = queue_entry[(e + 1) % REFERENCE_DEPTH];
+                2'd2:    queue_shifted[e] = queue_entry[(e + 2) % REFERENCE_DEPTH];
                 default: queue_shifted[e] = queue_entry[e];
             endcase
         end
-        if (start_push && !queue_drop) begin
-            queue_shifted[queue_remaining[1:0]] = {start_move, start_ref};
+        if (start_push) begin
+            queue_shifted[queue_kept] = {start_move, start_ref};
         end
     end
 
@@ -223,8 +235,8 @@ module pilot_unit (
             queue_count <= 3'd0;
             queue_overflow <= 1'b0;
         end else begin
-            queue_count <= queue_remaining + 3'(start_push && !queue_drop);
-            queue_overflow <= queue_drop || (queue_overflow && !close_before && !close_after);
+            queue_count <= queue_kept + 3'(start_push);
+            queue_overflow <= queue_full_push || (queue_overflow && !close_before && !close_after);
         end
     end
 
@@ -241,7 +253,7 @@ module pilot_unit (
     );
 
     always_ff @(posedge queue_clk) begin
-        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        for (int e = 0; e < REFERENCE_DEPTH; e++) begin
             queue_entry[e] <= queue_shifted[e];
         end
     end
@@ -317,7 +329,7 @@ module pilot_unit (
 
     logic        read_request;
     logic [8:0]  read_address;
-    write_t      write_entry [QUEUE_DEPTH];
+    write_t      write_entry [WRITE_DEPTH];
     logic [2:0]  write_count;
     logic        write_issue;
     logic        sram_enable;
@@ -430,14 +442,14 @@ module pilot_unit (
     // other cycle, so two entries are the most it holds in normal traffic.
     logic [2:0] write_remaining;
     logic       write_accept;
-    write_t     write_shifted [QUEUE_DEPTH];
+    write_t     write_shifted [WRITE_DEPTH];
 
     assign write_remaining = write_count - 3'(write_issue);
-    assign write_accept = write_push && (write_remaining != 3'(QUEUE_DEPTH));
+    assign write_accept = write_push && (write_remaining != 3'(WRITE_DEPTH));
 
     always_comb begin
-        for (int e = 0; e < QUEUE_DEPTH; e++) begin
-            write_shifted[e] = write_issue ? write_entry[(e + 1) % QUEUE_DEPTH] : write_entry[e];
+        for (int e = 0; e < WRITE_DEPTH; e++) begin
+            write_shifted[e] = write_issue ? write_entry[(e + 1) % WRITE_DEPTH] : write_entry[e];
         end
         if (write_accept) begin
             write_shifted[write_remaining[1:0]] = write_new;
@@ -465,7 +477,7 @@ module pilot_unit (
     );
 
     always_ff @(posedge write_clk) begin
-        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        for (int e = 0; e < WRITE_DEPTH; e++) begin
             write_entry[e] <= write_shifted[e];
         end
     end

@@ -193,6 +193,34 @@ module sync_branch #(
         .out_flag   (rotated_flag)
     );
 
+    // Reset drain. The FFTs may run through a reset and still hold windows started before it.
+    // For DRAIN_CYCLES clk_half cycles after the release no window starts on the FFT port and
+    // every pilot is ignored, which covers four windows of 8K with G = N/4 at the slowest
+    // resampling step, so that no pilot of an old window reaches the new queue and banks.
+    localparam int DRAIN_CYCLES = 294912;
+    localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
+
+    logic [DRAIN_BITS-1:0] drain_count;
+    logic                  drain;
+    logic                  drain_clk;
+
+    assign drain = (drain_count != '0);
+
+    clock_gate u_drain_gate (
+        .clk         (clk_half),
+        .enable      (drain),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk or negedge rst_half_n) begin
+        if (!rst_half_n) begin
+            drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
+        end else begin
+            drain_count <= drain_count - 1'b1;
+        end
+    end
+
     // FFT output stage
     fft_output u_fft_output (
         .clk_half   (clk_half),
@@ -201,6 +229,7 @@ module sync_branch #(
         .in_i       (rotated_i),
         .in_q       (rotated_q),
         .in_start   (rotated_start),
+        .drain      (drain),
         .fft_valid  (fft_valid),
         .fft_i      (fft_i),
         .fft_q      (fft_q),
@@ -284,7 +313,9 @@ module sync_branch #(
         .cp_mark         (cp_mark)
     );
 
-    // Pilot unit
+    // Pilot unit. It takes a queue entry for every window that the FFT is told of, and no
+    // pilot in the drain.
+    logic        pilot_accept;
     logic        rep_valid;
     logic [25:0] rep_phase;
     logic [40:0] rep_slope;
@@ -292,15 +323,17 @@ module sync_branch #(
     logic [7:0]  rep_count;
     logic [3:0]  rep_flags;
 
+    assign pilot_accept = pil_valid && !drain;
+
     pilot_unit u_pilot_unit (
         .clk_half          (clk_half),
         .rst_half_n        (rst_half_n),
         .scan_en           (scan_en),
-        .pil_valid         (pil_valid),
+        .pil_valid         (pilot_accept),
         .pil_index         (pil_index),
         .pil_i             (pil_i),
         .pil_q             (pil_q),
-        .start_push        (window_start),
+        .start_push        (fft_start),
         .start_move        (move_window),
         .start_ref         (ref_window),
         .shadow_k0         (shadow_k0),

@@ -140,18 +140,67 @@ def test_move_flag_meets_its_own_window_after_fft_latency():
     assert [bool(r.flags & FLAG_MOVED) for r in reports] == moves
 
 
-def test_queue_overflow_and_empty_queue():
+def test_missing_last_pilot_with_a_late_fft_keeps_each_window_in_step():
+    # Four windows start before the first symbol returns, and window 4 lacks its last pilot, so
+    # its symbol is still open at the push of window 8 and closes at window 5's first pilot.
     conf, indices = pilot_set(45)
     unit = PilotUnit(conf)
-    for _ in range(5):
-        unit.window_start(False, 0)
-    reports = send(unit, values(indices, lambda k: 0.0))
-    assert reports[0].flags & FLAG_MOVED
-    for _ in range(3):
+    moves = [False, False, True, False, False, False, True, False, False, True, False, False]
+    reports = []
+    for window in range(4):
+        unit.window_start(moves[window], 0)
+    for window in range(len(moves)):
+        pilots = values(indices, lambda k: 0.0)
+        if window == 4:
+            pilots = pilots[:-1]
+        reports += send(unit, pilots)
+        if window + 4 < len(moves):
+            unit.window_start(moves[window + 4], 0)
+    assert len(reports) == len(moves)
+    assert reports[4].count == 44 and reports[4].flags & FLAG_CLOSED_BY_NEXT
+    assert [bool(r.flags & FLAG_MOVED) for r in reports] == moves
+    assert not unit.queue
+
+
+def test_full_queue_keeps_the_five_latest_windows():
+    # The sixth push removes the oldest entry and flags the next report; the symbols after it
+    # meet windows 1 to 5, and one more symbol finds the queue empty.
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    moves = [True, False, False, True, False, False]
+    for move in moves:
+        unit.window_start(move, 0)
+    reports = []
+    for _ in range(6):
         reports += send(unit, values(indices, lambda k: 0.0))
-    assert [bool(r.flags & FLAG_MOVED) for r in reports] == [True, False, False, False]
-    reports += send(unit, values(indices, lambda k: 0.0))
-    assert reports[-1].flags & FLAG_MOVED
+    assert [bool(r.flags & FLAG_MOVED) for r in reports] == [True, False, True, False, False, True]
+    assert not unit.queue
+
+
+def test_full_queue_removes_the_entry_of_an_open_symbol():
+    # A stopped pilot stream: six windows start while the first symbol is open. That symbol
+    # keeps its ref, is flagged and pops nothing, so windows 1 to 5 meet their own symbols.
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    step = 0.7
+    ref = round(step * 65536)
+    moves = [False, False, True, False, False, False]
+
+    def symbol(number):
+        return values(indices, lambda k: 0.01 * (k % 5) + step * number)
+
+    unit.window_start(moves[0], ref)
+    reports = send(unit, symbol(0)[:20])
+    for move in moves[1:]:
+        unit.window_start(move, ref)
+    reports += send(unit, symbol(0)[20:])
+    for number in range(1, 6):
+        reports += send(unit, symbol(number))
+    assert [bool(r.flags & FLAG_MOVED) for r in reports] == [True, False, True, False, False,
+                                                              False]
+    for report in reports[1:]:
+        assert abs(report.phase / report.count - step * 65536) <= 8
+    assert not unit.queue
 
 
 def test_mode_change_invalidates_the_banks():

@@ -174,7 +174,7 @@ def test_window_counter_keeps_a_moved_window_at_least_n_long():
 def test_any_shadow_field_change_restarts_the_mode(field, value):
     conf = Conf(fft_mode=0, guard=0)
     changed = dataclasses.replace(conf, **{field: value}) if field else conf
-    branch = Branch(4, conf)
+    branch = Branch(4, conf, drain_cycles=0)
     rng = random.Random(3)
     kept = Control(strobe=True, keep=True)
     for _ in range(conf.useful + conf.guard_length + 50):

@@ -1,5 +1,6 @@
-// Partition bench: pilot-to-report latency in core cycles, and the correlator metric leaving on
-// clk_core, with the three clocks and the slot phase as the top provides them
+// Partition bench: pilot-to-report latency in core cycles after the reset drain, and the
+// correlator metric leaving on clk_core, with the three clocks and the slot phase as the top
+// provides them
 module branch_latency_tb;
 
     timeunit 1ns;
@@ -191,6 +192,11 @@ module branch_latency_tb;
         int capture_to_report;
         int port_to_report;
         int capture_phase;
+        // The resets fall after time zero, so that the simulator sees their edge
+        rst_core_n = 1'b1;
+        rst_half_n = 1'b1;
+        rst_qtr_n = 1'b1;
+        #1;
         rst_core_n = 1'b0;
         rst_half_n = 1'b0;
         rst_qtr_n = 1'b0;
@@ -214,6 +220,8 @@ module branch_latency_tb;
         rst_half_n = 1'b1;
         rst_qtr_n = 1'b1;
 
+        // Pilots count only once the drain has passed
+        while (!fft_start) @(posedge clk_half);
         repeat (3000) @(posedge clk_qtr);
 
         // Pilots captured on both clk_half edges of a quarter slot
@@ -237,7 +245,7 @@ module branch_latency_tb;
     end
 
     initial begin
-        #5ms;
+        #10ms;
         $display("BENCH FAIL: watchdog");
         $finish;
     end

@@ -1,4 +1,5 @@
-// Unit bench for pilot_unit: symbols of 45, 89 and 177 pilots against a plain model of the rules
+// Unit bench for pilot_unit: symbols of 45, 89 and 177 pilots against a plain model of the rules,
+// with a late FFT that drops a last pilot and a stopped pilot stream that overfills the queue
 module pilot_tb;
 
     timeunit 1ns;
@@ -64,6 +65,7 @@ module pilot_tb;
         int     count;
         int     flags;
         bit     known;
+        int     own_move;
     } report_t;
 
     int     memory [2][512];
@@ -88,9 +90,13 @@ module pilot_tb;
     int     queue_ref [$];
     bit     queue_move [$];
     report_t expected [$];
+    // Move flag of each closing symbol's own window, where a section states it
+    int     own_moves [$];
 
     int checked = 0;
     int errors = 0;
+    int own_move_errors = 0;
+    int own_move_checked = 0;
     int flag_seen [4];
     int turns_seen [5];
     int saturated_seen = 0;
@@ -114,6 +120,7 @@ module pilot_tb;
         report.power = sum_power % (longint'(1) << 24);
         report.count = model_count % 256;
         report.known = sum_known;
+        report.own_move = own_moves.size() != 0 ? own_moves.pop_front() : -1;
         report.flags = 0;
         if (!model_bank_valid[other]) report.flags |= 1;
         if (model_count % 256 != closed_count || model_checksum != closed_checksum) report.flags |= 2;
@@ -180,13 +187,17 @@ module pilot_tb;
         if (index == int'(shadow_last_index)) model_close(1'b0);
     endtask
 
+    // A push into a full queue removes the oldest entry. An open symbol that held it keeps its
+    // ref and pops nothing at its close.
     task automatic model_push(input bit move, input int reference);
-        if (queue_ref.size() == 4) begin
+        if (queue_ref.size() == 5) begin
+            void'(queue_ref.pop_front());
+            void'(queue_move.pop_front());
             overflow = 1'b1;
-        end else begin
-            queue_ref.push_back(reference);
-            queue_move.push_back(move);
+            has_entry = 1'b0;
         end
+        queue_ref.push_back(reference);
+        queue_move.push_back(move);
     endtask
 
     // Report check
@@ -202,12 +213,18 @@ module pilot_tb;
                     errors++;
                     $display("report at %0t: count %0d flags %b, expected %0d %b", $time, rep_count, rep_flags, want.count, 4'(want.flags));
                 end
+                if (want.own_move >= 0 && rep_flags[2] != want.own_move[0]) begin
+                    errors++;
+                    own_move_errors++;
+                    $display("report at %0t: move flag %b, its own window's %0d", $time, rep_flags[2], want.own_move);
+                end
                 if (want.known && (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power))) begin
                     errors++;
                     $display("report at %0t: sums %0d %0d %0d, expected %0d %0d %0d", $time,
                              $signed(rep_phase), $signed(rep_slope), rep_power, want.phase, want.slope, want.power);
                 end
                 for (int f = 0; f < 4; f++) if (rep_flags[f]) flag_seen[f]++;
+                if (want.own_move >= 0) own_move_checked++;
             end
             checked++;
         end
@@ -344,6 +361,8 @@ module pilot_tb;
         int lasts [3] = '{1704, 3408, 6816};
         int k0s [3] = '{1704, 3408, 6816};
         int references [4] = '{70000, 131071, -131072, -50000};
+        bit late_moves [12] = '{0, 0, 1, 0, 0, 0, 1, 0, 0, 1, 0, 0};
+        bit stopped_moves [6] = '{0, 0, 0, 1, 0, 0};
         rst_half_n = 1'b0;
         pil_valid = 1'b0;
         pil_index = '0;
@@ -447,14 +466,55 @@ module pilot_tb;
             push(1'b0, 300);
             idle(3);
 
-            // Queue overflow, then drained to empty
+            // Late FFT: four windows start before the first symbol returns, and window 4 lacks
+            // its last pilot, so its symbol is still open at the push of window 8. Every report
+            // must carry its own window's move flag.
+            while (queue_ref.size() != 0) symbol(1, 0, 0, 300, 7);
+            for (int w = 0; w < 4; w++) begin
+                push(late_moves[w], 300 + w);
+                idle(3);
+            end
+            for (int w = 0; w < 12; w++) begin
+                own_moves.push_back(late_moves[w]);
+                symbol(0, 0, w == 4, 300, 7);
+                if (w + 4 < 12) begin
+                    push(late_moves[w + 4], 300 + w + 4);
+                    idle(3);
+                end
+            end
+
+            // Stopped pilot stream: six windows start while a symbol is open. The sixth push
+            // removes the open symbol's entry and flags its report, and the five symbols that
+            // follow meet their own windows.
             push(1'b0, 300);
             idle(3);
-            push(1'b0, 300);
-            idle(3);
-            push(1'b0, 300);
-            idle(3);
-            for (int n = 0; n < 7; n++) symbol(1, 0, 0, 300, 7);
+            for (int p = 0; p < 10; p++) send_pilot(p, 300, 7);
+            for (int w = 1; w < 6; w++) begin
+                push(stopped_moves[w], 300 + w);
+                idle(3);
+            end
+            own_moves.push_back(1);
+            for (int p = 10; p < pilot_set.size(); p++) send_pilot(p, 300, 7);
+            symbol_number++;
+            idle(8);
+            for (int w = 1; w < 6; w++) begin
+                own_moves.push_back(stopped_moves[w]);
+                symbol(1, 0, 0, 300, 7);
+            end
+
+            // Six windows start with no symbol open: the sixth push removes the oldest entry,
+            // and the next report is flagged
+            for (int w = 0; w < 6; w++) begin
+                push(stopped_moves[w], 400 + w);
+                idle(3);
+            end
+            own_moves.push_back(1);
+            for (int w = 2; w < 6; w++) own_moves.push_back(stopped_moves[w]);
+            for (int w = 1; w < 6; w++) symbol(1, 0, 0, 300, 7);
+            if (queue_ref.size() != 0) begin
+                errors++;
+                $display("bench: %0d queue entries left after the stopped stream", queue_ref.size());
+            end
 
             // Latency of a one-pilot symbol's report
             measure_latency();
@@ -485,10 +545,12 @@ module pilot_tb;
             errors++;
             $display("latency %0d clk_half cycles, expected 5", latency_half_cycles);
         end
-        $display("reports %0d, flags seen %0d %0d %0d %0d, turns seen %0d %0d %0d %0d %0d, saturated %0d, double closes %0d, latency %0d",
+        $display("reports %0d, flags seen %0d %0d %0d %0d, turns seen %0d %0d %0d %0d %0d, saturated %0d, double closes %0d, latency %0d, own move flags %0d (%0d wrong)",
                  checked, flag_seen[0], flag_seen[1], flag_seen[2], flag_seen[3],
-                 turns_seen[0], turns_seen[1], turns_seen[2], turns_seen[3], turns_seen[4], saturated_seen, double_close_seen, latency_half_cycles);
-        if (errors == 0 && expected.size() == 0 && checked >= 90 && flag_seen[0] >= 6 && flag_seen[1] >= 9 && flag_seen[2] >= 6 && flag_seen[3] >= 6) begin
+                 turns_seen[0], turns_seen[1], turns_seen[2], turns_seen[3], turns_seen[4], saturated_seen, double_close_seen, latency_half_cycles,
+                 own_move_checked, own_move_errors);
+        if (errors == 0 && expected.size() == 0 && checked >= 90 && flag_seen[0] >= 6 && flag_seen[1] >= 9 && flag_seen[2] >= 6 && flag_seen[3] >= 6
+            && own_move_checked == 3 * 23) begin
             $display("BENCH PASS");
         end else begin
             $display("%0d errors, %0d reports left", errors, expected.size());

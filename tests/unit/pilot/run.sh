@@ -1,6 +1,6 @@
 #!/bin/sh
 # Pilot unit test in the simulator: directed symbols of 45, 89 and 177 pilots, the model's
-# vectors, and the partition's pilot-to-report latency; run.sh [seed]
+# vectors, the partition's pilot-to-report latency and its reset drain; run.sh [seed]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/unit/pilot}
@@ -33,3 +33,4 @@ run() {
 run pilot_tb tests/unit/cordic/cordic_reference_pkg.sv $unit
 run pilot_vectors_tb $unit
 run branch_latency_tb $branch
+run branch_reset_tb $branch
