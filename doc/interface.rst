@@ -444,8 +444,11 @@ field steps by one. A branch whose pilots stop never closes its open symbol, so 
 stands still while the other branches' fields move. Both registers are cleared by ``rst_n`` and
 kept through ``rst_cfg_n``.
 
-A write to MODE or PILOT reaches the branches' and the top's shadows at the next window start, so a
-mode written in mid-symbol takes effect there and never inside a symbol. A STATUS write with bit 0
+A write to MODE or PILOT that executes before the accumulator step that makes a window's first
+output is used by the window counter, the peak search and every branch from that window on, and one
+that executes after that step from the next window on. The branches take the top's copy, so the
+window and the branches never use two modes in one window, and a mode written in mid-symbol takes
+effect at a window start and never inside a symbol. A STATUS write with bit 0
 set clears RESYNC; the other bits ignore writes. A RESYNC event in the same core cycle as that write
 leaves RESYNC set.
 
@@ -479,16 +482,23 @@ When requests meet:
    * - write to STATUS and a new RESYNC event in one cycle
      - RESYNC stays set
    * - write to MODE or PILOT in mid-symbol
-     - the register holds the new value at once; the branches and the window use it from the next
-       window start on
+     - the register holds the new value at once. The window, the peak search and every branch use
+       it from the same window start on, the first whose first output comes from an accumulator
+       step after the write executes
    * - ``div_sync`` in mid-traffic, in phase
      - nothing changes
    * - ``div_sync`` in mid-traffic, out of phase
      - both divided clocks stay low for one to three more core periods, RESYNC is set, no sample
        is lost or doubled at the front-end port (the front end sees the same stretched clock)
    * - ``rst_n`` during an access
-     - the access is executed again after the core side leaves reset, against the reset values.
-       ``cfg_ack`` once high stays high until ``cfg_req`` falls
+     - the host side's synchronizer takes the core reset on a ``clk_cfg`` edge C1, the first after
+       ``rst_n`` falls or the one after it, and the host side acts on it from C3. An access is in
+       flight until the ``clk_cfg`` edge that takes ``cfg_req`` low with ``cfg_ack`` high. One in
+       flight at C3 is executed again after the core side leaves reset, against the reset values,
+       so a write lands a second time, and a read returns the value after the reset. One that
+       ends before C1 is not executed again. For one that ends on C1 or C2 it is free whether it
+       is executed again. ``cfg_ack`` once high stays high until ``cfg_req`` falls, and if it
+       rises on C1 or C2 it carries the read data of the execution before the reset
    * - request while the core side is in reset
      - not acknowledged until the core side leaves reset, then executed
    * - ``rst_cfg_n`` during an access

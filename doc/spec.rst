@@ -189,11 +189,13 @@ taken and no ``fft_start`` is sent before the drain after the reset ends (see "P
 
 A reset of one side alone:
 
-- ``rst_n`` alone clears every branch, the loops, the accumulators, the register file and the
-  core side of the register port. A register access in flight is executed again once the core
-  side leaves reset, so a write lands once the reset ends and a read returns the value after the
-  reset. ``cfg_ack`` stays high, once raised, until ``cfg_req`` falls. A request that arrives while
-  the core side is in reset waits; it is not acknowledged before the core side leaves reset.
+- ``rst_n`` alone clears every branch, the loops, the accumulators, the register file and the core
+  side of the register port. The host side sees the reset on ``clk_cfg`` edges, two edges after its
+  synchronizer first takes it (interface document, "When requests meet"). A register access still in
+  flight then is executed again once the core side leaves reset, so a write lands once the reset
+  ends and a read returns the value after the reset. ``cfg_ack`` stays high, once raised, until
+  ``cfg_req`` falls. A request that arrives while the core side is in reset waits; it is not
+  acknowledged before the core side leaves reset.
 - ``rst_cfg_n`` alone clears the host side of the handshake (``cfg_ack`` low, no request towards
   the core). A write in flight has landed or not; the order is free. Nothing else changes: the
   loops, the branches and the register contents run on.
@@ -206,14 +208,19 @@ The port is a four-phase handshake on ``clk_cfg``. The host sets ``cfg_we``, ``c
 performs the access in ``clk_core``, then raises ``cfg_ack``, with ``cfg_rdata`` valid for a read.
 The host drops ``cfg_req`` and the block drops ``cfg_ack``. The next request may be raised once
 ``cfg_ack`` is low. The request level crosses into ``clk_core`` and the done level back through
-two-stage synchronizers. The address, write data and read data cross as held data, stable while
-the request or done level that qualifies them is high. An access takes about 2 ``clk_cfg`` cycles
-and 3 ``clk_core`` cycles each way.
+two-stage synchronizers. The host side learns of a core reset through a third two-stage synchronizer
+on ``clk_cfg``, fed by the core reset's own ``clk_cfg`` reset synchronizer, and takes done as low
+while it shows the core in reset. Every flip-flop of the host side is cleared by ``rst_cfg_n`` alone
+and changes only on ``clk_cfg`` edges, so ``rst_n`` never reaches it between two edges, where it
+could leave the handshake's state bits apart. The address, write data and read data cross as held
+data, stable while the request or done level that qualifies them is high. An access takes about 2
+``clk_cfg`` cycles and 3 ``clk_core`` cycles each way.
 
-The register file lives in ``clk_core``. A host write that meets a loop update of the same
-register in one core cycle wins, and the loop's update of that register is lost for that symbol.
-A read returns the whole 32-bit value of one core cycle, so a value that the loop changes is never
-torn. The register map is in the Anabatic-SYNC interface document.
+The register file lives in ``clk_core``. A host write that meets a loop update of the same register
+in one core cycle wins, and the loop's update of that register is lost for that symbol. A read
+returns the whole 32-bit value of one core cycle, so a value that the loop changes is never torn.
+LAST_USED and LAST_SKIPPED of STATUS load on the same core edge, so a read returns both of one
+combination. The register map is in the Anabatic-SYNC interface document.
 
 From release 1.2 (functional ECO 1) the top keeps two read-only registers of the branches'
 reports, PILOT_COUNT and REPORTS. Each branch's ``rpt_valid`` and ``rpt_count`` land in sixteen
@@ -472,13 +479,18 @@ starts fall in the drain.
 Configuration shadow
 ~~~~~~~~~~~~~~~~~~~~
 
-``conf_*`` are static fields from the top's register file. Each branch copies them into a shadow
-at every ``ctl_start``, so a mode written in mid-symbol takes effect at the next window start.
-When any copied field differs from the shadow, the correlator's sum and fill count and the pilot
-unit's bank valid bits are cleared, and the sample that carried ``ctl_start`` is the first one of
-the new mode (n = 0). The delay line need not be cleared, since the fill count keeps its old
-contents out of the sum. The top's own copy of the mode is loaded at the same window
-start.
+``conf_*`` come from the top's configuration shadow. The window counter copies every field of MODE
+and PILOT on the ``clk_qtr`` edge of the accumulator step that makes a window's first output, the
+edge that launches that window's ``ctl_start``. A ``clk_core`` copy of that shadow, taken on the
+next edge that starts slot phase 1, drives the ``conf_*`` pins of all four partitions and the peak
+search. Each branch copies the pins into its own shadow when the window's ``ctl_start`` reaches its
+correlator, about 26 core cycles later, so it takes exactly the fields that the window counter took
+at the same start, however close to the start the host writes, and a mode written in mid-symbol
+takes effect at a window start. When any copied field differs from the branch's shadow, the
+correlator's sum and fill count and the pilot unit's bank valid bits are cleared, and the sample
+that carried ``ctl_start`` is the first one of the new mode (n = 0). The delay line need not be
+cleared, since the fill count keeps its old contents out of the sum. For the window counter and the
+peak search a mode change is a change of FFT_MODE or GUARD (see "FFT window").
 
 Top
 ---

@@ -100,11 +100,11 @@ module anabatic_sync (
     logic        freq_loop_en;
     logic        rate_loop_en;
     logic        hold_window;
-    logic [1:0]  conf_fft_mode;
-    logic [1:0]  conf_guard;
-    logic [2:0]  conf_cp_shift;
-    logic [13:0] conf_k0;
-    logic [12:0] conf_last_index;
+    logic [1:0]  mode_fft_mode;
+    logic [1:0]  mode_guard;
+    logic [2:0]  mode_cp_shift;
+    logic [13:0] mode_k0;
+    logic [12:0] mode_last_index;
     logic [31:0] freq_gain;
     logic [31:0] rate_gain;
     logic [23:0] power_min;
@@ -122,14 +122,18 @@ module anabatic_sync (
     logic        update;
     logic        skip;
     logic [3:0]  last_used;
+    logic        last_skipped;
     logic        move_req;
     logic [13:0] move_d;
     logic [17:0] ref_step;
     logic [15:0] cp_angle;
     logic [15:0] frame_d;
     logic        window_set;
-    logic [1:0]  search_fft_mode;
-    logic [1:0]  search_guard;
+    logic [1:0]  conf_fft_mode;
+    logic [1:0]  conf_guard;
+    logic [2:0]  conf_cp_shift;
+    logic [13:0] conf_k0;
+    logic [12:0] conf_last_index;
     logic        mode_changed;
     logic        window_moved;
 
@@ -149,6 +153,9 @@ module anabatic_sync (
     logic        move_flag;
     logic [1:0]  shadow_fft_mode;
     logic [1:0]  shadow_guard;
+    logic [2:0]  shadow_cp_shift;
+    logic [13:0] shadow_k0;
+    logic [12:0] shadow_last_index;
     logic        shadow_changed;
 
     // Broadcast
@@ -218,7 +225,7 @@ module anabatic_sync (
     register_port_host u_port_host (
         .clk_cfg      (clk_cfg),
         .rst_n        (rst_cfg_sync_n),
-        .rst_core_n   (rst_core_cfg_n),
+        .core_ready   (rst_core_cfg_n),
         .scan_en      (scan_en),
         .cfg_req      (cfg_req),
         .cfg_we       (cfg_we),
@@ -264,6 +271,7 @@ module anabatic_sync (
         .update       (update),
         .skip         (skip),
         .last_used    (last_used),
+        .last_skipped (last_skipped),
         .window_moved (window_moved),
         .frame_d      (frame_d),
         .cp_angle     (cp_angle),
@@ -272,11 +280,11 @@ module anabatic_sync (
         .freq_loop_en (freq_loop_en),
         .rate_loop_en (rate_loop_en),
         .hold_window  (hold_window),
-        .fft_mode     (conf_fft_mode),
-        .guard        (conf_guard),
-        .cp_shift     (conf_cp_shift),
-        .k0           (conf_k0),
-        .last_index   (conf_last_index),
+        .fft_mode     (mode_fft_mode),
+        .guard        (mode_guard),
+        .cp_shift     (mode_cp_shift),
+        .k0           (mode_k0),
+        .last_index   (mode_last_index),
         .freq_gain    (freq_gain),
         .rate_gain    (rate_gain),
         .power_min    (power_min),
@@ -310,8 +318,8 @@ module anabatic_sync (
         .cp_q_all     (rpt_cp_q_all),
         .cp_full      (rpt_cp_full),
         .cp_mark      (rpt_cp_mark),
-        .fft_mode     (search_fft_mode),
-        .guard        (search_guard),
+        .fft_mode     (conf_fft_mode),
+        .guard        (conf_guard),
         .backoff      (backoff),
         .hold_window  (hold_window),
         .mode_changed (mode_changed),
@@ -348,7 +356,8 @@ module anabatic_sync (
         .rate_offset   (rate_offset),
         .update        (update),
         .skip          (skip),
-        .last_used     (last_used)
+        .last_used     (last_used),
+        .last_skipped  (last_skipped)
     );
 
     // Crossings into clk_qtr
@@ -363,17 +372,23 @@ module anabatic_sync (
         .ref_step        (ref_step),
         .move_req        (move_req),
         .move_d          (move_d),
-        .shadow_fft_mode (shadow_fft_mode),
-        .shadow_guard    (shadow_guard),
-        .shadow_changed  (shadow_changed),
+        .shadow_fft_mode   (shadow_fft_mode),
+        .shadow_guard      (shadow_guard),
+        .shadow_cp_shift   (shadow_cp_shift),
+        .shadow_k0         (shadow_k0),
+        .shadow_last_index (shadow_last_index),
+        .shadow_changed    (shadow_changed),
         .moved_start     (move_flag),
         .freq_cross      (freq_cross),
         .rate_cross      (rate_cross),
         .ref_cross       (ref_cross),
         .move_valid      (move_valid),
         .move_distance   (move_distance),
-        .fft_mode        (search_fft_mode),
-        .guard           (search_guard),
+        .fft_mode        (conf_fft_mode),
+        .guard           (conf_guard),
+        .cp_shift        (conf_cp_shift),
+        .k0              (conf_k0),
+        .last_index      (conf_last_index),
         .mode_changed    (mode_changed),
         .window_moved    (window_moved)
     );
@@ -392,19 +407,25 @@ module anabatic_sync (
     );
 
     window_counter u_window_counter (
-        .clk_qtr         (clk_qtr),
-        .rst_n           (rst_qtr_n[4]),
-        .output_next     (output_next),
-        .move_valid      (move_valid),
-        .move_distance   (move_distance),
-        .mode_fft_mode   (conf_fft_mode),
-        .mode_guard      (conf_guard),
-        .start_flag      (start_flag),
-        .keep_flag       (keep_flag),
-        .move_flag       (move_flag),
-        .shadow_fft_mode (shadow_fft_mode),
-        .shadow_guard    (shadow_guard),
-        .shadow_changed  (shadow_changed)
+        .clk_qtr           (clk_qtr),
+        .rst_n             (rst_qtr_n[4]),
+        .output_next       (output_next),
+        .move_valid        (move_valid),
+        .move_distance     (move_distance),
+        .mode_fft_mode     (mode_fft_mode),
+        .mode_guard        (mode_guard),
+        .mode_cp_shift     (mode_cp_shift),
+        .mode_k0           (mode_k0),
+        .mode_last_index   (mode_last_index),
+        .start_flag        (start_flag),
+        .keep_flag         (keep_flag),
+        .move_flag         (move_flag),
+        .shadow_fft_mode   (shadow_fft_mode),
+        .shadow_guard      (shadow_guard),
+        .shadow_cp_shift   (shadow_cp_shift),
+        .shadow_k0         (shadow_k0),
+        .shadow_last_index (shadow_last_index),
+        .shadow_changed    (shadow_changed)
     );
 
     broadcast_launch u_broadcast (

@@ -30,7 +30,8 @@ module combiner_loops (
     output logic [31:0]  rate_offset,
     output logic         update,
     output logic         skip,
-    output logic [3:0]   last_used
+    output logic [3:0]   last_used,
+    output logic         last_skipped
 );
 
     localparam int BRANCHES = 4;
@@ -389,7 +390,8 @@ module combiner_loops (
     assign rate_offset = 32'(rate);
 
     // Events: every combination travels as far as the loops' state, skipped or not, so that the
-    // pulses and the used mask keep the order of the reports.
+    // pulses and the used mask keep the order of the reports. Both STATUS fields of a combination
+    // load on one edge, so that a read never pairs one combination's mask with another's skip.
     logic [EVENT_STAGES-1:0] event_valid;
     logic [EVENT_STAGES-1:0] event_skip;
     logic [3:0]              event_used [EVENT_STAGES];
@@ -404,6 +406,7 @@ module combiner_loops (
             update <= 1'b0;
             skip <= 1'b0;
             last_used <= 4'd0;
+            last_skipped <= 1'b0;
         end else begin
             event_valid <= {event_valid[EVENT_STAGES-2:0], pair_valid};
             event_skip <= {event_skip[EVENT_STAGES-2:0], skipped};
@@ -415,6 +418,7 @@ module combiner_loops (
             skip <= event_valid[EVENT_STAGES-1] && event_skip[EVENT_STAGES-1];
             if (event_valid[EVENT_STAGES-1]) begin
                 last_used <= event_used[EVENT_STAGES-1];
+                last_skipped <= event_skip[EVENT_STAGES-1];
             end
         end
     end

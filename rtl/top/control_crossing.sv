@@ -15,6 +15,9 @@ module control_crossing (
     input  logic [13:0] move_d,
     input  logic [1:0]  shadow_fft_mode,
     input  logic [1:0]  shadow_guard,
+    input  logic [2:0]  shadow_cp_shift,
+    input  logic [13:0] shadow_k0,
+    input  logic [12:0] shadow_last_index,
     input  logic        shadow_changed,
     input  logic        moved_start,
     output logic [31:0] freq_cross,
@@ -24,6 +27,9 @@ module control_crossing (
     output logic [13:0] move_distance,
     output logic [1:0]  fft_mode,
     output logic [1:0]  guard,
+    output logic [2:0]  cp_shift,
+    output logic [13:0] k0,
+    output logic [12:0] last_index,
     output logic        mode_changed,
     output logic        window_moved
 );
@@ -86,17 +92,24 @@ module control_crossing (
         end
     end
 
-    // Copy of the window's mode shadow for peak search, and the moved window starts
+    // Copy of the window's configuration shadow for the peak search and the partitions' conf
+    // pins, and the moved window starts
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             fft_mode <= 2'd0;
             guard <= 2'd0;
+            cp_shift <= 3'd4;
+            k0 <= 14'd1704;
+            last_index <= 13'd1704;
             mode_changed <= 1'b0;
             window_moved <= 1'b0;
         end else begin
             if (sample_edge) begin
                 fft_mode <= shadow_fft_mode;
                 guard <= shadow_guard;
+                cp_shift <= shadow_cp_shift;
+                k0 <= shadow_k0;
+                last_index <= shadow_last_index;
             end
             mode_changed <= sample_edge & shadow_changed;
             window_moved <= sample_edge & moved_start;

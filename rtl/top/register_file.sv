@@ -18,6 +18,7 @@ module register_file (
     input  logic        update,
     input  logic        skip,
     input  logic [3:0]  last_used,
+    input  logic        last_skipped,
     input  logic        window_moved,
     input  logic [15:0] frame_d,
     input  logic [15:0] cp_angle,
@@ -91,7 +92,6 @@ module register_file (
     logic [25:0] freq_gain_register;
     logic [25:0] rate_gain_register;
     logic        resync_status;
-    logic        last_skipped;
     logic [31:0] update_count;
     logic [31:0] skip_count;
     logic        update_carrying;
@@ -277,22 +277,14 @@ module register_file (
     assign host_freq = held_data;
     assign host_rate = held_data;
 
-    // STATUS
+    // STATUS.RESYNC
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             resync_status <= 1'b0;
-            last_skipped <= 1'b0;
-        end else begin
-            if (resync_event) begin
-                resync_status <= 1'b1;
-            end else if (write_status && held_data[0]) begin
-                resync_status <= 1'b0;
-            end
-            if (skip) begin
-                last_skipped <= 1'b1;
-            end else if (update) begin
-                last_skipped <= 1'b0;
-            end
+        end else if (resync_event) begin
+            resync_status <= 1'b1;
+        end else if (write_status && held_data[0]) begin
+            resync_status <= 1'b0;
         end
     end
 

@@ -1,12 +1,13 @@
 // Host side of the register port, on clk_cfg.
 // A request is copied into held registers and raised as a level towards the core, and the core's
-// done level comes back through a synchronizer that a core reset clears at once. The acknowledge,
-// once high, stays high until cfg_req falls; if done drops while the request stands, the core has
-// been reset, and the request stays up until the core has executed it again.
+// done level and reset state come back through synchronizers, so that the handshake moves only on
+// clk_cfg edges. The acknowledge, once high, stays high until cfg_req falls; if done drops while
+// the request stands, the core has been reset, and the request stays up until the core has
+// executed it again.
 module register_port_host (
     input  logic        clk_cfg,
     input  logic        rst_n,
-    input  logic        rst_core_n,
+    input  logic        core_ready,
     input  logic        scan_en,
     input  logic        cfg_req,
     input  logic        cfg_we,
@@ -32,25 +33,34 @@ module register_port_host (
 
     port_state_t state;
     logic        done_synced;
+    logic        core_synced;
+    logic        done_seen;
     logic        start;
     logic        capture_read;
     logic        held_clk;
     logic        read_clk;
-    logic        done_rst_n;
-
-    // A core reset clears done on this side at once, so that no acknowledge follows it with stale
-    // read data.
-    assign done_rst_n = rst_n & rst_core_n;
 
     sync_2ff u_done_sync (
         .clk   (clk_cfg),
-        .rst_n (done_rst_n),
+        .rst_n (rst_n),
         .d     (done),
         .q     (done_synced)
     );
 
-    assign start = (state == IDLE) & cfg_req & ~done_synced;
-    assign capture_read = (state == WAITING) & done_synced & ~held_write;
+    // core_ready stays low until two clk_cfg edges after rst_n rises, so even the shortest core
+    // reset reaches this side. While it is seen low, done counts as low: the read data may change
+    // under a done level that the synchronizer has not seen fall.
+    sync_2ff u_core_sync (
+        .clk   (clk_cfg),
+        .rst_n (rst_n),
+        .d     (core_ready),
+        .q     (core_synced)
+    );
+
+    assign done_seen = done_synced & core_synced;
+
+    assign start = (state == IDLE) & cfg_req & ~done_seen;
+    assign capture_read = (state == WAITING) & done_seen & ~held_write;
 
     // Handshake
     always_ff @(posedge clk_cfg or negedge rst_n) begin
@@ -67,13 +77,13 @@ module register_port_host (
                     end
                 end
                 WAITING: begin
-                    if (done_synced) begin
+                    if (done_seen) begin
                         state <= ACKED;
                         cfg_ack <= 1'b1;
                     end
                 end
                 ACKED: begin
-                    if (!done_synced) begin
+                    if (!done_seen) begin
                         state <= REPEAT;
                         cfg_ack <= cfg_req;
                     end else if (!cfg_req) begin
@@ -83,9 +93,9 @@ module register_port_host (
                     end
                 end
                 REPEAT: begin
-                    if (done_synced && cfg_ack && cfg_req) begin
+                    if (done_seen && cfg_ack && cfg_req) begin
                         state <= ACKED;
-                    end else if (done_synced) begin
+                    end else if (done_seen) begin
                         state <= RELEASE;
                         request <= 1'b0;
                         cfg_ack <= 1'b0;
@@ -94,7 +104,7 @@ module register_port_host (
                     end
                 end
                 RELEASE: begin
-                    if (!done_synced) begin
+                    if (!done_seen) begin
                         state <= IDLE;
                     end
                 end

@@ -64,7 +64,8 @@ module reset_control (
         .rst_sync_n (rst_cfg_sync_n)
     );
 
-    // rst_n as seen on clk_cfg, so that the host side learns of a core reset at once
+    // rst_n held on clk_cfg until its second edge after the release, so that the host side's
+    // synchronizer sees every core reset, however short
     reset_sync u_core_cfg_sync (
         .clk        (clk_cfg),
         .rst_n      (rst_n),

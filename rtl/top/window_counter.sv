@@ -1,8 +1,9 @@
-// FFT window counter and the top's mode shadow, on clk_qtr.
+// FFT window counter and the top's configuration shadow, on clk_qtr.
 // The counter numbers the resampled outputs from 0 to 2(N + G) - 1; output 0 starts a window and
 // even counts are OFDM-rate samples. A move by d samples makes the running window 2(N + G + d)
-// outputs long once, and the window start that ends it carries the move flag. The mode shadow
-// loads at every window start.
+// outputs long once, and the window start that ends it carries the move flag. The shadow takes
+// every conf field at each window start, and its clk_core copy drives the partitions' conf pins,
+// so each branch loads at a start exactly the fields that the window and the peak search use.
 module window_counter (
     input  logic        clk_qtr,
     input  logic        rst_n,
@@ -11,11 +12,17 @@ module window_counter (
     input  logic [13:0] move_distance,
     input  logic [1:0]  mode_fft_mode,
     input  logic [1:0]  mode_guard,
+    input  logic [2:0]  mode_cp_shift,
+    input  logic [13:0] mode_k0,
+    input  logic [12:0] mode_last_index,
     output logic        start_flag,
     output logic        keep_flag,
     output logic        move_flag,
     output logic [1:0]  shadow_fft_mode,
     output logic [1:0]  shadow_guard,
+    output logic [2:0]  shadow_cp_shift,
+    output logic [13:0] shadow_k0,
+    output logic [12:0] shadow_last_index,
     output logic        shadow_changed
 );
 
@@ -87,18 +94,31 @@ module window_counter (
         end
     end
 
-    // Mode shadow, loaded at the window start
+    // Configuration shadow, loaded at the window start. The fields come from clk_core registers
+    // that change only on edges that start phase 1 or 3, so they are taken before any logic but
+    // the load select. Reset values are the register file's.
     always_ff @(posedge clk_qtr or negedge rst_n) begin
         if (!rst_n) begin
             shadow_fft_mode <= 2'd0;
             shadow_guard <= 2'd0;
+            shadow_cp_shift <= 3'd4;
+            shadow_k0 <= 14'd1704;
+            shadow_last_index <= 13'd1704;
+        end else if (output_next && window_start) begin
+            shadow_fft_mode <= mode_fft_mode;
+            shadow_guard <= mode_guard;
+            shadow_cp_shift <= mode_cp_shift;
+            shadow_k0 <= mode_k0;
+            shadow_last_index <= mode_last_index;
+        end
+    end
+
+    // Mode change: FFT_MODE or GUARD, the fields that set the window's length
+    always_ff @(posedge clk_qtr or negedge rst_n) begin
+        if (!rst_n) begin
             shadow_previous <= 4'd0;
             shadow_changed <= 1'b0;
         end else begin
-            if (output_next && window_start) begin
-                shadow_fft_mode <= mode_fft_mode;
-                shadow_guard <= mode_guard;
-            end
             shadow_previous <= {shadow_fft_mode, shadow_guard};
             shadow_changed <= (shadow_previous != {shadow_fft_mode, shadow_guard});
         end

@@ -78,6 +78,9 @@ module accumulators_tb;
   logic [13:0] move_d = 14'd0;
   logic [1:0]  mode_fft_mode = 2'd0;
   logic [1:0]  mode_guard = 2'd0;
+  logic [2:0]  mode_cp_shift = 3'd4;
+  logic [13:0] mode_k0 = 14'd1704;
+  logic [12:0] mode_last_index = 13'd1704;
 
   // Design
   logic [31:0] freq_cross;
@@ -99,6 +102,9 @@ module accumulators_tb;
   logic        move_flag;
   logic [1:0]  shadow_fft_mode;
   logic [1:0]  shadow_guard;
+  logic [2:0]  shadow_cp_shift;
+  logic [13:0] shadow_k0;
+  logic [12:0] shadow_last_index;
   logic        shadow_changed;
   logic        ctl_strobe;
   logic [11:0] ctl_mu;
@@ -150,19 +156,25 @@ module accumulators_tb;
   );
 
   window_counter u_window_counter (
-    .clk_qtr         (clk_qtr),
-    .rst_n           (rst_qtr_n[4]),
-    .output_next     (output_next),
-    .move_valid      (move_valid),
-    .move_distance   (move_distance),
-    .mode_fft_mode   (mode_fft_mode),
-    .mode_guard      (mode_guard),
-    .start_flag      (start_flag),
-    .keep_flag       (keep_flag),
-    .move_flag       (move_flag),
-    .shadow_fft_mode (shadow_fft_mode),
-    .shadow_guard    (shadow_guard),
-    .shadow_changed  (shadow_changed)
+    .clk_qtr           (clk_qtr),
+    .rst_n             (rst_qtr_n[4]),
+    .output_next       (output_next),
+    .move_valid        (move_valid),
+    .move_distance     (move_distance),
+    .mode_fft_mode     (mode_fft_mode),
+    .mode_guard        (mode_guard),
+    .mode_cp_shift     (mode_cp_shift),
+    .mode_k0           (mode_k0),
+    .mode_last_index   (mode_last_index),
+    .start_flag        (start_flag),
+    .keep_flag         (keep_flag),
+    .move_flag         (move_flag),
+    .shadow_fft_mode   (shadow_fft_mode),
+    .shadow_guard      (shadow_guard),
+    .shadow_cp_shift   (shadow_cp_shift),
+    .shadow_k0         (shadow_k0),
+    .shadow_last_index (shadow_last_index),
+    .shadow_changed    (shadow_changed)
   );
 
   broadcast_launch u_broadcast (
@@ -250,6 +262,9 @@ module accumulators_tb;
   int              count;
   logic [1:0]      conf_fft_mode;
   logic [1:0]      conf_guard;
+  logic [2:0]      conf_cp_shift;
+  logic [13:0]     conf_k0;
+  logic [12:0]     conf_last_index;
   bit              moved_here;
   bit              moved_before;
   int              moved_by;
@@ -273,6 +288,9 @@ module accumulators_tb;
     count = 0;
     conf_fft_mode = 0;
     conf_guard = 0;
+    conf_cp_shift = 4;
+    conf_k0 = 1704;
+    conf_last_index = 1704;
     moved_here = 0;
     moved_before = 0;
     moved_by = 0;
@@ -306,6 +324,9 @@ module accumulators_tb;
           mode_changes++;
         conf_fft_mode = mode_fft_mode;
         conf_guard = mode_guard;
+        conf_cp_shift = mode_cp_shift;
+        conf_k0 = mode_k0;
+        conf_last_index = mode_last_index;
       end
       period = window_of(conf_fft_mode, conf_guard) + (moved_here ? 2 * moved_by : 0);
       count++;
@@ -350,6 +371,10 @@ module accumulators_tb;
                          launched.start, launched.move));
         if (ctl_ref !== quiet_ref)
           fail("ctl_ref is not the reference of the last quiet edge");
+        // The partitions' configuration comes from the shadow that their window start loaded
+        if (ctl_start && {shadow_fft_mode, shadow_guard, shadow_cp_shift, shadow_k0, shadow_last_index}
+                         !== {conf_fft_mode, conf_guard, conf_cp_shift, conf_k0, conf_last_index})
+          fail("the configuration shadow at a window start is not the mode in force");
         if (ctl_move)
           moves_flagged++;
       end else begin
@@ -496,6 +521,17 @@ module accumulators_tb;
     mode_guard = guard;
   endtask
 
+  // CP_SHIFT and PILOT alone, which change no window length and so are no mode change
+  task automatic write_conf(input logic [2:0] cp_shift, input logic [13:0] k0, input logic [12:0] last_index);
+    @(posedge clk_core);
+    while (phase_next != 2'd1)
+      @(posedge clk_core);
+    #0.2;
+    mode_cp_shift = cp_shift;
+    mode_k0 = k0;
+    mode_last_index = last_index;
+  endtask
+
   // A move by d in [-G, N) some outputs into the running window, as peak search asks for it
   task automatic request_move(input bit longest);
     int useful;
@@ -553,6 +589,10 @@ module accumulators_tb;
     // 2K windows with moves, then every guard in 2K and 4K, and one 8K window
     repeat (12)
       request_move(1'b0);
+    write_conf(3'd5, 14'd1704, 13'd1704);
+    request_move(1'b0);
+    write_conf(3'd5, 14'd1696, 13'd1680);
+    request_move(1'b0);
     write_mode(2'd0, 2'd2);
     request_move(1'b0);
     write_mode(2'd1, 2'd1);
@@ -585,7 +625,7 @@ module accumulators_tb;
              mode_changes, mode_pulses, estimates_seen, estimates_expected, stretch_syncs);
     if (moves_offered != moves_requested || moves_taken != moves_requested)
       fail("a move was lost or doubled");
-    if (mode_pulses != mode_changes || mode_changes < 5)
+    if (mode_pulses != mode_changes || mode_changes < 7)
       fail("mode change pulses do not match the mode changes");
     if (estimates_seen != estimates_expected || estimates_expected < 20)
       fail("estimates missing");

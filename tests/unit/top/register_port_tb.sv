@@ -13,7 +13,7 @@ module register_port_tb;
 
   always #3.90625 clk_core = !clk_core;
 
-  // Host clock at 25 MHz, asynchronous
+  // Host clock at 25 MHz, asynchronous, rising at 25.7 ns and every 40 ns after
   initial begin
     #5.7;
     forever #20.0 clk_cfg = !clk_cfg;
@@ -31,6 +31,7 @@ module register_port_tb;
   logic        update = 1'b0;
   logic        skip = 1'b0;
   logic [3:0]  last_used = 4'd0;
+  logic        last_skipped = 1'b0;
   logic        window_moved = 1'b0;
   logic [15:0] frame_d = 16'd0;
   logic [15:0] cp_angle = 16'd0;
@@ -126,7 +127,7 @@ module register_port_tb;
   register_port_host u_port_host (
     .clk_cfg      (clk_cfg),
     .rst_n        (rst_cfg_sync_n),
-    .rst_core_n   (rst_core_cfg_n),
+    .core_ready   (rst_core_cfg_n),
     .scan_en      (scan_en),
     .cfg_req      (cfg_req),
     .cfg_we       (cfg_we),
@@ -172,6 +173,7 @@ module register_port_tb;
     .update       (update),
     .skip         (skip),
     .last_used    (last_used),
+    .last_skipped (last_skipped),
     .window_moved (window_moved),
     .frame_d      (frame_d),
     .cp_angle     (cp_angle),
@@ -273,7 +275,6 @@ module register_port_tb;
   logic [31:0] expected [REGISTERS];
   int          resync_events = 0;
   bit          resync_expected = 0;
-  bit          skipped_expected = 0;
   int unsigned update_expected = 0;
   int unsigned skip_expected = 0;
   int unsigned move_expected = 0;
@@ -282,7 +283,6 @@ module register_port_tb;
     for (int a = 0; a < REGISTERS; a++)
       expected[a] = reset_value(8'(a));
     resync_expected = 0;
-    skipped_expected = 0;
     update_expected = 0;
     skip_expected = 0;
     move_expected = 0;
@@ -299,7 +299,7 @@ module register_port_tb;
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
     case (address)
-      8'h0C: model_read = {24'd0, last_used, 1'b0, skipped_expected, window_set, resync_expected};
+      8'h0C: model_read = {24'd0, last_used, 1'b0, last_skipped, window_set, resync_expected};
       8'h0D: model_read = update_expected;
       8'h0E: model_read = skip_expected;
       8'h0F: model_read = {16'(move_expected), frame_d};
@@ -329,10 +329,6 @@ module register_port_tb;
         update_expected++;
       if (skip)
         skip_expected++;
-      if (skip)
-        skipped_expected = 1;
-      else if (update)
-        skipped_expected = 0;
       if (window_moved)
         move_expected++;
     end
@@ -386,10 +382,21 @@ module register_port_tb;
   realtime request_seen_low_time = 0.0;
   bit      request_dropped = 0;
 
+  // Core resets as the host side sees them: the second clk_cfg edge after rst_n falls is the last
+  // one that still acts on the state before the reset
+  realtime reset_edge2_time = 0.0;
+
+  always @(negedge rst_n) begin
+    reset_edge2_time = 1.0e12;
+    @(posedge clk_cfg);
+    @(posedge clk_cfg);
+    reset_edge2_time = $realtime;
+  end
+
   always @(posedge cfg_ack) begin
     ack_rise_time = $realtime;
     checks++;
-    if (armed && !rst_core_n[4])
+    if (armed && !rst_core_n[4] && ack_rise_time > reset_edge2_time)
       fail("acknowledge while the core side is in reset");
     if (!cfg_req)
       fail("acknowledge without a request");
@@ -510,10 +517,41 @@ module register_port_tb;
     end
   end
 
-  // Core reset at a given time into a transfer, then one access from the model's point of view
-  int reset_outcomes [3] = '{0, 0, 0};
+  // Nothing that rst_n does may reach the host side's flip-flops between two clk_cfg edges. The
+  // inputs of state, request, cfg_ack, cfg_rdata and the held registers are taken just before
+  // rst_n falls and again just before the next clk_cfg edge.
+  int host_quiet_checks = 0;
 
-  task automatic core_reset_during(input bit write, input int offset);
+  function automatic logic [39:0] host_inputs();
+    host_inputs = {u_port_host.done_synced, u_port_host.start, u_port_host.capture_read, u_port_host.state,
+                   u_port_host.request, cfg_ack, cfg_rdata};
+  endfunction
+
+  task automatic check_host_quiet(input logic [39:0] earlier, input realtime fall_time);
+    realtime next_edge;
+    next_edge = 25.7 + 40.0 * $ceil((fall_time - 25.7) / 40.0);
+    #(next_edge - 0.5 - $realtime);
+    host_quiet_checks++;
+    checks++;
+    if (host_inputs() !== earlier)
+      fail($sformatf("rst_n at %0t changed the host side's next state before its next clk_cfg edge", fall_time));
+  endtask
+
+  // rst_n falls at least 3 ns away from a clk_cfg edge
+  task automatic delay_off_edges();
+    realtime offset_in_cycle;
+    offset_in_cycle = ($realtime - 25.7) - 40.0 * $floor(($realtime - 25.7) / 40.0);
+    if (offset_in_cycle < 3.0)
+      #(3.0 - offset_in_cycle);
+    else if (offset_in_cycle > 36.0)
+      #(43.0 - offset_in_cycle);
+  endtask
+
+  // Core reset at a given time into a transfer, or after its acknowledge, then one access from the
+  // model's point of view
+  int reset_outcomes [5] = '{0, 0, 0, 0, 0};
+
+  task automatic core_reset_during(input bit write, input int offset, input bit after_ack = 0);
     logic [7:0]  address;
     logic [31:0] data;
     logic [31:0] result;
@@ -526,10 +564,19 @@ module register_port_tb;
     fork
       access(write, address, data, result, completed);
       begin
-        @(posedge cfg_req);
+        logic [39:0] earlier;
+        if (after_ack)
+          @(posedge cfg_ack);
+        else
+          @(posedge cfg_req);
         #(offset * 7.8125 + $urandom_range(7000) * 0.001);
+        delay_off_edges();
         reset_time = $realtime;
+        earlier = host_inputs();
         rst_n = 1'b0;
+        fork
+          check_host_quiet(earlier, reset_time);
+        join_none
         #((4 + $urandom_range(3)) * 7.8125 + $urandom_range(7000) * 0.001);
         rst_n = 1'b1;
       end
@@ -543,20 +590,37 @@ module register_port_tb;
     if (!completed) begin
       fail("access not completed after a core reset");
     end else if (write) begin
-      if (reset_time < request_seen_low_time) begin
+      // A write that the host side released before rst_n fell is cleared by the reset, and one
+      // still requested after the second edge lands after it. One released on the first or second
+      // edge may meet the core side leaving reset with the request still up, so either is right.
+      if (request_seen_low_time < reset_time) begin
+        reset_outcomes[2]++;
+        check_read(address);
+      end else if (request_seen_low_time > reset_edge2_time) begin
         land_write(address, data);
         reset_outcomes[0]++;
+        check_read(address);
       end else begin
-        reset_outcomes[2]++;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        old_value = model_read(address);
+        land_write(address, data);
+        new_value = model_read(address);
+        expected[address] = old_value;
+        reset_outcomes[4]++;
+        check_read_either(address, old_value, new_value);
       end
-      check_read(address);
     end else begin
-      if (reset_time < ack_rise_time) begin
+      // An acknowledge on the first or second edge carries the value from before the reset
+      if (ack_rise_time > reset_edge2_time) begin
         reset_outcomes[1]++;
         if (result !== reset_value(address))
           fail($sformatf("read 0x%02h during reset gave 0x%08h, not the reset value", address, result));
-      end else if (result !== previous_value) begin
-        fail($sformatf("read before reset gave 0x%08h, expected 0x%08h", result, previous_value));
+      end else begin
+        if (ack_rise_time > reset_time)
+          reset_outcomes[3]++;
+        if (result !== previous_value)
+          fail($sformatf("read before reset gave 0x%08h, expected 0x%08h", result, previous_value));
       end
     end
   endtask
@@ -603,11 +667,11 @@ module register_port_tb;
     access(1'b0, address, 32'd0, result, completed);
     checks++;
     if (!completed)
-      fail("read after a host reset not completed");
+      fail("read after a reset not completed");
     else if (result === new_value)
       expected[address] = new_value;
     else if (result !== old_value)
-      fail($sformatf("register 0x%02h holds 0x%08h after a host reset", address, result));
+      fail($sformatf("register 0x%02h holds 0x%08h after a reset", address, result));
   endtask
 
   initial begin
@@ -640,12 +704,13 @@ module register_port_tb;
         frame_d = $urandom;
         cp_angle = $urandom;
         window_set = $urandom_range(1);
-        last_used = $urandom;
       end
       if ($urandom_range(7) == 0) begin
         @(negedge clk_core);
         update = $urandom_range(1);
         skip = !update;
+        last_used = $urandom;
+        last_skipped = skip;
         window_moved = $urandom_range(1);
         @(negedge clk_core);
         update = 1'b0;
@@ -711,6 +776,7 @@ module register_port_tb;
     @(negedge clk_core);
     skip = 1'b1;
     update = 1'b0;
+    last_skipped = 1'b1;
     core_cycles(3);
     skip = 1'b0;
     check_read(8'h0D);
@@ -747,6 +813,8 @@ module register_port_tb;
       core_reset_during(1'b1, offset);
       core_reset_during(1'b0, offset);
     end
+    for (int offset = 0; offset < 24; offset++)
+      core_reset_during(1'b1, offset, 1'b1);
 
     // Host reset in every clk_cfg cycle of a transfer
     for (int offset = 0; offset < 10; offset++)
@@ -767,8 +835,12 @@ module register_port_tb;
              resync_meets_clear);
     $display("core resets: write landed after %0d, read after %0d, write lost with a finished transfer %0d",
              reset_outcomes[0], reset_outcomes[1], reset_outcomes[2]);
+    $display("writes released and reads acknowledged on the first or second clk_cfg edge of a core reset %0d and %0d",
+             reset_outcomes[4], reset_outcomes[3]);
+    $display("host side quiet at %0d core resets", host_quiet_checks);
     $display("reads held back by a counter carry %0d", reads_held);
-    if (reads_held == 0 || resync_meets_clear == 0 || reset_outcomes[0] == 0 || reset_outcomes[1] == 0 || reset_outcomes[2] == 0)
+    if (reads_held == 0 || resync_meets_clear == 0 || reset_outcomes[0] == 0 || reset_outcomes[1] == 0 || reset_outcomes[2] == 0
+        || reset_outcomes[3] == 0 || reset_outcomes[4] == 0 || host_quiet_checks < 120)
       fail("a case was never reached");
     if (errors == 0)
       $display("PASS register_port_tb");

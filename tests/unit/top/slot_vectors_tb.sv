@@ -29,6 +29,9 @@ module slot_vectors_tb;
   logic        move_flag;
   logic [1:0]  shadow_fft_mode;
   logic [1:0]  shadow_guard;
+  logic [2:0]  shadow_cp_shift;
+  logic [13:0] shadow_k0;
+  logic [12:0] shadow_last_index;
   logic        shadow_changed;
   logic        ctl_strobe;
   logic [11:0] ctl_mu;
@@ -52,19 +55,25 @@ module slot_vectors_tb;
   );
 
   window_counter u_window_counter (
-    .clk_qtr         (clk_qtr),
-    .rst_n           (rst_n),
-    .output_next     (output_next),
-    .move_valid      (move_valid),
-    .move_distance   (move_distance),
-    .mode_fft_mode   (mode_fft_mode),
-    .mode_guard      (mode_guard),
-    .start_flag      (start_flag),
-    .keep_flag       (keep_flag),
-    .move_flag       (move_flag),
-    .shadow_fft_mode (shadow_fft_mode),
-    .shadow_guard    (shadow_guard),
-    .shadow_changed  (shadow_changed)
+    .clk_qtr           (clk_qtr),
+    .rst_n             (rst_n),
+    .output_next       (output_next),
+    .move_valid        (move_valid),
+    .move_distance     (move_distance),
+    .mode_fft_mode     (mode_fft_mode),
+    .mode_guard        (mode_guard),
+    .mode_cp_shift     (3'd4),
+    .mode_k0           (14'd1704),
+    .mode_last_index   (13'd1704),
+    .start_flag        (start_flag),
+    .keep_flag         (keep_flag),
+    .move_flag         (move_flag),
+    .shadow_fft_mode   (shadow_fft_mode),
+    .shadow_guard      (shadow_guard),
+    .shadow_cp_shift   (shadow_cp_shift),
+    .shadow_k0         (shadow_k0),
+    .shadow_last_index (shadow_last_index),
+    .shadow_changed    (shadow_changed)
   );
 
   broadcast_launch u_broadcast (
