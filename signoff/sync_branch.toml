@@ -84,7 +84,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [decks]
 extra_rules = false
 
-# The partition bench replays the model's pilot vectors at the partition's own ports
+# The partition bench replays the model's pilot vectors and runs its own pilot tests at the
+# partition's own ports
 [[extra_bench]]
 top = "sync_branch_tb"
 files = ["tb/branch/sync_branch_tb.sv"]
@@ -95,6 +96,8 @@ plusargs = [
     "+vectors=tests/cases/pilot_saturate.txt",
     "+vectors=tests/cases/pilot_double.txt",
     "+vectors=tests/cases/pilot_short.txt",
+    "+test=missing_last",
+    "+test=reset_drain",
 ]
 
 # The top bench's test-mode run, built with scan_mode driven; the functional runs tie it low
@@ -111,9 +114,11 @@ files = [
     "rtl/top/loop_filter.sv",
     "rtl/top/mean_divider.sv",
     "rtl/top/peak_search.sv",
+    "rtl/top/read_join.sv",
     "rtl/top/register_file.sv",
     "rtl/top/register_port_core.sv",
     "rtl/top/register_port_host.sv",
+    "rtl/top/report_registers.sv",
     "rtl/top/reset_control.sv",
     "rtl/top/slot_accumulators.sv",
     "rtl/top/slot_phase_generator.sv",

@@ -84,7 +84,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [decks]
 extra_rules = false
 
-# The partition bench replays the model's pilot vectors at the partition's own ports
+# The partition bench replays the model's pilot vectors and runs its own pilot tests at the
+# partition's own ports
 [[extra_bench]]
 top = "sync_branch_tb"
 files = ["build/t4/src/tb/branch/sync_branch_tb.sv"]
@@ -95,6 +96,8 @@ plusargs = [
     "+vectors=tests/cases/pilot_saturate.txt",
     "+vectors=tests/cases/pilot_double.txt",
     "+vectors=tests/cases/pilot_short.txt",
+    "+test=missing_last",
+    "+test=reset_drain",
 ]
 
 # The top bench's test-mode run, built with scan_mode driven; the functional runs tie it low

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the partition testbench in Verilator and replay every pilot vector file; tb/branch/run.sh [FILE...]
+# Build the partition testbench in Verilator and run every entry; tb/branch/run.sh [FILE | +test=NAME ...]
 # TB_START=ones or TB_START=random (seed TB_SEED) starts every register and memory as the
 # gate-level runs do. TB_RTL names another folder holding rtl/ (a patched copy), TB_BUILD the
 # build folder, build/branch_tb by default.
@@ -12,10 +12,11 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cd "$root"
 mkdir -p "$build"
 
-files="tests/cases/pilot_45.txt tests/cases/pilot_89.txt tests/cases/pilot_177.txt tests/cases/pilot_saturate.txt
-  tests/cases/pilot_double.txt tests/cases/pilot_short.txt"
+# A vector file is replayed; +test=NAME runs one of the bench's own tests
+entries="tests/cases/pilot_45.txt tests/cases/pilot_89.txt tests/cases/pilot_177.txt tests/cases/pilot_saturate.txt
+  tests/cases/pilot_double.txt tests/cases/pilot_short.txt +test=missing_last +test=reset_drain"
 if [ $# -gt 0 ]; then
-  files="$*"
+  entries="$*"
 fi
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/sync_branch.json'))['files']))")
@@ -47,11 +48,15 @@ if [ -n "${TB_BUILD_ONLY:-}" ]; then
 fi
 
 failed=0
-for file in $files; do
-  name=$(basename "$file" .txt)
+total_start=$(date +%s.%N)
+for entry in $entries; do
+  case "$entry" in
+    +test=*) name=${entry#+test=}; args=$entry ;;
+    *) name=$(basename "$entry" .txt); args=+vectors=$entry ;;
+  esac
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$obj/Vsync_branch_tb" $start_args +vectors="$file" +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
+  "$obj/Vsync_branch_tb" $start_args $args +period_ns=7.8125 > "$build/$name.log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$build/$name.log" | sed '/^[[:space:]]*$/d' | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$build/$name.log"; then
@@ -63,4 +68,6 @@ for file in $files; do
   printf '%-14s %-5s %5.1f s  %s\n' "$name" "$verdict" "$(echo "$end - $start" | bc)" \
     "$(grep -m 1 'pilots,' "$build/$name.log" || grep -m 1 'BENCH FAIL' "$build/$name.log")"
 done
+total_end=$(date +%s.%N)
+printf 'all runs %.1f s\n' "$(echo "$total_end - $total_start" | bc)"
 exit $failed

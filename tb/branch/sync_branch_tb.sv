@@ -1,4 +1,4 @@
-// Partition testbench of sync_branch: the model's pilot vectors through the partition's ports
+// Partition testbench of sync_branch: the model's pilot vectors and the bench's own pilot tests
 module sync_branch_tb;
 
     timeunit 1ns;
@@ -8,7 +8,20 @@ module sync_branch_tb;
     localparam real DRIVE_NS = 1.0;
     localparam int START_TIMEOUT = 200;
 
+    // After each reset the branch drains the FFT on the DRAIN_HALF clk_half edges after the
+    // release of rst_half_n. The bench sends no window start and no pilot within the guard of the
+    // drain's end, so that each of them lies clearly inside or after the drain.
+    localparam int DRAIN_HALF = 294912;
+    localparam int DRAIN_GUARD_HALF = 128;
+
+    // Four windows of the longest mode (8K, G = N/4) at the nominal resampling step, in core cycles
+    localparam int LONGEST_WINDOWS_CORE = 4 * 2 * (8192 + 2048) * 7;
+
+    // Outputs that the resampler, derotator and correlator can hold when a reset clears them
+    localparam int IN_FLIGHT_LIMIT = 8;
+
     string vectors = "";
+    string test = "";
     real   period_ns = 7.8125;
     int    errors = 0;
 
@@ -145,18 +158,55 @@ module sync_branch_tb;
         #(DRIVE_NS);
     endtask
 
+    // Drain after the last reset, in core edges
+    int drain_start = 0;
+    int drain_end = 0;
+
+    function automatic bit in_drain();
+        return core_edges >= drain_start && core_edges < drain_end;
+    endfunction
+
+    function automatic bit near_drain_end();
+        return core_edges >= drain_end - 2 * DRAIN_GUARD_HALF && core_edges < drain_end + 2 * DRAIN_GUARD_HALF;
+    endfunction
+
     // Front end and broadcast: an output in 4 of 7 slots, every other output kept. A requested
     // window start goes out on the next kept output. ctl_move and ctl_ref carry other values
-    // between starts, since the partition takes them only with ctl_start.
+    // between starts, since the partition takes them only with ctl_start. The bench's own tests
+    // stand in for the top's window counter with a start every start_period kept outputs, and
+    // the broadcast is idle while the top is in reset.
     bit          traffic = 1'b0;
+    bit          top_in_reset = 1'b0;
     bit          start_request = 1'b0;
     bit          start_move = 1'b0;
     logic [17:0] start_ref = '0;
     int          slot_count = 0;
     int          output_count = 0;
     int          starts_sent = 0;
+    int          starts_dropped = 0;
+    int          starts_taken = 0;
     int          outputs_sent = 0;
     int          kept_sent = 0;
+
+    // Periodic starts and the values of each taken window, numbered in the order taken
+    int     start_period = 0;
+    int     next_start_kept = 0;
+    int     windows_wanted = 0;
+    int     window_epoch [$];
+    bit     window_move [$];
+    longint window_ref [$];
+    real    window_turn [$];
+    int     window_amplitude [$];
+    int     epoch = 0;
+
+    function automatic void take_window(input bit move, input longint reference, input real turn, input int amplitude);
+        window_epoch.push_back(epoch);
+        window_move.push_back(move);
+        window_ref.push_back(reference);
+        window_turn.push_back(turn);
+        window_amplitude.push_back(amplitude);
+        starts_taken++;
+    endfunction
 
     always @(posedge clk_qtr) begin
         #(DRIVE_NS);
@@ -168,7 +218,7 @@ module sync_branch_tb;
         ctl_start <= 1'b0;
         ctl_move <= 1'($urandom);
         ctl_ref <= 18'($urandom);
-        if (traffic && (slot_count % 7) inside {0, 2, 4, 5}) begin
+        if (traffic && !top_in_reset && (slot_count % 7) inside {0, 2, 4, 5}) begin
             ctl_strobe <= 1'b1;
             ctl_mu <= 12'($urandom);
             ctl_phase <= 16'($urandom);
@@ -180,12 +230,36 @@ module sync_branch_tb;
                 ctl_ref <= start_ref;
                 start_request = 1'b0;
                 starts_sent++;
+                if (in_drain() || near_drain_end()) `FAIL("window start requested before the drain ended")
+                take_window(start_move, longint'($signed(start_ref)), 0.0, 0);
+            end else if (output_count % 2 == 0 && start_period != 0 && starts_taken < windows_wanted
+                         && kept_sent >= next_start_kept && !near_drain_end()) begin
+                // Moves alternate and the reference step changes its turn from window to window,
+                // so that a report unwrapped with another window's step has other sums
+                int     window;
+                real    step;
+                longint reference;
+                window = starts_taken;
+                step = (real'($urandom_range(0, 1000)) - 500.0) / 2000.0;
+                reference = longint'($rtoi(step * 65536.0)) + 65536 * (window % 3 - 1) + longint'($urandom_range(0, 600)) - 300;
+                ctl_start <= 1'b1;
+                starts_sent++;
+                next_start_kept = kept_sent + start_period;
+                if (in_drain()) begin
+                    starts_dropped++;
+                end else begin
+                    ctl_move <= 1'(window % 2);
+                    ctl_ref <= 18'(reference);
+                    take_window(1'(window % 2), reference,
+                                (window == 0 ? 0.0 : window_turn[window - 1]) + step,
+                                int'($urandom_range(0, 2)) * 600 + 600);
+                end
             end
             if (output_count % 2 == 0) kept_sent++;
             outputs_sent++;
             output_count++;
         end
-        if (traffic) slot_count++;
+        if (traffic && !top_in_reset) slot_count++;
     end
 
     // Port observation from the bench's reset on
@@ -193,15 +267,22 @@ module sync_branch_tb;
     int fft_outputs = 0;
     int fft_starts = 0;
     int fft_doubles = 0;
+    int fft_start_edge [$];
     logic fft_valid_last = 1'b0;
 
     always @(posedge clk_half) begin
         if (checking) begin
             if (fft_valid) fft_outputs++;
-            if (fft_valid && fft_start) fft_starts++;
+            if (fft_start && in_drain()) begin
+                `FAIL("fft_start during the drain after reset")
+            end else if (fft_valid && fft_start) begin
+                fft_starts++;
+                fft_start_edge.push_back(core_edges);
+            end
             if (fft_valid && fft_valid_last) fft_doubles++;
             fft_valid_last = fft_valid;
         end
+        if (top_in_reset && !rst_half_n && (fft_valid || fft_start)) `FAIL("fft_valid or fft_start while rst_half_n is low")
     end
 
     typedef struct {
@@ -243,7 +324,9 @@ module sync_branch_tb;
                 if (rpt_valid_last) `FAIL("rpt_valid high for two core cycles")
                 if (core_since_report <= 2) double_reports++;
                 core_since_report = 0;
-                if (expected.size() == 0) begin
+                if (in_drain()) begin
+                    `FAIL($sformatf("report %0d (count %0d, flags %b) during the drain after reset", reports_seen, rpt_count, rpt_flags))
+                end else if (expected.size() == 0) begin
                     `FAIL($sformatf("report %0d (count %0d, flags %b) without an expected one", reports_seen, rpt_count, rpt_flags))
                 end else begin
                     want = expected.pop_front();
@@ -425,10 +508,340 @@ module sync_branch_tb;
         end
     endtask
 
+    // Pilot unit model for the bench's own tests: the 45 continual pilots of 2K, the
+    // vectoring CORDIC, the previous symbol's phases by bank and ordinal, the sums and flags.
+    // Every symbol is reported with the move flag and reference step of its own window.
+    localparam int PILOTS = 45;
+    localparam int LAST_INDEX = 1704;
+    localparam int K0 = 1704;
+    localparam int ATAN [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+    localparam real PI = 3.141592653589793;
+
+    real pilot_base [PILOTS];
+    int  model_phase [2][512];
+    bit  model_written [2][512];
+    bit  model_bank_valid [2];
+    int  model_bank;
+    int  model_previous_count;
+    int  model_previous_checksum;
+
+    function automatic void model_reset();
+        for (int b = 0; b < 2; b++) begin
+            for (int o = 0; o < 512; o++) model_written[b][o] = 1'b0;
+            model_bank_valid[b] = 1'b0;
+        end
+        model_bank = 0;
+        model_previous_count = 0;
+        model_previous_checksum = 0;
+    endfunction
+
+    function automatic int pilot_index(input int ordinal);
+        return (852 * ordinal + 11) / 22;
+    endfunction
+
+    function automatic void pilot_value(input int window, input int ordinal, output int value_i, output int value_q);
+        real turn;
+        turn = pilot_base[ordinal] + window_turn[window];
+        value_i = int'(real'(window_amplitude[window]) * $cos(2.0 * PI * turn));
+        value_q = int'(real'(window_amplitude[window]) * $sin(2.0 * PI * turn));
+    endfunction
+
+    function automatic void cordic(input int value_i, input int value_q, output int phase, output int magnitude);
+        int x;
+        int y;
+        int z;
+        int x_shifted;
+        int y_shifted;
+        x = 4 * value_i;
+        y = 4 * value_q;
+        z = 0;
+        if (x < 0) begin
+            x = -x;
+            y = -y;
+            z = 32768;
+        end
+        for (int i = 0; i < 14; i++) begin
+            x_shifted = x >>> i;
+            y_shifted = y >>> i;
+            if (y >= 0) begin
+                x = x + y_shifted;
+                y = y - x_shifted;
+                z = z + ATAN[i];
+            end else begin
+                x = x - y_shifted;
+                y = y + x_shifted;
+                z = z - ATAN[i];
+            end
+        end
+        phase = z & 32'hFFFF;
+        magnitude = (x >>> 7) > 255 ? 255 : x >>> 7;
+    endfunction
+
+    function automatic longint unwrap(input longint step, input longint reference);
+        longint value;
+        value = step + 65536 * ((reference - step + 32768) >>> 16);
+        if (value > 131071) return 131071;
+        if (value < -131072) return -131072;
+        return value;
+    endfunction
+
+    function automatic report_t model_symbol(input int window, input int count, input bit closed_by_next);
+        report_t report;
+        int      value_i;
+        int      value_q;
+        int      phase;
+        int      magnitude;
+        int      previous;
+        int      checksum;
+        bit      written;
+        longint  step;
+        report.phase = 0;
+        report.slope = 0;
+        report.power = 0;
+        checksum = 0;
+        written = 1'b1;
+        for (int o = 0; o < count; o++) begin
+            pilot_value(window, o, value_i, value_q);
+            cordic(value_i, value_q, phase, magnitude);
+            previous = 0;
+            if (model_written[1 - model_bank][o]) begin
+                previous = model_phase[1 - model_bank][o];
+            end else begin
+                written = 1'b0;
+            end
+            model_phase[model_bank][o] = phase;
+            model_written[model_bank][o] = 1'b1;
+            step = unwrap(longint'($signed(16'(phase - previous))), window_ref[window]);
+            report.phase += step;
+            report.slope += longint'(2 * pilot_index(o) - K0) * step;
+            report.power += magnitude * magnitude;
+            checksum = (checksum + pilot_index(o)) % 65536;
+        end
+        report.count = count;
+        report.flags = 0;
+        if (!model_bank_valid[1 - model_bank]) report.flags |= 1;
+        if (count != model_previous_count || checksum != model_previous_checksum) report.flags |= 2;
+        if (window_move[window]) report.flags |= 4;
+        if (closed_by_next) report.flags |= 8;
+        report.written = int'(written && (report.flags & 1) == 0);
+        model_previous_count = count;
+        model_previous_checksum = checksum;
+        model_bank_valid[model_bank] = 1'b1;
+        model_bank = 1 - model_bank;
+        return report;
+    endfunction
+
+    function automatic void expect_report(input report_t report);
+        expected.push_back(report);
+        expected_total++;
+    endfunction
+
+    // FFT of the bench's own tests: each window's pilots back to back, the last one at a chosen
+    // core edge. A symbol that lacks its last pilot is closed by the next symbol's first pilot.
+    int partial_window = -1;
+    int partial_count = 0;
+    int window_first_pilot [int];
+    int window_last_pilot [int];
+    int drain_pilots = 0;
+    int last_drain_pilot = 0;
+    bit reset_requested = 1'b0;
+
+    task automatic wait_window(input int window, input int limit_edge, output bit found);
+        while (fft_start_edge.size() <= window && core_edges < limit_edge) next_half();
+        found = fft_start_edge.size() > window;
+        if (!found) `FAIL($sformatf("no fft_start for window %0d", window))
+    endtask
+
+    task automatic return_symbol(input int window, input int end_edge, input int count, input int reset_after);
+        int value_i;
+        int value_q;
+        while (core_edges < end_edge - 2 * (PILOTS - 1)) next_half();
+        for (int o = 0; o < count; o++) begin
+            if (o == 0 && partial_window >= 0) begin
+                if (window_epoch[partial_window] == epoch) expect_report(model_symbol(partial_window, partial_count, 1'b1));
+                partial_window = -1;
+            end
+            if (o == PILOTS - 1 && window_epoch[window] == epoch) expect_report(model_symbol(window, PILOTS, 1'b0));
+            pilot_value(window, o, value_i, value_q);
+            pil_valid <= 1'b1;
+            pil_index <= 13'(pilot_index(o));
+            pil_i <= 12'(value_i);
+            pil_q <= 12'(value_q);
+            if (o == 0) window_first_pilot[window] = core_edges;
+            window_last_pilot[window] = core_edges;
+            if (in_drain()) begin
+                drain_pilots++;
+                last_drain_pilot = core_edges;
+            end
+            if (near_drain_end()) `FAIL("bench: pilot sent at the end of the drain")
+            next_half();
+            pilots_sent++;
+            if (o == reset_after) reset_requested = 1'b1;
+        end
+        pil_valid <= 1'b0;
+        pil_index <= 13'($urandom);
+        pil_i <= 12'($urandom);
+        pil_q <= 12'($urandom);
+        if (count < PILOTS) begin
+            partial_window = window;
+            partial_count = count;
+        end
+    endtask
+
+    // Resets
+    int outputs_lost = 0;
+    int kept_lost = 0;
+
+    task automatic release_branch();
+        rst_half_n = 1'b1;
+        rst_qtr_n = 1'b1;
+        drain_start = core_edges;
+        drain_end = core_edges + 2 * DRAIN_HALF;
+        checking = 1'b1;
+    endtask
+
+    task automatic wait_drain();
+        while (core_edges < drain_end + 2 * DRAIN_GUARD_HALF) @(posedge clk_qtr);
+        #(DRIVE_NS);
+    endtask
+
+    // A short rst_n as the top passes it on: all three resets fall at once and the broadcast
+    // stops, rst_core_n rises 3 core cycles after rst_n, rst_half_n and rst_qtr_n on the
+    // fourth aligned edge after the first one. The front end and the FFT go on.
+    task automatic reset_mid_run();
+        next_core();
+        if (expected.size() != 0) `FAIL($sformatf("%0d reports expected before the reset never came", expected.size()))
+        outputs_lost = outputs_sent - fft_outputs;
+        kept_lost = kept_sent - metrics_seen;
+        if (fft_starts != starts_taken || marks_seen != starts_sent) `FAIL("window start in flight at the reset")
+        checking = 1'b0;
+        held_known = 1'b0;
+        top_in_reset = 1'b1;
+        rst_core_n = 1'b0;
+        rst_half_n = 1'b0;
+        rst_qtr_n = 1'b0;
+        model_reset();
+        epoch++;
+        repeat (4) next_core();
+        fork
+            begin
+                repeat (3) next_core();
+                rst_core_n = 1'b1;
+            end
+            begin
+                repeat (5) @(posedge clk_qtr);
+                #(DRIVE_NS);
+            end
+        join
+        release_branch();
+        slot_count = 0;
+        output_count = 0;
+        next_start_kept = kept_sent;
+        top_in_reset = 1'b0;
+        if (outputs_lost < 0 || outputs_lost > IN_FLIGHT_LIMIT || kept_lost < 0 || kept_lost > IN_FLIGHT_LIMIT) begin
+            `FAIL($sformatf("%0d outputs and %0d kept outputs in flight at the reset", outputs_lost, kept_lost))
+        end
+    endtask
+
+    // Missing last pilot: windows every 256 kept outputs (3,584 core cycles), each symbol ending
+    // 1,500 core cycles before the fourth following window start. The symbol that lacks its
+    // last pilot stays open past that start, and every later report must still carry its own
+    // window's move flag and reference step.
+    localparam int TEST_PERIOD_KEPT = 256;
+    localparam int TEST_PERIOD_CORE = TEST_PERIOD_KEPT * 14;
+
+    task automatic test_missing_last();
+        int windows;
+        int dropped;
+        bit found;
+        windows = 14;
+        dropped = 6;
+        windows_wanted = windows;
+        next_start_kept = kept_sent;
+        start_period = TEST_PERIOD_KEPT;
+        for (int w = 0; w < windows; w++) begin
+            wait_window(w, core_edges + 2 * TEST_PERIOD_CORE, found);
+            if (!found) return;
+            return_symbol(w, fft_start_edge[w] + 4 * TEST_PERIOD_CORE - 1500, w == dropped ? PILOTS - 1 : PILOTS, -1);
+        end
+
+        // The FFT kept to its limit, and the open symbol outlasted the fourth start
+        for (int w = 0; w + 4 < windows; w++) begin
+            if (window_last_pilot[w] >= fft_start_edge[w + 4]) `FAIL($sformatf("bench: window %0d's last pilot after the fourth following start", w))
+        end
+        if (window_first_pilot[dropped + 1] <= fft_start_edge[dropped + 4]) begin
+            `FAIL("bench: the symbol without its last pilot closed before the fourth following start")
+        end
+    endtask
+
+    // Reset with the FFT busy: pilots return 3.0 to 3.5 window periods after their window
+    // start and go on through a short reset. One window's pilots come late in the drain, within
+    // four of the longest windows from its start. New windows start after the drain, and their
+    // reports must be those of a branch that starts from reset with an empty FFT.
+    task automatic test_reset_drain();
+        int old_windows;
+        int new_windows;
+        int reset_window;
+        int late_window;
+        int end_edge;
+        int previous_end;
+        bit found;
+        old_windows = 8;
+        new_windows = 6;
+        reset_window = 4;
+        late_window = 7;
+        windows_wanted = old_windows + new_windows;
+        next_start_kept = kept_sent;
+        start_period = TEST_PERIOD_KEPT;
+        previous_end = 0;
+        fork
+            begin
+                wait (reset_requested);
+                reset_mid_run();
+            end
+        join_none
+        for (int w = 0; w < old_windows + new_windows; w++) begin
+            wait_window(w, (w == old_windows ? drain_end + 2 * DRAIN_GUARD_HALF : core_edges) + 2 * TEST_PERIOD_CORE, found);
+            if (!found) return;
+            if (w == reset_window) begin
+                end_edge = fft_start_edge[w] + 3 * TEST_PERIOD_CORE + TEST_PERIOD_CORE / 4;
+            end else if (w == late_window) begin
+                end_edge = fft_start_edge[w] + LONGEST_WINDOWS_CORE;
+                if (end_edge > drain_end - 2 * DRAIN_GUARD_HALF) end_edge = drain_end - 2 * DRAIN_GUARD_HALF;
+                end_edge -= 2000;
+            end else begin
+                end_edge = fft_start_edge[w] + 3 * TEST_PERIOD_CORE + int'($urandom_range(0, TEST_PERIOD_CORE / 2));
+            end
+            if (end_edge < previous_end + 2 * (PILOTS + 16)) end_edge = previous_end + 2 * (PILOTS + 16);
+            return_symbol(w, end_edge, PILOTS, w == reset_window ? 20 : -1);
+            previous_end = end_edge;
+        end
+
+        // Stale pilots reached the branch until the last quarter of the drain
+        if (epoch != 1 || drain_pilots == 0 || last_drain_pilot < drain_end - DRAIN_HALF / 2) begin
+            `FAIL($sformatf("bench: %0d resets during the run, %0d pilots in the drain, the last %0d core cycles before its end",
+                            epoch, drain_pilots, drain_end - last_drain_pilot))
+        end
+    endtask
+
     initial begin
+        string name;
         void'($value$plusargs("vectors=%s", vectors));
-        if (vectors == "" || !read_vectors(vectors)) begin
-            $display("BENCH FAIL: no vectors (+vectors=FILE)");
+        void'($value$plusargs("test=%s", test));
+        name = vectors;
+        if (vectors != "") begin
+            if (!read_vectors(vectors)) begin
+                $display("BENCH FAIL: cannot read %s", vectors);
+                $finish;
+            end
+        end else if (test == "missing_last" || test == "reset_drain") begin
+            name = test;
+            header_k0 = K0;
+            header_last_index = LAST_INDEX;
+            for (int o = 0; o < PILOTS; o++) pilot_base[o] = real'($urandom) / 4294967296.0;
+            model_reset();
+        end else begin
+            $display("BENCH FAIL: no vectors (+vectors=FILE) and no test (+test=missing_last or +test=reset_drain)");
             $finish;
         end
 
@@ -447,14 +860,19 @@ module sync_branch_tb;
         rst_core_n = 1'b1;
         repeat (2) @(posedge clk_qtr);
         #(DRIVE_NS);
-        rst_half_n = 1'b1;
-        rst_qtr_n = 1'b1;
-        checking = 1'b1;
+        release_branch();
         repeat (4) @(posedge clk_qtr);
         traffic = 1'b1;
+        wait_drain();
         repeat (40) @(posedge clk_qtr);
 
-        replay();
+        if (test == "missing_last") begin
+            test_missing_last();
+        end else if (test == "reset_drain") begin
+            test_reset_drain();
+        end else begin
+            replay();
+        end
 
         // Drain the datapath and the pilot pipeline, then stop the traffic and compare counts
         repeat (40) next_half();
@@ -464,16 +882,21 @@ module sync_branch_tb;
         if (expected.size() != 0) `FAIL($sformatf("%0d expected reports never came", expected.size()))
         if (reports_seen != expected_total) `FAIL($sformatf("%0d reports for %0d expected", reports_seen, expected_total))
         if (sums_compared == 0) `FAIL("no report with sums")
-        if (fft_starts != starts_sent || marks_seen != starts_sent) begin
-            `FAIL($sformatf("%0d window starts sent, %0d fft_start and %0d rpt_cp_mark seen", starts_sent, fft_starts, marks_seen))
+        // The correlator marks every window start, also those that the drain keeps from the FFT
+        if (fft_starts != starts_taken || marks_seen != starts_sent) begin
+            `FAIL($sformatf("%0d window starts sent, %0d taken, %0d fft_start and %0d rpt_cp_mark seen", starts_sent, starts_taken, fft_starts, marks_seen))
         end
-        if (fft_outputs != outputs_sent || fft_doubles != 0) begin
+        if (fft_outputs != outputs_sent - outputs_lost || fft_doubles != 0) begin
             `FAIL($sformatf("%0d outputs sent, %0d fft_valid seen, %0d back to back", outputs_sent, fft_outputs, fft_doubles))
         end
-        if (metrics_seen != kept_sent) `FAIL($sformatf("%0d kept outputs sent, %0d rpt_cp_valid seen", kept_sent, metrics_seen))
+        if (metrics_seen != kept_sent - kept_lost) `FAIL($sformatf("%0d kept outputs sent, %0d rpt_cp_valid seen", kept_sent, metrics_seen))
 
         $display("%s: %0d pilots, %0d window starts, %0d reports (%0d sums compared, %0d of them on unwritten phases, %0d double), %0d metrics",
-                 vectors, pilots_sent, starts_sent, reports_seen, sums_compared, unwritten_compared, double_reports, metrics_seen);
+                 name, pilots_sent, starts_sent, reports_seen, sums_compared, unwritten_compared, double_reports, metrics_seen);
+        if (test != "") begin
+            $display("%s: %0d window starts in a drain, %0d pilots in a drain, %0d outputs and %0d kept outputs cleared by a reset",
+                     name, starts_dropped, drain_pilots, outputs_lost, kept_lost);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -483,7 +906,7 @@ module sync_branch_tb;
     end
 
     initial begin
-        #2ms;
+        #20ms;
         $display("BENCH FAIL: watchdog");
         $finish;
     end
