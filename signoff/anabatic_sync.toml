@@ -59,14 +59,6 @@ to = ["u_reset_control.u_core_sync.*", "u_reset_control.u_core_cfg_sync.*", "u_r
 modes = ["func"]
 reason = "both resets assert asynchronously and reach only the reset synchronizers, which release them. The host side learns of a core reset through a two-stage synchronizer behind its own"
 
-# Shift mode bypasses the reset synchronizers, so rst_n reaches the clk_cfg registers behind them
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_reset_control.u_core_cfg_sync.*", "u_port_host.u_core_sync.stage1"]
-modes = ["shift"]
-reason = "the tester drives rst_n, clk_core and clk_cfg from one test clock in shift mode, where rst_n reaches only the clear of the core reset's clk_cfg synchronizer and the first stage of the host side's synchronizer behind it"
-
 # Shift mode keeps the functional port budgets
 [[timing.port]]
 name = "fe*"
