@@ -71,7 +71,7 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 180,
   "plusargs": [
    "+test=workload",
    "+test=regs",
@@ -82,7 +82,9 @@
    "+test=reset_transfer",
    "+test=fft8k",
    "+test=alias",
-   "+test=reference"
+   "+test=reference",
+   "+test=late_pilots",
+   "+test=status"
   ]
  },
  "spec": "doc/spec.rst",

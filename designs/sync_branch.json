@@ -66,9 +66,11 @@
    "rtl/top/loop_filter.sv",
    "rtl/top/mean_divider.sv",
    "rtl/top/peak_search.sv",
+   "rtl/top/read_join.sv",
    "rtl/top/register_file.sv",
    "rtl/top/register_port_core.sv",
    "rtl/top/register_port_host.sv",
+   "rtl/top/report_registers.sv",
    "rtl/top/reset_control.sv",
    "rtl/top/slot_accumulators.sv",
    "rtl/top/slot_phase_generator.sv",
@@ -79,7 +81,7 @@
    "tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 180,
   "instance": "dut.u_branch0",
   "plusargs": [
    "+test=workload",
@@ -91,7 +93,9 @@
    "+test=reset_transfer",
    "+test=fft8k",
    "+test=alias",
-   "+test=reference"
+   "+test=reference",
+   "+test=late_pilots",
+   "+test=status"
   ]
  },
  "spec": "doc/spec.rst",

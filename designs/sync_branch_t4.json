@@ -81,7 +81,7 @@
    "build/t4/src/tb"
   ],
   "data": [],
-  "seconds": 40,
+  "seconds": 180,
   "instance": "dut.u_branch0",
   "plusargs": [
    "+test=workload",
@@ -93,7 +93,9 @@
    "+test=reset_transfer",
    "+test=fft8k",
    "+test=alias",
-   "+test=reference"
+   "+test=reference",
+   "+test=late_pilots",
+   "+test=status"
   ]
  },
  "spec": "doc/spec.rst",

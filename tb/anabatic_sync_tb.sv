@@ -92,11 +92,15 @@ module anabatic_sync_tb;
   bit cfg_aligning = 1'b0;
   int cfg_cycle = 0;
   realtime cfg_rise_t = -1.0;
+  realtime cfg_rises [$];
   realtime cfg_fall_t = -1.0;
 
   // Divided clocks as the neighbours see them. Edge E samples div_sync high, E+2 and every fourth
-  // edge after it are aligned, and the divider waits in (0, 0) for an aligned edge.
+  // edge after it are aligned, and the divider waits in (0, 0) for an aligned edge. A div_sync
+  // sampled before the third core edge after rst_n rises is ignored.
   longint core_edge = 0;
+  realtime core_rise_t = 0.0;
+  realtime core_period_t = 0.0;
   bit div_h = 1'b0;
   bit div_q = 1'b0;
   bit clk_half_m = 1'b0;
@@ -109,6 +113,7 @@ module anabatic_sync_tb;
   bit first_aligned_seen = 1'b0;
   longint first_aligned_edge = 0;
   longint half_run_edge = 64'h7fffffffffffffff;
+  longint half_at_release = 64'h7fffffffffffffff;
   int resync_events = 0;
   longint half_edges = 0;
   longint qtr_edges = 0;
@@ -128,6 +133,8 @@ module anabatic_sync_tb;
     bit old_h;
     bit old_q;
     core_edge = core_edge + 1;
+    core_period_t = $realtime - core_rise_t;
+    core_rise_t = $realtime;
     sync_seen = div_sync;
     old_h = div_h;
     old_q = div_q;
@@ -138,6 +145,7 @@ module anabatic_sync_tb;
       cadence_pending = 1'b0;
       first_aligned_seen = 1'b0;
       half_run_edge = 64'h7fffffffffffffff;
+      half_at_release = 64'h7fffffffffffffff;
       rst_high_edges = 0;
     end else begin
       rst_high_edges = rst_high_edges + 1;
@@ -164,7 +172,7 @@ module anabatic_sync_tb;
         div_h = ~div_h;
         div_q = next_q;
       end
-      if (sync_seen && rst_high_edges > 6) begin
+      if (sync_seen && rst_high_edges >= 3) begin
         cadence_pending = 1'b1;
         cadence_pending_base = core_edge + 2;
       end
@@ -173,6 +181,8 @@ module anabatic_sync_tb;
       half_edges = half_edges + 1;
       half_rose = 1'b1;
       half_rise_edge = core_edge;
+      if (core_edge == half_run_edge)
+        half_at_release = half_edges;
     end
     if (div_q && !old_q) begin
       qtr_edges = qtr_edges + 1;
@@ -203,6 +213,9 @@ module anabatic_sync_tb;
     forever begin
       clk_cfg = 1'b1;
       cfg_rise_t = $realtime;
+      cfg_rises.push_back(cfg_rise_t);
+      if (cfg_rises.size() > 64)
+        void'(cfg_rises.pop_front());
       #(cfg_period_ns / 2.0);
       clk_cfg = 1'b0;
       cfg_fall_t = $realtime;
@@ -218,6 +231,13 @@ module anabatic_sync_tb;
 
   function automatic bit half_running(longint at_edge);
     return rst_n && first_aligned_seen && at_edge > half_run_edge;
+  endfunction
+
+  // After rst_n every branch drains the FFT for this many clk_half cycles from the release of the
+  // half domain: no window starts on the FFT port and no pilot is taken
+  localparam longint DRAIN_HALF_CYCLES = 294912;
+  function automatic bit draining();
+    return half_edges - half_at_release <= DRAIN_HALF_CYCLES;
   endfunction
 
   `include "tb_util.svh"

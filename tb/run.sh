@@ -21,6 +21,8 @@ entries="+test=workload
 +test=fft8k
 +test=alias
 +test=reference
++test=late_pilots
++test=status
 +test=testmode"
 if [ $# -gt 0 ]; then
   entries=$(printf '%s\n' "$@")

@@ -32,6 +32,9 @@
   bit ch_valid [4];
   bit ch_square = 1'b0;
   real ch_amp = 1.0;
+  // independent random samples in place of the symbols, up to ch_random_range in each component
+  bit ch_random = 1'b0;
+  int ch_random_range = 300;
 
   // generated signal
   real ch_buf_re [CH_BUF];
@@ -324,8 +327,19 @@
     end
   endfunction
 
+  function automatic void random_next();
+    for (int b = 0; b < 4; b++) begin
+      ch_out_i[b] = rng_range(1, -ch_random_range, ch_random_range);
+      ch_out_q[b] = rng_range(1, -ch_random_range, ch_random_range);
+    end
+    ch_slot = ch_slot + 1;
+  endfunction
+
   function automatic void channel_drive();
-    channel_next();
+    if (ch_random)
+      random_next();
+    else
+      channel_next();
     // the front ends start six quarter cycles after the first aligned edge, unless they run on
     // through the reset
     for (int b = 0; b < 4; b++) begin

@@ -43,12 +43,15 @@
         dp_coeff[order][k] = farrow_c(FARROW_TAPS, order, k);
   int dp_errors = 0;
   longint dp_latency = -1;
+  // resampled outputs that the accumulator has made since reset, checked or not
+  longint dp_outputs = 0;
 
   function automatic void dp_reset();
     dp_armed = 1'b0;
     dp_valid = 1'b0;
     dp_head = 0;
     dp_size = 0;
+    dp_outputs = 0;
   endfunction
 
   // A write of NCO_FREQ, RATE_OFFSET or STEP_RANGE, or an update that moves a loop, ends the check
@@ -120,6 +123,8 @@
     freq16 = sat_bits(dp_cap_f >>> 12, 16);
     dp_cap_f = dp_f;
     dp_cap_r = dp_r;
+    if (sum[32])
+      dp_outputs++;
     if (sum[32] && dp_valid) begin
       mu = int'((dp_pos >> 20) * 7) >> 2;
       if (mu > 4095)
@@ -136,6 +141,31 @@
       dp_theta[(dp_head + dp_size) & (DP_QUEUE - 1)] = theta;
       dp_size++;
     end
+  endfunction
+
+  // Core edge of the accumulator step that makes output number index, counted from 1 after
+  // reset, while R stays as the model has it; -1 while R is not known
+  function automatic longint dp_output_edge(longint index);
+    longint unsigned pos;
+    longint made;
+    longint step_r;
+    longint at_edge;
+    if (!dp_armed || !dp_valid)
+      return -1;
+    pos = dp_pos;
+    made = dp_outputs;
+    step_r = dp_cap_r;
+    at_edge = qtr_rise_edge;
+    while (made < index) begin
+      longint unsigned sum;
+      sum = (pos + longint'(R_NOM) + longint'(step_r)) & 64'h1_FFFF_FFFF;
+      pos = sum & 64'hFFFF_FFFF;
+      if (sum[32])
+        made++;
+      step_r = dp_r;
+      at_edge = at_edge + 4;
+    end
+    return at_edge;
   endfunction
 
   // The front-end sample that the input stage takes on the next clk_qtr edge

@@ -17,6 +17,22 @@
   real fft_gap_prob = 0.0;
   bit fft_garbage = 1'b0;
 
+  // Pilots made up at each window start in place of the DFT: a fixed phase per carrier that
+  // advances by synth_step turns a window, plus synth_slope turns a window per carrier of
+  // distance from the centre. A window's pilots are ready synth_latency_low to synth_latency_high
+  // clk_half cycles after its start, and with fft_through_reset the FFT goes on through rst_n.
+  bit fft_synthetic = 1'b0;
+  real synth_step = 0.05;
+  real synth_slope = 0.0;
+  real synth_level [4] = '{1400.0, 1400.0, 1400.0, 1400.0};
+  real synth_weak_level [4] = '{1400.0, 800.0, 800.0, 800.0};
+  bit synth_alternate = 1'b0;
+  int synth_latency_low = 64;
+  int synth_latency_high = 64;
+  bit fft_through_reset = 1'b0;
+  bit fft_pilots_off = 1'b0;
+  int fft_epoch = 0;
+
   // per-window modifications by branch mask: dropped first or last pilot, the last pilot moved
   // to the carrier above LAST_INDEX, or the last pilot alone, three cycles after the burst
   int mod_win [16];
@@ -37,9 +53,14 @@
   int out_position = 0;
   bit window_seen = 1'b0;
   longint last_start_out = 0;
-  int period_guard = 0;
   int win_count = 0;
   int moves_seen = 0;
+  // window starts of the window counter, those in the drain included
+  int top_count = 0;
+  int moves_hidden = 0;
+  longint next_start_out = 1;
+  int window_nominal = 4224;
+  bit drain_start_pending = 1'b0;
   int last_move_d = 0;
   longint last_valid_half = -10;
   longint start_edge_last = 0;
@@ -57,6 +78,7 @@
   int burst_q [BURSTS][4][256];
   longint burst_ready [BURSTS];
   int burst_win [BURSTS];
+  int burst_epoch [BURSTS];
   int burst_first_mask [BURSTS];
   int burst_last_mask [BURSTS];
   int burst_raise_mask [BURSTS];
@@ -67,6 +89,7 @@
   int burst_pos = 0;
   int pil_idle = 100;
   longint bursts_sent = 0;
+  longint burst_go_edge = 0;
   longint last_burst_end_edge = 0;
   int lone_mask = 0;
   int lone_index = 0;
@@ -112,6 +135,7 @@
   int drv_i [4];
   int drv_q [4];
   int drv_window = -1;
+  int drv_epoch = 0;
 
   function automatic void fft_reset();
     pk_reset();
@@ -123,13 +147,20 @@
     last_move_win = 0;
     first_move_win = 0;
     moves_seen = 0;
+    top_count = 0;
+    moves_hidden = 0;
+    next_start_out = 1;
+    drain_start_pending = DRAIN_HALF_CYCLES > 0;
     win_done = 0;
     pend_head = 0;
     pend_size = 0;
-    burst_head = 0;
-    burst_size = 0;
-    burst_active = 1'b0;
-    pil_idle = 100;
+    fft_epoch++;
+    if (!fft_through_reset) begin
+      burst_head = 0;
+      burst_size = 0;
+      burst_active = 1'b0;
+      pil_idle = 100;
+    end
     lone_mask = 0;
     stream_slots = 0;
     stream_active = 1'b0;
@@ -305,25 +336,35 @@
       $display("window %0d: start %0.2f samples from the useful part, phase %0.3f rad, power %0.0f", id, win_tau[slot],
                win_phase[slot][0], win_power[slot][0]);
 
-    if (burst_size == BURSTS) begin
-      `FAIL("bench: pilot burst queue overflow")
-      -> state_changed;
+    slot = burst_open(id, half_edges + window_latency(id));
+    if (slot < 0)
       return;
-    end
-    slot = (burst_head + burst_size) % BURSTS;
-    burst_size = burst_size + 1;
     for (int b = 0; b < 4; b++)
       for (int p = 0; p < pilot_count; p++) begin
         burst_i[slot][b][p] = sat12(xr[b][p]);
         burst_q[slot][b][p] = sat12(xi[b][p]);
       end
+    if (id == count_win)
+      add_count_pilots(slot);
+  endfunction
+
+  // A new burst of the pilot set for window id, ready at the given clk_half edge. The caller fills
+  // in the values.
+  function automatic int burst_open(int id, longint ready);
+    int slot;
+    if (burst_size == BURSTS) begin
+      `FAIL("bench: pilot burst queue overflow")
+      -> state_changed;
+      return -1;
+    end
+    slot = (burst_head + burst_size) % BURSTS;
+    burst_size = burst_size + 1;
     for (int p = 0; p < pilot_count; p++)
       burst_k[slot][p] = pilot_index[p];
     burst_n[slot] = pilot_count;
-    if (id == count_win)
-      add_count_pilots(slot);
-    burst_ready[slot] = half_edges + window_latency(id);
+    burst_ready[slot] = ready;
     burst_win[slot] = id;
+    burst_epoch[slot] = fft_epoch;
     burst_first_mask[slot] = 0;
     burst_last_mask[slot] = 0;
     burst_raise_mask[slot] = 0;
@@ -336,6 +377,36 @@
         burst_lone_mask[slot] |= mod_lone[m];
       end
     -> state_changed;
+    return slot;
+  endfunction
+
+  // Made-up pilots of window id, queued at its start
+  function automatic void synthetic_window(int id);
+    int slot;
+    int latency;
+    latency = synth_latency_low;
+    if (synth_latency_high > synth_latency_low)
+      latency = rng_range(2, synth_latency_low, synth_latency_high);
+    // pairs of windows end their bursts on either clk_half phase of the quarter slot
+    if (synth_alternate)
+      latency = latency + (id / 2) % 2;
+    slot = burst_open(id, half_edges + latency);
+    if (slot < 0)
+      return;
+    for (int p = 0; p < pilot_count; p++) begin
+      real turns;
+      turns = real'(hash_int(pilot_index[p] * 7 + 3) % 65536) / 65536.0 + real'(id) * synth_step +
+              real'(id) * synth_slope * real'(pilot_index[p] - carrier_centre) / real'(carrier_max);
+      for (int b = 0; b < 4; b++) begin
+        real level;
+        real angle;
+        level = (synth_alternate && id % 2 == 1) ? synth_weak_level[b] : synth_level[b];
+        angle = 2.0 * PI * (turns + 0.1 * real'(b));
+        burst_i[slot][b][p] = sat12(level * $cos(angle));
+        burst_q[slot][b][p] = sat12(level * $sin(angle));
+      end
+    end
+    win_done = id + 1;
   endfunction
 
   // 128 more pilots in one window, on carriers outside the pilot set whose indices add up to a
@@ -404,10 +475,15 @@
     burst_n[slot] = n;
   endfunction
 
-  // Samples from the FFT port of every branch, a moment after a clk_half edge
+  // Samples from the FFT port of every branch, a moment after a clk_half edge. The window counter
+  // starts a window with the first output after reset and every 2(N + G) outputs after, or
+  // 2(N + G + d) after a move. In the drain after a reset those starts stay off the port, so they
+  // are counted here from the period and the peak search model's moves.
   function automatic void fft_sample(longint at_edge);
     bit valid;
     bit start;
+    bit hidden;
+    bit top_start;
     valid = fft_valid[0];
     start = fft_start[0];
     for (int b = 0; b < 4; b++) begin
@@ -430,51 +506,24 @@
     out_count = out_count + 1;
     for (int b = 0; b < 4; b++)
       outputs_per_branch[b] = outputs_per_branch[b] + 1;
-    if (start) begin
-      int slot;
-      bit moved;
-      int period;
-      int nominal;
-      moved = 1'b0;
-      slot = win_count % WIN_RING;
-      win_d[slot] = 0;
-      if (window_seen) begin
-        period = int'(out_count - last_start_out);
-        nominal = 2 * (ch_n + (ch_n >> (5 - period_guard)));
-        if (period % 2 != 0)
-          `FAIL($sformatf("window period of %0d outputs is odd", period))
-        if (period != nominal) begin
-          moved = 1'b1;
-          moves_seen++;
-          last_move_d = period / 2 - nominal / 2;
-          win_d[slot] = last_move_d;
-          last_move_win = win_count;
-          if (moves_seen == 1)
-            first_move_win = win_count;
-          move_sum = move_sum + last_move_d;
-        end
-      end
-      win_moved[slot] = moved;
-      pk_check_start(win_count, moved, win_d[slot]);
-      win_start_edge[slot] = at_edge;
-      win_start_slot[slot] = ch_slot;
-      win_measured[slot] = 1'b0;
-      period_guard = (reg_mode >> 2) & 3;
-      last_start_out = out_count;
-      start_edge_last = at_edge;
-      start_slot_last = ch_slot;
-      window_seen = 1'b1;
-      out_position = 0;
-      model_window_start(moved);
-      if (pend_size == 16)
-        `FAIL("bench: too many open FFT windows")
-      else begin
-        pend_start[(pend_head + pend_size) % 16] = kept_count;
-        pend_id[(pend_head + pend_size) % 16] = win_count;
-        pend_size = pend_size + 1;
-      end
-      win_count = win_count + 1;
-      -> state_changed;
+    hidden = draining();
+    top_start = next_start_out > 0 && out_count == next_start_out;
+    if (start && hidden)
+      `FAIL($sformatf("fft_start %0d clk_half cycles after the half domain left reset, inside the drain of %0d", half_edges -
+                      half_at_release, DRAIN_HALF_CYCLES))
+    if (start && !hidden && drain_start_pending) begin
+      drain_start_pending = 1'b0;
+      if (next_start_out > 0 && !top_start)
+        `FAIL($sformatf("the first window start after the drain came %0d outputs after the last start in the drain, the window counter gives %0d",
+                        out_count - last_start_out, next_start_out - last_start_out))
+    end
+    if (hidden && top_start) begin
+      window_start(at_edge, 1'b1);
+    end else if (start && !hidden) begin
+      window_start(at_edge, 1'b0);
+    end else if (hidden && next_start_out > 0 && out_count > next_start_out) begin
+      `FAIL("bench: a window start in the drain was passed")
+      next_start_out = -1;
     end
     if (window_seen) begin
       if ((out_position & 1) == 0) begin
@@ -487,7 +536,15 @@
           value_i[b] = int'(signed'(fft_i[b]));
           value_q[b] = int'(signed'(fft_q[b]));
         end
-        pk_sample(out_position == 0, win_count - 1, value_i, value_q, flagged, flags_known);
+        pk_sample(out_position == 0, top_count - 1, value_i, value_q, flagged, flags_known);
+        if (mode_trial_window >= 0)
+          mode_trial_record(value_i, value_q, flagged, flags_known);
+        if (out_position == 0) begin
+          if (pk_pred_known[top_count % PK_RING])
+            next_start_out = last_start_out + window_nominal + 2 * pk_pred_move[top_count % PK_RING];
+          else
+            next_start_out = -1;
+        end
         for (int b = 0; b < 4; b++) begin
           kept_re[b][int'(kept_count) & (KEPT_BUF - 1)] = real'(signed'(fft_i[b]));
           kept_im[b][int'(kept_count) & (KEPT_BUF - 1)] = real'(signed'(fft_q[b]));
@@ -501,6 +558,281 @@
       end
       out_position = out_position + 1;
     end
+  endfunction
+
+  // A MODE write whose request may meet a window start. The model keeps the old mode at the first
+  // start after the request, with its state and the window's kept samples. The period of that
+  // window then shows which start the block used, and the model takes the write there, replaying
+  // the window if it was the first.
+  localparam int REPLAY = 8448;
+  bit mode_trial_open = 1'b0;
+  bit mode_trial_raised = 1'b0;
+  int mode_trial_value = 0;
+  int mode_trial_window = -1;
+  int mode_trial_outcome = -1;
+  bit mode_trial_moved = 1'b0;
+  int replay_count = 0;
+  int replay_i [4][REPLAY];
+  int replay_q [4][REPLAY];
+  bit replay_flag [4][REPLAY];
+  bit replay_known [REPLAY];
+
+  // model state at that start
+  int saved_shadow_mode;
+  int saved_shadow_pilot;
+  longint saved_cp_written;
+  int saved_cp_fill;
+  int saved_cp_sum_i [4];
+  int saved_cp_sum_q [4];
+  bit saved_cp_known;
+  bit saved_in_frame;
+  int saved_position;
+  bit saved_complete;
+  bit saved_have_best;
+  bit saved_frame_known;
+  int saved_best_metric;
+  int saved_best_position;
+  int saved_best_i;
+  int saved_best_q;
+  bit saved_placed;
+  bit saved_have_previous;
+  int saved_previous;
+  bit saved_after_move;
+  int saved_offset;
+  int saved_angle;
+  int saved_moves;
+  longint saved_ref;
+  bit saved_ref_known;
+  int saved_offset_before;
+  int saved_angle_before;
+  bit saved_placed_before;
+  longint saved_frame_end_edge;
+  longint saved_frames_known;
+  bit saved_pred_known [PK_RING];
+  int saved_pred_move [PK_RING];
+  bit saved_bank_valid [4][2];
+  int saved_queue_head [4];
+  int saved_queue_size [4];
+  bit saved_overflow [4];
+  bit saved_holds_head [4];
+  longint mode_trial_start_edge = 0;
+
+  function automatic void mode_trial_save(bit moved);
+    mode_trial_window = top_count;
+    mode_trial_start_edge = start_edge_last;
+    mode_trial_moved = moved;
+    replay_count = 0;
+    saved_shadow_mode = shadow_mode;
+    saved_shadow_pilot = shadow_pilot;
+    saved_cp_written = cp_written;
+    saved_cp_fill = cp_fill;
+    saved_cp_sum_i = cp_sum_i;
+    saved_cp_sum_q = cp_sum_q;
+    saved_cp_known = cp_known;
+    saved_in_frame = pk_in_frame;
+    saved_position = pk_position;
+    saved_complete = pk_complete;
+    saved_have_best = pk_have_best;
+    saved_frame_known = pk_frame_known;
+    saved_best_metric = pk_best_metric;
+    saved_best_position = pk_best_position;
+    saved_best_i = pk_best_i;
+    saved_best_q = pk_best_q;
+    saved_placed = pk_placed;
+    saved_have_previous = pk_have_previous;
+    saved_previous = pk_previous;
+    saved_after_move = pk_after_move;
+    saved_offset = pk_offset;
+    saved_angle = pk_angle;
+    saved_moves = pk_moves;
+    saved_ref = pk_ref;
+    saved_ref_known = pk_ref_known;
+    saved_offset_before = pk_offset_before;
+    saved_angle_before = pk_angle_before;
+    saved_placed_before = pk_placed_before;
+    saved_frame_end_edge = pk_frame_end_edge;
+    saved_frames_known = pk_frames_known;
+    saved_pred_known = pk_pred_known;
+    saved_pred_move = pk_pred_move;
+    saved_bank_valid = pu_bank_valid;
+    saved_queue_head = pu_queue_head;
+    saved_queue_size = pu_queue_size;
+    saved_overflow = pu_overflow;
+    saved_holds_head = pu_holds_head;
+  endfunction
+
+  function automatic void mode_trial_restore();
+    shadow_mode = saved_shadow_mode;
+    shadow_pilot = saved_shadow_pilot;
+    cp_written = saved_cp_written;
+    cp_fill = saved_cp_fill;
+    cp_sum_i = saved_cp_sum_i;
+    cp_sum_q = saved_cp_sum_q;
+    cp_known = saved_cp_known;
+    pk_in_frame = saved_in_frame;
+    pk_position = saved_position;
+    pk_complete = saved_complete;
+    pk_have_best = saved_have_best;
+    pk_frame_known = saved_frame_known;
+    pk_best_metric = saved_best_metric;
+    pk_best_position = saved_best_position;
+    pk_best_i = saved_best_i;
+    pk_best_q = saved_best_q;
+    pk_placed = saved_placed;
+    pk_have_previous = saved_have_previous;
+    pk_previous = saved_previous;
+    pk_after_move = saved_after_move;
+    pk_offset = saved_offset;
+    pk_angle = saved_angle;
+    pk_moves = saved_moves;
+    pk_ref = saved_ref;
+    pk_ref_known = saved_ref_known;
+    pk_offset_before = saved_offset_before;
+    pk_angle_before = saved_angle_before;
+    pk_placed_before = saved_placed_before;
+    pk_frame_end_edge = saved_frame_end_edge;
+    pk_frames_known = saved_frames_known;
+    pk_pred_known = saved_pred_known;
+    pk_pred_move = saved_pred_move;
+    pu_bank_valid = saved_bank_valid;
+    pu_queue_head = saved_queue_head;
+    pu_queue_size = saved_queue_size;
+    pu_overflow = saved_overflow;
+    pu_holds_head = saved_holds_head;
+  endfunction
+
+  function automatic void mode_trial_record(int value_i [4], int value_q [4], bit flagged [4], bit known);
+    if (replay_count == REPLAY) begin
+      `FAIL("bench: window too long to replay")
+      return;
+    end
+    for (int b = 0; b < 4; b++) begin
+      replay_i[b][replay_count] = value_i[b];
+      replay_q[b][replay_count] = value_q[b];
+      replay_flag[b][replay_count] = flagged[b];
+    end
+    replay_known[replay_count] = known;
+    replay_count++;
+  endfunction
+
+  // At the start after the one that the request met
+  function automatic void mode_trial_resolve();
+    int period;
+    int old_period;
+    int new_period;
+    period = int'(out_count - last_start_out);
+    old_period = next_start_out > 0 ? int'(next_start_out - last_start_out) : -1;
+    new_period = 2 * (mode_useful(mode_trial_value) + mode_guard(mode_trial_value));
+    if (period == new_period && period != old_period) begin
+      mode_trial_outcome = 0;
+      mode_trial_restore();
+      reg_mode = mode_trial_value;
+      model_window_start(mode_trial_moved, 1'b1);
+      for (int k = 0; k < replay_count; k++) begin
+        int value_i [4];
+        int value_q [4];
+        bit flagged [4];
+        for (int b = 0; b < 4; b++) begin
+          value_i[b] = replay_i[b][k];
+          value_q[b] = replay_q[b][k];
+          flagged[b] = replay_flag[b][k];
+        end
+        pk_sample(k == 0, mode_trial_window, value_i, value_q, flagged, replay_known[k]);
+      end
+      window_nominal = new_period;
+    end else if (period == old_period && period != new_period) begin
+      mode_trial_outcome = 1;
+      reg_mode = mode_trial_value;
+    end else begin
+      `FAIL($sformatf("the window started with the MODE write's request lasted %0d outputs, neither %0d of the old mode nor %0d of the new one%s",
+                      period, old_period, new_period, model_context))
+      mode_trial_outcome = -1;
+      reg_mode = mode_trial_value;
+    end
+    mode_trial_window = -1;
+    mode_trial_open = 1'b0;
+    mode_trial_raised = 1'b0;
+    -> state_changed;
+  endfunction
+
+  // The FFT model's own rule: a window's last pilot before the fourth following window start
+  function automatic void fft_latency_check();
+    for (int k = 0; k < burst_size; k++) begin
+      int slot;
+      slot = (burst_head + k) % BURSTS;
+      if (burst_epoch[slot] == fft_epoch && burst_win[slot] <= win_count - 4)
+        `FAIL($sformatf("bench: the pilots of window %0d are not all sent at the fourth following window start", burst_win[slot]))
+    end
+  endfunction
+
+  // One window start of the window counter; a hidden one is in the drain and opens no FFT window
+  function automatic void window_start(longint at_edge, bit hidden);
+    int slot;
+    bit moved;
+    int period;
+    int d;
+    moved = 1'b0;
+    d = 0;
+    slot = win_count % WIN_RING;
+    if (mode_trial_window >= 0)
+      mode_trial_resolve();
+    if (window_seen) begin
+      period = int'(out_count - last_start_out);
+      if (period % 2 != 0)
+        `FAIL($sformatf("window period of %0d outputs is odd", period))
+      if (period != window_nominal) begin
+        moved = 1'b1;
+        d = period / 2 - window_nominal / 2;
+        if (hidden) begin
+          moves_hidden++;
+        end else begin
+          moves_seen++;
+          last_move_d = d;
+          last_move_win = win_count;
+          if (moves_seen == 1)
+            first_move_win = win_count;
+          move_sum = move_sum + d;
+        end
+      end
+    end
+    if (est_trace)
+      $display("start %0d at core edge %0d: output %0d, %s, period %0d against %0d, prediction %0d", top_count, at_edge, out_count,
+               hidden ? "in the drain" : "on the FFT port", window_seen ? int'(out_count - last_start_out) : 0, window_nominal,
+               next_start_out);
+    if (!hidden) begin
+      pk_check_start(top_count, moved, d);
+      fft_latency_check();
+    end
+    last_start_out = out_count;
+    start_edge_last = at_edge;
+    start_slot_last = ch_slot;
+    window_seen = 1'b1;
+    out_position = 0;
+    if (mode_trial_raised && mode_trial_window < 0 && !hidden)
+      mode_trial_save(moved);
+    model_window_start(moved, !hidden);
+    window_nominal = 2 * (mode_useful(shadow_mode) + mode_guard(shadow_mode));
+    top_count++;
+    if (!hidden) begin
+      win_d[slot] = d;
+      win_moved[slot] = moved;
+      win_start_edge[slot] = at_edge;
+      win_start_slot[slot] = ch_slot;
+      win_measured[slot] = 1'b0;
+      if (fft_pilots_off)
+        win_done = win_count + 1;
+      else if (fft_synthetic)
+        synthetic_window(win_count);
+      else if (pend_size == 16)
+        `FAIL("bench: too many open FFT windows")
+      else begin
+        pend_start[(pend_head + pend_size) % 16] = kept_count;
+        pend_id[(pend_head + pend_size) % 16] = win_count;
+        pend_size = pend_size + 1;
+      end
+      win_count = win_count + 1;
+    end
+    -> state_changed;
   endfunction
 
   // Two pilots of a chosen window whose steps lie 2 to 4 inside half a turn from the reference
@@ -591,6 +923,7 @@
         pil_idle >= fft_gap) begin
       burst_active = 1'b1;
       burst_pos = 0;
+      burst_go_edge = half_rise_edge;
       -> state_changed;
     end
     if (fft_garbage) begin
@@ -638,6 +971,7 @@
           drop = (burst_pos == 0 && burst_first_mask[burst_head][b]) ||
                  (last_pos && burst_last_mask[burst_head][b]) || burst_lone_mask[burst_head][b] || pilots_stopped[b];
           drv_window = burst_win[burst_head];
+          drv_epoch = burst_epoch[burst_head];
           if (!drop) begin
             drv_valid[b] = 1'b1;
             drv_index[b] = burst_k[burst_head][burst_pos];
@@ -695,9 +1029,10 @@
     any = 1'b0;
     for (int b = 0; b < 4; b++)
       any = any | drv_valid[b];
-    if (!any || !half_running(at_edge) || fft_garbage)
+    if (!any || !half_running(at_edge) || draining() || fft_garbage)
       return;
     capture_window = drv_window;
+    capture_epoch = drv_epoch;
     model_capture(at_edge, drv_valid, drv_index, drv_i, drv_q);
     last_burst_end_edge = at_edge;
   endfunction

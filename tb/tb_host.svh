@@ -34,6 +34,7 @@
   realtime host_req_t = 0.0;
   longint host_req_edge = 0;
   realtime host_ack_t = 0.0;
+  realtime host_drop_t = 0.0;
   longint host_ack_edge = 0;
   longint host_accesses = 0;
 
@@ -66,6 +67,8 @@
       cfg_req = 1'b1;
       host_req_t = $realtime;
       host_req_edge = core_edge;
+      if (mode_trial_open)
+        mode_trial_raised = 1'b1;
       serve_acked = 1'b0;
       serve_rdata = 0;
       n = 0;
@@ -93,6 +96,7 @@
         @(negedge clk_cfg);
       end
       cfg_req = 1'b0;
+      host_drop_t = $realtime;
       if (serve_acked && !host_abort) begin
         n = 0;
         forever begin
@@ -115,6 +119,28 @@
     end
   end
 
+  // Stretches one low phase of clk_cfg so that the next access raises cfg_req at t_req. The
+  // caller clears cfg_aligning after the access.
+  task automatic align_request(realtime t_req);
+    realtime edge_t;
+    int cycles;
+    cfg_aligning = 1'b1;
+    @(posedge clk_cfg);
+    edge_t = cfg_rise_t;
+    cycles = $rtoi((t_req - cfg_period_ns / 2.0 - edge_t) / cfg_period_ns);
+    if (cycles < 2)
+      `FAIL("bench: no time to align the host clock")
+    cfg_extra_low_ns = (t_req - cfg_period_ns / 2.0 - edge_t) - real'(cycles) * cfg_period_ns;
+    repeat (cycles - 1)
+      @(posedge clk_cfg);
+  endtask
+
+  // The simulator rounds each half period of clk_core to its time precision, so later edges are
+  // counted from the last one at the period that it actually runs
+  function automatic realtime core_edge_time(longint at_edge);
+    return core_rise_t + real'(at_edge - core_edge) * core_period_t;
+  endfunction
+
   // One access, from the next clk_cfg edge on. acked is low when the host's own reset cut it short.
   task automatic reg_access(input bit we, input int address, input int wdata, output int rdata, output bit acked);
     while (host_busy)
@@ -132,6 +158,8 @@
     rdata = serve_rdata;
     acked = serve_acked;
     host_busy = 1'b0;
+    if (!we && acked && address == ADDR_STATUS && checks_on)
+      status_judge(rdata);
   endtask
 
   task automatic reg_write(int address, int value);

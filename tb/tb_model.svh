@@ -61,7 +61,11 @@
   int pu_queue_head [4];
   int pu_queue_size [4];
   bit pu_overflow [4];
-  bit pu_opened_empty [4];
+  bit pu_holds_head [4];
+  bit pu_entry_moved [4];
+  // The reference queue holds five entries: a symbol without its last pilot may still be open at
+  // the fourth following window start. A push into a full queue drops the oldest entry.
+  localparam int PU_QUEUE_DEPTH = 5;
 
   // reports of the present capture edge
   bit rep_valid [4];
@@ -83,6 +87,10 @@
   int second_flags [4];
   bit second_exact [4];
   int second_reports = 0;
+
+  // STATUS bits 7:4 and 2 after each combination, with the core edge of its last pilot
+  longint status_edge [$];
+  int status_fields [$];
 
   // the combiner refuses a report 2 to 7 cycles after the last accepted one
   longint accept_t0 = -100;
@@ -108,6 +116,7 @@
   longint cmb_qr [CMB_RING];
   bit cmb_exact [CMB_RING];
   int capture_window = -1;
+  int capture_epoch = 0;
   int cmb_window [CMB_RING];
   int last_combined_window = -1;
   bit last_combined_skip = 1'b0;
@@ -236,7 +245,8 @@
       pu_queue_head[b] = 0;
       pu_queue_size[b] = 0;
       pu_overflow[b] = 1'b0;
-      pu_opened_empty[b] = 1'b0;
+      pu_holds_head[b] = 1'b0;
+      pu_entry_moved[b] = 1'b0;
       pu_ref[b] = 0;
       pu_ref_known[b] = 1'b1;
       rep_valid[b] = 1'b0;
@@ -244,30 +254,53 @@
     cmb_head = 0;
     cmb_size = 0;
     accept_t0 = -100;
+    status_edge.delete();
+    status_fields.delete();
+    status_edge.push_back(core_edge);
+    status_fields.push_back(0);
     report_reset();
   endfunction
 
-  // window start as the branches see it: the shadow load and a queue entry
-  function automatic void model_window_start(bit moved);
+  function automatic int mode_useful(int mode);
+    return 2048 << (((mode & 3) == 3) ? 2 : (mode & 3));
+  endfunction
+
+  function automatic int mode_guard(int mode);
+    return mode_useful(mode) >> (5 - ((mode >> 2) & 3));
+  endfunction
+
+  // A window start: the top's shadow takes the configuration and hands it to the branches, and
+  // a start that reaches the FFT port pushes a queue entry. Only FFT_MODE and GUARD count as a
+  // mode change for the window; any changed field restarts the correlators and the pilot banks.
+  function automatic void model_window_start(bit moved, bit push);
     bit changed;
+    bit mode_changed;
     changed = (reg_mode != shadow_mode) || (reg_pilot != shadow_pilot);
+    mode_changed = (reg_mode & 15) != (shadow_mode & 15);
     shadow_mode = reg_mode;
     shadow_pilot = reg_pilot;
-    if (changed)
+    if (mode_changed)
       pk_mode_change();
+    else if (changed)
+      cp_restart();
     for (int b = 0; b < 4; b++) begin
       if (changed) begin
         pu_bank_valid[b][0] = 1'b0;
         pu_bank_valid[b][1] = 1'b0;
       end
-      if (pu_queue_size[b] == 4) begin
+      if (!push)
+        continue;
+      if (pu_queue_size[b] == PU_QUEUE_DEPTH) begin
         pu_overflow[b] = 1'b1;
-      end else begin
-        pu_queue[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = moved;
-        pu_queue_ref[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref;
-        pu_queue_ref_known[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref_known;
-        pu_queue_size[b] = pu_queue_size[b] + 1;
+        pu_queue_head[b] = (pu_queue_head[b] + 1) % 8;
+        pu_queue_size[b] = pu_queue_size[b] - 1;
+        if (pu_open[b])
+          pu_holds_head[b] = 1'b0;
       end
+      pu_queue[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = moved;
+      pu_queue_ref[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref;
+      pu_queue_ref_known[b][(pu_queue_head[b] + pu_queue_size[b]) % 8] = pk_ref_known;
+      pu_queue_size[b] = pu_queue_size[b] + 1;
     end
   endfunction
 
@@ -280,7 +313,7 @@
       flags |= 1;
     if (pu_count[b] != pu_prev_count[b] || pu_checksum[b] != pu_prev_checksum[b])
       flags |= 2;
-    if (pu_opened_empty[b] || pu_overflow[b] || pu_queue[b][pu_queue_head[b]])
+    if (!pu_holds_head[b] || pu_overflow[b] || pu_entry_moved[b])
       flags |= 4;
     if (by_next)
       flags |= 8;
@@ -304,7 +337,7 @@
       rep_normal[b] = !by_next;
     end
     pu_overflow[b] = 1'b0;
-    if (!pu_opened_empty[b]) begin
+    if (pu_holds_head[b]) begin
       pu_queue_head[b] = (pu_queue_head[b] + 1) % 8;
       pu_queue_size[b] = pu_queue_size[b] - 1;
     end
@@ -329,9 +362,10 @@
       pilot_close(b, 1'b1);
     if (!pu_open[b]) begin
       pu_open[b] = 1'b1;
-      pu_opened_empty[b] = pu_queue_size[b] == 0;
-      pu_ref[b] = pu_opened_empty[b] ? 0 : pu_queue_ref[b][pu_queue_head[b]];
-      pu_ref_known[b] = pu_opened_empty[b] || pu_queue_ref_known[b][pu_queue_head[b]];
+      pu_holds_head[b] = pu_queue_size[b] != 0;
+      pu_entry_moved[b] = pu_holds_head[b] && pu_queue[b][pu_queue_head[b]];
+      pu_ref[b] = pu_holds_head[b] ? pu_queue_ref[b][pu_queue_head[b]] : 0;
+      pu_ref_known[b] = !pu_holds_head[b] || pu_queue_ref_known[b][pu_queue_head[b]];
       pu_ord[b] = 0;
       pu_phase_sum[b] = 0;
       pu_slope_sum[b] = 0;
@@ -439,6 +473,12 @@
     model_combinations = model_combinations + 1;
     model_last_used = mask;
     model_last_skipped = skip;
+    status_edge.push_back(t0);
+    status_fields.push_back((mask << 4) | (skip << 2));
+    if (status_edge.size() > REPORT_HISTORY) begin
+      void'(status_edge.pop_front());
+      void'(status_fields.pop_front());
+    end
     if (skip && mask == 0)
       unused_skips++;
     slot = (cmb_head + cmb_size) % CMB_RING;
@@ -608,6 +648,13 @@
     est_pairs = est_pairs + 1;
     if (est_trace)
       $display("estimate at core edge %0d: NCO_FREQ %0d RATE_OFFSET %0d", t1, word_f, word_r);
+    // the symbol whose pilots came last is the one that this update compares with the one before
+    if (capture_epoch != fft_epoch || capture_window < 1)
+      `FAIL($sformatf("estimate words at core edge %0d from a symbol of window %0d%s: the first update after a reset compares two windows started after it",
+                      t1, capture_window, capture_epoch != fft_epoch ? " started before the last reset" : ""))
+    else if (capture_window < win_count && win_moved[capture_window % WIN_RING])
+      `FAIL($sformatf("estimate words at core edge %0d from the symbol of window %0d, which started moved: the update whose symbol follows a window move is skipped",
+                      t1, capture_window))
     est_last_f = word_f;
     est_last_r = word_r;
     est_f_hist.push_back(word_f);

@@ -40,6 +40,9 @@
   bit pk_placed_before = 1'b0;
   longint pk_frame_end_edge = -1000;
 
+  // what a failure of the window checks follows, when a test knows
+  string model_context = "";
+
   // predicted move of each window start, and how many of them were compared
   bit pk_pred_known [PK_RING];
   int pk_pred_move [PK_RING];
@@ -69,15 +72,20 @@
       pk_pred_known[w] = 1'b0;
   endfunction
 
-  // A changed configuration at a window start: the sample that carried it is n = 0, and the frame
-  // that it ends was measured in the old mode
-  function automatic void pk_mode_change();
+  // A changed configuration field restarts the correlators at a window start: the sample that
+  // carried it is n = 0
+  function automatic void cp_restart();
     cp_fill = 0;
     for (int b = 0; b < 4; b++) begin
       cp_sum_i[b] = 0;
       cp_sum_q[b] = 0;
     end
     cp_known = 1'b1;
+  endfunction
+
+  // A changed FFT_MODE or GUARD: the frame that the start ends was measured in the old mode
+  function automatic void pk_mode_change();
+    cp_restart();
     pk_in_frame = 1'b0;
     pk_placed = 1'b0;
     pk_have_previous = 1'b0;
@@ -233,8 +241,12 @@
       cp_fill++;
 
     if (mark) begin
-      if (pk_in_frame)
+      if (pk_in_frame) begin
         pk_end_frame(w, useful, (shadow_mode >> 2) & 3);
+      end else begin
+        pk_pred_known[(w + 1) % PK_RING] = 1'b1;
+        pk_pred_move[(w + 1) % PK_RING] = 0;
+      end
       pk_in_frame = 1'b1;
       pk_position = 0;
       pk_complete = 1'b1;
@@ -287,8 +299,8 @@
     pk_pred_known[w % PK_RING] = 1'b0;
     pk_moves_checked++;
     if ((moved ? d : 0) != pk_pred_move[w % PK_RING])
-      `FAIL($sformatf("window %0d started %s, the peak search of the frames before gives %0d", w,
-                      moved ? $sformatf("moved by %0d samples", d) : "in place", pk_pred_move[w % PK_RING]))
+      `FAIL($sformatf("window %0d started %s, the peak search of the frames before gives %0d%s", w,
+                      moved ? $sformatf("moved by %0d samples", d) : "in place", pk_pred_move[w % PK_RING], model_context))
   endfunction
 
   // The offset in WINDOW_STAT, CP_ANGLE and STATUS.WINDOW_SET against the model. Within 300 core cycles of a frame
@@ -311,6 +323,6 @@
     if (!(stat[15:0] == 16'(pk_offset) && angle == (pk_angle & 16'hFFFF) && status[1] == pk_placed) &&
         !(recent && stat[15:0] == 16'(pk_offset_before) && angle == (pk_angle_before & 16'hFFFF) &&
           status[1] == pk_placed_before))
-      `FAIL($sformatf("%s: WINDOW_STAT offset %0d, CP_ANGLE %0d and WINDOW_SET %0d, the peak search gives %0d, %0d and %0d",
-                      what, $signed(stat[15:0]), $signed(angle[15:0]), status[1], pk_offset, pk_angle, pk_placed))
+      `FAIL($sformatf("%s: WINDOW_STAT offset %0d, CP_ANGLE %0d and WINDOW_SET %0d, the peak search gives %0d, %0d and %0d%s",
+                      what, $signed(stat[15:0]), $signed(angle[15:0]), status[1], pk_offset, pk_angle, pk_placed, model_context))
   endtask

@@ -7,21 +7,24 @@
   // two or more higher, so a pilot of each kind shows every bit from 1 to 17 that has the other
   // value in ref.
   //
-  // Windows 1 and 2 start before any frame is complete and carry the reset value 0. Window 1's
-  // pilot takes the step -32766 and shows bits 1 to 17 stuck at 1. Window 3 carries frame 1's
-  // reference. With DC at the front ends, no noise and no carrier offset, every correlator term is
-  // |r|^2, so S = 64 x (4 + 4 + 4 + 2) = 896 exactly, and the CORDIC gives it the angle -1 (it
-  // gives 1024 the angle +1). The reference is -1 + (-1 >>> 5) = -2, bits 1 to 17 all ones, and
-  // window 3's pilot takes the step 32766 and shows them stuck at 0.
+  // A window takes the reference of the frame that ended one window before its start. With DC at
+  // the front ends, no noise and no carrier offset, every correlator term is |r|^2, so S = 64
+  // times the sum of the branches' |r|^2. Branch 3 starts at |r|^2 = 4, so S = 1024, which the
+  // CORDIC gives the angle +1 and the reference 1 + (1 >>> 5) = 1, bits 1 to 17 all zeros. Window
+  // 1's pilot takes the step -32766 and shows them stuck at 1. Halfway through window 0 branch 3
+  // drops to |r|^2 = 2, and frame 2, the first that sees only the new level, gives S = 896, the
+  // angle -1 and the reference -2, bits 1 to 17 all ones. Window 4 carries it, and its pilot takes
+  // the step 32766 and shows them stuck at 0. Windows 2 and 3 carry mixed references and keep the
+  // placed phase.
 
   localparam int REFERENCE_ORDINAL = 5;
   localparam int ZEROS_WINDOW = 1;
-  localparam int ONES_WINDOW = 3;
-  int reference_level_i [4] = '{512, 0, -512, 256};
-  int reference_level_q [4] = '{0, 512, 0, 256};
-  longint reference_planned [4] = '{0, 0, 0, -2};
+  localparam int ONES_WINDOW = 4;
+  int reference_level_i [4] = '{512, 0, -512, 512};
+  int reference_level_q [4] = '{0, 512, 0, 0};
+  longint reference_planned [5] = '{0, 1, 0, 0, -2};
   int reference_phase = 0;
-  int reference_placed [4] = '{0, 0, 0, 0};
+  int reference_placed [5] = '{0, 0, 0, 0, 0};
 
   // A 12-bit value whose CORDIC phase is exactly the given one, searched along its ray. About a
   // fifth of the odd phases have none.
@@ -73,7 +76,7 @@
           `FAIL($sformatf("bench: window %0d, branch %0d: no known reference step or previous phase for the placed pilot", w, b))
           continue;
         end
-        if (pu_ref[b] != reference_planned[w])
+        if ((w == ZEROS_WINDOW || w == ONES_WINDOW) && pu_ref[b] != reference_planned[w])
           `FAIL($sformatf("bench: window %0d takes the reference step %0d, not the planned %0d", w, pu_ref[b],
                           reference_planned[w]))
         if (w == ZEROS_WINDOW)
@@ -136,7 +139,6 @@
     run_guard = 0;
     make_pilots(45, 1704, 17);
     channel_setup(2048, 64, 0.0, 0.0);
-    period_guard = 0;
     ch_noise = 0.0;
     for (int a = 0; a < CH_BUF; a++) begin
       ch_buf_re[a] = 1.0;
@@ -164,16 +166,21 @@
     join_none
     bring_up(4, 2);
 
-    // Frame 1 decides shortly after window 2 starts. Window 1's update has moved the NCO by then,
-    // so later frames show another angle.
+    // Branch 3 drops halfway through window 0. Frame 2, the first of the new level, decides
+    // shortly after window 3 starts.
     fork
       begin
-        while (win_count < 3)
+        while (win_count < 1)
+          @(state_changed);
+        #(0.5 * symbol_ns());
+        ch_gain_re[3] = 256.0;
+        ch_gain_im[3] = 256.0;
+        while (win_count < 4)
           @(state_changed);
         core_cycles(400);
         reg_read(ADDR_CP_ANGLE, value);
         if (value != 32'hFFFF || pk_angle != -1)
-          `FAIL($sformatf("bench: CP_ANGLE reads %0d and the peak search gives %0d after frame 1, whose DC levels give -1",
+          `FAIL($sformatf("bench: CP_ANGLE reads %0d and the peak search gives %0d after frame 2, whose DC levels give -1",
                           $signed(value[15:0]), pk_angle))
       end
       begin

@@ -19,6 +19,7 @@
   int report_read_totals = 0;
   longint report_reads = 0;
   longint report_reads_open = 0;
+  longint status_reads = 0;
 
   function automatic void report_push(longint at_edge, longint late);
     report_edge.push_back(at_edge);
@@ -109,6 +110,36 @@
     else
       report_read_totals = value;
     return found;
+  endfunction
+
+  // LAST_USED and LAST_SKIPPED of a STATUS read: both fields from one combination, the newest
+  // that the read must show or a later one that came before its cfg_ack
+  function automatic void status_judge(int value);
+    int low;
+    int high;
+    bit found;
+    string expected;
+    low = 0;
+    high = 0;
+    foreach (status_edge[k]) begin
+      if (status_edge[k] + REPORT_LATE < host_req_edge)
+        low = k;
+      if (status_edge[k] < host_ack_edge)
+        high = k;
+    end
+    if (high < low)
+      high = low;
+    found = 1'b0;
+    expected = "";
+    for (int k = low; k <= high; k++) begin
+      if ((value & 32'hF4) == status_fields[k])
+        found = 1'b1;
+      expected = {expected, $sformatf(" 0x%02h", status_fields[k])};
+    end
+    status_reads++;
+    if (!found)
+      `FAIL($sformatf("STATUS read from core edge %0d to %0d gives LAST_USED and LAST_SKIPPED as 0x%02h, no combination's pair (expected%s): a read returns the whole value of one core cycle",
+                      host_req_edge, host_ack_edge, value & 32'hF4, expected))
   endfunction
 
   task automatic report_read(int address, string what, output int found);

@@ -13,6 +13,7 @@
   bit run_preset = 1'b0;
   real run_freq_error = 300.0;
   int run_power_min = 32'h100;
+  int run_total_min = 32'h400;
   longint slot_at_sync = 0;
   longint release_after_sync = 5;
   longint slot_at_release = 0;
@@ -156,6 +157,8 @@
     reg_write(ADDR_CTRL, run_ctrl);
     if (run_power_min != 32'h100)
       reg_write(ADDR_POWER_MIN, run_power_min);
+    if (run_total_min != 32'h400)
+      reg_write(ADDR_TOTAL_MIN, run_total_min);
     // runs about something else than the pull-in start from estimates the host already holds
     if (run_preset) begin
       reg_write(ADDR_NCO_FREQ, $rtoi(expected_freq_word() + run_freq_error));
@@ -228,7 +231,7 @@
     start_after_release = -1;
     fork
       begin
-        while (!(win_count != 0 || !rst_n))
+        while (!(top_count != 0 || !rst_n))
           @(state_changed);
         slot_at_first_start = start_slot_last;
         start_after_release = slot_at_first_start - slot_at_release;
@@ -243,6 +246,12 @@
 
   task automatic wait_starts(int count);
     while (win_count < count)
+      @(state_changed);
+  endtask
+
+  // Window starts of the window counter, those in the drain included
+  task automatic wait_top_starts(int count);
+    while (top_count < count)
       @(state_changed);
   endtask
 
@@ -462,8 +471,9 @@
                     (core_edge - start_edge_last < 100 || core_edge - start_edge_last > 14 * ch_n - 200); k++)
       @(posedge clk_core);
     reg_read(ADDR_WINDOW_STAT, value);
-    if (((value >> 16) & 16'hFFFF) != moves_seen)
-      `FAIL($sformatf("%s: WINDOW_STAT counts %0d moves, the FFT port showed %0d", what, (value >> 16) & 16'hFFFF, moves_seen))
+    if (((value >> 16) & 16'hFFFF) != moves_seen + moves_hidden)
+      `FAIL($sformatf("%s: WINDOW_STAT counts %0d moved window starts, expected %0d (%0d on the FFT port, %0d in the drain)",
+                      what, (value >> 16) & 16'hFFFF, moves_seen + moves_hidden, moves_seen, moves_hidden))
     check_report_registers(what);
   endtask
 

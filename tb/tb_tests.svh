@@ -16,7 +16,6 @@
     run_guard = guard;
     make_pilots(pilots, 1704 * n / 2048, 17);
     channel_setup(n, guard_length(n, guard), freq_hz, ppm);
-    period_guard = guard;
     set_branch_gain(0, 1.0, 0.3);
     set_branch_gain(1, 0.8, 1.9);
     set_branch_gain(2, 1.25, -2.2);
@@ -405,9 +404,10 @@
   endtask
 
   // A window move with the FFT latency above the guard interval: the flag has to meet its own
-  // symbol. The channel's delay jumps in window 2, whose frame follows the first placement and
-  // decides nothing, so frames 3 and 4 both see the jump and the window moves once, at window 6.
-  // Its own report, which the FFT returns half a symbol later, is the one whose update is skipped.
+  // symbol. The window is placed in the drain, and the channel's delay jumps halfway through
+  // window 2, so the two frames after it both see the jump and the window moves once; the drift of
+  // the sampling offset over the drain may move it once more before. The moved window's own
+  // report, which the FFT returns half a symbol later, is the one whose update is skipped.
   // Window 4 carries 128 pilots more than the others with the same checksum, so that only the
   // count flags its report and the next one.
   task automatic test_window();
@@ -456,7 +456,8 @@
       `FAIL($sformatf("the window moved by %0d samples after a jump of %0.0f, where its start asked for %0.1f", jump_d, samples,
                       wanted))
     if (moves_seen > 2)
-      `FAIL($sformatf("%0d window moves, expected the first placement and one move after the jump", moves_seen))
+      `FAIL($sformatf("%0d window moves on the FFT port, expected the one after the jump and at most one for the drift that the sampling offset built up in the drain",
+                      moves_seen))
 
     while (last_combined_window < move_window)
       @(state_changed);
@@ -480,7 +481,7 @@
   //   1  first pilot dropped in branch 0, last pilot dropped in branch 3, pilots back to back
   //      with window 2's, and the div_sync events
   //   2  last pilot dropped in every branch
-  //   3  the first placement, pilots back to back with window 4's
+  //   3  pilots back to back with window 4's
   //   4  branch 2 faded below POWER_MIN, with the window and the loops held from here on
   //   5  no valid sample in any branch, and branch 0's last pilot on the carrier above LAST_INDEX,
   //      which leaves its symbol open
@@ -606,7 +607,7 @@
   endtask
 
   // Mode written in mid-symbol takes effect at the next window start. The same PILOT value written
-  // again in window 1 must change nothing, so the first complete frame still places the window.
+  // again in window 1 must change nothing, so the window stays placed.
   task automatic test_mode();
     int value;
     int w;
@@ -624,12 +625,11 @@
     #(0.5 * symbol_ns());
     reg_read(ADDR_STATUS, value);
     if (!value[1])
-      `FAIL("STATUS.WINDOW_SET low after the first complete frame")
+      `FAIL("STATUS.WINDOW_SET low after the same PILOT value was written again")
     wait_quiet();
     check_counters("mode, G = N/8");
 
-    // The guard written in mid-symbol, window 2. Window 3 starts moved by the first placement,
-    // which the peak search model checks against the old period.
+    // the guard written in mid-symbol
     hold_loops();
     w = win_count;
     run_guard = 0;
@@ -713,6 +713,7 @@
   longint cfg_reset_edge = 0;
 
   task automatic test_reset();
+    longint pairs;
     setup_run(0, 0, 45, 900.0, 25.0);
     run_preset = 1'b1;
     offer_in_reset = 1'b1;
@@ -768,14 +769,21 @@
     reset_trial("rst_n alone at its least length on an estimate word, window at a guard start", 1'b0, 1'b1, 0.0);
 
     // short symbols until every REPORTS field has wrapped, so that the reset below clears fields
-    // that all differ
+    // that all differ; they start after the drain, with the first window on the FFT port
+    wait_starts(1);
     report_stream(360);
     reset_trial("both resets at their least length, window in mid-symbol", 1'b1, 1'b0, real'(ch_n / 2));
+
+    // the first update after the drain
+    pairs = est_pairs;
+    while (est_pairs == pairs && win_count < 6)
+      @(state_changed);
     check_lock("reset, end", 1);
   endtask
 
   // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and place the window.
-  // The first complete frame is window 1's, decided just after window 2 starts.
+  // The first complete frame is that of the window counter's window 1, decided in the drain just
+  // after its window 2 starts.
   task automatic reset_trial(string what, bit both, bit on_estimate, real offset);
     int value;
     real expected_d;
@@ -805,7 +813,7 @@
     core_cycles(8);
     place_first_window(offset);
     start_traffic();
-    wait_starts(3);
+    wait_top_starts(3);
     core_cycles(400);
     expected_d = wrap_offset(real'(ch_g - run_backoff) - first_window_offset());
     reg_read(ADDR_WINDOW_STAT, value);
@@ -820,11 +828,310 @@
     check_counters(what);
   endtask
 
+  // Pilots that come late. Every window's pilots come back to back and end about 1,500 core
+  // cycles before the fourth following window start, and window 4's symbol lacks its last pilot,
+  // so it closes at window 5's first pilot, after that start. On the random samples the window
+  // moves now and then, and the update of every moved window's symbol must be skipped. Then the
+  // FFT returns each window 3.0 to 3.5 window periods after its start and runs on through rst_n,
+  // whose drain must keep every pilot of the windows before it from the new queue and banks.
+  localparam int LATE_MOVES = 2;
+  localparam int LATE_WINDOWS = 24;
+
+  function automatic bit old_bursts_pending();
+    for (int k = 0; k < burst_size; k++)
+      if (burst_epoch[(burst_head + k) % BURSTS] != fft_epoch)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_late_pilots();
+    int moved_windows;
+    int last_moved;
+    int updates;
+    int skips;
+    int status;
+    longint pairs;
+    setup_run(0, 0, 45, 0.0, 0.0);
+    ch_random = 1'b1;
+    fft_synthetic = 1'b1;
+    synth_slope = 0.01;
+    run_power_min = 0;
+    run_total_min = 0;
+    synth_latency_low = 4 * symbol_half_cycles() - 750 - pilot_count;
+    synth_latency_high = synth_latency_low;
+    mod_win = '{4, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_last = '{4'b1111, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    mod_count = 1;
+    bring_up(4, 2);
+
+    // moved windows after window 5, until two of them have been combined. From the window after
+    // the second one the FFT returns the pilots 3.0 to 3.5 window periods after the start.
+    moved_windows = 0;
+    last_moved = -1;
+    while (moved_windows < LATE_MOVES && win_count < LATE_WINDOWS) begin
+      int w;
+      w = win_count;
+      wait_starts(w + 1);
+      if (w >= 6 && win_moved[w % WIN_RING]) begin
+        $display("late pilots: window %0d started moved by %0d samples", w, win_d[w % WIN_RING]);
+        moved_windows++;
+        last_moved = w;
+        fork
+          late_move_skipped(w);
+        join_none
+      end
+    end
+    if (moved_windows < LATE_MOVES)
+      `FAIL($sformatf("bench: %0d moved windows after window 5 in %0d windows", moved_windows, LATE_WINDOWS))
+    synth_latency_low = 3 * symbol_half_cycles();
+    synth_latency_high = 7 * symbol_half_cycles() / 2 - pilot_count;
+    while (last_combined_window < last_moved)
+      @(state_changed);
+    core_cycles(int'(REPORT_LATE));
+    wait_quiet();
+    check_counters("late pilots, window 4 without its last pilot");
+
+    // rst_n for 4 core cycles with the FFT running on, div_sync sampled on the fourth core edge
+    // after the release, and the registers that the reset cleared written again
+    fft_through_reset = 1'b1;
+    pairs = est_pairs;
+    @(negedge clk_core);
+    #(DRIVE_NS);
+    reset_core(4.0);
+    repeat (3)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    div_sync = 1'b0;
+    reg_write(ADDR_CTRL, run_ctrl);
+    reg_write(ADDR_POWER_MIN, run_power_min);
+    reg_write(ADDR_TOTAL_MIN, run_total_min);
+
+    // every pilot of the old windows is in, and no new window has returned any
+    while (old_bursts_pending() || win_count < 1)
+      @(state_changed);
+    reg_read(ADDR_UPDATES, updates);
+    reg_read(ADDR_SKIPS, skips);
+    reg_read(ADDR_STATUS, status);
+    $display("late pilots: after the old windows' pilots and before the new ones' UPDATES %0d, SKIPS %0d, STATUS 0x%02h",
+             updates, skips, status & 255);
+    if (updates != 0 || skips != 0 || (status & 32'hF4) != 0)
+      `FAIL($sformatf("UPDATES %0d, SKIPS %0d and STATUS 0x%02h after rst_n, before any pilot of a window started after it: the pilots of windows started before the reset reached the combiner",
+                      updates, skips, status & 255))
+    while (est_pairs == pairs && win_count < 8)
+      @(state_changed);
+    if (est_pairs == pairs)
+      `FAIL("no update after the reset")
+    wait_quiet();
+    check_counters("late pilots, after the reset");
+  endtask
+
+  // The combination of a moved window's symbol must be skipped
+  task automatic late_move_skipped(int w);
+    int status;
+    while (last_combined_window < w)
+      @(state_changed);
+    if (last_combined_window != w)
+      return;
+    core_cycles(int'(REPORT_LATE));
+    reg_read(ADDR_STATUS, status);
+    if (!status[2])
+      `FAIL($sformatf("STATUS 0x%02h after the symbol of window %0d, which started moved: the update whose symbol follows a window move is skipped",
+                      status & 255, w))
+  endtask
+
+  // MODE written just after a window start must reach the top's and the branches' shadows at one
+  // start. The request rises offset core cycles after the accumulator step that makes the next
+  // window's first output, and that window's period shows the start that the block used. The
+  // model takes the write at that start. Just after the second start that follows, where the first
+  // complete frame of a mode taken at the first start has placed the window, STATUS, WINDOW_STAT
+  // and CP_ANGLE must agree with it, as must every window start that the peak search decides.
+  task automatic mode_trial(int value, int offset, output int outcome);
+    longint target;
+    longint step_edge;
+    int start_index;
+    target = next_start_out;
+    step_edge = dp_output_edge(target);
+    if (target > 0 && step_edge >= 0 && step_edge - core_edge < 400) begin
+      wait_top_starts(top_count + 1);
+      target = next_start_out;
+      step_edge = dp_output_edge(target);
+    end
+    if (target <= 0 || step_edge < 0) begin
+      `FAIL("bench: the next window start is not known for the MODE write")
+      outcome = -1;
+      return;
+    end
+    start_index = top_count;
+    model_context = $sformatf(" after MODE 0x%02h was requested %0d core cycles after the step of a window start; the top and the branches take a MODE write at one window start",
+                              value, offset);
+    mode_trial_open = 1'b1;
+    mode_trial_value = value & 32'h7F;
+    mode_trial_outcome = -1;
+    align_request(core_edge_time(step_edge) + (real'(offset) + 0.3) * period_ns);
+    host_model_writes = 1'b0;
+    reg_write(ADDR_MODE, value);
+    host_model_writes = 1'b1;
+    cfg_aligning = 1'b0;
+    while (mode_trial_open)
+      @(state_changed);
+    outcome = mode_trial_outcome;
+    wait_top_starts(start_index + 3);
+    core_cycles(400);
+    check_peak($sformatf("MODE 0x%02h requested %0d core cycles after the step of a window start, taken at the %s start", value,
+                         offset, outcome == 0 ? "same" : "next"));
+    model_context = "";
+  endtask
+
+  // MODE writes swept across a window start, in 2K between G = N/32 and N/4 and then between 2K
+  // and 4K, then STATUS reads swept across combinations
+  localparam int MODE_TRIALS = 12;
+  int mode_trial_values [MODE_TRIALS] = '{32'h4C, 32'h40, 32'h4C, 32'h40, 32'h4C, 32'h40, 32'h4C, 32'h40,
+                                          32'h41, 32'h40, 32'h41, 32'h40};
+  int mode_trial_offsets [MODE_TRIALS] = '{-12, -8, -4, 0, 4, 8, 12, 16, -8, -4, 4, 12};
+
+  task automatic test_status();
+    int outcome;
+    int outcomes;
+    string line;
+    setup_run(0, 0, 45, 0.0, 0.0);
+    ch_random = 1'b1;
+    fft_pilots_off = 1'b1;
+    run_ctrl = 0;
+    bring_up(4, 2);
+    wait_starts(2);
+    line = "";
+    outcomes = 0;
+    for (int k = 0; k < MODE_TRIALS; k++) begin
+      mode_trial(mode_trial_values[k], mode_trial_offsets[k], outcome);
+      line = {line, $sformatf(" 0x%02h@%0d:%s", mode_trial_values[k], mode_trial_offsets[k],
+                              outcome == 0 ? "same" : (outcome == 1 ? "next" : "?"))};
+      if (outcome >= 0)
+        outcomes |= 1 << outcome;
+    end
+    $display("MODE writes against a window start (value@offset in core cycles: start taken):%s", line);
+    if (outcomes != 3)
+      `FAIL("bench: the MODE writes did not fall on both sides of a window start's step")
+    if ((reg_mode & 15) != 0)
+      `FAIL("bench: the MODE trials do not end in 2K with G = N/32")
+
+    // STATUS across combinations: even windows with all four branches strong are applied (0xF0),
+    // odd ones with branch 0 alone over POWER_MIN are skipped below TOTAL_MIN (0x14). One read
+    // per symbol, offset core cycles after its last pilot.
+    reg_write(ADDR_CTRL, 32'h4);
+    reg_write(ADDR_POWER_MIN, 32'h28000);
+    reg_write(ADDR_TOTAL_MIN, 32'h60000);
+    fft_pilots_off = 1'b0;
+    fft_synthetic = 1'b1;
+    synth_alternate = 1'b1;
+    synth_latency_low = 3 * symbol_half_cycles() / 2;
+    synth_latency_high = synth_latency_low;
+    status_sweep();
+    wait_quiet();
+    check_counters("status, end");
+  endtask
+
+  task automatic status_sweep();
+    string line;
+    int shown_old;
+    int shown_new;
+    int first;
+    first = win_count + 2;
+    line = "";
+    shown_old = 0;
+    shown_new = 0;
+    for (int offset = 8; offset <= 34; offset++) begin
+      int w;
+      int value;
+      int shown_before;
+      int shown_after;
+      longint last_edge;
+      w = first + offset - 8;
+      while (!(burst_active && burst_win[burst_head] == w && burst_epoch[burst_head] == fft_epoch))
+        @(state_changed);
+      last_edge = burst_go_edge + 2 * burst_n[burst_head];
+      shown_before = status_fields[status_fields.size() - 1];
+      align_request(core_edge_time(last_edge) + (real'(offset) + 0.3) * period_ns);
+      reg_read(ADDR_STATUS, value);
+      cfg_aligning = 1'b0;
+      shown_after = status_fields[status_fields.size() - 1];
+      if ((value & 32'hF4) == shown_before && shown_before != shown_after) begin
+        line = {line, $sformatf(" %0d:old", offset)};
+        shown_old++;
+      end else if ((value & 32'hF4) == shown_after && shown_before != shown_after) begin
+        line = {line, $sformatf(" %0d:new", offset)};
+        shown_new++;
+      end else begin
+        line = {line, $sformatf(" %0d:0x%02h", offset, value & 32'hF4)};
+      end
+    end
+    $display("STATUS reads against the last pilot of a symbol (offset in core cycles: combination seen):%s", line);
+    if (shown_old == 0 || shown_new == 0)
+      `FAIL("bench: the STATUS reads did not cross a combination")
+  endtask
+
   // Resets in each cycle of a register transfer between the clocks
+  localparam int CFG_EDGE_TRIALS = 12;
+
+  // Rising clk_cfg edges after t_from up to and including t_to
+  function automatic int cfg_edges_between(realtime t_from, realtime t_to);
+    int n;
+    n = 0;
+    foreach (cfg_rises[k])
+      if (cfg_rises[k] > t_from && cfg_rises[k] <= t_to)
+        n++;
+    return n;
+  endfunction
+
+  // An access that rst_n alone met. Counting the rising clk_cfg edges after rst_n falls as E1, E2
+  // and so on, the host side's synchronizer takes the reset on C1, E1 or E2, and acts on it from C3.
+  // An access is in flight until the edge that takes cfg_req low with cfg_ack high, so a write
+  // ending before E1 is not executed again, one ending on E4 or later is, and in between either.
+  // cfg_ack raised up to E3 carries the read data from before the reset, and from E4 on the data
+  // after it.
+  task automatic reset_access_check(bit write, int written, realtime t_rst, int rdata, bit acked, string what,
+                                    output bit landed);
+    int value;
+    int ack_edge;
+    int end_edge;
+    ack_edge = cfg_edges_between(t_rst, host_ack_t - cfg_period_ns / 2.0);
+    end_edge = cfg_edges_between(t_rst, host_drop_t + cfg_period_ns / 2.0);
+    if (est_trace)
+      $display("%s: request at %0.1f ns, cfg_ack seen at %0.1f ns, cfg_req low at %0.1f ns, rst_n fell at %0.1f ns", what,
+               host_req_t, host_ack_t, host_drop_t, t_rst);
+    if (!acked)
+      `FAIL($sformatf("%s: no cfg_ack", what))
+    if (!write) begin
+      if (ack_edge <= 3 && rdata != written)
+        `FAIL($sformatf("%s: cfg_ack rose on E%0d after rst_n fell with 0x%0h, not the data from before the reset", what,
+                        ack_edge, rdata))
+      if (ack_edge >= 4 && rdata != 4)
+        `FAIL($sformatf("%s: cfg_ack rose on E%0d after rst_n fell with 0x%0h, not the value after the reset", what,
+                        ack_edge, rdata))
+    end
+    reg_read(ADDR_WINDOW, value);
+    if (write) begin
+      if (end_edge >= 4 && value != written)
+        `FAIL($sformatf("%s: the write, in flight until E%0d after rst_n fell, was not executed again (reads 0x%0h)", what,
+                        end_edge, value))
+      if (end_edge == 0 && value != 4)
+        `FAIL($sformatf("%s: the write, ended before rst_n fell, was executed again (reads 0x%0h)", what, value))
+      if (value != written && value != 4)
+        `FAIL($sformatf("%s: reads 0x%0h", what, value))
+    end else if (value != 4) begin
+      `FAIL($sformatf("%s: WINDOW reads 0x%0h after rst_n, not its reset value", what, value))
+    end
+    landed = value == written;
+  endtask
+
   task automatic test_reset_transfer();
     int value;
     int rdata;
     bit acked;
+    bit landed;
+    string line;
     int previous;
     run_expects_updates = 1'b0;
     setup_run(0, 0, 45, 0.0, 0.0);
@@ -843,7 +1150,6 @@
     for (int kind = 0; kind < 2; kind++)
       for (int i = 0; i < 36; i++) begin
         realtime t_rst;
-        realtime t_seen;
         int written;
         written = 32'h100 + i;
         if (kind == 1)
@@ -857,31 +1163,44 @@
             reset_core(4.0);
           end
         join
-        t_seen = host_ack_t;
-        if (!acked)
-          `FAIL($sformatf("rst_n %0d cycles into a transfer: no cfg_ack", i))
-        if (kind == 1) begin
-          if (t_rst < host_req_t + 2.0 * period_ns && rdata != 4)
-            `FAIL($sformatf("read with rst_n %0d cycles in: returned 0x%0h, not the value after the reset", i, rdata))
-          if (t_rst > t_seen && rdata != written)
-            `FAIL($sformatf("read with rst_n after its cfg_ack: returned 0x%0h", rdata))
-          if (rdata != 4 && rdata != written)
-            `FAIL($sformatf("read with rst_n %0d cycles in: returned 0x%0h", i, rdata))
-        end
-        reg_read(ADDR_WINDOW, value);
-        if (kind == 0) begin
-          realtime t_drop;
-          t_drop = t_seen + cfg_period_ns;
-          if (t_rst + 10.0 * period_ns < t_drop && value != written)
-            `FAIL($sformatf("write with rst_n %0d cycles in did not land after the reset (reads 0x%0h)", i, value))
-          if (t_rst > t_drop + 4.0 * period_ns + 3.0 * cfg_period_ns && value != 4)
-            `FAIL($sformatf("write done before rst_n survived the reset (reads 0x%0h)", value))
-          if (value != written && value != 4)
-            `FAIL($sformatf("write with rst_n %0d cycles in: reads 0x%0h", i, value))
-        end else if (value != 4) begin
-          `FAIL($sformatf("WINDOW reads 0x%0h after rst_n, not its reset value", value))
-        end
+        reset_access_check(kind == 0, written, t_rst, rdata, acked, $sformatf("%s with rst_n %0d core cycles in",
+                           kind == 0 ? "write" : "read", i), landed);
       end
+
+    // rst_n falling just before and just after each clk_cfg edge of a write and of a read, the
+    // edge that samples cfg_req low with cfg_ack high among them. The port must serve the
+    // accesses that follow.
+    cfg_aligning = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      line = "";
+      for (int k = 0; k < CFG_EDGE_TRIALS; k++)
+        for (int side = -1; side <= 1; side += 2) begin
+          realtime t_rst;
+          int written;
+          written = 32'h400 + 2 * k + (side + 1) / 2;
+          if (kind == 1)
+            reg_write(ADDR_WINDOW, written);
+          fork
+            reg_access(kind == 0, ADDR_WINDOW, written, rdata, acked);
+            begin
+              @(posedge cfg_req);
+              #(cfg_period_ns / 2.0 + real'(k) * cfg_period_ns + real'(side) * 0.3);
+              t_rst = $realtime;
+              reset_core(4.0);
+            end
+          join
+          reset_access_check(kind == 0, written, t_rst, rdata, acked, $sformatf("rst_n %0.1f ns %s clk_cfg edge %0d of a %s", 0.3,
+                             side < 0 ? "before" : "after", k, kind == 0 ? "write" : "read"), landed);
+          line = {line, $sformatf(" %0d%s:%s", k, side < 0 ? "-" : "+", kind == 1 ? (rdata == 4 ? "reset" : "old") :
+                                  (landed ? "landed" : "reset"))};
+          reg_write(ADDR_POWER_MIN, 32'h5000 + k);
+          reg_expect(ADDR_POWER_MIN, 32'h5000 + k, $sformatf("write after rst_n at clk_cfg edge %0d", k));
+          reg_expect(ADDR_ID, ID_VALUE, $sformatf("read after rst_n at clk_cfg edge %0d", k));
+        end
+      $display("rst_n around the clk_cfg edges of a %s (edge after cfg_req rose, before or after: outcome):%s",
+               kind == 0 ? "write" : "read", line);
+    end
+    cfg_aligning = 1'b0;
 
     // rst_n at its least length from one to three core cycles before a write is raised: the
     // request waits for the core side, and the write lands against the reset values
@@ -969,10 +1288,13 @@
 
   // 8K with G = N/4: the longest delay line and 177-pilot symbols. The first window falls near the
   // start of a guard, about 2040 samples early, and the NCO lags by 0.05 carrier spacing, so the
-  // first complete frame must give both. Window 0 returns its pilots back to back with window 1's,
+  // first complete frame must give both. That frame falls in the drain, and the first windows on
+  // the FFT port then give the latency from the input to the port, from which the bench finds
+  // where the first window started. Window 0 returns its pilots back to back with window 1's,
   // whose update is checked bit-exact.
   task automatic test_fft8k();
     int value;
+    int stat;
     real expected_d;
     real angle;
     setup_run(2, 3, 177, 0.3 * 64.0e6 / 7.0 / 8192.0, -20.0);
@@ -984,15 +1306,11 @@
     fft_pair_win = '{0, -1, -1, -1};
     bring_up(4, 2);
 
-    // the first complete frame is window 1; its decision lands shortly after window 2 starts
-    wait_starts(3);
+    // the first complete frame is the window counter's window 1; its decision lands shortly after
+    // window 2 starts
+    wait_top_starts(3);
     core_cycles(400);
-    expected_d = wrap_offset(-(win_tau[1] + real'(run_backoff)));
-    reg_read(ADDR_WINDOW_STAT, value);
-    $display("8K first frame: offset %0d, expected %0.1f from window 1 at %0.2f samples", $signed(value[15:0]),
-             expected_d, win_tau[1]);
-    if (!win_measured[1] || abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
-      `FAIL($sformatf("8K: WINDOW_STAT offset %0d, expected %0.1f", $signed(value[15:0]), expected_d))
+    reg_read(ADDR_WINDOW_STAT, stat);
     reg_read(ADDR_CP_ANGLE, value);
     angle = real'($signed(value[15:0])) / 65536.0;
     $display("8K first frame: CP angle %0.4f turn, expected 0.05", angle);
@@ -1001,6 +1319,13 @@
     reg_read(ADDR_STATUS, value);
     if (!value[1])
       `FAIL("8K: STATUS.WINDOW_SET low after the first complete frame")
+    wait_windows_done(2);
+    calibrate_latency(1);
+    expected_d = wrap_offset(real'(ch_g - run_backoff) - first_window_offset());
+    $display("8K first frame: offset %0d, expected %0.1f from the first window at %0.1f samples after a guard start",
+             $signed(stat[15:0]), expected_d, first_window_offset());
+    if (abs_r(real'($signed(stat[15:0])) - expected_d) > window_tolerance())
+      `FAIL($sformatf("8K: WINDOW_STAT offset %0d, expected %0.1f", $signed(stat[15:0]), expected_d))
     wait_quiet();
     check_counters("8K");
   endtask
@@ -1029,7 +1354,7 @@
     if ($signed(value[15:0]) < 0.40 * 65536.0 || $signed(value[15:0]) > 0.50 * 65536.0)
       `FAIL($sformatf("CP_ANGLE %0d does not show the 0.45 carrier offset", $signed(value[15:0])))
 
-    // window 2 still took the reference of the incomplete frame 0; window 3 is the first with frame 1's
+    // the frequency loop runs from window 3's update on, as the specification's figure has it
     wait_windows_done(3);
     while (!(!burst_active && burst_size == 0 && cmb_size == 0))
       @(state_changed);
@@ -1197,12 +1522,14 @@
   `TB_RUN("mode", test_mode())
   `TB_RUN("reset", test_reset())
   `TB_RUN("reset_transfer", test_reset_transfer())
+  `TB_RUN("late_pilots", test_late_pilots())
+  `TB_RUN("status", test_status())
   `TB_RUN("fft8k", test_fft8k())
   `TB_RUN("alias", test_alias())
   `TB_RUN("testmode", test_testmode())
 
-  string known_tests [11] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias",
-                              "reference", "testmode"};
+  string known_tests [13] = '{"workload", "regs", "window", "traffic", "mode", "reset", "reset_transfer", "fft8k", "alias",
+                              "reference", "testmode", "late_pilots", "status"};
 
   initial begin
     bit found;
@@ -1221,7 +1548,8 @@
     $display("datapath: %0d FFT samples of each branch checked bit-exact, %0d clk_half cycles from the slot to the FFT port",
              dp_checked, dp_latency);
     $display("peak search: %0d frames and %0d window starts checked against the model", pk_frames_known, pk_moves_checked);
-    $display("report registers: %0d reads checked, %0d of them with a report in flight", report_reads, report_reads_open);
+    $display("report registers: %0d reads checked, %0d of them with a report in flight; %0d STATUS reads checked", report_reads,
+             report_reads_open, status_reads);
     $display("summary: %0d windows, %0d combinations (%0d updates, %0d skipped), %0d estimate pairs, %0d checked bit-exact, %0d edge-checked output changes",
              win_count, model_combinations, model_updates, model_skips, est_pairs, model_checked_words, edge_checked_changes);
     if (latency_count > 0)
