@@ -491,16 +491,16 @@ When requests meet:
      - both divided clocks stay low for one to three more core periods, RESYNC is set, no sample
        is lost or doubled at the front-end port (the front end sees the same stretched clock)
    * - ``rst_n`` during an access
-     - the host side's synchronizer takes the core reset on a ``clk_cfg`` edge C1, the first after
-       ``rst_n`` falls or the one after it, and the host side acts on it from C3. An access is in
-       flight until the ``clk_cfg`` edge that takes ``cfg_req`` low with ``cfg_ack`` high. One in
-       flight at C3 is executed again after the core side leaves reset, against the reset values,
-       so a write lands a second time, and a read returns the value after the reset. One that
-       ends before C1 is not executed again. For one that ends on C1 or C2 it is free whether it
-       is executed again. ``cfg_ack`` once high stays high until ``cfg_req`` falls, and if it
-       rises on C1 or C2 it carries the read data of the execution before the reset
+     - the host side's synchronizer takes the core side's ready level low on a ``clk_cfg`` edge
+       C1, the first after ``rst_n`` falls or the one after it, and the host side acts on the
+       reset from C3. An access is in flight until the ``clk_cfg`` edge that takes ``cfg_req`` low
+       with ``cfg_ack`` high. One in flight at C3 is executed again once the core side has left
+       reset and is ready, against the reset values, so a write lands a second time and a read
+       returns the value after the reset. One that ends before C3 is not executed again.
+       ``cfg_ack`` once high stays high until ``cfg_req`` falls, and if it rises on C1 or C2 it
+       carries the read data of the execution before the reset
    * - request while the core side is in reset
-     - not acknowledged until the core side leaves reset, then executed
+     - not acknowledged until the core side leaves reset and is ready, then executed
    * - ``rst_cfg_n`` during an access
      - ``cfg_ack`` goes low at once. A write has landed or not; the order is free. The next
        request after the reset is served normally
@@ -624,8 +624,10 @@ tester runs ``clk_core`` and ``clk_cfg`` from one test clock of 50 ns. In test m
 - ``fft<b>_valid``, ``fft<b>_start`` and ``est_valid`` are low while ``rst_n`` is low, and
   ``cfg_ack`` while ``rst_cfg_n`` is low.
 - A domain leaves reset on the first edge of its clock after its pin rises. A register request
-  raised during either reset is therefore acknowledged within the port's normal latency counted
-  from the release, where in functional mode it first waits for the synchronizer.
+  raised during ``rst_cfg_n`` is therefore acknowledged within the port's normal latency counted
+  from the release, where in functional mode it first waits for the synchronizer. One raised
+  during ``rst_n`` takes up to three cycles more, until the core side has seen the request low and
+  is ready.
 - The registers take their reset values, and the register port works as in functional mode.
 
 The divider and the slot phase generator are not cleared in test mode and take their state from

@@ -208,13 +208,16 @@ The port is a four-phase handshake on ``clk_cfg``. The host sets ``cfg_we``, ``c
 performs the access in ``clk_core``, then raises ``cfg_ack``, with ``cfg_rdata`` valid for a read.
 The host drops ``cfg_req`` and the block drops ``cfg_ack``. The next request may be raised once
 ``cfg_ack`` is low. The request level crosses into ``clk_core`` and the done level back through
-two-stage synchronizers. The host side learns of a core reset through a third two-stage synchronizer
-on ``clk_cfg``, fed by the core reset's own ``clk_cfg`` reset synchronizer, and takes done as low
-while it shows the core in reset. Every flip-flop of the host side is cleared by ``rst_cfg_n`` alone
-and changes only on ``clk_cfg`` edges, so ``rst_n`` never reaches it between two edges, where it
-could leave the handshake's state bits apart. The address, write data and read data cross as held
-data, stable while the request or done level that qualifies them is high. An access takes about 2
-``clk_cfg`` cycles and 3 ``clk_core`` cycles each way.
+two-stage synchronizers. The core side also sends a ready level, which its reset clears and which it
+raises once it has seen the request low, and the host side takes it through a third two-stage
+synchronizer. The host side raises its request only while it sees the core side ready, and takes
+done as low otherwise. So after a reset the core side executes a standing access again only once the
+host side has seen the reset and dropped its request, and the host side never meets new read data
+under a done level from before the reset. Every flip-flop of the host side is cleared by
+``rst_cfg_n`` alone and changes only on ``clk_cfg`` edges, so ``rst_n`` never reaches it between two
+edges, where it could leave the handshake's state bits apart. The address, write data and read data
+cross as held data, stable while the request or done level that qualifies them is high. An access
+takes about 2 ``clk_cfg`` cycles and 3 ``clk_core`` cycles each way.
 
 The register file lives in ``clk_core``. A host write that meets a loop update of the same register
 in one core cycle wins, and the loop's update of that register is lost for that symbol. A read

@@ -33,8 +33,8 @@ report = "build/signoff/sync_branch_t4/report.json"
 # Register port: a four-phase handshake ("Register port" in the specification)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port_host.request", "u_port_core.done"]
-reason = "the request and done levels of the register port's handshake, each through a two-stage synchronizer"
+from = ["u_port_host.request", "u_port_core.done", "u_port_core.ready"]
+reason = "the request, done and ready levels of the register port's handshake, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -57,9 +57,9 @@ reason = "scan data moves only while the chains shift, in shift mode, where it i
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
-to = ["u_reset_control.u_core_sync.*", "u_reset_control.u_core_cfg_sync.*", "u_reset_control.u_cfg_sync.*"]
+to = ["u_reset_control.u_core_sync.*", "u_reset_control.u_cfg_sync.*"]
 modes = ["func"]
-reason = "both resets assert asynchronously and reach only the reset synchronizers, which release them. The host side learns of a core reset through a two-stage synchronizer behind its own"
+reason = "both resets assert asynchronously and reach only the reset synchronizers, which release them. The host side learns of a core reset only through the core side's ready and done levels, each through a two-stage synchronizer"
 
 # Shift mode keeps the functional port budgets
 [[timing.port]]

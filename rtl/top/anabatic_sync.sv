@@ -82,7 +82,6 @@ module anabatic_sync (
     logic [3:0]  rst_half_n;
     logic [4:0]  rst_qtr_n;
     logic        rst_cfg_sync_n;
-    logic        rst_core_cfg_n;
 
     // Register port
     logic        request;
@@ -90,6 +89,7 @@ module anabatic_sync (
     logic [7:0]  held_address;
     logic [31:0] held_data;
     logic        done;
+    logic        core_ready;
     logic        execute;
     logic [31:0] register_value;
     logic [31:0] read_value;
@@ -217,16 +217,15 @@ module anabatic_sync (
         .rst_core_n     (rst_core_n),
         .rst_half_n     (rst_half_n),
         .rst_qtr_n      (rst_qtr_n),
-        .rst_cfg_sync_n (rst_cfg_sync_n),
-        .rst_core_cfg_n (rst_core_cfg_n)
+        .rst_cfg_sync_n (rst_cfg_sync_n)
     );
 
     // Register port and register file
     register_port_host u_port_host (
         .clk_cfg      (clk_cfg),
         .rst_n        (rst_cfg_sync_n),
-        .core_ready   (rst_core_cfg_n),
         .scan_en      (scan_en),
+        .scan_mode    (scan_mode),
         .cfg_req      (cfg_req),
         .cfg_we       (cfg_we),
         .cfg_addr     (cfg_addr),
@@ -238,6 +237,7 @@ module anabatic_sync (
         .held_address (held_address),
         .held_data    (held_data),
         .done         (done),
+        .ready        (core_ready),
         .read_data    (read_data)
     );
 
@@ -253,6 +253,7 @@ module anabatic_sync (
         .read_wait        (read_wait),
         .execute          (execute),
         .done             (done),
+        .ready            (core_ready),
         .read_data        (read_data)
     );
 

@@ -16,8 +16,7 @@ module reset_control (
     output logic [4:0] rst_core_n,
     output logic [3:0] rst_half_n,
     output logic [4:0] rst_qtr_n,
-    output logic       rst_cfg_sync_n,
-    output logic       rst_core_cfg_n
+    output logic       rst_cfg_sync_n
 );
 
     logic       core_synced_n;
@@ -62,15 +61,6 @@ module reset_control (
         .rst_n      (rst_cfg_n),
         .scan_mode  (scan_mode),
         .rst_sync_n (rst_cfg_sync_n)
-    );
-
-    // rst_n held on clk_cfg until its second edge after the release, so that the host side's
-    // synchronizer sees every core reset, however short
-    reset_sync u_core_cfg_sync (
-        .clk        (clk_cfg),
-        .rst_n      (rst_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_core_cfg_n)
     );
 
     // Test mode bypasses the divider, so the clear of the divider and of the slot phase that

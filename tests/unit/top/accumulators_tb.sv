@@ -19,7 +19,6 @@ module accumulators_tb;
   logic [3:0] rst_half_n;
   logic [4:0] rst_qtr_n;
   logic       rst_cfg_sync_n;
-  logic       rst_core_cfg_n;
   logic       sync_pulse;
   logic       clk_half;
   logic       clk_qtr;
@@ -65,8 +64,7 @@ module accumulators_tb;
     .rst_core_n     (rst_core_n),
     .rst_half_n     (rst_half_n),
     .rst_qtr_n      (rst_qtr_n),
-    .rst_cfg_sync_n (rst_cfg_sync_n),
-    .rst_core_cfg_n (rst_core_cfg_n)
+    .rst_cfg_sync_n (rst_cfg_sync_n)
   );
 
   // clk_core side, driven here as registers of the loops, peak search and register file

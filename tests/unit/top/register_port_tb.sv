@@ -45,7 +45,7 @@ module register_port_tb;
   logic [3:0] rst_half_n;
   logic [4:0] rst_qtr_n;
   logic       rst_cfg_sync_n;
-  logic       rst_core_cfg_n;
+  logic       core_ready;
   logic       sync_pulse;
   logic       clk_half;
   logic       clk_qtr;
@@ -120,15 +120,14 @@ module register_port_tb;
     .rst_core_n     (rst_core_n),
     .rst_half_n     (rst_half_n),
     .rst_qtr_n      (rst_qtr_n),
-    .rst_cfg_sync_n (rst_cfg_sync_n),
-    .rst_core_cfg_n (rst_core_cfg_n)
+    .rst_cfg_sync_n (rst_cfg_sync_n)
   );
 
   register_port_host u_port_host (
     .clk_cfg      (clk_cfg),
     .rst_n        (rst_cfg_sync_n),
-    .core_ready   (rst_core_cfg_n),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .cfg_req      (cfg_req),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
@@ -140,6 +139,7 @@ module register_port_tb;
     .held_address (held_address),
     .held_data    (held_data),
     .done         (done),
+    .ready        (core_ready),
     .read_data    (read_data)
   );
 
@@ -155,6 +155,7 @@ module register_port_tb;
     .read_wait        (read_wait),
     .execute          (execute),
     .done             (done),
+    .ready            (core_ready),
     .read_data        (read_data)
   );
 

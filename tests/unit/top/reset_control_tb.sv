@@ -26,7 +26,6 @@ module reset_control_tb;
   logic [3:0] rst_half_n;
   logic [4:0] rst_qtr_n;
   logic       rst_cfg_sync_n;
-  logic       rst_core_cfg_n;
   logic       sync_pulse;
   logic       clk_half;
   logic       clk_qtr;
@@ -72,8 +71,7 @@ module reset_control_tb;
     .rst_core_n     (rst_core_n),
     .rst_half_n     (rst_half_n),
     .rst_qtr_n      (rst_qtr_n),
-    .rst_cfg_sync_n (rst_cfg_sync_n),
-    .rst_core_cfg_n (rst_core_cfg_n)
+    .rst_cfg_sync_n (rst_cfg_sync_n)
   );
 
   int errors = 0;
@@ -168,8 +166,7 @@ module reset_control_tb;
   always @(negedge rst_n) begin
     #0.5;
     checks++;
-    if (!scan_mode && (rst_core_n != 5'd0 || rst_half_n != 4'd0 || rst_qtr_n != 5'd0 || rst_divider_n
-                       || rst_core_cfg_n))
+    if (!scan_mode && (rst_core_n != 5'd0 || rst_half_n != 4'd0 || rst_qtr_n != 5'd0 || rst_divider_n))
       fail("rst_n did not clear every synchronous reset at once");
   end
 
