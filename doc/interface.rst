@@ -284,8 +284,9 @@ resampler's response and delay differ, as the specification gives them ("Farrow 
      - out
      - 4
      - ``clk_core``
-     - 0: no valid previous symbol, 1: count or checksum differs from the previous symbol, 2: the
-       window was moved, 3: closed by the next symbol's first pilot
+     - 0: no valid previous symbol, 1: count or checksum differs from the last symbol that closed
+       at its last pilot, or the pilots compared differ from the previous symbol's, 2: the window
+       was moved, 3: closed by the next symbol's first pilot
    * - ``rpt_cp_valid``
      - out
      - 1

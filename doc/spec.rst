@@ -402,23 +402,34 @@ the previous symbol. Bank b holds two 16-bit phases a word at word address 256 b
 priority over writes, and a write waits in a write queue of four entries until a cycle without a
 read. An even ordinal waits for its odd partner, and a phase still waiting in a cycle without a new
 phase is written alone as a half word. The eight idle cycles between symbols then let the queue
-drain, also after a symbol that the next symbol's first pilot closed. A previous phase at an ordinal
-that no symbol has written since reset reads as zero, so that the SRAM's power-up contents never
-reach the sums, even those of a flagged report.
+drain, also after a symbol that the next symbol's first pilot closed. A pilot takes a previous phase
+only at an ordinal that the symbol last closed in the other bank has written. For this the unit
+keeps, per bank, the pilot count of the symbol last closed in it, set at every close, also an early
+one, and cleared by a reset or a mode change. The words beyond the count hold older symbols or the
+SRAM's power-up contents, and neither reaches the sums, even those of a flagged report.
 
 For each pilot with phase f, previous phase f', index k and reference step ref:
 
 - step t = f - f' as a signed 16-bit value (half a turn either way)
-- unwrapped step u = t + 65536 floor((ref - t + 32768) / 65536), limited to 18 bits signed. This
-  chooses the turn of the step nearest to the reference, which the top derives from the combined
-  CP angle
+- unwrapped step u = t + 65536 floor((ref - t + 32768) / 65536), limited to 18 bits signed, or
+  u = 0 for a pilot without a previous phase. This chooses the turn of the step nearest to the
+  reference, which the top derives from the combined CP angle
 - phase sum += u, slope sum += (2k - conf_k0) u, power sum += m^2, count += 1, checksum = (checksum
   + k) mod 2^16
 
+A pilot without a previous phase therefore adds nothing to the phase and slope sums, but it still
+counts, enters the checksum and adds its power. The first symbol after a reset or a mode change is
+reported with phase and slope sums of 0.
+
 A symbol closes after its pilot of index ``conf_last_index``. A pilot whose index is not above the
-previous one closes the open symbol first (``rpt_flags[3]``) and then opens the next, so a missing
-last pilot costs only the partial report, which the count flag marks. The window start is never
-used to close a symbol.
+previous one closes the open symbol first (``rpt_flags[3]``) and then opens the next. The window
+start is never used to close a symbol.
+
+A missing last pilot costs only the partial report, which the count flag marks. The next symbol
+compares its pilots with the partial symbol's as far as that symbol reached, and its count and
+checksum with those of the last complete symbol. In 2K, for example, a symbol without its last
+pilot is reported with count 44 and flags 1 and 3, and the next symbol with count 45 and, unless
+its window moved, no flag, its phase and slope sums holding the steps of ordinals 0 to 43 alone.
 
 At each ``fft_start`` the unit pushes {``ctl_move``, ``ctl_ref``} of that window into a reference
 queue of five entries. The entry at the head of the queue gives ``ref`` for every pilot of the open
@@ -447,15 +458,23 @@ At the close the unit reports the three sums, the count and the flags (``rpt_*``
    * - Flag
      - Set when
    * - 0
-     - the other bank holds no complete symbol (after reset or a mode change)
+     - no symbol has closed in the other bank since the last reset or mode change
    * - 1
-     - the count or the checksum differs from the previous closed symbol's
+     - the count or the checksum differs from those of the last symbol that closed at its own
+       last pilot, or the other bank's count n is above 0 and the symbol has fewer than n pilots
+       or a checksum over its first n pilots that differs from that of the symbol last closed in
+       the other bank
    * - 2
      - the queue entry says the window moved, or the queue was empty or had to remove an entry
    * - 3
      - the symbol was closed by the next symbol's first pilot
 
-The bank of the closed symbol becomes valid, and the next symbol uses the other bank.
+The bank of the closed symbol becomes valid, and the next symbol uses the other bank. The second
+test of flag 1 matters after an early close. A partial symbol may lack other pilots besides its
+last one, and its ordinals then hold other carriers than the next symbol's. If a 2K symbol lacks
+its first and its last pilot, for example, its ordinal o holds carrier o + 1. The next symbol
+matches the last complete symbol, but its checksum over 43 pilots differs from the partial
+symbol's, so its report is flagged.
 
 The FFTs may run through a reset and still hold windows that started before it. Their pilots must
 not reach the new queue and banks, and the branch cannot tell them from a new window's pilots by
@@ -490,10 +509,10 @@ search. Each branch copies the pins into its own shadow when the window's ``ctl_
 correlator, about 26 core cycles later, so it takes exactly the fields that the window counter took
 at the same start, however close to the start the host writes, and a mode written in mid-symbol
 takes effect at a window start. When any copied field differs from the branch's shadow, the
-correlator's sum and fill count and the pilot unit's bank valid bits are cleared, and the sample
-that carried ``ctl_start`` is the first one of the new mode (n = 0). The delay line need not be
-cleared, since the fill count keeps its old contents out of the sum. For the window counter and the
-peak search a mode change is a change of FFT_MODE or GUARD (see "FFT window").
+correlator's sum and fill count and the pilot unit's bank valid bits and bank counts are cleared,
+and the sample that carried ``ctl_start`` is the first one of the new mode (n = 0). The delay line
+need not be cleared, since the fill count keeps its old contents out of the sum. For the window
+counter and the peak search a mode change is a change of FFT_MODE or GUARD (see "FFT window").
 
 Top
 ---

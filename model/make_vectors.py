@@ -13,7 +13,7 @@ from .correlator import Correlator
 from .farrow import Farrow
 from .loops import PiLoop
 from .peak_search import PeakSearch, metric
-from .pilot_unit import PilotUnit, Report
+from .pilot_unit import FLAG_NO_PREVIOUS, PilotUnit, Report
 from .top import Nco, ResamplingAccumulator, WindowCounter
 
 COMMAND = "python3 -m model.make_vectors"
@@ -176,8 +176,7 @@ def pilot_vectors(count, seed, far=False):
                     "kind a b c d e f; kind 0: window start, a ctl_move, b ctl_ref; kind 1: "
                     "pilot, a index, b pil_i, c pil_q; kind 2: expected report, a rpt_phase, "
                     "b rpt_slope, c rpt_power, d rpt_count, e rpt_flags, f 1 when flag 0 is "
-                    "clear and every previous phase was written (the sums hold either way, "
-                    "since an unwritten phase reads as zero); decimal, unused fields 0")]
+                    "clear (the sums hold in every report); decimal, unused fields 0")]
 
     def line(*fields):
         fields = list(fields) + [0] * (7 - len(fields))
@@ -212,7 +211,7 @@ def pilot_vectors(count, seed, far=False):
             line(1, k, value_i, value_q)
             for report in unit.pilot(k, value_i, value_q):
                 line(2, report.phase, report.slope, report.power, report.count, report.flags,
-                     int(report.defined))
+                     int(not report.flags & FLAG_NO_PREVIOUS))
     return "".join(lines)
 
 
@@ -232,9 +231,9 @@ PILOT_DOUBLE_PLAN = [
     # A full queue
     "s s s s s", "all", "cut", "f", "last",
     "s s", "all", "s", "all",
-    # A lone pilot at the index that the next start makes the last, so that the second report
-    # matches the symbol that it closes, in both banks
-    "s", "cut", "c", "cut",
+    # A lone pilot at the index that the next start makes the last, after a complete symbol of
+    # that pilot alone, so that the second report matches both, in both banks
+    "c", "cut", "f", "cut", "c", "cut", "s", "cut", "f", "cut", "c", "cut",
     "s", "first 3", "s", "all", "s", "last", "f", "last",
     "s", "all", "s", "all",
 ]
@@ -270,10 +269,9 @@ def pilot_cut_vectors(plan, seed, title, count=45, short=30):
                     "kind a b c d e f; kind 0: window start, a ctl_move, b ctl_ref; kind 1: "
                     "pilot, a index, b pil_i, c pil_q; kind 2: expected report, a rpt_phase, "
                     "b rpt_slope, c rpt_power, d rpt_count, e rpt_flags, f 1 when flag 0 is "
-                    "clear and every previous phase was written (the sums hold either way, "
-                    "since an unwritten phase reads as zero); kind 3: host "
-                    "write of conf_k0 (a) and conf_last_index (b), taken at the next window "
-                    "start; decimal, unused fields 0")]
+                    "clear (the sums hold in every report); kind 3: host write of conf_k0 (a) "
+                    "and conf_last_index (b), taken at the next window start; decimal, unused "
+                    "fields 0")]
 
     def line(*fields):
         fields = list(fields) + [0] * (7 - len(fields))
@@ -302,7 +300,7 @@ def pilot_cut_vectors(plan, seed, title, count=45, short=30):
             line(1, k, value_i, value_q)
             for report in unit.pilot(k, value_i, value_q):
                 line(2, report.phase, report.slope, report.power, report.count, report.flags,
-                     int(report.defined))
+                     int(not report.flags & FLAG_NO_PREVIOUS))
         symbol += 1
     return "".join(lines)
 

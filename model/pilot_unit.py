@@ -21,7 +21,6 @@ class Report:
     count: int
     checksum: int
     flags: int
-    defined: bool = True
 
 
 def unwrap(step, ref):
@@ -33,11 +32,14 @@ class PilotUnit:
         self.conf = conf
         self.banks = ({}, {})
         self.bank_valid = [False, False]
+        # Ordinals written by the symbol that last closed in each bank
+        self.reached = [0, 0]
         self.bank = 0
         self.queue = deque()
         self.overflow = False
         self.holds_entry = False
-        self.previous_count = 0
+        self.complete_count = 0
+        self.complete_checksum = 0
         self.previous_checksum = 0
         self.open = False
 
@@ -51,6 +53,7 @@ class PilotUnit:
         if conf is not None and conf != self.conf:
             self.conf = conf
             self.bank_valid = [False, False]
+            self.reached = [0, 0]
 
     def push(self, move, ref):
         # A push into a full queue removes the oldest entry and flags the next report. An open
@@ -69,7 +72,7 @@ class PilotUnit:
         self.sum_slope = 0
         self.sum_power = 0
         self.checksum = 0
-        self.defined = True
+        self.prefix_matched = False
         # A symbol that opens on an empty queue takes ref 0 and pops nothing at its close.
         self.entry = self.queue[0] if self.queue else None
         self.holds_entry = self.entry is not None
@@ -78,7 +81,12 @@ class PilotUnit:
         flags = 0
         if not self.bank_valid[1 - self.bank]:
             flags |= FLAG_NO_PREVIOUS
-        if self.ordinal != self.previous_count or self.checksum != self.previous_checksum:
+        # The pilot set must match the last complete symbol's, and the pilots compared with the
+        # previous symbol must be the same carriers. A symbol that closed early may lack any of
+        # its pilots, not only its last.
+        if self.ordinal != self.complete_count or self.checksum != self.complete_checksum:
+            flags |= FLAG_MISMATCH
+        if self.reached[1 - self.bank] and not self.prefix_matched:
             flags |= FLAG_MISMATCH
         if self.entry is None or self.entry[0] or self.overflow:
             flags |= FLAG_MOVED
@@ -88,9 +96,12 @@ class PilotUnit:
             self.queue.popleft()
         self.overflow = False
         report = Report(self.sum_phase, self.sum_slope, self.sum_power, self.ordinal & 0xFF,
-                        self.checksum, flags, self.defined and not flags & FLAG_NO_PREVIOUS)
-        self.previous_count = self.ordinal
+                        self.checksum, flags)
+        if not closed_by_next:
+            self.complete_count = self.ordinal
+            self.complete_checksum = self.checksum
         self.previous_checksum = self.checksum
+        self.reached[self.bank] = self.ordinal
         self.bank_valid[self.bank] = True
         self.bank = 1 - self.bank
         self.open = False
@@ -105,20 +116,21 @@ class PilotUnit:
             self._open()
 
         phase, magnitude = vector(value_i, value_q)
-        previous = self.banks[1 - self.bank].get(self.ordinal)
-        if previous is None:
-            self.defined = False
-            previous = 0
+        other = 1 - self.bank
+        step = 0
+        if self.ordinal < self.reached[other]:
+            ref = self.entry[1] if self.entry is not None else 0
+            step = unwrap(wrap(phase - self.banks[other][self.ordinal], 16), ref)
         self.banks[self.bank][self.ordinal] = phase
 
-        ref = self.entry[1] if self.entry is not None else 0
-        step = unwrap(wrap(phase - previous, 16), ref)
         self.sum_phase += step
         self.sum_slope += (2 * index - self.conf.k0) * step
         self.sum_power += magnitude * magnitude
         self.checksum = (self.checksum + index) & 0xFFFF
         self.ordinal += 1
         self.previous_index = index
+        if self.ordinal == self.reached[other] and self.checksum == self.previous_checksum:
+            self.prefix_matched = True
 
         if index == self.conf.last_index:
             reports.append(self._close(closed_by_next=False))

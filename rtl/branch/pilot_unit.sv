@@ -71,17 +71,19 @@ module pilot_unit (
     // Symbol bookkeeping state
     logic        symbol_open;
     logic [12:0] previous_index;
-    logic [8:0]  ordinal_count;
+    logic [9:0]  ordinal_count;
     logic        bank;
     logic [1:0]  bank_valid;
     logic [7:0]  symbol_count;
     logic [15:0] symbol_checksum;
-    logic [7:0]  closed_count;
-    logic [15:0] closed_checksum;
+    logic        symbol_prefix_matched;
+    logic [7:0]  complete_count;
+    logic [15:0] complete_checksum;
+    logic [15:0] previous_checksum;
     logic        symbol_has_entry;
     logic        symbol_moved;
     logic [17:0] symbol_ref;
-    logic [9:0]  written_count [2];
+    logic [9:0]  reached_count [2];
 
     // Reference queue
     logic [18:0] queue_entry [REFERENCE_DEPTH];
@@ -107,19 +109,30 @@ module pilot_unit (
     assign close_before = pilot_valid && symbol_open && (pilot_index <= previous_index);
     assign close_after = pilot_valid && (pilot_index == shadow_last_index);
     assign start_new = !symbol_open || close_before;
-    assign ordinal = start_new ? 9'd0 : ordinal_count;
+    assign ordinal = start_new ? 9'd0 : ordinal_count[8:0];
     assign pilot_bank = bank ^ close_before;
     assign count_with_pilot = (start_new ? 8'd0 : symbol_count) + 8'd1;
     assign checksum_with_pilot = (start_new ? 16'd0 : symbol_checksum) + 16'(pilot_index);
 
-    // A phase that no symbol has written since reset is read as zero. After power-on the other
-    // bank holds arbitrary contents, which would otherwise reach the sums of a flagged report.
-    // That report gets no weight, but in simulation an unknown times a zero weight is unknown,
-    // and it spreads through the loops to the broadcast. Ordinals are written from 0 upwards, so
-    // a count per bank tells which have been written.
-    logic previous_written;
+    // A pilot takes a previous phase only at an ordinal that the last symbol closed in the other
+    // bank has written. Any other word holds a symbol from further back or the power-up contents,
+    // and its step counts as zero. A pilot that closes the open symbol reads that symbol's bank,
+    // whose count and checksum are only loaded at this edge.
+    logic [9:0]  other_reached;
+    logic [15:0] other_checksum;
+    logic        previous_written;
+    logic        prefix_end;
+    logic        prefix_matched_with_pilot;
 
-    assign previous_written = {1'b0, ordinal} < written_count[!pilot_bank];
+    assign other_reached = clear ? 10'd0 : (close_before ? ordinal_count : reached_count[!bank]);
+    assign other_checksum = close_before ? symbol_checksum : previous_checksum;
+    assign previous_written = {1'b0, ordinal} < other_reached;
+
+    // The pilots compared with the other bank must be the same carriers. A symbol closed early
+    // may lack any pilot, not only its last, so the open symbol's checksum at that symbol's
+    // length must equal that symbol's checksum.
+    assign prefix_end = ({1'b0, ordinal} + 10'd1) == other_reached;
+    assign prefix_matched_with_pilot = (!start_new && symbol_prefix_matched) || (prefix_end && (checksum_with_pilot == other_checksum));
 
     // A symbol takes the queue's head when it opens and keeps it to its close. A pilot that
     // closes the open symbol takes the entry after that symbol's own. A symbol that opened on
@@ -131,66 +144,82 @@ module pilot_unit (
     assign pilot_moved = start_new ? new_entry[18] : symbol_moved;
     assign pilot_ref = !start_new ? symbol_ref : (new_has_entry ? new_entry[17:0] : 18'd0);
 
-    // Flags of the symbol closed before this pilot
+    // Flags of the symbol closed before this pilot. Count and checksum are compared with the
+    // last symbol that closed at its own last pilot, never with one closed early.
     logic [2:0]  flags_before;
-    logic [7:0]  compare_count;
-    logic [15:0] compare_checksum;
+    logic        prefix_missed_before;
     logic [1:0]  bank_valid_after_before;
     logic [2:0]  flags_after;
+    logic        prefix_missed_after;
+
+    assign prefix_missed_before = !clear && (reached_count[!bank] != 10'd0) && !symbol_prefix_matched;
 
     assign flags_before[0] = clear || !bank_valid[!bank];
-    assign flags_before[1] = (symbol_count != closed_count) || (symbol_checksum != closed_checksum);
+    assign flags_before[1] = (symbol_count != complete_count) || (symbol_checksum != complete_checksum) || prefix_missed_before;
     assign flags_before[2] = !symbol_has_entry || symbol_moved || queue_overflow;
 
     // Flags of the symbol this pilot closes, counting the close before it
-    assign compare_count = close_before ? symbol_count : closed_count;
-    assign compare_checksum = close_before ? symbol_checksum : closed_checksum;
     assign bank_valid_after_before = close_before ? (bank_valid | (2'd1 << bank)) : bank_valid;
+    assign prefix_missed_after = (other_reached != 10'd0) && !prefix_matched_with_pilot;
 
     assign flags_after[0] = clear || !bank_valid_after_before[!pilot_bank];
-    assign flags_after[1] = (count_with_pilot != compare_count) || (checksum_with_pilot != compare_checksum);
+    assign flags_after[1] = (count_with_pilot != complete_count) || (checksum_with_pilot != complete_checksum) || prefix_missed_after;
     assign flags_after[2] = !pilot_has_entry || pilot_moved || (queue_overflow && !close_before);
 
     always_ff @(posedge clk_half or negedge rst_half_n) begin
         if (!rst_half_n) begin
             symbol_open <= 1'b0;
             previous_index <= 13'd0;
-            ordinal_count <= 9'd0;
+            ordinal_count <= 10'd0;
             bank <= 1'b0;
             bank_valid <= 2'd0;
             symbol_count <= 8'd0;
             symbol_checksum <= 16'd0;
-            closed_count <= 8'd0;
-            closed_checksum <= 16'd0;
+            symbol_prefix_matched <= 1'b0;
+            complete_count <= 8'd0;
+            complete_checksum <= 16'd0;
+            previous_checksum <= 16'd0;
             symbol_has_entry <= 1'b0;
             symbol_moved <= 1'b0;
             symbol_ref <= 18'd0;
-            written_count[0] <= 10'd0;
-            written_count[1] <= 10'd0;
+            reached_count[0] <= 10'd0;
+            reached_count[1] <= 10'd0;
         end else begin
-            if (pilot_valid && {1'b0, ordinal} == written_count[pilot_bank]) begin
-                written_count[pilot_bank] <= written_count[pilot_bank] + 10'd1;
-            end
             if (pilot_valid) begin
                 symbol_open <= !close_after;
                 previous_index <= pilot_index;
-                ordinal_count <= ordinal + 9'd1;
+                ordinal_count <= {1'b0, ordinal} + 10'd1;
                 bank <= pilot_bank ^ close_after;
                 symbol_count <= count_with_pilot;
                 symbol_checksum <= checksum_with_pilot;
+                symbol_prefix_matched <= prefix_matched_with_pilot;
                 symbol_has_entry <= pilot_has_entry && !queue_full_push;
                 symbol_moved <= pilot_moved;
                 symbol_ref <= pilot_ref;
                 if (close_after) begin
-                    closed_count <= count_with_pilot;
-                    closed_checksum <= checksum_with_pilot;
+                    complete_count <= count_with_pilot;
+                    complete_checksum <= checksum_with_pilot;
+                    previous_checksum <= checksum_with_pilot;
                 end else if (close_before) begin
-                    closed_count <= symbol_count;
-                    closed_checksum <= symbol_checksum;
+                    previous_checksum <= symbol_checksum;
                 end
             end else if (queue_full_push) begin
                 symbol_has_entry <= 1'b0;
             end
+
+            // Ordinals written per bank, set at every close
+            if (clear) begin
+                reached_count[0] <= 10'd0;
+                reached_count[1] <= 10'd0;
+            end else if (pilot_valid) begin
+                if (close_before) begin
+                    reached_count[bank] <= ordinal_count;
+                end
+                if (close_after) begin
+                    reached_count[pilot_bank] <= {1'b0, ordinal} + 10'd1;
+                end
+            end
+
             if (clear) begin
                 bank_valid <= 2'd0;
             end else if (pilot_valid) begin
@@ -491,9 +520,7 @@ module pilot_unit (
     logic signed [17:0] unwrapped;
 
     always_comb begin
-        if (!last.previous_written) begin
-            previous_phase = 16'd0;
-        end else if (last.ordinal[0]) begin
+        if (last.ordinal[0]) begin
             previous_phase = read_word[31:16];
         end else begin
             previous_phase = read_word[15:0];
@@ -545,7 +572,7 @@ module pilot_unit (
         term_close_after <= last.close_after;
         term_flags_before <= last.flags_before;
         term_flags_after <= last.flags_after;
-        term_step <= unwrapped;
+        term_step <= last.previous_written ? unwrapped : 18'sd0;
         term_weight <= last.weight;
         term_power <= cordic_magnitude * cordic_magnitude;
     end

@@ -2,6 +2,7 @@ import math
 
 import pytest
 
+from model.arith import wrap
 from model.config import Conf
 from model.cordic import vector
 from model.peak_search import cp_angle, reference_step
@@ -77,6 +78,7 @@ def test_sums_against_true_steps(count):
     _, reports = run_symbols(conf, indices, 4, turns)
     assert [r.count for r in reports] == [count] * 4
     assert reports[0].flags == FLAG_NO_PREVIOUS | FLAG_MISMATCH
+    assert reports[0].phase == 0 and reports[0].slope == 0 and reports[0].power > 0
     assert all(r.flags == 0 for r in reports[1:])
     steps = [round((0.05 - (2 * k - conf.k0) / 2 * drift / conf.useful) * 65536) for k in indices]
     for report in reports[1:]:
@@ -89,12 +91,55 @@ def test_sums_against_true_steps(count):
     assert reports[3].power == sum(vector(i, q)[1] ** 2 for _, i, q in pilots)
 
 
-def test_missing_last_pilot_closes_at_next_first():
+def test_missing_last_pilot_costs_only_the_partial_report():
+    # Symbol 2 lacks its last pilot and closes at symbol 3's first. Symbol 3 compares its first
+    # 44 pilots with symbol 2's, takes nothing at ordinal 44, and its report is clean.
     conf, indices = pilot_set(45)
-    _, reports = run_symbols(conf, indices, 5, lambda k, s: 0.01 * s,
-                             drop={2: {indices[-1]}})
-    assert len(reports) == 5
-    assert reports[2].count == 44
+
+    def turns(k, symbol):
+        return 0.013 * k * k % 1 + 0.01 * symbol
+
+    _, reports = run_symbols(conf, indices, 5, turns, drop={2: {indices[-1]}})
+    assert [r.count for r in reports] == [45, 45, 44, 45, 45]
+    assert reports[2].flags == FLAG_MISMATCH | FLAG_CLOSED_BY_NEXT
+    assert reports[3].flags == 0
+    assert reports[4].flags == 0
+
+    pilots = {s: values(indices, lambda k: turns(k, s)) for s in (2, 3)}
+    phases = {s: [vector(i, q)[0] for _, i, q in pilots[s]] for s in (2, 3)}
+    steps = [wrap(now - before, 16) for before, now in zip(phases[2][:44], phases[3][:44])]
+    assert reports[3].phase == sum(steps)
+    assert reports[3].slope == sum((2 * k - conf.k0) * t for k, t in zip(indices, steps))
+    assert reports[3].power == sum(vector(i, q)[1] ** 2 for _, i, q in pilots[3])
+    assert abs(reports[4].phase - 45 * 655) <= 45 * 4
+
+
+@pytest.mark.parametrize("gap", [0, 10])
+def test_partial_symbol_with_a_gap_flags_the_next_report(gap):
+    # Symbol 2 also lacks pilot number gap, so from there on its ordinals hold other carriers
+    # than symbol 3's, although symbol 3 matches the last complete symbol.
+    conf, indices = pilot_set(45)
+    _, reports = run_symbols(conf, indices, 5, lambda k, s: 0.013 * k * k % 1 + 0.01 * s,
+                             drop={2: {indices[gap], indices[-1]}})
+    assert [r.count for r in reports] == [45, 45, 43, 45, 45]
+    assert reports[2].flags == FLAG_MISMATCH | FLAG_CLOSED_BY_NEXT
+    assert reports[3].flags == FLAG_MISMATCH
+    assert reports[4].flags == 0
+
+
+def test_symbol_with_fewer_pilots_than_the_partial_one_is_flagged():
+    # Symbol 2 lacks its last pilot but carries two indices above it, 46 pilots in all. Symbol 3
+    # matches the last complete symbol, yet its ordinal 44 meets one of those indices.
+    conf, indices = pilot_set(45)
+    unit = PilotUnit(conf)
+    reports = []
+    for symbol in range(5):
+        chosen = list(indices)
+        if symbol == 2:
+            chosen = indices[:-1] + [conf.last_index + 1, conf.last_index + 2]
+        unit.window_start(False, 0)
+        reports += send(unit, values(chosen, lambda k: 0.0))
+    assert [r.count for r in reports] == [45, 45, 46, 45, 45]
     assert reports[2].flags == FLAG_MISMATCH | FLAG_CLOSED_BY_NEXT
     assert reports[3].flags == FLAG_MISMATCH
     assert reports[4].flags == 0
@@ -204,15 +249,18 @@ def test_full_queue_removes_the_entry_of_an_open_symbol():
 
 
 def test_mode_change_invalidates_the_banks():
+    # The first symbol of the new mode takes no phase of the old mode's symbols.
     conf, indices = pilot_set(45)
     unit = PilotUnit(conf)
     reports = []
     changed = Conf(guard=1, k0=conf.k0, last_index=conf.last_index)
     for symbol in range(4):
         unit.window_start(False, 0, conf if symbol < 2 else changed)
-        reports += send(unit, values(indices, lambda k: 0.0))
+        reports += send(unit, values(indices, lambda k: 0.01 * symbol))
     assert [r.flags & FLAG_NO_PREVIOUS for r in reports] == [FLAG_NO_PREVIOUS, 0,
                                                              FLAG_NO_PREVIOUS, 0]
+    assert [(r.phase, r.slope) for r in reports[::2]] == [(0, 0), (0, 0)]
+    assert all(abs(r.phase - 45 * 655) <= 45 * 8 for r in reports[1::2])
 
 
 def test_index_not_above_previous_closes_the_symbol():

@@ -1,5 +1,5 @@
 // Unit bench for pilot_unit: symbols of 45, 89 and 177 pilots against a plain model of the rules,
-// with a late FFT that drops a last pilot and a stopped pilot stream that overfills the queue
+// with missing last pilots, a late FFT and a stopped pilot stream that overfills the queue
 module pilot_tb;
 
     timeunit 1ns;
@@ -64,12 +64,12 @@ module pilot_tb;
         longint power;
         int     count;
         int     flags;
-        bit     known;
         int     own_move;
+        int     stated_flags;
     } report_t;
 
     int     memory [2][512];
-    bit     written [2][512];
+    int     model_reached [2];
     bit     model_open;
     int     model_previous;
     int     model_ordinal;
@@ -77,12 +77,13 @@ module pilot_tb;
     bit     model_bank_valid [2];
     int     model_count;
     int     model_checksum;
-    int     closed_count;
-    int     closed_checksum;
+    bit     prefix_matched;
+    int     complete_count;
+    int     complete_checksum;
+    int     previous_checksum;
     longint sum_phase;
     longint sum_slope;
     longint sum_power;
-    bit     sum_known;
     bit     has_entry;
     bit     entry_move;
     int     entry_ref;
@@ -90,16 +91,20 @@ module pilot_tb;
     int     queue_ref [$];
     bit     queue_move [$];
     report_t expected [$];
-    // Move flag of each closing symbol's own window, where a section states it
+    // Move flag of each closing symbol's own window, and all flags, where a section states them
     int     own_moves [$];
+    int     stated [$];
 
     int checked = 0;
     int errors = 0;
     int own_move_errors = 0;
     int own_move_checked = 0;
+    int stated_errors = 0;
+    int stated_checked = 0;
     int flag_seen [4];
     int turns_seen [5];
     int saturated_seen = 0;
+    int no_previous_seen = 0;
     int latency_half_cycles;
 
     function automatic longint wrap_signed(input longint value, input int bits);
@@ -119,16 +124,21 @@ module pilot_tb;
         report.slope = wrap_signed(sum_slope, 41);
         report.power = sum_power % (longint'(1) << 24);
         report.count = model_count % 256;
-        report.known = sum_known;
         report.own_move = own_moves.size() != 0 ? own_moves.pop_front() : -1;
+        report.stated_flags = stated.size() != 0 ? stated.pop_front() : -1;
         report.flags = 0;
         if (!model_bank_valid[other]) report.flags |= 1;
-        if (model_count % 256 != closed_count || model_checksum != closed_checksum) report.flags |= 2;
+        if (model_count % 256 != complete_count || model_checksum != complete_checksum) report.flags |= 2;
+        if (model_reached[other] != 0 && !prefix_matched) report.flags |= 2;
         if (!has_entry || entry_move || overflow) report.flags |= 4;
         if (by_next) report.flags |= 8;
         expected.push_back(report);
-        closed_count = model_count % 256;
-        closed_checksum = model_checksum;
+        if (!by_next) begin
+            complete_count = model_count % 256;
+            complete_checksum = model_checksum;
+        end
+        previous_checksum = model_checksum;
+        model_reached[model_bank] = model_ordinal;
         model_bank_valid[model_bank] = 1'b1;
         if (has_entry) begin
             void'(queue_ref.pop_front());
@@ -140,7 +150,6 @@ module pilot_tb;
         sum_phase = 0;
         sum_slope = 0;
         sum_power = 0;
-        sum_known = 1'b1;
         model_count = 0;
         model_checksum = 0;
     endtask
@@ -153,11 +162,13 @@ module pilot_tb;
         int step;
         int reference;
         int turns;
+        int other;
         longint unwrapped;
         if (model_open && index <= model_previous) model_close(1'b1);
         if (!model_open) begin
             model_open = 1'b1;
             model_ordinal = 0;
+            prefix_matched = 1'b0;
             has_entry = queue_ref.size() != 0;
             entry_move = has_entry ? queue_move[0] : 1'b0;
             entry_ref = has_entry ? queue_ref[0] : 0;
@@ -166,17 +177,24 @@ module pilot_tb;
         phase = cordic[23:8];
         magnitude = cordic[7:0];
         reference = entry_ref;
-        previous_phase = memory[1 - model_bank][model_ordinal % 512];
-        if (!written[1 - model_bank][model_ordinal % 512]) sum_known = 1'b0;
+        other = 1 - model_bank;
+
+        // Only ordinals that the other bank's last symbol wrote give a step
+        unwrapped = 0;
+        if (model_ordinal < model_reached[other]) begin
+            previous_phase = memory[other][model_ordinal % 512];
+            step = int'(wrap_signed(phase - previous_phase, 16));
+            turns = (reference - step + 32768) >>> 16;
+            unwrapped = step + 65536 * turns;
+            turns_seen[turns + 2]++;
+            if (unwrapped > 131071 || unwrapped < -131072) saturated_seen++;
+            if (unwrapped > 131071) unwrapped = 131071;
+            if (unwrapped < -131072) unwrapped = -131072;
+        end else begin
+            no_previous_seen++;
+        end
         memory[model_bank][model_ordinal % 512] = phase;
-        written[model_bank][model_ordinal % 512] = 1'b1;
-        step = int'(wrap_signed(phase - previous_phase, 16));
-        turns = (reference - step + 32768) >>> 16;
-        unwrapped = step + 65536 * turns;
-        turns_seen[turns + 2]++;
-        if (unwrapped > 131071 || unwrapped < -131072) saturated_seen++;
-        if (unwrapped > 131071) unwrapped = 131071;
-        if (unwrapped < -131072) unwrapped = -131072;
+
         sum_phase += unwrapped;
         sum_slope += unwrapped * (2 * index - int'(shadow_k0));
         sum_power += magnitude * magnitude;
@@ -184,6 +202,7 @@ module pilot_tb;
         model_checksum = (model_checksum + index) % 65536;
         model_previous = index;
         model_ordinal++;
+        if (model_ordinal == model_reached[other] && model_checksum == previous_checksum) prefix_matched = 1'b1;
         if (index == int'(shadow_last_index)) model_close(1'b0);
     endtask
 
@@ -218,13 +237,19 @@ module pilot_tb;
                     own_move_errors++;
                     $display("report at %0t: move flag %b, its own window's %0d", $time, rep_flags[2], want.own_move);
                 end
-                if (want.known && (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power))) begin
+                if (want.stated_flags >= 0 && rep_flags != 4'(want.stated_flags)) begin
+                    errors++;
+                    stated_errors++;
+                    $display("report at %0t: flags %b, the section states %b", $time, rep_flags, 4'(want.stated_flags));
+                end
+                if (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power)) begin
                     errors++;
                     $display("report at %0t: sums %0d %0d %0d, expected %0d %0d %0d", $time,
                              $signed(rep_phase), $signed(rep_slope), rep_power, want.phase, want.slope, want.power);
                 end
                 for (int f = 0; f < 4; f++) if (rep_flags[f]) flag_seen[f]++;
                 if (want.own_move >= 0) own_move_checked++;
+                if (want.stated_flags >= 0) stated_checked++;
             end
             checked++;
         end
@@ -378,18 +403,19 @@ module pilot_tb;
         model_bank_valid = '{1'b0, 1'b0};
         model_count = 0;
         model_checksum = 0;
-        closed_count = 0;
-        closed_checksum = 0;
+        prefix_matched = 1'b0;
+        complete_count = 0;
+        complete_checksum = 0;
+        previous_checksum = 0;
         sum_phase = 0;
         sum_slope = 0;
         sum_power = 0;
-        sum_known = 1'b1;
         has_entry = 1'b0;
         entry_move = 1'b0;
         entry_ref = 0;
         overflow = 1'b0;
         symbol_number = 0;
-        for (int b = 0; b < 2; b++) for (int w = 0; w < 512; w++) written[b][w] = 1'b0;
+        model_reached = '{0, 0};
         repeat (4) next_cycle();
         rst_half_n <= 1'b1;
         idle(3);
@@ -400,6 +426,7 @@ module pilot_tb;
             make_set(modes[mode], lasts[mode]);
             clear <= 1'b1;
             model_bank_valid = '{1'b0, 1'b0};
+            model_reached = '{0, 0};
             idle(1);
             clear <= 1'b0;
             idle(2);
@@ -436,11 +463,36 @@ module pilot_tb;
             push(1'b0, 300);
             idle(3);
 
+            // A missing last pilot between complete symbols costs only the partial report. When
+            // the partial symbol also lacks its first pilot, its ordinals hold other carriers,
+            // so the next report is flagged too.
+            stated.push_back(4'b1010);
+            symbol(0, 0, 1, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            stated.push_back(4'b0000);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            stated.push_back(4'b1010);
+            symbol(0, 1, 1, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            stated.push_back(4'b0010);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+            stated.push_back(4'b0000);
+            symbol(0, 0, 0, 300, 7);
+            push(1'b0, 300);
+            idle(3);
+
             // Mode change in mid-symbol
             for (int p = 0; p < 10; p++) send_pilot(p, 300, 7);
             idle(3);
             clear <= 1'b1;
             model_bank_valid = '{1'b0, 1'b0};
+            model_reached = '{0, 0};
             idle(1);
             clear <= 1'b0;
             idle(3);
@@ -545,12 +597,12 @@ module pilot_tb;
             errors++;
             $display("latency %0d clk_half cycles, expected 5", latency_half_cycles);
         end
-        $display("reports %0d, flags seen %0d %0d %0d %0d, turns seen %0d %0d %0d %0d %0d, saturated %0d, double closes %0d, latency %0d, own move flags %0d (%0d wrong)",
+        $display("reports %0d, flags seen %0d %0d %0d %0d, turns seen %0d %0d %0d %0d %0d, saturated %0d, pilots without a previous phase %0d, double closes %0d, latency %0d, own move flags %0d (%0d wrong), stated flags %0d (%0d wrong)",
                  checked, flag_seen[0], flag_seen[1], flag_seen[2], flag_seen[3],
-                 turns_seen[0], turns_seen[1], turns_seen[2], turns_seen[3], turns_seen[4], saturated_seen, double_close_seen, latency_half_cycles,
-                 own_move_checked, own_move_errors);
+                 turns_seen[0], turns_seen[1], turns_seen[2], turns_seen[3], turns_seen[4], saturated_seen, no_previous_seen, double_close_seen, latency_half_cycles,
+                 own_move_checked, own_move_errors, stated_checked, stated_errors);
         if (errors == 0 && expected.size() == 0 && checked >= 90 && flag_seen[0] >= 6 && flag_seen[1] >= 9 && flag_seen[2] >= 6 && flag_seen[3] >= 6
-            && own_move_checked == 3 * 23) begin
+            && own_move_checked == 3 * 23 && stated_checked == 3 * 5) begin
             $display("BENCH PASS");
         end else begin
             $display("%0d errors, %0d reports left", errors, expected.size());

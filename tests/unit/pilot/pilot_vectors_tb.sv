@@ -58,12 +58,10 @@ module pilot_vectors_tb;
         longint power;
         int     count;
         int     flags;
-        int     defined;
     } report_t;
 
     report_t expected [$];
     int report_number = 0;
-    int compared_sums = 0;
     int errors = 0;
 
     always @(posedge clk_half) begin
@@ -78,13 +76,10 @@ module pilot_vectors_tb;
                     errors++;
                     $display("report %0d: count %0d flags %b, expected %0d %b", report_number, rep_count, rep_flags, want.count, 4'(want.flags));
                 end
-                if (want.defined != 0) begin
-                    compared_sums++;
-                    if (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power)) begin
-                        errors++;
-                        $display("report %0d: sums %0d %0d %0d, expected %0d %0d %0d", report_number,
-                                 $signed(rep_phase), $signed(rep_slope), rep_power, want.phase, want.slope, want.power);
-                    end
+                if (rep_phase != 26'(want.phase) || rep_slope != 41'(want.slope) || rep_power != 24'(want.power)) begin
+                    errors++;
+                    $display("report %0d: sums %0d %0d %0d, expected %0d %0d %0d", report_number,
+                             $signed(rep_phase), $signed(rep_slope), rep_power, want.phase, want.slope, want.power);
                 end
             end
             report_number++;
@@ -145,7 +140,6 @@ module pilot_vectors_tb;
                 report.power = c;
                 report.count = int'(d);
                 report.flags = int'(e);
-                report.defined = int'(f);
                 expected.push_back(report);
                 reports++;
             end else begin
@@ -219,11 +213,11 @@ module pilot_vectors_tb;
             end
         end
 
-        if (errors == 0 && expected.size() == 0 && report_number == total_reports && compared_sums > 20) begin
-            $display("checked %0d reports from the model, %0d with sums", report_number, compared_sums);
+        if (errors == 0 && expected.size() == 0 && report_number == total_reports) begin
+            $display("checked %0d reports from the model, sums included", report_number);
             $display("BENCH PASS");
         end else begin
-            $display("%0d reports checked, %0d with sums, %0d expected, %0d errors, %0d left", report_number, compared_sums, total_reports, errors, expected.size());
+            $display("%0d reports checked, %0d expected, %0d errors, %0d left", report_number, total_reports, errors, expected.size());
             $display("BENCH FAIL");
         end
         $finish;
