@@ -892,7 +892,7 @@
     else if (craft_done[b][0] && !craft_done[b][1] && o >= craft_pilots[1])
       side = 1;
     other = pu_cur[b] ^ 1;
-    if (side < 0 || !pu_open[b] || !pu_ref_known[b] || !pu_bank_known[b][other][o])
+    if (side < 0 || !pu_open[b] || !pu_ref_known[b] || o >= pu_reached[b][other])
       return;
     target = longint'(pu_bank[b][other][o]) + pu_ref[b] + (side == 0 ? 32768 - 3 : -32768 + 3);
     if (!craft_value(target, value_i, value_q))

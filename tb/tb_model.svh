@@ -1,7 +1,7 @@
 // Expected behaviour of the pilot units, the combiner and the loops, from the arithmetic of the
 // specification. Each symbol unwraps its phase steps against the reference step that the peak
-// search model gave its window start; where a reference or a previous phase is unknown, the loop
-// values are left unchecked until a later exact update anchors them again.
+// search model gave its window start; where a reference is unknown, the loop values are left
+// unchecked until a later exact update anchors them again.
 
   localparam int CORDIC_ANGLE [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
   localparam longint FREQ_LIMIT = 64'sd1 << 27;
@@ -53,6 +53,10 @@
   bit pu_exact [4];
   int pu_prev_count [4];
   int pu_prev_checksum [4];
+  // ordinals that the last symbol closed in each bank wrote, and that symbol's checksum
+  int pu_reached [4][2];
+  int pu_last_checksum [4];
+  bit pu_prefix_matched [4];
   bit pu_queue [4][8];
   longint pu_queue_ref [4][8];
   bit pu_queue_ref_known [4][8];
@@ -242,6 +246,10 @@
       pu_exact[b] = 1'b1;
       pu_prev_count[b] = 0;
       pu_prev_checksum[b] = 0;
+      pu_reached[b][0] = 0;
+      pu_reached[b][1] = 0;
+      pu_last_checksum[b] = 0;
+      pu_prefix_matched[b] = 1'b0;
       pu_queue_head[b] = 0;
       pu_queue_size[b] = 0;
       pu_overflow[b] = 1'b0;
@@ -287,6 +295,8 @@
       if (changed) begin
         pu_bank_valid[b][0] = 1'b0;
         pu_bank_valid[b][1] = 1'b0;
+        pu_reached[b][0] = 0;
+        pu_reached[b][1] = 0;
       end
       if (!push)
         continue;
@@ -311,7 +321,11 @@
     flags = 0;
     if (!pu_bank_valid[b][other])
       flags |= 1;
+    // Flag 1 compares with the last symbol that closed at its own last pilot, and the ordinals
+    // read from the other bank must carry the same carriers as the symbol that wrote them
     if (pu_count[b] != pu_prev_count[b] || pu_checksum[b] != pu_prev_checksum[b])
+      flags |= 2;
+    if (pu_reached[b][other] != 0 && !pu_prefix_matched[b])
       flags |= 2;
     if (!pu_holds_head[b] || pu_overflow[b] || pu_entry_moved[b])
       flags |= 4;
@@ -342,9 +356,13 @@
       pu_queue_size[b] = pu_queue_size[b] - 1;
     end
     pu_bank_valid[b][pu_cur[b]] = 1'b1;
+    pu_reached[b][pu_cur[b]] = pu_ord[b];
+    pu_last_checksum[b] = pu_checksum[b];
     pu_cur[b] = other;
-    pu_prev_count[b] = pu_count[b];
-    pu_prev_checksum[b] = pu_checksum[b];
+    if (!by_next) begin
+      pu_prev_count[b] = pu_count[b];
+      pu_prev_checksum[b] = pu_checksum[b];
+    end
     pu_open[b] = 1'b0;
   endfunction
 
@@ -373,14 +391,17 @@
       pu_count[b] = 0;
       pu_checksum[b] = 0;
       pu_exact[b] = 1'b1;
+      pu_prefix_matched[b] = 1'b0;
     end
     cordic_vector(value_i, value_q, phase, magnitude);
     o = pu_ord[b];
     other = pu_cur[b] ^ 1;
     // the turn of the step nearest to the reference: u = t + 65536 floor((ref - t + 32768) / 65536)
-    step = sext(longint'(phase) - longint'(pu_bank[b][other][o]), 16);
-    begin
+    // An ordinal that the other bank's last symbol did not write adds no step.
+    step = 0;
+    if (o < pu_reached[b][other]) begin
       longint turns;
+      step = sext(longint'(phase) - longint'(pu_bank[b][other][o]), 16);
       turns = pu_ref[b] - step + 32768;
       turns = turns >= 0 ? turns / 65536 : -((-turns + 65535) / 65536);
       step = step + 65536 * turns;
@@ -388,9 +409,9 @@
         step = 131071;
       if (step < -131072)
         step = -131072;
+      if (!pu_ref_known[b])
+        pu_exact[b] = 1'b0;
     end
-    if (!pu_bank_known[b][other][o] || !pu_ref_known[b])
-      pu_exact[b] = 1'b0;
     pu_phase_sum[b] = pu_phase_sum[b] + step;
     pu_slope_sum[b] = pu_slope_sum[b] + longint'(2 * index - k0) * step;
     pu_power_sum[b] = pu_power_sum[b] + longint'(magnitude * magnitude);
@@ -400,6 +421,8 @@
     pu_bank_known[b][pu_cur[b]][o] = 1'b1;
     pu_ord[b] = o + 1;
     pu_prev_index[b] = index;
+    if (pu_ord[b] == pu_reached[b][other] && pu_checksum[b] == pu_last_checksum[b])
+      pu_prefix_matched[b] = 1'b1;
     if (index == last_index)
       pilot_close(b, 1'b0);
   endfunction

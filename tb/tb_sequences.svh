@@ -325,12 +325,12 @@
   // Pull-in and lock from a cold start at 1000 Hz and 30 ppm with the workload run's gains, from
   // the model over seeds 1 to 50. Updates count the estimate word pairs, so a skipped update does
   // not count.
-  localparam int FREQ_LOCK_UPDATE = 5;
+  localparam int FREQ_LOCK_UPDATE = 8;
   localparam real FREQ_LOCK_HZ = 10.0;
-  localparam int RATE_LOCK_UPDATE = 5;
-  localparam real RATE_LOCK_PPM = 2.5;
+  localparam int RATE_LOCK_UPDATE = 6;
+  localparam real RATE_LOCK_PPM = 1.5;
   // the frequency loop's second update at 0.45 carrier spacing, with the window held
-  localparam real ALIAS_SECOND_SPACINGS = 0.04;
+  localparam real ALIAS_SECOND_SPACINGS = 0.035;
 
   function automatic real hz_word(real hz);
     return hz / (32.0e6 * (1.0 + ch_ppm * 1.0e-6)) * 4294967296.0;
@@ -384,11 +384,11 @@
   endtask
 
   // Window position: the peak search's offset against the one that the window's true start asks
-  // for, from the model at G = N/32 in 2K. Any deciding frame is within 15 samples, which the
-  // first placement from an arbitrary start can need, and a window already placed at BACKOFF
-  // within 11. Other guards keep 1.25 sqrt(G).
-  localparam real WINDOW_ERROR_G64 = 15.0;
-  localparam real PLACED_ERROR_G64 = 11.0;
+  // for, from the model at G = N/32 in 2K. Any deciding frame, the first placement from an
+  // arbitrary start included, is within WINDOW_ERROR_G64 samples, and a window already placed at
+  // BACKOFF within PLACED_ERROR_G64. Other guards keep 1.25 sqrt(G).
+  localparam real WINDOW_ERROR_G64 = 14.0;
+  localparam real PLACED_ERROR_G64 = 14.0;
 
   function automatic real window_tolerance();
     real tol;

@@ -33,7 +33,7 @@
   endfunction
 
   // Sustained traffic on all branches from a cold start: pull-in, throughput and activity
-  localparam int WORKLOAD_UPDATES = 8;
+  localparam int WORKLOAD_UPDATES = 11;
 
   task automatic test_workload();
     longint q0;
@@ -81,7 +81,7 @@
     end
     $display("FIGURE input_samples_per_kcycle %0d", slowest);
     // pull-in from the cold start, then every word from the lock updates on
-    while (est_f_hist.size() < WORKLOAD_UPDATES && win_count < 16)
+    while (est_f_hist.size() < WORKLOAD_UPDATES && win_count < 20)
       @(state_changed);
     wait_quiet();
     check_pull_in("workload", 0, FREQ_LOCK_UPDATE, hz_word(FREQ_LOCK_HZ), RATE_LOCK_UPDATE, ppm_word(RATE_LOCK_PPM));
@@ -866,21 +866,60 @@
 
     // moved windows after window 5, until two of them have been combined. From the window after
     // the second one the FFT returns the pilots 3.0 to 3.5 window periods after the start.
+    // Meanwhile the symbol of window 5, which follows one without its last pilot, must make an
+    // update with every branch, and its estimate words must be the model's.
     moved_windows = 0;
     last_moved = -1;
-    while (moved_windows < LATE_MOVES && win_count < LATE_WINDOWS) begin
-      int w;
-      w = win_count;
-      wait_starts(w + 1);
-      if (w >= 6 && win_moved[w % WIN_RING]) begin
-        $display("late pilots: window %0d started moved by %0d samples", w, win_d[w % WIN_RING]);
-        moved_windows++;
-        last_moved = w;
-        fork
-          late_move_skipped(w);
-        join_none
+    fork
+      begin
+        int first;
+        int slot;
+        int value;
+        longint pairs;
+        while (last_combined_window < mod_win[0] + 1 && win_count < LATE_WINDOWS)
+          @(state_changed);
+        first = model_combinations;
+        while (model_combinations == first && win_count < LATE_WINDOWS)
+          @(state_changed);
+        slot = (cmb_head + cmb_size - 1) % CMB_RING;
+        pairs = est_pairs;
+        if (last_combined_window != mod_win[0] + 1 || cmb_kind[slot] == KIND_SKIP || cmb_used[slot] != 4'b1111 ||
+            !cmb_f_check[slot] || !cmb_r_check[slot])
+          `FAIL($sformatf("bench: the model makes no exact update of all four branches from the symbol of window %0d (used %b)",
+                          mod_win[0] + 1, cmb_used[slot][3:0]))
+        for (int k = 0; k < 200 && est_pairs == pairs; k++)
+          @(posedge clk_core);
+        if (est_pairs == pairs)
+          `FAIL($sformatf("no estimate words from the symbol of window %0d: a missing last pilot in window %0d costs only its partial report",
+                          mod_win[0] + 1, mod_win[0]))
+        else if (est_last_f != cmb_f[slot] || est_last_r != cmb_r[slot])
+          `FAIL($sformatf("estimate words %0d, %0d from the symbol of window %0d, expected %0d, %0d", est_last_f, est_last_r,
+                          mod_win[0] + 1, cmb_f[slot], cmb_r[slot]))
+        core_cycles(int'(REPORT_LATE));
+        reg_read(ADDR_STATUS, value);
+        if (((value >> 4) & 15) != 4'b1111 || value[2])
+          `FAIL($sformatf("STATUS 0x%02h after the symbol of window %0d: its update uses every branch and is not skipped",
+                          value & 255, mod_win[0] + 1))
+        reg_read(ADDR_UPDATES, value);
+        if (longint'(value) != model_updates)
+          `FAIL($sformatf("UPDATES reads %0d after the symbol of window %0d, expected %0d", value, mod_win[0] + 1, model_updates))
+        $display("late pilots: window %0d after the partial symbol of window %0d: UPDATES %0d, estimate words %0d, %0d",
+                 mod_win[0] + 1, mod_win[0], value, est_last_f, est_last_r);
       end
-    end
+      while (moved_windows < LATE_MOVES && win_count < LATE_WINDOWS) begin
+        int w;
+        w = win_count;
+        wait_starts(w + 1);
+        if (w >= 6 && win_moved[w % WIN_RING]) begin
+          $display("late pilots: window %0d started moved by %0d samples", w, win_d[w % WIN_RING]);
+          moved_windows++;
+          last_moved = w;
+          fork
+            late_move_skipped(w);
+          join_none
+        end
+      end
+    join
     if (moved_windows < LATE_MOVES)
       `FAIL($sformatf("bench: %0d moved windows after window 5 in %0d windows", moved_windows, LATE_WINDOWS))
     synth_latency_low = 3 * symbol_half_cycles();
@@ -1465,8 +1504,9 @@
       `FAIL($sformatf("test mode: a read raised in rst_cfg_n returned 0x%0h %0.1f cycles after the release, against %0.1f",
                       value, latency, steady))
 
-    // rst_n alone with a read raised while it is low: the core side leaves reset with the pin,
-    // so the read is served in the handshake's own latency counted from the release
+    // rst_n alone with a read raised while it is low: the core side leaves reset with the pin and
+    // becomes ready once it has seen the request low, three cycles at most, so the read is served
+    // within the handshake's own latency and those three cycles, counted from the release
     cfg_cycles(6);
     fork
       reset_core(4.0);
@@ -1476,9 +1516,9 @@
     $display("test mode: read raised in rst_n, acknowledged %0.1f clk_cfg cycles after rst_n rose", latency);
     if (host_req_t > rst_rise_t)
       `FAIL("bench: the read was not raised while rst_n was low")
-    if (value != 4 || latency > steady + 0.5)
+    if (value != 4 || latency > steady + 3.5)
       `FAIL($sformatf("test mode: a read raised in rst_n returned 0x%0h %0.1f cycles after the release, against %0.1f", value,
-                      latency, steady))
+                      latency, steady + 3.0))
 
     // samples on the FFT port, then both resets while one leaves: every valid falls at once
     pulse_div_sync(-1);

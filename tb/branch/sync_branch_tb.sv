@@ -295,6 +295,7 @@ module sync_branch_tb;
     } report_t;
 
     report_t expected [$];
+    report_t seen [$];
     int reports_seen = 0;
     int sums_compared = 0;
     int unwritten_compared = 0;
@@ -324,6 +325,7 @@ module sync_branch_tb;
                 if (rpt_valid_last) `FAIL("rpt_valid high for two core cycles")
                 if (core_since_report <= 2) double_reports++;
                 core_since_report = 0;
+                seen.push_back('{longint'($signed(rpt_phase)), longint'($signed(rpt_slope)), longint'(rpt_power), int'(rpt_count), int'(rpt_flags), 0});
                 if (in_drain()) begin
                     `FAIL($sformatf("report %0d (count %0d, flags %b) during the drain after reset", reports_seen, rpt_count, rpt_flags))
                 end else if (expected.size() == 0) begin
@@ -333,7 +335,7 @@ module sync_branch_tb;
                     if (rpt_count !== 8'(want.count) || rpt_flags !== 4'(want.flags)) begin
                         `FAIL($sformatf("report %0d: count %0d flags %b, expected %0d %b", reports_seen, rpt_count, rpt_flags, want.count, 4'(want.flags)))
                     end
-                    // A flagged report's sums are fixed as well, since a phase that no symbol has written reads as zero
+                    // A flagged report's sums are fixed as well, since an ordinal that the other bank lacks adds nothing
                     sums_compared++;
                     if (want.written == 0) unwritten_compared++;
                     if (rpt_phase !== 26'(want.phase) || rpt_slope !== 41'(want.slope) || rpt_power !== 24'(want.power)) begin
@@ -510,7 +512,11 @@ module sync_branch_tb;
 
     // Pilot unit model for the bench's own tests: the 45 continual pilots of 2K, the
     // vectoring CORDIC, the previous symbol's phases by bank and ordinal, the sums and flags.
-    // Every symbol is reported with the move flag and reference step of its own window.
+    // Every symbol is reported with the move flag and reference step of its own window. A bank
+    // holds only the ordinals that the last symbol closed in it wrote, and a pilot beyond them
+    // adds nothing to the phase and slope sums. Flag 1 compares the count and checksum with the
+    // last symbol that closed at its own last pilot, and the first n pilots with the n pilots of
+    // the symbol last closed in the other bank.
     localparam int PILOTS = 45;
     localparam int LAST_INDEX = 1704;
     localparam int K0 = 1704;
@@ -519,20 +525,22 @@ module sync_branch_tb;
 
     real pilot_base [PILOTS];
     int  model_phase [2][512];
-    bit  model_written [2][512];
+    int  model_written [2];
     bit  model_bank_valid [2];
     int  model_bank;
-    int  model_previous_count;
-    int  model_previous_checksum;
+    int  model_complete_count;
+    int  model_complete_checksum;
+    int  model_last_checksum;
 
     function automatic void model_reset();
         for (int b = 0; b < 2; b++) begin
-            for (int o = 0; o < 512; o++) model_written[b][o] = 1'b0;
+            model_written[b] = 0;
             model_bank_valid[b] = 1'b0;
         end
         model_bank = 0;
-        model_previous_count = 0;
-        model_previous_checksum = 0;
+        model_complete_count = 0;
+        model_complete_checksum = 0;
+        model_last_checksum = 0;
     endfunction
 
     function automatic int pilot_index(input int ordinal);
@@ -594,38 +602,45 @@ module sync_branch_tb;
         int      previous;
         int      checksum;
         bit      written;
+        bit      prefix_matched;
         longint  step;
         report.phase = 0;
         report.slope = 0;
         report.power = 0;
         checksum = 0;
         written = 1'b1;
+        prefix_matched = 1'b0;
         for (int o = 0; o < count; o++) begin
             pilot_value(window, o, value_i, value_q);
             cordic(value_i, value_q, phase, magnitude);
-            previous = 0;
-            if (model_written[1 - model_bank][o]) begin
+            step = 0;
+            if (o < model_written[1 - model_bank]) begin
                 previous = model_phase[1 - model_bank][o];
+                step = unwrap(longint'($signed(16'(phase - previous))), window_ref[window]);
             end else begin
                 written = 1'b0;
             end
             model_phase[model_bank][o] = phase;
-            model_written[model_bank][o] = 1'b1;
-            step = unwrap(longint'($signed(16'(phase - previous))), window_ref[window]);
             report.phase += step;
             report.slope += longint'(2 * pilot_index(o) - K0) * step;
             report.power += magnitude * magnitude;
             checksum = (checksum + pilot_index(o)) % 65536;
+            if (o + 1 == model_written[1 - model_bank] && checksum == model_last_checksum) prefix_matched = 1'b1;
         end
         report.count = count;
         report.flags = 0;
         if (!model_bank_valid[1 - model_bank]) report.flags |= 1;
-        if (count != model_previous_count || checksum != model_previous_checksum) report.flags |= 2;
+        if (count != model_complete_count || checksum != model_complete_checksum) report.flags |= 2;
+        if (model_written[1 - model_bank] != 0 && !prefix_matched) report.flags |= 2;
         if (window_move[window]) report.flags |= 4;
         if (closed_by_next) report.flags |= 8;
         report.written = int'(written && (report.flags & 1) == 0);
-        model_previous_count = count;
-        model_previous_checksum = checksum;
+        if (!closed_by_next) begin
+            model_complete_count = count;
+            model_complete_checksum = checksum;
+        end
+        model_last_checksum = checksum;
+        model_written[model_bank] = count;
         model_bank_valid[model_bank] = 1'b1;
         model_bank = 1 - model_bank;
         return report;
@@ -743,10 +758,42 @@ module sync_branch_tb;
         end
     endtask
 
+    // Sums of a complete symbol against the one before, over its first common ordinals
+    function automatic report_t common_sums(input int window, input int common);
+        report_t report;
+        int      value_i;
+        int      value_q;
+        int      phase;
+        int      previous;
+        int      magnitude;
+        int      previous_magnitude;
+        longint  step;
+        report.phase = 0;
+        report.slope = 0;
+        report.power = 0;
+        for (int o = 0; o < PILOTS; o++) begin
+            pilot_value(window, o, value_i, value_q);
+            cordic(value_i, value_q, phase, magnitude);
+            report.power += magnitude * magnitude;
+            if (o < common) begin
+                pilot_value(window - 1, o, value_i, value_q);
+                cordic(value_i, value_q, previous, previous_magnitude);
+                step = unwrap(longint'($signed(16'(phase - previous))), window_ref[window]);
+                report.phase += step;
+                report.slope += longint'(2 * pilot_index(o) - K0) * step;
+            end
+        end
+        report.count = PILOTS;
+        report.flags = 0;
+        report.written = 0;
+        return report;
+    endfunction
+
     // Missing last pilot: windows every 256 kept outputs (3,584 core cycles), each symbol ending
     // 1,500 core cycles before the fourth following window start. The symbol that lacks its
     // last pilot stays open past that start, and every later report must still carry its own
-    // window's move flag and reference step.
+    // window's move flag and reference step. Only the partial report is lost: the next symbol
+    // compares with the last complete one and sums the steps of the ordinals that both hold.
     localparam int TEST_PERIOD_KEPT = 256;
     localparam int TEST_PERIOD_CORE = TEST_PERIOD_KEPT * 14;
 
@@ -754,8 +801,10 @@ module sync_branch_tb;
         int windows;
         int dropped;
         bit found;
+        report_t want;
         windows = 14;
-        dropped = 6;
+        // odd windows are moved, so the symbol after the partial one is not
+        dropped = 7;
         windows_wanted = windows;
         next_start_kept = kept_sent;
         start_period = TEST_PERIOD_KEPT;
@@ -771,6 +820,26 @@ module sync_branch_tb;
         end
         if (window_first_pilot[dropped + 1] <= fft_start_edge[dropped + 4]) begin
             `FAIL("bench: the symbol without its last pilot closed before the fourth following start")
+        end
+
+        // Partial report and the one after it
+        if (seen.size() < dropped + 2) begin
+            `FAIL($sformatf("%0d reports, none for the symbol after the partial one", seen.size()))
+            return;
+        end
+        if (seen[dropped].count != PILOTS - 1 || (seen[dropped].flags & 4'b1010) != 4'b1010) begin
+            `FAIL($sformatf("partial report: count %0d flags %b, expected %0d with flags 1 and 3", seen[dropped].count,
+                            4'(seen[dropped].flags), PILOTS - 1))
+        end
+        want = common_sums(dropped + 1, PILOTS - 1);
+        if (seen[dropped + 1].count != want.count || seen[dropped + 1].flags != 0) begin
+            `FAIL($sformatf("report after the partial one: count %0d flags %b, expected %0d and no flag", seen[dropped + 1].count,
+                            4'(seen[dropped + 1].flags), want.count))
+        end
+        if (seen[dropped + 1].phase != want.phase || seen[dropped + 1].slope != want.slope || seen[dropped + 1].power != want.power) begin
+            `FAIL($sformatf("report after the partial one: sums %0d %0d %0d, expected %0d %0d %0d from the %0d common ordinals",
+                            seen[dropped + 1].phase, seen[dropped + 1].slope, seen[dropped + 1].power,
+                            want.phase, want.slope, want.power, PILOTS - 1))
         end
     endtask
 
