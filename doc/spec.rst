@@ -654,19 +654,22 @@ offsets. The figures here come from the reference model driven by a copy of the 
 channel and pilot FFT, with the same random streams, mode, offsets, branch gains, noise, register
 writes and FFT latency. The model then gives the block's estimate words exactly: the testbench's
 workload, alias and window runs at seeds 1 to 70 and at both tap counts agree with it word for
-word, 1,960 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound
+word, 2,501 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound
 is the worst of those seeds rounded up to a whole step, plus one step, because twenty further
 seeds have about a 30% chance of going past the worst of fifty. Seeds 51 to 70, which the
-derivation never saw, are within every bound, in the model and in the testbench.
+derivation never saw, are within every bound in the model, and the testbench's workload and alias
+runs pass at all of them.
 
 The reference case is the fast-Doppler case of the workload run: 2K, G = N/32, branch gains of 1,
 0.8, 1.25 and 0.9, a signal of 400 LSB rms with 20 LSB rms of noise in each component, 45 continual
 pilots spread over carriers 0 to 1704, a carrier offset of 1000 Hz (0.22 of the carrier spacing) and
 a sampling offset of 30 ppm, both loops from zero. The gains take 0.6 of the measured frequency
 error and 0.45 of the measured rate error into the integrators at each update, and 0.02 of each into
-the outputs. The first window has no previous symbol and the window's first placement skips one
-update, so updates are counted as the estimate word pairs after the cold start. Errors at eight
-taps:
+the outputs. The first window after the reset drain has no previous symbol and a moved window skips
+its update, so updates are counted as the estimate word pairs after the cold start. The loops start
+after the drain with the window already placed, so their first updates come back to back, and
+since each measurement compares a symbol taken before an update with one taken after it, the
+frequency error swings back to about 120 Hz at the third update. Errors at eight taps:
 
 .. list-table::
    :header-rows: 1
@@ -675,62 +678,82 @@ taps:
      - Frequency error, median and worst (Hz)
      - Rate error, median and worst (ppm)
    * - 1
-     - 375, 434
-     - 16.7, 31.2
+     - 381, 426
+     - 15.1, 32.9
    * - 2
-     - 27, 55
-     - 5.8, 13.8
+     - 27, 185
+     - 6.6, 17.4
    * - 3
-     - 3.7, 13.1
-     - 3.8, 8.0
+     - 118, 135
+     - 2.0, 7.9
    * - 4
-     - 10.3, 14.3
-     - 1.4, 2.9
-   * - 5
-     - 5.2, 9.2
-     - 0.58, 1.78
-   * - 6
+     - 70, 80
      - 1.2, 3.4
-     - 0.26, 1.03
+   * - 5
+     - 13.7, 31.9
+     - 0.62, 2.30
+   * - 6
+     - 9.5, 16.2
+     - 0.27, 1.24
    * - 7
-     - 0.9, 2.7
-     - 0.21, 0.99
+     - 9.5, 12.2
+     - 0.18, 0.66
    * - 8
-     - 1.0, 3.9
-     - 0.23, 1.79
+     - 3.5, 6.3
+     - 0.17, 0.75
+   * - 9
+     - 0.9, 3.2
+     - 0.19, 0.93
+   * - 10
+     - 0.9, 3.2
+     - 0.23, 0.63
+   * - 11
+     - 0.6, 2.1
+     - 0.17, 0.70
 
-From the sixth update on the medians no longer fall, so updates 6 to 8 give the locked error: at
-worst 3.9 Hz and 1.8 ppm. In steps of 5 Hz and 0.5 ppm that sets bounds of 10 Hz and 2.5 ppm.
-Every seed from 1 to 50 is within both from the fifth update on, while at the fourth the errors
-still reach 14 Hz and 2.9 ppm. The rate loop is the slower one, since its gain is the smaller and
-its first measurements carry the inter-carrier interference of the frequency offset that is not
-yet removed.
+From the ninth update on the medians no longer fall, and they stay below 1 Hz and 0.25 ppm up to
+the thirteenth, the last that every seed reaches. Updates 9 to 11 therefore give the locked error:
+at worst 3.2 Hz and 0.93 ppm. In steps of 5 Hz and 0.5 ppm that sets bounds of 10 Hz and 1.5 ppm.
+Every seed from 1 to 50 is within the frequency bound from the eighth update on and within the rate
+bound from the sixth, while the seventh update still reaches 12.2 Hz and the fifth 2.3 ppm. The
+frequency loop takes longer because of its swing after the first updates.
 
 The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the
 carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the
-third window's update, the first whose symbol has a measured reference step, and the window held
-where it starts). After the loop's first update the error is 0.17 to 0.19 spacing, after its
-second at most 0.031 (median 0.005). That second update is not a lock. Each measurement compares
-a symbol taken before an update with one taken after it, so at these gains the loop swings back
-by up to 0.3 spacing at the third update. With the window held 503 samples into the 512-sample
-guard, each update also lands inside the cyclic-prefix correlation that sets the next reference
-step, and from the fourth update on about a third of the seeds are 0.4 to 1 spacing off. With
-the same channel and the window held at BACKOFF the loop settles within about nine updates (seven
-seeds tried). The figure for this case is therefore the second update's.
+third window's update, and the window held where it starts). After the loop's first update the
+error is 0.15 to 0.20 spacing, after its second at most 0.026 (median 0.004). That second update is
+not a lock. Each measurement compares a symbol taken before an update with one taken after it, so
+at these gains the loop swings back by up to 0.32 spacing at the third update. With the window held
+503 samples into the 512-sample guard, each update also lands inside the cyclic-prefix correlation
+that sets the next reference step, and from the fourth update on 22 of the 50 seeds are 0.4 to 1
+spacing off at some update. With the same channel and the window held at BACKOFF the loop settles,
+within 0.001 spacing from the ninth update on (seeds 1 to 7 tried). The figure for this case is
+therefore the second update's.
 
-The window position error is the offset d of a deciding frame against the offset that the
-window's true start asks for, over every deciding frame of the workload and window runs (2K,
-G = N/32, about 800 frames). A window already placed at BACKOFF gives abs(d) of at most 10. The
-worst frames are first placements. Those runs start with the window 55 samples into the 64-sample
-guard, so the peak lies 10 samples before the frame's end, and the frame's first samples still
-carry the falling edge of the previous symbol's correlation. Where the noise lifts that edge
-above the peak, the first placement moves the window 10 to 13 samples too far, up to 7 samples
-into the useful part, and the next two frames move it back. Other guard lengths keep the
-testbench's earlier bound of 1.25 sqrt(G) samples, which this derivation does not cover. The
-alias run's frames at G = N/4 stay within 17 samples of their true offset, against 28.
+The window position error is the offset d of a deciding frame against the offset that the window's
+true start asks for, both wrapped into [-G, N), over every deciding frame that measured a window
+sent to the FFT in the workload and window runs (2K, G = N/32, about 1,200 frames). A window already
+placed at BACKOFF gives abs(d) of at most 13. The window's first placement falls in the drain. Those
+runs start with the window 55 samples into the 64-sample guard, so the peak lies 10 samples before
+the frame's end, and the frame's first samples still carry the falling edge of the previous
+symbol's correlation. Where the noise lifts that edge above the peak, the first placement moves the
+window up to 13.1 samples too far, into the useful part, and the next two frames move it back
+before the first window reaches the FFT. The other frames in the drain set no bound, because only
+their moves reach the FFT port. Two single frames of the window run's drain were 21 and 36 samples
+off (seed 24 at eight taps, seed 40 at four), and the next frame did not confirm them, so the window
+stayed.
 
-The testbench checks every estimate word from the stated update on, and every window position,
-against these figures:
+In the window run the frame that measured the window with the delay jump compares samples from both
+sides of the jump and has no true peak, so it is left out. At 5 of the 70 seeds at eight taps and 7
+at four, the frame before it gave abs(d) >= 2 with the same sign, so the window moved by that
+frame's offset, hundreds of samples, and two frames later moved back.
+
+Other guard lengths keep the testbench's bound of 1.25 sqrt(G), which this derivation does not
+cover. The alias run's frames at G = N/4 stay within 17 samples of their true offset (23 in the
+drain), against 28.
+
+The testbench's workload run goes on to the eleventh update. The testbench checks every estimate
+word from the stated update on, and every window position, against these figures:
 
 .. list-table::
    :header-rows: 1
@@ -739,20 +762,20 @@ against these figures:
      - Bound
      - Worst of seeds 1 to 50
    * - frequency lock, reference case
-     - 10 Hz from the 5th update on
-     - 3.9 Hz in updates 6 to 8
+     - 10 Hz from the 8th update on
+     - 3.2 Hz in updates 9 to 11
    * - sampling-rate lock, reference case
-     - 2.5 ppm from the 5th update on
-     - 1.8 ppm in updates 6 to 8
+     - 1.5 ppm from the 6th update on
+     - 0.93 ppm in updates 9 to 11
    * - frequency loop at 0.45 spacing, second update
-     - 0.04 carrier spacing
-     - 0.031
+     - 0.035 carrier spacing
+     - 0.026
    * - window, any deciding frame, G = N/32
-     - 15 samples
-     - 13.1
+     - 14 samples
+     - 12.4, and 13.1 for a first placement in the drain
    * - window placed at BACKOFF, G = N/32
-     - abs(d) of 11 samples
-     - 10
+     - abs(d) of 14 samples
+     - 13
 
 Estimate output
 ~~~~~~~~~~~~~~~
@@ -974,7 +997,7 @@ are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their pi
 
 At four taps the Farrow's interpolation error (about -29 dB) adds to the channel noise in every
 figure of "Pull-in and lock", so those figures were derived again from the four-tap model over
-the same seeds. All but one meet the released bounds:
+the same seeds. All of them meet the released bounds, which T4 therefore keeps:
 
 .. list-table::
    :header-rows: 1
@@ -983,34 +1006,27 @@ the same seeds. All but one meet the released bounds:
      - Eight taps, worst
      - Four taps, worst
      - T4 bound
-   * - frequency error from the 5th update on
-     - 9.2 Hz
-     - 9.0 Hz
+   * - frequency error from the 8th update on
+     - 6.3 Hz
+     - 5.7 Hz
      - 10 Hz, as released
-   * - rate error from the 5th update on
-     - 1.8 ppm
-     - 2.7 ppm
-     - 2.5 ppm from the 6th update on
-   * - rate error in updates 6 to 8
-     - 1.8 ppm
-     - 1.7 ppm
-     -
+   * - rate error from the 6th update on
+     - 1.24 ppm
+     - 1.03 ppm
+     - 1.5 ppm, as released
    * - frequency loop at 0.45 spacing, second update
-     - 0.031
-     - 0.023
-     - 0.04, as released
+     - 0.026
+     - 0.027
+     - 0.035, as released
    * - window, any deciding frame
-     - 13.1
-     - 11.6
-     - 15, as released
+     - 12.4
+     - 12.8
+     - 14, as released
    * - window placed at BACKOFF
-     - 10
-     - 11
-     - 11, as released
+     - 13
+     - 12
+     - 14, as released
 
-The exception is the sampling-rate pull-in. At its worst seed (38) the four-tap rate error after
-the fifth update is 2.7 ppm, where eight taps give 1.7 ppm, while the settled error stays at
-1.7 ppm. T4's rate lock is therefore counted from the sixth update, with the released 2.5 ppm.
 The correlator's angle and the drift and phase in the traffic run keep their released bounds.
 The loop delay (29 core cycles, the Farrow is not on that path) and the throughput (1000 input
 samples per 1000 ``clk_qtr`` cycles) are unchanged.

@@ -12,6 +12,7 @@ compares them with the model's words in the CSV file, update by update.
 """
 
 import argparse
+import bisect
 import csv
 import glob
 import math
@@ -23,15 +24,17 @@ from concurrent.futures import ProcessPoolExecutor
 
 from .bench_runs import RUNS
 from .config import R_NOM
+from .farrow_coefficients import delay
 
-# Windows simulated per run: beyond the testbench's own length, to show the loops settled
-WINDOWS = {"workload": 12, "alias": 10, "window": 10}
+# Windows simulated per run after the reset drain. The workload run goes on until every seed has
+# reached the last settled update, since each moved window costs an update.
+WINDOWS = {"workload": 18, "alias": 10, "window": 10}
 DERIVATION = range(1, 51)
 JUDGEMENT = range(51, 71)
 SPACING_HZ = 64.0e6 / 7.0 / 2048.0
 
 # Updates in which the workload run's loops have settled: their median error no longer falls
-SETTLED = range(6, 9)
+SETTLED = range(9, 12)
 # Steps to which a bound is rounded up, one more step being added as margin
 STEP = {"frequency_hz": 5.0, "rate_ppm": 0.5, "alias_spacings": 0.005, "samples": 1.0}
 # The frequency loop's update of the alias run that is checked (its second)
@@ -39,9 +42,41 @@ ALIAS_UPDATE = 2
 ALIAS_FIRST_WINDOW = 3
 
 
+def trace_starts(bench):
+    """Records the start error of every window start of a run, those in the reset drain too.
+
+    The run records only the starts that reach the FFT, while the window's first placement falls
+    in the drain, and the analysis shows the frames there apart.
+    """
+    starts = []
+    build = bench.build
+
+    def traced_build():
+        build()
+        top_slot = bench.top.slot
+        slots = [0]
+
+        def traced_slot():
+            slot = slots[0]
+            slots[0] += 1
+            control = top_slot()
+            if control.start:
+                channel = bench.channel
+                instant = channel.slot - delay(bench.taps) - control.mu / 4096.0
+                starts.append((slot, channel.window_error(channel.slot_time(instant))))
+            return control
+
+        bench.top.slot = traced_slot
+
+    bench.build = traced_build
+    return starts
+
+
 def simulate(job):
     run, seed, taps = job
-    result = RUNS[run](seed, taps, windows=WINDOWS[run]).run()
+    bench = RUNS[run](seed, taps, windows=WINDOWS[run])
+    starts = trace_starts(bench)
+    result = bench.run()
     updates = []
     number = 0
     for u in result.updates:
@@ -50,11 +85,13 @@ def simulate(job):
         updates.append((u.window, number if not u.skipped else 0, int(u.skipped), u.frequency,
                         u.rate, u.frequency_error,
                         (u.rate - result.expected_rate) / R_NOM * 1.0e6))
-    starts = {window: error for window, _, _, error in result.starts}
+    start_slots = [slot for slot, _ in starts]
     frames = []
-    for window, _, offset, deciding, move, angle in result.frames:
-        # the frame that ends at window w's start measured window w - 1
-        frames.append((window, offset, int(deciding), move, angle, starts.get(window - 1)))
+    for window, slot, offset, deciding, move, angle in result.frames:
+        # a frame ends at a window start and measured the window that started before it
+        before = bisect.bisect_left(start_slots, slot) - 1
+        measured = starts[before][1] if before >= 0 else None
+        frames.append((window, offset, int(deciding), move, angle, measured))
     return run, seed, taps, updates, frames
 
 
@@ -111,6 +148,8 @@ def analyse(rows, taps_list, stream=sys.stdout):
     loops = defaultdict(dict)
     alias = defaultdict(dict)
     frames = defaultdict(list)
+    drain = defaultdict(list)
+    decided = set()
     for r in rows:
         taps, seed = int(r["taps"]), int(r["seed"])
         if r["kind"] == "update" and r["skipped"] == "0":
@@ -122,20 +161,41 @@ def analyse(rows, taps_list, stream=sys.stdout):
                     float(r["frequency_error_spacings"])
         elif r["kind"] == "frame" and r["run"] != "alias" and r["measured_start"]:
             window = int(r["window"])
-            # the window run's delay jumps during window 2, and a frame after a move runs over
-            # the moved window start and decides nothing
+            # The window run's delay jumps halfway through window 2, so the frame that measured
+            # that window compares samples from both sides of the jump and has no true peak.
             if r["deciding"] != "1" or (r["run"] == "window" and window == 3):
                 continue
-            backoff = RUNS[r["run"]](seed, taps).settings.backoff
+            first_placement = (r["run"], taps, seed) not in decided
+            decided.add((r["run"], taps, seed))
+            settings = RUNS[r["run"]](seed, taps).settings
             measured = float(r["measured_start"])
             offset = int(r["offset"])
-            placed = abs(measured + backoff) <= 2.0
-            frames[taps].append((seed, offset + measured + backoff, offset if placed else None))
+            placed = abs(measured + settings.backoff) <= 2.0
+            # The offset that the true start asks for is wrapped into [-G, N) as the peak search
+            # wraps d. A window misplaced by more than G otherwise shows a whole symbol of error.
+            n = 2048 << min(settings.fft_mode, 2)
+            g = n >> (5 - settings.guard)
+            wanted = -(measured + settings.backoff)
+            while wanted >= n:
+                wanted -= n + g
+            while wanted < -g:
+                wanted += n + g
+            # Frames that measured a window in the reset drain are shown apart and set no bound,
+            # since only their moves reach the FFT port.
+            if window >= 1:
+                frames[taps].append((seed, offset - wanted, offset if placed else None))
+            else:
+                drain[taps].append((seed, offset - wanted, first_placement))
 
     figures = {}
     for taps in taps_list:
         print(f"{taps} taps, workload run: error after each update from the cold start, "
               f"seeds 1-50", file=stream)
+        last = max(SETTLED)
+        short = [s for s in (*DERIVATION, *JUDGEMENT) if max(loops[(taps, s)], default=0) < last]
+        if short:
+            raise SystemExit(f"{taps} taps: seeds {short} end before update {last}, "
+                             f"so WINDOWS is too short")
         depth = min(max(loops[(taps, s)]) for s in DERIVATION)
         for k in range(1, depth + 1):
             f_errors = [loops[(taps, s)][k][0] for s in DERIVATION if k in loops[(taps, s)]]
@@ -174,6 +234,12 @@ def analyse(rows, taps_list, stream=sys.stdout):
         placed = [d for s, _, d in frames[taps] if s in DERIVATION and d is not None]
         print(row("deciding frame, offset error", any_frame, "samples"), file=stream)
         print(row("placed window, offset", placed, "samples"), file=stream)
+        print(row("drain, first placement error", [e for s, e, first in drain[taps]
+                                                   if s in DERIVATION and first], "samples"),
+              file=stream)
+        print(row("drain, later frames' error", [e for s, e, first in drain[taps]
+                                                 if s in DERIVATION and not first], "samples"),
+              file=stream)
         for name, values, index in (("frame", any_frame, 1), ("placed", placed, 2)):
             limit = bound(max(abs(v) for v in values), STEP["samples"])
             failing = sorted({item[0] for item in frames[taps] if item[0] in JUDGEMENT
