@@ -225,19 +225,17 @@ returns the whole 32-bit value of one core cycle, so a value that the loop chang
 LAST_USED and LAST_SKIPPED of STATUS load on the same core edge, so a read returns both of one
 combination. The register map is in the Anabatic-SYNC interface document.
 
-From release 1.2 (functional ECO 1) the top keeps two read-only registers of the branches'
-reports, PILOT_COUNT and REPORTS. Each branch's ``rpt_valid`` and ``rpt_count`` land in sixteen
-flip-flops in the strip beside that branch's report pins, behind two clock gates that open on
-``rpt_valid``: the count of the last report, and an 8-bit count of reports since ``rst_n``. The
-landing registers meet the partition's report budget of 4 ns to a register near the pin, and
-their outputs reach the read data register in a full core cycle. The address decode sits beside
-the held address registers, and each branch's read select of its own two fields sits in the
-strip at that branch's height. The register file's read value is zero at both addresses, so the
-selected fields join it by one OR a bit just ahead of the read data register, and the released
-read multiplexer is left as it was. The join is a module of its own (``read_join``), so that the
-read paths from the host side's held address, which have about 0.5 ns to spare under the
-7.8 ns bound of the register port, gain one gate. A read takes its word from one core cycle, so
-branches that report in one cycle read all before their reports or all after them.
+The top keeps two read-only registers of the branches' reports, PILOT_COUNT and REPORTS. Each
+branch's ``rpt_valid`` and ``rpt_count`` land in sixteen flip-flops in the strip beside that
+branch's report pins, behind two clock gates that open on ``rpt_valid``: the count of the last
+report, and an 8-bit count of reports since ``rst_n``. The landing registers meet the partition's
+report budget of 4 ns to a register near the pin, and their outputs reach the read data register in
+a full core cycle. The address decode sits beside the held address registers, and each branch's read
+select of its own two fields sits in the strip at that branch's height. The register file's read
+value is zero at both addresses, so the selected fields join it by one OR a bit just ahead of the
+read data register. The join is a module of its own (``read_join``), so that the read paths from the
+host side's held address gain one gate only. A read takes its word from one core cycle, so branches
+that report in one cycle read all before their reports or all after them.
 
 Branch partition
 ----------------
@@ -836,18 +834,18 @@ Inside a partition the three delay-line SRAMs form a row along the south edge, m
 their pins face the logic above, with SRAM 0 at the west. The pilot SRAM stands upright in the
 north-east corner, so that its pins face down into the pilot unit below it. The input stage, the
 Farrow and the derotator take the west 1.4 mm above the row, and the correlator, the FFT output
-stage and the pilot unit the east end, which includes a 150 um column east of the row. The north
-pins keep to the edge west of the pilot SRAM, with the configuration pins nearest the strip, and
-the east pins to the edge below it. The correlator's reads from delay-line SRAM 0, whose data
-pins start 20 um from the west edge, reach at most 2.55 mm to the east end, which the
+stage and the pilot unit the east end, which includes a 63.36 um column east of the row. The
+north pins keep to the edge west of the pilot SRAM, with the configuration pins nearest the strip,
+and the east pins to the edge below it. The correlator's reads from delay-line SRAM 0, whose data
+pins start 20 um from the west edge, reach at most 2.46 mm to the east end, which the
 ``clk_half`` cycle allows after the SRAM's 6.73 ns access at slow.
 
 The plan put all four SRAMs in one row, 3 x 784.48 + 416.64 = 2,770 um long, which fixed the
 partition's width at 2.90 mm. The cells then came out at about half the planned area per cell
 (12 um2 at the first synthesis and 17 um2 scanned and placed, against 24 um2), so at 66% the
 partition was only 0.47 mm tall, and four bands with the strip gave a 1.53:1 die. With the pilot
-SRAM in the corner the width is free. It is chosen so that the die comes to 1.2:1, and the height
-keeps the partition's area:
+SRAM in the corner the width is free. The height keeps the partition's area, and the width is
+chosen so that the placed levels fill the top's core to the 66% target:
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +861,7 @@ keeps the partition's area:
      - 27,402 cells at synthesis, 0.47 mm2 placed, 0.50 mm2 routed
    * - partition outline
      - 2.90 x 0.60 mm, 1.74 mm2, 70% local
-     - 2563.20 x 540.54 um (5340 sites by 143 rows), 1.39 mm2, 76% local routed
+     - 2476.80 x 540.54 um (5160 sites by 143 rows), 1.34 mm2, 76% local placed, 79% routed
    * - top cells
      - 18,000 x 24 um2 = 0.43 mm2
      - 0.50 mm2 routed, with the clock trunks and repairs
@@ -872,32 +870,30 @@ keeps the partition's area:
      - 303.36 um strip, four 56.70 um channels, 23.04 um column
    * - core
      - 3.16 x 2.56 mm, 8.09 mm2, 66% overall
-     - 2889.60 x 2388.96 um, 6.90 mm2, 67.1% overall routed
+     - 2803.20 x 2388.96 um, 6.70 mm2, 66.9% overall placed, 69.5% routed
    * - die
      - core plus a 20 um margin, about 3.20 x 2.60 mm (1.23:1)
-     - core plus 20.16 um and 18.90 um, 2929.92 x 2426.76 um (1.21:1)
+     - core plus 20.16 um and 18.90 um, 2843.52 x 2426.76 um (1.17:1)
 
-Utilization is all standard-cell and SRAM area of every level over the top's core area. The
-partition's width W is the row (10 um margin, 3 x 784.48 um, two 20 um channels and a 10 um
-keep-out, 2,413.44 um in all) and an east column, and its height h comes from an area of about
-1.37 mm2 in whole rows. The strip keeps the 731,600 um2 that holds the top's logic at about 70%, so
-its width is S = 731,600 / (4 (h + 56.70)). The die is then W + S + 60.48 um wide (margins and
-input column) and 4 (h + 56.70) + 37.80 um tall. For example W = 2563.20 um and h = 540.54 um (143
-rows, 1.39 mm2, a little over 1.37 mm2 so that the core keeps its 6.9 mm2 with the shorter
-channels) give S = 306.24 um and a die of 2929.92 x 2426.76 um, 1.21:1. The input column then
-takes 2.88 um of the strip, to 23.04 um against S = 303.36 um, so that the partitions' east edges
-lie on the global router's 7.2 um gcell grid. An edge inside a gcell leaves it a sliver of free
-tracks beside the partition, and global routing overflowed in those slivers where a channel meets
-the strip. The TopMetal2 straps repeat
-with the band of h + 56.70 = 597.24 um, twelve to a band, so that one of them runs along the middle
-of every channel.
+Utilization is all standard-cell and SRAM area of every level over the top's core area, and the
+floorplan check holds the placed levels to at least 66% of it. The partition's height h is 143 rows
+(540.54 um), about the 1.37 mm2 of the first outline. The strip keeps the 731,600 um2 that holds the
+top's logic at about 70%, so its width is S = 731,600 / (4 (h + 56.70)) = 306.24 um, of which the
+input column takes 2.88 um (23.04 um against the die's 20.16 um margin) so that the partitions' east
+edges lie on the global router's 7.2 um gcell grid. An edge inside a gcell leaves it a sliver of
+free tracks beside the partition, and global routing overflowed in those slivers where a channel
+meets the strip. The partition's width W is the row (10 um margin, 3 x 784.48 um, two 20 um channels
+and a 10 um keep-out, 2,413.44 um in all) and an east column, in whole gcells. With a 150 um column
+(W = 2563.20 um) the placed levels filled 64.6% of the core, so the column is 63.36 um (W = 2476.80
+um, 12 gcells less), which brings them to 66.9%. The die is then W + S + 63.36 um wide (margins and
+input column) and 4 (h + 56.70) + 37.80 um tall, 2843.52 x 2426.76 um, 1.17:1. The TopMetal2 straps
+repeat with the band of h + 56.70 = 597.24 um, twelve to a band, so that one of them runs along the
+middle of every channel.
 
-The outline has an area goal of at most 7,230,000 um2 for the die. It is the die that the 66%
-utilization gives for the routed cell and SRAM area of all levels, 4,631,944 um2 in the sign-off
-run signoff-02. That area fills a core of 4,631,944 / 0.66 = 7,018,097 um2, and the die keeps the
-present 3.0% between core and die (7,110,210 um2 over 6,903,139 um2), so it may come to
-7,018,097 x 1.030 = 7.23 mm2. The die of 2929.92 x 2426.76 um (7,110,210 um2) meets it, and at the
-present height it leaves at most 49 um of width for a wider strip.
+The outline has an area goal of at most 7,230,000 um2 for the die, the die that the 66% utilization
+gives for the routed cell and SRAM area of all levels in the sign-off run signoff-02 (4,631,944 um2,
+so a core of 7,018,097 um2, and 3.0% more for the margins). The die of 2843.52 x 2426.76 um
+(6,900,541 um2) meets it.
 
 Partitions route Metal1 to Metal5 with TopMetal1 for their grid, and the top adds TopMetal2.
 
@@ -957,11 +953,10 @@ Budgets
 Derivative T4
 -------------
 
-T4 is this design with ``FARROW_TAPS`` = 4, for the same receivers at a lower cost. Its function
-(the registers of ECO 1 included), clocks, modes, ports, port budgets, pin edges, layer stacks,
-grid and targets are those above. It is built from ``rtl/`` and ``tb/`` with ECO 1's patches and
-T4's own (``t4/``) applied to a copy, so the partition is still instantiated without a parameter
-override, and the testbench's own tap constant is 4.
+T4 is this design with ``FARROW_TAPS`` = 4, for the same receivers at a lower cost. Its function,
+clocks, modes, ports, port budgets, pin edges, layer stacks, grid and targets are those above. It
+is built from ``rtl/`` and ``tb/`` with T4's patches (``t4/``) applied to a copy, so the partition
+is still instantiated without a parameter override, and the testbench's own tap constant is 4.
 
 .. list-table::
    :header-rows: 1
@@ -972,28 +967,29 @@ override, and the testbench's own tap constant is 4.
    * - cells a partition, first synthesis, without buffers and ties
      - about 17,750
      - 23,403 (2,989 flip-flops)
-   * - top's own cells, with ECO 1's registers
+   * - top's own cells, with the PILOT_COUNT and REPORTS registers
      - about 18,000
      - 25,049
    * - whole block
      - about 89,000
      - 118,661
    * - partition outline
-     - as release 1.2's, narrowed
-     - 2440.80 x 540.54 um (5085 sites by 143 rows)
+     - as the 8-tap partition's, narrowed
+     - 2440.80 x 529.20 um (5085 sites by 140 rows)
    * - die
      - about 2.81 x 2.43 mm
-     - 2807.52 x 2426.76 um (1.16:1), 66.7% routed
+     - 2807.52 x 2351.16 um (1.19:1), 66.5% placed
 
 The planned size of T4 is therefore 23,400 cells a partition and 118,700 for the block. The four
 taps take 3,938 cells from each partition, all in the Farrow, which is the only unit that the tap
-count reaches. The outline keeps the partition's height, and with it the 19-row routing strip
-between the delay-line row and the pilot SRAM, and narrows the width to the row with its margins
-and keep-out and a 27.28 um column beside it. The 211 east pins then sit above the row, between
-205.12 and 335.42 um from the partition's south edge on Metal3 and Metal5, beside the empty strip
-under the pilot SRAM that carries their wires. The FFT output stage and the pilot input registers
-are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their pins, which the
-``clk_half`` port budgets allow.
+count reaches. The outline narrows the width to the row with its margins and keep-out and a 27.28 um
+column beside it, and takes three rows from the height, so that the routing strip between the
+delay-line row and the pilot SRAM keeps 17 global-routing rows; with the top's channels two rows
+lower (49.14 um) that brings the placed levels from 64.3% to the 66% target. The 211 east pins sit
+above the row, between 205.12 and 324.08 um from the partition's south edge on Metal3 and Metal5,
+beside the empty strip under the pilot SRAM that carries their wires. The FFT output stage and the
+pilot input registers are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their
+pins, which the ``clk_half`` port budgets allow.
 
 At four taps the Farrow's interpolation error (about -29 dB) adds to the channel noise in every
 figure of "Pull-in and lock", so those figures were derived again from the four-tap model over
