@@ -126,6 +126,7 @@
   int win_d [WIN_RING];
   longint win_start_edge [WIN_RING];
   longint win_start_slot [WIN_RING];
+  real win_start_tx [WIN_RING];
   bit win_measured [WIN_RING];
   int win_done = 0;
 
@@ -818,6 +819,7 @@
       win_moved[slot] = moved;
       win_start_edge[slot] = at_edge;
       win_start_slot[slot] = ch_slot;
+      win_start_tx[slot] = slot_time(ch_slot);
       win_measured[slot] = 1'b0;
       if (fft_pilots_off)
         win_done = win_count + 1;

@@ -122,6 +122,7 @@
   int capture_window = -1;
   int capture_epoch = 0;
   int cmb_window [CMB_RING];
+  int cmb_epoch [CMB_RING];
   int last_combined_window = -1;
   bit last_combined_skip = 1'b0;
   int cmb_used [CMB_RING];
@@ -512,6 +513,7 @@
     cmb_t0[slot] = t0;
     cmb_exact[slot] = exact;
     cmb_window[slot] = capture_window;
+    cmb_epoch[slot] = capture_epoch;
     last_combined_window = capture_window;
     last_combined_skip = skip;
     -> state_changed;
@@ -671,13 +673,6 @@
     est_pairs = est_pairs + 1;
     if (est_trace)
       $display("estimate at core edge %0d: NCO_FREQ %0d RATE_OFFSET %0d", t1, word_f, word_r);
-    // the symbol whose pilots came last is the one that this update compares with the one before
-    if (capture_epoch != fft_epoch || capture_window < 1)
-      `FAIL($sformatf("estimate words at core edge %0d from a symbol of window %0d%s: the first update after a reset compares two windows started after it",
-                      t1, capture_window, capture_epoch != fft_epoch ? " started before the last reset" : ""))
-    else if (capture_window < win_count && win_moved[capture_window % WIN_RING])
-      `FAIL($sformatf("estimate words at core edge %0d from the symbol of window %0d, which started moved: the update whose symbol follows a window move is skipped",
-                      t1, capture_window))
     est_last_f = word_f;
     est_last_r = word_r;
     est_f_hist.push_back(word_f);
@@ -698,6 +693,14 @@
       if (cmb_kind[slot] == KIND_SKIP)
         continue;
       matched = 1'b1;
+      // The update compares the symbol of its own combination with the one before. A paired
+      // window's next symbol can already be arriving when these words leave.
+      if (cmb_epoch[slot] != fft_epoch || cmb_window[slot] < 1)
+        `FAIL($sformatf("estimate words at core edge %0d from a symbol of window %0d%s: the first update after a reset compares two windows started after it",
+                        t1, cmb_window[slot], cmb_epoch[slot] != fft_epoch ? " started before the last reset" : ""))
+      else if (cmb_window[slot] < win_count && win_moved[cmb_window[slot] % WIN_RING])
+        `FAIL($sformatf("estimate words at core edge %0d from the symbol of window %0d, which started moved: the update whose symbol follows a window move is skipped",
+                        t1, cmb_window[slot]))
       if (slot == trial_slot) begin
         trial_pair_f = word_f;
         trial_pair_r = word_r;

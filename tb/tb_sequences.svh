@@ -413,6 +413,27 @@
     return d;
   endfunction
 
+  // Where window w started against the nearest start of a useful part, from the tx times of its
+  // start and of the start of window p, which was placed when the bench's FFT measured it. That
+  // FFT cannot measure a window about N/2 off, because the two symbols in it weigh about the same.
+  function automatic real window_error_from(int w, int p);
+    real period;
+    real tau;
+    period = real'(ch_n + ch_g);
+    tau = win_tau[p % WIN_RING] + win_start_tx[w % WIN_RING] - win_start_tx[p % WIN_RING];
+    return tau - period * $floor(tau / period + 0.5);
+  endfunction
+
+  // A move against the one that the start of the window that its frame measured asks for,
+  // compared over the wrap of [-G, N)
+  function automatic real move_error(int d, real tau);
+    real period;
+    real miss;
+    period = real'(ch_n + ch_g);
+    miss = real'(d) - wrap_offset(-(tau + real'(run_backoff)));
+    return miss - period * $floor(miss / period + 0.5);
+  endfunction
+
   task automatic check_window_position(string what, int first, int last);
     int checked;
     checked = 0;

@@ -405,15 +405,18 @@
 
   // A window move with the FFT latency above the guard interval: the flag has to meet its own
   // symbol. The window is placed in the drain, and the channel's delay jumps halfway through
-  // window 2, so the two frames after it both see the jump and the window moves once; the drift of
-  // the sampling offset over the drain may move it once more before. The moved window's own
-  // report, which the FFT returns half a symbol later, is the one whose update is skipped.
+  // window 2, so the two frames after it see the jump and the window moves by it. The frame that
+  // measured window 2 holds both sides of the jump and has no true peak. Where the frame before it
+  // gave abs(d) >= 2 with the same sign, window 4 starts moved by the offset of the frame across
+  // the jump, hundreds of samples, and the window moves back two frames later. The moved window's
+  // own report, which the FFT returns half a symbol later, is the one whose update is skipped.
   // Window 4 carries 128 pilots more than the others with the same checksum, so that only the
   // count flags its report and the next one.
   task automatic test_window();
     real samples;
     int move_window;
     int jump_d;
+    real tau;
     real wanted;
     int value;
     int skips_before;
@@ -447,17 +450,34 @@
     end
     move_window = last_move_win;
     jump_d = last_move_d;
-    // The move must be the one that the window's start after the jump asks for. That start is
-    // the jump away from the first placement, which itself carries the peak search's error.
-    wanted = -(win_tau[(move_window - 1) % WIN_RING] + real'(run_backoff));
+
+    // A move of window 2 or 3 comes from a frame that measured a placed window before the jump
+    for (int w = 2; w <= 3; w++) begin
+      if (!win_moved[w])
+        continue;
+      if (!win_measured[w - 2])
+        `FAIL($sformatf("bench: window %0d, whose frame moved window %0d, was not measured", w - 2, w))
+      else if (abs_r(move_error(win_d[w], win_tau[w - 2])) > window_tolerance())
+        `FAIL($sformatf("window %0d started moved by %0d samples, where the start of window %0d asked for %0.1f", w, win_d[w],
+                        w - 2, wrap_offset(-(win_tau[w - 2] + real'(run_backoff)))))
+    end
+
+    // The move after the jump must be the one that the start of the window that its frame
+    // measured asks for. A move of window 4 came from the frame across the jump, which the peak
+    // search model alone can judge.
+    if (win_moved[4])
+      $display("window 4 started moved by %0d samples, from the frame across the jump", win_d[4]);
+    if (!win_measured[1]) begin
+      `FAIL("bench: window 1, the placed window that the move is measured from, was not measured")
+      return;
+    end
+    tau = window_error_from(move_window - 2, 1);
+    wanted = wrap_offset(-(tau + real'(run_backoff)));
     $display("window %0d moved by %0d samples after a jump of %0.0f; window %0d started %0.2f samples from the useful part",
-             move_window, jump_d, samples, move_window - 1, win_tau[(move_window - 1) % WIN_RING]);
-    if (!win_measured[(move_window - 1) % WIN_RING] || abs_r(real'(jump_d) - wanted) > window_tolerance())
+             move_window, jump_d, samples, move_window - 2, tau);
+    if (abs_r(move_error(jump_d, tau)) > window_tolerance())
       `FAIL($sformatf("the window moved by %0d samples after a jump of %0.0f, where its start asked for %0.1f", jump_d, samples,
                       wanted))
-    if (moves_seen > 2)
-      `FAIL($sformatf("%0d window moves on the FFT port, expected the one after the jump and at most one for the drift that the sampling offset built up in the drain",
-                      moves_seen))
 
     while (last_combined_window < move_window)
       @(state_changed);
