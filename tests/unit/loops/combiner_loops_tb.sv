@@ -34,6 +34,7 @@ module combiner_loops_tb;
     logic         update;
     logic         skip;
     logic [3:0]   last_used;
+    logic         last_skipped;
 
     combiner_loops dut (.*);
 
@@ -78,6 +79,7 @@ module combiner_loops_tb;
     bit       ref_update;
     bit       ref_skip;
     bit [3:0] ref_used;
+    bit       ref_last_skipped;
     int       updates;
     int       skips;
     int       refused;
@@ -206,6 +208,7 @@ module combiner_loops_tb;
             ref_update = !r.skipped;
             ref_skip = r.skipped;
             ref_used = r.used;
+            ref_last_skipped = r.skipped;
             if (!r.skipped) begin
                 last_phase_error = r.phase_error;
                 last_slope_error = r.slope_error;
@@ -231,12 +234,12 @@ module combiner_loops_tb;
 
     task automatic check(input int c);
         if (nco_freq !== 32'(ref_frequency) || rate_offset !== 32'(ref_rate) || update !== ref_update
-            || skip !== ref_skip || last_used !== ref_used) begin
+            || skip !== ref_skip || last_used !== ref_used || last_skipped !== ref_last_skipped) begin
             errors++;
             if (errors <= 10) begin
-                $display("cycle %0d: F %0d R %0d update %b skip %b used %b, expected F %0d R %0d update %b skip %b used %b",
-                         c, $signed(nco_freq), $signed(rate_offset), update, skip, last_used,
-                         ref_frequency, ref_rate, ref_update, ref_skip, ref_used);
+                $display("cycle %0d: F %0d R %0d update %b skip %b used %b skipped %b, expected F %0d R %0d update %b skip %b used %b skipped %b",
+                         c, $signed(nco_freq), $signed(rate_offset), update, skip, last_used, last_skipped,
+                         ref_frequency, ref_rate, ref_update, ref_skip, ref_used, ref_last_skipped);
             end
         end
         if (update) updates++;
@@ -468,6 +471,7 @@ module combiner_loops_tb;
         ref_update = 1'b0;
         ref_skip = 1'b0;
         ref_used = '0;
+        ref_last_skipped = 1'b0;
         updates = 0;
         skips = 0;
         refused = 0;
