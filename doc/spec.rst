@@ -861,7 +861,7 @@ chosen so that the placed levels fill the top's core to the 66% target:
      - 27,402 cells at synthesis, 0.47 mm2 placed, 0.50 mm2 routed
    * - partition outline
      - 2.90 x 0.60 mm, 1.74 mm2, 70% local
-     - 2476.80 x 540.54 um (5160 sites by 143 rows), 1.34 mm2, 76% local placed, 79% routed
+     - 2476.80 x 540.54 um (5160 sites by 143 rows), 1.34 mm2, 76.5% local placed
    * - top cells
      - 18,000 x 24 um2 = 0.43 mm2
      - 0.50 mm2 routed, with the clock trunks and repairs
@@ -870,7 +870,7 @@ chosen so that the placed levels fill the top's core to the 66% target:
      - 303.36 um strip, four 56.70 um channels, 23.04 um column
    * - core
      - 3.16 x 2.56 mm, 8.09 mm2, 66% overall
-     - 2803.20 x 2388.96 um, 6.70 mm2, 66.9% overall placed, 69.5% routed
+     - 2803.20 x 2388.96 um, 6.70 mm2, 67.1% overall placed, 69.7% routed
    * - die
      - core plus a 20 um margin, about 3.20 x 2.60 mm (1.23:1)
      - core plus 20.16 um and 18.90 um, 2843.52 x 2426.76 um (1.17:1)
@@ -885,7 +885,7 @@ free tracks beside the partition, and global routing overflowed in those slivers
 meets the strip. The partition's width W is the row (10 um margin, 3 x 784.48 um, two 20 um channels
 and a 10 um keep-out, 2,413.44 um in all) and an east column, in whole gcells. With a 150 um column
 (W = 2563.20 um) the placed levels filled 64.6% of the core, so the column is 63.36 um (W = 2476.80
-um, 12 gcells less), which brings them to 66.9%. The die is then W + S + 63.36 um wide (margins and
+um, 12 gcells less), which brings them to 67.1%. The die is then W + S + 63.36 um wide (margins and
 input column) and 4 (h + 56.70) + 37.80 um tall, 2843.52 x 2426.76 um, 1.17:1. The TopMetal2 straps
 repeat with the band of h + 56.70 = 597.24 um, twelve to a band, so that one of them runs along the
 middle of every channel.
@@ -978,7 +978,7 @@ is still instantiated without a parameter override, and the testbench's own tap 
      - 2440.80 x 529.20 um (5085 sites by 140 rows)
    * - die
      - about 2.81 x 2.43 mm
-     - 2807.52 x 2351.16 um (1.19:1), 66.5% placed
+     - 2807.52 x 2351.16 um (1.19:1), 66.7% placed
 
 The planned size of T4 is therefore 23,400 cells a partition and 118,700 for the block. The four
 taps take 3,938 cells from each partition, all in the Farrow, which is the only unit that the tap
@@ -1027,44 +1027,10 @@ The correlator's angle and the drift and phase in the traffic run keep their rel
 The loop delay (29 core cycles, the Farrow is not on that path) and the throughput (1000 input
 samples per 1000 ``clk_qtr`` cycles) are unchanged.
 
-T4's top takes three steps after the clock tree that release 1.2's does not (runs/t4-02.rst). Its
-own trees are trimmed to the partitions' registers, measured without derates after legalization.
-The nets to the partitions' ``conf_*`` and ``ctl_*`` pins are buffered again for 0.5 ns of slew
-and 400 um of wire without the two smallest buffers and inverters, and held. Each ``est_*``
-output gets a delay cell, since its hold counts from the block's mean ``clk_qtr`` arrival, which
-the partitions' registers set about 0.05 ns after the top's at the fast corner. The closed
-figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - T4
-   * - utilization over the top's core, die area
-     - 66%, at most 6.88 mm2
-     - 67.2% routed, 6.81 mm2
-   * - setup slack, every mode and corner
-     - 0
-     - partition +0.866 ns, top +0.379 ns, flat +0.378 ns
-   * - hold slack, every mode and corner
-     - 0
-     - partition +0.067 ns, top +0.104 ns, flat +0.067 ns
-   * - configuration wires (``conf_*``), worst setup
-     - 
-     - +0.761 ns
-   * - insertion, slow, latest register, divider included
-     - 5.1 ns
-     - 3.97 ns
-   * - skew within a clock, slow
-     - 0.8 ns
-     - 0.32 ns (``clk_half``)
-   * - top's registers against each partition's
-     - 0.4 ns
-     - at most 0.11 ns at either corner
-   * - launch-capture spread on crossings
-     - 0.8 ns
-     - 0.328 ns
-   * - static drop, partition and top, worst rail
-     - 1.5% and 1.0%
-     - 0.094% and 0.141%
+T4's top takes three steps after the clock tree that the 8-tap product's does not
+(runs/t4-02.rst). Its own trees are trimmed to the partitions' registers, measured without derates
+after legalization. The nets to the partitions' ``conf_*`` and ``ctl_*`` pins are buffered again
+for 0.5 ns of slew and 400 um of wire without the two smallest buffers and inverters, and held.
+Each ``est_*`` output gets a delay cell, since its hold counts from the block's mean ``clk_qtr``
+arrival, which the partitions' registers set about 0.05 ns after the top's at the fast corner. The
+figures of the present layout are in the README's table for T4.
