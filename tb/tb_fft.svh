@@ -966,6 +966,21 @@
       if (emit) begin
         bit last_pos;
         last_pos = burst_pos == burst_n[burst_head] - 1;
+        // modified pilots follow the windows named when the burst begins, which a run may choose
+        // after the window's start
+        if (burst_pos == 0) begin
+          burst_first_mask[burst_head] = 0;
+          burst_last_mask[burst_head] = 0;
+          burst_raise_mask[burst_head] = 0;
+          burst_lone_mask[burst_head] = 0;
+          for (int m = 0; m < mod_count; m++)
+            if (mod_win[m] == burst_win[burst_head]) begin
+              burst_first_mask[burst_head] |= mod_first[m];
+              burst_last_mask[burst_head] |= mod_last[m];
+              burst_raise_mask[burst_head] |= mod_raise[m];
+              burst_lone_mask[burst_head] |= mod_lone[m];
+            end
+        end
         if (burst_win[burst_head] == stop_window && burst_pos == burst_n[burst_head] / 2)
           pilots_stopped = pilots_stopped | stop_branches;
         for (int b = 0; b < 4; b++) begin

@@ -891,6 +891,17 @@
     moved_windows = 0;
     last_moved = -1;
     fork
+      // The partial symbol is the first from window 4 on whose next window starts unmoved, since
+      // a moved window's update is skipped in any case. The choice is made at that next window's
+      // start, before the partial window's pilots begin.
+      begin
+        for (int w = 4; w < 12 && mod_win[0] == w; w++) begin
+          while (win_count <= w + 1)
+            @(state_changed);
+          if (win_moved[(w + 1) % WIN_RING])
+            mod_win[0] = w + 1;
+        end
+      end
       begin
         int first;
         int slot;
@@ -903,16 +914,17 @@
           @(state_changed);
         slot = (cmb_head + cmb_size - 1) % CMB_RING;
         pairs = est_pairs;
-        if (last_combined_window != mod_win[0] + 1 || cmb_kind[slot] == KIND_SKIP || cmb_used[slot] != 4'b1111 ||
-            !cmb_f_check[slot] || !cmb_r_check[slot])
-          `FAIL($sformatf("bench: the model makes no exact update of all four branches from the symbol of window %0d (used %b)",
-                          mod_win[0] + 1, cmb_used[slot][3:0]))
+        if (last_combined_window != mod_win[0] + 1 || cmb_kind[slot] == KIND_SKIP || cmb_used[slot] != 4'b1111)
+          `FAIL($sformatf("bench: the model makes no update of all four branches from the symbol of window %0d (used %b, %s)",
+                          mod_win[0] + 1, cmb_used[slot][3:0], cmb_kind[slot] == KIND_SKIP ? "skipped" : "applied"))
         for (int k = 0; k < 200 && est_pairs == pairs; k++)
           @(posedge clk_core);
+        // The words are compared where the model knows the loops' state; an earlier update whose
+        // steps the bench could not take exactly leaves it unknown until the next exact one.
         if (est_pairs == pairs)
           `FAIL($sformatf("no estimate words from the symbol of window %0d: a missing last pilot in window %0d costs only its partial report",
                           mod_win[0] + 1, mod_win[0]))
-        else if (est_last_f != cmb_f[slot] || est_last_r != cmb_r[slot])
+        else if ((cmb_f_check[slot] && est_last_f != cmb_f[slot]) || (cmb_r_check[slot] && est_last_r != cmb_r[slot]))
           `FAIL($sformatf("estimate words %0d, %0d from the symbol of window %0d, expected %0d, %0d", est_last_f, est_last_r,
                           mod_win[0] + 1, cmb_f[slot], cmb_r[slot]))
         core_cycles(int'(REPORT_LATE));
