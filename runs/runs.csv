@@ -79,3 +79,8 @@ ci-15,2026-12-25,f4fe5a4,anabatic_sync_t4,final,,,,,,,,clean-checkout CI of f4fe
 release-1.3,2026-12-25,f4fe5a4,anabatic_sync_t4,final,0.379,0.000,0.104,1,0,4443747,118661,release 1.3 cut: clean-clone make release in 94.6 min passes every step: make signoff (29 steps with the seed sweep of 900 runs) and SIGNOFF PASS with --release at all five configurations and both products' hand-off read back; DEFs identical to t4-02 and release 1.2
 ci-16,2026-12-26,bcc843c,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI of release 1.3's record commit: 41 of 41 steps pass in 32.7 min (seed step 380 s beside the layout steps); build folder 11 GB
 ci-17,2026-12-26,abbd32f,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI with the strict antenna check's cases as a step: 42 of 42 steps pass in 30.8 min
+floorplan-02,2026-12-26,fa198ad,anabatic_sync,place,,,,,,,,placed levels on the RTL with ECO 1's registers folded in: 66.7% (8 taps) and 66.5% (T4) on the narrower outlines against 64.6% and 64.3% before; both checks now fail below 66%
+mends-01,2026-12-26,0ed3835,sync_branch,final,0.995,0.000,0.069,20,0,1038504,27748,the six mends in one new layout: SIGNOFF PASS in make signoff (5129 s under load); 28 (18) mutants; coverage 100/100; global routing 21 tracks over on 20 edges (2 before) from the narrower east column
+mends-01,2026-12-26,0ed3835,sync_branch_t4,final,0.742,0.000,0.069,3,0,979619,23630,T4 partition of 140 rows in the same run: SIGNOFF PASS; 28 (18) mutants; coverage 100/100
+mends-01,2026-12-26,0ed3835,anabatic_sync,final,0.378,0.000,0.102,1,0,4667259,136054,the six mends in one new layout: SIGNOFF FAIL on electrical alone (one pin 303.6 fF against 300 fF at slow); 26 (17) mutants; coverage 99.4/99.2; IR 0.199%; global routing 1 track over on 1 edge as before
+mends-01,2026-12-26,0ed3835,anabatic_sync_t4,final,0.414,0.000,0.108,294,0,4454532,119774,T4 top on 49.14 um channels: SIGNOFF FAIL on electrical alone (one pin 304.1 fF at slow); global routing 298 tracks over on 294 edges in the channels' east ends; detailed routing clean
