@@ -84,3 +84,4 @@ mends-01,2026-12-26,0ed3835,sync_branch,final,0.995,0.000,0.069,20,0,1038504,277
 mends-01,2026-12-26,0ed3835,sync_branch_t4,final,0.742,0.000,0.069,3,0,979619,23630,T4 partition of 140 rows in the same run: SIGNOFF PASS; 28 (18) mutants; coverage 100/100
 mends-01,2026-12-26,0ed3835,anabatic_sync,final,0.378,0.000,0.102,1,0,4667259,136054,the six mends in one new layout: SIGNOFF FAIL on electrical alone (one pin 303.6 fF against 300 fF at slow); 26 (17) mutants; coverage 99.4/99.2; IR 0.199%; global routing 1 track over on 1 edge as before
 mends-01,2026-12-26,0ed3835,anabatic_sync_t4,final,0.414,0.000,0.108,294,0,4454532,119774,T4 top on 49.14 um channels: SIGNOFF FAIL on electrical alone (one pin 304.1 fF at slow); global routing 298 tracks over on 294 edges in the channels' east ends; detailed routing clean
+ci-18,2026-12-26,0ed3835,anabatic_sync_t4,final,,,,,,,,clean-checkout CI run beside make signoff (so both slow): 34 of its first 36 steps passed in about 150 min; unit_loops (the loop bench lacked last_skipped) and seeds (T4 late_pilots at seed 3) failed and are fixed in 8dbea5a and 12a7d37; its last step was still running at hand-in
