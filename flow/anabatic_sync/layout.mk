@@ -24,6 +24,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
 # the configuration registers along a channel: 0.40 ns on one that the flow timed at +0.51 ns
 export ROUTED_SETUP_MARGIN_NS = 0.8
 export ROUTED_HOLD_MARGIN_NS = 0.05
+# Share of each pin's capacitance limit held in hand on the flow's extraction, for the 11% more wire
+# capacitance that sign-off extracts at the slow corner
+export ROUTED_CAP_MARGIN_PCT = 12
 
 # Clock tree
 # The trees are built without the divider and without the partitions' clock pins. The divider then
