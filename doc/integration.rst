@@ -14,7 +14,7 @@ ports, pins, outline and power pins are those of release 1.1. Where a figure is 
 ``build/handoff/`` by ``make handoff`` or ``make handoff-check``, that file is named.
 
 The design after release 1.3 has new outlines for both products (2843.52 x 2426.76 um at eight taps,
-2807.52 x 2351.16 um for T4), a drain of the FFT after every reset (FFT requirements below) and the
+2807.52 x 2366.28 um for T4), a drain of the FFT after every reset (FFT requirements below) and the
 other changes that the README lists; its hand-off views are built by the same targets, but their
 figures have not been read back into these notes, which therefore describe the hand-off of
 releases 1.2 and 1.3.

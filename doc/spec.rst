@@ -975,18 +975,18 @@ is still instantiated without a parameter override, and the testbench's own tap 
      - 118,661
    * - partition outline
      - as the 8-tap partition's, narrowed
-     - 2440.80 x 529.20 um (5085 sites by 140 rows)
+     - 2440.80 x 525.42 um (5085 sites by 139 rows)
    * - die
      - about 2.81 x 2.43 mm
-     - 2807.52 x 2351.16 um (1.19:1), 66.7% placed
+     - 2807.52 x 2366.28 um (1.19:1), 66.2% placed
 
 The planned size of T4 is therefore 23,400 cells a partition and 118,700 for the block. The four
 taps take 3,938 cells from each partition, all in the Farrow, which is the only unit that the tap
 count reaches. The outline narrows the width to the row with its margins and keep-out and a 27.28 um
-column beside it, and takes three rows from the height, so that the routing strip between the
-delay-line row and the pilot SRAM keeps 17 global-routing rows; with the top's channels two rows
-lower (49.14 um) that brings the placed levels from 64.3% to the 66% target. The 211 east pins sit
-above the row, between 205.12 and 324.08 um from the partition's south edge on Metal3 and Metal5,
+column beside it, and takes four rows from the height, so that the routing strip between the
+delay-line row and the pilot SRAM keeps 16 global-routing rows. That brings the placed levels from
+64.3% to the 66% target, while the top's channels keep release 1.2's 56.70 um. The 211 east pins
+sit above the row, between 205.12 and 320.30 um from the partition's south edge on Metal3 and Metal5,
 beside the empty strip under the pilot SRAM that carries their wires. The FFT output stage and the
 pilot input registers are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their
 pins, which the ``clk_half`` port budgets allow.
