@@ -480,6 +480,10 @@ When requests meet:
      - the whole word of the core cycle in which the read executes, so every field is that
        branch's value either before or after its report, and the branches that report in one
        cycle read all before or all after it. Which of the two a read meets is free
+   * - reads of WINDOW_STAT, CP_ANGLE or STATUS while the peak search decides a frame
+     - each read gives the whole value of the core cycle in which it executes. The offset,
+       CP_ANGLE and WINDOW_SET change together in one core cycle, so reads that execute on either
+       side of that cycle show two frames, the earlier reads the frame before
    * - write to STATUS and a new RESYNC event in one cycle
      - RESYNC stays set
    * - write to MODE or PILOT in mid-symbol

@@ -304,12 +304,15 @@
   endfunction
 
   // The offset in WINDOW_STAT, CP_ANGLE and STATUS.WINDOW_SET against the model. Within 300 core cycles of a frame
-  // end the block may still show the values from before it.
+  // end the block may still show the values from before it. The three reads execute in turn, so a decision that
+  // falls between two of them shows only in the later reads.
   task automatic check_peak(string what);
     int stat;
     int angle;
     int status;
     bit recent;
+    int fresh;
+    bit matched;
     if (!pk_ref_known)
       return;
     recent = core_edge - pk_frame_end_edge < 300;
@@ -320,9 +323,25 @@
     if (est_trace)
       $display("%s: WINDOW_STAT offset %0d, CP_ANGLE %0d, WINDOW_SET %0d; model %0d, %0d, %0d", what, $signed(stat[15:0]),
                $signed(angle[15:0]), status[1], pk_offset, pk_angle, pk_placed);
-    if (!(stat[15:0] == 16'(pk_offset) && angle == (pk_angle & 16'hFFFF) && status[1] == pk_placed) &&
-        !(recent && stat[15:0] == 16'(pk_offset_before) && angle == (pk_angle_before & 16'hFFFF) &&
-          status[1] == pk_placed_before))
+
+    // reads from fresh on show the last frame, the ones before it the frame before
+    fresh = 3;
+    if (status[1] == pk_placed) begin
+      fresh = 2;
+      if (angle == (pk_angle & 16'hFFFF)) begin
+        fresh = 1;
+        if (stat[15:0] == 16'(pk_offset))
+          fresh = 0;
+      end
+    end
+    matched = fresh == 0 || recent;
+    if (fresh > 0 && stat[15:0] != 16'(pk_offset_before))
+      matched = 1'b0;
+    if (fresh > 1 && angle != (pk_angle_before & 16'hFFFF))
+      matched = 1'b0;
+    if (fresh > 2 && status[1] != pk_placed_before)
+      matched = 1'b0;
+    if (!matched)
       `FAIL($sformatf("%s: WINDOW_STAT offset %0d, CP_ANGLE %0d and WINDOW_SET %0d, the peak search gives %0d, %0d and %0d%s",
                       what, $signed(stat[15:0]), $signed(angle[15:0]), status[1], pk_offset, pk_angle, pk_placed, model_context))
   endtask
