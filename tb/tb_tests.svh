@@ -731,6 +731,7 @@
   // Each reset alone and together in mid-traffic, ending at chosen places in the symbol. The front
   // ends and the FFT offer samples and pilots through every reset of their domains.
   longint cfg_reset_edge = 0;
+  int cfg_reset_window = 1;
 
   task automatic test_reset();
     longint pairs;
@@ -773,12 +774,18 @@
     reg_expect(ADDR_UPDATES, 0, "pilots driven in reset were taken");
     check_report_registers("pilots driven in reset were taken");
 
-    // rst_cfg_n alone as window 1's pilots start, with a write offered while it is low: the pilots
+    // rst_cfg_n alone as a window's pilots start, with a write offered while it is low: the pilots
     // and the loop update go on, the registers keep their values and the write leaves no trace.
-    // rst_n alone then falls on the update's first estimate word.
+    // rst_n alone then falls on the update's first estimate word. The window is the first from
+    // window 1 on that started in place, because a moved window skips its update and sends no words.
     wait_windows_done(2);
     calibrate_latency(1);
-    while (!(burst_size > 0 && burst_win[burst_head] == 1))
+    cfg_reset_window = 1;
+    while (win_moved[cfg_reset_window % WIN_RING]) begin
+      cfg_reset_window++;
+      wait_starts(cfg_reset_window + 1);
+    end
+    while (!(burst_size > 0 && burst_win[burst_head] == cfg_reset_window))
       @(state_changed);
     while (half_edges < burst_ready[burst_head] - 4)
       @(posedge clk_core);
@@ -810,7 +817,8 @@
     if (on_estimate) begin
       while (est_run != 1)
         @(state_changed);
-      $display("%s: rst_n falls with the first estimate word on the port, core edge %0d", what, core_edge);
+      $display("%s: rst_n falls with the first estimate word on the port, core edge %0d, rst_cfg_n alone at window %0d", what,
+               core_edge, cfg_reset_window);
       if (est_t1 < cfg_reset_edge || est_t1 > cfg_reset_edge + 1000)
         `FAIL("bench: the estimate word was not the one of the update after rst_cfg_n alone")
     end else begin
