@@ -986,10 +986,10 @@ count reaches. The outline narrows the width to the row with its margins and kee
 column beside it, and takes four rows from the height, so that the routing strip between the
 delay-line row and the pilot SRAM keeps 16 global-routing rows. That brings the placed levels from
 64.3% to the 66% target, while the top's channels keep release 1.2's 56.70 um. The 211 east pins
-sit above the row, between 205.12 and 320.30 um from the partition's south edge on Metal3 and Metal5,
-beside the empty strip under the pilot SRAM that carries their wires. The FFT output stage and the
-pilot input registers are placed between the derotator and the pilot unit, 0.7 to 1.3 mm from their
-pins, which the ``clk_half`` port budgets allow.
+sit above the row, between 205.12 and 320.30 um from the partition's south edge on Metal3 and
+Metal5, beside the empty strip under the pilot SRAM that carries their wires. The FFT output stage
+and the pilot input registers are placed between the derotator and the pilot unit, 0.7 to 1.3 mm
+from their pins, which the ``clk_half`` port budgets allow.
 
 At four taps the Farrow's interpolation error (about -29 dB) adds to the channel noise in every
 figure of "Pull-in and lock", so those figures were derived again from the four-tap model over

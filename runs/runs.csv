@@ -85,3 +85,8 @@ mends-01,2026-12-26,0ed3835,sync_branch_t4,final,0.742,0.000,0.069,3,0,979619,23
 mends-01,2026-12-26,0ed3835,anabatic_sync,final,0.378,0.000,0.102,1,0,4667259,136054,the six mends in one new layout: SIGNOFF FAIL on electrical alone (one pin 303.6 fF against 300 fF at slow); 26 (17) mutants; coverage 99.4/99.2; IR 0.199%; global routing 1 track over on 1 edge as before
 mends-01,2026-12-26,0ed3835,anabatic_sync_t4,final,0.414,0.000,0.108,294,0,4454532,119774,T4 top on 49.14 um channels: SIGNOFF FAIL on electrical alone (one pin 304.1 fF at slow); global routing 298 tracks over on 294 edges in the channels' east ends; detailed routing clean
 ci-18,2026-12-26,0ed3835,anabatic_sync_t4,final,,,,,,,,clean-checkout CI run beside make signoff (so both slow): 34 of its first 36 steps passed in about 150 min; unit_loops (the loop bench lacked last_skipped) and seeds (T4 late_pilots at seed 3) failed and are fixed in 8dbea5a and 12a7d37; its last step was still running at hand-in
+mends-02,2026-12-26,b0f66bb,sync_branch,final,0.995,0.000,0.069,21,0,1038504,27748,same layout as mends-01: SIGNOFF PASS in make signoff (5822 s beside CI); 28 (18) mutants; coverage 100/100; global routing still 21 tracks over on 20 edges under the pilot SRAM's south-west corner
+mends-02,2026-12-26,b0f66bb,sync_branch_t4,final,0.583,0.000,0.068,2,0,978345,23630,T4 partition of 139 rows (525.42 um): SIGNOFF PASS (5663 s); 28 (18) mutants; coverage 100/100
+mends-02,2026-12-26,b0f66bb,anabatic_sync,final,0.380,0.000,0.102,0,0,4667419,136054,routed repair holds drivers within 12% of their capacitance limit: SIGNOFF PASS (2873 s); worst 287.8 fF at slow; IR 0.172%; flat timing +0.379 / +0.039 ns; seed sweep 840 of 840
+mends-02,2026-12-26,b0f66bb,anabatic_sync_t4,final,0.651,0.000,0.080,3,0,4451995,119724,T4 top on 56.70 um channels (die 2807.52 x 2366.28 um; 66.2% placed): SIGNOFF PASS (2834 s); worst 271.9 fF; global routing 3 tracks over (298 before); flat timing +0.583 / +0.078 ns
+ci-19,2026-12-26,b0f66bb,anabatic_sync_t4,final,,,,3,0,,,clean-checkout CI run beside make signoff (so both slow): 37 of 37 steps pass in 138.8 min
