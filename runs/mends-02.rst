@@ -173,7 +173,10 @@ What was not run or not met
 
 - The 8-tap partition still ends global routing 21 tracks over on 20 edges, under the south-west
   corner of the pilot SRAM, where its pins and the 211 east pins' wires meet; detailed routing is
-  clean there. No change was tried.
+  clean there. Two trials of the partition alone in a work copy after this sign-off changed only
+  global placement's target density (0.72): at 0.66 the spread cells ended 83 tracks over, at 0.78
+  13 tracks over with detailed routing clean. Neither is in the layout, which would need a new
+  sign-off.
 - The bench time stays far above the 40 s that sign-off advises, from the drain (mends-01).
 - The crossing check cannot see the register port's old fault; the unit bench stands in
   (mends-01).
