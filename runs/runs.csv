@@ -90,3 +90,4 @@ mends-02,2026-12-26,b0f66bb,sync_branch_t4,final,0.583,0.000,0.068,2,0,978345,23
 mends-02,2026-12-26,b0f66bb,anabatic_sync,final,0.380,0.000,0.102,0,0,4667419,136054,routed repair holds drivers within 12% of their capacitance limit: SIGNOFF PASS (2873 s); worst 287.8 fF at slow; IR 0.172%; flat timing +0.379 / +0.039 ns; seed sweep 840 of 840
 mends-02,2026-12-26,b0f66bb,anabatic_sync_t4,final,0.651,0.000,0.080,3,0,4451995,119724,T4 top on 56.70 um channels (die 2807.52 x 2366.28 um; 66.2% placed): SIGNOFF PASS (2834 s); worst 271.9 fF; global routing 3 tracks over (298 before); flat timing +0.583 / +0.078 ns
 ci-19,2026-12-26,b0f66bb,anabatic_sync_t4,final,,,,3,0,,,clean-checkout CI run beside make signoff (so both slow): 37 of 37 steps pass in 138.8 min
+ci-20,2026-12-27,e822f29,anabatic_sync_t4,final,,,,3,0,,,clean-checkout CI alone with an empty HOME: 37 of 37 steps pass in 75.3 min
