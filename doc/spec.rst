@@ -660,8 +660,9 @@ runs pass at all of them.
 
 The reference case is the fast-Doppler case of the workload run: 2K, G = N/32, branch gains of 1,
 0.8, 1.25 and 0.9, a signal of 400 LSB rms with 20 LSB rms of noise in each component, 45 continual
-pilots spread over carriers 0 to 1704, a carrier offset of 1000 Hz (0.22 of the carrier spacing) and
-a sampling offset of 30 ppm, both loops from zero. The gains take 0.6 of the measured frequency
+pilots spread over carriers 0 to 1704, and an FFT that returns each window's pilots back to back 64
+``clk_half`` cycles after the window's N-th sample, at about 900 LSB, a carrier offset of 1000 Hz
+(0.22 of the carrier spacing) and a sampling offset of 30 ppm, both loops from zero. The gains take 0.6 of the measured frequency
 error and 0.45 of the measured rate error into the integrators at each update, and 0.02 of each into
 the outputs. The first window after the reset drain has no previous symbol and a moved window skips
 its update, so updates are counted as the estimate word pairs after the cold start. The loops start
