@@ -11,9 +11,10 @@ from .input_stage import input_sample
 from .pilot_unit import PilotUnit
 
 # After reset the branch keeps fft_start low and its queue untouched, and ignores every pilot,
-# on the first DRAIN_CYCLES clk_half edges after the release. Counting slots n from the
-# accumulators' first step, the output of slot n leaves on edge 2 n + START_EDGES, and a pilot
-# that arrives in slot n is taken on edge 2 n + 3 or 2 n + 4.
+# on the first DRAIN_CYCLES clk_half edges after the release, and holds the correlator clear.
+# Counting slots n from the accumulators' first step, the output of slot n leaves on edge
+# 2 n + START_EDGES, the correlator takes it into its fill count in the cycle after edge
+# 2 n + START_EDGES + 1, and a pilot that arrives in slot n is taken on edge 2 n + 3 or 2 n + 4.
 DRAIN_CYCLES = 294912
 START_EDGES = 14
 
@@ -77,6 +78,9 @@ class Branch:
         if sent:
             self.pilots.push(control.move, control.ref)
         if control.keep:
+            if 2 * number + START_EDGES + 1 < self.drain_cycles:
+                # held clear: the sample becomes the first of a new fill
+                self.correlator.clear()
             sum_i, sum_q, full = self.correlator.sample(out_i, out_q, output.flagged)
             output.cp = (sum_i, sum_q, full, control.start)
         return output

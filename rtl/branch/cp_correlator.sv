@@ -142,17 +142,15 @@ module cp_correlator (
     assign sample_number = fill_start;
     assign group_complete = take_hold && (slot[2:0] == 3'd7);
 
+    // The count changes only with a kept sample, so a clear held over several cycles, as through
+    // the reset drain, numbers the last sample taken under it 0 and the next one 1.
     always_ff @(posedge clk_half or negedge rst_half_n) begin
         if (!rst_half_n) begin
             fill_count <= 14'd0;
             slot <= 14'd0;
-        end else begin
-            if (take_hold) begin
-                fill_count <= (fill_start == FILL_LIMIT) ? FILL_LIMIT : fill_start + 14'd1;
-                slot <= (slot == LAST_SLOT) ? 14'd0 : slot + 14'd1;
-            end else begin
-                fill_count <= fill_start;
-            end
+        end else if (take_hold) begin
+            fill_count <= (fill_start == FILL_LIMIT) ? FILL_LIMIT : fill_start + 14'd1;
+            slot <= (slot == LAST_SLOT) ? 14'd0 : slot + 14'd1;
         end
     end
 

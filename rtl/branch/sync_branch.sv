@@ -196,7 +196,9 @@ module sync_branch #(
     // Reset drain. The FFTs may run through a reset and still hold windows started before it.
     // For DRAIN_CYCLES clk_half cycles after the release no window starts on the FFT port and
     // every pilot is ignored, which covers four windows of 8K with G = N/4 at the slowest
-    // resampling step, so that no pilot of an old window reaches the new queue and banks.
+    // resampling step, so that no pilot of an old window reaches the new queue and banks. The
+    // correlator is held clear through the drain, so that the peak search places the window
+    // only from the second frame after it, while the loops make their first updates.
     localparam int DRAIN_CYCLES = 294912;
     localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
@@ -305,7 +307,7 @@ module sync_branch #(
         .shadow_fft_mode (shadow_fft_mode),
         .shadow_guard    (shadow_guard),
         .shadow_cp_shift (shadow_cp_shift),
-        .clear           (shadow_changed),
+        .clear           (shadow_changed || drain),
         .cp_valid        (cp_valid),
         .cp_i            (cp_i),
         .cp_q            (cp_q),

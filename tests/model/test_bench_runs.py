@@ -19,4 +19,4 @@ def test_channel_matches_the_testbench():
 def test_workload_words_match_the_block():
     result = RUNS["workload"](1, 8, windows=3).run()
     words = [(u.frequency, u.rate) for u in result.updates if not u.skipped]
-    assert words == [(83045, -43246), (138373, -55278)]
+    assert words == [(83947, -34419), (138855, -50733)]
