@@ -336,17 +336,22 @@ class Window(BenchRun):
     """A 24-sample jump of the channel's delay with the loops held; the window moves once."""
     name = "window"
 
+    # The window is first placed by window 1's frame and may move again at window 5, so the run
+    # begins JUMP_WINDOW windows later than one that finds the window placed.
+    JUMP_WINDOW = 6
+
     def configure(self):
+        later = self.JUMP_WINDOW - 2
         settings = Settings(freq_hz=-1500.0, ppm=-25.0, preset=True, backoff=8,
-                            paired=(2,), count_window=4, windows=8)
+                            paired=(self.JUMP_WINDOW,), count_window=4 + later, windows=8 + later)
         settings.fft_latency = 7 * (2048 + 64) // 2
         if self.eco:
-            settings.stop_window = 4
+            settings.stop_window = 4 + later
             settings.stop_branches = 0b0100
         return settings
 
     def on_start(self, window, slot):
-        if window == 2:
+        if window == self.JUMP_WINDOW:
             self.write("FREQ_GAIN", 0)
             self.write("RATE_GAIN", 0)
             self.jump_slot = slot + int(0.5 * 7 * (2048 + 64) / 2)

@@ -28,7 +28,7 @@ from .farrow_coefficients import delay
 
 # Windows simulated per run after the reset drain. The workload run goes on until every seed has
 # reached the last settled update, since each moved window costs an update.
-WINDOWS = {"workload": 18, "alias": 10, "window": 10}
+WINDOWS = {"workload": 18, "alias": 10, "window": 14}
 DERIVATION = range(1, 51)
 JUDGEMENT = range(51, 71)
 SPACING_HZ = 64.0e6 / 7.0 / 2048.0
@@ -45,8 +45,8 @@ ALIAS_FIRST_WINDOW = 3
 def trace_starts(bench):
     """Records the start error of every window start of a run, those in the reset drain too.
 
-    The run records only the starts that reach the FFT, while the window's first placement falls
-    in the drain, and the analysis shows the frames there apart.
+    The run records only the starts that reach the FFT, and the analysis shows any deciding frame
+    that measured a window in the drain apart.
     """
     starts = []
     build = bench.build
@@ -140,6 +140,8 @@ def bound(worst, step):
 
 def row(label, values, unit):
     values = [abs(v) for v in values]
+    if not values:
+        return f"  {label:34s} n    0"
     return (f"  {label:34s} n {len(values):4d}  median {quantile(values, 0.5):8.3f}  "
             f"90% {quantile(values, 0.9):8.3f}  worst {max(values):8.3f} {unit}")
 
@@ -161,9 +163,11 @@ def analyse(rows, taps_list, stream=sys.stdout):
                     float(r["frequency_error_spacings"])
         elif r["kind"] == "frame" and r["run"] != "alias" and r["measured_start"]:
             window = int(r["window"])
-            # The window run's delay jumps halfway through window 2, so the frame that measured
-            # that window compares samples from both sides of the jump and has no true peak.
-            if r["deciding"] != "1" or (r["run"] == "window" and window == 3):
+            # The window run's delay jumps halfway through its jump window, so the frame that
+            # measured that window compares samples from both sides of the jump and has no true
+            # peak.
+            if r["deciding"] != "1" or (r["run"] == "window"
+                                        and window == RUNS["window"].JUMP_WINDOW + 1):
                 continue
             first_placement = (r["run"], taps, seed) not in decided
             decided.add((r["run"], taps, seed))

@@ -240,6 +240,13 @@ module anabatic_sync_tb;
     return half_edges - half_at_release <= DRAIN_HALF_CYCLES;
   endfunction
 
+  // The correlators are held clear through the drain, so a kept sample that reaches the FFT port
+  // on one of the first CLEAR_HALF_CYCLES clk_half edges after the release is numbered n = 0
+  localparam longint CLEAR_HALF_CYCLES = 294910;
+  function automatic bit correlators_held();
+    return half_edges - half_at_release <= CLEAR_HALF_CYCLES;
+  endfunction
+
   `include "tb_util.svh"
   `include "tb_channel.svh"
   `include "tb_model.svh"

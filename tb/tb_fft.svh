@@ -57,7 +57,6 @@
   int moves_seen = 0;
   // window starts of the window counter, those in the drain included
   int top_count = 0;
-  int moves_hidden = 0;
   longint next_start_out = 1;
   int window_nominal = 4224;
   bit drain_start_pending = 1'b0;
@@ -149,7 +148,6 @@
     first_move_win = 0;
     moves_seen = 0;
     top_count = 0;
-    moves_hidden = 0;
     next_start_out = 1;
     drain_start_pending = DRAIN_HALF_CYCLES > 0;
     win_done = 0;
@@ -479,7 +477,7 @@
   // Samples from the FFT port of every branch, a moment after a clk_half edge. The window counter
   // starts a window with the first output after reset and every 2(N + G) outputs after, or
   // 2(N + G + d) after a move. In the drain after a reset those starts stay off the port, so they
-  // are counted here from the period and the peak search model's moves.
+  // are counted here from the period. No frame in the drain is complete, so none of them moves.
   function automatic void fft_sample(longint at_edge);
     bit valid;
     bit start;
@@ -537,6 +535,8 @@
           value_i[b] = int'(signed'(fft_i[b]));
           value_q[b] = int'(signed'(fft_q[b]));
         end
+        if (correlators_held())
+          cp_restart();
         pk_sample(out_position == 0, top_count - 1, value_i, value_q, flagged, flags_known);
         if (mode_trial_window >= 0)
           mode_trial_record(value_i, value_q, flagged, flags_known);
@@ -785,7 +785,7 @@
         moved = 1'b1;
         d = period / 2 - window_nominal / 2;
         if (hidden) begin
-          moves_hidden++;
+          `FAIL($sformatf("bench: the peak search model moved window start %0d in the drain by %0d samples", top_count, d))
         end else begin
           moves_seen++;
           last_move_d = d;

@@ -7,22 +7,22 @@
   // two or more higher, so a pilot of each kind shows every bit from 1 to 17 that has the other
   // value in ref.
   //
-  // A window takes the reference of the frame that ended one window before its start. With DC at
-  // the front ends, no noise and no carrier offset, every correlator term is |r|^2, so S = 64
-  // times the sum of the branches' |r|^2. Branch 3 starts at |r|^2 = 4, so S = 1024, which the
-  // CORDIC gives the angle +1 and the reference 1 + (1 >>> 5) = 1, bits 1 to 17 all zeros. Window
-  // 1's pilot takes the step -32766 and shows them stuck at 1. Halfway through window 0 branch 3
-  // drops to |r|^2 = 2, and frame 2, the first that sees only the new level, gives S = 896, the
-  // angle -1 and the reference -2, bits 1 to 17 all ones. Window 4 carries it, and its pilot takes
-  // the step 32766 and shows them stuck at 0. Windows 2 and 3 carry mixed references and keep the
-  // placed phase.
+  // A window takes the reference of the frame that ended one window before its start. No frame
+  // before window 1's is complete after the reset drain, so windows 1 and 2 keep the reference 0,
+  // bits 1 to 17 all zeros, and window 1's pilot takes the step -32766 and shows them stuck at 1.
+  // With DC at the front ends, no noise and no carrier offset, every correlator term is |r|^2, so
+  // S = 64 times the sum of the branches' |r|^2. Halfway through window 0 branch 3 drops from
+  // |r|^2 = 4 to 2, and frame 2, the first that sees only the new level, gives S = 896, the angle
+  // -1 and the reference -2, bits 1 to 17 all ones. Window 4 carries it, and its pilot takes the
+  // step 32766 and shows them stuck at 0. Window 3 carries a mixed reference, and windows 2 and 3
+  // keep the placed phase.
 
   localparam int REFERENCE_ORDINAL = 5;
   localparam int ZEROS_WINDOW = 1;
   localparam int ONES_WINDOW = 4;
   int reference_level_i [4] = '{512, 0, -512, 512};
   int reference_level_q [4] = '{0, 512, 0, 0};
-  longint reference_planned [5] = '{0, 1, 0, 0, -2};
+  longint reference_planned [5] = '{0, 0, 0, 0, -2};
   int reference_phase = 0;
   int reference_placed [5] = '{0, 0, 0, 0, 0};
 

@@ -325,7 +325,7 @@
   // Pull-in and lock from a cold start at 1000 Hz and 30 ppm with the workload run's gains, from
   // the model over seeds 1 to 50. Updates count the estimate word pairs, so a skipped update does
   // not count.
-  localparam int FREQ_LOCK_UPDATE = 8;
+  localparam int FREQ_LOCK_UPDATE = 5;
   localparam real FREQ_LOCK_HZ = 10.0;
   localparam int RATE_LOCK_UPDATE = 6;
   localparam real RATE_LOCK_PPM = 1.5;
@@ -387,7 +387,7 @@
   // for, from the model at G = N/32 in 2K. Any deciding frame, the first placement from an
   // arbitrary start included, is within WINDOW_ERROR_G64 samples, and a window already placed at
   // BACKOFF within PLACED_ERROR_G64. Other guards keep 1.25 sqrt(G).
-  localparam real WINDOW_ERROR_G64 = 14.0;
+  localparam real WINDOW_ERROR_G64 = 15.0;
   localparam real PLACED_ERROR_G64 = 14.0;
 
   function automatic real window_tolerance();
@@ -492,9 +492,9 @@
                     (core_edge - start_edge_last < 100 || core_edge - start_edge_last > 14 * ch_n - 200); k++)
       @(posedge clk_core);
     reg_read(ADDR_WINDOW_STAT, value);
-    if (((value >> 16) & 16'hFFFF) != moves_seen + moves_hidden)
-      `FAIL($sformatf("%s: WINDOW_STAT counts %0d moved window starts, expected %0d (%0d on the FFT port, %0d in the drain)",
-                      what, (value >> 16) & 16'hFFFF, moves_seen + moves_hidden, moves_seen, moves_hidden))
+    if (((value >> 16) & 16'hFFFF) != moves_seen)
+      `FAIL($sformatf("%s: WINDOW_STAT counts %0d moved window starts, expected the %0d seen on the FFT port", what,
+                      (value >> 16) & 16'hFFFF, moves_seen))
     check_report_registers(what);
   endtask
 
@@ -515,11 +515,12 @@
              latency_slots, start_after_release);
   endtask
 
-  // Where the first window after the last release began, against the channel's symbols
-  function automatic real first_window_offset();
+  // Where the window that reached the FFT port in the given slot began, against the channel's
+  // symbols. The channel keeps the last twelve symbol starts, so the window must be a recent one.
+  function automatic real window_offset(longint start_slot);
     real tau;
     real sym;
-    tau = slot_time(slot_at_first_start) - latency_slots * ch_ratio;
+    tau = slot_time(start_slot) - latency_slots * ch_ratio;
     sym = symbol_start_after(tau - 2.0 * real'(ch_n + ch_g));
     while (symbol_start_after(sym + 1.0) <= tau)
       sym = symbol_start_after(sym + 1.0);

@@ -32,7 +32,23 @@
     return 14.0 * real'(ch_n + ch_g) * period_ns;
   endfunction
 
-  // Sustained traffic on all branches from a cold start: pull-in, throughput and activity
+  // STATUS.WINDOW_SET, WINDOW_STAT and CP_ANGLE all clear, as before the first complete frame
+  task automatic check_unplaced(string what);
+    int status;
+    int stat;
+    int angle;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_WINDOW_STAT, stat);
+    reg_read(ADDR_CP_ANGLE, angle);
+    if (status[1] || stat != 0 || angle != 0)
+      `FAIL($sformatf("%s: WINDOW_SET %0d, WINDOW_STAT 0x%08h and CP_ANGLE %0d, where no frame has been complete yet", what,
+                      status[1], stat, $signed(angle[15:0])))
+  endtask
+
+  // Sustained traffic on all branches from a cold start: pull-in, throughput and activity. The
+  // correlators are held clear through the reset drain, so no frame before window 1's is
+  // complete, the peak search places the window at window 2's start, window 3 is the first that
+  // can start moved, and the first moves fall among the loops' first updates.
   localparam int WORKLOAD_UPDATES = 11;
 
   task automatic test_workload();
@@ -43,22 +59,49 @@
     int pair0;
     real rate_mean;
     int slowest;
+    int status;
+    longint frames_before;
     setup_run(0, 0, 45, 1000.0, 30.0);
     run_ki_r = 0.45;
     // window 0 returns its pilots back to back with window 1's
     fft_pair_extra = symbol_half_cycles() + 64;
     fft_pair_win = '{0, -1, -1, -1};
     bring_up(4, 2);
+    frames_before = pk_frames_known;
+
+    // every window start in the drain, and the first on the FFT port, ends an incomplete frame
+    while (win_count == 0) begin
+      int seen;
+      string where;
+      seen = top_count;
+      while (top_count == seen)
+        @(state_changed);
+      where = win_count == 0 ? "in the drain" : "the first on the FFT port";
+      core_cycles(400);
+      check_unplaced($sformatf("window counter's start %0d, %s", seen, where));
+    end
     wait_starts(2);
     q0 = qtr_edges;
     for (int b = 0; b < 4; b++) begin
       outputs0[b] = outputs_per_branch[b];
       offered0[b] = ch_valid_slots[b];
     end
+    core_cycles(400);
+    check_unplaced("window 1's start on the FFT port");
+    if (pk_frames_known != frames_before)
+      `FAIL("bench: the peak search model found a complete frame before window 1's")
     pair0 = est_r_hist.size();
     report_reads_in_flight("workload, reads across a report");
     wait_starts(4);
     q1 = qtr_edges;
+
+    // window 1's frame places the window at window 2's start, so window 3 is the first that moves
+    reg_read(ADDR_STATUS, status);
+    if (!status[1])
+      `FAIL("STATUS.WINDOW_SET low after window 1's frame, the first complete one after the drain")
+    for (int w = 0; w <= 2; w++)
+      if (win_moved[w])
+        `FAIL($sformatf("window %0d started moved by %0d samples, before the window was placed", w, win_d[w]))
     rate_mean = 0.0;
     for (int k = pair0; k < est_r_hist.size(); k++)
       rate_mean = rate_mean + real'(est_r_hist[k]) / real'(est_r_hist.size() - pair0);
@@ -404,16 +447,20 @@
   endtask
 
   // A window move with the FFT latency above the guard interval: the flag has to meet its own
-  // symbol. The window is placed in the drain, and the channel's delay jumps halfway through
-  // window 2, so the two frames after it see the jump and the window moves by it. The frame that
-  // measured window 2 holds both sides of the jump and has no true peak. Where the frame before it
-  // gave abs(d) >= 2 with the same sign, window 4 starts moved by the offset of the frame across
-  // the jump, hundreds of samples, and the window moves back two frames later. The moved window's
-  // own report, which the FFT returns half a symbol later, is the one whose update is skipped.
-  // Window 4 carries 128 pilots more than the others with the same checksum, so that only the
-  // count flags its report and the next one.
+  // symbol. Window 1's frame, the first complete one, places the window at window 3, and the
+  // frames of windows 3 and 4 may move it once more at window 6. The loops are then held and the
+  // channel's delay jumps halfway through window 6, so the two frames after it see the jump and
+  // the window moves by it. The frame that measured window 6 holds both sides of the jump and has
+  // no true peak. Where the frame before it gave abs(d) >= 2 with the same sign, window 8 starts
+  // moved by the offset of the frame across the jump, hundreds of samples, and the window moves
+  // back two frames later. The moved window's own report, which the FFT returns half a symbol
+  // later, is the one whose update is skipped. Window 8 carries 128 pilots more than the others
+  // with the same checksum, so that only the count flags its report and the next one.
+  localparam int JUMP_WINDOW = 6;
+
   task automatic test_window();
     real samples;
+    realtime jump_t;
     int move_window;
     int jump_d;
     real tau;
@@ -421,38 +468,39 @@
     int value;
     int skips_before;
     samples = -24.0;
-    count_win = 4;
+    count_win = JUMP_WINDOW + 2;
     setup_run(0, 0, 45, -1500.0, -25.0);
     run_preset = 1'b1;
     run_backoff = 8;
     fft_latency = symbol_half_cycles() / 2;
     fft_pair_extra = symbol_half_cycles() + 64;
-    fft_pair_win = '{2, -1, -1, -1};
-    // branch 2's pilots stop halfway through window 4, whose symbol it never closes
-    stop_window = 4;
+    fft_pair_win = '{JUMP_WINDOW, -1, -1, -1};
+    // branch 2's pilots stop halfway through window 8, whose symbol it never closes
+    stop_window = JUMP_WINDOW + 2;
     stop_branches = 4'b0100;
     bring_up(4, 2);
 
     // the loops are held, since the pilots of the window with the jump give steps of no meaning
-    wait_starts(3);
+    wait_starts(JUMP_WINDOW + 1);
+    jump_t = $realtime + 0.5 * symbol_ns();
     hold_loops();
     fork
-      stopped_branch_reads(4);
+      stopped_branch_reads(JUMP_WINDOW + 2);
     join_none
     skips_before = unused_skips;
-    #(0.5 * symbol_ns());
+    #(jump_t - $realtime);
     ch_toff = ch_toff + samples;
-    while (!((moves_seen != 0 && last_move_win >= 5) || win_count >= 9))
+    while (!((moves_seen != 0 && last_move_win >= JUMP_WINDOW + 3) || win_count >= JUMP_WINDOW + 7))
       @(state_changed);
-    if (moves_seen == 0 || last_move_win < 5) begin
+    if (moves_seen == 0 || last_move_win < JUMP_WINDOW + 3) begin
       `FAIL($sformatf("the window did not move after a jump of %0.0f samples", samples))
       return;
     end
     move_window = last_move_win;
     jump_d = last_move_d;
 
-    // A move of window 2 or 3 comes from a frame that measured a placed window before the jump
-    for (int w = 2; w <= 3; w++) begin
+    // A move of window 6 or 7 comes from a frame that measured a window before the jump
+    for (int w = JUMP_WINDOW; w <= JUMP_WINDOW + 1; w++) begin
       if (!win_moved[w])
         continue;
       if (!win_measured[w - 2])
@@ -463,15 +511,16 @@
     end
 
     // The move after the jump must be the one that the start of the window that its frame
-    // measured asks for. A move of window 4 came from the frame across the jump, which the peak
+    // measured asks for. A move of window 8 came from the frame across the jump, which the peak
     // search model alone can judge.
-    if (win_moved[4])
-      $display("window 4 started moved by %0d samples, from the frame across the jump", win_d[4]);
-    if (!win_measured[1]) begin
-      `FAIL("bench: window 1, the placed window that the move is measured from, was not measured")
+    if (win_moved[JUMP_WINDOW + 2])
+      $display("window %0d started moved by %0d samples, from the frame across the jump", JUMP_WINDOW + 2,
+               win_d[JUMP_WINDOW + 2]);
+    if (!win_measured[JUMP_WINDOW + 1]) begin
+      `FAIL($sformatf("bench: window %0d, the placed window that the move is measured from, was not measured", JUMP_WINDOW + 1))
       return;
     end
-    tau = window_error_from(move_window - 2, 1);
+    tau = window_error_from(move_window - 2, JUMP_WINDOW + 1);
     wanted = wrap_offset(-(tau + real'(run_backoff)));
     $display("window %0d moved by %0d samples after a jump of %0.0f; window %0d started %0.2f samples from the useful part",
              move_window, jump_d, samples, move_window - 2, tau);
@@ -486,7 +535,8 @@
       `FAIL($sformatf("bench expected the moved window %0d to give the skipped combination", move_window))
     check_window_position("window, after the move", move_window, win_done - 1);
     if (unused_skips - skips_before < 2)
-      `FAIL("bench: the reports of windows 4 and 5 were not both flagged for their pilot counts")
+      `FAIL($sformatf("bench: the reports of windows %0d and %0d were not both flagged for their pilot counts", JUMP_WINDOW + 2,
+                      JUMP_WINDOW + 3))
     reg_read(ADDR_WINDOW_STAT, value);
     if (abs_r(real'($signed(value[15:0]))) > placed_tolerance())
       `FAIL($sformatf("WINDOW_STAT offset %0d after the move", $signed(value[15:0])))
@@ -809,10 +859,12 @@
   endtask
 
   // rst_n (and rst_cfg_n with it) in mid-traffic; the block must come back and place the window.
-  // The first complete frame is that of the window counter's window 1, decided in the drain just
-  // after its window 2 starts.
+  // The window counter's first window after the release starts offset samples after a guard
+  // start, and its period matches the symbol's, so window 1 on the FFT port, whose frame is the
+  // first complete one, starts there too. Its decision lands just after window 2 starts.
   task automatic reset_trial(string what, bit both, bit on_estimate, real offset);
     int value;
+    real offset_1;
     real expected_d;
     if (on_estimate) begin
       while (est_run != 1)
@@ -841,12 +893,13 @@
     core_cycles(8);
     place_first_window(offset);
     start_traffic();
-    wait_top_starts(3);
+    wait_starts(3);
     core_cycles(400);
-    expected_d = wrap_offset(real'(ch_g - run_backoff) - first_window_offset());
+    offset_1 = window_offset(win_start_slot[1]);
+    expected_d = wrap_offset(real'(ch_g - run_backoff) - offset_1);
     reg_read(ADDR_WINDOW_STAT, value);
-    $display("%s: first window %0.1f samples after a guard start, first frame offset %0d, expected %0.1f", what,
-             first_window_offset(), $signed(value[15:0]), expected_d);
+    $display("%s: window 1 %0.1f samples after a guard start, first frame offset %0d, expected %0.1f", what, offset_1,
+             $signed(value[15:0]), expected_d);
     if (abs_r(real'($signed(value[15:0])) - expected_d) > window_tolerance())
       `FAIL($sformatf("%s: WINDOW_STAT offset %0d, expected %0.1f", what, $signed(value[15:0]), expected_d))
     wait_quiet();
@@ -1365,12 +1418,10 @@
     pulse_div_sync(-1);
   endtask
 
-  // 8K with G = N/4: the longest delay line and 177-pilot symbols. The first window falls near the
-  // start of a guard, about 2040 samples early, and the NCO lags by 0.05 carrier spacing, so the
-  // first complete frame must give both. That frame falls in the drain, and the first windows on
-  // the FFT port then give the latency from the input to the port, from which the bench finds
-  // where the first window started. Window 0 returns its pilots back to back with window 1's,
-  // whose update is checked bit-exact.
+  // 8K with G = N/4: the longest delay line and 177-pilot symbols. The windows fall near the start
+  // of a guard, about 2040 samples early, and the NCO lags by 0.05 carrier spacing, so the first
+  // complete frame, window 1's, must give both. Window 0 returns its pilots back to back with
+  // window 1's, whose update is checked bit-exact.
   task automatic test_fft8k();
     int value;
     int stat;
@@ -1385,9 +1436,8 @@
     fft_pair_win = '{0, -1, -1, -1};
     bring_up(4, 2);
 
-    // the first complete frame is the window counter's window 1; its decision lands shortly after
-    // window 2 starts
-    wait_top_starts(3);
+    // the decision of window 1's frame lands shortly after window 2 starts
+    wait_starts(3);
     core_cycles(400);
     reg_read(ADDR_WINDOW_STAT, stat);
     reg_read(ADDR_CP_ANGLE, value);
@@ -1399,10 +1449,9 @@
     if (!value[1])
       `FAIL("8K: STATUS.WINDOW_SET low after the first complete frame")
     wait_windows_done(2);
-    calibrate_latency(1);
-    expected_d = wrap_offset(real'(ch_g - run_backoff) - first_window_offset());
-    $display("8K first frame: offset %0d, expected %0.1f from the first window at %0.1f samples after a guard start",
-             $signed(stat[15:0]), expected_d, first_window_offset());
+    expected_d = wrap_offset(-(win_tau[1] + real'(run_backoff)));
+    $display("8K first frame: offset %0d, expected %0.1f from window 1 at %0.1f samples from the useful part",
+             $signed(stat[15:0]), expected_d, win_tau[1]);
     if (abs_r(real'($signed(stat[15:0])) - expected_d) > window_tolerance())
       `FAIL($sformatf("8K: WINDOW_STAT offset %0d, expected %0.1f", $signed(stat[15:0]), expected_d))
     wait_quiet();

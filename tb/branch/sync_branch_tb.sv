@@ -1,4 +1,4 @@
-// Partition testbench of sync_branch: the model's pilot vectors and the bench's own pilot tests
+// Partition testbench of sync_branch: pilot vectors, pilot tests and a correlator reference
 module sync_branch_tb;
 
     timeunit 1ns;
@@ -174,7 +174,10 @@ module sync_branch_tb;
     // window start goes out on the next kept output. ctl_move and ctl_ref carry other values
     // between starts, since the partition takes them only with ctl_start. The bench's own tests
     // stand in for the top's window counter with a start every start_period kept outputs, and
-    // the broadcast is idle while the top is in reset.
+    // the broadcast is idle while the top is in reset. The front end drops a sample only in the
+    // drain, outside its guard. A dropped slot zeroes the correlator's input over the Farrow
+    // window, whose length the bench does not know, so the correlator reference counts on
+    // samples without a drop from the drain's end on.
     bit          traffic = 1'b0;
     bit          top_in_reset = 1'b0;
     bit          start_request = 1'b0;
@@ -199,6 +202,14 @@ module sync_branch_tb;
     int     window_amplitude [$];
     int     epoch = 0;
 
+    // Outputs on their way to the FFT port, in order
+    typedef struct {
+        bit keep;
+        bit start;
+    } output_t;
+
+    output_t outputs_in_flight [$];
+
     function automatic void take_window(input bit move, input longint reference, input real turn, input int amplitude);
         window_epoch.push_back(epoch);
         window_move.push_back(move);
@@ -209,8 +220,9 @@ module sync_branch_tb;
     endfunction
 
     always @(posedge clk_qtr) begin
+        bit start_now;
         #(DRIVE_NS);
-        fe_valid <= traffic && ($urandom_range(0, 99) != 0);
+        fe_valid <= traffic && (($urandom_range(0, 99) != 0) || !in_drain() || near_drain_end());
         fe_i <= 12'($urandom);
         fe_q <= 12'($urandom);
         ctl_strobe <= 1'b0;
@@ -219,6 +231,7 @@ module sync_branch_tb;
         ctl_move <= 1'($urandom);
         ctl_ref <= 18'($urandom);
         if (traffic && !top_in_reset && (slot_count % 7) inside {0, 2, 4, 5}) begin
+            start_now = 1'b0;
             ctl_strobe <= 1'b1;
             ctl_mu <= 12'($urandom);
             ctl_phase <= 16'($urandom);
@@ -228,6 +241,7 @@ module sync_branch_tb;
                 ctl_start <= 1'b1;
                 ctl_move <= start_move;
                 ctl_ref <= start_ref;
+                start_now = 1'b1;
                 start_request = 1'b0;
                 starts_sent++;
                 if (in_drain() || near_drain_end()) `FAIL("window start requested before the drain ended")
@@ -243,6 +257,7 @@ module sync_branch_tb;
                 step = (real'($urandom_range(0, 1000)) - 500.0) / 2000.0;
                 reference = longint'($rtoi(step * 65536.0)) + 65536 * (window % 3 - 1) + longint'($urandom_range(0, 600)) - 300;
                 ctl_start <= 1'b1;
+                start_now = 1'b1;
                 starts_sent++;
                 next_start_kept = kept_sent + start_period;
                 if (in_drain()) begin
@@ -255,12 +270,129 @@ module sync_branch_tb;
                                 int'($urandom_range(0, 2)) * 600 + 600);
                 end
             end
+            outputs_in_flight.push_back('{output_count % 2 == 0, start_now});
             if (output_count % 2 == 0) kept_sent++;
             outputs_sent++;
             output_count++;
         end
         if (traffic && !top_in_reset) slot_count++;
     end
+
+    // CP correlator reference, fed with the kept samples as they leave on the FFT port. The fill
+    // starts again (n = 0) at reset, at a window start that changes a field of the shadow, and at
+    // every kept sample that reaches the port on the first CLEAR_EDGES clk_half edges after the
+    // release, which holds it clear through the drain. The shadow leaves reset with the register
+    // file's reset values of MODE and PILOT.
+    localparam int CLEAR_EDGES = 294910;
+    localparam int LINE_LENGTH = 16384;
+    localparam logic [33:0] SHADOW_RESET = {2'd0, 2'd0, 3'd4, 14'd1704, 13'd1704};
+
+    typedef struct {
+        int sum_i;
+        int sum_q;
+        bit full;
+        bit mark;
+        int port_edge;
+        int number;
+    } metric_t;
+
+    int          line_i [LINE_LENGTH];
+    int          line_q [LINE_LENGTH];
+    longint      line_written = 0;
+    int          fill = 0;
+    int          fill_sum_i = 0;
+    int          fill_sum_q = 0;
+    logic [33:0] shadow = SHADOW_RESET;
+    bit          restarted_by_drain = 1'b0;
+    metric_t     metrics_expected [$];
+
+    // The last kept sample that the drain clears and the first one after it, by port edge
+    int last_cleared_edge = -1;
+    int first_counted_edge = -1;
+    int full_from_drain = 0;
+
+    function automatic void reference_reset();
+        fill = 0;
+        fill_sum_i = 0;
+        fill_sum_q = 0;
+        shadow = SHADOW_RESET;
+        restarted_by_drain = 1'b0;
+        last_cleared_edge = -1;
+        first_counted_edge = -1;
+        metrics_expected.delete();
+    endfunction
+
+    function automatic int quantize(input int value, input int shift);
+        int rounded;
+        rounded = (value + (1 << (shift - 1))) >>> shift;
+        if (rounded > 7) return 7;
+        if (rounded < -8) return -8;
+        return rounded;
+    endfunction
+
+    function automatic void reference_sample(input int port_edge, input bit start, input int value_i, input int value_q);
+        logic [33:0] incoming;
+        int          useful;
+        int          guard;
+        int          shift;
+        int          slot;
+        int          back;
+        int          guard_slot;
+        int          guard_back;
+        metric_t     metric;
+        incoming = {conf_fft_mode, conf_guard, conf_cp_shift, conf_k0, conf_last_index};
+        if (start && incoming != shadow) begin
+            fill = 0;
+            restarted_by_drain = 1'b0;
+        end
+        if (start) shadow = incoming;
+        if (port_edge <= CLEAR_EDGES) begin
+            fill = 0;
+            restarted_by_drain = 1'b1;
+            last_cleared_edge = port_edge;
+        end else if (first_counted_edge < 0) begin
+            first_counted_edge = port_edge;
+        end
+        if (fill == 0) begin
+            fill_sum_i = 0;
+            fill_sum_q = 0;
+        end
+
+        case (shadow[33:32])
+            2'd0: useful = 2048;
+            2'd1: useful = 4096;
+            default: useful = 8192;
+        endcase
+        guard = useful >> (5 - int'(shadow[31:30]));
+        shift = 4 + int'(shadow[29:27]);
+        slot = int'(line_written % LINE_LENGTH);
+        back = (slot - useful) & (LINE_LENGTH - 1);
+        guard_slot = (slot - guard) & (LINE_LENGTH - 1);
+        guard_back = (slot - guard - useful) & (LINE_LENGTH - 1);
+        line_i[slot] = quantize(value_i, shift);
+        line_q[slot] = quantize(value_q, shift);
+
+        // p(n) = r(n) conj(r(n - N)) enters at n = N and leaves G samples later
+        if (fill >= useful) begin
+            fill_sum_i += line_i[slot] * line_i[back] + line_q[slot] * line_q[back];
+            fill_sum_q += line_q[slot] * line_i[back] - line_i[slot] * line_q[back];
+        end
+        if (fill >= useful + guard) begin
+            fill_sum_i -= line_i[guard_slot] * line_i[guard_back] + line_q[guard_slot] * line_q[guard_back];
+            fill_sum_q -= line_q[guard_slot] * line_i[guard_back] - line_i[guard_slot] * line_q[guard_back];
+        end
+
+        metric.sum_i = fill_sum_i;
+        metric.sum_q = fill_sum_q;
+        metric.full = fill >= useful + guard - 1;
+        metric.mark = start;
+        metric.port_edge = port_edge;
+        metric.number = fill;
+        metrics_expected.push_back(metric);
+        if (metric.full && restarted_by_drain) full_from_drain++;
+        line_written++;
+        fill++;
+    endfunction
 
     // Port observation from the bench's reset on
     bit checking = 1'b0;
@@ -272,7 +404,19 @@ module sync_branch_tb;
 
     always @(posedge clk_half) begin
         if (checking) begin
-            if (fft_valid) fft_outputs++;
+            // The port edge of a sample is the one before this edge, counted from the release
+            if (fft_valid) begin
+                output_t sample;
+                fft_outputs++;
+                if (outputs_in_flight.size() == 0) begin
+                    `FAIL("fft_valid without an output on its way")
+                end else begin
+                    sample = outputs_in_flight.pop_front();
+                    if (sample.keep) begin
+                        reference_sample((core_edges - drain_start) / 2 - 1, sample.start, int'($signed(fft_i)), int'($signed(fft_q)));
+                    end
+                end
+            end
             if (fft_start && in_drain()) begin
                 `FAIL("fft_start during the drain after reset")
             end else if (fft_valid && fft_start) begin
@@ -301,6 +445,9 @@ module sync_branch_tb;
     int unwritten_compared = 0;
     int double_reports = 0;
     int metrics_seen = 0;
+    int metrics_compared = 0;
+    int metrics_wrong = 0;
+    int full_compared = 0;
     int marks_seen = 0;
     bit held_known = 1'b0;
     logic rpt_valid_last = 1'b0;
@@ -352,6 +499,25 @@ module sync_branch_tb;
                 if (rpt_cp_valid_last) `FAIL("rpt_cp_valid high for two core cycles")
                 metrics_seen++;
                 if (rpt_cp_mark) marks_seen++;
+                if (metrics_expected.size() == 0) begin
+                    `FAIL("rpt_cp_valid without a kept sample at the FFT port")
+                end else begin
+                    metric_t want;
+                    want = metrics_expected.pop_front();
+                    metrics_compared++;
+                    if (want.full) full_compared++;
+                    if (rpt_cp_i !== 20'(want.sum_i) || rpt_cp_q !== 20'(want.sum_q) || rpt_cp_full !== want.full || rpt_cp_mark !== want.mark) begin
+                        metrics_wrong++;
+                        // The first few differences are printed, the rest only counted
+                        if (metrics_wrong <= 4) begin
+                            `FAIL($sformatf("metric of the kept sample on clk_half edge %0d after the release (n = %0d): sums %0d %0d full %b mark %b, expected %0d %0d %b %b",
+                                            want.port_edge, want.number, $signed(rpt_cp_i), $signed(rpt_cp_q), rpt_cp_full, rpt_cp_mark,
+                                            want.sum_i, want.sum_q, want.full, want.mark))
+                        end else begin
+                            errors++;
+                        end
+                    end
+                end
             end else if (held_known && {rpt_cp_i, rpt_cp_q, rpt_cp_full, rpt_cp_mark} !== {held_cp_i, held_cp_q, held_cp_full, held_cp_mark}) begin
                 `FAIL("rpt_cp_* changed without rpt_cp_valid")
             end
@@ -736,6 +902,8 @@ module sync_branch_tb;
         rst_half_n = 1'b0;
         rst_qtr_n = 1'b0;
         model_reset();
+        outputs_in_flight.delete();
+        reference_reset();
         epoch++;
         repeat (4) next_core();
         fork
@@ -846,7 +1014,9 @@ module sync_branch_tb;
     // Reset with the FFT busy: pilots return 3.0 to 3.5 window periods after their window
     // start and go on through a short reset. One window's pilots come late in the drain, within
     // four of the longest windows from its start. New windows start after the drain, and their
-    // reports must be those of a branch that starts from reset with an empty FFT.
+    // reports must be those of a branch that starts from reset with an empty FFT. The windows in
+    // the drain set the mode, so the fill that starts again at the drain's end runs on until it
+    // is full.
     task automatic test_reset_drain();
         int old_windows;
         int new_windows;
@@ -856,7 +1026,7 @@ module sync_branch_tb;
         int previous_end;
         bit found;
         old_windows = 8;
-        new_windows = 6;
+        new_windows = 9;
         reset_window = 4;
         late_window = 7;
         windows_wanted = old_windows + new_windows;
@@ -891,6 +1061,7 @@ module sync_branch_tb;
             `FAIL($sformatf("bench: %0d resets during the run, %0d pilots in the drain, the last %0d core cycles before its end",
                             epoch, drain_pilots, drain_end - last_drain_pilot))
         end
+        if (full_from_drain == 0) `FAIL("bench: the fill that started again at the drain's end never became full")
     endtask
 
     initial begin
@@ -959,9 +1130,16 @@ module sync_branch_tb;
             `FAIL($sformatf("%0d outputs sent, %0d fft_valid seen, %0d back to back", outputs_sent, fft_outputs, fft_doubles))
         end
         if (metrics_seen != kept_sent - kept_lost) `FAIL($sformatf("%0d kept outputs sent, %0d rpt_cp_valid seen", kept_sent, metrics_seen))
+        if (metrics_expected.size() != 0) `FAIL($sformatf("%0d metrics of kept samples at the FFT port never came", metrics_expected.size()))
+        if (metrics_wrong != 0) `FAIL($sformatf("%0d of %0d metrics differ from the reference", metrics_wrong, metrics_compared))
+        if (last_cleared_edge < CLEAR_EDGES - 16 || first_counted_edge <= CLEAR_EDGES || first_counted_edge > CLEAR_EDGES + 16) begin
+            `FAIL($sformatf("bench: kept samples on port edges %0d and %0d around the drain's end", last_cleared_edge, first_counted_edge))
+        end
 
         $display("%s: %0d pilots, %0d window starts, %0d reports (%0d sums compared, %0d of them on unwritten phases, %0d double), %0d metrics",
                  name, pilots_sent, starts_sent, reports_seen, sums_compared, unwritten_compared, double_reports, metrics_seen);
+        $display("%s: %0d metrics compared, %0d of them full, %0d full from the drain's restart, the drain's last kept sample on port edge %0d and the next on edge %0d",
+                 name, metrics_compared, full_compared, full_from_drain, last_cleared_edge, first_counted_edge);
         if (test != "") begin
             $display("%s: %0d window starts in a drain, %0d pilots in a drain, %0d outputs and %0d kept outputs cleared by a reset",
                      name, starts_dropped, drain_pilots, outputs_lost, kept_lost);

@@ -36,8 +36,8 @@ def test_loop_signs_pull_towards_the_channel(offset, sco):
 @functools.lru_cache(maxsize=1)
 def misplaced_window_run():
     # The first window starts 296 OFDM samples late. The window is not held, so the peak
-    # search has to place it by the first complete frame in the reset drain and then keep it,
-    # while both loops pull in from zero at the reset gains once the drain has passed.
+    # search has to place it by the first complete frame after the reset drain and then keep
+    # it, while both loops pull in from zero at the reset gains.
     offset, sco = 0.2, 50.0
     args = closed_loop.parse(["--start", "1263", "--symbols", "24", "--settle", "6",
                               "--frequency-offset", str(offset), "--sco", str(sco)])
@@ -76,9 +76,9 @@ def test_lock_from_a_misplaced_window():
 
 
 # A listed miss: once placed, the window start should stay in the guard, 1 to 8 OFDM samples
-# before the useful part. A noisy frame can move it up to 6 samples into the useful part for a
-# few frames, at this run's seed since the reset drain and at seeds 3, 13 and 15 of 1 to 16
-# without it, so the run is kept as an expected failure.
+# before the useful part. A noisy frame can move it up to 1.6 samples into the useful part for a
+# few frames, at this run's seed and at seeds 4 and 12 of 1 to 16, and at seed 2 it stays 9.5
+# samples before the useful part, so the run is kept as an expected failure.
 @pytest.mark.xfail(strict=True, reason="a noisy frame can move the placed window into the useful part")
 def test_misplaced_window_stays_in_the_guard():
     _, _, _, frames = misplaced_window_run()

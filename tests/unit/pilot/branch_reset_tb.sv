@@ -3,7 +3,9 @@
 // may come in the drain, no pilot of an older window may make a report, and every report must
 // carry its own window's move flag and compare two windows started after the reset. Lone
 // pilots on the drain's last edge and the edge after it, and window starts on the last edge of
-// their parity and the next, find both ends of the drain.
+// their parity and the next, find both ends of the drain. A kept sample on the last edge of its
+// parity that the correlator's clear takes, and after the reset one on the next edge, find the
+// end of that clear.
 module branch_reset_tb;
 
     timeunit 1ns;
@@ -14,6 +16,13 @@ module branch_reset_tb;
     localparam int  WINDOW_SLOTS = 7 * (2048 + 64) / 2;
     localparam int  WINDOW_HALF = 2 * WINDOW_SLOTS;
     localparam int  PILOTS = 45;
+
+    // The correlator numbers every kept sample that reaches the FFT port on the first
+    // CLEAR_EDGES clk_half edges after the release n = 0. In 2K with G = N/32 a sum holds terms
+    // from n = 2048 and is full from n = 2111.
+    localparam int  CLEAR_EDGES = 294910;
+    localparam int  USEFUL = 2048;
+    localparam int  FULL_NUMBER = 2048 + 64 - 1;
 
     logic        clk_core;
     logic        clk_half;
@@ -136,6 +145,40 @@ module branch_reset_tb;
     bit start_moves [$];
     bit latest_move = 1'b0;
 
+    // Outputs on their way to the FFT port, by slot from the release
+    typedef struct {
+        int slot;
+        bit keep;
+    } output_t;
+
+    output_t outputs_in_flight [$];
+
+    // The output pattern is shifted once, some slots ahead, so that a kept output leaves on the
+    // port edge place_edge. place_slot is known once the first output has shown the latency.
+    localparam int PLACE_LEAD = 64;
+
+    int pattern_shift = 0;
+    int place_edge = CLEAR_EDGES;
+    int place_slot = -1;
+
+    // Whether the output of slot target is kept with the pattern shifted by shift from now on
+    function automatic bit kept_at(input int target, input int shift);
+        int outputs;
+        int next_start;
+        bit start_here;
+        outputs = output_count;
+        next_start = 0;
+        for (int s = slot_count; s <= target; s++) begin
+            start_here = next_start < start_slots.size() && start_slots[next_start] == s;
+            if (start_here) next_start++;
+            if (start_here || ((s + shift) % 7) inside {0, 2, 4, 5}) begin
+                if (s == target) return outputs % 2 == 0;
+                outputs++;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     always @(posedge clk_qtr) begin
         bit start_here;
         #1;
@@ -147,8 +190,20 @@ module branch_reset_tb;
         ctl_start <= 1'b0;
         ctl_move <= 1'b0;
         if (rst_qtr_n) begin
+            if (place_slot >= 0 && slot_count == place_slot - PLACE_LEAD) begin
+                pattern_shift = -1;
+                for (int shift = 0; shift < 7 && pattern_shift < 0; shift++) begin
+                    if (kept_at(place_slot, shift)) pattern_shift = shift;
+                end
+                if (pattern_shift < 0) begin
+                    errors++;
+                    $display("bench: no pattern keeps the output of slot %0d", place_slot);
+                    pattern_shift = 0;
+                end
+            end
             start_here = start_slots.size() != 0 && start_slots[0] == slot_count;
-            if (start_here || (slot_count % 7) inside {0, 2, 4, 5}) begin
+            if (start_here || ((slot_count + pattern_shift) % 7) inside {0, 2, 4, 5}) begin
+                outputs_in_flight.push_back('{slot_count, output_count % 2 == 0});
                 ctl_strobe <= 1'b1;
                 ctl_mu <= 12'($urandom);
                 ctl_keep <= (output_count % 2 == 0);
@@ -162,6 +217,71 @@ module branch_reset_tb;
                 output_count++;
             end
             slot_count++;
+        end
+    end
+
+    // Correlator numbering of the present epoch. Each kept sample on the FFT port takes the next
+    // number, or n = 0 on the first CLEAR_EDGES edges. Its metric follows in the same order: no
+    // term before n = 2048, and full from n = 2111.
+    typedef struct {
+        int number;
+        int port_edge;
+    } metric_t;
+
+    metric_t metrics_expected [$];
+    bit      offset_known = 1'b0;
+    int      next_number = 0;
+    int      placed_edge [2] = '{-1, -1};
+    int      placed_number [2] = '{-1, -1};
+    int      full_metrics [2] = '{0, 0};
+    int      metric_errors = 0;
+
+    function automatic void sample_left(input int port_edge);
+        output_t sample;
+        metric_t metric;
+        if (outputs_in_flight.size() == 0) begin
+            errors++;
+            $display("fft_valid at %0t without an output on its way", $time);
+            return;
+        end
+        sample = outputs_in_flight.pop_front();
+        if (!offset_known) begin
+            offset_known = 1'b1;
+            place_slot = (place_edge - port_edge + 2 * sample.slot) >>> 1;
+        end
+        if (sample.slot == place_slot) begin
+            placed_edge[epoch] = port_edge;
+            if (!sample.keep) begin
+                errors++;
+                $display("bench: the output on port edge %0d is not kept", port_edge);
+            end
+        end
+        if (!sample.keep) return;
+        metric.number = port_edge <= CLEAR_EDGES ? 0 : next_number;
+        metric.port_edge = port_edge;
+        next_number = metric.number + 1;
+        if (sample.slot == place_slot) placed_number[epoch] = metric.number;
+        metrics_expected.push_back(metric);
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (rpt_cp_valid === 1'b1) begin
+            metric_t want;
+            if (metrics_expected.size() == 0) begin
+                errors++;
+                $display("metric at %0t without a kept sample", $time);
+            end else begin
+                want = metrics_expected.pop_front();
+                if (want.number >= FULL_NUMBER) full_metrics[epoch]++;
+                if (rpt_cp_full !== (want.number >= FULL_NUMBER) || (want.number < USEFUL && {rpt_cp_i, rpt_cp_q} !== 40'd0)) begin
+                    metric_errors++;
+                    if (metric_errors <= 4) begin
+                        $display("metric of the kept sample on port edge %0d (n = %0d): sums %0d %0d full %b, expected full %b%s", want.port_edge,
+                                 want.number, $signed(rpt_cp_i), $signed(rpt_cp_q), rpt_cp_full, want.number >= FULL_NUMBER,
+                                 want.number < USEFUL ? string'(" and sums 0") : string'(""));
+                    end
+                end
+            end
         end
     end
 
@@ -188,6 +308,7 @@ module branch_reset_tb;
 
     // fft_start as registered on the previous edge, whose index release_edges still holds
     always @(posedge clk_half) begin
+        if (fft_valid === 1'b1) sample_left(release_edges);
         if (fft_start === 1'b1) begin
             symbol_t symbol;
             if (first_start_edge < 0) begin
@@ -368,6 +489,13 @@ module branch_reset_tb;
         output_count = 0;
         first_start_edge = -1;
         release_edges = 0;
+        outputs_in_flight.delete();
+        metrics_expected.delete();
+        offset_known = 1'b0;
+        next_number = 0;
+        pattern_shift = 0;
+        place_edge = CLEAR_EDGES + 2;
+        place_slot = -1;
 
         // After the reset: moved starts through the drain, then one start whose fft_start
         // would fall on the drain's last edge of its parity and the first new window one
@@ -396,6 +524,10 @@ module branch_reset_tb;
         $display("reports %0d before the reset and %0d after it, %0d symbols of older windows after the reset, drain %0d clk_half cycles",
                  reports[0], reports[1], stale_after_reset, DRAIN_CYCLES);
         if (reports[0] < 6 || reports[1] != 6 || stale_after_reset < 2 || expected.size() != 0) errors++;
+        $display("kept samples on port edges %0d (n = %0d) and, after the reset, %0d (n = %0d), %0d and %0d full metrics, %0d metrics wrong",
+                 placed_edge[0], placed_number[0], placed_edge[1], placed_number[1], full_metrics[0], full_metrics[1], metric_errors);
+        if (placed_edge[0] > CLEAR_EDGES || placed_edge[0] < CLEAR_EDGES - 1 || placed_edge[1] <= CLEAR_EDGES || placed_edge[1] > CLEAR_EDGES + 2) errors++;
+        if (full_metrics[0] == 0 || full_metrics[1] == 0 || metric_errors != 0) errors++;
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
