@@ -614,9 +614,10 @@ FFT. The drain is four windows of the longest mode (8K, G = N/4) at the slowest 
 so with the FFT's latency below three symbols (specification, Pilot unit) every pilot of a window
 started before the reset arrives within it. The first ``fft<b>_start`` after the drain marks the
 next window start of the window counter. The first report after the reset is that window's, with
-flags 0 and 1 set, and the first loop update compares it with the window after it. In 2K with G =
-N/32 about 20 window starts fall in the drain, and in test mode the drain takes 294,912 test
-clock cycles.
+flags 0 and 1 set, and the first loop update compares it with the window after it. The correlators
+are held clear through the drain, so the window is first placed, and ``STATUS.WINDOW_SET`` set, by
+the frame of the second window on the FFT port. In 2K with G = N/32 about 20 window starts fall in
+the drain, and in test mode the drain takes 294,912 test clock cycles.
 
 Test mode
 ---------

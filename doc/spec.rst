@@ -358,9 +358,10 @@ with v the 12-bit derotated value. A sample flagged by the input stage enters as
 length N is 2048, 4096 or 8192 (``conf_fft_mode``) and the guard G is N/32, N/16, N/8 or N/4
 (``conf_guard``).
 
-Samples are numbered n = 0, 1, 2 and so on from reset or from a change of mode, and the fill count
-is n. With p(n) = r(n) conj(r(n - N)), computed as
-(a c + b d) + j (b c - a d) for r(n) = a + jb and r(n - N) = c + jd, the moving sum is
+Samples are numbered n = 0, 1, 2 and so on from reset, from a change of mode or from the last kept
+sample that the reset drain clears (see "Pilot unit"), and the fill count is n. With
+p(n) = r(n) conj(r(n - N)), computed as (a c + b d) + j (b c - a d) for r(n) = a + jb and
+r(n - N) = c + jd, the moving sum is
 
   P(n) = P(n - 1) + [n >= N] p(n) - [n >= N + G] p(n - G)
 
@@ -483,8 +484,16 @@ ignores every pilot, which then neither opens nor closes a symbol, as during res
 ``fft_valid`` go on as usual, so that a window cut by the reset can complete in the FFT. The first
 ``fft_start`` after the drain marks the next window start of the window counter, and the queue and
 banks are then empty, as after reset. All four branches leave the drain on the same edge, since
-they leave reset together. The correlator, the peak search and the window counter run through the
-drain, and the loops make no update in it, since no report arrives.
+they leave reset together. The window counter runs through the drain, and the loops make no update
+in it, since no report arrives. The correlator is held clear: every kept sample that reaches the
+FFT port on the first 294,910 ``clk_half`` edges after the release is numbered n = 0, so the
+numbering starts again from the last of them. No frame in the drain is complete, and the frame of
+the first window on the FFT port is complete only when the last window start in the drain falls
+within two kept samples of the drain's end, which the nominal resampling step never gives. The peak
+search then places the window at the end of the second window's frame, while the loops make their
+first updates. The first moves of the window
+then fall among those updates and space them out with their skips, so that the frequency loop does
+not swing back after its first updates (see "Pull-in and lock").
 
 The drain covers the longest time for which the FFT may hold a window started before the reset,
 the rest of that window and a latency below three symbols, that is four window periods from the
@@ -651,24 +660,24 @@ From a cold start both loops need a few updates before their words stay near the
 offsets. The figures here come from the reference model driven by a copy of the top testbench's
 channel and pilot FFT, with the same random streams, mode, offsets, branch gains, noise, register
 writes and FFT latency. The model then gives the block's estimate words exactly: the testbench's
-workload, alias and window runs at seeds 1 to 70 and at both tap counts agree with it word for
-word, 2,501 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound
-is the worst of those seeds rounded up to a whole step, plus one step, because twenty further
-seeds have about a 30% chance of going past the worst of fifty. Seeds 51 to 70, which the
-derivation never saw, are within every bound in the model, and the testbench's workload and alias
-runs pass at all of them.
+workload, alias and window runs at seeds 1 to 6 and at both tap counts agree with it word for word,
+244 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound is the
+worst of those seeds rounded up to a whole step, plus one step, because twenty further seeds have
+about a 30% chance of going past the worst of fifty. Seeds 51 to 70, which the derivation never
+saw, are within every bound in the model but one, at seed 67 (below).
 
 The reference case is the fast-Doppler case of the workload run: 2K, G = N/32, branch gains of 1,
 0.8, 1.25 and 0.9, a signal of 400 LSB rms with 20 LSB rms of noise in each component, 45 continual
 pilots spread over carriers 0 to 1704, and an FFT that returns each window's pilots back to back 64
 ``clk_half`` cycles after the window's N-th sample, at about 900 LSB, a carrier offset of 1000 Hz
-(0.22 of the carrier spacing) and a sampling offset of 30 ppm, both loops from zero. The gains take 0.6 of the measured frequency
-error and 0.45 of the measured rate error into the integrators at each update, and 0.02 of each into
-the outputs. The first window after the reset drain has no previous symbol and a moved window skips
-its update, so updates are counted as the estimate word pairs after the cold start. The loops start
-after the drain with the window already placed, so their first updates come back to back, and
-since each measurement compares a symbol taken before an update with one taken after it, the
-frequency error swings back to about 120 Hz at the third update. Errors at eight taps:
+(0.22 of the carrier spacing) and a sampling offset of 30 ppm, both loops from zero. The workload
+run also returns the first window's pilots a symbol late, back to back with the second window's, and
+the figures here are that run's. The gains take 0.6 of the measured frequency error and 0.45 of the
+measured rate error into the integrators at each update, and 0.02 of each into the outputs. The
+first window after the reset drain has no previous symbol and a moved window skips its update, so
+updates are counted as the estimate word pairs after the cold start. The window's first placement
+and the move that usually follows it fall among the first updates (see "Pilot unit"), and their
+skips space those updates out. Errors at eight taps:
 
 .. list-table::
    :header-rows: 1
@@ -677,45 +686,46 @@ frequency error swings back to about 120 Hz at the third update. Errors at eight
      - Frequency error, median and worst (Hz)
      - Rate error, median and worst (ppm)
    * - 1
-     - 381, 426
-     - 15.1, 32.9
+     - 381, 428
+     - 14.6, 34.2
    * - 2
-     - 27, 185
-     - 6.6, 17.4
+     - 28, 49
+     - 6.9, 18.8
    * - 3
-     - 118, 135
-     - 2.0, 7.9
+     - 4.2, 18.5
+     - 4.1, 9.7
    * - 4
-     - 70, 80
-     - 1.2, 3.4
+     - 10.1, 12.8
+     - 1.5, 3.2
    * - 5
-     - 13.7, 31.9
-     - 0.62, 2.30
+     - 5.3, 9.7
+     - 0.42, 2.05
    * - 6
-     - 9.5, 16.2
-     - 0.27, 1.24
+     - 0.7, 2.9
+     - 0.21, 1.33
    * - 7
-     - 9.5, 12.2
-     - 0.18, 0.66
+     - 1.0, 3.6
+     - 0.17, 0.93
    * - 8
-     - 3.5, 6.3
-     - 0.17, 0.75
+     - 0.8, 4.0
+     - 0.21, 1.23
    * - 9
-     - 0.9, 3.2
-     - 0.19, 0.93
+     - 0.6, 1.6
+     - 0.25, 0.71
    * - 10
-     - 0.9, 3.2
-     - 0.23, 0.63
+     - 0.7, 2.0
+     - 0.21, 0.59
    * - 11
-     - 0.6, 2.1
-     - 0.17, 0.70
+     - 0.5, 1.6
+     - 0.18, 0.61
 
-From the ninth update on the medians no longer fall, and they stay below 1 Hz and 0.25 ppm up to
-the thirteenth, the last that every seed reaches. Updates 9 to 11 therefore give the locked error:
-at worst 3.2 Hz and 0.93 ppm. In steps of 5 Hz and 0.5 ppm that sets bounds of 10 Hz and 1.5 ppm.
-Every seed from 1 to 50 is within the frequency bound from the eighth update on and within the rate
-bound from the sixth, while the seventh update still reaches 12.2 Hz and the fifth 2.3 ppm. The
-frequency loop takes longer because of its swing after the first updates.
+The medians are below 1 Hz and 0.3 ppm from the sixth update on, up to the thirteenth, the last
+that every seed reaches. Updates 9 to 11 give the locked error: at worst 2.0 Hz and 0.71 ppm. In
+steps of 5 Hz and 0.5 ppm that sets bounds of 10 Hz and 1.5 ppm. Every seed from 1 to 50 is within
+the frequency bound from the fifth update on and within the rate bound from the sixth, while the
+fourth update still reaches 12.8 Hz and the fifth 2.05 ppm. The update from which a bound holds
+carries no margin of its own: of seeds 51 to 70, seed 67 is 10.2 Hz off at the fifth update (10.8 Hz
+at four taps) and within the bound from the sixth.
 
 The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the
 carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the
@@ -730,26 +740,24 @@ within 0.001 spacing from the ninth update on (seeds 1 to 7 tried). The figure f
 therefore the second update's.
 
 The window position error is the offset d of a deciding frame against the offset that the window's
-true start asks for, both wrapped into [-G, N), over every deciding frame that measured a window
-sent to the FFT in the workload and window runs (2K, G = N/32, about 1,200 frames). A window already
-placed at BACKOFF gives abs(d) of at most 13. The window's first placement falls in the drain. Those
-runs start with the window 55 samples into the 64-sample guard, so the peak lies 10 samples before
-the frame's end, and the frame's first samples still carry the falling edge of the previous
-symbol's correlation. Where the noise lifts that edge above the peak, the first placement moves the
-window up to 13.1 samples too far, into the useful part, and the next two frames move it back
-before the first window reaches the FFT. The other frames in the drain set no bound, because only
-their moves reach the FFT port. Two single frames of the window run's drain were 21 and 36 samples
-off (seed 24 at eight taps, seed 40 at four), and the next frame did not confirm them, so the window
-stayed.
+true start asks for, both wrapped into [-G, N), over every deciding frame in the workload and window
+runs (2K, G = N/32, about 1,230 frames). Every deciding frame is within 13.6 samples of its true
+offset, and a window already placed at BACKOFF gives abs(d) of at most 13. Those runs start with the
+window 55 samples into the 64-sample guard, so the peak of the first complete frame, that of the
+second window after the drain, lies 10 samples before the frame's end, and the frame's first samples
+still carry the falling edge of the previous symbol's correlation. Where the noise lifts that edge
+above the peak, the first placement moves the window up to 13.1 samples too far, into the useful
+part, and the next two deciding frames usually move it back.
 
-In the window run the frame that measured the window with the delay jump compares samples from both
-sides of the jump and has no true peak, so it is left out. At 5 of the 70 seeds at eight taps and 7
-at four, the frame before it gave abs(d) >= 2 with the same sign, so the window moved by that
-frame's offset, hundreds of samples, and two frames later moved back.
+In the window run the delay jumps halfway through the seventh window on the FFT port, four windows
+after the window that carries the first placement. The frame that measured the window with the
+jump compares samples from both sides of the jump and has no true peak, so it is left out. At 4 of
+the 70 seeds at eight taps and 3 at four, the frame before it gave abs(d) >= 2 with the same sign,
+so the window moved by that frame's offset, up to hundreds of samples, and the two deciding frames
+after the skip moved it back.
 
 Other guard lengths keep the testbench's bound of 1.25 sqrt(G), which this derivation does not
-cover. The alias run's frames at G = N/4 stay within 17 samples of their true offset (23 in the
-drain), against 28.
+cover. The alias run's frames at G = N/4 stay within 17 samples of their true offset, against 28.
 
 The testbench's workload run goes on to the eleventh update. The testbench checks every estimate
 word from the stated update on, and every window position, against these figures:
@@ -761,17 +769,17 @@ word from the stated update on, and every window position, against these figures
      - Bound
      - Worst of seeds 1 to 50
    * - frequency lock, reference case
-     - 10 Hz from the 8th update on
-     - 3.2 Hz in updates 9 to 11
+     - 10 Hz from the 5th update on
+     - 2.0 Hz in updates 9 to 11
    * - sampling-rate lock, reference case
      - 1.5 ppm from the 6th update on
-     - 0.93 ppm in updates 9 to 11
+     - 0.71 ppm in updates 9 to 11
    * - frequency loop at 0.45 spacing, second update
      - 0.035 carrier spacing
      - 0.026
    * - window, any deciding frame, G = N/32
-     - 14 samples
-     - 12.4, and 13.1 for a first placement in the drain
+     - 15 samples
+     - 13.6
    * - window placed at BACKOFF, G = N/32
      - abs(d) of 14 samples
      - 13
