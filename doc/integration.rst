@@ -275,7 +275,8 @@ FFT requirements
 - It may run through the block's reset. For 4.6 ms after the half domain leaves reset (294,912
   ``clk_half`` cycles) the block sends samples but no ``fft<b>_start`` and drops every pilot, so
   that windows started before the reset are returned and dropped. The FFT and whatever follows it
-  get no window in that time.
+  get no window in that time. The block places its window by the frame of the second window after
+  the drain, so the first three windows after a reset start where the window counter left them.
 - The host writes twice the mean index of the mode's continual pilots (``PILOT.K0``) and the index
   of its last continual pilot (``PILOT.LAST_INDEX``) with the mode.
 

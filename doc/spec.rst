@@ -660,8 +660,8 @@ From a cold start both loops need a few updates before their words stay near the
 offsets. The figures here come from the reference model driven by a copy of the top testbench's
 channel and pilot FFT, with the same random streams, mode, offsets, branch gains, noise, register
 writes and FFT latency. The model then gives the block's estimate words exactly: the testbench's
-workload, alias and window runs at seeds 1 to 6 and at both tap counts agree with it word for word,
-244 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound is the
+workload, alias and window runs at seeds 1 to 20 and its workload and alias runs at seeds 51 to 70,
+at both tap counts, agree with it word for word, 1,424 estimate word pairs in all. Each figure is a distribution over seeds 1 to 50. A bound is the
 worst of those seeds rounded up to a whole step, plus one step, because twenty further seeds have
 about a 30% chance of going past the worst of fifty. Seeds 51 to 70, which the derivation never
 saw, are within every bound in the model but one, at seed 67 (below).
@@ -725,7 +725,8 @@ steps of 5 Hz and 0.5 ppm that sets bounds of 10 Hz and 1.5 ppm. Every seed from
 the frequency bound from the fifth update on and within the rate bound from the sixth, while the
 fourth update still reaches 12.8 Hz and the fifth 2.05 ppm. The update from which a bound holds
 carries no margin of its own: of seeds 51 to 70, seed 67 is 10.2 Hz off at the fifth update (10.8 Hz
-at four taps) and within the bound from the sixth.
+at four taps) and within the bound from the sixth, so the testbench's workload run fails at that
+seed.
 
 The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the
 carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the
