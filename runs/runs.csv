@@ -91,3 +91,8 @@ mends-02,2026-12-26,b0f66bb,anabatic_sync,final,0.380,0.000,0.102,0,0,4667419,13
 mends-02,2026-12-26,b0f66bb,anabatic_sync_t4,final,0.651,0.000,0.080,3,0,4451995,119724,T4 top on 56.70 um channels (die 2807.52 x 2366.28 um; 66.2% placed): SIGNOFF PASS (2834 s); worst 271.9 fF; global routing 3 tracks over (298 before); flat timing +0.583 / +0.078 ns
 ci-19,2026-12-26,b0f66bb,anabatic_sync_t4,final,,,,3,0,,,clean-checkout CI run beside make signoff (so both slow): 37 of 37 steps pass in 138.8 min
 ci-20,2026-12-27,e822f29,anabatic_sync_t4,final,,,,3,0,,,clean-checkout CI alone with an empty HOME: 37 of 37 steps pass in 75.3 min
+pullin-01,2026-12-27,ff95d05,sync_branch,final,0.904,0.000,0.075,2,0,1039066,27796,correlator held clear through the reset drain; new layout of both levels: SIGNOFF FAIL on gatesim alone (the status run's gate-level runs gave no verdict within 20 minutes at a load of about 70; alone 223 s and a pass); 28 (18) mutants; coverage 100/100; global routing 2 tracks over (21 in mends-02)
+pullin-01,2026-12-27,ff95d05,sync_branch_t4,final,0.764,0.000,0.082,1,0,981934,23666,T4 partition in the same run: SIGNOFF PASS (7754 s under load); 28 (18) mutants; coverage 100/100; IR 0.084%
+pullin-01,2026-12-27,ff95d05,anabatic_sync,final,0.309,0.000,0.098,1,0,4680530,136305,SIGNOFF FAIL on levels alone (reads the partition's FAIL); 28 other items pass with its own 24 gate-level runs; 282.3 fF worst at slow; IR 0.127%; flat timing +0.307 / +0.067 ns; seed sweep 840 of 840
+pullin-01,2026-12-27,ff95d05,anabatic_sync_t4,final,0.713,0.000,0.102,1,0,4461575,119820,SIGNOFF PASS (3008 s); 245.4 fF worst; IR 0.204%; flat timing +0.713 / +0.097 ns; 66.3% placed and 69.2% routed
+ci-21,2026-12-27,ff95d05,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI beside make signoff with an empty HOME: 37 of 37 steps pass in 147.4 min
