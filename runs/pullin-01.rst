@@ -241,8 +241,10 @@ T4's (23,630), and 136,305 and 119,820 over all levels. The placed levels fill 6
 status run, on the synthesized and on the final netlist, gave no verdict within sign-off's 20
 minutes, with an empty log, while the machine ran at a load of about 70 on 15 cores (both
 partitions' sign-offs, CI's own sign-off steps and the seed sweep). Run alone afterwards with the
-same command, the final netlist's status run at seed 1 passed in 223 s. T4's partition passed the
-same 24 runs in the same make signoff. The 8-tap product is therefore not signed off at this
+same command, the final netlist's status run at seed 1 passed in 223 s, and ``signoff run
+signoff/sync_branch.toml --only gatesim`` on the same clone, with the machine otherwise idle,
+passed all 24 gate-level items in 846 s (SIGNOFF PARTIAL, since it runs that check alone). T4's
+partition passed the same 24 runs in the same make signoff. The 8-tap product is therefore not signed off at this
 commit; ``make signoff`` is to run again without CI beside it.
 
 Every own check of both products passed in that run: scan flush, four-state run, utilization,

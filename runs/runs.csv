@@ -96,3 +96,4 @@ pullin-01,2026-12-27,ff95d05,sync_branch_t4,final,0.764,0.000,0.082,1,0,981934,2
 pullin-01,2026-12-27,ff95d05,anabatic_sync,final,0.309,0.000,0.098,1,0,4680530,136305,SIGNOFF FAIL on levels alone (reads the partition's FAIL); 28 other items pass with its own 24 gate-level runs; 282.3 fF worst at slow; IR 0.127%; flat timing +0.307 / +0.067 ns; seed sweep 840 of 840
 pullin-01,2026-12-27,ff95d05,anabatic_sync_t4,final,0.713,0.000,0.102,1,0,4461575,119820,SIGNOFF PASS (3008 s); 245.4 fF worst; IR 0.204%; flat timing +0.713 / +0.097 ns; 66.3% placed and 69.2% routed
 ci-21,2026-12-27,ff95d05,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI beside make signoff with an empty HOME: 37 of 37 steps pass in 147.4 min
+gatesim-alone,2026-12-27,ff95d05,sync_branch,final,,,,,,,,signoff run --only gatesim on the clone of make signoff with the machine otherwise idle: 24 of 24 gate-level items pass in 846 s (the status runs that gave no verdict under load included); SIGNOFF PARTIAL by construction
