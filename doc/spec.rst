@@ -1003,7 +1003,7 @@ from their pins, which the ``clk_half`` port budgets allow.
 
 At four taps the Farrow's interpolation error (about -29 dB) adds to the channel noise in every
 figure of "Pull-in and lock", so those figures were derived again from the four-tap model over
-the same seeds. All of them meet the released bounds, which T4 therefore keeps:
+the same seeds. All of them meet the 8-tap product's bounds, which T4 therefore keeps:
 
 .. list-table::
    :header-rows: 1
@@ -1012,26 +1012,26 @@ the same seeds. All of them meet the released bounds, which T4 therefore keeps:
      - Eight taps, worst
      - Four taps, worst
      - T4 bound
-   * - frequency error from the 8th update on
-     - 6.3 Hz
-     - 5.7 Hz
-     - 10 Hz, as released
+   * - frequency error from the 5th update on
+     - 9.7 Hz
+     - 8.7 Hz
+     - 10 Hz, as at eight taps
    * - rate error from the 6th update on
-     - 1.24 ppm
-     - 1.03 ppm
-     - 1.5 ppm, as released
+     - 1.33 ppm
+     - 0.84 ppm
+     - 1.5 ppm, as at eight taps
    * - frequency loop at 0.45 spacing, second update
      - 0.026
      - 0.027
-     - 0.035, as released
+     - 0.035, as at eight taps
    * - window, any deciding frame
-     - 12.4
-     - 12.8
-     - 14, as released
+     - 13.6
+     - 13.7
+     - 15, as at eight taps
    * - window placed at BACKOFF
      - 13
-     - 12
-     - 14, as released
+     - 10
+     - 14, as at eight taps
 
 The correlator's angle and the drift and phase in the traffic run keep their released bounds.
 The loop delay (29 core cycles, the Farrow is not on that path) and the throughput (1000 input
