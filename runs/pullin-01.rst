@@ -202,7 +202,7 @@ layout of every level was the same, DEF for DEF, as the work-tree build's.
      - 0.089%
      - 100%, 100%
      - 28 (18)
-     - SIGNOFF FAIL, gatesim only (8158 s)
+     - SIGNOFF FAIL, gatesim only (8158 s); SIGNOFF PASS alone at f8fc6d7 (4425 s)
    * - ``sync_branch_t4``
      - 1
      - +0.764 ns
@@ -220,7 +220,7 @@ layout of every level was the same, DEF for DEF, as the work-tree build's.
      - 0.127%
      - 99.4%, 99.2%
      - 27 (17)
-     - SIGNOFF FAIL, levels only (the partition's FAIL)
+     - SIGNOFF FAIL, levels only (the partition's FAIL); SIGNOFF PASS alone at f8fc6d7
    * - ``anabatic_sync_t4``
      - 1
      - +0.713 ns
@@ -244,8 +244,8 @@ partitions' sign-offs, CI's own sign-off steps and the seed sweep). Run alone af
 same command, the final netlist's status run at seed 1 passed in 223 s, and ``signoff run
 signoff/sync_branch.toml --only gatesim`` on the same clone, with the machine otherwise idle,
 passed all 24 gate-level items in 846 s (SIGNOFF PARTIAL, since it runs that check alone). T4's
-partition passed the same 24 runs in the same make signoff. The 8-tap product is therefore not signed off at this
-commit; ``make signoff`` is to run again without CI beside it.
+partition passed the same 24 runs in the same make signoff. The 8-tap product was therefore not signed off by this
+run; ``make signoff`` ran again without CI beside it (section Sign-off alone).
 
 Every own check of both products passed in that run: scan flush, four-state run, utilization,
 T4's equivalence, clock trees, flat timing of each top with its partitions in both modes and
@@ -257,3 +257,36 @@ run 259.8 s). ``make signoff`` took 194.9 min and ended "2 failed, 0 open": the 
 passed its other 28 items, its own 24 gate-level runs among them. ``signoff/pending`` stays empty,
 since the time-out came from the machine's load, not from the design or the command.
 
+Sign-off alone
+--------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran again on a clean clone of f8fc6d7, whose RTL, constraints,
+flow and benches are those of ff95d05 (the commits between them change documents, pictures and run
+records only), with nothing else on the machine. The one-minute load, sampled each minute, stayed
+at or below 36 on 15 cores. It ended "0 failed, 0 open" in 131.7 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``sync_branch``
+     - SIGNOFF PASS, 28 passed (4425 s); ``gatesim`` 24 of 24, its step ending at 3069 s
+   * - ``anabatic_sync``
+     - SIGNOFF PASS, 29 passed, ``levels`` included (2941 s)
+   * - ``sync_branch_t4``
+     - SIGNOFF PASS, 28 passed (4181 s)
+   * - ``anabatic_sync_t4``
+     - SIGNOFF PASS, 29 passed (2939 s)
+   * - seed sweep, seeds 1 to 20, every entry of both products' benches
+     - 840 of 840 runs pass, longest 136.0 s (5410 s)
+   * - own checks of both products: scan flush, four-state run, utilization, T4's equivalence,
+       clock trees, flat timing, crossing report
+     - all pass
+
+The final DEF of each of the four levels has the same MD5 sum as in the make signoff of ff95d05.
+Every figure that sign-off writes to ``runs/signoff.csv`` came out the same, so that file is
+unchanged by this run. The figures in the sign-off reports differ only in the benches' run time
+(``rtl_simulation_s``: 325, 299, 378 and 367 s, against 366, 348, 289 and 299 s). Setup and hold,
+capacitance, IR drop, coverage, mutants (with the same survivors) and flat timing are those of the
+table above. Both products are signed off at f8fc6d7.

@@ -97,3 +97,7 @@ pullin-01,2026-12-27,ff95d05,anabatic_sync,final,0.309,0.000,0.098,1,0,4680530,1
 pullin-01,2026-12-27,ff95d05,anabatic_sync_t4,final,0.713,0.000,0.102,1,0,4461575,119820,SIGNOFF PASS (3008 s); 245.4 fF worst; IR 0.204%; flat timing +0.713 / +0.097 ns; 66.3% placed and 69.2% routed
 ci-21,2026-12-27,ff95d05,anabatic_sync_t4,final,,,,1,0,,,clean-checkout CI beside make signoff with an empty HOME: 37 of 37 steps pass in 147.4 min
 gatesim-alone,2026-12-27,ff95d05,sync_branch,final,,,,,,,,signoff run --only gatesim on the clone of make signoff with the machine otherwise idle: 24 of 24 gate-level items pass in 846 s (the status runs that gave no verdict under load included); SIGNOFF PARTIAL by construction
+pullin-01,2026-12-27,f8fc6d7,sync_branch,final,0.904,0.000,0.075,2,0,1039066,27796,make signoff again with nothing else on the machine (load at most 36): SIGNOFF PASS (4425 s); gatesim 24 of 24; final DEF the same as at ff95d05
+pullin-01,2026-12-27,f8fc6d7,sync_branch_t4,final,0.764,0.000,0.082,1,0,981934,23666,same make signoff: SIGNOFF PASS (4181 s); final DEF the same as at ff95d05
+pullin-01,2026-12-27,f8fc6d7,anabatic_sync,final,0.309,0.000,0.098,1,0,4680530,136305,same make signoff: SIGNOFF PASS (2941 s) with levels; flat timing +0.307 / +0.067 ns; seed sweep 840 of 840; every own check passes
+pullin-01,2026-12-27,f8fc6d7,anabatic_sync_t4,final,0.713,0.000,0.102,1,0,4461575,119820,same make signoff: SIGNOFF PASS (2939 s); flat timing +0.713 / +0.097 ns; make signoff ended 0 failed and 0 open in 131.7 min
