@@ -5,25 +5,24 @@ These notes are for the chip team that places Anabatic-SYNC beside the front end
 and the host. The block is one hard macro with its own grid, trees and scan chains. Port timing
 and register behaviour are in the Anabatic-SYNC interface document.
 
-The figures below come from ``runs/release-1.2``, a ``make release`` on a clean clone of commit
-6bd968d: ``make signoff`` and ``signoff run --release`` (SIGNOFF PASS at the partition, at the
-top of release 1.1 and at the top after functional ECO 1), then ``make handoff`` and ``make
-handoff-check`` in the same build. Release 1.2 is the partition of release 1.1 and the top with
-ECO 1, which adds the PILOT_COUNT and REPORTS registers (interface document, Register map); its
-ports, pins, outline and power pins are those of release 1.1. Where a figure is written to
-``build/handoff/`` by ``make handoff`` or ``make handoff-check``, that file is named.
+The figures below come from the hand-off of the present layout, runs/pullin-01.rst, commit
+f8fc6d7. ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of that commit gave SIGNOFF PASS at
+``sync_branch`` and ``anabatic_sync`` (and at T4's two levels) and passed every own check, and
+``make handoff`` and ``make -j4 handoff-check`` then passed in the same build. Where a figure is
+written to ``build/handoff/`` by ``make handoff`` or ``make handoff-check``, that file is named.
+The other figures come from the sign-off reports of the same build.
 
-The design after release 1.3 has new outlines for both products (2843.52 x 2426.76 um at eight taps,
-2807.52 x 2366.28 um for T4), a drain of the FFT after every reset (FFT requirements below) and the
-other changes that the README lists; its hand-off views are built by the same targets, but their
-figures have not been read back into these notes, which therefore describe the hand-off of
-releases 1.2 and 1.3.
+Since release 1.3 both levels have new outlines, every ``rst_n`` is followed by a drain of the FFT
+with the correlators held clear through it (FFT requirements below), and the PILOT_COUNT and REPORTS
+registers of functional ECO 1 are ordinary RTL of the top. The present layout is not a release, and
+``signoff run --release`` was not run on it. The hand-offs of release 1.2 and of release 1.3, the
+last release (commit f4fe5a4), are recorded in runs/release-1.2.rst and runs/release-1.3.rst.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects both levels into ``build/handoff/<level>/`` after ``make signoff`` has
-run on the layout, the top as ECO 1 left it, and ``make handoff-check`` reads them back.
+run on the layout, and ``make handoff-check`` reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +30,7 @@ run on the layout, the top as ECO 1 left it, and ``make handoff-check`` reads th
    * - File
      - Contents
    * - ``<level>.odb``, ``.def``, ``.gds``
-     - final database, DEF and GDS of the flow (for the top, of the ECO's variant of it; its
-       database keeps its released cells and nets marked dont_touch and locked)
+     - final database, DEF and GDS of the flow
    * - ``<level>.v``
      - netlist that sign-off exported from that DEF and timed, antenna diodes included
    * - ``<level>.<corner>.spef``
@@ -48,13 +46,14 @@ run on the layout, the top as ECO 1 left it, and ``make handoff-check`` reads th
    * - ``readback/readback.txt``, ``readback/references.txt``
      - worst slacks read back from these views, the clock arrival at each budget reference and
        the slacks from ``div_sync``
+   * - ``MANIFEST.sha256``
+     - SHA-256 of every file that ``make handoff`` writes, the logs aside
 
 Each timing model is written in a timing session of its own with only its corner's libraries
-loaded, so no corner's delays leak into another's view: the partition's ``fft_start``
-clock-to-output at the smallest load and slew reads 2.903, 1.830 and 1.216 ns at slow, typical
-and fast in release 1.2's views (2.341, 1.495 and 1.003 ns in T4's), from the hand-off of
-runs/release-1.3.rst. The models are written from the constraints without ``set_driving_cell``,
-so no driver delay on the clock ports enters their arcs.
+loaded, so no corner's delays leak into another's view. For example, the partition's rising
+``fft_start`` clock-to-output at the smallest load and slew reads 3.326, 2.089 and 1.396 ns at
+slow, typical and fast (``sync_branch_<corner>.lib``). The models are written from the
+constraints without ``set_driving_cell``, so no driver delay on the clock ports enters their arcs.
 
 The constraints were written by a timing session of the handed-over netlist with the slow and fast
 parasitics. They need no script or environment of ours: clocks, generated clocks, case analysis,
@@ -62,14 +61,18 @@ derates and uncertainties are plain commands, every port budget is a number agai
 arrival at a named register clock pin (``-reference_pin``), and each exception, case analysis and
 clock-to-clock uncertainty carries its written reason as a comment. They are loaded in a fresh
 session of the sign-off timer for each level, mode and corner, with the top's netlist on the
-partition's LEF and timing model. Every read is silent and no endpoint is unconstrained. The slacks
-agree with sign-off's to 1 ps, except the partition's functional setup at fast, which reads back
-as +2.651 ns against sign-off's +2.661 ns. Each budget names one reference pin for both corners,
-the register nearest the clock's mean arrival at both together (``readback/references.txt``),
-while sign-off chooses one for each corner. At fast the partition's ``clk_core`` reference
-(``u_farrow.window_q[2][4]``) arrives 0.837 ns after the clock edge, 10 ps after the one that
-sign-off takes there, so at fast every ``clk_core`` input budget of the partition is 10 ps
-tighter in these constraints, and every output budget 10 ps looser:
+partition's LEF and timing model. Every read is silent and no endpoint is unconstrained.
+
+Each budget names one reference pin per clock for both corners, the register nearest the clock's
+mean arrival at both together (``readback/references.txt``), while sign-off chooses one for each
+corner. A slack whose worst path starts or ends at a port can therefore read back a few
+picoseconds away from sign-off's, which the table gives in brackets where the two differ. The
+largest difference is the top's functional setup at fast, on the path from ``div_sync``. There the
+top's ``clk_core`` reference (``u_combiner_loops.g_capture[0].capture_power[3]``) arrives 6 ps
+after the one that sign-off takes (``u_peak_search.total_metric[9]``), so in functional mode at
+fast every ``clk_core`` input budget of the top is 6 ps tighter in these constraints, and every
+output budget 6 ps looser. The other differences come the same way from the references of
+``clk_cfg`` at the top and of ``clk_core``, ``clk_half`` and ``clk_qtr`` at the partition.
 
 .. list-table::
    :header-rows: 1
@@ -78,17 +81,17 @@ tighter in these constraints, and every output budget 10 ps looser:
      - Setup slow / fast (ns)
      - Hold slow / fast (ns)
    * - ``anabatic_sync`` functional
-     - +0.132 / +3.400
-     - +0.330 / +0.113
+     - +0.309 / +3.364 (+3.370)
+     - +0.337 / +0.101 (+0.098)
    * - ``anabatic_sync`` shift
-     - +27.518 / +28.856
-     - +0.331 / +0.113
+     - +27.565 (+27.566) / +28.875 (+28.879)
+     - +0.337 / +0.101 (+0.098)
    * - ``sync_branch`` functional
-     - +0.803 / +2.651
-     - +0.160 / +0.045
+     - +0.904 / +2.640 (+2.641)
+     - +0.278 (+0.281) / +0.075
    * - ``sync_branch`` shift
-     - +24.732 / +25.337
-     - +0.160 / +0.045
+     - +24.732 / +25.337 (+25.334)
+     - +0.278 (+0.281) / +0.075
 
 Timing views
 ~~~~~~~~~~~~
@@ -119,11 +122,11 @@ Timing views
 
 The kit has no SRAM view at -40 C, so the fast corner uses the -55 C one. Both modes carry 5%
 early and late derates on cells and nets, 0.25 ns of setup and 0.05 ns of hold uncertainty, and
-the partition's constraints add 0.45 ns of hold uncertainty between its clocks for the trunks
-above it. The
-timing models were written from the functional constraints, and the model writer leaves out
-exceptions with ``-through`` or ``-to`` points, so a model can be tighter than the constraints on
-those paths. Flat timing with the partitions' netlists (``make flat-timing``) is the reference.
+the partition's functional constraints add 0.45 ns of hold uncertainty between its clocks for the
+trunks above it. The timing models were written from the functional constraints, and the model
+writer leaves out exceptions with ``-through`` or ``-to`` points, so a model can be tighter than
+the constraints on those paths. Flat timing with the partitions' netlists (``make flat-timing``) is
+the reference.
 
 Clocks and divider alignment
 ----------------------------
@@ -162,27 +165,29 @@ arrival. Figures are from ``build/handoff/clock_tree_anabatic_sync_slow.txt`` an
      - Slow: earliest / mean / latest (ns)
      - Fast: earliest / mean / latest (ns)
    * - ``clk_core``
-     - 7,763
-     - 4.183 / 4.403 / 4.856
-     - 1.740 / 1.859 / 2.030
+     - 7,796
+     - 4.247 / 4.383 / 4.612
+     - 1.805 / 1.871 / 1.925
    * - ``clk_half``
-     - 7,836
-     - 3.996 / 4.208 / 4.405
-     - 1.644 / 1.740 / 1.817
+     - 8,060
+     - 4.093 / 4.284 / 4.491
+     - 1.717 / 1.813 / 1.891
    * - ``clk_qtr``
-     - 771
-     - 4.123 / 4.277 / 4.424
-     - 1.772 / 1.810 / 1.839
+     - 801
+     - 4.160 / 4.354 / 4.507
+     - 1.779 / 1.847 / 1.902
    * - ``clk_cfg``
      - 84
-     - 4.463 / 4.471 / 4.477
-     - 1.880 / 1.884 / 1.889
+     - 4.529 / 4.537 / 4.554
+     - 1.912 / 1.918 / 1.923
 
-The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included; the latest
-``clk_core`` registers are ECO 1's REPORTS flip-flops of branch 2. The launch-capture spread on
-every crossing is at most 0.470 ns against 0.8 ns (``build/handoff/crossing_report.txt``). The widest pair launches from the top's register file at
-the strip's north end, where the top's ``clk_core`` tree ends latest, and captures in a partition's
-early ``clk_half`` register.
+The insertion limit is 5.1 ns at slow for the synchronous clocks, divider included. The latest
+``clk_core`` registers are the FREQ_GAIN flip-flops of the top's register file, in the east strip
+beside branch 0. Every crossing group closes at both corners, with at least +0.522 ns of setup and
++0.140 ns of hold, and the launch-capture spread is at most 0.361 ns against 0.8 ns
+(``build/handoff/crossing_report.txt``). The widest pair launches from the top's control crossing
+(``u_control_crossing.k0[7]``) beside branch 0 and captures in that branch's configuration shadow
+on ``clk_half``, whose tree ends earliest of the four partitions' (4.239 ns mean at slow).
 
 Port budgets
 ------------
@@ -236,22 +241,22 @@ The reference registers' arrivals (``build/handoff/readback/references.txt``) ar
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 4.516 (4.511 in shift mode)
-     - 1.901 (1.899 in shift mode)
+     - 4.499 (4.481 in shift mode)
+     - 1.896 (1.891 in shift mode)
    * - ``clk_half``
-     - 4.292
-     - 1.818
+     - 4.493
+     - 1.890
    * - ``clk_qtr``
-     - 4.404
-     - 1.834
+     - 4.481
+     - 1.892
    * - ``clk_cfg``
-     - 4.472
-     - 1.883
+     - 4.539
+     - 1.921
 
 For example, ``div_sync`` must reach its pin no later than 3.5 ns after the ``clk_core`` edge
-arrives at the block's reference register, which is 4.516 ns after the clock pin at slow, and no
-earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.423 ns of
-setup and +0.499 ns of hold slack at slow and +3.400 ns and +0.163 ns at fast.
+arrives at the block's reference register, which is 4.499 ns after the clock pin at slow, and no
+earlier than that edge. Its first register is ``u_slot_phase.sync_first``, with +2.294 ns of
+setup and +0.614 ns of hold slack at slow and +3.364 ns and +0.192 ns at fast.
 
 Resets
 ------
@@ -300,7 +305,7 @@ The block has 40 chains. Each lies within one clock domain and is at most 800 fl
    * - 8b + 3 to 8b + 6
      - branch b
      - ``clk_half``
-     - 488 each
+     - 502 each
    * - 8b + 7
      - branch b
      - ``clk_qtr``
@@ -308,7 +313,7 @@ The block has 40 chains. Each lies within one clock domain and is at most 800 fl
    * - 32 to 36
      - top
      - ``clk_core``
-     - 587, 635, 603, 587, 584
+     - 606, 606, 606, 606, 605
    * - 37
      - top
      - ``clk_half``
@@ -316,7 +321,7 @@ The block has 40 chains. Each lies within one clock domain and is at most 800 fl
    * - 38
      - top
      - ``clk_qtr``
-     - 331
+     - 361
    * - 39
      - top
      - ``clk_cfg``
@@ -328,22 +333,22 @@ reset synchronizers, so the registers follow ``rst_n`` and ``rst_cfg_n`` directl
 and slot phase generator's flip-flops keep no clear in test mode and are set through the chains.
 Hold ``rst_n`` and ``rst_cfg_n`` high while shifting. With ``scan_en`` high the chains shift on
 the test clock, 50 ns (20 MHz) on ``clk_core`` and ``clk_cfg`` together, and ``scan_en`` also
-opens every clock gate. The longest chain takes 635 shift cycles, 31.75 us. ECO 1 put its 64
-flip-flops into chains 33 and 34. A flush
-of every chain in this mode passes on the layout netlists (``make scan-flush``). Only the
-functional and shift modes are timed, so capture cycles (``scan_en`` low, ``scan_mode`` high) are
-not covered by the handed-over constraints.
+opens every clock gate. The longest chain takes 606 shift cycles, 30.3 us. A flush of every chain
+in this mode passes on the layout netlists (``make scan-flush``). Only the functional and shift
+modes are timed, so capture cycles (``scan_en`` low, ``scan_mode`` high) are not covered by the
+handed-over constraints.
 
 Power
 -----
 
 The chip grid feeds the block on its TopMetal2 straps, which are its VDD and VSS pins (48 of each,
-6 um wide, east to west at a pitch of 49.77 um, twelve to each partition's band). The top's
-straps join each partition's vertical TopMetal1 straps, its 51 VDD and 51 VSS pins. The static drop
-was computed at 1.20 V with the workload's power and an ideal supply on every pin shape, the
-TopMetal2 straps at the top and the TopMetal1 straps for a partition alone. A chip grid that feeds
-the straps only at their ends was not analysed. The two drops add, and the 2.5% limit is shared as
-1.5% inside a partition and 1.0% at the top.
+6 um wide, east to west at a pitch of 49.77 um). Every strap spans the block from west to east.
+Over each partition, ten VDD and eleven VSS straps join the partition's vertical TopMetal1 straps,
+which are its 49 VDD and 50 VSS pins (4 um wide, at a pitch of 50 um). The static drop was computed
+at 1.20 V with the workload's power and an ideal supply on every pin shape, the TopMetal2 straps at
+the top and the TopMetal1 straps for a partition alone. A chip grid that feeds the straps only at
+their ends was not analysed. The two drops add, and the 2.5% limit is shared as 1.5% inside a
+partition and 1.0% at the top.
 
 .. list-table::
    :header-rows: 1
@@ -353,20 +358,21 @@ the straps only at their ends was not analysed. The two drops add, and the 2.5% 
      - VSS drop
      - Limit
    * - ``sync_branch``
-     - 1.120 mV (0.093%)
-     - 1.072 mV (0.089%)
+     - 0.982 mV (0.082%)
+     - 1.064 mV (0.089%)
      - 1.5%
    * - ``anabatic_sync``
-     - 2.912 mV (0.243%)
-     - 1.51 mV (0.126%)
+     - 1.417 mV (0.118%)
+     - 1.522 mV (0.127%)
      - 1.0%
    * - sum
-     - 0.336%
-     - 0.215%
+     - 0.200%
+     - 0.216%
      - 2.5%
 
-Power is 72.90 mW at ``typ_1p20V_25C`` on the testbench's workload run (0.932 ms), with the
-activity of a zero-delay simulation, so glitch power is left out.
+Power is 73.52 mW at ``typ_1p20V_25C`` on the testbench's workload run (8.10 ms, 4.6 ms of it in
+the drain after the reset), with the activity of a zero-delay simulation, so glitch power is left
+out.
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +381,19 @@ activity of a zero-delay simulation, so glitch power is left out.
      - Power
      - Of which
    * - each ``sync_branch``
-     - 14.44 mW
-     - clock tree 2.68 mW, SRAMs 0.15 mW, leakage 0.008 mW
+     - 14.52 mW
+     - clock tree 2.63 mW, SRAMs 0.15 mW, leakage 0.008 mW
    * - top logic
-     - 15.12 mW
-     - clock tree 6.08 mW, leakage 0.007 mW
+     - 15.44 mW
+     - clock tree 6.24 mW, leakage 0.007 mW
    * - block
-     - 72.90 mW
-     - four partitions 57.78 mW
+     - 73.52 mW
+     - four partitions 58.09 mW
 
 Abstract
 --------
 
-The block is 2929.92 x 2426.76 um. Its LEF blocks the whole die on Metal1 to TopMetal2, so no chip
+The block is 2843.52 x 2426.76 um. Its LEF blocks the whole die on Metal1 to TopMetal2, so no chip
 wire crosses it. The signal pins sit on the edges:
 
 .. list-table::
@@ -415,21 +421,24 @@ Signals use Metal1 to Metal5 inside the block, and the grid uses TopMetal1 and T
 Derivative T4
 -------------
 
-T4 is the same block with four Farrow taps: the same function, registers, clocks, modes, ports,
-port budgets and pin edges as release 1.2, on a narrower outline. The figures here come from the
-closed layout of runs/t4-02.rst (commit a7b91d3): ``signoff run`` whole at both T4 levels, T4's own
-checks, then ``make t4-handoff`` and ``make t4-handoff-check`` in the same build. Release 1.3
-(runs/release-1.3.rst, a ``make release`` on a clean clone of f4fe5a4) rebuilt the same layout
-(identical DEFs) and gave the same read-back and clock tree reports. Everything said above for
-release 1.2 holds for T4 unless this part says otherwise.
+T4 is the same block with four Farrow taps. Its ports, registers, clocks, modes, port budgets and
+pin edges are those of the 8-tap block, and only the resampler's response and delay differ
+(Anabatic-SYNC specification, Farrow resampler). It sits on a smaller outline. The figures here
+come from the hand-off of the present layout, runs/pullin-01.rst, commit f8fc6d7. On a clean
+clone of that commit, ``SIGNOFF_RECORD=1 make signoff`` gave SIGNOFF PASS at both T4 levels and
+every own check of T4 passed, and ``make t4-handoff`` and ``make -j4 t4-handoff-check`` then ran
+in the same build. Release 1.3 (commit f4fe5a4) handed off an earlier T4 layout, taller and
+without the reset drain, and runs/release-1.3.rst records it. Everything said above for the 8-tap
+block also holds for T4 unless this part says otherwise.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make t4-handoff`` collects T4's levels into ``build/handoff-t4/<level>/``, beside release 1.2's
-``build/handoff/``, with the same files, and ``MANIFEST.sha256`` lists the SHA-256 of every file.
-The top's views are those of T4's own flow, since T4 builds ECO 1's registers as ordinary RTL.
-``make t4-handoff-check`` reads them back as for release 1.2, and every session passes:
+``make t4-handoff`` collects both T4 levels, as T4's own flow built them, into
+``build/handoff-t4/<level>/``. It writes the same files as the 8-tap hand-off in
+``build/handoff/``. ``MANIFEST.sha256`` lists the SHA-256 of the 31 views and reports, without the
+logs and the read-back. ``make t4-handoff-check`` reads the views back in the same way as for the
+8-tap block, and every session passes (``build/handoff-t4/readback/readback.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -438,63 +447,68 @@ The top's views are those of T4's own flow, since T4 builds ECO 1's registers as
      - Setup slow / fast (ns)
      - Hold slow / fast (ns)
    * - ``anabatic_sync`` functional
-     - +0.379 / +3.455
-     - +0.333 / +0.103
+     - +0.713 / +3.480
+     - +0.356 / +0.102
    * - ``anabatic_sync`` shift
-     - +27.939 / +29.034
-     - +0.333 / +0.103
+     - +27.735 / +28.950
+     - +0.310 / +0.102
    * - ``sync_branch`` functional
-     - +0.866 / +2.716
-     - +0.155 / +0.067
+     - +0.764 / +2.695
+     - +0.246 / +0.082
    * - ``sync_branch`` shift
-     - +24.795 / +25.376
-     - +0.155 / +0.067
+     - +24.808 / +25.373
+     - +0.246 / +0.082
+
+In all eight sessions these slacks agree with sign-off's to 1 ps. The reference register of each
+budget arrives within 3 ps of the one that sign-off chooses for the corner. The largest difference
+is the top's ``clk_qtr`` at fast, at 1.571 ns against 1.568 ns. The partition's timing models
+give ``fft_start`` a clock-to-output of 3.242, 2.040 and 1.346 ns rising (3.061, 1.895 and
+1.270 ns falling) at slow, typical and fast, at the smallest load and slew
+(``build/handoff-t4/sync_branch/sync_branch_<corner>.lib``).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
+
+The figures below come from ``build/handoff-t4/anabatic_sync/anabatic_sync.lef`` and ``.def``. Pin
+spans are measured between pin centres.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2
      - T4
    * - block outline
-     - 2929.92 x 2426.76 um (1.21:1)
-     - 2807.52 x 2426.76 um (1.16:1), 6.81 mm2
+     - 2807.52 x 2366.28 um (1.19:1), 6.64 mm2
    * - partition outline
-     - 2563.20 x 540.54 um
-     - 2440.80 x 540.54 um
-   * - partitions' east edges in the block
-     - x = 2606.40 um
-     - x = 2484.00 um
+     - 2440.80 x 525.42 um
+   * - partitions in the block
+     - x = 43.20 to 2484.00 um, south edges at y = 18.90, 601.02, 1183.14 and 1765.26 um
+       (``u_branch3`` to ``u_branch0``), 56.70 um channels
    * - west pins, Metal3, y span
-     - 100, 487.62 to 2312.94 um
-     - 100, 348.18 to 2212.98 um
+     - 100, 349.86 to 2205.42 um
    * - east pins, Metal3, y span
-     - 259, 37.38 to 2144.94 um
-     - 259, 244.02 to 2153.34 um
+     - 259, 248.22 to 2091.18 um
    * - north pins, Metal2, x span
-     - 110, 2650.08 to 2760.48 um
      - 110, 2545.44 to 2650.08 um
    * - south pins, Metal2, x span
-     - 82, 2629.92 to 2848.80 um
-     - 82, 2508.00 to 2745.12 um
+     - 82, 2508.00 to 2698.08 um
 
-The pins keep their edges, layers and order. The north and south spans move west with the strip,
-which starts 122.40 um further west, and the west and east spans follow the pin placer's rules
-over the new width. Inside the block, each partition's 211 ``fft_*``, ``pil_*`` and ``rpt_*``
-pins sit on its east edge between 205.12 and 335.42 um above its south edge, on Metal3 and
-Metal5. The grid is release 1.2's: 48 VDD and 48 VSS TopMetal2 straps at the same pitch and
-heights, since the height is unchanged, and 49 VDD and 49 VSS TopMetal1 straps in a partition.
+The pins keep the edges, layers and order of the 8-tap block. ``clk_core``, ``div_sync`` and
+``rst_n`` sit at mid-height on the east edge, between 1163.82 and 1202.46 um. Inside the block,
+each partition's 211 ``fft_*``, ``pil_*`` and ``rpt_*`` pins sit on its east edge between 205.38
+and 319.62 um above its south edge, 114 on Metal3 and 97 on Metal5. The block's VDD and VSS pins
+are 48 TopMetal2 straps of each, 6 um wide, running east to west at a pitch of 48.51 um, and ten
+VDD and eleven VSS straps lie wholly over each partition's band. A partition's VDD and VSS pins are 49 vertical
+TopMetal1 straps of each, 4 um wide.
 
 Clocks
 ~~~~~~
 
-The ``div_sync`` requirement is unchanged: one ``clk_core`` cycle wide, 3.5 ns of input delay,
-after every ``rst_n`` and no earlier than its third ``clk_core`` cycle. Its first register
-``u_slot_phase.sync_first`` has +2.559 ns of setup and +0.498 ns of hold slack at slow and
-+3.455 ns and +0.166 ns at fast. Arrivals at the block's registers, partitions included
+The ``div_sync`` requirement is the same as for the 8-tap block. The pulse is one ``clk_core``
+cycle wide and meets 3.5 ns of input delay. It is required after every ``rst_n``, no earlier than
+the third ``clk_core`` cycle after ``rst_n`` rises. Its first register is
+``u_slot_phase.sync_first``. The table gives the arrivals at the block's registers, partitions
+included, with each register counted at the middle of its early and late arrival
 (``build/handoff-t4/clock_tree_anabatic_sync_<corner>.txt``):
 
 .. list-table::
@@ -505,52 +519,67 @@ after every ``rst_n`` and no earlier than its third ``clk_core`` cycle. Its firs
      - Slow: earliest / mean / latest (ns)
      - Fast: earliest / mean / latest (ns)
    * - ``clk_core``
-     - 6,699
-     - 3.776 / 3.856 / 3.970
-     - 1.602 / 1.649 / 1.735
+     - 6,732
+     - 3.562 / 3.654 / 3.773
+     - 1.519 / 1.568 / 1.636
    * - ``clk_half``
-     - 7,836
-     - 3.452 / 3.682 / 3.773
-     - 1.460 / 1.568 / 1.615
+     - 8,060
+     - 3.529 / 3.739 / 3.834
+     - 1.486 / 1.576 / 1.604
    * - ``clk_qtr``
-     - 771
-     - 3.681 / 3.767 / 3.825
-     - 1.535 / 1.577 / 1.624
+     - 801
+     - 3.647 / 3.717 / 3.766
+     - 1.558 / 1.582 / 1.613
    * - ``clk_cfg``
      - 84
-     - 3.727 / 3.734 / 3.742
-     - 1.573 / 1.580 / 1.586
+     - 3.711 / 3.735 / 3.747
+     - 1.544 / 1.569 / 1.580
 
-T4's insertion is about 0.55 ns shorter than release 1.2's (mean 3.856 against 4.403 ns at slow),
-so the chip's tree delivers ``clk_core`` to T4 that much later. The top's registers arrive within 0.11 ns of each
-partition's at both corners, and the launch-capture spread on every crossing is at most 0.328 ns
-against 0.8 ns (``build/handoff-t4/crossing_report.txt``). The budget references
-(``build/handoff-t4/readback/references.txt``) are:
+The latest register, a ``clk_half`` register at 3.834 ns at slow, is within the 5.1 ns insertion
+limit, and the widest spread within one clock is 0.305 ns (``clk_half``, slow). The mean
+``clk_core`` arrival of T4 is 0.73 ns shorter than the 8-tap block's at slow (3.654 against
+4.383 ns) and 0.30 ns shorter at fast. The chip's tree must therefore deliver ``clk_core`` to T4
+that much later. The top's own registers of each clock arrive within 0.084 ns of each
+partition's mean at both corners.
+
+The crossing report (``build/handoff-t4/crossing_report.txt``) closes every group at both corners.
+The worst setup is +0.847 ns (``clk_core`` to ``clk_half``, slow) and the worst hold +0.168 ns
+(``clk_core`` to ``clk_qtr``, fast). The widest launch-capture spread is 0.167 ns
+(``clk_half`` to ``clk_core``, slow), against the limit of 0.8 ns. No path runs from ``clk_half``
+to ``clk_qtr``.
+
+The budget references (``build/handoff-t4/readback/references.txt``) are:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Reference register, functional mode
      - Slow (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3.854 (3.849 in shift mode)
-     - 1.621 (1.619 in shift mode)
+     - ``u_combiner_loops.u_frequency_loop.proportional_sum[15]``
+       (``u_combiner_loops.pair_slope[16]`` in shift mode)
+     - 3.647 (3.656 in shift mode)
+     - 1.551
    * - ``clk_half``
-     - 3.691
-     - 1.550
+     - ``u_reset_control.half_pipeline[1]``
+     - 3.689
+     - 1.553
    * - ``clk_qtr``
-     - 3.772
-     - 1.547
+     - ``u_accumulators.freq_captured[6]``
+     - 3.740
+     - 1.571
    * - ``clk_cfg``
-     - 3.739
-     - 1.579
+     - ``u_port_host.cfg_rdata[23]``
+     - 3.733
+     - 1.565
 
 Port budgets and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets are release 1.2's. The worst slack at each group of ports in the functional mode, from
-the top's sign-off with the partitions' timing models:
+The budgets are those of the 8-tap block. The table gives the worst slack at each group of ports
+in the functional mode, from the sign-off of T4's top with the partition's timing models:
 
 .. list-table::
    :header-rows: 1
@@ -561,68 +590,126 @@ the top's sign-off with the partitions' timing models:
      - Hold slow / fast (ns)
    * - ``fe<b>_*`` in
      - 14.0 ns of ``clk_qtr``
-     - +14.641 / +16.130
-     - +0.692 / +0.186
+     - +14.787 / +16.158
+     - +0.593 / +0.176
    * - ``pil<b>_*`` in
      - 7.8 ns of ``clk_half``
-     - +4.902 / +6.539
-     - +0.444 / +0.153
+     - +5.062 / +6.619
+     - +0.487 / +0.189
    * - ``fft<b>_*`` out
      - 6.9 ns of ``clk_half``
-     - +5.986 / +7.481
-     - +1.041 / +0.409
+     - +5.700 / +7.381
+     - +1.018 / +0.403
    * - ``est_valid``, ``est_data`` out
      - 12.5 ns of ``clk_qtr``
-     - +17.241 / +18.036
-     - +0.652 / +0.242
+     - +17.590 / +18.133
+     - +0.654 / +0.246
    * - ``div_sync`` in
      - 3.5 ns of ``clk_core``
-     - +2.558 / +3.454
-     - +0.498 / +0.167
+     - +2.659 / +3.481
+     - +0.433 / +0.154
    * - ``cfg_*`` in
      - 20.0 ns of ``clk_cfg``
-     - +17.939 / +19.033
-     - +0.353 / +0.104
+     - +17.735 / +18.950
+     - +0.356 / +0.102
    * - ``cfg_*`` out
      - 20.0 ns of ``clk_cfg``
-     - +18.981 / +19.446
-     - +0.491 / +0.167
+     - +19.040 / +19.466
+     - +0.451 / +0.155
 
-The estimate outputs each carry a delay cell, so that their hold also holds against the block's
-mean ``clk_qtr`` arrival with the partitions' registers counted (+0.077 ns at fast, flat).
+Flat timing of T4's top with its partitions (``make t4-flat-timing``) gives +0.713 ns of setup
+at slow and +0.097 ns of hold at fast in the functional mode. Each of the 33 estimate outputs
+leaves through a delay cell (``sg13g2_dlygate4sd1_1``). In flat timing their budgets count from
+the block's mean clock arrival with the partitions' registers included, and the delay cell keeps
+their hold positive there. At fast their worst flat hold is +0.038 ns in shift mode
+(``est_data[22]``), which is the block's worst flat hold in that mode.
 
 Scan chains
 ~~~~~~~~~~~
 
-T4 has the same 40 chains on the same bits. The partition's ``clk_core`` chains hold 309
-flip-flops each (398 in release 1.2) and its ``clk_half`` and ``clk_qtr`` chains are unchanged. The
-top's ``clk_core`` chains hold 600, 600, 600, 600 and 596, so the longest chain takes 600 shift
-cycles (30.0 us).
-
-Power and IR drop
-~~~~~~~~~~~~~~~~~
-
-Power at ``typ_1p20V_25C`` on the workload run, and the static drop with an ideal supply on every
-pin shape, as for release 1.2:
+T4 has the same 40 chains on the same bits, each within one clock domain
+(``build/handoff-t4/<level>/<level>.scan_chains.txt``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Release 1.2
-     - T4
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Clock in functional mode
+     - Flip-flops
+   * - 8b, 8b + 1, 8b + 2
+     - branch b
+     - ``clk_core``
+     - 309 each
+   * - 8b + 3 to 8b + 6
+     - branch b
+     - ``clk_half``
+     - 502 each
+   * - 8b + 7
+     - branch b
+     - ``clk_qtr``
+     - 110
+   * - 32 to 36
+     - top
+     - ``clk_core``
+     - 606, 606, 606, 606, 605
+   * - 37
+     - top
+     - ``clk_half``
+     - 12
+   * - 38
+     - top
+     - ``clk_qtr``
+     - 361
+   * - 39
+     - top
+     - ``clk_cfg``
+     - 84
+
+The longest chain takes 606 shift cycles, which is 30.3 us at the 50 ns test clock.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power at ``typ_1p20V_25C`` on the testbench's workload run (7.86 ms) comes from the sign-off
+of each T4 level. The block's figure counts each partition at the power of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Of which
    * - each ``sync_branch``
-     - 14.44 mW
-     - 10.72 mW (clock tree 2.36 mW, SRAMs 0.15 mW, leakage 0.007 mW)
+     - 10.97 mW
+     - clock tree 2.47 mW, SRAMs 0.15 mW, leakage 0.007 mW
    * - top logic
-     - 15.12 mW
-     - 15.07 mW (clock tree 6.05 mW, leakage 0.007 mW)
+     - 15.10 mW
+     - clock tree 5.98 mW, leakage 0.007 mW
    * - block
-     - 72.90 mW
-     - 57.97 mW
-   * - drop in a partition, VDD / VSS
-     - 0.093% / 0.089%
-     - 0.094% / 0.079%
-   * - drop at the top, VDD / VSS
-     - 0.243% / 0.126%
-     - 0.108% / 0.141%
+     - 58.96 mW
+     - four partitions 43.86 mW
+
+The static drop was computed in the same way as for the 8-tap block. Each partition takes an
+ideal supply on its 49 VDD and 49 VSS TopMetal1 straps, and the top on its 48 VDD and 48 VSS
+TopMetal2 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - ``sync_branch``
+     - 1.01 mV (0.084%)
+     - 0.946 mV (0.079%)
+     - 1.5%
+   * - ``anabatic_sync``
+     - 1.87 mV (0.156%)
+     - 2.44 mV (0.204%)
+     - 1.0%
+   * - sum
+     - 0.240%
+     - 0.283%
+     - 2.5%

@@ -290,3 +290,48 @@ unchanged by this run. The figures in the sign-off reports differ only in the be
 (``rtl_simulation_s``: 325, 299, 378 and 367 s, against 366, 348, 289 and 299 s). Setup and hold,
 capacitance, IR drop, coverage, mutants (with the same survivors) and flat timing are those of the
 table above. Both products are signed off at f8fc6d7.
+
+The last lines that ``make signoff`` printed:
+
+.. code-block:: text
+
+   PASS  signoff_sync_branch (4425 s)
+   PASS  signoff_anabatic_sync (2941 s)
+   PASS  signoff_sync_branch_t4 (4181 s)
+   PASS  signoff_anabatic_sync_t4 (2939 s)
+   PASS  seed_sweep (5410 s)
+   sync_branch: SIGNOFF PASS, anabatic_sync: SIGNOFF PASS, sync_branch_t4: SIGNOFF PASS, anabatic_sync_t4: SIGNOFF PASS
+   0 failed, 0 open
+
+Hand-off
+--------
+
+In the same build, after the sign-off, ``make handoff``, ``make -j4 handoff-check``, ``make
+t4-handoff`` and ``make -j4 t4-handoff-check`` passed (4 min 13 s for all four), and so did the
+read-back's own failing case at both products (``make handoff-check-case`` and ``make
+t4-handoff-check-case``: the partition constraints with ``fe_i[3]`` renamed fail to read). The
+integration notes give the figures of these views. The read-back's worst slacks:
+
+.. code-block:: text
+
+   READBACK sync_branch    func   slow_1p08V_125C  setup   +0.904 ns  hold   +0.278 ns  PASS
+   READBACK sync_branch    func   fast_1p32V_m40C  setup   +2.640 ns  hold   +0.075 ns  PASS
+   READBACK sync_branch    shift  slow_1p08V_125C  setup  +24.732 ns  hold   +0.278 ns  PASS
+   READBACK sync_branch    shift  fast_1p32V_m40C  setup  +25.337 ns  hold   +0.075 ns  PASS
+   READBACK anabatic_sync  func   slow_1p08V_125C  setup   +0.309 ns  hold   +0.337 ns  PASS
+   READBACK anabatic_sync  func   fast_1p32V_m40C  setup   +3.364 ns  hold   +0.101 ns  PASS
+   READBACK anabatic_sync  shift  slow_1p08V_125C  setup  +27.565 ns  hold   +0.337 ns  PASS
+   READBACK anabatic_sync  shift  fast_1p32V_m40C  setup  +28.875 ns  hold   +0.101 ns  PASS
+
+T4:
+
+.. code-block:: text
+
+   READBACK sync_branch    func   slow_1p08V_125C  setup   +0.764 ns  hold   +0.246 ns  PASS
+   READBACK sync_branch    func   fast_1p32V_m40C  setup   +2.695 ns  hold   +0.082 ns  PASS
+   READBACK sync_branch    shift  slow_1p08V_125C  setup  +24.808 ns  hold   +0.246 ns  PASS
+   READBACK sync_branch    shift  fast_1p32V_m40C  setup  +25.373 ns  hold   +0.082 ns  PASS
+   READBACK anabatic_sync  func   slow_1p08V_125C  setup   +0.713 ns  hold   +0.356 ns  PASS
+   READBACK anabatic_sync  func   fast_1p32V_m40C  setup   +3.480 ns  hold   +0.102 ns  PASS
+   READBACK anabatic_sync  shift  slow_1p08V_125C  setup  +27.735 ns  hold   +0.310 ns  PASS
+   READBACK anabatic_sync  shift  fast_1p32V_m40C  setup  +28.950 ns  hold   +0.102 ns  PASS
