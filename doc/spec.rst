@@ -868,19 +868,19 @@ chosen so that the placed levels fill the top's core to the 66% target:
      - as planned
    * - standard cells per partition, scanned, with tree and repair
      - 29,000 x 24 um2 = 0.70 mm2
-     - 27,402 cells at synthesis, 0.47 mm2 placed, 0.50 mm2 routed
+     - 27,796 cells at synthesis, 0.48 mm2 placed, 0.51 mm2 routed
    * - partition outline
      - 2.90 x 0.60 mm, 1.74 mm2, 70% local
-     - 2476.80 x 540.54 um (5160 sites by 143 rows), 1.34 mm2, 76.5% local placed
+     - 2476.80 x 540.54 um (5160 sites by 143 rows), 1.34 mm2, 76.4% local placed
    * - top cells
      - 18,000 x 24 um2 = 0.43 mm2
-     - 0.50 mm2 routed, with the clock trunks and repairs
+     - 0.52 mm2 routed, with the clock trunks and repairs
    * - top strip, channels, input column
      - 0.24 mm strip, four 40 um channels, 20 um column
      - 303.36 um strip, four 56.70 um channels, 23.04 um column
    * - core
      - 3.16 x 2.56 mm, 8.09 mm2, 66% overall
-     - 2803.20 x 2388.96 um, 6.70 mm2, 67.1% overall placed, 69.7% routed
+     - 2803.20 x 2388.96 um, 6.70 mm2, 67.1% overall placed, 69.9% routed
    * - die
      - core plus a 20 um margin, about 3.20 x 2.60 mm (1.23:1)
      - core plus 20.16 um and 18.90 um, 2843.52 x 2426.76 um (1.17:1)
@@ -976,29 +976,29 @@ is still instantiated without a parameter override, and the testbench's own tap 
      - T4
    * - cells a partition, first synthesis, without buffers and ties
      - about 17,750
-     - 23,403 (2,989 flip-flops)
+     - 23,666 (3,045 flip-flops)
    * - top's own cells, with the PILOT_COUNT and REPORTS registers
      - about 18,000
-     - 25,049
+     - 25,156
    * - whole block
      - about 89,000
-     - 118,661
+     - 119,820
    * - partition outline
      - as the 8-tap partition's, narrowed
      - 2440.80 x 525.42 um (5085 sites by 139 rows)
    * - die
      - about 2.81 x 2.43 mm
-     - 2807.52 x 2366.28 um (1.19:1), 66.2% placed
+     - 2807.52 x 2366.28 um (1.19:1), 66.3% placed
 
-The planned size of T4 is therefore 23,400 cells a partition and 118,700 for the block. The four
-taps take 3,938 cells from each partition, all in the Farrow, which is the only unit that the tap
+The planned size of T4 is therefore 23,700 cells a partition and 119,800 for the block. The four
+taps take 4,130 cells from each partition, all in the Farrow, which is the only unit that the tap
 count reaches. The outline narrows the width to the row with its margins and keep-out and a 27.28 um
 column beside it, and takes four rows from the height, so that the routing strip between the
 delay-line row and the pilot SRAM keeps 16 global-routing rows. That brings the placed levels from
 64.3% to the 66% target, while the top's channels keep release 1.2's 56.70 um. The 211 east pins
 sit above the row, between 205.12 and 320.30 um from the partition's south edge on Metal3 and
 Metal5, beside the empty strip under the pilot SRAM that carries their wires. The FFT output stage
-and the pilot input registers are placed between the derotator and the pilot unit, 0.7 to 1.3 mm
+and the pilot input registers are placed between the derotator and the pilot unit, 0.5 to 1.3 mm
 from their pins, which the ``clk_half`` port budgets allow.
 
 At four taps the Farrow's interpolation error (about -29 dB) adds to the channel noise in every
@@ -1042,5 +1042,5 @@ T4's top takes three steps after the clock tree that the 8-tap product's does no
 after legalization. The nets to the partitions' ``conf_*`` and ``ctl_*`` pins are buffered again
 for 0.5 ns of slew and 400 um of wire without the two smallest buffers and inverters, and held.
 Each ``est_*`` output gets a delay cell, since its hold counts from the block's mean ``clk_qtr``
-arrival, which the partitions' registers set about 0.05 ns after the top's at the fast corner. The
+arrival, which the partitions' registers set about 0.02 ns after the top's at the fast corner. The
 figures of the present layout are in the README's table for T4.
