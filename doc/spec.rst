@@ -728,17 +728,17 @@ carries no margin of its own: of seeds 51 to 70, seed 67 is 10.2 Hz off at the f
 at four taps) and within the bound from the sixth, so the testbench's workload run fails at that
 seed.
 
-The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the
-carrier spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the
-third window's update, and the window held where it starts). After the loop's first update the
-error is 0.15 to 0.20 spacing, after its second at most 0.026 (median 0.004). That second update is
-not a lock. Each measurement compares a symbol taken before an update with one taken after it, so
-at these gains the loop swings back by up to 0.32 spacing at the third update. With the window held
-503 samples into the 512-sample guard, each update also lands inside the cyclic-prefix correlation
-that sets the next reference step, and from the fourth update on 22 of the 50 seeds are 0.4 to 1
-spacing off at some update. With the same channel and the window held at BACKOFF the loop settles,
-within 0.001 spacing from the ninth update on (seeds 1 to 7 tried). The figure for this case is
-therefore the second update's.
+The alias run shows how far the cyclic-prefix reference carries a pull-in from 0.45 of the carrier
+spacing (G = N/4, the frequency loop alone with gains 0.61 and 0.005, enabled from the fourth
+window's update, the first whose reference step is measured, and the window held where it starts).
+After the loop's first update the error is 0.15 to 0.20 spacing, after its second at most 0.026
+(median 0.004). That second update is not a lock. Each measurement compares a symbol taken before an
+update with one taken after it, so at these gains the loop swings back by up to 0.32 spacing at the
+third update. With the window held 503 samples into the 512-sample guard, each update also lands
+inside the cyclic-prefix correlation that sets the next reference step, and from the fourth update
+on 22 of the 50 seeds are 0.4 to 1 spacing off at some update. With the same channel and the window
+held at BACKOFF the loop settles, within 0.001 spacing from the ninth update on (seeds 1 to 7
+tried). The figure for this case is therefore the second update's.
 
 The window position error is the offset d of a deciding frame against the offset that the window's
 true start asks for, both wrapped into [-G, N), over every deciding frame in the workload and window

@@ -1482,7 +1482,7 @@
     if ($signed(value[15:0]) < 0.40 * 65536.0 || $signed(value[15:0]) > 0.50 * 65536.0)
       `FAIL($sformatf("CP_ANGLE %0d does not show the 0.45 carrier offset", $signed(value[15:0])))
 
-    // the frequency loop runs from window 3's update on, as the specification's figure has it
+    // CTRL enables the frequency loop after window 3's update, so that window 4's is its first
     wait_windows_done(3);
     while (!(!burst_active && burst_size == 0 && cmb_size == 0))
       @(state_changed);
