@@ -104,3 +104,4 @@ pullin-01,2026-12-27,f8fc6d7,anabatic_sync_t4,final,0.713,0.000,0.102,1,0,446157
 pullin-01,2026-12-27,f8fc6d7,anabatic_sync,handoff,0.309,0.000,0.101,,,,,make handoff and handoff-check in the build of that make signoff: every read-back session passes; read-back slack +0.309 / +0.101 ns at the top and +0.904 / +0.075 ns at the partition; handoff-check-case fails as it must
 pullin-01,2026-12-27,f8fc6d7,anabatic_sync_t4,handoff,0.713,0.000,0.102,,,,,make t4-handoff and t4-handoff-check in the same build: every read-back session passes; +0.713 / +0.102 ns at the top and +0.764 / +0.082 ns at the partition; t4-handoff-check-case fails as it must
 ci-22,2026-12-27,4b5790a,anabatic_sync_t4,final,,,,,,,,clean-checkout CI with an empty HOME and nothing beside it: 37 of 37 steps pass in 76 min
+ci-23,2026-12-27,a551ade,anabatic_sync_t4,final,,,,,,,,clean-checkout CI with an empty HOME and nothing beside it: 37 of 37 steps pass in 54 min
